@@ -1,0 +1,340 @@
+==========================
+Rake demodulator interface
+==========================
+
+The block has two levels. ``rake_top`` is what the modem sees: the sample bus
+from the down-converter, the soft-bit link to the deinterleaver, APB4 for
+software, and the test ports. ``rake_finger`` is the partition placed four
+times inside it (``u_finger0`` to ``u_finger3``). This page gives every port
+and register of both levels, and the outcome wherever two requests can meet on
+one address or resource. Numbers that the testbench needs are given here once.
+
+All values are two's complement unless a table says otherwise. A cycle is one
+period of ``clk`` (8.4771 ns). Bit 0 is the least significant bit.
+
+Time base
+=========
+
+The top counts ``clk`` cycles from the first cycle after the synchronized
+``rst_n`` is released. Everything in the block hangs off that one count.
+
+=================  =======================  ======================================
+unit               length                   index
+=================  =======================  ======================================
+chip period        96 cycles                chip ``c`` = cycle / 96
+half window        48 cycles                half ``h`` = (cycle / 48) mod 2
+slot               384 cycles (4 chips)     slot ``s`` = (cycle / 384) mod 64
+symbol period      24,576 cycles            period ``P`` = cycle / 24,576
+=================  =======================  ======================================
+
+Slot ``s`` of every period serves user ``s``, so each of the 64 users is served
+once per symbol period by all four fingers at once.
+
+Top-level ports
+===============
+
+Front-end sample bus (``clk``, west edge)
+-----------------------------------------
+
+==============  ===  =====  ==========================================================
+port            dir  width  meaning
+==============  ===  =====  ==========================================================
+``fe_valid``    in   1      a sample is on ``fe_data`` in this cycle
+``fe_phase``    in   1      0 for the on-time sample of a chip, 1 for the half-chip one
+``fe_data``     in   32     antenna ``a`` in bits ``8a+7:8a``: I in ``8a+3:8a``,
+                            Q in ``8a+7:8a+4``, each 4-bit signed
+``fe_ovf``      out  2      bit 0: sequence error, bit 1: full-scale sample,
+                            each a one-cycle pulse
+==============  ===  =====  ==========================================================
+
+The front end delivers one sample with ``fe_phase`` = 0 in half window 0 of
+every chip period and one with ``fe_phase`` = 1 in half window 1. Its exact
+cycle inside the window is free. The top pairs the two halves of chip ``c``
+into one 64-bit chip word, with the on-time sample in bits 31:0 and the
+half-chip sample in bits 63:32, and hands it to every finger. Errors are
+handled as follows, so the chip count never slips:
+
+================================  ============================  =====================
+case                              outcome                       ``fe_ovf[0]``
+================================  ============================  =====================
+sample whose phase is not the     dropped                       pulses
+current half window (early or
+late)
+second sample in one half window  dropped                       pulses
+half window ends with no sample   that half is padded with 0    pulses
+================================  ============================  =====================
+
+``fe_ovf[1]`` pulses for an accepted sample with any 4-bit component equal to
+-8. Both pulses also set sticky bits in ``STATUS``. While the core is in reset,
+``fe_valid`` is ignored and ``fe_ovf`` is low.
+
+Soft-bit link (``clk``, east edge)
+----------------------------------
+
+=============  ===  =====  =================================================
+port           dir  width  meaning
+=============  ===  =====  =================================================
+``sb_valid``   out  1      a result is on ``sb_data``
+``sb_data``    out  54     bits 8j+7:8j soft bit j (j = 0 to 5, signed),
+                           bits 53:48 the user
+``sb_ready``   in   1      the deinterleaver takes the result in this cycle
+=============  ===  =====  =================================================
+
+A result moves when ``sb_valid`` and ``sb_ready`` are both high. ``sb_valid``
+never falls and ``sb_data`` never changes until the result has moved. Results
+leave in the order of their slots. They wait in a FIFO of four entries. A
+result that finds the FIFO full is dropped, ``STATUS.SB_DROP`` is set and
+``SB_DROPS`` counts it. ``sb_valid`` is low while the core is in reset, and
+the FIFO is emptied by ``rst_n``.
+
+APB4 (``pclk``, south edge)
+---------------------------
+
+==================  ===  =====  =============================================
+port                dir  width  meaning
+==================  ===  =====  =============================================
+``apb_addr``        in   12     byte address, bits 1:0 ignored
+``apb_sel``         in   1
+``apb_enable``      in   1
+``apb_write``       in   1
+``apb_wdata``       in   32
+``apb_strb``        in   4      byte enables for writes to ``STAGE_LO``,
+                                ``STAGE_HI``, ``CTRL`` and ``REF``
+``apb_prot``        in   3      not used by the block
+``apb_rdata``       out  32
+``apb_ready``       out  1
+``apb_slverr``      out  1
+==================  ===  =====  =============================================
+
+``STAGE_LO`` and ``STAGE_HI`` sit in the ``pclk`` domain and complete without
+wait states. Every other register is in the ``clk`` domain and is reached
+through the bridge's request and acknowledge handshake. Such an access holds
+``apb_ready`` low for roughly three ``pclk`` and three ``clk`` cycles.
+
+Clocks, resets and test
+-----------------------
+
+===============  ===  =====  =====================================================
+port             dir  width  meaning
+===============  ===  =====  =====================================================
+``clk``          in   1      core clock, 117.9648 MHz
+``rst_n``        in   1      core reset, active low, asynchronous assert
+``pclk``         in   1      APB clock, 50 MHz, asynchronous to ``clk``
+``presetn``      in   1      APB reset, active low, asynchronous assert
+``test_mode``    in   1      high in every test mode: reset synchronizers
+                             bypassed, SRAMs disabled
+``scan_en``      in   1      shift enable; also forces every clock gate on
+``scan_in``      in   16     chain inputs
+``scan_out``     out  16     chain outputs
+===============  ===  =====  =====================================================
+
+Top chain ``4i + n`` runs from ``scan_in[4i+n]`` through a top flop in the
+band, chain ``n`` of ``u_finger<i>``, a second band flop and a share of the
+top's own flops to ``scan_out[4i+n]``. The chains are stitched after placement,
+so in the RTL ``scan_out`` is tied low.
+
+Top registers
+=============
+
+Registers are 32 bits wide at word-aligned byte addresses. Reads of an address
+not listed return 0 and writes to it are ignored. ``RW1C`` bits clear when 1 is
+written.
+
+==========  ============  ======  =========  =================================================
+address     name          access  domain     fields
+==========  ============  ======  =========  =================================================
+0x000       ``ID``        RO      ``clk``    0x5241_4B45
+0x004       ``CTRL``      RW      ``clk``    [3:0] ``SB_SHIFT`` (reset 8), [7:4] ``ERR_SHIFT``
+                                             (reset 8)
+0x008       ``REF``       RW      ``clk``    [23:0] ``REF``, the reference amplitude R,
+                                             signed (reset 0)
+0x00C       ``STATUS``    RW1C    ``clk``    [0] ``SEQ_ERR``, [1] ``FULL_SCALE``,
+                                             [2] ``SB_DROP``, all sticky
+0x010       ``SB_DROPS``  RO      ``clk``    [15:0] results dropped, saturating at 0xFFFF
+0x014       ``UPDATES``   RO      ``clk``    [15:0] weight updates written by all fingers,
+                                             wrapping
+0x018       ``TIME``      RO      ``clk``    [5:0] current slot, [7:6] current period mod 4,
+                                             [8] three or more periods since ``rst_n``
+0x020       ``STAGE_LO``  RW      ``pclk``   staging data [31:0]
+0x024       ``STAGE_HI``  RW      ``pclk``   staging data [63:32]
+0x028       ``US_CMD``    WO      ``clk``    a finger access; see below
+==========  ============  ======  =========  =================================================
+
+All ``clk``-domain registers return to their reset values on ``rst_n``.
+``STAGE_LO`` and ``STAGE_HI`` are cleared by ``presetn``.
+
+Finger access through ``US_CMD``
+--------------------------------
+
+Writing ``US_CMD`` performs one access to finger state with the staging data.
+
+=========  ===========  ==============================================================
+bits       field        meaning
+=========  ===========  ==============================================================
+[8:0]      ``ADDR``     finger address (see the finger map below)
+[13:12]    ``FINGER``   the finger for a read, or for a write without ``BCAST``
+[14]       ``BCAST``    write to all four fingers
+[19:16]    ``FIELDS``   field mask of a user-state write: bit 0 weights, bit 1 delay,
+                        bit 2 code states, bit 3 long-code mask
+[31]       ``READ``     read instead of write
+=========  ===========  ==============================================================
+
+A write sends ``{STAGE_HI, STAGE_LO}`` and completes once the finger (or all
+four) has accepted it into its posted-write FIFO. It is performed later, in
+the order accepted. A read completes when the finger returns the word, which
+is then in ``STAGE_LO`` and ``STAGE_HI``. Since a finger performs its accesses
+in order, a read returns every earlier write to the same finger.
+
+``US_CMD`` reads as 0.
+
+Finger map
+----------
+
+The finger holds four 64-bit words of user state for each user, at
+``ADDR`` = 4u + w, and three registers.
+
+===========  ==========  ================================================================
+``ADDR``     name        content
+===========  ==========  ================================================================
+4u + 0       word 0      [11:0] w0 re, [23:12] w0 im, [35:24] w1 re, [47:36] w1 im,
+                         [58:48] delay d in half-chips (0 to 1,024), [63:59] reserved
+4u + 1       word 1      [11:0] w2 re, [23:12] w2 im, [35:24] w3 re, [47:36] w3 im,
+                         [62:48] short PN I state, [63] reserved
+4u + 2       word 2      [41:0] long-code state, [56:42] short PN Q state,
+                         [63:57] reserved
+4u + 3       word 3      [41:0] long-code mask, [63:42] reserved
+0x100        ``ENABLE``  bit u enables user u (reset 0)
+0x101        ``ADAPT``   bit u lets the weight update write user u (reset 0)
+0x102        ``MU``      [4:0] the step size exponent m (reset 16)
+===========  ==========  ================================================================
+
+A user-state write changes only the bits of the fields named in ``FIELDS``:
+
+======  ================  ================  ================  ================
+word    weights (bit 0)   delay (bit 1)     code (bit 2)      mask (bit 3)
+======  ================  ================  ================  ================
+0       [47:0]            [63:48]           none              none
+1       [47:0]            none              [63:48]           none
+2       none              none              [63:0]            none
+3       none              none              none              [63:0]
+======  ================  ================  ================  ================
+
+Reserved bits belong to the field beside them and read back as written.
+Weights are complex 12-bit values with 512 meaning one. ``ENABLE``,
+``ADAPT`` and ``MU`` are written whole and ignore ``FIELDS``. ``ENABLE``,
+``ADAPT`` and ``MU`` are cleared or reset by ``rst_n``. The user-state SRAM is
+not, so its contents survive a core reset.
+
+Where requests meet
+-------------------
+
+==================================================  ==========================================================
+case                                                outcome
+==================================================  ==========================================================
+a write to user u's weights, delay, ``ENABLE`` or   every Walsh-buffer region tagged with u loses its tag, so
+``ADAPT`` bit after u's slot began                  a weight update computed from older state is never written
+a weight write and the weight update for the        the update writes only if the region's tag is still set
+same user                                           in the cycle of its SRAM write; otherwise software wins
+a code-state write to u during u's slot             the slot's code-state write-back is cancelled, so the
+                                                    written states stand
+u disabled during its slot                          the code-state write-back is cancelled
+a write to u between the prefetch of u's state and  the write also lands in the prefetched copy, so the slot
+the start of u's slot                               uses it
+a read of a word that the slot's write-back or the  the read returns the whole word as it stands in the cycle
+weight update is writing                            of the read, old or new; both orders can occur
+two writes to one finger                            performed in the order accepted
+a sample write and a despread read on one bank      the read goes first; the write waits at most one cycle,
+                                                    which the read schedule leaves free
+a decision for a region already being rewritten     the new slot retags the region at its start, so the
+                                                    decision finds no matching tag and is skipped
+a result with the soft-bit FIFO full                dropped and counted; no decision is lost for the weight
+                                                    update, which follows ``dec_`` only
+==================================================  ==========================================================
+
+Software disables a user before rewriting its code states and delay, and
+enables it again afterwards. Weights may be written at any time.
+
+Resets
+------
+
+==========================  ===============================================================
+reset                       outcome
+==========================  ===============================================================
+``rst_n`` alone             The core restarts its time base at cycle 0 and forgets every
+                            written chip, so no slot is valid until the window refills.
+                            ``ENABLE``, ``ADAPT``, ``MU``, ``CTRL``, ``REF``, ``STATUS``,
+                            the counters, the soft-bit FIFO and the region tags are cleared.
+                            User state in SRAM survives. While the synchronized core reset
+                            is asserted, every APB access to a ``clk``-domain register or
+                            ``US_CMD`` completes with ``apb_slverr`` = 1 and changes
+                            nothing; ``STAGE_LO`` and ``STAGE_HI`` still work. The core
+                            does not perform a request that was issued before or during its
+                            reset.
+``presetn`` alone           The bridge returns to idle and ``STAGE_LO`` and ``STAGE_HI``
+                            clear. The core keeps demodulating. A request already passed to
+                            the core is performed whole, with its original address and data.
+                            The bridge holds ``apb_ready`` low on the next ``clk``-domain
+                            access until the acknowledge of that request has come back,
+                            so a new access never completes on a stale acknowledge.
+==========================  ===============================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Partition ports
+===============
+
+Every partition port except ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` and
+the scan chains is registered inside the partition. Buses along the band are
+registered once beside each partition, so finger i sees every broadcast one
+cycle after finger i-1. All four fingers therefore run the same schedule,
+staggered by one cycle each, and the top's combine chain adds them without
+further alignment.
+
+=================  ===  =====  ===============================================================
+port               dir  width  meaning
+=================  ===  =====  ===============================================================
+``clk``            in   1
+``rst_n``          in   1      the top's synchronized core reset
+``test_mode``      in   1
+``scan_en``        in   1
+``scan_in``        in   4
+``scan_out``       out  4      tied low in the RTL
+``smp_valid``      in   1      a sample beat
+``smp_half``       in   1      0 for the on-time half, 1 for the half-chip half
+``smp_bank``       in   1      chip ``c`` mod 2
+``smp_addr``       in   9      (``c`` mod 1,024) / 2
+``smp_data``       in   32     the sample, padded with 0 where missing
+``seq_start``      in   1      first cycle of a slot, as seen by this finger
+``seq_user``       in   6      the user of the slot that starts
+``seq_period``     in   2      the slot's period P mod 4
+``seq_fill``       in   2      min(P, 3), periods since ``rst_n``
+``cfg_valid``      in   1      a finger access
+``cfg_write``      in   1
+``cfg_addr``       in   9      finger address
+``cfg_field``      in   4      field mask of a user-state write
+``cfg_wdata``      in   64
+``cfg_ready``      out  1      the posted-write FIFO can take two more accesses
+``cfg_rvalid``     out  1      read data is on ``cfg_rdata`` for one cycle
+``cfg_rdata``      out  64
+``bf_valid``       out  1      one beat per Walsh chip, 64 per slot
+``bf_re``          out  16     beamformed Walsh chip b(m), real
+``bf_im``          out  16     imaginary
+``bf_window``      out  1      every chip the slot read was written since ``rst_n``
+``bf_enable``      out  1      the user was enabled in this finger at the slot's start
+``dec_valid``      in   1      a decision beat
+``dec_user``       in   6
+``dec_index``      in   6      the decided Walsh index k
+``dec_err_re``     in   12     the scaled error e
+``dec_err_im``     in   12
+``sts_update``     out  1      one-cycle pulse when a weight update is written
+=================  ===  =====  ===============================================================
+
+The top sends a half-0 beat before each half-1 beat of the same chip, at the end
+of each half window. The finger writes the 64-bit chip word to ``bank_even``
+(``smp_bank`` = 0) or ``bank_odd`` at ``smp_addr`` when the half-1 beat
+arrives. The 64 ``bf_`` beats of a slot come at a fixed offset from
+``seq_start``, four cycles apart, with ``bf_window`` and ``bf_enable``
+constant through the slot. A disabled user sends zero data.
+
+``cfg_ready`` accounts for the two register stages on the way in, so the top
+may send while it is high and never overfills the FIFO.
