@@ -1,0 +1,1903 @@
+// Self-checking top-level testbench of rake_top, one run per +test=NAME.
+`timescale 1ns / 1ps
+
+module rake_tb;
+
+  // Register map
+  localparam logic [11:0] ID_ADDR       = 12'h000;
+  localparam logic [11:0] CTRL_ADDR     = 12'h004;
+  localparam logic [11:0] REF_ADDR      = 12'h008;
+  localparam logic [11:0] STATUS_ADDR   = 12'h00C;
+  localparam logic [11:0] SB_DROPS_ADDR = 12'h010;
+  localparam logic [11:0] UPDATES_ADDR  = 12'h014;
+  localparam logic [11:0] TIME_ADDR     = 12'h018;
+  localparam logic [11:0] STAGE_LO_ADDR = 12'h020;
+  localparam logic [11:0] STAGE_HI_ADDR = 12'h024;
+  localparam logic [11:0] US_CMD_ADDR   = 12'h028;
+
+  localparam logic [31:0] ID_VALUE    = 32'h5241_4B45;
+  localparam logic [31:0] CTRL_RESET  = 32'h0000_0088;
+  localparam int          MU_RESET    = 16;
+  localparam int          ENABLE_ADDR = 'h100;
+  localparam int          ADAPT_ADDR  = 'h101;
+  localparam int          MU_ADDR     = 'h102;
+
+  // Time base
+  localparam int HALF_CYCLES   = 48;
+  localparam int CHIP_CYCLES   = 96;
+  localparam int SLOT_CYCLES   = 384;
+  localparam int PERIOD_CYCLES = 24576;
+  localparam int VIRUS_CYCLES  = 49152;
+
+  // A result leaves at the latest when its Walsh-buffer region is reused,
+  // four slots after its own slot starts.
+  localparam int RESULT_LATENCY_MAX = 4 * SLOT_CYCLES;
+
+  // Code generators
+  localparam logic [41:0] LONG_TAPS = 42'h3DC83D9C540;
+  localparam logic [14:0] PN_I_TAPS = 15'h42E2;
+  localparam logic [14:0] PN_Q_TAPS = 15'h4F1C;
+
+  // List sizes
+  localparam int SAMPLE_MAX = 32768;
+  localparam int LIST_MAX   = 8192;
+  localparam int META_LINES = 7;
+
+  localparam int APB_TIMEOUT = 4000;
+  localparam int MESSAGE_LIMIT = 40;
+
+  // Ports
+  logic        clk;
+  logic        rst_n;
+  logic        pclk;
+  logic        presetn;
+  logic        fe_valid;
+  logic        fe_phase;
+  logic [31:0] fe_data;
+  logic [1:0]  fe_ovf;
+  logic        sb_valid;
+  logic [53:0] sb_data;
+  logic        sb_ready;
+  logic [11:0] apb_addr;
+  logic        apb_sel;
+  logic        apb_enable;
+  logic        apb_write;
+  logic [31:0] apb_wdata;
+  logic [3:0]  apb_strb;
+  logic [2:0]  apb_prot;
+  logic [31:0] apb_rdata;
+  logic        apb_ready;
+  logic        apb_slverr;
+  logic        test_mode;
+  logic        scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  rake_top dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .pclk       (pclk),
+    .presetn    (presetn),
+    .fe_valid   (fe_valid),
+    .fe_phase   (fe_phase),
+    .fe_data    (fe_data),
+    .fe_ovf     (fe_ovf),
+    .sb_valid   (sb_valid),
+    .sb_data    (sb_data),
+    .sb_ready   (sb_ready),
+    .apb_addr   (apb_addr),
+    .apb_sel    (apb_sel),
+    .apb_enable (apb_enable),
+    .apb_write  (apb_write),
+    .apb_wdata  (apb_wdata),
+    .apb_strb   (apb_strb),
+    .apb_prot   (apb_prot),
+    .apb_rdata  (apb_rdata),
+    .apb_ready  (apb_ready),
+    .apb_slverr (apb_slverr),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // Run state
+  string test_name = "";
+  real   period_ns = 8.4771;
+  int    errors = 0;
+  int    watchdog_cycles = 200000;
+  bit    finished = 0;
+
+  // Time base as the bench sees it: tcyc is the time-base cycle now
+  // running, counted from the second clk edge after rst_n rises.
+  int released = 0;
+  int tcyc = -2;
+  int total_cycles = 0;
+  int reset_low_cycles = 0;
+  bit reset_acted = 0;
+
+  // Case files
+  string case_name = "";
+  logic [63:0] sample_list [SAMPLE_MAX];
+  logic [43:0] reg_list [LIST_MAX];
+  logic [95:0] prog_list [LIST_MAX];
+  logic [95:0] enable_list [LIST_MAX];
+  logic [63:0] expect_list [LIST_MAX];
+  logic [95:0] readback_list [LIST_MAX];
+  logic [31:0] meta [16];
+  int sample_count = 0;
+  int reg_count = 0;
+  int prog_count = 0;
+  int enable_count = 0;
+  int expect_count = 0;
+  int readback_count = 0;
+  int run_length = 0;
+  int enable_period = 1;
+
+  // Shadows of what software wrote
+  logic [63:0] shadow [4][512];
+  logic [31:0] ctrl_shadow = CTRL_RESET;
+  logic [31:0] ref_shadow = 32'h0;
+
+  // Sample driver
+  bit samples_on = 0;
+  int sample_index = 0;
+  int full_scale_first = -1;
+
+  // Soft-bit link
+  int          ready_mode = 0;
+  int          ready_percent = 100;
+  logic [53:0] got_data [$];
+  int          got_cycle [$];
+  bit          previous_valid = 0;
+  bit          previous_ready = 0;
+  logic [53:0] previous_data = '0;
+  bit          quiet = 0;
+  int          quiet_until = 0;
+
+  // fe_ovf pulses
+  bit ovf_counting = 0;
+  int ovf_count [2] = '{0, 0};
+
+  // APB
+  realtime apb_edge_time = -1.0;
+  int      apb_waits = 0;
+  int      clk_transfers = 0;
+  int      command_latency = 24;
+
+  // Programming record
+  int program_first = -1;
+  int program_last = -1;
+
+  // Expected results for this run
+  logic [53:0] want_data [$];
+  bit          want_full [$];
+  int          want_index [$];
+
+  // -------------------------------------------------------------------
+  // Reporting
+
+  task automatic error(input string message);
+    errors++;
+    if (errors <= MESSAGE_LIMIT)
+      $display("ERROR cycle %0d: %s", tcyc, message);
+    else if (errors == MESSAGE_LIMIT + 1)
+      $display("ERROR further errors not shown");
+  endtask
+
+  task automatic note(input string message);
+    $display("%s: %s", test_name, message);
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in test=%s", errors, test_name);
+    finished = 1;
+    $finish(0);
+  endtask
+
+  // -------------------------------------------------------------------
+  // Clocks
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.4771;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // pclk starts off the clk grid so the two domains drift past each other
+  initial begin
+    pclk = 1'b0;
+    #3.7;
+    forever #10.0 pclk = ~pclk;
+  end
+
+  // -------------------------------------------------------------------
+  // Time base, sample driver, soft-bit monitor and fe_ovf counters
+
+  function automatic int sample_cycle(input int index);
+    return int'(sample_list[index][63:40]);
+  endfunction
+
+  always @(posedge clk) begin
+    total_cycles = total_cycles + 1;
+
+    if (!rst_n) begin
+      released = 0;
+      reset_low_cycles = reset_low_cycles + 1;
+      if (reset_low_cycles >= 3)
+        reset_acted = 1;
+    end else begin
+      released = released + 1;
+      reset_low_cycles = 0;
+    end
+    tcyc = released - 2;
+
+    // samples
+    fe_valid <= 1'b0;
+    if (!rst_n) begin
+      sample_index = 0;
+      full_scale_first = -1;
+    end else if (samples_on) begin
+      while (sample_index < sample_count && sample_cycle(sample_index) < tcyc)
+        sample_index++;
+      if (sample_index < sample_count && sample_cycle(sample_index) == tcyc) begin
+        fe_valid <= 1'b1;
+        fe_phase <= sample_list[sample_index][32];
+        fe_data  <= sample_list[sample_index][31:0];
+        if (full_scale_first < 0 && has_full_scale(sample_list[sample_index][31:0]))
+          full_scale_first = tcyc;
+        sample_index++;
+      end
+    end
+
+    // outputs held in reset
+    if (!rst_n && reset_low_cycles >= 3) begin
+      if (sb_valid !== 1'b0)
+        error("sb_valid is not low while rst_n is low");
+      if (fe_ovf !== 2'b00)
+        error($sformatf("fe_ovf is %b while rst_n is low", fe_ovf));
+    end
+
+    // soft-bit transfers
+    if (rst_n && reset_acted) begin
+      if (sb_valid === 1'bx)
+        error("sb_valid is unknown");
+      if (sb_valid === 1'b1 && quiet && tcyc < quiet_until)
+        error($sformatf("sb_valid high in cycle %0d, before any user can be valid", tcyc));
+      if (previous_valid && !previous_ready) begin
+        if (sb_valid !== 1'b1)
+          error("sb_valid fell before its result moved");
+        else if (sb_data !== previous_data)
+          error($sformatf("sb_data changed from %h to %h before it moved", previous_data, sb_data));
+      end
+      if (sb_valid === 1'b1 && sb_ready) begin
+        got_data.push_back(sb_data);
+        got_cycle.push_back(tcyc);
+      end
+    end
+    previous_valid = rst_n && reset_acted && (sb_valid === 1'b1);
+    previous_ready = sb_ready;
+    previous_data  = sb_data;
+
+    if (ready_mode == 0)
+      sb_ready <= 1'b1;
+    else if (ready_mode == 1)
+      sb_ready <= ($urandom_range(99) < ready_percent);
+    else
+      sb_ready <= 1'b0;
+
+    // fe_ovf pulses
+    if (rst_n && reset_acted && ovf_counting) begin
+      if (fe_ovf[0] === 1'b1)
+        ovf_count[0]++;
+      if (fe_ovf[1] === 1'b1)
+        ovf_count[1]++;
+    end
+
+    if (total_cycles > watchdog_cycles && !finished) begin
+      error($sformatf("watchdog: run still going after %0d clk cycles", total_cycles));
+      finish_run();
+    end
+  end
+
+  function automatic bit has_full_scale(input logic [31:0] data);
+    for (int nibble = 0; nibble < 8; nibble++)
+      if (data[4*nibble +: 4] == 4'h8)
+        return 1;
+    return 0;
+  endfunction
+
+  // -------------------------------------------------------------------
+  // APB master
+
+  function automatic bit clk_domain(input logic [11:0] address);
+    return !(address[11:2] == STAGE_LO_ADDR[11:2] || address[11:2] == STAGE_HI_ADDR[11:2]);
+  endfunction
+
+  // Starts a transfer in the pclk cycle after the last one ended, so calls
+  // in a row run back to back with no idle cycle between them.
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            input logic [3:0] strb, output logic [31:0] rdata, output logic slverr);
+    int waits;
+    if ($realtime != apb_edge_time)
+      @(posedge pclk);
+    apb_sel    <= 1'b1;
+    apb_enable <= 1'b0;
+    apb_write  <= write;
+    apb_addr   <= address;
+    apb_wdata  <= write ? wdata : 32'($urandom);
+    apb_strb   <= write ? strb : 4'h0;
+    apb_prot   <= 3'($urandom);
+    @(posedge pclk);
+    apb_enable <= 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (apb_ready === 1'b1)
+        break;
+      waits++;
+      if (waits >= APB_TIMEOUT) begin
+        error($sformatf("APB %s of %03h never completed", write ? "write" : "read", address));
+        break;
+      end
+    end
+    rdata = apb_rdata;
+    slverr = (apb_slverr === 1'b1);
+    if (apb_slverr === 1'bx)
+      error($sformatf("apb_slverr unknown on access to %03h", address));
+    apb_waits = waits;
+    apb_sel <= 1'b0;
+    apb_enable <= 1'b0;
+    apb_edge_time = $realtime;
+    if (!slverr && clk_domain(address))
+      clk_transfers++;
+  endtask
+
+  task automatic write_reg(input logic [11:0] address, input logic [31:0] data,
+                           input logic [3:0] strb = 4'hF);
+    logic [31:0] rdata;
+    logic slverr;
+    apb_access(1'b1, address, data, strb, rdata, slverr);
+    if (slverr)
+      error($sformatf("write of %08h to %03h ended with apb_slverr", data, address));
+  endtask
+
+  task automatic read_reg(input logic [11:0] address, output logic [31:0] data);
+    logic slverr;
+    apb_access(1'b0, address, 32'h0, 4'h0, data, slverr);
+    if (slverr)
+      error($sformatf("read of %03h ended with apb_slverr", address));
+  endtask
+
+  task automatic expect_reg(input logic [11:0] address, input logic [31:0] expected,
+                            input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    read_reg(address, data);
+    if ((data & mask) !== (expected & mask))
+      error($sformatf("%s: read %08h from %03h, expected %08h under mask %08h",
+                      what, data, address, expected, mask));
+  endtask
+
+  // -------------------------------------------------------------------
+  // Finger access through the staging register and US_CMD
+
+  function automatic logic [31:0] command(input int finger, input int address, input bit broadcast,
+                                          input logic [3:0] fields, input bit read);
+    return {read, 11'h0, fields, 1'b0, broadcast, 2'(finger), 3'h0, 9'(address)};
+  endfunction
+
+  function automatic logic [63:0] field_mask(input int address, input logic [3:0] fields);
+    logic [63:0] mask;
+    if (address >= 256)
+      return '1;
+    mask = '0;
+    case (address % 4)
+      0: begin
+        if (fields[0]) mask[47:0] = '1;
+        if (fields[1]) mask[63:48] = '1;
+      end
+      1: begin
+        if (fields[0]) mask[47:0] = '1;
+        if (fields[2]) mask[63:48] = '1;
+      end
+      2: if (fields[2]) mask = '1;
+      default: if (fields[3]) mask = '1;
+    endcase
+    return mask;
+  endfunction
+
+  function automatic void shadow_write(input logic [31:0] cmd, input logic [63:0] data);
+    logic [63:0] mask;
+    int address;
+    address = int'(cmd[8:0]);
+    mask = field_mask(address, cmd[19:16]);
+    for (int finger = 0; finger < 4; finger++)
+      if (cmd[14] || finger == int'(cmd[13:12]))
+        shadow[finger][address] = (shadow[finger][address] & ~mask) | (data & mask);
+  endfunction
+
+  // Sends one US_CMD write with its staging data; the shadow follows.
+  task automatic raw_command(input logic [31:0] cmd, input logic [63:0] data,
+                             output int issued, output int completed);
+    write_reg(STAGE_LO_ADDR, data[31:0]);
+    write_reg(STAGE_HI_ADDR, data[63:32]);
+    issued = tcyc;
+    write_reg(US_CMD_ADDR, cmd);
+    completed = tcyc;
+    if (!cmd[31])
+      shadow_write(cmd, data);
+  endtask
+
+  task automatic finger_write(input int finger, input bit broadcast, input int address,
+                              input logic [3:0] fields, input logic [63:0] data);
+    int issued;
+    int completed;
+    raw_command(command(finger, address, broadcast, fields, 1'b0), data, issued, completed);
+  endtask
+
+  task automatic finger_read(input int finger, input int address, output logic [63:0] data);
+    logic [31:0] low;
+    logic [31:0] high;
+    write_reg(US_CMD_ADDR, command(finger, address, 1'b0, 4'h0, 1'b1));
+    read_reg(STAGE_LO_ADDR, low);
+    read_reg(STAGE_HI_ADDR, high);
+    data = {high, low};
+  endtask
+
+  task automatic expect_finger(input int finger, input int address, input logic [63:0] expected,
+                               input logic [63:0] mask, input string what);
+    logic [63:0] data;
+    finger_read(finger, address, data);
+    if ((data & mask) !== (expected & mask))
+      error($sformatf("%s: finger %0d address %03h read %016h, expected %016h under mask %016h",
+                      what, finger, address, data, expected, mask));
+  endtask
+
+  function automatic logic [63:0] random64();
+    return {32'($urandom), 32'($urandom)};
+  endfunction
+
+  // -------------------------------------------------------------------
+  // Code generators, as the plan gives them
+
+  function automatic logic [41:0] step_long(input logic [41:0] state, input int steps);
+    for (int step = 0; step < steps; step++)
+      state = {state[40:0], ^(state & LONG_TAPS)};
+    return state;
+  endfunction
+
+  function automatic logic [14:0] step_pn(input logic [14:0] state, input logic [14:0] taps,
+                                          input int steps);
+    for (int step = 0; step < steps; step++)
+      state = {state[13:0], ^(state & taps)};
+    return state;
+  endfunction
+
+  // Word 2 after one slot: long code in 41:0, PN Q in 56:42
+  function automatic logic [56:0] stepped_word2(input logic [63:0] word);
+    return {step_pn(word[56:42], PN_Q_TAPS, 256), step_long(word[41:0], 256)};
+  endfunction
+
+  function automatic logic [14:0] stepped_pn_i(input logic [63:0] word);
+    return step_pn(word[62:48], PN_I_TAPS, 256);
+  endfunction
+
+  // -------------------------------------------------------------------
+  // Time base helpers
+
+  task automatic wait_cycle(input int cycle);
+    while (tcyc < cycle)
+      @(posedge clk);
+  endtask
+
+  task automatic read_time(output int slot, output int period, output bit full);
+    logic [31:0] data;
+    read_reg(TIME_ADDR, data);
+    slot = int'(data[5:0]);
+    period = int'(data[7:6]);
+    full = data[8];
+  endtask
+
+  // Returns early in the given slot, found by polling TIME.
+  task automatic wait_slot(input int period, input int slot);
+    int start;
+    int now_slot;
+    int now_period;
+    bit full;
+    start = period * PERIOD_CYCLES + slot * SLOT_CYCLES;
+    if (tcyc > start + SLOT_CYCLES / 4) begin
+      error($sformatf("too late for slot %0d of period %0d", slot, period));
+      return;
+    end
+    wait_cycle(start - 48);
+    forever begin
+      read_time(now_slot, now_period, full);
+      if (now_slot == slot && now_period == period % 4)
+        break;
+      if (tcyc > start + SLOT_CYCLES / 2) begin
+        error($sformatf("TIME never showed slot %0d of period %0d (last %0d, %0d)",
+                        slot, period, now_slot, now_period));
+        break;
+      end
+    end
+  endtask
+
+  function automatic int slot_start(input int period, input int slot);
+    return period * PERIOD_CYCLES + slot * SLOT_CYCLES;
+  endfunction
+
+  // -------------------------------------------------------------------
+  // Resets
+
+  task automatic initial_reset();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    fe_valid = 1'b0;
+    fe_phase = 1'b0;
+    fe_data = 32'h0;
+    sb_ready = 1'b0;
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
+    apb_addr = 12'h0;
+    apb_wdata = 32'h0;
+    apb_strb = 4'h0;
+    apb_prot = 3'h0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 16'h0;
+    for (int finger = 0; finger < 4; finger++)
+      for (int address = 0; address < 512; address++)
+        shadow[finger][address] = 'x;
+    for (int finger = 0; finger < 4; finger++) begin
+      shadow[finger][ENABLE_ADDR] = '0;
+      shadow[finger][ADAPT_ADDR] = '0;
+      shadow[finger][MU_ADDR] = 64'(MU_RESET);
+    end
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(posedge pclk);
+    presetn <= 1'b1;
+    apb_edge_time = $realtime;
+    clk_transfers = 0;
+    wait_core_served();
+  endtask
+
+  // Registers that rst_n returns to their reset values
+  function automatic void reset_shadow();
+    ctrl_shadow = CTRL_RESET;
+    ref_shadow = 32'h0;
+    for (int finger = 0; finger < 4; finger++) begin
+      shadow[finger][ENABLE_ADDR] = '0;
+      shadow[finger][ADAPT_ADDR] = '0;
+      shadow[finger][MU_ADDR] = 64'(MU_RESET);
+    end
+  endfunction
+
+  task automatic assert_core_reset();
+    @(negedge clk);
+    rst_n = 1'b0;
+    reset_shadow();
+  endtask
+
+  task automatic release_core_reset(input int cycles);
+    repeat (cycles) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Asserts rst_n alone and releases it while APB reads of `address` run
+  // back to back, so one of them lands in the first pclk cycle after the
+  // synchronized reset ends. Reads are refused before that and must return
+  // `expected` after it.
+  task automatic core_reset_across_reads(input int cycles, input logic [11:0] address,
+                                         input logic [31:0] expected, input logic [31:0] mask,
+                                         input string what);
+    logic [31:0] data;
+    logic slverr;
+    int good;
+    int refused;
+    assert_core_reset();
+    fork
+      release_core_reset(cycles);
+    join_none
+    good = 0;
+    refused = 0;
+    while (good < 3) begin
+      apb_access(1'b0, address, 32'h0, 4'h0, data, slverr);
+      if (slverr) begin
+        refused++;
+        if (good > 0)
+          error($sformatf("%s: apb_slverr after an access had been served", what));
+        if (refused > cycles + 200) begin
+          error($sformatf("%s: accesses still refused long after rst_n rose", what));
+          break;
+        end
+      end else begin
+        if (rst_n !== 1'b1)
+          error($sformatf("%s: access served while rst_n was low", what));
+        good++;
+        if ((data & mask) !== (expected & mask))
+          error($sformatf("%s: read %08h, expected %08h", what, data, expected));
+      end
+    end
+    if (refused == 0)
+      error($sformatf("%s: no access refused during the core reset", what));
+  endtask
+
+  // Waits until clk-domain accesses are served again after a reset.
+  task automatic wait_core_served();
+    logic [31:0] data;
+    logic slverr;
+    int refused;
+    refused = 0;
+    forever begin
+      apb_access(1'b0, ID_ADDR, 32'h0, 4'h0, data, slverr);
+      if (!slverr)
+        break;
+      refused++;
+      if (refused > 200) begin
+        error("clk-domain accesses still refused long after rst_n rose");
+        break;
+      end
+    end
+  endtask
+
+  // -------------------------------------------------------------------
+  // Case files
+
+  function automatic bit file_exists(input string path);
+    int descriptor;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0)
+      return 0;
+    $fclose(descriptor);
+    return 1;
+  endfunction
+
+  function automatic string case_path(input string kind);
+    return {"tests/cases/", case_name, ".", kind, ".hex"};
+  endfunction
+
+  task automatic require_file(input string kind);
+    if (!file_exists(case_path(kind))) begin
+      error($sformatf("%s is missing", case_path(kind)));
+      finish_run();
+    end
+  endtask
+
+  task automatic load_case(input string name);
+    case_name = name;
+    require_file("samples");
+    require_file("regs");
+    require_file("prog");
+    require_file("enable");
+    require_file("expect");
+    require_file("meta");
+
+    for (int index = 0; index < SAMPLE_MAX; index++)
+      sample_list[index] = '0;
+    for (int index = 0; index < LIST_MAX; index++) begin
+      reg_list[index] = '0;
+      prog_list[index] = '0;
+      enable_list[index] = '0;
+      expect_list[index] = '0;
+      readback_list[index] = '0;
+    end
+    for (int index = 0; index < 16; index++)
+      meta[index] = '0;
+
+    $readmemh(case_path("meta"), meta);
+    $readmemh(case_path("samples"), sample_list);
+    $readmemh(case_path("regs"), reg_list);
+    $readmemh(case_path("prog"), prog_list);
+    $readmemh(case_path("enable"), enable_list);
+    $readmemh(case_path("expect"), expect_list);
+
+    if (meta[META_LINES] !== 32'hFFFF_FFFF)
+      error($sformatf("%s: line %0d is not the end marker", case_path("meta"), META_LINES));
+    expect_count = int'(meta[0]);
+    run_length = int'(meta[1]);
+    enable_period = int'(meta[4]);
+    prog_count = int'(meta[5]);
+    readback_count = int'(meta[6]);
+
+    sample_count = 0;
+    while (sample_count < SAMPLE_MAX && sample_list[sample_count] !== '1)
+      sample_count++;
+    reg_count = 0;
+    while (reg_count < LIST_MAX && reg_list[reg_count] !== '1)
+      reg_count++;
+    enable_count = 0;
+    while (enable_count < LIST_MAX && enable_list[enable_count] !== '1)
+      enable_count++;
+    if (sample_count >= SAMPLE_MAX || reg_count >= LIST_MAX || enable_count >= LIST_MAX)
+      error($sformatf("%s: a list has no end marker", case_name));
+    if (prog_count >= LIST_MAX || prog_list[prog_count] !== '1)
+      error($sformatf("%s: prog has no end marker at line %0d", case_name, prog_count));
+    if (expect_count >= LIST_MAX || expect_list[expect_count][53:0] !== '1)
+      error($sformatf("%s: expect has no end marker at line %0d", case_name, expect_count));
+    if (enable_period < 1)
+      error($sformatf("%s: enable period %0d", case_name, enable_period));
+
+    if (readback_count > 0) begin
+      require_file("readback");
+      $readmemh(case_path("readback"), readback_list);
+      if (readback_count >= LIST_MAX || readback_list[readback_count] !== '1)
+        error($sformatf("%s: readback has no end marker at line %0d", case_name, readback_count));
+    end
+
+    note($sformatf("case %s: %0d samples, %0d register writes, %0d user-state writes, %0d enable writes, %0d results, %0d readbacks, %0d cycles, enable in period %0d",
+                   case_name, sample_count, reg_count, prog_count, enable_count, expect_count,
+                   readback_count, run_length, enable_period));
+    if (errors != 0)
+      finish_run();
+  endtask
+
+  // -------------------------------------------------------------------
+  // Programming from the case files
+
+  task automatic program_case();
+    int issued;
+    int completed;
+    int latency_sum;
+    logic [11:0] address;
+
+    for (int line = 0; line < reg_count; line++) begin
+      address = reg_list[line][43:32];
+      write_reg(address, reg_list[line][31:0]);
+      if (address == CTRL_ADDR)
+        ctrl_shadow = {24'h0, reg_list[line][7:0]};
+      if (address == REF_ADDR)
+        ref_shadow = {8'h0, reg_list[line][23:0]};
+    end
+
+    program_first = -1;
+    latency_sum = 0;
+    for (int line = 0; line < prog_count; line++) begin
+      raw_command(prog_list[line][95:64], prog_list[line][63:0], issued, completed);
+      if (program_first < 0)
+        program_first = issued;
+      program_last = completed;
+      latency_sum += completed - issued;
+    end
+    if (prog_count > 0)
+      command_latency = (latency_sum + prog_count - 1) / prog_count;
+    note($sformatf("user-state programming from cycle %0d to %0d: %0d cycles, %0d per command",
+                   program_first, program_last, program_last - program_first, command_latency));
+  endtask
+
+  // The enable writes go in slot 63 of the period before the first
+  // enabled period.
+  task automatic enable_case();
+    int issued;
+    int completed;
+    int slot;
+    int period;
+    bit full;
+    if (tcyc >= slot_start(enable_period - 1, 63)) begin
+      error($sformatf("programming ran past slot 63 of period %0d", enable_period - 1));
+      return;
+    end
+    wait_slot(enable_period - 1, 63);
+    for (int line = 0; line < enable_count; line++)
+      raw_command(enable_list[line][95:64], enable_list[line][63:0], issued, completed);
+  endtask
+
+  task automatic check_still_slot63();
+    int slot;
+    int period;
+    bit full;
+    read_time(slot, period, full);
+    if (slot != 63 || period != (enable_period - 1) % 4)
+      error($sformatf("enable writes ended in slot %0d of period %0d mod 4, not slot 63 of period %0d",
+                      slot, period, enable_period - 1));
+  endtask
+
+  task automatic start_case(input string name);
+    load_case(name);
+    watchdog_cycles = run_length + 40000;
+    initial_reset();
+    samples_on = 1;
+    ovf_counting = 1;
+    program_case();
+    enable_case();
+  endtask
+
+  // -------------------------------------------------------------------
+  // Result checks
+
+  // Period of each expected result, counted from the enable period and
+  // stepped whenever the user number does not rise.
+  function automatic int required_by(input int stop);
+    int period;
+    int previous;
+    int user;
+    int count;
+    period = enable_period;
+    previous = -1;
+    count = 0;
+    for (int index = 0; index < expect_count; index++) begin
+      user = int'(expect_list[index][53:48]);
+      if (user <= previous)
+        period++;
+      previous = user;
+      if (slot_start(period, user) + RESULT_LATENCY_MAX <= stop)
+        count = index + 1;
+    end
+    return count;
+  endfunction
+
+  // absent: users whose results must not appear; user_only: users whose
+  // results are checked by user number alone; dropped: expected results
+  // that the soft-bit FIFO loses.
+  task automatic build_wanted(input logic [63:0] absent, input logic [63:0] user_only,
+                              input int drop_first, input int drop_count);
+    int user;
+    want_data.delete();
+    want_full.delete();
+    want_index.delete();
+    for (int index = 0; index < expect_count; index++) begin
+      user = int'(expect_list[index][53:48]);
+      if (absent[user])
+        continue;
+      if (index >= drop_first && index < drop_first + drop_count)
+        continue;
+      want_data.push_back(expect_list[index][53:0]);
+      want_full.push_back(!user_only[user]);
+      want_index.push_back(index);
+    end
+  endtask
+
+  // Wanted results among the first `expected` results of the case
+  function automatic int wanted_among(input int expected);
+    int count;
+    count = 0;
+    foreach (want_index[index])
+      if (want_index[index] < expected)
+        count++;
+    return count;
+  endfunction
+
+  function automatic string soft_bits(input logic [53:0] data);
+    return $sformatf("user %0d soft %0d %0d %0d %0d %0d %0d", data[53:48],
+                     $signed(data[7:0]), $signed(data[15:8]), $signed(data[23:16]),
+                     $signed(data[31:24]), $signed(data[39:32]), $signed(data[47:40]));
+  endfunction
+
+  // Compares received results first .. first+count-1 with the wanted list
+  // from its start; at least `required` of them must be there.
+  task automatic compare_results(input int first, input int count, input int required,
+                                 input string label);
+    int mismatches;
+    mismatches = 0;
+    if (count > want_data.size())
+      error($sformatf("%s: %0d results received, only %0d expected", label, count, want_data.size()));
+    for (int index = 0; index < count && index < want_data.size(); index++) begin
+      if (want_full[index] ? (got_data[first + index] !== want_data[index])
+                           : (got_data[first + index][53:48] !== want_data[index][53:48])) begin
+        mismatches++;
+        error($sformatf("%s: result %0d in cycle %0d is %h (%s), expected %h (%s)%s", label, index,
+                        got_cycle[first + index], got_data[first + index],
+                        soft_bits(got_data[first + index]), want_data[index],
+                        soft_bits(want_data[index]), want_full[index] ? "" : ", user only"));
+      end
+    end
+    if (count < required)
+      error($sformatf("%s: %0d results received, %0d expected by cycle %0d", label, count, required, tcyc));
+    note($sformatf("%s: %0d results compared, %0d required, %0d mismatches", label, count, required,
+                   mismatches));
+  endtask
+
+  task automatic check_ovf_counts();
+    if (ovf_count[0] != int'(meta[2]) || ovf_count[1] != int'(meta[3]))
+      error($sformatf("fe_ovf pulses %0d and %0d, model gives %0d and %0d",
+                      ovf_count[0], ovf_count[1], meta[2], meta[3]));
+    else
+      note($sformatf("fe_ovf pulses %0d and %0d as the model gives", ovf_count[0], ovf_count[1]));
+  endtask
+
+  // Stops the run, and the fe_ovf counters, at cycle `stop`.
+  task automatic run_until(input int stop);
+    wait_cycle(stop);
+    ovf_counting = 0;
+  endtask
+
+  // A core reset freezes user state (the SRAM keeps it and every user is
+  // disabled) so the readback sees the state at the end of the run.
+  task automatic readback_case();
+    logic [31:0] cmd;
+    logic [63:0] data;
+    int mismatches;
+    assert_core_reset();
+    release_core_reset(8);
+    samples_on = 0;
+    wait_core_served();
+    mismatches = 0;
+    for (int line = 0; line < readback_count; line++) begin
+      cmd = readback_list[line][95:64];
+      write_reg(US_CMD_ADDR, cmd);
+      read_reg(STAGE_LO_ADDR, data[31:0]);
+      read_reg(STAGE_HI_ADDR, data[63:32]);
+      if (data !== readback_list[line][63:0]) begin
+        mismatches++;
+        error($sformatf("readback %0d: finger %0d address %03h read %016h, model gives %016h",
+                        line, cmd[13:12], cmd[8:0], data, readback_list[line][63:0]));
+      end
+    end
+    note($sformatf("%0d words read back, %0d mismatches", readback_count, mismatches));
+  endtask
+
+  // -------------------------------------------------------------------
+  // workload: the power virus
+
+  task automatic run_workload();
+    int stop;
+    int required;
+    int count;
+    real interval;
+    int figure;
+
+    start_case("workload");
+    check_still_slot63();
+    if (program_last >= PERIOD_CYCLES)
+      error($sformatf("user-state programming ended in cycle %0d, after period 0", program_last));
+
+    // the whole run, reset included, stays within the virus length
+    stop = run_length;
+    if (stop + (total_cycles - tcyc) > VIRUS_CYCLES)
+      stop = VIRUS_CYCLES - (total_cycles - tcyc);
+    run_until(stop);
+
+    required = required_by(stop);
+    build_wanted('0, '0, 0, 0);
+    count = got_data.size();
+    compare_results(0, count, required, "results");
+    if (stop == run_length)
+      check_ovf_counts();
+    expect_reg(SB_DROPS_ADDR, 32'h0, 32'hFFFF, "SB_DROPS after the virus");
+
+    if (count >= 2) begin
+      interval = real'(got_cycle[count - 1] - got_cycle[0]) / real'(count - 1);
+      figure = int'($ceil(64.0 * interval));
+      $display("FIGURE symbol_cycles %0d", figure);
+      if (figure > PERIOD_CYCLES)
+        error($sformatf("symbol_cycles %0d exceeds %0d", figure, PERIOD_CYCLES));
+    end else
+      error($sformatf("only %0d soft-bit transfers, no throughput to measure", count));
+    note($sformatf("%0d clk cycles simulated", total_cycles));
+    $display("FIGURE cycles %0d", total_cycles);
+  endtask
+
+  // -------------------------------------------------------------------
+  // decode and converge: model runs with a readback at the end
+
+  task automatic run_decode();
+    int slot;
+    int period;
+    bit full;
+
+    start_case("decode");
+    check_still_slot63();
+
+    // TIME bit 8 rises after three periods
+    if (run_length > 3 * PERIOD_CYCLES + 4000) begin
+      wait_cycle(3 * PERIOD_CYCLES - 2000);
+      read_time(slot, period, full);
+      if (full || period != 2)
+        error($sformatf("TIME before period 3 shows period %0d and bit 8 %0d", period, full));
+      wait_cycle(3 * PERIOD_CYCLES + 2000);
+      read_time(slot, period, full);
+      if (!full || period != 3)
+        error($sformatf("TIME in period 3 shows period %0d and bit 8 %0d", period, full));
+    end
+
+    run_until(run_length);
+    build_wanted('0, '0, 0, 0);
+    compare_results(0, got_data.size(), expect_count, "results");
+    check_ovf_counts();
+    expect_reg(SB_DROPS_ADDR, 32'h0, 32'hFFFF, "SB_DROPS");
+    readback_case();
+  endtask
+
+  // Error figure of one period: the mean distance between the reference
+  // amplitude and the decided Re F(k), taken from the largest soft bit.
+  task automatic run_converge();
+    real figure [$];
+    real sum;
+    int count;
+    int previous;
+    int user;
+    int largest;
+    int shift;
+    logic [7:0] soft_bit;
+    int magnitude;
+    real reference;
+
+    start_case("converge");
+    check_still_slot63();
+    run_until(run_length);
+    build_wanted('0, '0, 0, 0);
+    compare_results(0, got_data.size(), expect_count, "results");
+    check_ovf_counts();
+
+    shift = int'(ctrl_shadow[3:0]);
+    reference = real'($signed(ref_shadow[23:0]));
+    sum = 0.0;
+    count = 0;
+    previous = -1;
+    for (int index = 0; index <= got_data.size(); index++) begin
+      user = index < got_data.size() ? int'(got_data[index][53:48]) : -1;
+      if (count > 0 && user <= previous) begin
+        figure.push_back(sum / real'(count));
+        sum = 0.0;
+        count = 0;
+      end
+      if (index == got_data.size())
+        break;
+      largest = 0;
+      for (int bit_index = 0; bit_index < 6; bit_index++) begin
+        soft_bit = got_data[index][8 * bit_index +: 8];
+        magnitude = $signed(soft_bit) < 0 ? -int'($signed(soft_bit)) : int'($signed(soft_bit));
+        if (magnitude > largest)
+          largest = magnitude;
+      end
+      sum += (reference - real'(largest * (1 << shift))) < 0.0
+             ? real'(largest * (1 << shift)) - reference
+             : reference - real'(largest * (1 << shift));
+      count++;
+      previous = user;
+    end
+    for (int index = 0; index < figure.size(); index++)
+      note($sformatf("error figure of result period %0d: %0.1f", index, figure[index]));
+    if (figure.size() < 2)
+      error($sformatf("results cover %0d periods, at least 2 needed to see convergence", figure.size()));
+    else if (!(figure[figure.size() - 1] < figure[0]))
+      error($sformatf("error figure did not fall: %0.1f first, %0.1f last",
+                      figure[0], figure[figure.size() - 1]));
+    readback_case();
+  endtask
+
+  // -------------------------------------------------------------------
+  // sequence: sample errors from the case files
+
+  task automatic run_sequence();
+    start_case("sequence");
+    check_still_slot63();
+    run_until(run_length);
+    build_wanted('0, '0, 0, 0);
+    compare_results(0, got_data.size(), expect_count, "results");
+    check_ovf_counts();
+    expect_reg(STATUS_ADDR, {29'h0, 1'b0, meta[3] != 0, meta[2] != 0}, 32'h7,
+               "STATUS sticky bits after the sequence errors");
+  endtask
+
+  // -------------------------------------------------------------------
+  // apb: every register class
+
+  // Regular stream for runs without case files: half 0 at offset 24,
+  // half 1 at offset 72, no component at -8, with one missing sample at
+  // chip 30, one doubled sample at chip 40 and one full-scale sample at
+  // chip 50.
+  task automatic make_samples(input int chips);
+    logic [31:0] data;
+    sample_count = 0;
+    for (int chip = 0; chip < chips; chip++)
+      for (int half = 0; half < 2; half++) begin
+        for (int nibble = 0; nibble < 8; nibble++) begin
+          data[4 * nibble +: 4] = 4'($urandom_range(15));
+          if (data[4 * nibble +: 4] == 4'h8)
+            data[4 * nibble +: 4] = 4'h7;
+        end
+        if (chip == 50 && half == 0)
+          data[11:8] = 4'h8;
+        if (chip == 30 && half == 1)
+          continue;
+        if (chip == 40 && half == 0) begin
+          sample_list[sample_count] = {24'(chip * CHIP_CYCLES + 16), 7'h0, 1'b0, data};
+          sample_count++;
+          sample_list[sample_count] = {24'(chip * CHIP_CYCLES + 32), 7'h0, 1'b0, ~data};
+          sample_count++;
+          continue;
+        end
+        sample_list[sample_count] = {24'(chip * CHIP_CYCLES + half * HALF_CYCLES + 24), 7'h0, 1'(half), data};
+        sample_count++;
+      end
+    sample_list[sample_count] = '1;
+  endtask
+
+  task automatic run_apb();
+    logic [31:0] data;
+    logic [63:0] word;
+    logic [63:0] mask;
+    logic [63:0] pattern;
+    int users [3] = '{0, 37, 63};
+    int slot;
+    int period;
+    int previous_slot;
+    int before_start;
+    int after_end;
+    int boundary;
+    int start;
+    bit full;
+    bit slverr;
+
+    make_samples(400);
+    watchdog_cycles = 60000;
+    initial_reset();
+    samples_on = 1;
+    ovf_counting = 1;
+
+    // reset values
+    expect_reg(ID_ADDR, ID_VALUE, '1, "ID");
+    expect_reg(CTRL_ADDR, CTRL_RESET, 32'hFF, "CTRL reset value");
+    expect_reg(REF_ADDR, 32'h0, 32'hFF_FFFF, "REF reset value");
+    expect_reg(STATUS_ADDR, 32'h0, 32'h7, "STATUS reset value");
+    expect_reg(SB_DROPS_ADDR, 32'h0, 32'hFFFF, "SB_DROPS reset value");
+    expect_reg(UPDATES_ADDR, 32'h0, 32'hFFFF, "UPDATES reset value");
+    expect_reg(TIME_ADDR, 32'h0, 32'h1C0, "TIME period bits after reset");
+    expect_reg(STAGE_LO_ADDR, 32'h0, '1, "STAGE_LO after presetn");
+    expect_reg(STAGE_HI_ADDR, 32'h0, '1, "STAGE_HI after presetn");
+    expect_reg(US_CMD_ADDR, 32'h0, '1, "US_CMD read");
+    for (int finger = 0; finger < 4; finger++) begin
+      expect_finger(finger, ENABLE_ADDR, 64'h0, '1, "ENABLE reset value");
+      expect_finger(finger, ADAPT_ADDR, 64'h0, '1, "ADAPT reset value");
+      expect_finger(finger, MU_ADDR, 64'(MU_RESET), 64'h1F, "MU reset value");
+    end
+
+    // staging registers: no wait states, byte strobes
+    write_reg(STAGE_LO_ADDR, 32'hA5A5_5A5A);
+    if (apb_waits != 0)
+      error($sformatf("STAGE_LO write took %0d wait states", apb_waits));
+    write_reg(STAGE_LO_ADDR, 32'hFFFF_FFFF, 4'b0101);
+    expect_reg(STAGE_LO_ADDR, 32'hA5FF_5AFF, '1, "STAGE_LO after a strobed write");
+    if (apb_waits != 0)
+      error($sformatf("STAGE_LO read took %0d wait states", apb_waits));
+    write_reg(STAGE_HI_ADDR, 32'h1234_5678);
+    write_reg(STAGE_HI_ADDR, 32'h0000_0000, 4'b1010);
+    expect_reg(STAGE_HI_ADDR, 32'h0034_0078, '1, "STAGE_HI after a strobed write");
+    write_reg(STAGE_HI_ADDR, 32'hFFFF_FFFF, 4'b0000);
+    expect_reg(STAGE_HI_ADDR, 32'h0034_0078, '1, "STAGE_HI after a write with no strobes");
+
+    // CTRL and REF with strobes
+    write_reg(CTRL_ADDR, 32'h0000_00C3);
+    expect_reg(CTRL_ADDR, 32'h0000_00C3, 32'hFF, "CTRL");
+    write_reg(CTRL_ADDR, 32'hFFFF_FF00, 4'b1110);
+    expect_reg(CTRL_ADDR, 32'h0000_00C3, 32'hFF, "CTRL after a write to its upper bytes only");
+    write_reg(CTRL_ADDR, 32'h0000_005A, 4'b0000);
+    expect_reg(CTRL_ADDR, 32'h0000_00C3, 32'hFF, "CTRL after a write with no strobes");
+    write_reg(CTRL_ADDR, 32'hFFFF_FF5A, 4'b0001);
+    expect_reg(CTRL_ADDR, 32'h0000_005A, 32'hFF, "CTRL after a strobed write");
+    write_reg(REF_ADDR, 32'h00AB_CDEF);
+    expect_reg(REF_ADDR, 32'h00AB_CDEF, 32'hFF_FFFF, "REF");
+    write_reg(REF_ADDR, 32'h0012_0000, 4'b0100);
+    expect_reg(REF_ADDR, 32'h0012_CDEF, 32'hFF_FFFF, "REF after a write to byte 2");
+    write_reg(REF_ADDR, 32'h3434_5634, 4'b0010);
+    expect_reg(REF_ADDR, 32'h0012_56EF, 32'hFF_FFFF, "REF after a write to byte 1");
+    write_reg(REF_ADDR, 32'hFF00_0000, 4'b1000);
+    expect_reg(REF_ADDR, 32'h0012_56EF, 32'hFF_FFFF, "REF after a write to byte 3");
+    write_reg(REF_ADDR, 32'h0000_0099, 4'b0001);
+    expect_reg(REF_ADDR, 32'h0012_5699, 32'hFF_FFFF, "REF after a write to byte 0");
+
+    // byte address bits 1:0 are ignored
+    expect_reg(CTRL_ADDR | 12'h3, 32'h0000_005A, 32'hFF, "CTRL read at byte offset 3");
+    write_reg(REF_ADDR | 12'h2, 32'h0076_5432);
+    expect_reg(REF_ADDR, 32'h0076_5432, 32'hFF_FFFF, "REF written at byte offset 2");
+
+    // TIME against the bench's own count: find a slot boundary
+    before_start = tcyc;
+    read_time(previous_slot, period, full);
+    forever begin
+      start = tcyc;
+      read_time(slot, period, full);
+      if (slot != previous_slot)
+        break;
+      before_start = start;
+      if (tcyc > before_start + 2 * SLOT_CYCLES) begin
+        error("TIME slot did not advance");
+        break;
+      end
+    end
+    after_end = tcyc;
+    boundary = slot * SLOT_CYCLES;
+    if (slot != (previous_slot + 1) % 64 || boundary < before_start - 4 || boundary > after_end + 4)
+      error($sformatf("TIME moved from slot %0d to %0d between cycles %0d and %0d, the bench expects slot %0d at cycle %0d",
+                      previous_slot, slot, before_start, after_end, slot, boundary));
+    else
+      note($sformatf("TIME slot %0d began between cycles %0d and %0d, as the bench's time base expects",
+                     slot, before_start, after_end));
+
+    // STATUS: one sequence error of each kind and one full-scale sample
+    wait_cycle(51 * CHIP_CYCLES + 64);
+    if (ovf_count[0] != 2 || ovf_count[1] != 1)
+      error($sformatf("fe_ovf pulses %0d and %0d after a missing, a doubled and a full-scale sample, expected 2 and 1",
+                      ovf_count[0], ovf_count[1]));
+    expect_reg(STATUS_ADDR, 32'h3, 32'h7, "STATUS after sample errors");
+    write_reg(STATUS_ADDR, 32'h0);
+    expect_reg(STATUS_ADDR, 32'h3, 32'h7, "STATUS after writing 0");
+    write_reg(STATUS_ADDR, 32'h1);
+    expect_reg(STATUS_ADDR, 32'h2, 32'h7, "STATUS after clearing SEQ_ERR");
+    write_reg(STATUS_ADDR, 32'h4);
+    expect_reg(STATUS_ADDR, 32'h2, 32'h7, "STATUS after clearing SB_DROP");
+    write_reg(STATUS_ADDR, 32'hFFFF_FFFF);
+    expect_reg(STATUS_ADDR, 32'h0, 32'h7, "STATUS after clearing every bit");
+
+    // read-only registers ignore writes
+    write_reg(ID_ADDR, 32'h0);
+    write_reg(SB_DROPS_ADDR, 32'hFFFF_FFFF);
+    write_reg(UPDATES_ADDR, 32'hFFFF_FFFF);
+    write_reg(TIME_ADDR, 32'h0);
+    expect_reg(ID_ADDR, ID_VALUE, '1, "ID after a write");
+    expect_reg(SB_DROPS_ADDR, 32'h0, 32'hFFFF, "SB_DROPS after a write");
+    expect_reg(UPDATES_ADDR, 32'h0, 32'hFFFF, "UPDATES after a write");
+    start = tcyc;
+    read_time(slot, period, full);
+    if (slot < (start / SLOT_CYCLES) % 64 || slot > ((tcyc + 1) / SLOT_CYCLES) % 64 || period != 0)
+      error($sformatf("TIME after a write shows slot %0d period %0d in cycle %0d", slot, period, tcyc));
+
+    // unmapped addresses
+    for (int index = 0; index < 6; index++) begin
+      logic [11:0] address;
+      address = index == 0 ? 12'h01C : index == 1 ? 12'h02C : index == 2 ? 12'h030
+              : index == 3 ? 12'h0FC : index == 4 ? 12'h800 : 12'hFFC;
+      write_reg(address, 32'hFFFF_FFFF);
+      expect_reg(address, 32'h0, '1, $sformatf("unmapped address %03h", address));
+    end
+    expect_reg(CTRL_ADDR, 32'h0000_005A, 32'hFF, "CTRL after unmapped writes");
+    expect_reg(REF_ADDR, 32'h0076_5432, 32'hFF_FFFF, "REF after unmapped writes");
+    expect_reg(STATUS_ADDR, 32'h0, 32'h7, "STATUS after unmapped writes");
+    expect_reg(STAGE_LO_ADDR, 32'hA5FF_5AFF, '1, "STAGE_LO after unmapped writes");
+
+    // user state: all four words of three users in every finger
+    for (int finger = 0; finger < 4; finger++)
+      foreach (users[index])
+        for (int word_index = 0; word_index < 4; word_index++)
+          finger_write(finger, 1'b0, 4 * users[index] + word_index, 4'hF, random64());
+    for (int finger = 0; finger < 4; finger++)
+      foreach (users[index])
+        for (int word_index = 0; word_index < 4; word_index++)
+          expect_finger(finger, 4 * users[index] + word_index, shadow[finger][4 * users[index] + word_index],
+                        '1, "user state written whole");
+
+    // field masks: each field alone, then none, then two at once
+    for (int word_index = 0; word_index < 4; word_index++) begin
+      finger_write(2, 1'b0, 84 + word_index, 4'hF, random64());
+      for (int field = 0; field < 4; field++) begin
+        pattern = ~shadow[2][84 + word_index];
+        finger_write(2, 1'b0, 84 + word_index, 4'(1 << field), pattern);
+        expect_finger(2, 84 + word_index, shadow[2][84 + word_index], '1,
+                      $sformatf("word %0d after a write with FIELDS %b", word_index, 4'(1 << field)));
+      end
+      finger_write(2, 1'b0, 84 + word_index, 4'h0, random64());
+      expect_finger(2, 84 + word_index, shadow[2][84 + word_index], '1,
+                    $sformatf("word %0d after a write with no fields", word_index));
+    end
+    finger_write(2, 1'b0, 84, 4'b0011, random64());
+    expect_finger(2, 84, shadow[2][84], '1, "word 0 after a weights and delay write");
+
+    // broadcast: whole words, then a masked one; FINGER is ignored
+    for (int word_index = 0; word_index < 4; word_index++)
+      finger_write(1, 1'b1, 200 + word_index, 4'hF, random64());
+    finger_write(3, 1'b1, 201, 4'b0100, random64());
+    finger_write(0, 1'b1, 200, 4'b0010, random64());
+    for (int finger = 0; finger < 4; finger++)
+      for (int word_index = 0; word_index < 4; word_index++)
+        expect_finger(finger, 200 + word_index, shadow[finger][200 + word_index], '1,
+                      "user state after broadcast writes");
+
+    // earlier words are untouched by the later writes
+    for (int finger = 0; finger < 4; finger++)
+      foreach (users[index])
+        expect_finger(finger, 4 * users[index] + 3, shadow[finger][4 * users[index] + 3], '1,
+                      "user state after later writes");
+
+    // finger registers; FIELDS is ignored for them
+    for (int finger = 0; finger < 4; finger++)
+      finger_write(finger, 1'b0, MU_ADDR, 4'h0, 64'(finger * 5 + 2));
+    for (int finger = 0; finger < 4; finger++)
+      expect_finger(finger, MU_ADDR, 64'(finger * 5 + 2), 64'h1F, "MU per finger");
+    finger_write(2, 1'b1, MU_ADDR, 4'h1, 64'h0000_0000_0000_0FE9);
+    for (int finger = 0; finger < 4; finger++)
+      expect_finger(finger, MU_ADDR, 64'h9, 64'h1F, "MU after a broadcast write");
+    for (int finger = 0; finger < 4; finger++)
+      finger_write(finger, 1'b0, ADAPT_ADDR, 4'h0, random64());
+    for (int finger = 0; finger < 4; finger++)
+      expect_finger(finger, ADAPT_ADDR, shadow[finger][ADAPT_ADDR], '1, "ADAPT per finger");
+
+    // enabled users write back code states, so ENABLE goes last, enables
+    // only users whose state was written, and is cleared straight away
+    for (int finger = 0; finger < 4; finger++)
+      finger_write(finger, 1'b0, ENABLE_ADDR, 4'h2,
+                   (random64() | (64'h1 << users[finger % 3])) & {1'b1, 12'h0, 1'b1, 12'h0, 1'b1, 36'h0, 1'b1});
+    for (int finger = 0; finger < 4; finger++)
+      expect_finger(finger, ENABLE_ADDR, shadow[finger][ENABLE_ADDR], '1, "ENABLE per finger");
+    finger_write(0, 1'b1, ENABLE_ADDR, 4'hF, 64'h0);
+    for (int finger = 0; finger < 4; finger++)
+      expect_finger(finger, ENABLE_ADDR, 64'h0, '1, "ENABLE after a broadcast write");
+
+    expect_reg(STATUS_ADDR, 32'h0, 32'h7, "STATUS at the end");
+    if (tcyc > (sample_count / 2 - 2) * CHIP_CYCLES)
+      error("the run outlasted its sample stream");
+    if (ovf_count[0] != 2 || ovf_count[1] != 1)
+      error($sformatf("fe_ovf pulses %0d and %0d over the run, expected 2 and 1", ovf_count[0], ovf_count[1]));
+    if (got_data.size() != 0)
+      error($sformatf("%0d soft-bit transfers in a run with no valid slot", got_data.size()));
+    note($sformatf("finished in cycle %0d", tcyc));
+  endtask
+
+  // -------------------------------------------------------------------
+  // backpressure: random and long sb_ready stalls on the virus case
+
+  task automatic run_backpressure();
+    int stop;
+    int phase;
+    int stall_start;
+    int kept_before;
+    int burst;
+    int drop_first;
+    int required;
+    logic [31:0] data;
+
+    start_case("workload");
+    stop = run_length < slot_start(enable_period, 46) ? run_length : slot_start(enable_period, 46);
+
+    // random ready, then stalls of two and a half slots that the FIFO absorbs
+    wait_slot(enable_period, 0);
+    ready_mode = 1;
+    ready_percent = 30;
+    wait_cycle(slot_start(enable_period, 8));
+    ready_mode = 2;
+    wait_cycle(slot_start(enable_period, 8) + 5 * SLOT_CYCLES / 2);
+    ready_mode = 1;
+    ready_percent = 10;
+    wait_cycle(slot_start(enable_period, 16));
+    ready_mode = 2;
+    wait_cycle(slot_start(enable_period, 16) + 5 * SLOT_CYCLES / 2);
+    ready_mode = 1;
+    ready_percent = 60;
+    wait_cycle(slot_start(enable_period, 24));
+    expect_reg(SB_DROPS_ADDR, 32'h0, 32'hFFFF, "SB_DROPS after stalls the FIFO can hold");
+    expect_reg(STATUS_ADDR, 32'h0, 32'h4, "STATUS.SB_DROP after stalls the FIFO can hold");
+
+    // the long stall starts and ends half a slot away from the cycle in
+    // which results leave, so exactly ten results meet it
+    ready_mode = 0;
+    wait_cycle(slot_start(enable_period, 27));
+    if (got_data.size() == 0) begin
+      error("no results before the long stall");
+      return;
+    end
+    phase = got_cycle[got_data.size() - 1] % SLOT_CYCLES;
+    stall_start = slot_start(enable_period, 27) + (phase + SLOT_CYCLES / 2) % SLOT_CYCLES;
+    wait_cycle(stall_start);
+    ready_mode = 2;
+    kept_before = got_data.size();
+    wait_cycle(stall_start + 10 * SLOT_CYCLES);
+    ready_mode = 0;
+    repeat (64) @(posedge clk);
+    burst = got_data.size() - kept_before;
+    if (burst != 4)
+      error($sformatf("%0d results left right after a stall of ten results, the FIFO holds 4", burst));
+    expect_reg(SB_DROPS_ADDR, 32'd6, 32'hFFFF, "SB_DROPS after a stall of ten results");
+    expect_reg(STATUS_ADDR, 32'h4, 32'h4, "STATUS.SB_DROP after a stall of ten results");
+    write_reg(STATUS_ADDR, 32'h4);
+    expect_reg(STATUS_ADDR, 32'h0, 32'h4, "STATUS.SB_DROP after clearing it");
+    expect_reg(SB_DROPS_ADDR, 32'd6, 32'hFFFF, "SB_DROPS after clearing STATUS.SB_DROP");
+
+    ready_mode = 1;
+    ready_percent = 50;
+    run_until(stop);
+    ready_mode = 0;
+
+    drop_first = kept_before + 4;
+    build_wanted('0, '0, drop_first, 6);
+    required = wanted_among(required_by(stop));
+    compare_results(0, got_data.size(), required, "results");
+  endtask
+
+  // -------------------------------------------------------------------
+  // core_reset: rst_n alone
+
+  task automatic run_core_reset();
+    logic [31:0] data;
+    logic [31:0] cmd;
+    logic [63:0] word;
+    logic [63:0] old_word;
+    logic [63:0] value;
+    logic slverr;
+    int first_segment;
+    int good;
+    int refused;
+    int written;
+    int read_start;
+    int stop;
+    int waits;
+    bit interrupted_refused;
+
+    load_case("workload");
+    watchdog_cycles = 2 * PERIOD_CYCLES + run_length + 40000;
+    initial_reset();
+    samples_on = 1;
+
+    // after an odd number of transfers, the last one a CTRL write: a replay
+    // would leave CTRL at 0x35
+    read_reg(ID_ADDR, data);
+    if (clk_transfers % 2 == 1)
+      read_reg(ID_ADDR, data);
+    write_reg(CTRL_ADDR, 32'h35);
+    core_reset_across_reads(20, CTRL_ADDR, CTRL_RESET, 32'hFF, "CTRL after a reset that followed an odd count");
+
+    // after an even number, the last one an ENABLE write to every finger
+    if (clk_transfers % 2 == 0)
+      read_reg(ID_ADDR, data);
+    finger_write(0, 1'b1, ENABLE_ADDR, 4'hF, '1);
+    core_reset_across_reads(20, ID_ADDR, ID_VALUE, '1, "ID after a reset that followed an even count");
+    for (int finger = 0; finger < 4; finger++)
+      expect_finger(finger, ENABLE_ADDR, 64'h0, '1, "ENABLE after a reset that followed an even count");
+
+    // program and run until results flow
+    program_case();
+    enable_case();
+    wait_cycle(slot_start(enable_period, 5));
+    stop = tcyc;
+
+    // a completed CTRL write that changes only ERR_SHIFT, then a US_CMD
+    // write cut by rst_n in its access phase
+    write_reg(CTRL_ADDR, {ctrl_shadow[31:8], 4'h3, ctrl_shadow[3:0]});
+    old_word = shadow[2][4 * 40 + 3];
+    value = random64();
+    write_reg(STAGE_LO_ADDR, value[31:0]);
+    write_reg(STAGE_HI_ADDR, value[63:32]);
+    cmd = command(2, 4 * 40 + 3, 1'b0, 4'hF, 1'b0);
+    apb_sel    <= 1'b1;
+    apb_enable <= 1'b0;
+    apb_write  <= 1'b1;
+    apb_addr   <= US_CMD_ADDR;
+    apb_wdata  <= cmd;
+    apb_strb   <= 4'hF;
+    @(posedge pclk);
+    apb_enable <= 1'b1;
+    @(posedge pclk);
+    if (apb_ready === 1'b1)
+      error("US_CMD write completed without a wait state");
+    #3.0;
+    rst_n = 1'b0;
+    reset_shadow();
+    waits = 0;
+    while (apb_ready !== 1'b1 && waits < APB_TIMEOUT) begin
+      @(posedge pclk);
+      waits++;
+    end
+    if (waits >= APB_TIMEOUT)
+      error("US_CMD write cut by rst_n never completed");
+    interrupted_refused = (apb_slverr === 1'b1);
+    apb_sel <= 1'b0;
+    apb_enable <= 1'b0;
+    apb_edge_time = $realtime;
+    if (interrupted_refused)
+      note("US_CMD write cut by rst_n completed with apb_slverr");
+    else
+      note("US_CMD write cut by rst_n completed normally");
+
+    // in reset: clk-domain accesses are refused and change nothing, the
+    // staging registers still work
+    apb_access(1'b1, CTRL_ADDR, 32'h11, 4'hF, data, slverr);
+    if (!slverr) error("CTRL write during the core reset was not refused");
+    apb_access(1'b0, CTRL_ADDR, 32'h0, 4'h0, data, slverr);
+    if (!slverr) error("CTRL read during the core reset was not refused");
+    apb_access(1'b1, REF_ADDR, 32'h123, 4'hF, data, slverr);
+    if (!slverr) error("REF write during the core reset was not refused");
+    apb_access(1'b1, STATUS_ADDR, 32'h7, 4'hF, data, slverr);
+    if (!slverr) error("STATUS write during the core reset was not refused");
+    apb_access(1'b0, ID_ADDR, 32'h0, 4'h0, data, slverr);
+    if (!slverr) error("ID read during the core reset was not refused");
+    write_reg(STAGE_LO_ADDR, ~old_word[31:0]);
+    write_reg(STAGE_HI_ADDR, ~old_word[63:32]);
+    apb_access(1'b1, US_CMD_ADDR, command(1, 4 * 41 + 3, 1'b0, 4'hF, 1'b0), 4'hF, data, slverr);
+    if (!slverr) error("US_CMD write during the core reset was not refused");
+    expect_reg(STAGE_LO_ADDR, ~old_word[31:0], '1, "STAGE_LO during the core reset");
+    if (rst_n !== 1'b0)
+      error("the accesses meant for the core reset outlasted it");
+
+    // release while writes and reads run back to back across it; every
+    // access served must see the reset values and the writes served before
+    fork
+      release_core_reset(60);
+    join_none
+    quiet = 1;
+    quiet_until = slot_start(enable_period, 0);
+    written = 0;
+    good = 0;
+    refused = 0;
+    while (good < 3 && refused < 400) begin
+      apb_access(1'b0, CTRL_ADDR, 32'h0, 4'h0, data, slverr);
+      if (!slverr && data[7:0] !== CTRL_RESET[7:0])
+        error($sformatf("CTRL reads %08h just after the core reset, expected %08h", data, CTRL_RESET));
+      if (slverr && good > 0)
+        error("CTRL read refused after an earlier access was served");
+      apb_access(1'b1, REF_ADDR, 32'(good * 16 + refused + 1), 4'hF, data, slverr);
+      if (!slverr) begin
+        written = good * 16 + refused + 1;
+        good++;
+      end else begin
+        if (good > 0)
+          error("REF write refused after an earlier access was served");
+        refused++;
+      end
+      apb_access(1'b0, REF_ADDR, 32'h0, 4'h0, data, slverr);
+      if (!slverr && data[23:0] !== 24'(written))
+        error($sformatf("REF reads %06h just after the core reset, the last write served was %06h",
+                        data[23:0], written));
+    end
+    if (refused >= 400)
+      error("accesses still refused long after rst_n rose");
+    ref_shadow = 32'(written);
+    first_segment = got_data.size();
+    build_wanted('0, '0, 0, 0);
+    compare_results(0, first_segment, required_by(stop), "results before the core reset");
+
+    // registers back at their reset values
+    expect_reg(CTRL_ADDR, CTRL_RESET, 32'hFF, "CTRL after the core reset");
+    expect_reg(SB_DROPS_ADDR, 32'h0, 32'hFFFF, "SB_DROPS after the core reset");
+    expect_reg(UPDATES_ADDR, 32'h0, 32'hFFFF, "UPDATES after the core reset");
+    read_start = tcyc;
+    read_reg(STATUS_ADDR, data);
+    if (data[0] !== 1'b0 && meta[2] == 0)
+      error($sformatf("STATUS.SEQ_ERR set after the core reset with a clean sample stream (%08h)", data));
+    if (data[2] !== 1'b0)
+      error($sformatf("STATUS.SB_DROP set after the core reset (%08h)", data));
+    if (data[1] === 1'b1 && (full_scale_first < 0 || full_scale_first > tcyc))
+      error($sformatf("STATUS.FULL_SCALE set with no full-scale sample since the core reset (%08h)", data));
+    if (data[1] === 1'b0 && full_scale_first >= 0 && full_scale_first + 8 < read_start)
+      error($sformatf("STATUS.FULL_SCALE clear after a full-scale sample in cycle %0d", full_scale_first));
+    expect_reg(TIME_ADDR, 32'h0, 32'h1C0, "TIME period after the core reset");
+    for (int finger = 0; finger < 4; finger++) begin
+      expect_finger(finger, ENABLE_ADDR, 64'h0, '1, "ENABLE after the core reset");
+      expect_finger(finger, ADAPT_ADDR, 64'h0, '1, "ADAPT after the core reset");
+      expect_finger(finger, MU_ADDR, 64'(MU_RESET), 64'h1F, "MU after the core reset");
+    end
+
+    // user state survives; the refused writes left no trace
+    finger_read(2, 4 * 40 + 3, word);
+    if (interrupted_refused && word !== old_word)
+      error($sformatf("US_CMD write refused by the core reset changed its word to %016h from %016h",
+                      word, old_word));
+    else if (word !== old_word && word !== value)
+      error($sformatf("US_CMD write cut by rst_n left %016h, neither the old %016h nor the new %016h",
+                      word, old_word, value));
+    shadow[2][4 * 40 + 3] = word;
+    expect_finger(1, 4 * 41 + 3, shadow[1][4 * 41 + 3], '1, "word written during the core reset");
+    for (int user = 0; user < 64; user += 9)
+      for (int finger = 0; finger < 4; finger++) begin
+        expect_finger(finger, 4 * user + 3, shadow[finger][4 * user + 3], '1,
+                      "long-code mask after the core reset");
+        expect_finger(finger, 4 * user, shadow[finger][4 * user], 64'hFFFF_0000_0000_0000,
+                      "delay after the core reset");
+      end
+
+    // reprogram; nothing may come out before the users are valid again
+    program_case();
+    enable_case();
+    stop = slot_start(enable_period, 7);
+    wait_cycle(stop);
+    build_wanted('0, '0, 0, 0);
+    compare_results(first_segment, got_data.size() - first_segment, required_by(stop),
+                    "results after the core reset");
+  endtask
+
+  // -------------------------------------------------------------------
+  // apb_reset: presetn alone
+
+  // Drives the setup and first access cycle of a transfer by hand and
+  // asserts presetn 3 ns into the access phase. Returns with presetn low.
+  task automatic cut_by_apb_reset(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                  output bit completed, output logic [31:0] rdata);
+    if ($realtime != apb_edge_time)
+      @(posedge pclk);
+    apb_sel    <= 1'b1;
+    apb_enable <= 1'b0;
+    apb_write  <= write;
+    apb_addr   <= address;
+    apb_wdata  <= wdata;
+    apb_strb   <= write ? 4'hF : 4'h0;
+    @(posedge pclk);
+    apb_enable <= 1'b1;
+    @(posedge pclk);
+    completed = (apb_ready === 1'b1);
+    rdata = apb_rdata;
+    #3.0;
+    presetn = 1'b0;
+  endtask
+
+  // Holds the abandoned access for two edges, which must not complete it,
+  // then releases presetn at a pclk edge and returns there, so the next
+  // access starts in the first cycle after the reset.
+  task automatic end_apb_reset(input int cycles);
+    for (int edge_index = 0; edge_index < cycles; edge_index++) begin
+      @(posedge pclk);
+      if (edge_index < 2 && apb_ready === 1'b1)
+        error("APB access completed while presetn was low");
+      if (edge_index == 1) begin
+        apb_sel <= 1'b0;
+        apb_enable <= 1'b0;
+      end
+    end
+    apb_sel <= 1'b0;
+    apb_enable <= 1'b0;
+    presetn <= 1'b1;
+    apb_edge_time = $realtime;
+  endtask
+
+  task automatic run_apb_reset();
+    logic [31:0] data;
+    logic [63:0] word;
+    logic [63:0] old_word;
+    logic [63:0] value;
+    logic [31:0] old_ref;
+    logic [31:0] new_ref;
+    bit completed;
+    int stop;
+
+    start_case("workload");
+    check_still_slot63();
+    stop = run_length < slot_start(enable_period, 30) ? run_length : slot_start(enable_period, 30);
+
+    // a US_CMD write cut in its access phase: performed whole or not at all
+    wait_slot(enable_period, 4);
+    old_word = shadow[0][4 * 2 + 3];
+    value = random64();
+    write_reg(STAGE_LO_ADDR, value[31:0]);
+    write_reg(STAGE_HI_ADDR, value[63:32]);
+    cut_by_apb_reset(1'b1, US_CMD_ADDR, command(0, 4 * 2 + 3, 1'b0, 4'hF, 1'b0), completed, data);
+    end_apb_reset(6);
+    expect_reg(CTRL_ADDR, ctrl_shadow, 32'hFF, "CTRL read in the first cycle after presetn");
+    expect_reg(STAGE_LO_ADDR, 32'h0, '1, "STAGE_LO after presetn");
+    expect_reg(STAGE_HI_ADDR, 32'h0, '1, "STAGE_HI after presetn");
+    finger_read(0, 4 * 2 + 3, word);
+    if (completed && word !== value)
+      error($sformatf("US_CMD write completed before presetn but the word reads %016h, not %016h", word, value));
+    else if (word !== old_word && word !== value)
+      error($sformatf("US_CMD write cut by presetn left %016h, neither the old %016h nor the new %016h",
+                      word, old_word, value));
+    shadow[0][4 * 2 + 3] = word;
+    if (word === value)
+      note("US_CMD write cut by presetn was performed");
+    else
+      note("US_CMD write cut by presetn was not performed");
+
+    // a read cut by a presetn pulse one pclk edge long, then a read of
+    // another register in the first cycle after it
+    wait_slot(enable_period, 12);
+    old_ref = 32'h005A_5A5A;
+    write_reg(REF_ADDR, old_ref);
+    ref_shadow = old_ref;
+    cut_by_apb_reset(1'b0, REF_ADDR, 32'h0, completed, data);
+    @(posedge pclk);
+    apb_sel <= 1'b0;
+    apb_enable <= 1'b0;
+    presetn <= 1'b1;
+    apb_edge_time = $realtime;
+    expect_reg(CTRL_ADDR, ctrl_shadow, 32'hFF, "CTRL read right after a read cut by presetn");
+    expect_reg(REF_ADDR, old_ref, 32'hFF_FFFF, "REF after a read cut by presetn");
+    expect_reg(STAGE_LO_ADDR, 32'h0, '1, "STAGE_LO after a presetn pulse");
+
+    // a write cut by a long presetn
+    wait_slot(enable_period, 20);
+    new_ref = 32'h0012_3456;
+    cut_by_apb_reset(1'b1, REF_ADDR, new_ref, completed, data);
+    end_apb_reset(12);
+    read_reg(REF_ADDR, data);
+    if (completed && data[23:0] !== new_ref[23:0])
+      error($sformatf("REF write completed before presetn but REF reads %06h", data[23:0]));
+    else if (data[23:0] !== old_ref[23:0] && data[23:0] !== new_ref[23:0])
+      error($sformatf("REF write cut by presetn left %06h, neither %06h nor %06h",
+                      data[23:0], old_ref[23:0], new_ref[23:0]));
+    expect_reg(REF_ADDR, data, 32'hFF_FFFF, "REF read again after presetn");
+    write_reg(REF_ADDR, 32'h0000_0777);
+    expect_reg(REF_ADDR, 32'h0000_0777, 32'hFF_FFFF, "REF written after presetn");
+    ref_shadow = 32'h777;
+
+    // nothing else moved
+    expect_reg(CTRL_ADDR, ctrl_shadow, 32'hFF, "CTRL after three APB resets");
+    for (int finger = 0; finger < 4; finger++) begin
+      expect_finger(finger, ENABLE_ADDR, shadow[finger][ENABLE_ADDR], '1, "ENABLE after APB resets");
+      expect_finger(finger, ADAPT_ADDR, shadow[finger][ADAPT_ADDR], '1, "ADAPT after APB resets");
+      expect_finger(finger, MU_ADDR, shadow[finger][MU_ADDR], 64'h1F, "MU after APB resets");
+    end
+
+    // the core went on demodulating throughout
+    run_until(stop);
+    expect_reg(SB_DROPS_ADDR, 32'h0, 32'hFFFF, "SB_DROPS");
+    build_wanted('0, '0, 0, 0);
+    compare_results(0, got_data.size(), required_by(stop), "results");
+  endtask
+
+  // -------------------------------------------------------------------
+  // races: requests that meet on one user
+
+  task automatic run_races();
+    localparam int THREE_FINGERS = 5;
+    localparam int NO_FINGER = 6;
+    localparam int INVALID_FINGER = 7;
+    localparam int WEIGHT_USER = 10;
+    localparam int CODE_USER = 20;
+    localparam int DISABLE_USER = 30;
+    localparam int PREFETCH_USER = 40;
+    localparam int READ_USER = 48;
+    localparam int ORDER_USER = 52;
+    logic [63:0] absent;
+    logic [63:0] user_only;
+    logic [63:0] word;
+    logic [63:0] value;
+    logic [63:0] enable;
+    logic [63:0] pn_word;
+    logic [31:0] updates_first;
+    logic [31:0] updates_last;
+    int completed;
+    int stop;
+    int target;
+    int increment;
+    bit same;
+
+    load_case("workload");
+    watchdog_cycles = run_length + 40000;
+    initial_reset();
+    samples_on = 1;
+    ovf_counting = 1;
+    program_case();
+
+    // while every user is still disabled: delay 0, so no valid window in
+    // period 1, for finger 3 of two users
+    finger_write(3, 1'b0, 4 * THREE_FINGERS, 4'b0010, 64'h0);
+    finger_write(3, 1'b0, 4 * INVALID_FINGER, 4'b0010, 64'h0);
+    enable_case();
+
+    // still in slot 63: adapt everywhere, one user with no finger enabled
+    // and one with finger 3 disabled over its invalid window
+    same = 1;
+    for (int finger = 0; finger < 4; finger++) begin
+      if (shadow[finger][ADAPT_ADDR] !== '1)
+        same = 0;
+    end
+    if (!same)
+      finger_write(0, 1'b1, ADAPT_ADDR, 4'hF, '1);
+    enable = shadow[0][ENABLE_ADDR];
+    finger_write(0, 1'b1, ENABLE_ADDR, 4'hF, enable & ~(64'h1 << NO_FINGER));
+    finger_write(3, 1'b0, ENABLE_ADDR, 4'hF, enable & ~(64'h1 << NO_FINGER) & ~(64'h1 << THREE_FINGERS));
+    if (tcyc > slot_start(enable_period, THREE_FINGERS) - 64)
+      error("ENABLE changes for the validity checks came too late");
+    stop = run_length < slot_start(enable_period, 63) ? run_length : slot_start(enable_period, 63);
+
+    // weights and delay written after the slot began: the update is lost
+    wait_slot(enable_period, WEIGHT_USER);
+    value = random64();
+    value[63:48] = 16'd1000;
+    finger_write(1, 1'b0, 4 * WEIGHT_USER, 4'b0011, value);
+    finger_write(1, 1'b0, 4 * WEIGHT_USER + 1, 4'b0001, random64());
+    wait_slot(enable_period, WEIGHT_USER + 4);
+    expect_finger(1, 4 * WEIGHT_USER, shadow[1][4 * WEIGHT_USER], '1,
+                  "weights and delay written between the slot and its update");
+    expect_finger(1, 4 * WEIGHT_USER + 1, shadow[1][4 * WEIGHT_USER + 1], 64'h0000_FFFF_FFFF_FFFF,
+                  "weights written between the slot and its update");
+
+    // code states written during the slot stand; finger 0 shows the
+    // normal write-back after 256 chips
+    wait_slot(enable_period, CODE_USER);
+    pn_word = shadow[2][4 * CODE_USER + 1];
+    value = random64();
+    value[63:57] = '0;
+    finger_write(2, 1'b0, 4 * CODE_USER + 2, 4'b0100, value);
+    wait_slot(enable_period, CODE_USER + 2);
+    expect_finger(2, 4 * CODE_USER + 2, value, '1, "code states written during the slot");
+    expect_finger(2, 4 * CODE_USER + 1, pn_word, 64'h7FFF_0000_0000_0000,
+                  "PN I state of a slot whose write-back was cancelled");
+    expect_finger(0, 4 * CODE_USER + 2, {7'h0, stepped_word2(shadow[0][4 * CODE_USER + 2])},
+                  64'h01FF_FFFF_FFFF_FFFF, "code states written back after 256 chips");
+    expect_finger(0, 4 * CODE_USER + 1, {1'b0, stepped_pn_i(shadow[0][4 * CODE_USER + 1]), 48'h0},
+                  64'h7FFF_0000_0000_0000, "PN I state written back after 256 chips");
+
+    // disabled during its slot: no write-back in that finger
+    wait_slot(enable_period, DISABLE_USER);
+    finger_write(0, 1'b0, ENABLE_ADDR, 4'hF, shadow[0][ENABLE_ADDR] & ~(64'h1 << DISABLE_USER));
+    wait_slot(enable_period, DISABLE_USER + 2);
+    expect_finger(0, 4 * DISABLE_USER + 2, shadow[0][4 * DISABLE_USER + 2], '1,
+                  "code states of a user disabled during its slot");
+    expect_finger(0, 4 * DISABLE_USER + 1, shadow[0][4 * DISABLE_USER + 1], 64'h7FFF_0000_0000_0000,
+                  "PN I state of a user disabled during its slot");
+    expect_finger(1, 4 * DISABLE_USER + 2, {7'h0, stepped_word2(shadow[1][4 * DISABLE_USER + 2])},
+                  64'h01FF_FFFF_FFFF_FFFF, "code states of the same user left enabled in finger 1");
+
+    // code states written at the end of the slot before: the slot uses them
+    wait_slot(enable_period, PREFETCH_USER - 1);
+    pn_word = shadow[3][4 * PREFETCH_USER + 1];
+    value = random64();
+    value[63:57] = '0;
+    write_reg(STAGE_LO_ADDR, value[31:0]);
+    write_reg(STAGE_HI_ADDR, value[63:32]);
+    target = slot_start(enable_period, PREFETCH_USER) - 20 - command_latency;
+    wait_cycle(target);
+    write_reg(US_CMD_ADDR, command(3, 4 * PREFETCH_USER + 2, 1'b0, 4'b0100, 1'b0));
+    completed = tcyc;
+    shadow_write(command(3, 4 * PREFETCH_USER + 2, 1'b0, 4'b0100, 1'b0), value);
+    note($sformatf("code-state write for slot %0d accepted %0d cycles before the slot",
+                   PREFETCH_USER, slot_start(enable_period, PREFETCH_USER) - completed));
+    if (completed >= slot_start(enable_period, PREFETCH_USER) - 2)
+      error($sformatf("code-state write meant for the end of slot %0d was accepted in cycle %0d, too late",
+                      PREFETCH_USER - 1, completed));
+    wait_slot(enable_period, PREFETCH_USER + 1);
+    expect_finger(3, 4 * PREFETCH_USER + 2, {7'h0, stepped_word2(value)}, 64'h01FF_FFFF_FFFF_FFFF,
+                  "code states written just before the slot, after 256 chips");
+    expect_finger(3, 4 * PREFETCH_USER + 1, {1'b0, stepped_pn_i(pn_word), 48'h0}, 64'h7FFF_0000_0000_0000,
+                  "PN I state beside code states written just before the slot");
+
+    // a read that meets the write-back returns the old or the new word
+    wait_slot(enable_period, READ_USER);
+    wait_cycle(slot_start(enable_period, READ_USER) + 256 - command_latency / 2);
+    finger_read(2, 4 * READ_USER + 2, word);
+    if (word[56:0] !== shadow[2][4 * READ_USER + 2][56:0]
+        && word[56:0] !== stepped_word2(shadow[2][4 * READ_USER + 2]))
+      error($sformatf("read meeting the write-back returned %016h, neither the old nor the new code states", word));
+
+    // two writes to one finger land in order
+    wait_slot(enable_period, ORDER_USER);
+    finger_write(1, 1'b0, 4 * ORDER_USER + 3, 4'hF, random64());
+    finger_write(1, 1'b0, 4 * ORDER_USER + 3, 4'hF, random64());
+    expect_finger(1, 4 * ORDER_USER + 3, shadow[1][4 * ORDER_USER + 3], '1, "second of two writes in a row");
+
+    // updates go on where nothing meets them, four per slot
+    wait_slot(enable_period, 55);
+    read_reg(UPDATES_ADDR, updates_first);
+    wait_slot(enable_period, 61);
+    read_reg(UPDATES_ADDR, updates_last);
+    increment = int'(16'(updates_last[15:0] - updates_first[15:0]));
+    if (increment < 20 || increment > 28)
+      error($sformatf("UPDATES rose by %0d over six slots of four fingers each", increment));
+    else
+      note($sformatf("UPDATES rose by %0d over six slots", increment));
+
+    run_until(stop);
+    absent = '0;
+    absent[NO_FINGER] = 1'b1;
+    absent[INVALID_FINGER] = 1'b1;
+    user_only = '0;
+    user_only[THREE_FINGERS] = 1'b1;
+    user_only[PREFETCH_USER] = 1'b1;
+    build_wanted(absent, user_only, 0, 0);
+    compare_results(0, got_data.size(), wanted_among(required_by(stop)), "results");
+  endtask
+
+  // -------------------------------------------------------------------
+  // Run selection
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    if (test_name == "workload")
+      run_workload();
+    else if (test_name == "decode")
+      run_decode();
+    else if (test_name == "converge")
+      run_converge();
+    else if (test_name == "apb")
+      run_apb();
+    else if (test_name == "backpressure")
+      run_backpressure();
+    else if (test_name == "sequence")
+      run_sequence();
+    else if (test_name == "core_reset")
+      run_core_reset();
+    else if (test_name == "apb_reset")
+      run_apb_reset();
+    else if (test_name == "races")
+      run_races();
+    else
+      error($sformatf("unknown run '%s'", test_name));
+    finish_run();
+  end
+
+endmodule
