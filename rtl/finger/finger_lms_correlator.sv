@@ -1,0 +1,111 @@
+// Correlates one region of the Walsh buffers with the decided Walsh function.
+// The 64 words of the region are read on port B, one a cycle, and each
+// antenna's chip is added or subtracted as (-1)^popcount(k & m) says, giving
+// z in 14 bits for every antenna and component.
+module finger_lms_correlator (
+  input  logic         clk,
+  input  logic         gated_clk,
+  input  logic         rst_n,
+  input  logic         start,
+  input  logic [1:0]   region,
+  input  logic [5:0]   index,
+  input  logic [31:0]  a_rdata,
+  input  logic [31:0]  b_rdata,
+
+  output logic         read_enable,
+  output logic [7:0]   read_addr,
+  output logic [111:0] correlation,
+  output logic         done,
+  output logic         stage_active
+);
+
+  logic        reading;
+  logic [5:0]  read_word;
+  logic        op_valid;
+  logic [5:0]  op_word;
+  logic        arrive_valid;
+  logic [5:0]  arrive_word;
+  logic        data_valid;
+  logic [5:0]  data_word;
+  logic [31:0] a_data;
+  logic [31:0] b_data;
+  logic        subtract;
+  logic signed [7:0]  chip [8];
+  logic signed [13:0] sum [8];
+
+  // port B reads of words 64r to 64r + 63
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reading <= 1'b0;
+      read_word <= '0;
+      read_enable <= 1'b0;
+    end else begin
+      if (start) begin
+        reading <= 1'b1;
+        read_word <= '0;
+      end else if (reading) begin
+        read_word <= read_word + 6'd1;
+        if (read_word == 6'd63)
+          reading <= 1'b0;
+      end
+      read_enable <= reading;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_addr <= {region, read_word};
+  end
+
+  // read pipeline
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_valid <= 1'b0;
+      arrive_valid <= 1'b0;
+      data_valid <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      op_valid <= reading;
+      arrive_valid <= op_valid;
+      data_valid <= arrive_valid;
+      done <= data_valid & (data_word == 6'd63);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    op_word <= read_word;
+    arrive_word <= op_word;
+    data_word <= arrive_word;
+  end
+
+  // buffer outputs registered with nothing in front
+  always_ff @(posedge gated_clk) begin
+    a_data <= a_rdata;
+    b_data <= b_rdata;
+  end
+
+  assign subtract = ^(index & data_word);
+
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      chip[part] = a_data[8*part +: 8];
+      chip[part+4] = b_data[8*part +: 8];
+    end
+  end
+
+  // one accumulator per antenna and component, in walsh word order
+  always_ff @(posedge gated_clk) begin
+    if (data_valid) begin
+      for (int part = 0; part < 8; part++) begin
+        sum[part] <= (data_word == 6'd0 ? 14'sd0 : sum[part]) + (subtract ? -14'(chip[part]) : 14'(chip[part]));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int part = 0; part < 8; part++)
+      correlation[14*part +: 14] = sum[part];
+  end
+
+  assign stage_active = op_valid | arrive_valid | data_valid;
+
+endmodule

@@ -1,0 +1,238 @@
+// User-state port and the load registers of the next slot.
+// The slot's fixed cycles go first: the masked code-state write-back of the
+// slot's user and the four prefetch reads of the next user. Other cycles go
+// to the weight update, then to cfg_ accesses. After the prefetch, every
+// write to the next user also lands in the load registers, so the slot sees
+// exactly what user state holds when it starts.
+module finger_user_state (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        slot_load,
+  input  logic [5:0]  slot_user,
+  input  logic        slot_enable,
+  input  logic [63:0] enable_bits,
+  input  logic        writeback_first,
+  input  logic        writeback_second,
+  input  logic        prefetch_read,
+  input  logic [1:0]  prefetch_word,
+  input  logic        prefetch_done,
+  input  logic        port_reserved,
+  input  logic [41:0] long_state,
+  input  logic [14:0] pn_i_state,
+  input  logic [14:0] pn_q_state,
+
+  // weight update
+  input  logic        update_request,
+  input  logic        update_write,
+  input  logic        update_word,
+  input  logic [5:0]  update_user,
+  input  logic [63:0] update_data,
+  output logic        update_grant,
+  output logic        update_return,
+
+  // cfg_ accesses
+  input  logic        access_request,
+  input  logic        access_memory,
+  input  logic        access_write,
+  input  logic [7:0]  access_addr,
+  input  logic [63:0] access_wdata,
+  input  logic [3:0]  access_mask,
+  input  logic        access_code,
+  output logic        access_grant,
+  output logic        access_return,
+
+  // memory
+  output logic        memory_enable,
+  output logic        memory_write,
+  output logic [7:0]  memory_addr,
+  output logic [63:0] memory_wdata,
+  output logic [63:0] memory_wmask,
+  input  logic [63:0] memory_rdata,
+  output logic [63:0] read_data,
+  output logic        return_word,
+
+  // load registers
+  output logic [95:0] load_weights,
+  output logic [10:0] load_delay,
+  output logic [14:0] load_pn_i,
+  output logic [41:0] load_long,
+  output logic [14:0] load_pn_q,
+  output logic [41:0] load_mask
+);
+
+  // mask segments: [47:0], [56:48], [62:57], [63]
+  localparam logic [3:0] SEGMENTS_PN_I = 4'b0110;
+  localparam logic [3:0] SEGMENTS_CODES = 4'b0011;
+  localparam logic [3:0] SEGMENTS_WEIGHTS = 4'b0001;
+
+  localparam logic [1:0] OWNER_PREFETCH = 2'd0;
+  localparam logic [1:0] OWNER_UPDATE = 2'd1;
+  localparam logic [1:0] OWNER_ACCESS = 2'd2;
+
+  logic        code_written;
+  logic        writeback_go;
+  logic        prefetch_valid;
+  logic [5:0]  next_user;
+  logic [3:0]  mask_segments;
+  logic        op_read;
+  logic [1:0]  op_owner;
+  logic [1:0]  op_word;
+  logic        arrive_read;
+  logic [1:0]  arrive_owner;
+  logic [1:0]  arrive_word;
+  logic        return_read;
+  logic [1:0]  return_owner;
+  logic [1:0]  return_word_index;
+  logic        forward;
+  logic        prefetch_return;
+
+  assign next_user = slot_user + 6'd1;
+
+  // A code-state write to the slot's user during its slot, or a disable,
+  // cancels the write-back so software's states stand.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      code_written <= 1'b0;
+    else if (slot_load)
+      code_written <= 1'b0;
+    else if (access_grant && access_write && access_code && access_addr[7:2] == slot_user)
+      code_written <= 1'b1;
+  end
+
+  assign writeback_go = (writeback_first | writeback_second) & slot_enable & enable_bits[slot_user] & ~code_written;
+
+  // port arbitration
+  assign update_grant = ~port_reserved & update_request;
+  assign access_grant = ~port_reserved & ~update_request & access_request;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_enable <= 1'b0;
+      memory_write <= 1'b0;
+    end else begin
+      memory_enable <= writeback_go | prefetch_read | update_grant | (access_grant & access_memory);
+      memory_write <= writeback_go | (update_grant & update_write) | (access_grant & access_write);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (writeback_go) begin
+      memory_addr <= {slot_user, writeback_second, writeback_first};
+      memory_wdata <= writeback_second ? {7'd0, pn_q_state, long_state} : {1'b0, pn_i_state, 48'd0};
+      mask_segments <= writeback_second ? SEGMENTS_CODES : SEGMENTS_PN_I;
+    end else if (prefetch_read) begin
+      memory_addr <= {next_user, prefetch_word};
+    end else if (update_grant) begin
+      memory_addr <= {update_user, 1'b0, update_word};
+      memory_wdata <= update_data;
+      mask_segments <= SEGMENTS_WEIGHTS;
+    end else if (access_grant) begin
+      memory_addr <= access_addr;
+      memory_wdata <= access_wdata;
+      mask_segments <= access_mask;
+    end
+  end
+
+  assign memory_wmask = {mask_segments[3], {6{mask_segments[2]}}, {9{mask_segments[1]}}, {48{mask_segments[0]}}};
+
+  // read data owner, carried to the registered output
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_read <= 1'b0;
+      arrive_read <= 1'b0;
+      return_read <= 1'b0;
+    end else begin
+      op_read <= prefetch_read | (update_grant & ~update_write) | (access_grant & access_memory & ~access_write);
+      arrive_read <= op_read;
+      return_read <= arrive_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prefetch_read) begin
+      op_owner <= OWNER_PREFETCH;
+      op_word <= prefetch_word;
+    end else if (update_grant) begin
+      op_owner <= OWNER_UPDATE;
+      op_word <= {1'b0, update_word};
+    end else begin
+      op_owner <= OWNER_ACCESS;
+      op_word <= access_addr[1:0];
+    end
+    arrive_owner <= op_owner;
+    arrive_word <= op_word;
+    return_owner <= arrive_owner;
+    return_word_index <= arrive_word;
+  end
+
+  // memory output registered with nothing in front
+  always_ff @(posedge clk) begin
+    read_data <= memory_rdata;
+  end
+
+  assign prefetch_return = return_read & (return_owner == OWNER_PREFETCH);
+  assign update_return = return_read & (return_owner == OWNER_UPDATE);
+  assign access_return = return_read & (return_owner == OWNER_ACCESS);
+  assign return_word = return_word_index[0];
+
+  // forwarding to the prefetched user
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      prefetch_valid <= 1'b0;
+    else if (slot_load)
+      prefetch_valid <= 1'b0;
+    else if (prefetch_done)
+      prefetch_valid <= 1'b1;
+  end
+
+  assign forward = prefetch_valid & memory_enable & memory_write & (memory_addr[7:2] == next_user);
+
+  // load registers, never gated
+  always_ff @(posedge clk) begin
+    if (prefetch_return) begin
+      case (return_word_index)
+        2'd0: begin
+          load_weights[47:0] <= read_data[47:0];
+          load_delay <= read_data[58:48];
+        end
+        2'd1: begin
+          load_weights[95:48] <= read_data[47:0];
+          load_pn_i <= read_data[62:48];
+        end
+        2'd2: begin
+          load_long <= read_data[41:0];
+          load_pn_q <= read_data[56:42];
+        end
+        default: begin
+          load_mask <= read_data[41:0];
+        end
+      endcase
+    end else if (forward) begin
+      case (memory_addr[1:0])
+        2'd0: begin
+          load_weights[47:0] <= (load_weights[47:0] & ~memory_wmask[47:0]) | (memory_wdata[47:0] & memory_wmask[47:0]);
+          load_delay <= (load_delay & ~memory_wmask[58:48]) | (memory_wdata[58:48] & memory_wmask[58:48]);
+        end
+        2'd1: begin
+          load_weights[95:48] <= (load_weights[95:48] & ~memory_wmask[47:0]) | (memory_wdata[47:0] & memory_wmask[47:0]);
+          load_pn_i <= (load_pn_i & ~memory_wmask[62:48]) | (memory_wdata[62:48] & memory_wmask[62:48]);
+        end
+        2'd2: begin
+          load_long <= (load_long & ~memory_wmask[41:0]) | (memory_wdata[41:0] & memory_wmask[41:0]);
+          load_pn_q <= (load_pn_q & ~memory_wmask[56:42]) | (memory_wdata[56:42] & memory_wmask[56:42]);
+        end
+        default: begin
+          load_mask <= (load_mask & ~memory_wmask[41:0]) | (memory_wdata[41:0] & memory_wmask[41:0]);
+        end
+      endcase
+    end
+  end
+
+  // the prefetch reserves its cycles, so no forwarded write meets its data
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      forward_after_prefetch: assert (!(prefetch_return && forward));
+    end
+  end
+
+endmodule

@@ -1,0 +1,82 @@
+#!/bin/bash
+# Unit runs of rake_finger: Verilator at NUM_MULT 5, 8 and 12, a four-state
+# Icarus run, and one run with a corrupted expectation that must fail.
+set -u
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=$root/build/finger/unit
+mkdir -p "$build"
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+periods=${PERIODS:-4}
+
+# stand-in for the kit's clock-gate cell, kept out of the repository
+cat > "$build/slgcp_model.sv" <<'MODEL'
+module sg13g2_slgcp_1 (output logic GCLK, input logic GATE, input logic CLK, input logic SCE);
+  logic open_q;
+  always_latch begin
+    if (!CLK)
+      open_q = GATE | SCE;
+  end
+  assign GCLK = CLK & open_q;
+endmodule
+MODEL
+
+sources=(
+  "$root"/rtl/finger/*.sv
+  "$root"/rtl/common/clock_gate.sv
+  "$root"/rtl/common/sram_bank.sv
+  "$root"/rtl/common/sram_user_state.sv
+  "$root"/rtl/common/sram_walsh.sv
+  "$build/slgcp_model.sv"
+  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  "$root/tests/unit/finger/finger_tb.sv"
+)
+
+status=0
+
+verilate() {
+  local mult=$1
+  verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+    -j 3 --top-module finger_tb -GNUM_MULT="$mult" -GPERIODS="$periods" \
+    --Mdir "$build/obj_$mult" -o finger_sim "${sources[@]}" > "$build/verilate_$mult.log" 2>&1
+}
+
+# expect a pass, or with a second argument a failure
+judge() {
+  local name=$1 log=$2 want=${3:-pass}
+  if [ "$want" = pass ] && tail -n 5 "$log" | grep -q "^UNIT PASS"; then
+    echo "$name: pass"
+  elif [ "$want" = fail ] && grep -q "^UNIT FAIL" "$log"; then
+    echo "$name: fails as it must"
+  else
+    echo "$name: MISS (see $log)"
+    status=1
+  fi
+}
+
+for mult in 5 8 12; do
+  if verilate "$mult"; then
+    timeout 600 "$build/obj_$mult/finger_sim" > "$build/run_$mult.log" 2>&1
+    grep "^NUM_MULT" "$build/run_$mult.log"
+  else
+    echo "build failed" > "$build/run_$mult.log"
+  fi
+  judge "verilator NUM_MULT=$mult" "$build/run_$mult.log"
+done
+
+timeout 600 "$build/obj_8/finger_sim" +corrupt > "$build/run_corrupt.log" 2>&1
+judge "corrupted expectation" "$build/run_corrupt.log" fail
+
+# four-state run: no unknown control output after reset
+if iverilog -g2012 -DFUNCTIONAL -s finger_tb -Pfinger_tb.PERIODS="${ICARUS_PERIODS:-2}" \
+     -o "$build/finger_icarus.vvp" "${sources[@]}" > "$build/icarus_build.log" 2>&1; then
+  timeout 1200 vvp -n "$build/finger_icarus.vvp" > "$build/run_icarus.log" 2>&1
+else
+  echo "build failed" > "$build/run_icarus.log"
+fi
+judge "icarus four-state" "$build/run_icarus.log"
+
+exit $status
