@@ -51,7 +51,7 @@ module apb_bridge (
   logic [63:0] read_data;
 
   // address decode
-  logic       setup;
+  logic       start;
   logic [9:0] word;
   logic       core_hit;
   logic       stage_low_hit;
@@ -59,13 +59,15 @@ module apb_bridge (
   logic       idle_match;
   logic       start_core;
 
-  assign setup = apb_sel && !apb_enable;
+  // A transfer is taken up in its setup phase, or in its access phase when
+  // presetn released too late for the bridge to see the setup phase.
+  assign start = apb_sel && state == IDLE;
   assign word = apb_addr[11:2];
   assign stage_low_hit = word == STAGE_LO;
   assign stage_high_hit = word == STAGE_HI;
   assign core_hit = (word[9:3] == 7'd0 && word[2:0] != 3'd7) || word == {6'd0, US_CMD};
   assign idle_match = request == acknowledge_pclk;
-  assign start_core = (state == IDLE && setup && core_hit) || state == HOLD;
+  assign start_core = (start && core_hit) || state == HOLD;
 
   // held access, not reset by presetn so a request in flight keeps its data
   logic [3:0]  held_address;
@@ -98,7 +100,7 @@ module apb_bridge (
     end else begin
       case (state)
         IDLE: begin
-          if (setup && !core_hit) begin
+          if (start && !core_hit) begin
             apb_ready <= 1'b1;
             apb_slverr <= 1'b0;
             apb_rdata <= stage_low_hit ? stage[31:0] : stage_high_hit ? stage[63:32] : 32'd0;
@@ -117,11 +119,11 @@ module apb_bridge (
                 end
               end
             end
-          end else if (setup && !core_rst_pclk_n) begin
+          end else if (start && !core_rst_pclk_n) begin
             apb_ready <= 1'b1;
             apb_slverr <= 1'b1;
             state <= DONE;
-          end else if (setup) begin
+          end else if (start) begin
             state <= idle_match ? ISSUE : HOLD;
           end
         end

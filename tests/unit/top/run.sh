@@ -1,0 +1,56 @@
+#!/bin/bash
+# Builds and runs the top's unit benches; output goes to build/top_rtl/unit.
+set -u
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=$root/build/top_rtl/unit
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+mkdir -p "$out"
+status=0
+
+run_bench() {
+  local name=$1
+  shift
+  local dir=$out/$name
+  mkdir -p "$dir"
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 \
+      --Mdir "$dir/obj" --top-module "${name}_tb" -o "${name}_tb" "$@" \
+      "$root/tests/unit/top/${name}_tb.sv" > "$dir/build.log" 2>&1; then
+    echo "$name: build failed, see $dir/build.log"
+    status=1
+    return
+  fi
+  (cd "$root" && timeout 300 "$dir/obj/${name}_tb") > "$dir/run.log" 2>&1
+  local summary
+  summary=$(grep -E "^[a-z]+: [0-9]+ passed, [0-9]+ failed" "$dir/run.log" | tail -1)
+  echo "${summary:-$name: no result, see $dir/run.log}"
+  if [[ -z $summary || $summary != *" 0 failed" ]]; then
+    status=1
+  fi
+}
+
+run_bench capture \
+  "$root/rtl/top/time_base.sv" "$root/rtl/top/sample_capture.sv"
+
+run_bench transform \
+  "$root/rtl/common/clock_gate.sv" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
+  "$root/rtl/top/hadamard_stage.sv" "$root/rtl/top/hadamard_transform.sv" \
+  "$root/rtl/top/symbol_decision.sv" "$root/rtl/top/soft_bit_fifo.sv"
+
+run_bench bridge \
+  "$root/rtl/common/sync_2ff.sv" "$root/rtl/common/reset_sync.sv" \
+  "$root/rtl/top/apb_bridge.sv" "$root/rtl/top/register_file.sv"
+
+# the pairing bench again in four-state Icarus
+if iverilog -g2012 -o "$out/capture/capture.vvp" -s capture_tb \
+    "$root/rtl/top/time_base.sv" "$root/rtl/top/sample_capture.sv" \
+    "$root/tests/unit/top/capture_tb.sv" > "$out/capture/icarus_build.log" 2>&1; then
+  vvp -n "$out/capture/capture.vvp" > "$out/capture/icarus_run.log" 2>&1
+  summary=$(grep -E "^capture: " "$out/capture/icarus_run.log" | tail -1)
+  echo "icarus ${summary:-capture: no result}"
+  [[ -n $summary && $summary == *" 0 failed" ]] || status=1
+else
+  echo "icarus capture: build failed"
+  status=1
+fi
+
+exit $status
