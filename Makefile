@@ -1,0 +1,157 @@
+# Rake demodulator implementation flow
+#
+# Targets
+#   all (default)      both levels placed, and the partition's views
+#   synth-LEVEL        Yosys netlist, build/LEVEL/synth.v
+#   floorplan-LEVEL    outline, macros, pins and scan flops, build/LEVEL/floorplan.odb
+#   pdn-LEVEL          power grid, build/LEVEL/pdn.odb
+#   global-place-LEVEL global placement and scan chains, build/LEVEL/global_place.odb
+#   place-LEVEL        repair and legal placement, build/LEVEL/place.odb
+#   views              the partition's abstract and timing views, build/rake_finger/views/
+#   check-LEVEL        floorplan and scan targets on the placed database
+#   check-fault        the same check on a copy with one SRAM flipped, which must fail
+#   early-LEVEL        signoff run --early (partition: placed database, top: netlist)
+#   picture-LEVEL      build/LEVEL/place.png of the placed design
+#   ci                 what CI runs: the partition through global placement, its
+#                      checks, the top's netlist and both early sign-off runs
+# LEVEL is rake_finger or rake_top. THREADS (8) sets OpenROAD's threads.
+#
+# Each stage depends on a hash of its own inputs, rewritten only when their
+# content changes, so a fresh checkout doesn't redo stages whose inputs are
+# unchanged, and a stage restarts from the last unchanged database.
+
+SHELL := /bin/bash
+THREADS ?= 8
+BUILD := build
+export TMPDIR := /tmp
+
+PERIOD_NS := 8.4771
+SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+RTL_rake_finger := $(call json_files,designs/rake_finger.json)
+RTL_rake_top := $(call json_files,designs/rake_top.json)
+BLACKBOXES_rake_finger :=
+BLACKBOXES_rake_top := rake_finger
+MACROS_rake_finger := $(SRAMS)
+MACROS_rake_top := $(SRAMS)
+VIEWS_rake_finger :=
+VIEWS_rake_top := $(BUILD)/rake_finger/views/rake_finger.lef \
+  $(foreach corner,slow typ fast,$(BUILD)/rake_finger/views/rake_finger_$(corner).lib)
+
+TOOL_VERSIONS := $(shell openroad -version 2>/dev/null; yosys -V)
+FLOW_COMMON := flow/lib/common.tcl
+
+.PHONY: all ci views check-fault FORCE
+all: place-rake_finger views place-rake_top
+
+# Input hash of a stage: the content of its input files and the tools' versions
+define stamp
+@mkdir -p $(@D)
+@{ echo "$(TOOL_VERSIONS)"; echo "$(2)"; cat $(1); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# OpenROAD stage: LEVEL, STAGE, extra environment
+define openroad_stage
+@echo "== $(1) $(2)"
+@env LEVEL=$(1) BUILD=$(BUILD)/$(1) THREADS=$(THREADS) $(3) \
+  openroad -no_init -exit flow/lib/$(2).tcl > $(BUILD)/$(1)/$(2)$(4).log 2>&1 \
+  || { tail -30 $(BUILD)/$(1)/$(2)$(4).log; exit 1; }
+endef
+
+define level_rules
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global-place-$(1) place-$(1)
+synth-$(1): $(BUILD)/$(1)/synth.v
+floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
+pdn-$(1): $(BUILD)/$(1)/pdn.odb
+global-place-$(1): $(BUILD)/$(1)/global_place.odb
+place-$(1): $(BUILD)/$(1)/place.odb
+
+$(BUILD)/$(1)/synth.hash: FORCE
+	$$(call stamp,$(RTL_$(1)) flow/lib/synth.tcl,$(MACROS_$(1)) $(BLACKBOXES_$(1)))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
+	@echo "== $(1) synth"
+	@env DESIGN=$(1) BUILD=$(BUILD)/$(1) RTL="$(RTL_$(1))" MACROS="$(MACROS_$(1))" \
+	  BLACKBOXES="$(BLACKBOXES_$(1))" PERIOD_NS=$(PERIOD_NS) \
+	  yosys -q -c flow/lib/synth.tcl -l $(BUILD)/$(1)/synth.log > /dev/null \
+	  || { tail -30 $(BUILD)/$(1)/synth.log; exit 1; }
+	@cat $(BUILD)/$(1)/synth_cells.txt
+
+$(BUILD)/$(1)/floorplan.hash: FORCE
+	$$(call stamp,$(FLOW_COMMON) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1).sdc)
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.hash $(BUILD)/$(1)/synth.v $(VIEWS_$(1))
+	$$(call openroad_stage,$(1),floorplan)
+
+$(BUILD)/$(1)/pdn.hash: FORCE
+	$$(call stamp,$(FLOW_COMMON) flow/lib/pdn.tcl flow/$(1)/setup.tcl flow/$(1)/pdn.tcl constraints/$(1).sdc)
+
+$(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.hash $(BUILD)/$(1)/floorplan.odb
+	$$(call openroad_stage,$(1),pdn)
+
+$(BUILD)/$(1)/global_place.hash: FORCE
+	$$(call stamp,$(FLOW_COMMON) flow/lib/global_place.tcl flow/lib/scan.tcl flow/$(1)/setup.tcl constraints/$(1).sdc)
+
+$(BUILD)/$(1)/global_place.odb: $(BUILD)/$(1)/global_place.hash $(BUILD)/$(1)/pdn.odb
+	$$(call openroad_stage,$(1),global_place)
+
+$(BUILD)/$(1)/place.hash: FORCE
+	$$(call stamp,$(FLOW_COMMON) flow/lib/place.tcl flow/$(1)/setup.tcl constraints/$(1).sdc)
+
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.hash $(BUILD)/$(1)/global_place.odb
+	$$(call openroad_stage,$(1),place)
+
+.PHONY: check-$(1) picture-$(1)
+check-$(1): $(BUILD)/$(1)/place.odb
+	@env LEVEL=$(1) DATABASE=$$< LEGAL=1 openroad -no_init -exit scripts/check_floorplan.tcl
+
+picture-$(1): $(BUILD)/$(1)/place.png
+$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb scripts/layout_png.tcl scripts/layout_png.py
+	@env DATABASE=$$< PICTURE=$$@ openroad -no_init -exit scripts/layout_png.tcl > $(BUILD)/$(1)/picture.log 2>&1
+endef
+
+$(eval $(call level_rules,rake_finger))
+$(eval $(call level_rules,rake_top))
+
+# Partition views, one corner a session
+views: $(VIEWS_rake_top)
+
+$(BUILD)/rake_finger/views.hash: FORCE
+	$(call stamp,$(FLOW_COMMON) flow/lib/views.tcl flow/rake_finger/setup.tcl constraints/rake_finger.sdc)
+
+$(BUILD)/rake_finger/views/rake_finger_%.lib: $(BUILD)/rake_finger/views.hash $(BUILD)/rake_finger/place.odb
+	$(call openroad_stage,rake_finger,views,CORNER=$*,_$*)
+
+$(BUILD)/rake_finger/views/rake_finger.lef: $(BUILD)/rake_finger/views/rake_finger_slow.lib
+	@test -f $@
+
+# The check must fail on a database with one SRAM turned over.
+check-fault: $(BUILD)/rake_finger/global_place.odb
+	@env DATABASE=$< FAULT=$(BUILD)/rake_finger/fault_flipped.odb \
+	  openroad -no_init -exit scripts/flip_sram.tcl > /dev/null
+	@if env LEVEL=rake_finger DATABASE=$(BUILD)/rake_finger/fault_flipped.odb \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/rake_finger/check_fault.log 2>&1; then \
+	  echo "check-fault: the check passed a flipped SRAM"; exit 1; fi
+	@grep -q "orientation" $(BUILD)/rake_finger/check_fault.log \
+	  || { echo "check-fault: failed for another reason"; tail -5 $(BUILD)/rake_finger/check_fault.log; exit 1; }
+	@echo "check-fault: flipped SRAM caught"
+
+# Early sign-off
+.PHONY: early-rake_finger early-rake_top
+early-rake_finger: $(BUILD)/rake_finger/global_place.odb
+	signoff run signoff/rake_finger.toml --early $<
+
+early-rake_top: $(BUILD)/rake_top/synth.v
+	signoff run signoff/rake_top.toml --early $<
+
+ci: $(BUILD)/rake_finger/global_place.odb $(BUILD)/rake_top/synth.v
+	@env LEVEL=rake_finger DATABASE=$(BUILD)/rake_finger/global_place.odb \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+	@$(MAKE) --no-print-directory check-fault
+	@$(MAKE) --no-print-directory early-rake_finger early-rake_top
+
+FORCE:

@@ -1,0 +1,71 @@
+# rake_finger constraints for the modes func and shift (MODE, func by default)
+
+set mode func
+if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
+if {$mode ni {func shift}} { error "unknown mode $mode" }
+
+# clk
+if {$mode eq "func"} {
+  set period 8.4771
+} else {
+  set period 40.0
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test controls
+if {$mode eq "func"} {
+  # Functional mode: no shift, reset synchronizers and SRAMs in use.
+  set_case_analysis 0 [get_ports test_mode]
+  # Functional mode: scan flops take their functional data.
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Shift mode: SRAMs disabled and clock gates open.
+  set_case_analysis 1 [get_ports test_mode]
+  # Shift mode: every scan flop takes its chain input.
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# Boundary drive and load
+# Band flops and buffers of the top drive the inputs; a buf_4 stands for them.
+# Timing views leave the clock's driver out, because write_timing_model would
+# add its delay to every arc of the view.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
+}
+set_load 0.010 [all_outputs]
+
+# Port budgets
+# Every port but the clock, reset, test and scan ports is registered on both
+# sides of the boundary. The top's side (band flop and wire to the pin) gets
+# 60% of the period, which leaves this side about 3 ns after uncertainty.
+# The reset comes straight from the top's synchronizer and fans out to every
+# flop here, so the top gets 40% of the period and the tree here the rest.
+# Each chain ends on a lockup latch that opens on the falling edge, so its
+# output leaves half a period late and the top keeps only 25% to the band flop
+# that takes it.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set budget [expr {0.60 * $period}]
+set reset_budget [expr {0.40 * $period}]
+set chain_budget [expr {0.25 * $period}]
+
+set data_inputs [get_ports {smp_* seq_* cfg_valid cfg_write cfg_addr* cfg_field* cfg_wdata* dec_* scan_in*}]
+set data_outputs [get_ports {cfg_ready cfg_rvalid cfg_rdata* bf_* sts_*}]
+
+set_input_delay {*}$outside -max $budget $data_inputs
+set_input_delay {*}$outside -min 0.0 $data_inputs
+set_input_delay {*}$outside -max $reset_budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+set_output_delay {*}$outside -max $budget $data_outputs
+set_output_delay {*}$outside -min 0.0 $data_outputs
+set_output_delay {*}$outside -max $chain_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

@@ -1,0 +1,25 @@
+# Global placement stage, with the scan chains stitched by location
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+
+load_stage pdn
+set block [ord::get_db_block]
+set_routing_layers_for_level
+set_dont_use $dont_use_cells
+
+buffer_ports
+
+global_placement -timing_driven -density $place_density \
+  -pad_left 1 -pad_right 1
+
+if {[llength $block_views]} {
+  stitch_top_chains
+} else {
+  stitch_partition_chains
+}
+utl::info FLW 30 "$scan_cell_count cells added for scan"
+
+estimate_parasitics -placement
+require_clean_setup
+report_stage_timing global_place
+save_stage global_place

@@ -1,0 +1,25 @@
+# Placement stage: electrical repair and legal placement
+source flow/lib/common.tcl
+
+load_stage global_place
+set block [ord::get_db_block]
+set_routing_layers_for_level
+set_dont_use $dont_use_cells
+
+estimate_parasitics -placement
+repair_design -verbose
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $build/place.$net.rpt
+}
+
+estimate_parasitics -placement
+require_clean_setup
+report_stage_timing place
+report_design_area
+save_stage place

@@ -1,0 +1,69 @@
+# Top floorplan
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+
+# Tracks on the cells' own grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.00 -x_pitch 4.00 -y_offset 2.00 -y_pitch 4.00
+
+set_routing_layers_for_level
+
+# Partitions, west to east along the north
+for {set index 0} {$index < 4} {incr index} {
+  set inst [find_macro u_finger$index $partition_master]
+  set x [expr {$edge_margin + $index * ($partition_width + $channel)}]
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($band_height * $dbu)}]
+  $inst setPlacementStatus FIRM
+  keep_out $inst $partition_halo
+}
+cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
+
+# The channels and margins above the band carry power trunks and wires only.
+set top [expr {round($die_height * $dbu)}]
+set bottom [expr {round($band_height * $dbu)}]
+set edges [list 0 $edge_margin]
+for {set index 0} {$index < 3} {incr index} {
+  set x [expr {$edge_margin + ($index + 1) * $partition_width + $index * $channel}]
+  lappend edges $x [expr {$x + $channel}]
+}
+lappend edges [expr {$die_width - $edge_margin}] $die_width
+foreach {left right} $edges {
+  odb::dbBlockage_create $block [expr {round($left * $dbu)}] $bottom \
+    [expr {round($right * $dbu)}] $top
+}
+odb::dbBlockage_create $block 0 [expr {round(($band_height + $partition_height) * $dbu)}] \
+  [expr {round($die_width * $dbu)}] $top
+
+# Pins
+# Samples on the west edge and soft bits on the east edge, centred in the
+# band's height. The clock enters in the middle of the south edge with APB to
+# its west and the resets and test controls to its east. Each partition's
+# four chains start and end under it, beside its own scan pins.
+set ports [ports_matching $west_pins]
+place_pin_row $ports west [expr {($band_height - [llength $ports] * $pin_pitch) / 2}] \
+  $pin_pitch $side_layers
+set ports [ports_matching $east_pins]
+place_pin_row $ports east [expr {($band_height - [llength $ports] * $pin_pitch) / 2}] \
+  $pin_pitch $side_layers
+
+set centre [expr {$die_width / 2}]
+place_pin_row clk south $centre $pin_pitch $south_layers
+place_pin_row [lreverse [ports_matching $apb_pins]] south [expr {$centre - 12.0}] \
+  -$pin_pitch $south_layers
+place_pin_row [ports_matching $control_pins] south [expr {$centre + 12.0}] \
+  $pin_pitch $south_layers
+
+for {set index 0} {$index < 4} {incr index} {
+  set ports {}
+  for {set chain [expr {4 * $index}]} {$chain < 4 * $index + 4} {incr chain} {
+    lappend ports scan_in\[$chain\] scan_out\[$chain\]
+  }
+  set x [expr {$edge_margin + $index * ($partition_width + $channel) + 560.0}]
+  place_pin_row $ports south $x $pin_pitch $south_layers
+}

@@ -1,0 +1,42 @@
+# Top settings
+
+set design rake_top
+set sram_masters {}
+set partition_master rake_finger
+set block_views [list $partition_master build/$partition_master/views]
+
+# Outline
+# Four partitions (900 x 1450 um) stand in a row along the north with three
+# channels of 39.84 um and margins of 20.16 um at the west and east ends,
+# which keeps every partition on the 0.48 um track grid. The band below them
+# is 64 rows (241.92 um) and the north margin 20.42 um, which makes the die
+# 3759.84 x 1712.34 um, 2.20 to 1.
+set partition_width 900.00
+set partition_height 1450.00
+set channel 39.84
+set edge_margin 20.16
+set band_height 241.92
+set die_width [expr {2 * $edge_margin + 4 * $partition_width + 3 * $channel}]
+set die_height 1712.34
+set partition_halo 2.0
+
+# Pins
+set pin_pitch 1.92
+set west_pins {fe_valid fe_phase fe_data* fe_ovf*}
+set east_pins {sb_valid sb_ready sb_data*}
+set apb_pins {pclk presetn apb_sel apb_enable apb_write apb_prot* apb_strb* apb_addr* apb_wdata* apb_ready apb_slverr apb_rdata*}
+set control_pins {rst_n test_mode scan_en}
+set side_layers {Metal3 Metal5}
+set south_layers {Metal2 Metal4}
+
+# Routing
+set signal_layers Metal2-TopMetal1
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# Scan
+set scan_chains 16
+set partition_chains 4
+set scan_clocks {clk}
+
+# Placement
+set place_density 0.55
