@@ -102,9 +102,9 @@ if {$mode eq "func"} {
 # toggles. The bound of 8 ns keeps each word within that window.
 set held_access [get_cells {u_bridge.held_*}]
 set read_word [get_cells {u_bridge.read_data*}]
-set request [get_cells {u_bridge.request*}]
-set acknowledge [get_cells {u_bridge.acknowledge*}]
-set core_reset [get_cells {u_core_reset.second*}]
+set request [get_cells {u_bridge.request$*}]
+set acknowledge [get_cells {u_bridge.acknowledge$*}]
+set core_reset [get_cells {u_core_reset.second$*}]
 
 # pclk to clk: held access into the core's command registers
 set_max_delay 8.0 -ignore_clock_latency -from $held_access -to [get_clocks clk]

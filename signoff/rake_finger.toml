@@ -1,0 +1,78 @@
+# Sign-off of the partition as the flow builds it
+include = "signoff/rake_finger.limits.toml"
+design = "designs/rake_finger.json"
+
+[files]
+synth = "build/rake_finger/synth.v"
+odb = "build/rake_finger/final.odb"
+gds = "build/rake_finger/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rake_finger.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rake_finger.sdc"]
+vars = { MODE = "shift" }
+
+# Port budgets of the registered boundary: the top's band flop and wire take
+# 60% of the period, the reset's tree here gets 60%, and the chains' lockup
+# latches leave 25% to the top's band flop.
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 3.39]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.12]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 5.09]
+output_ns = [0.0, 5.09]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 24.0]
+output_ns = [0.0, 24.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops go in at the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain changes clock branch and at each chain's end"

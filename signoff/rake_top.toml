@@ -1,0 +1,79 @@
+# Sign-off of the top as the flow builds it
+include = "signoff/rake_top.limits.toml"
+design = "designs/rake_top.json"
+
+[files]
+synth = "build/rake_top/synth.v"
+odb = "build/rake_top/final.odb"
+gds = "build/rake_top/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "rake_finger"
+lef = "build/rake_finger/views/rake_finger.lef"
+gds = "build/rake_finger/final.gds"
+lib = { slow = "build/rake_finger/views/rake_finger_slow.lib", typical = "build/rake_finger/views/rake_finger_typ.lib", fast = "build/rake_finger/views/rake_finger_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rake_top.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rake_top.sdc"]
+vars = { MODE = "shift" }
+
+# Drivers and loads for every port, and the budgets of the ports that the
+# specification leaves to the implementation: each scan chain starts and ends
+# on a band flop, so the tester and the band share the period.
+# In shift the functional ports keep the budgets they have in func.
+[[timing.port]]
+name = "fe_*"
+modes = ["shift"]
+input_ns = [0.0, 5.51]
+output_ns = [0.0, 5.51]
+
+[[timing.port]]
+name = "sb_*"
+modes = ["shift"]
+input_ns = [0.0, 3.81]
+output_ns = [0.0, 3.81]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops go in at the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches after each chain's first band flop and where a chain changes clock branch"
