@@ -7,6 +7,8 @@ module finger_tb;
   parameter int PERIODS = 4;
   parameter int SEED = 1;
   parameter int DECISION_DELAY = 300;
+  parameter bit RACES = 1;
+  parameter bit SECOND_DECISION = 0;
 
   localparam int CYCLES_PER_CHIP = 96;
   localparam int CYCLES_PER_SLOT = 384;
@@ -159,7 +161,17 @@ module finger_tb;
   int          decision_re_queue [$];
   int          decision_im_queue [$];
 
+  // code-state write-back of the current slot
+  localparam int WRITEBACK_TIME = 264;
+  bit          writeback_pending = 0;
+  int          writeback_user;
+  int          writeback_cycle;
+  logic [41:0] writeback_long;
+  logic [14:0] writeback_pn_i;
+  logic [14:0] writeback_pn_q;
+
   int          errors = 0;
+  bit          trace = 0;
   int          expected_updates = 0;
   int          seen_updates = 0;
   int          beats_checked = 0;
@@ -197,6 +209,8 @@ module finger_tb;
     enabled = enable_bits[user];
     delay = int'(words[4*user][58:48]);
     valid = enabled && window_ok(fill, delay);
+    if (trace)
+      $display("SLOT %0d %0d %0d %016h %016h %016h %016h", slot, enabled, fill, words[4*user], words[4*user+1], words[4*user+2], words[4*user+3]);
     long_state = words[4*user+2][41:0];
     pn_q = words[4*user+2][56:42];
     pn_i = words[4*user+1][62:48];
@@ -273,12 +287,13 @@ module finger_tb;
         region_chips[user % 4][m][2*antenna+1] = walsh[antenna][m][1];
       end
 
-    // states after 256 steps belong to the next slot
-    if (enabled) begin
-      words[4*user+1][62:48] = pn_i;
-      words[4*user+2][41:0] = long_state;
-      words[4*user+2][56:42] = pn_q;
-    end
+    // states after 256 steps, written back late in the slot unless cancelled
+    writeback_pending = enabled;
+    writeback_user = user;
+    writeback_cycle = slot * CYCLES_PER_SLOT + WRITEBACK_TIME;
+    writeback_long = long_state;
+    writeback_pn_i = pn_i;
+    writeback_pn_q = pn_q;
 
     // a decision for every valid slot
     if (valid) begin
@@ -296,6 +311,8 @@ module finger_tb;
     region = user % 4;
     if (!region_valid[region] || region_user[region] != user)
       return;
+    if (trace)
+      $display("UPDATE %0d %0d %0d %0d %0d %016h %016h", user, index, error_re, error_im, mu, words[4*user], words[4*user+1]);
     for (int antenna = 0; antenna < 4; antenna++) begin
       int z_re;
       int z_im;
@@ -329,7 +346,14 @@ module finger_tb;
     end
     region_valid[region] = 0;
     expected_updates++;
+    if (trace)
+      $display("UPDATED %0d %016h %016h", user, words[4*user], words[4*user+1]);
   endtask
+
+  function automatic void clear_tag(int user);
+    if (region_user[user % 4] == user)
+      region_valid[user % 4] = 0;
+  endfunction
 
   // a finger-map write as the finger performs it
   task automatic reference_write(int addr, logic [3:0] field, logic [63:0] data);
@@ -343,9 +367,19 @@ module finger_tb;
         default: change = {64{field[3]}};
       endcase
       words[addr] = (words[addr] & ~change) | (data & change);
+      if ((addr % 4 == 0 && (field[0] || field[1])) || (addr % 4 == 1 && field[0]))
+        clear_tag(addr / 4);
+      if ((addr % 4 == 1 || addr % 4 == 2) && field[2] && writeback_user == addr / 4)
+        writeback_pending = 0;
     end else if (addr == 'h100) begin
+      for (int user = 0; user < 64; user++)
+        if (enable_bits[user] != data[user])
+          clear_tag(user);
       enable_bits = data;
     end else if (addr == 'h101) begin
+      for (int user = 0; user < 64; user++)
+        if (adapt_bits[user] != data[user])
+          clear_tag(user);
       adapt_bits = data;
     end else if (addr == 'h102) begin
       mu = int'(data[4:0]);
@@ -372,6 +406,7 @@ module finger_tb;
   logic [3:0]  access_field_queue [$];
   logic [63:0] access_data_queue [$];
   int          access_wait = 0;
+  int          burst = 0;
   bit          read_pending = 0;
   int          read_addr_pending;
   int          reads_checked = 0;
@@ -437,15 +472,88 @@ module finger_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // requests that meet, in period 2 where users 0 to 31 have valid windows
+
+  function automatic int slot_start(int user);
+    return (2 * SLOTS_PER_PERIOD + user) * CYCLES_PER_SLOT;
+  endfunction
+
+  task automatic race_events();
+    logic [63:0] value;
+
+    // weights written between the slot and its update: software wins
+    if (cycle == slot_start(3) + 273 + 50)
+      queue_access(1, 4*3 + 1, 4'b0001, random_word());
+
+    // delay rewritten with its own value during the slot
+    if (cycle == slot_start(4) + 200)
+      queue_access(1, 4*4, 4'b0010, words[4*4]);
+
+    // code states written during the slot cancel the write-back
+    if (cycle == slot_start(5) + 50) begin
+      value = random_word();
+      value[56:42] = 15'h1234;
+      queue_access(1, 4*5 + 2, 4'b0100, value);
+    end
+
+    // disabled during its slot, enabled again after it
+    if (cycle == slot_start(6) + 100) begin
+      value = enable_bits;
+      value[6] = 1'b0;
+      queue_access(1, 'h100, 4'h0, value);
+    end
+    if (cycle == slot_start(6) + 500) begin
+      value = enable_bits;
+      value[6] = 1'b1;
+      queue_access(1, 'h100, 4'h0, value);
+    end
+
+    // writes to the prefetched user land in its load registers
+    if (cycle == slot_start(7) + 281)
+      queue_access(1, 4*8 + 3, 4'b1000, random_word());
+    if (cycle == slot_start(7) + 300) begin
+      value = random_word();
+      value[56:42] = 15'h0F0F;
+      queue_access(1, 4*8 + 2, 4'b0100, value);
+    end
+    if (cycle == slot_start(7) + 330)
+      queue_access(1, 4*8, 4'b0001, random_word());
+    if (cycle == slot_start(7) + 340)
+      queue_access(1, 4*8 + 1, 4'b0101, random_word());
+
+    // weights written after the slot began: the slot keeps the old ones
+    if (cycle == slot_start(9) + 10)
+      queue_access(1, 4*9, 4'b0001, random_word());
+
+    // ADAPT cleared for one user during its slot
+    if (cycle == slot_start(10) + 300) begin
+      value = adapt_bits;
+      value[10] = 1'b0;
+      queue_access(1, 'h101, 4'h0, value);
+    end
+
+    // three writes back to back, as fast as ready allows
+    if (cycle == slot_start(12) + 100) begin
+      burst = 3;
+      queue_access(1, 4*40, 4'b0001, random_word());
+      queue_access(1, 4*41, 4'b0001, random_word());
+      queue_access(1, 4*42, 4'b0001, random_word());
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // the top's side, one cycle at a time
 
   int slot_counter = 0;
   bit corrupt = 0;
   int seed_state = SEED;
+  int second_decision_cycle = -1;
 
   initial begin
     if ($test$plusargs("corrupt"))
       corrupt = 1;
+    if ($test$plusargs("trace"))
+      trace = 1;
     void'($urandom(seed_state));
     for (int word = 0; word < 256; word++)
       words[word] = '0;
@@ -487,6 +595,18 @@ module finger_tb;
         slot_counter++;
       end
 
+      if (writeback_pending && cycle == writeback_cycle) begin
+        if (enable_bits[writeback_user]) begin
+          words[4*writeback_user+1][62:48] = writeback_pn_i;
+          words[4*writeback_user+2][41:0] = writeback_long;
+          words[4*writeback_user+2][56:42] = writeback_pn_q;
+        end
+        writeback_pending = 0;
+      end
+
+      if (RACES && cycle < PERIODS * CYCLES_PER_PERIOD)
+        race_events();
+
       // every user enabled and adapting from period 1
       if (cycle == ENABLE_CYCLE) begin
         queue_access(1, 'h100, 4'h0, {64{1'b1}});
@@ -505,6 +625,10 @@ module finger_tb;
         dec_err_im = 12'(decision_im_queue[0]);
         run_reference_update(user, int'(dec_index), decision_re_queue.pop_front(), decision_im_queue.pop_front());
         void'(decision_cycle.pop_front());
+        if (SECOND_DECISION && second_decision_cycle < 0)
+          second_decision_cycle = cycle + 20;
+      end else if (cycle == second_decision_cycle) begin
+        dec_valid = 1'b1;
       end
 
       // cfg_ accesses, sent a cycle after ready is seen
@@ -523,7 +647,9 @@ module finger_tb;
           read_pending = 1;
           read_addr_pending = int'(cfg_addr);
         end
-        access_wait = 2;
+        access_wait = burst > 0 ? 0 : 2;
+        if (burst > 0)
+          burst--;
       end
     end
   end
@@ -561,6 +687,8 @@ module finger_tb;
         end else begin
           if (first_beat_offset < 0)
             first_beat_offset = cycle - last_start;
+          if (trace)
+            $display("BEAT %0d %0d", signed'(bf_re), signed'(bf_im));
           want_re = expected_re.pop_front();
           want_im = expected_im.pop_front();
           if (corrupt && beats_checked == 5000)
@@ -585,16 +713,19 @@ module finger_tb;
   int watchdog = 0;
 
   initial begin
-    wait (rst_n);
-    wait (cycle == PERIODS * CYCLES_PER_PERIOD);
-    wait (decision_cycle.size() == 0);
+    // polled, since a queue's size is no event for every simulator
+    while (cycle < PERIODS * CYCLES_PER_PERIOD)
+      @(posedge clk);
+    while (decision_cycle.size() > 0)
+      @(posedge clk);
     repeat (500) @(posedge clk);
     for (int addr = 0; addr < 256; addr++)
       queue_access(0, addr, 4'h0, 64'd0);
     queue_access(0, 'h100, 4'h0, 64'd0);
     queue_access(0, 'h101, 4'h0, 64'd0);
     queue_access(0, 'h102, 4'h0, 64'd0);
-    wait (access_write_queue.size() == 0 && !read_pending);
+    while (access_write_queue.size() > 0 || read_pending)
+      @(posedge clk);
     repeat (20) @(posedge clk);
     if (expected_re.size() != 0)
       fail($sformatf("%0d beats never came", expected_re.size()));

@@ -1,6 +1,8 @@
 #!/bin/bash
-# Unit runs of rake_finger: Verilator at NUM_MULT 5, 8 and 12, a four-state
-# Icarus run, and one run with a corrupted expectation that must fail.
+# Unit runs of rake_finger: Verilator at NUM_MULT 5, 8 and 12, the same run
+# recomputed by the reference model, a four-state Icarus run, and runs that
+# must fail: a corrupted expectation, a corrupted trace, a decision one cycle
+# late and a second decision while the update is busy.
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/finger/unit
@@ -38,10 +40,11 @@ sources=(
 status=0
 
 verilate() {
-  local mult=$1
+  local name=$1
+  shift
   verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-    -j 3 --top-module finger_tb -GNUM_MULT="$mult" -GPERIODS="$periods" \
-    --Mdir "$build/obj_$mult" -o finger_sim "${sources[@]}" > "$build/verilate_$mult.log" 2>&1
+    -j 3 --top-module finger_tb -GPERIODS="$periods" "$@" \
+    --Mdir "$build/obj_$name" -o finger_sim "${sources[@]}" > "$build/verilate_$name.log" 2>&1
 }
 
 # expect a pass, or with a second argument a failure
@@ -58,8 +61,8 @@ judge() {
 }
 
 for mult in 5 8 12; do
-  if verilate "$mult"; then
-    timeout 600 "$build/obj_$mult/finger_sim" > "$build/run_$mult.log" 2>&1
+  if verilate "$mult" -GNUM_MULT="$mult"; then
+    timeout 600 "$build/obj_$mult/finger_sim" +trace > "$build/run_$mult.log" 2>&1
     grep "^NUM_MULT" "$build/run_$mult.log"
   else
     echo "build failed" > "$build/run_$mult.log"
@@ -70,8 +73,42 @@ done
 timeout 600 "$build/obj_8/finger_sim" +corrupt > "$build/run_corrupt.log" 2>&1
 judge "corrupted expectation" "$build/run_corrupt.log" fail
 
+# the same beats and updates from the reference model
+for mult in 5 12; do
+  grep "^BEAT\|^UPDATE\|^SLOT" "$build/run_$mult.log" | cmp -s - <(grep "^BEAT\|^UPDATE\|^SLOT" "$build/run_8.log") \
+    && echo "NUM_MULT=$mult trace equals NUM_MULT=8: pass" \
+    || { echo "NUM_MULT=$mult trace equals NUM_MULT=8: MISS"; status=1; }
+done
+if python3 "$root/tests/unit/finger/model_check.py" "$build/run_8.log" > "$build/model_check.log" 2>&1; then
+  echo "model check: pass ($(tail -1 "$build/model_check.log"))"
+else
+  echo "model check: MISS (see $build/model_check.log)"
+  status=1
+fi
+sed '0,/^BEAT -\?[1-9]/s/^BEAT \(-\?[0-9]*\)/BEAT 9\1/' "$build/run_8.log" > "$build/run_8_corrupt.log"
+if python3 "$root/tests/unit/finger/model_check.py" "$build/run_8_corrupt.log" > /dev/null 2>&1; then
+  echo "model check on a corrupted trace: MISS (passed)"
+  status=1
+else
+  echo "model check on a corrupted trace: fails as it must"
+fi
+
+# the assertions must fire
+for case in late:-GDECISION_DELAY=769 second:-GSECOND_DECISION=1; do
+  name=${case%%:*}
+  if verilate "$name" -GPERIODS=2 "${case#*:}" && timeout 600 "$build/obj_$name/finger_sim" > "$build/run_$name.log" 2>&1; then
+    :
+  fi
+  if grep -q "Assertion failed" "$build/run_$name.log"; then
+    echo "assertion on a $name decision: fires as it must"
+  else
+    echo "assertion on a $name decision: MISS"
+    status=1
+  fi
+done
+
 # four-state run: no unknown control output after reset
-if iverilog -g2012 -DFUNCTIONAL -s finger_tb -Pfinger_tb.PERIODS="${ICARUS_PERIODS:-2}" \
+if iverilog -g2012 -DFUNCTIONAL -s finger_tb -Pfinger_tb.PERIODS="${ICARUS_PERIODS:-4}" \
      -o "$build/finger_icarus.vvp" "${sources[@]}" > "$build/icarus_build.log" 2>&1; then
   timeout 1200 vvp -n "$build/finger_icarus.vvp" > "$build/run_icarus.log" 2>&1
 else
