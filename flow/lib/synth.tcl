@@ -29,8 +29,11 @@ setattr -unset init
 hierarchy -check -top $design
 
 # Generic synthesis
-synth -top $design -flatten -run :fine
-synth -top $design -flatten -run fine:check
+# Booth multipliers and Kogge-Stone carry trees, since the default ripple
+# carries set the multiplier and accumulator paths at this clock.
+set synth_args [list -top $design -flatten -booth -extra-map +/choices/kogge-stone.v]
+synth {*}$synth_args -run :fine
+synth {*}$synth_args -run fine:check
 opt -purge
 
 # Register names are kept so that equivalence can match them.
