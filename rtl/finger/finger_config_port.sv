@@ -44,6 +44,8 @@ module finger_config_port (
   logic [3:0]  entry_field [DEPTH];
   logic [63:0] entry_wdata [DEPTH];
   logic [1:0]  count;
+  logic [1:0]  write_pointer;
+  logic [1:0]  read_pointer;
   logic        pop;
   logic        head_write;
   logic [8:0]  head_addr;
@@ -57,28 +59,31 @@ module finger_config_port (
   logic        enable_write;
   logic        adapt_write;
 
-  // shift FIFO, head in entry 0
+  // Circular FIFO. Entries load from the input register alone, so the grant
+  // only moves the read pointer.
   assign pop = grant;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       count <= '0;
-    else
+      write_pointer <= '0;
+      read_pointer <= '0;
+    end else begin
       count <= count + 2'(access_valid) - 2'(pop);
+      if (access_valid)
+        write_pointer <= write_pointer == 2'(DEPTH - 1) ? 2'd0 : write_pointer + 2'd1;
+      if (pop)
+        read_pointer <= read_pointer == 2'(DEPTH - 1) ? 2'd0 : read_pointer + 2'd1;
+    end
   end
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      if (access_valid && 2'(entry) == count - 2'(pop)) begin
+      if (access_valid && write_pointer == 2'(entry)) begin
         entry_write[entry] <= access_write;
         entry_addr[entry] <= access_addr;
         entry_field[entry] <= access_field;
         entry_wdata[entry] <= access_wdata;
-      end else if (pop && entry < DEPTH - 1) begin
-        entry_write[entry] <= entry_write[entry+1];
-        entry_addr[entry] <= entry_addr[entry+1];
-        entry_field[entry] <= entry_field[entry+1];
-        entry_wdata[entry] <= entry_wdata[entry+1];
       end
     end
   end
@@ -87,10 +92,10 @@ module finger_config_port (
   // in the loop, so ready asks for three free entries.
   assign ready_next = count == 2'd0 && !access_valid;
 
-  assign head_write = entry_write[0];
-  assign head_addr = entry_addr[0];
-  assign head_field = entry_field[0];
-  assign head_wdata = entry_wdata[0];
+  assign head_write = entry_write[read_pointer];
+  assign head_addr = entry_addr[read_pointer];
+  assign head_field = entry_field[read_pointer];
+  assign head_wdata = entry_wdata[read_pointer];
   assign word = head_addr[1:0];
 
   assign request = count != 2'd0 && !read_wait;

@@ -84,9 +84,15 @@ module finger_user_state (
   logic [1:0]  return_owner;
   logic [1:0]  return_word_index;
   logic        forward;
-  logic        prefetch_return;
+  logic [3:0]  load_word;
 
-  assign next_user = slot_user + 6'd1;
+  // next user, taken at the slot load so no adder sits in the forward path
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      next_user <= '0;
+    else if (slot_load)
+      next_user <= slot_user + 6'd1;
+  end
 
   // A code-state write to the slot's user during its slot, or a disable,
   // cancels the write-back so software's states stand.
@@ -148,6 +154,14 @@ module finger_user_state (
     end
   end
 
+  // one enable per load word, decoded a cycle ahead of the data
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      load_word <= '0;
+    else
+      load_word <= {4{arrive_read & (arrive_owner == OWNER_PREFETCH)}} & (4'd1 << arrive_word);
+  end
+
   always_ff @(posedge clk) begin
     if (prefetch_read) begin
       op_owner <= OWNER_PREFETCH;
@@ -170,7 +184,6 @@ module finger_user_state (
     read_data <= memory_rdata;
   end
 
-  assign prefetch_return = return_read & (return_owner == OWNER_PREFETCH);
   assign update_return = return_read & (return_owner == OWNER_UPDATE);
   assign access_return = return_read & (return_owner == OWNER_ACCESS);
   assign return_word = return_word_index[0];
@@ -185,53 +198,50 @@ module finger_user_state (
       prefetch_valid <= 1'b1;
   end
 
-  assign forward = prefetch_valid & memory_enable & memory_write & (memory_addr[7:2] == next_user);
+  // Decided with the grant and registered beside the memory inputs, so the
+  // merge below starts from flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      forward <= 1'b0;
+    else
+      forward <= prefetch_valid & ((update_grant & update_write & (update_user == next_user))
+                                 | (access_grant & access_memory & access_write & (access_addr[7:2] == next_user)));
+  end
 
   // load registers, never gated
   always_ff @(posedge clk) begin
-    if (prefetch_return) begin
-      case (return_word_index)
-        2'd0: begin
-          load_weights[47:0] <= read_data[47:0];
-          load_delay <= read_data[58:48];
-        end
-        2'd1: begin
-          load_weights[95:48] <= read_data[47:0];
-          load_pn_i <= read_data[62:48];
-        end
-        2'd2: begin
-          load_long <= read_data[41:0];
-          load_pn_q <= read_data[56:42];
-        end
-        default: begin
-          load_mask <= read_data[41:0];
-        end
-      endcase
-    end else if (forward) begin
-      case (memory_addr[1:0])
-        2'd0: begin
-          load_weights[47:0] <= (load_weights[47:0] & ~memory_wmask[47:0]) | (memory_wdata[47:0] & memory_wmask[47:0]);
-          load_delay <= (load_delay & ~memory_wmask[58:48]) | (memory_wdata[58:48] & memory_wmask[58:48]);
-        end
-        2'd1: begin
-          load_weights[95:48] <= (load_weights[95:48] & ~memory_wmask[47:0]) | (memory_wdata[47:0] & memory_wmask[47:0]);
-          load_pn_i <= (load_pn_i & ~memory_wmask[62:48]) | (memory_wdata[62:48] & memory_wmask[62:48]);
-        end
-        2'd2: begin
-          load_long <= (load_long & ~memory_wmask[41:0]) | (memory_wdata[41:0] & memory_wmask[41:0]);
-          load_pn_q <= (load_pn_q & ~memory_wmask[56:42]) | (memory_wdata[56:42] & memory_wmask[56:42]);
-        end
-        default: begin
-          load_mask <= (load_mask & ~memory_wmask[41:0]) | (memory_wdata[41:0] & memory_wmask[41:0]);
-        end
-      endcase
+    if (load_word[0]) begin
+      load_weights[47:0] <= read_data[47:0];
+      load_delay <= read_data[58:48];
+    end else if (forward && memory_addr[1:0] == 2'd0) begin
+      load_weights[47:0] <= (load_weights[47:0] & ~memory_wmask[47:0]) | (memory_wdata[47:0] & memory_wmask[47:0]);
+      load_delay <= (load_delay & ~memory_wmask[58:48]) | (memory_wdata[58:48] & memory_wmask[58:48]);
+    end
+    if (load_word[1]) begin
+      load_weights[95:48] <= read_data[47:0];
+      load_pn_i <= read_data[62:48];
+    end else if (forward && memory_addr[1:0] == 2'd1) begin
+      load_weights[95:48] <= (load_weights[95:48] & ~memory_wmask[47:0]) | (memory_wdata[47:0] & memory_wmask[47:0]);
+      load_pn_i <= (load_pn_i & ~memory_wmask[62:48]) | (memory_wdata[62:48] & memory_wmask[62:48]);
+    end
+    if (load_word[2]) begin
+      load_long <= read_data[41:0];
+      load_pn_q <= read_data[56:42];
+    end else if (forward && memory_addr[1:0] == 2'd2) begin
+      load_long <= (load_long & ~memory_wmask[41:0]) | (memory_wdata[41:0] & memory_wmask[41:0]);
+      load_pn_q <= (load_pn_q & ~memory_wmask[56:42]) | (memory_wdata[56:42] & memory_wmask[56:42]);
+    end
+    if (load_word[3]) begin
+      load_mask <= read_data[41:0];
+    end else if (forward && memory_addr[1:0] == 2'd3) begin
+      load_mask <= (load_mask & ~memory_wmask[41:0]) | (memory_wdata[41:0] & memory_wmask[41:0]);
     end
   end
 
   // the prefetch reserves its cycles, so no forwarded write meets its data
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      forward_after_prefetch: assert (!(prefetch_return && forward));
+      forward_after_prefetch: assert (!(load_word != 4'd0 && forward));
     end
   end
 

@@ -68,6 +68,8 @@ module finger_weight_update #(
   logic        products_ready;
   logic        combine_issue;
   logic [2:0]  combine_component;
+  logic        select_valid;
+  logic [2:0]  select_component;
   logic        difference_valid;
   logic [2:0]  difference_component;
   logic        shift_valid;
@@ -77,8 +79,11 @@ module finger_weight_update #(
   logic signed [11:0] error_im;
   logic signed [11:0] scaled [8];
   logic signed [23:0] product_store [16];
+  logic signed [23:0] pair_first;
+  logic signed [23:0] pair_second;
   logic signed [24:0] difference;
   logic signed [24:0] shifted;
+  logic signed [11:0] weight_part;
   logic signed [25:0] new_weight;
   logic [11:0] limited_weight;
   logic [95:0] weights;
@@ -240,11 +245,14 @@ module finger_weight_update #(
     end
   end
 
-  // d = p(2c) + p(2c + 1) for a real part, minus for an imaginary part
+  // Components pass select, difference, shift and sum stages, so that each
+  // stage holds one 25-bit add or one shift. d = p(2c) + p(2c + 1) for a real
+  // part and p(2c) - p(2c + 1) for an imaginary one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       combine_issue <= 1'b0;
       combine_component <= '0;
+      select_valid <= 1'b0;
       difference_valid <= 1'b0;
       shift_valid <= 1'b0;
       combine_finished <= 1'b0;
@@ -257,29 +265,37 @@ module finger_weight_update #(
         if (combine_component == 3'd7)
           combine_issue <= 1'b0;
       end
-      difference_valid <= combine_issue;
+      select_valid <= combine_issue;
+      difference_valid <= select_valid;
       shift_valid <= difference_valid;
       combine_finished <= shift_valid & (shift_component == 3'd7);
     end
   end
 
   always_ff @(posedge clk) begin
-    difference_component <= combine_component;
+    select_component <= combine_component;
+    difference_component <= select_component;
     shift_component <= difference_component;
   end
 
   always_ff @(posedge gated_clk) begin
     if (combine_issue) begin
-      if (combine_component[0])
-        difference <= 25'(product_store[2*combine_component]) - 25'(product_store[2*combine_component+1]);
-      else
-        difference <= 25'(product_store[2*combine_component]) + 25'(product_store[2*combine_component+1]);
+      pair_first <= product_store[2*combine_component];
+      pair_second <= product_store[2*combine_component+1];
     end
-    if (difference_valid)
+    if (select_valid) begin
+      if (select_component[0])
+        difference <= 25'(pair_first) - 25'(pair_second);
+      else
+        difference <= 25'(pair_first) + 25'(pair_second);
+    end
+    if (difference_valid) begin
       shifted <= difference >>> mu;
+      weight_part <= weights[12*difference_component +: 12];
+    end
   end
 
-  assign new_weight = 26'(signed'(weights[12*shift_component +: 12])) + 26'(shifted);
+  assign new_weight = 26'(weight_part) + 26'(shifted);
 
   always_comb begin
     if (new_weight > 26'sd2047)
