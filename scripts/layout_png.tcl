@@ -42,4 +42,4 @@ foreach bterm [$block getBTerms] {
   }
 }
 close $handle
-exec python3 scripts/layout_png.py $shapes $::env(PICTURE) $width
+exec python3 scripts/layout_png.py $shapes $::env(PICTURE) 400

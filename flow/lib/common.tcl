@@ -97,5 +97,7 @@ proc report_stage_timing {stage} {
   report_worst_slack -max >> $file
   set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-  puts "$stage: setup worst slack [format %.3f $worst] ns, tns [format %.2f $total] ns"
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts "$stage: setup worst slack [format %.3f $worst] ns, tns [format %.2f $total] ns,\
+    hold worst slack [format %.3f $hold] ns (ideal clocks)"
 }
