@@ -177,6 +177,11 @@ module finger_tb;
   int          beats_checked = 0;
   int          first_beat_offset = -1;
   int          cycle = -1;
+  int          decision_sent = -1;
+  int          update_latency_min = 1 << 30;
+  int          update_latency_max = 0;
+  int          read_sent = -1;
+  int          read_latency = -1;
 
   task automatic fail(input string what);
     errors++;
@@ -667,8 +672,17 @@ module finger_tb;
         last_start = cycle;
       if ((^{cfg_ready, cfg_rvalid, bf_valid, bf_window, bf_enable, sts_update}) === 1'bx)
         fail($sformatf("unknown value on a control output: %b", {cfg_ready, cfg_rvalid, bf_valid, bf_window, bf_enable, sts_update}));
-      if (sts_update)
+      if (sts_update) begin
         seen_updates++;
+        if (cycle - decision_sent < update_latency_min)
+          update_latency_min = cycle - decision_sent;
+        if (cycle - decision_sent > update_latency_max)
+          update_latency_max = cycle - decision_sent;
+      end
+      if (dec_valid)
+        decision_sent = cycle;
+      if (cfg_valid && !cfg_write)
+        read_sent = cycle;
       if (cfg_rvalid) begin
         logic [63:0] expected;
         if (!read_pending)
@@ -678,6 +692,7 @@ module finger_tb;
           fail($sformatf("read of %0h returned %016h, expected %016h", read_addr_pending, cfg_rdata, expected));
         read_pending = 0;
         reads_checked++;
+        read_latency = cycle - read_sent;
       end
       if (bf_valid) begin
         int want_re;
@@ -733,6 +748,8 @@ module finger_tb;
       fail($sformatf("%0d weight updates seen, %0d expected", seen_updates, expected_updates));
     $display("NUM_MULT %0d: %0d beats checked, %0d reads checked, %0d updates, first beat %0d cycles after seq_start",
              NUM_MULT, beats_checked, reads_checked, seen_updates, first_beat_offset);
+    $display("NUM_MULT %0d: sts_update %0d to %0d cycles after dec_valid, cfg_rvalid %0d cycles after cfg_valid",
+             NUM_MULT, update_latency_min, update_latency_max, read_latency);
     if (errors == 0 && beats_checked > 0)
       $display("UNIT PASS");
     else
