@@ -76,6 +76,11 @@ proc insert_scan_flops {} {
 
 # Stitching
 
+proc port_location {name} {
+  set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -338,8 +343,8 @@ proc stitch_partition_chains {} {
     set elements {}
     lassign [link_chain [scan_source_net scan_in\[$index\]] [lindex $pieces $index] \
       clocks lockups elements] net clock
-    set last [lindex $pieces $index end end]
-    lassign [lockup_latch $net $clock [centre $last]] latch net
+    # The last latch stands by the output pin, so that it drives a short wire.
+    lassign [lockup_latch $net $clock [port_location scan_out\[$index\]]] latch net
     lappend elements "[$latch getName] lockup"
     incr lockups
     drive_scan_port scan_out\[$index\] $net
