@@ -22,7 +22,7 @@
 
 SHELL := /bin/bash
 THREADS ?= 8
-BUILD := build
+BUILD ?= build
 export TMPDIR := /tmp
 
 PERIOD_NS := 8.4771
@@ -38,6 +38,8 @@ BLACKBOXES_rake_top := rake_finger
 MACROS_rake_finger := $(SRAMS)
 MACROS_rake_top := $(SRAMS)
 VIEWS_rake_finger :=
+PICTURE_WIDTH_rake_finger := 400
+PICTURE_WIDTH_rake_top := 760
 VIEWS_rake_top := $(BUILD)/rake_finger/views/rake_finger.lef \
   $(foreach corner,slow typ fast,$(BUILD)/rake_finger/views/rake_finger_$(corner).lib)
 
@@ -111,7 +113,7 @@ check-$(1): $(BUILD)/$(1)/place.odb
 
 picture-$(1): $(BUILD)/$(1)/place.png
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb scripts/layout_png.tcl scripts/layout_png.py
-	@env DATABASE=$$< PICTURE=$$@ openroad -no_init -exit scripts/layout_png.tcl > $(BUILD)/$(1)/picture.log 2>&1
+	@env DATABASE=$$< PICTURE=$$@ PICTURE_WIDTH=$(PICTURE_WIDTH_$(1)) openroad -no_init -exit scripts/layout_png.tcl > $(BUILD)/$(1)/picture.log 2>&1
 endef
 
 $(eval $(call level_rules,rake_finger))

@@ -7,6 +7,7 @@ read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
+set build [file dirname $::env(DATABASE)]
 source flow/$level/setup.tcl
 
 # Targets, from the architecture's floorplan, memories and scan plan

@@ -42,4 +42,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 close $handle
-exec python3 scripts/layout_png.py $shapes $::env(PICTURE) 400
+set width 400
+if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
+exec python3 scripts/layout_png.py $shapes $::env(PICTURE) $width

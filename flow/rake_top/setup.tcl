@@ -3,7 +3,7 @@
 set design rake_top
 set sram_masters {}
 set partition_master rake_finger
-set block_views [list $partition_master build/$partition_master/views]
+set block_views [list $partition_master [file dirname $build]/$partition_master/views]
 
 # Outline
 # Four partitions (900 x 1450 um) stand in a row along the north with three
