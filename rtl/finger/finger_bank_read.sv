@@ -22,7 +22,7 @@ module finger_bank_read (
   output logic        odd_enable,
   output logic        odd_write,
   output logic [8:0]  odd_addr,
-  output logic [63:0] current_word,
+  output logic [31:0] next_on_time,
   output logic [63:0] held_word,
   output logic        chip_valid,
   output logic        stage_active
@@ -48,6 +48,7 @@ module finger_bank_read (
   logic       data_first;
   logic [63:0] even_data;
   logic [63:0] odd_data;
+  logic [63:0] current_word;
 
   // read sequence
   always_ff @(posedge clk or negedge rst_n) begin
@@ -127,6 +128,7 @@ module finger_bank_read (
   end
 
   assign current_word = data_odd ? odd_data : even_data;
+  assign next_on_time = current_word[31:0];
 
   always_ff @(posedge gated_clk) begin
     if (data_valid)

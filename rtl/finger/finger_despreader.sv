@@ -10,7 +10,7 @@ module finger_despreader (
   input  logic        slot_load,
   input  logic        chip_valid,
   input  logic        half_delay,
-  input  logic [31:0] next_word,
+  input  logic [31:0] next_on_time,
   input  logic [63:0] held_word,
   input  logic        long_chip,
   input  logic        pn_i_chip,
@@ -49,7 +49,7 @@ module finger_despreader (
 
   // sample halves for a whole-chip or a half-chip delay
   assign on_time = half_delay ? held_word[63:32] : held_word[31:0];
-  assign half_chip = half_delay ? next_word : held_word[63:32];
+  assign half_chip = half_delay ? next_on_time : held_word[63:32];
 
   assign negate_on_time = long_chip ^ pn_i_chip;
   assign negate_half_chip = long_chip ^ pn_q_chip;

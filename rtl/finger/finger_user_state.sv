@@ -82,7 +82,7 @@ module finger_user_state (
   logic [1:0]  arrive_word;
   logic        return_read;
   logic [1:0]  return_owner;
-  logic [1:0]  return_word_index;
+  logic        return_word_index;
   logic        forward;
   logic [3:0]  load_word;
 
@@ -176,7 +176,7 @@ module finger_user_state (
     arrive_owner <= op_owner;
     arrive_word <= op_word;
     return_owner <= arrive_owner;
-    return_word_index <= arrive_word;
+    return_word_index <= arrive_word[0];
   end
 
   // memory output registered with nothing in front
@@ -186,7 +186,7 @@ module finger_user_state (
 
   assign update_return = return_read & (return_owner == OWNER_UPDATE);
   assign access_return = return_read & (return_owner == OWNER_ACCESS);
-  assign return_word = return_word_index[0];
+  assign return_word = return_word_index;
 
   // forwarding to the prefetched user
   always_ff @(posedge clk or negedge rst_n) begin

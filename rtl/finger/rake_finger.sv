@@ -138,7 +138,7 @@ module rake_finger #(
   logic        odd_write;
   logic [8:0]  odd_addr;
   logic [63:0] odd_rdata;
-  logic [63:0] current_word;
+  logic [31:0] next_on_time;
   logic [63:0] held_word;
   logic        chip_valid;
   logic        read_active;
@@ -403,7 +403,7 @@ module rake_finger #(
     .odd_enable    (odd_enable),
     .odd_write     (odd_write),
     .odd_addr      (odd_addr),
-    .current_word  (current_word),
+    .next_on_time  (next_on_time),
     .held_word     (held_word),
     .chip_valid    (chip_valid),
     .stage_active  (read_active)
@@ -460,7 +460,7 @@ module rake_finger #(
     .slot_load    (slot_load),
     .chip_valid   (chip_valid),
     .half_delay   (half_delay),
-    .next_word    (current_word[31:0]),
+    .next_on_time (next_on_time),
     .held_word    (held_word),
     .long_chip    (long_chip),
     .pn_i_chip    (pn_i_chip),
