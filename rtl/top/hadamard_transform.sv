@@ -33,21 +33,24 @@ module hadamard_transform (
   assign step = in_valid || flushing;
   assign last_input = in_valid && index == 8'd63;
 
+  // Stages 1 to 5 take their select from the count alone, because they only
+  // hold real data from step 33 on, when the first-beat override is long
+  // past. That keeps the wide select nets off the in_first path.
   logic [4:0] stage1_index;
   logic [3:0] stage2_index;
   logic [2:0] stage3_index;
 
-  assign stage1_index = index[4:0] - 5'd1;
-  assign stage2_index = index[3:0] - 4'd2;
-  assign stage3_index = index[2:0] - 3'd3;
+  assign stage1_index = count[4:0] - 5'd1;
+  assign stage2_index = count[3:0] - 4'd2;
+  assign stage3_index = count[2:0] - 3'd3;
 
   // latencies 0, 33, 50, 59, 64 and 67 taken modulo each stage's block
   assign select[0] = index[5];
   assign select[1] = stage1_index[4];
   assign select[2] = stage2_index[3];
   assign select[3] = stage3_index[2];
-  assign select[4] = index[1];
-  assign select[5] = !index[0];
+  assign select[4] = count[1];
+  assign select[5] = !count[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,4 +1,8 @@
-// Four-entry soft-bit FIFO whose head is the sb_ output register
+// Soft-bit FIFO of four entries: the sb_ output register and a ring of three.
+// sb_ready only steers the output register and the ring's read side, because
+// it arrives late in the cycle. A push goes to the ring whenever the output
+// register is busy, so a result that finds the register leaving and the ring
+// empty waits one cycle before it shows on sb_.
 module soft_bit_fifo (
   input  logic        clk,
   input  logic        rst_n,
@@ -10,44 +14,53 @@ module soft_bit_fifo (
   input  logic        sb_ready
 );
 
-  logic [53:0] entry [4];
-  logic [2:0]  count;
-  logic        pop;
+  logic [53:0] ring [3];
+  logic [1:0]  ring_count;
+  logic [1:0]  read_pointer;
+  logic [1:0]  write_pointer;
   logic        accept;
-  logic [2:0]  count_next;
-  logic [2:0]  tail;
+  logic        to_ring;
+  logic        to_output;
+  logic        free;
+  logic        refill;
+  logic        load;
 
-  // a pop in the same cycle makes room for the push
-  assign pop = sb_valid && sb_ready;
-  assign accept = push && (count != 3'd4 || pop);
-  assign count_next = count + 3'(accept) - 3'(pop);
-  assign tail = pop ? count - 3'd1 : count;
+  // full is judged before this cycle's transfer
+  assign accept = push && !(sb_valid && ring_count == 2'd3);
+  assign to_output = accept && !sb_valid && ring_count == 2'd0;
+  assign to_ring = accept && !to_output;
+  assign free = !sb_valid || sb_ready;
+  assign refill = free && ring_count != 2'd0;
+  assign load = refill || to_output;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= 3'd0;
+      ring_count <= 2'd0;
+      read_pointer <= 2'd0;
+      write_pointer <= 2'd0;
       sb_valid <= 1'b0;
+      sb_data <= 54'd0;
       drop <= 1'b0;
-      for (int position = 0; position < 4; position++) begin
-        entry[position] <= 54'd0;
-      end
     end else begin
-      count <= count_next;
-      sb_valid <= count_next != 3'd0;
+      ring_count <= ring_count + 2'(to_ring) - 2'(refill);
+      if (to_ring) begin
+        write_pointer <= write_pointer == 2'd2 ? 2'd0 : write_pointer + 2'd1;
+      end
+      if (refill) begin
+        read_pointer <= read_pointer == 2'd2 ? 2'd0 : read_pointer + 2'd1;
+      end
+      sb_valid <= load || !free;
+      if (load) begin
+        sb_data <= ring_count != 2'd0 ? ring[read_pointer] : push_data;
+      end
       drop <= push && !accept;
-      for (int position = 0; position < 3; position++) begin
-        if (accept && tail == 3'(position)) begin
-          entry[position] <= push_data;
-        end else if (pop) begin
-          entry[position] <= entry[position+1];
-        end
-      end
-      if (accept && tail == 3'd3) begin
-        entry[3] <= push_data;
-      end
     end
   end
 
-  assign sb_data = entry[0];
+  always_ff @(posedge clk) begin
+    if (to_ring) begin
+      ring[write_pointer] <= push_data;
+    end
+  end
 
 endmodule

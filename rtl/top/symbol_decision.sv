@@ -84,13 +84,15 @@ module symbol_decision (
 
   // step sequence
   logic       running;
-  logic       shifting;
+  logic       subtracting;
+  logic       limiting;
   logic [2:0] step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
-      shifting <= 1'b0;
+      subtracting <= 1'b0;
+      limiting <= 1'b0;
       step <= 3'd0;
       done <= 1'b0;
     end else begin
@@ -102,15 +104,15 @@ module symbol_decision (
       if (running) begin
         step <= step + 3'd1;
       end
-      shifting <= running;
-      done <= shifting && !running;
+      subtracting <= running;
+      limiting <= subtracting;
+      done <= limiting && !subtracting;
     end
   end
 
   // steps 0 to 5 give soft bit j, steps 6 and 7 the error
   logic signed [23:0] minuend;
   logic signed [23:0] subtrahend;
-  logic        [3:0]  step_shift;
 
   always_comb begin
     if (step == 3'd6) begin
@@ -123,10 +125,14 @@ module symbol_decision (
       minuend = max_zero[step];
       subtrahend = max_one[step];
     end
-    step_shift = step[2:1] == 2'b11 ? err_shift : sb_shift;
   end
 
+  // operands, difference, then shift and saturate, one step per cycle
   logic               post_clk;
+  logic signed [23:0] operand_a;
+  logic signed [23:0] operand_b;
+  logic        [3:0]  operand_shift;
+  logic               operand_wide;
   logic signed [24:0] difference;
   logic        [3:0]  difference_shift;
   logic               difference_wide;
@@ -136,7 +142,7 @@ module symbol_decision (
 
   clock_gate u_post_gate (
     .clk         (clk),
-    .enable      (running || shifting),
+    .enable      (running || subtracting || limiting),
     .test_enable (scan_en),
     .gated_clk   (post_clk)
   );
@@ -163,10 +169,15 @@ module symbol_decision (
     end
   end
 
+  // the first two shifts of a run push out stale values
   always_ff @(posedge post_clk) begin
-    difference <= {minuend[23], minuend} - {subtrahend[23], subtrahend};
-    difference_shift <= step_shift;
-    difference_wide <= step[2:1] == 2'b11;
+    operand_a <= minuend;
+    operand_b <= subtrahend;
+    operand_wide <= step[2:1] == 2'b11;
+    operand_shift <= step[2:1] == 2'b11 ? err_shift : sb_shift;
+    difference <= {operand_a[23], operand_a} - {operand_b[23], operand_b};
+    difference_shift <= operand_shift;
+    difference_wide <= operand_wide;
     results[7] <= limited;
     for (int position = 0; position < 7; position++) begin
       results[position] <= results[position+1];

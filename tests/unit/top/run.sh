@@ -9,7 +9,8 @@ status=0
 
 run_bench() {
   local name=$1
-  shift
+  local plusargs=$2
+  shift 2
   local dir=$out/$name
   mkdir -p "$dir"
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 \
@@ -19,26 +20,40 @@ run_bench() {
     status=1
     return
   fi
-  (cd "$root" && timeout 300 "$dir/obj/${name}_tb") > "$dir/run.log" 2>&1
-  local summary
-  summary=$(grep -E "^[a-z]+: [0-9]+ passed, [0-9]+ failed" "$dir/run.log" | tail -1)
-  echo "${summary:-$name: no result, see $dir/run.log}"
-  if [[ -z $summary || $summary != *" 0 failed" ]]; then
-    status=1
-  fi
+  local run
+  for run in ${plusargs:-plain}; do
+    local log=$dir/${run#+case=}.log
+    [[ $run == plain ]] && run=""
+    (cd "$root" && timeout 300 "$dir/obj/${name}_tb" $run) > "$log" 2>&1
+    local summary
+    summary=$(grep -E "^[a-z]+: [0-9]+ passed, [0-9]+ failed" "$log" | tail -1)
+    echo "${summary:-$name: no result, see $log}${run:+ ($run)}"
+    if [[ -z $summary || $summary != *" 0 failed" ]]; then
+      status=1
+    fi
+  done
 }
 
-run_bench capture \
+run_bench capture "" \
   "$root/rtl/top/time_base.sv" "$root/rtl/top/sample_capture.sv"
 
-run_bench transform \
+run_bench transform "" \
   "$root/rtl/common/clock_gate.sv" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
   "$root/rtl/top/hadamard_stage.sv" "$root/rtl/top/hadamard_transform.sv" \
   "$root/rtl/top/symbol_decision.sv" "$root/rtl/top/soft_bit_fifo.sv"
 
-run_bench bridge \
+run_bench bridge "" \
   "$root/rtl/common/sync_2ff.sv" "$root/rtl/common/reset_sync.sv" \
   "$root/rtl/top/apb_bridge.sv" "$root/rtl/top/register_file.sv"
+
+# the whole block against the reference model's cases
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+run_bench system "+case=workload +case=decode +case=converge +case=sequence" \
+  -DFUNCTIONAL "$root"/rtl/common/*.sv "$root"/rtl/finger/*.sv "$root"/rtl/top/*.sv \
+  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v"
 
 # the pairing bench again in four-state Icarus
 if iverilog -g2012 -o "$out/capture/capture.vvp" -s capture_tb \

@@ -235,39 +235,52 @@ module transform_tb;
     end
   end
 
-  // FIFO reference: four entries, a pop in the same cycle makes room
+  // FIFO reference: four entries, the output register and three behind it.
+  // Full is judged before the cycle's transfer, and a push that goes behind a
+  // leaving output register shows on sb_ one cycle later.
   logic [53:0] queue [$];
+  bit          output_valid = 1'b0;
+  logic [53:0] output_data;
   int drops_expected = 0;
   int drops_seen = 0;
   int transfers = 0;
+
   // Mode 2 takes a result only in the cycle of the next push, so a full FIFO
   // sees a pop and a push together.
   int stall_mode = 0;
 
   always @(posedge clk) begin
     if (rst_n) begin
-      bit pop;
-      pop = sb_valid && sb_ready;
-      if (pop) begin
-        check(queue.size() > 0 && sb_data == queue[0], "soft-bit order");
-        queue.pop_front();
-        transfers++;
+      bit push;
+      bit free;
+      bit accept;
+      bit to_output;
+      push = done && good;
+      free = !output_valid || sb_ready;
+      accept = push && !(output_valid && queue.size() == 3);
+      to_output = accept && !output_valid && queue.size() == 0;
+      transfers += output_valid && sb_ready;
+      drops_expected += push && !accept;
+      if (free && queue.size() > 0) begin
+        output_data = queue.pop_front();
+        output_valid = 1'b1;
+      end else if (to_output) begin
+        output_data = {user, soft_bits};
+        output_valid = 1'b1;
+      end else if (free) begin
+        output_valid = 1'b0;
       end
-      if (done && good) begin
-        if (queue.size() < 4) begin
-          queue.push_back({user, soft_bits});
-        end else begin
-          drops_expected++;
-        end
+      if (accept && !to_output) begin
+        queue.push_back({user, soft_bits});
       end
     end
   end
 
   always @(negedge clk) begin
     if (rst_n) begin
-      check(sb_valid == (queue.size() > 0), "soft-bit valid");
-      if (queue.size() > 0) begin
-        check(sb_data == queue[0], "soft-bit data held");
+      check(sb_valid == output_valid, "soft-bit valid");
+      if (output_valid) begin
+        check(sb_data == output_data, "soft-bit data");
       end
       drops_seen += drop;
       case (stall_mode)
@@ -306,7 +319,7 @@ module transform_tb;
     stall_mode = 0;
     repeat (20) @(negedge clk);
     check(results_checked == SLOTS, "result count");
-    check(drops_seen == drops_expected && queue.size() == 0, "drop count");
+    check(drops_seen == drops_expected && queue.size() == 0 && !output_valid, "drop count");
     $display("results %0d, transfers %0d, drops %0d seen and %0d expected", results_checked, transfers, drops_seen, drops_expected);
     $display("transform: %0d passed, %0d failed", passed, failed);
     $finish;
