@@ -1,0 +1,32 @@
+====
+Runs
+====
+
+Every run placed the level with ideal clocks and was timed at the slow corner
+(1.08 V, 125 C) in ``func`` mode, with 5% OCV, 0.25 ns setup uncertainty,
+scan flops, lockup latches and clock gates in. Slack is in ns. Hold is the
+slow corner's with ideal clocks, before any hold repair. Overflow is the
+global placer's final density overflow, since nothing is routed yet, so no
+DRC count exists. Cell area counts placed standard cells (ties, scan and
+repair buffers included). Utilization is the project's figure for the
+partition (cell area over the core less the SRAMs) and the band's for the top.
+
+===  ==========  ===========  ===========  =====  ======  ======  ======  ========  ===  ==========  ===========  ======================================
+run  date        commit       level        stage  WNS     TNS     hold    overflow  DRC  cell area   utilization  record
+===  ==========  ===========  ===========  =====  ======  ======  ======  ========  ===  ==========  ===========  ======================================
+1    2026-12-22  699ff36 [1]  rake_finger  place  -2.718  -61.61  --      --        --   --          --           :doc:`rake_finger_chain_end`
+2    2026-12-22  c06d9c0      rake_finger  place  -1.640  -52.76  -0.545  0.099     --   392,896     54.7%        :doc:`rake_finger_carry_mapping`
+3    2026-12-22  93ab2e3      rake_finger  place  0.007   0.00    -0.594  0.099     --   368,447     51.3%        :doc:`rake_finger_carry_mapping`
+4    2026-12-22  93ab2e3      rake_top     place  0.943   0.00    0.230   0.099     --   445,680     49.0%        :doc:`rake_top_first_placement`
+5    2026-12-22  9760f69      rake_finger  place  0.249   0.00    -0.587  0.099     --   380,324     52.9%        :doc:`rake_finger_chain_end`
+6    2026-12-22  f61cfc5      rake_finger  place  0.449   0.00    -0.587  0.099     --   380,347     52.9%        :doc:`rake_finger_chain_end`
+7    2026-12-22  f61cfc5      rake_top     place  0.819   0.00    0.229   0.100     --   444,773     48.9%        :doc:`rake_top_first_placement`
+===  ==========  ===========  ===========  =====  ======  ======  ======  ========  ===  ==========  ===========  ======================================
+
+[1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
+overflow, area and utilization were not recorded for this run.
+
+The top's runs use the partition's views written from the partition's run
+just before them (run 3 for run 4, run 6 for run 7). Runs 2, 3, 4, 6 and 7
+were repeated from clean worktrees of their commits (runs 6 and 7 of d74ad07,
+which changes only where the build folder lies) and gave the same figures.
