@@ -123,8 +123,10 @@ module apb_bridge (
             apb_ready <= 1'b1;
             apb_slverr <= 1'b1;
             state <= DONE;
+          end else if (start && idle_match) begin
+            state <= ISSUE;
           end else if (start) begin
-            state <= idle_match ? ISSUE : HOLD;
+            state <= HOLD;
           end
         end
         HOLD: begin

@@ -79,8 +79,10 @@ module register_file (
           end
         end
         SEND: begin
-          if (send) begin
-            state <= finger_read ? RECEIVE : IDLE;
+          if (send && finger_read) begin
+            state <= RECEIVE;
+          end else if (send) begin
+            state <= IDLE;
           end
         end
         default: begin

@@ -68,4 +68,27 @@ else
   status=1
 fi
 
+# The whole block in four-state Icarus. Icarus cannot read the kit's cell
+# file, so we take a run-time copy of the clock-gate cell without its timing
+# checks.
+awk '/^module sg13g2_slgcp_1 /,/^endmodule/' "$cells/sg13g2_stdcell.v" |
+  sed -e '/specify/,/endspecify/d' \
+      -e 's/^\twire delayed_GATE, delayed_SCE, delayed_CLK;/\twire delayed_GATE = GATE, delayed_SCE = SCE, delayed_CLK = CLK;/' \
+  > "$out/sg13g2_slgcp_1.v"
+if iverilog -g2012 -DFUNCTIONAL -o "$out/system/system.vvp" -s system_tb \
+    "$root"/rtl/common/*.sv "$root"/rtl/finger/*.sv "$root"/rtl/top/*.sv \
+    "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+    "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+    "$out/sg13g2_slgcp_1.v" "$cells/sg13g2_udp.v" \
+    "$root/tests/unit/top/system_tb.sv" > "$out/system/icarus_build.log" 2>&1; then
+  (cd "$root" && timeout 600 vvp -n "$out/system/system.vvp" +case=workload) > "$out/system/icarus_workload.log" 2>&1
+  summary=$(grep -E "^system: " "$out/system/icarus_workload.log" | tail -1)
+  echo "icarus ${summary:-system: no result} (+case=workload)"
+  [[ -n $summary && $summary == *" 0 failed" ]] || status=1
+else
+  echo "icarus system: build failed"
+  status=1
+fi
+
 exit $status

@@ -4,8 +4,8 @@ module system_tb;
 
   logic        clk = 1'b0;
   logic        pclk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        presetn = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        presetn = 1'b1;
   logic        fe_valid = 1'b0;
   logic        fe_phase = 1'b0;
   logic [31:0] fe_data = 32'd0;
@@ -129,6 +129,12 @@ module system_tb;
       fe_data = samples[sample_index][31:0];
       sample_index++;
     end
+    if (!rst_n && $time > 2) begin
+      check(sb_valid === 1'b0 && fe_ovf === 2'b00, "sb_valid and fe_ovf low in reset");
+    end
+    if (cycle >= 0 && (^{sb_valid, fe_ovf, apb_ready, apb_slverr}) === 1'bx) begin
+      check(1'b0, $sformatf("control output unknown in cycle %0d: %b %b %b %b", cycle + 1, sb_valid, fe_ovf, apb_ready, apb_slverr));
+    end
     if (cycle + 1 >= 0 && cycle + 1 < run_length + 24) begin
       sequence_pulses += fe_ovf[0];
       scale_pulses += fe_ovf[1];
@@ -167,6 +173,10 @@ module system_tb;
     $readmemh({"tests/cases/", name, ".meta.hex"}, meta);
     run_length = int'(meta[1]);
 
+    // an edge on each reset, so four-state simulation starts from reset values
+    #1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
     repeat (4) @(negedge pclk);
     presetn = 1'b1;
     rst_n = 1'b1;
