@@ -14,6 +14,8 @@
 #   picture-LEVEL      build/LEVEL/place.png of the placed design
 #   ci                 what CI runs: the partition through global placement, its
 #                      checks, the top's netlist and both early sign-off runs
+#                      (the top's with the partition's views, so the partition
+#                      is placed to the end for those)
 # LEVEL is rake_finger or rake_top. THREADS (8) sets OpenROAD's threads.
 #
 # Each stage depends on a hash of its own inputs, rewritten only when their
@@ -147,7 +149,8 @@ check-fault: $(BUILD)/rake_finger/global_place.odb
 early-rake_finger: $(BUILD)/rake_finger/global_place.odb
 	signoff run signoff/rake_finger.toml --early $<
 
-early-rake_top: $(BUILD)/rake_top/synth.v
+# The partition's views let the top's run judge the paths into the partitions.
+early-rake_top: $(BUILD)/rake_top/synth.v $(VIEWS_rake_top)
 	signoff run signoff/rake_top.toml --early $<
 
 ci: $(BUILD)/rake_finger/global_place.odb $(BUILD)/rake_top/synth.v
