@@ -9,6 +9,7 @@ module finger_tb;
   parameter int DECISION_DELAY = 300;
   parameter bit RACES = 1;
   parameter bit SECOND_DECISION = 0;
+  parameter int RESET_AT = 0;
 
   localparam int CYCLES_PER_CHIP = 96;
   localparam int CYCLES_PER_SLOT = 384;
@@ -171,6 +172,10 @@ module finger_tb;
   logic [14:0] writeback_pn_q;
 
   int          errors = 0;
+  int          slot_counter = 0;
+  bit          corrupt = 0;
+  int          seed_state = SEED;
+  int          second_decision_cycle = -1;
   bit          trace = 0;
   int          expected_updates = 0;
   int          seen_updates = 0;
@@ -547,12 +552,50 @@ module finger_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // rst_n alone in mid-traffic: registers and tags clear, user state survives
+
+  int reset_hold = 0;
+  bit reset_done = 0;
+
+  task automatic reference_reset();
+    enable_bits = '0;
+    adapt_bits = '0;
+    mu = 16;
+    for (int region = 0; region < 4; region++) begin
+      region_user[region] = -1;
+      region_valid[region] = 0;
+    end
+    expected_re.delete();
+    expected_im.delete();
+    expected_check.delete();
+    expected_window.delete();
+    expected_enable.delete();
+    decision_cycle.delete();
+    decision_user_queue.delete();
+    decision_index_queue.delete();
+    decision_re_queue.delete();
+    decision_im_queue.delete();
+    writeback_pending = 0;
+    access_write_queue.delete();
+    access_addr_queue.delete();
+    access_field_queue.delete();
+    access_data_queue.delete();
+    read_pending = 0;
+    access_wait = 0;
+    burst = 0;
+    slot_counter = 0;
+
+    // read at once after the release
+    queue_access(0, 'h100, 4'h0, 64'd0);
+    queue_access(0, 'h101, 4'h0, 64'd0);
+    queue_access(0, 'h102, 4'h0, 64'd0);
+    for (int addr = 0; addr < 8; addr++)
+      queue_access(0, addr, 4'h0, 64'd0);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // the top's side, one cycle at a time
 
-  int slot_counter = 0;
-  bit corrupt = 0;
-  int seed_state = SEED;
-  int second_decision_cycle = -1;
 
   initial begin
     if ($test$plusargs("corrupt"))
@@ -574,7 +617,21 @@ module finger_tb;
 
   // inputs change on the falling edge and the partition takes them on the rising one
   always @(negedge clk) begin
-    if (rst_n) begin
+    if (reset_hold > 0) begin
+      reset_hold--;
+      if (reset_hold == 0)
+        rst_n = 1'b1;
+    end else if (rst_n && RESET_AT > 0 && !reset_done && cycle + 1 == RESET_AT) begin
+      reset_done = 1;
+      rst_n = 1'b0;
+      reset_hold = 4;
+      cycle = -1;
+      smp_valid = 1'b0;
+      seq_start = 1'b0;
+      cfg_valid = 1'b0;
+      dec_valid = 1'b0;
+      reference_reset();
+    end else if (rst_n) begin
       int chip;
       int position;
       cycle++;
@@ -759,7 +816,7 @@ module finger_tb;
 
   always @(posedge clk) begin
     watchdog++;
-    if (watchdog > PERIODS * CYCLES_PER_PERIOD + 20000) begin
+    if (watchdog > PERIODS * CYCLES_PER_PERIOD + RESET_AT + 20000) begin
       $display("UNIT FAIL (watchdog)");
       $finish;
     end

@@ -1,8 +1,9 @@
 #!/bin/bash
 # Unit runs of rake_finger: Verilator at NUM_MULT 5, 8 and 12, the same run
-# recomputed by the reference model, a four-state Icarus run, and runs that
-# must fail: a corrupted expectation, a corrupted trace, a decision one cycle
-# late and a second decision while the update is busy.
+# recomputed by the reference model, rst_n in mid-traffic, a four-state Icarus
+# run with that reset, and runs that must fail: a corrupted expectation, a
+# corrupted trace, a decision one cycle late and a second decision while the
+# update is busy.
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/finger/unit
@@ -93,6 +94,15 @@ else
   echo "model check on a corrupted trace: fails as it must"
 fi
 
+# rst_n in period 2, slot 5, after the write-back; three periods follow
+reset_at=$(( (2 * 64 + 5) * 384 + 330 ))
+if verilate reset -GPERIODS=3 -GRESET_AT=$reset_at; then
+  timeout 600 "$build/obj_reset/finger_sim" > "$build/run_reset.log" 2>&1
+else
+  echo "build failed" > "$build/run_reset.log"
+fi
+judge "reset in mid-traffic" "$build/run_reset.log"
+
 # the assertions must fire
 for case in late:-GDECISION_DELAY=769 second:-GSECOND_DECISION=1; do
   name=${case%%:*}
@@ -107,8 +117,8 @@ for case in late:-GDECISION_DELAY=769 second:-GSECOND_DECISION=1; do
   fi
 done
 
-# four-state run: no unknown control output after reset
-if iverilog -g2012 -DFUNCTIONAL -s finger_tb -Pfinger_tb.PERIODS="${ICARUS_PERIODS:-4}" \
+# four-state run with the reset: no unknown control output after either reset
+if iverilog -g2012 -DFUNCTIONAL -s finger_tb -Pfinger_tb.PERIODS=3 -Pfinger_tb.RESET_AT=$reset_at \
      -o "$build/finger_icarus.vvp" "${sources[@]}" > "$build/icarus_build.log" 2>&1; then
   timeout 1200 vvp -n "$build/finger_icarus.vvp" > "$build/run_icarus.log" 2>&1
 else
