@@ -12,7 +12,9 @@
 #   check-fault        the same check on a copy with one SRAM flipped, which must fail
 #   early-LEVEL        signoff run --early (partition: placed database, top: netlist)
 #   picture-LEVEL      build/LEVEL/place.png of the placed design
-#   ci                 what CI runs: the partition through global placement, its
+#   test               everything CI runs: the model's tests, the bench on the RTL
+#                      by sign-off, and ci
+#   ci                 the flow's part of CI: the partition through global placement, its
 #                      checks, the top's netlist and both early sign-off runs
 #                      (the top's with the partition's views, so the partition
 #                      is placed to the end for those)
@@ -48,7 +50,7 @@ VIEWS_rake_top := $(BUILD)/rake_finger/views/rake_finger.lef \
 TOOL_VERSIONS := $(shell openroad -version 2>/dev/null; yosys -V)
 FLOW_COMMON := flow/lib/common.tcl
 
-.PHONY: all ci views check-fault FORCE
+.PHONY: all test ci views check-fault FORCE
 all: place-rake_finger views place-rake_top
 
 # Input hash of a stage: the content of its input files and the tools' versions
@@ -152,6 +154,11 @@ early-rake_finger: $(BUILD)/rake_finger/global_place.odb
 # The partition's views let the top's run judge the paths into the partitions.
 early-rake_top: $(BUILD)/rake_top/synth.v $(VIEWS_rake_top)
 	signoff run signoff/rake_top.toml --early $<
+
+test:
+	python3 -m pytest -q model/tests
+	signoff run signoff/rake_top.toml --only lock,design,bench
+	@$(MAKE) --no-print-directory ci
 
 ci: $(BUILD)/rake_finger/global_place.odb $(BUILD)/rake_top/synth.v
 	@env LEVEL=rake_finger DATABASE=$(BUILD)/rake_finger/global_place.odb \
