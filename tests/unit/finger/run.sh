@@ -9,7 +9,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/finger/unit
 mkdir -p "$build"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-periods=${PERIODS:-4}
+periods=${PERIODS:-6}
 
 # stand-in for the kit's clock-gate cell, kept out of the repository
 cat > "$build/slgcp_model.sv" <<'MODEL'
