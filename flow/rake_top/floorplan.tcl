@@ -22,7 +22,6 @@ for {set index 0} {$index < 4} {incr index} {
   $inst setPlacementStatus FIRM
   keep_out $inst $partition_halo
 }
-cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
 
 # The channels and margins above the band carry power trunks and wires only.
 set top [expr {round($die_height * $dbu)}]
@@ -39,6 +38,13 @@ foreach {left right} $edges {
 }
 odb::dbBlockage_create $block 0 [expr {round(($band_height + $partition_height) * $dbu)}] \
   [expr {round($die_width * $dbu)}] $top
+
+# Rows stay in the band only. Rows left in a margin would get Metal1 rails,
+# and the grid would add a stray TopMetal1 strap to feed them.
+cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] > $bottom} { odb::dbRow_destroy $row }
+}
 
 # Pins
 # Samples on the west edge and soft bits on the east edge, centred in the
