@@ -1,5 +1,5 @@
 #!/bin/bash
-# Builds and runs the top's unit benches; output goes to build/top_rtl/unit.
+# Builds and runs the top's unit benches, with output under build/top_rtl/unit
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$root/build/top_rtl/unit
