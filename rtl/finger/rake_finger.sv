@@ -4,7 +4,9 @@
 // beamformed chips on bf_. A decision on dec_ starts the weight update for
 // the region tagged with its user.
 module rake_finger #(
-  parameter int NUM_MULT = 8
+  // Trial synthesis gave 16,601 logic cells at 5, 17,444 at 6 and 19,091 at
+  // 8; 5 is the nearest to the planned 17,000 and leaves throughput as it is.
+  parameter int NUM_MULT = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,
