@@ -64,7 +64,9 @@ second sample in one half window  dropped                       pulses
 half window ends with no sample   that half is padded with 0    pulses
 ================================  ============================  =====================
 
-``fe_ovf[1]`` pulses for an accepted sample with any 4-bit component equal to
+Each pulse comes at most two cycles after its cause (the sample, or the last cycle
+of an empty half window), and a drop and a padding in the same cycle give one
+pulse. ``fe_ovf[1]`` pulses for an accepted sample with any 4-bit component equal to
 -8. Both pulses also set sticky bits in ``STATUS``. While the core is in reset,
 ``fe_valid`` is ignored and ``fe_ovf`` is low.
 
@@ -80,7 +82,9 @@ port           dir  width  meaning
 ``sb_ready``   in   1      the deinterleaver takes the result in this cycle
 =============  ===  =====  =================================================
 
-A result moves when ``sb_valid`` and ``sb_ready`` are both high. ``sb_valid``
+A result moves when ``sb_valid`` and ``sb_ready`` are both high. With the
+FIFO empty, a slot's result is on ``sb_data`` about 90 cycles after the slot's
+last ``bf_`` beat, and always within 768 cycles of it. ``sb_valid``
 never falls and ``sb_data`` never changes until the result has moved. Results
 leave in the order of their slots. They wait in a FIFO of four entries. A
 result that finds the FIFO full is dropped, ``STATUS.SB_DROP`` is set and
@@ -109,7 +113,8 @@ port                dir  width  meaning
 ``STAGE_LO`` and ``STAGE_HI`` sit in the ``pclk`` domain and complete without
 wait states. Every other register is in the ``clk`` domain and is reached
 through the bridge's request and acknowledge handshake. Such an access holds
-``apb_ready`` low for roughly three ``pclk`` and three ``clk`` cycles.
+``apb_ready`` low for seven to eight ``pclk`` cycles, so broadcast programming
+of all 256 user-state words takes about 72 us, well inside one symbol period.
 
 Clocks, resets and test
 -----------------------
@@ -124,14 +129,15 @@ port             dir  width  meaning
 ``test_mode``    in   1      high in every test mode: reset synchronizers
                              bypassed, SRAMs disabled
 ``scan_en``      in   1      shift enable; also forces every clock gate on
-``scan_in``      in   16     chain inputs
-``scan_out``     out  16     chain outputs
+``scan_in``      in   17     chain inputs
+``scan_out``     out  17     chain outputs
 ===============  ===  =====  =====================================================
 
-Top chain ``4i + n`` runs from ``scan_in[4i+n]`` through a top flop in the
-band, chain ``n`` of ``u_finger<i>``, a second band flop and a share of the
-top's own flops to ``scan_out[4i+n]``. The chains are stitched after placement,
-so in the RTL ``scan_out`` is tied low.
+Top chain ``4i + n`` (0 to 15) runs from ``scan_in[4i+n]`` through a top flop
+in the band, chain ``n`` of ``u_finger<i>``, a second band flop and a share of
+the top's own ``clk`` flops to ``scan_out[4i+n]``. Chain 16 holds the APB
+side's ``pclk`` flops alone, since no chain mixes the two clocks. The chains
+are stitched after placement, so in the RTL ``scan_out`` is tied low.
 
 Top registers
 =============

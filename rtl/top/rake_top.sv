@@ -12,8 +12,8 @@ module rake_top (
   input  logic        presetn,
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [15:0] scan_in,
-  output logic [15:0] scan_out,
+  input  logic [16:0] scan_in,
+  output logic [16:0] scan_out,
 
   input  logic        fe_valid,
   input  logic        fe_phase,
@@ -37,7 +37,7 @@ module rake_top (
 );
 
   // chains are stitched after placement
-  assign scan_out = 16'd0;
+  assign scan_out = 17'd0;
 
   // resets
   logic core_rst_n;

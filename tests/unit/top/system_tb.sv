@@ -20,7 +20,7 @@ module system_tb;
   logic [31:0] apb_rdata;
   logic        apb_ready;
   logic        apb_slverr;
-  logic [15:0] scan_out;
+  logic [16:0] scan_out;
 
   rake_top dut (
     .clk        (clk),
@@ -29,7 +29,7 @@ module system_tb;
     .presetn    (presetn),
     .test_mode  (1'b0),
     .scan_en    (1'b0),
-    .scan_in    (16'd0),
+    .scan_in    (17'd0),
     .scan_out   (scan_out),
     .fe_valid   (fe_valid),
     .fe_phase   (fe_phase),
