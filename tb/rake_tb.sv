@@ -29,9 +29,13 @@ module rake_tb;
   localparam int PERIOD_CYCLES = 24576;
   localparam int VIRUS_CYCLES  = 49152;
 
-  // A result leaves at the latest when its Walsh-buffer region is reused,
-  // four slots after its own slot starts.
-  localparam int RESULT_LATENCY_MAX = 4 * SLOT_CYCLES;
+  // A result must leave within the decision-loop bound after its slot ends.
+  localparam int RESULT_LATENCY_MAX = SLOT_CYCLES + 768;
+
+  // Case runs go on past their run length R to let the last results out,
+  // and count fe_ovf pulses up to R + 23.
+  localparam int RUN_TAIL = 256;
+  localparam int OVF_TAIL = 24;
 
   // Code generators
   localparam logic [41:0] LONG_TAPS = 42'h3DC83D9C540;
@@ -41,7 +45,7 @@ module rake_tb;
   // List sizes
   localparam int SAMPLE_MAX = 32768;
   localparam int LIST_MAX   = 8192;
-  localparam int META_LINES = 7;
+  localparam int META_LINES = 8;
 
   localparam int APB_TIMEOUT = 4000;
   localparam int MESSAGE_LIMIT = 40;
@@ -133,6 +137,9 @@ module rake_tb;
   int readback_count = 0;
   int run_length = 0;
   int enable_period = 1;
+  int guaranteed = 0;
+  int readback_from = 0;
+  int readback_to = 0;
 
   // Shadows of what software wrote
   logic [63:0] shadow [4][512];
@@ -141,6 +148,7 @@ module rake_tb;
 
   // Sample driver
   bit samples_on = 0;
+  int samples_end = 1 << 30;
   int sample_index = 0;
   int full_scale_first = -1;
 
@@ -244,7 +252,7 @@ module rake_tb;
     end else if (samples_on) begin
       while (sample_index < sample_count && sample_cycle(sample_index) < tcyc)
         sample_index++;
-      if (sample_index < sample_count && sample_cycle(sample_index) == tcyc) begin
+      if (sample_index < sample_count && sample_cycle(sample_index) == tcyc && tcyc < samples_end) begin
         fe_valid <= 1'b1;
         fe_phase <= sample_list[sample_index][32];
         fe_data  <= sample_list[sample_index][31:0];
@@ -671,6 +679,29 @@ module rake_tb;
     end
   endtask
 
+  // The readback file says in a comment line when its words hold:
+  // "values hold from cycle A to cycle B" or "values hold from cycle A on".
+  string window_line = "";
+  int    window_descriptor = 0;
+
+  function automatic void read_window();
+    readback_from = -1;
+    readback_to = 1 << 30;
+    window_descriptor = $fopen(case_path("readback"), "r");
+    for (int line_index = 0; line_index < 8 && window_descriptor != 0; line_index++) begin
+      if ($fgets(window_line, window_descriptor) == 0)
+        break;
+      if ($sscanf(window_line, "// values hold from cycle %d to cycle %d", readback_from, readback_to) == 2)
+        break;
+      readback_from = -1;
+      if ($sscanf(window_line, "// values hold from cycle %d on", readback_from) == 1)
+        break;
+      readback_from = -1;
+    end
+    if (window_descriptor != 0)
+      $fclose(window_descriptor);
+  endfunction
+
   task automatic load_case(input string name);
     case_name = name;
     require_file("samples");
@@ -706,6 +737,8 @@ module rake_tb;
     enable_period = int'(meta[4]);
     prog_count = int'(meta[5]);
     readback_count = int'(meta[6]);
+    guaranteed = int'(meta[7]);
+    samples_end = run_length;
 
     sample_count = 0;
     while (sample_count < SAMPLE_MAX && sample_list[sample_count] !== '1)
@@ -727,6 +760,9 @@ module rake_tb;
 
     if (readback_count > 0) begin
       require_file("readback");
+      read_window();
+      if (readback_from < 0)
+        error($sformatf("%s gives no cycles in which its values hold", case_path("readback")));
       $readmemh(case_path("readback"), readback_list);
       if (readback_count >= LIST_MAX || readback_list[readback_count] !== '1)
         error($sformatf("%s: readback has no end marker at line %0d", case_name, readback_count));
@@ -875,6 +911,7 @@ module rake_tb;
   task automatic compare_results(input int first, input int count, input int required,
                                  input string label);
     int mismatches;
+    string scope;
     mismatches = 0;
     if (count > want_data.size())
       error($sformatf("%s: %0d results received, only %0d expected", label, count, want_data.size()));
@@ -882,10 +919,11 @@ module rake_tb;
       if (want_full[index] ? (got_data[first + index] !== want_data[index])
                            : (got_data[first + index][53:48] !== want_data[index][53:48])) begin
         mismatches++;
+        scope = want_full[index] ? "" : " (user checked only)";
         error($sformatf("%s: result %0d in cycle %0d is %h (%s), expected %h (%s)%s", label, index,
                         got_cycle[first + index], got_data[first + index],
                         soft_bits(got_data[first + index]), want_data[index],
-                        soft_bits(want_data[index]), want_full[index] ? "" : ", user only"));
+                        soft_bits(want_data[index]), scope));
       end
     end
     if (count < required)
@@ -894,30 +932,38 @@ module rake_tb;
                    mismatches));
   endtask
 
-  task automatic check_ovf_counts();
-    if (ovf_count[0] != int'(meta[2]) || ovf_count[1] != int'(meta[3]))
-      error($sformatf("fe_ovf pulses %0d and %0d, model gives %0d and %0d",
-                      ovf_count[0], ovf_count[1], meta[2], meta[3]));
+  // A run cut short of R + 24 may miss the pulses of its last samples.
+  task automatic check_ovf_counts(input int stop);
+    int late;
+    late = 0;
+    for (int index = 0; index < sample_count; index++)
+      if (sample_cycle(index) >= stop - OVF_TAIL && sample_cycle(index) < run_length)
+        late++;
+    if (ovf_count[0] > int'(meta[2]) || ovf_count[0] + late < int'(meta[2])
+        || ovf_count[1] > int'(meta[3]) || ovf_count[1] + late < int'(meta[3]))
+      error($sformatf("fe_ovf pulses %0d and %0d, model gives %0d and %0d (%0d samples too late to count)",
+                      ovf_count[0], ovf_count[1], meta[2], meta[3], late));
     else
-      note($sformatf("fe_ovf pulses %0d and %0d as the model gives", ovf_count[0], ovf_count[1]));
+      note($sformatf("fe_ovf pulses %0d and %0d, model gives %0d and %0d", ovf_count[0], ovf_count[1],
+                     meta[2], meta[3]));
   endtask
 
-  // Stops the run, and the fe_ovf counters, at cycle `stop`.
+  // Runs to cycle `stop`; fe_ovf pulses are counted up to R + 23.
   task automatic run_until(input int stop);
+    if (stop > run_length + OVF_TAIL) begin
+      wait_cycle(run_length + OVF_TAIL);
+      ovf_counting = 0;
+    end
     wait_cycle(stop);
     ovf_counting = 0;
   endtask
 
-  // A core reset freezes user state (the SRAM keeps it and every user is
-  // disabled) so the readback sees the state at the end of the run.
+  // The readback runs inside the cycles that the case gives for it.
   task automatic readback_case();
     logic [31:0] cmd;
     logic [63:0] data;
     int mismatches;
-    assert_core_reset();
-    release_core_reset(8);
-    samples_on = 0;
-    wait_core_served();
+    wait_cycle(readback_from);
     mismatches = 0;
     for (int line = 0; line < readback_count; line++) begin
       cmd = readback_list[line][95:64];
@@ -930,7 +976,11 @@ module rake_tb;
                         line, cmd[13:12], cmd[8:0], data, readback_list[line][63:0]));
       end
     end
-    note($sformatf("%0d words read back, %0d mismatches", readback_count, mismatches));
+    if (tcyc > readback_to)
+      error($sformatf("readback ran to cycle %0d, past cycle %0d where its values stop holding",
+                      tcyc, readback_to));
+    note($sformatf("%0d words read back in cycles %0d to %0d, %0d mismatches", readback_count,
+                   readback_from, tcyc, mismatches));
   endtask
 
   // -------------------------------------------------------------------
@@ -958,8 +1008,7 @@ module rake_tb;
     build_wanted('0, '0, 0, 0);
     count = got_data.size();
     compare_results(0, count, required, "results");
-    if (stop == run_length)
-      check_ovf_counts();
+    check_ovf_counts(stop);
     expect_reg(SB_DROPS_ADDR, 32'h0, 32'hFFFF, "SB_DROPS after the virus");
 
     if (count >= 2) begin
@@ -985,23 +1034,20 @@ module rake_tb;
     start_case("decode");
     check_still_slot63();
 
-    // TIME bit 8 rises after three periods
-    if (run_length > 3 * PERIOD_CYCLES + 4000) begin
-      wait_cycle(3 * PERIOD_CYCLES - 2000);
-      read_time(slot, period, full);
-      if (full || period != 2)
-        error($sformatf("TIME before period 3 shows period %0d and bit 8 %0d", period, full));
-      wait_cycle(3 * PERIOD_CYCLES + 2000);
-      read_time(slot, period, full);
-      if (!full || period != 3)
-        error($sformatf("TIME in period 3 shows period %0d and bit 8 %0d", period, full));
-    end
+    // TIME bit 8 rises with period 3
+    wait_cycle(3 * PERIOD_CYCLES - 1000);
+    read_time(slot, period, full);
+    if (full || period != 2)
+      error($sformatf("TIME late in period 2 shows period %0d and bit 8 %0d", period, full));
 
-    run_until(run_length);
+    run_until(run_length + RUN_TAIL);
     build_wanted('0, '0, 0, 0);
-    compare_results(0, got_data.size(), expect_count, "results");
-    check_ovf_counts();
+    compare_results(0, got_data.size(), guaranteed, "results");
+    check_ovf_counts(tcyc);
     expect_reg(SB_DROPS_ADDR, 32'h0, 32'hFFFF, "SB_DROPS");
+    read_time(slot, period, full);
+    if (!full || period != 3)
+      error($sformatf("TIME in period 3 shows period %0d and bit 8 %0d", period, full));
     readback_case();
   endtask
 
@@ -1021,10 +1067,10 @@ module rake_tb;
 
     start_case("converge");
     check_still_slot63();
-    run_until(run_length);
+    run_until(run_length + RUN_TAIL);
     build_wanted('0, '0, 0, 0);
-    compare_results(0, got_data.size(), expect_count, "results");
-    check_ovf_counts();
+    compare_results(0, got_data.size(), guaranteed, "results");
+    check_ovf_counts(tcyc);
 
     shift = int'(ctrl_shadow[3:0]);
     reference = real'($signed(ref_shadow[23:0]));
@@ -1069,12 +1115,13 @@ module rake_tb;
   task automatic run_sequence();
     start_case("sequence");
     check_still_slot63();
-    run_until(run_length);
+    run_until(run_length + RUN_TAIL);
     build_wanted('0, '0, 0, 0);
-    compare_results(0, got_data.size(), expect_count, "results");
-    check_ovf_counts();
+    compare_results(0, got_data.size(), guaranteed, "results");
+    check_ovf_counts(tcyc);
     expect_reg(STATUS_ADDR, {29'h0, 1'b0, meta[3] != 0, meta[2] != 0}, 32'h7,
                "STATUS sticky bits after the sequence errors");
+    readback_case();
   endtask
 
   // -------------------------------------------------------------------
