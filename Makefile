@@ -47,6 +47,14 @@ PICTURE_WIDTH_rake_top := 760
 VIEWS_rake_top := $(BUILD)/rake_finger/views/rake_finger.lef \
   $(foreach corner,slow typ fast,$(BUILD)/rake_finger/views/rake_finger_$(corner).lib)
 
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lef/$(sram).lef)
+SRAM_GDS := $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/gds/$(sram).gds)
+LEFS_rake_finger := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+LEFS_rake_top := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(BUILD)/rake_finger/views/rake_finger.lef
+GDS_rake_finger := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_GDS)
+GDS_rake_top := $(PLATFORM)/gds/sg13g2_stdcell.gds $(BUILD)/rake_finger/final.gds
+
 TOOL_VERSIONS := $(shell openroad -version 2>/dev/null; yosys -V)
 FLOW_COMMON := flow/lib/common.tcl
 
@@ -69,12 +77,18 @@ define openroad_stage
 endef
 
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global-place-$(1) place-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global-place-$(1) place-$(1) cts-$(1)
+.PHONY: global-route-$(1) route-$(1) final-$(1) gds-$(1)
 synth-$(1): $(BUILD)/$(1)/synth.v
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 pdn-$(1): $(BUILD)/$(1)/pdn.odb
 global-place-$(1): $(BUILD)/$(1)/global_place.odb
 place-$(1): $(BUILD)/$(1)/place.odb
+cts-$(1): $(BUILD)/$(1)/cts.odb
+global-route-$(1): $(BUILD)/$(1)/global_route.odb
+route-$(1): $(BUILD)/$(1)/route.odb
+final-$(1): $(BUILD)/$(1)/final.odb
+gds-$(1): $(BUILD)/$(1)/final.gds
 
 $(BUILD)/$(1)/synth.hash: FORCE
 	$$(call stamp,$(RTL_$(1)) flow/lib/synth.tcl,$(MACROS_$(1)) $(BLACKBOXES_$(1)))
@@ -111,6 +125,43 @@ $(BUILD)/$(1)/place.hash: FORCE
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.hash $(BUILD)/$(1)/global_place.odb
 	$$(call openroad_stage,$(1),place)
 
+$(BUILD)/$(1)/cts.hash: FORCE
+	$$(call stamp,$(FLOW_COMMON) flow/lib/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).sdc)
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash $(BUILD)/$(1)/place.odb
+	$$(call openroad_stage,$(1),cts)
+
+$(BUILD)/$(1)/global_route.hash: FORCE
+	$$(call stamp,$(FLOW_COMMON) flow/lib/global_route.tcl $(wildcard flow/$(1)/route.tcl) flow/$(1)/setup.tcl constraints/$(1).sdc)
+
+$(BUILD)/$(1)/global_route.odb: $(BUILD)/$(1)/global_route.hash $(BUILD)/$(1)/cts.odb
+	$$(call openroad_stage,$(1),global_route)
+
+$(BUILD)/$(1)/route.hash: FORCE
+	$$(call stamp,$(FLOW_COMMON) flow/lib/route.tcl flow/$(1)/setup.tcl)
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash $(BUILD)/$(1)/global_route.odb
+	$$(call openroad_stage,$(1),route)
+
+$(BUILD)/$(1)/final.hash: FORCE
+	$$(call stamp,$(FLOW_COMMON) flow/lib/final.tcl flow/$(1)/setup.tcl)
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.hash $(BUILD)/$(1)/route.odb
+	$$(call openroad_stage,$(1),final)
+
+# GDS: the routed DEF with the cells' and macros' own layouts merged in
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb scripts/stream_gds.py $(GDS_$(1))
+	@echo "== $(1) gds"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/sg13g2.lyt \
+	  --output $(BUILD)/$(1)/klayout.lyt --lef-files $(LEFS_$(1)) --reference-dir $(BUILD)/$(1) \
+	  --map-files $(PLATFORM)/sg13g2.map > $(BUILD)/$(1)/gds.log 2>&1
+	@klayout -zz -rd design=$(1) -rd def_file=$(BUILD)/$(1)/final.def \
+	  -rd tech=$(BUILD)/$(1)/klayout.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
+	  -rd lefs="$(LEFS_$(1))" -rd gds="$(GDS_$(1))" -rd out=$$@ \
+	  -r scripts/stream_gds.py >> $(BUILD)/$(1)/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+	@tail -1 $(BUILD)/$(1)/gds.log
+
 .PHONY: check-$(1) picture-$(1)
 check-$(1): $(BUILD)/$(1)/place.odb
 	@env LEVEL=$(1) DATABASE=$$< LEGAL=1 openroad -no_init -exit scripts/check_floorplan.tcl
@@ -123,14 +174,16 @@ endef
 $(eval $(call level_rules,rake_finger))
 $(eval $(call level_rules,rake_top))
 
-# Partition views, one corner a session
-views: $(VIEWS_rake_top)
+# Partition views, one corner a session, from the routed database
+# (VIEW_STAGE=place gives views of the placed one, which CI uses)
+VIEW_STAGE ?= final
+views: $(VIEWS_rake_top) $(BUILD)/rake_finger/final.gds
 
 $(BUILD)/rake_finger/views.hash: FORCE
-	$(call stamp,$(FLOW_COMMON) flow/lib/views.tcl flow/rake_finger/setup.tcl constraints/rake_finger.sdc)
+	$(call stamp,$(FLOW_COMMON) flow/lib/views.tcl flow/rake_finger/setup.tcl constraints/rake_finger.sdc,$(VIEW_STAGE))
 
-$(BUILD)/rake_finger/views/rake_finger_%.lib: $(BUILD)/rake_finger/views.hash $(BUILD)/rake_finger/place.odb
-	$(call openroad_stage,rake_finger,views,CORNER=$*,_$*)
+$(BUILD)/rake_finger/views/rake_finger_%.lib: $(BUILD)/rake_finger/views.hash $(BUILD)/rake_finger/$(VIEW_STAGE).odb
+	$(call openroad_stage,rake_finger,views,CORNER=$* VIEW_STAGE=$(VIEW_STAGE),_$*)
 
 $(BUILD)/rake_finger/views/rake_finger.lef: $(BUILD)/rake_finger/views/rake_finger_slow.lib
 	@test -f $@
@@ -164,6 +217,6 @@ ci: $(BUILD)/rake_finger/global_place.odb $(BUILD)/rake_top/synth.v
 	@env LEVEL=rake_finger DATABASE=$(BUILD)/rake_finger/global_place.odb \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 	@$(MAKE) --no-print-directory check-fault
-	@$(MAKE) --no-print-directory early-rake_finger early-rake_top
+	@$(MAKE) --no-print-directory early-rake_finger early-rake_top VIEW_STAGE=place
 
 FORCE:

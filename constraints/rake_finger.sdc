@@ -34,12 +34,11 @@ if {$mode eq "func"} {
 }
 
 # Boundary drive and load
-# Band flops and buffers of the top drive the inputs; a buf_4 stands for them.
-# Timing views leave the clock's driver out, because write_timing_model would
-# add its delay to every arc of the view.
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+# Band flops and buffers of the top drive the inputs, and a buf_4 stands for
+# them. Timing views are written without drivers, because write_timing_model
+# would add a driver's delay to every arc of the view.
 if {![info exists ::env(TIMING_VIEW)]} {
-  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
 set_load 0.010 [all_outputs]
 

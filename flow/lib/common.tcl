@@ -92,12 +92,73 @@ proc report_stage_timing {stage} {
   set file $::build/$stage.timing.rpt
   report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
     -format full_clock_expanded > $file
+  report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} \
+    -format full_clock_expanded >> $file
   report_tns >> $file
   report_wns >> $file
   report_worst_slack -max >> $file
-  set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts "$stage: setup worst slack [format %.3f $worst] ns, tns [format %.2f $total] ns,\
-    hold worst slack [format %.3f $hold] ns (ideal clocks)"
+  set clocks [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? "propagated" : "ideal"}]
+  foreach scene [sta::scenes] {
+    set scene [sta::find_scene $scene]
+    set worst [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    set line "$stage $scene: setup worst slack [format %.3f $worst] ns, tns [format %.2f $total] ns,\
+      hold worst slack [format %.3f $hold] ns ($clocks clocks)"
+    puts $line
+    set handle [open $file a]
+    puts $handle $line
+    close $handle
+  }
+}
+
+# Hold buffers that repair added, and how many of them drive a macro pin
+proc report_hold_buffers {stage} {
+  set total 0
+  set at_macros 0
+  foreach inst [$::block getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    incr total
+    set net [[lindex [lsearch -all -inline -not [lmap iterm [$inst getITerms] \
+      {expr {[[$iterm getMTerm] getIoType] eq "OUTPUT" ? $iterm : ""}}] {}] 0] getNet]
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} { incr at_macros; break }
+    }
+  }
+  puts "$stage: $total hold buffers, $at_macros of them on macro inputs"
+}
+
+# Clock arrival at the registers and at every macro clock pin, by corner.
+# Macros are no sinks of the register tree, so they are listed apart.
+proc report_clock_arrivals {stage} {
+  set handle [open $::build/$stage.clock.rpt w]
+  foreach clock [all_clocks] {
+    lassign [::clock_arrival::measure [get_name $clock]] name pins means
+    dict for {corner mean} $means {
+      set times {}
+      dict for {pin corners} $pins { lappend times [dict get $corners $corner] }
+      set line [format "%s %s registers %d mean %.3f min %.3f max %.3f ns" $name $corner \
+        [llength $times] [sta::time_sta_ui $mean] \
+        [sta::time_sta_ui [tcl::mathfunc::min {*}$times]] \
+        [sta::time_sta_ui [tcl::mathfunc::max {*}$times]]]
+      puts $line
+      puts $handle $line
+      foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+          if {![string match -nocase *clk [[$iterm getMTerm] getName]]} continue
+          if {[$iterm getNet] eq "NULL"} continue
+          set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+          set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+          if {![dict exists $arrival $name $corner]} continue
+          set time [sta::time_sta_ui [dict get $arrival $name $corner]]
+          set line [format "%s %s %s arrival %.3f ns, %.3f ns against the registers' mean" \
+            $name $corner [get_full_name $pin] $time [expr {$time - [sta::time_sta_ui $mean]}]]
+          puts $line
+          puts $handle $line
+        }
+      }
+    }
+  }
+  close $handle
 }
