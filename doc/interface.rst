@@ -49,7 +49,8 @@ port            dir  width  meaning
 
 The front end delivers one sample with ``fe_phase`` = 0 in half window 0 of
 every chip period and one with ``fe_phase`` = 1 in half window 1. Its exact
-cycle inside the window is free. The top pairs the two halves of chip ``c``
+cycle inside the window is free. A sample belongs to the half window of the
+cycle in which it is on the pins. The top pairs the two halves of chip ``c``
 into one 64-bit chip word, with the on-time sample in bits 31:0 and the
 half-chip sample in bits 63:32, and hands it to every finger. Errors are
 handled as follows, so the chip count never slips:
@@ -64,9 +65,10 @@ second sample in one half window  dropped                       pulses
 half window ends with no sample   that half is padded with 0    pulses
 ================================  ============================  =====================
 
-Each pulse comes at most two cycles after its cause (the sample, or the last cycle
-of an empty half window), and a drop and a padding in the same cycle give one
-pulse. ``fe_ovf[1]`` pulses for an accepted sample with any 4-bit component equal to
+Each pulse comes two cycles after its cause (the sample, or the last cycle of
+an empty half window). A wrong-phase sample in the last cycle of an empty half
+window is a drop and a padding in the same cycle, and gives one pulse.
+``fe_ovf[1]`` pulses for an accepted sample with any 4-bit component equal to
 -8. Both pulses also set sticky bits in ``STATUS``. While the core is in reset,
 ``fe_valid`` is ignored and ``fe_ovf`` is low.
 
@@ -86,10 +88,17 @@ A result moves when ``sb_valid`` and ``sb_ready`` are both high. With the
 FIFO empty, a slot's result is on ``sb_data`` about 90 cycles after the slot's
 last ``bf_`` beat, and always within 768 cycles of it. ``sb_valid``
 never falls and ``sb_data`` never changes until the result has moved. Results
-leave in the order of their slots. They wait in a FIFO of four entries. A
-result that finds the FIFO full is dropped, ``STATUS.SB_DROP`` is set and
-``SB_DROPS`` counts it. ``sb_valid`` is low while the core is in reset, and
-the FIFO is emptied by ``rst_n``.
+leave in the order of their slots.
+
+Results wait in a FIFO of four entries, the first of which is the ``sb_``
+output register. The FIFO is judged full before the cycle's transfer, so a
+result that finds four entries held is dropped even when ``sb_ready`` takes
+the head in that cycle. A dropped result sets ``STATUS.SB_DROP`` and is
+counted in ``SB_DROPS``. A result that arrives in the cycle in which the head
+leaves, with nothing waiting behind it, appears on ``sb_`` one cycle later
+than it would at an empty FIFO, so ``sb_valid`` is low for one cycle in
+between. ``sb_valid`` is low while the core is in reset, ``rst_n`` empties the
+FIFO, and ``sb_data`` is 0 after reset.
 
 APB4 (``pclk``, south edge)
 ---------------------------
@@ -111,7 +120,9 @@ port                dir  width  meaning
 ==================  ===  =====  =============================================
 
 ``STAGE_LO`` and ``STAGE_HI`` sit in the ``pclk`` domain and complete without
-wait states. Every other register is in the ``clk`` domain and is reached
+wait states. Addresses that are not listed below are answered the same way,
+and none of these accesses ever ends with ``apb_slverr``, even while the core
+is in reset. Every other register is in the ``clk`` domain and is reached
 through the bridge's request and acknowledge handshake. Such an access holds
 ``apb_ready`` low for seven to eight ``pclk`` cycles, so broadcast programming
 of all 256 user-state words takes about 72 us, well inside one symbol period.
@@ -166,7 +177,9 @@ address     name          access  domain     fields
 0x028       ``US_CMD``    WO      ``clk``    a finger access; see below
 ==========  ============  ======  =========  =================================================
 
-All ``clk``-domain registers return to their reset values on ``rst_n``.
+An event in the cycle of a write-1-to-clear keeps its ``STATUS`` bit set.
+``UPDATES`` counts the ``sts_update`` pulses of the four fingers. All
+``clk``-domain registers return to their reset values on ``rst_n``.
 ``STAGE_LO`` and ``STAGE_HI`` are cleared by ``presetn``.
 
 Finger access through ``US_CMD``
@@ -185,11 +198,17 @@ bits       field        meaning
 [31]       ``READ``     read instead of write
 =========  ===========  ==============================================================
 
+``BCAST`` is ignored for a read, and ``FINGER`` for a broadcast write. The
+top sends one ``cfg_`` access per ``US_CMD`` write, as soon as every finger it
+targets shows ``cfg_ready``.
+
 A write sends ``{STAGE_HI, STAGE_LO}`` and completes once the finger (or all
 four) has accepted it into its posted-write FIFO. It is performed later, in
 the order accepted. A read completes when the finger returns the word, which
-is then in ``STAGE_LO`` and ``STAGE_HI``. Since a finger performs its accesses
-in order, a read returns every earlier write to the same finger.
+is then in ``STAGE_LO`` and ``STAGE_HI``. A finger performs its accesses in
+order and holds back the next one until a read's data has returned, so a read
+returns every earlier write to the same finger, whether it addresses user
+state or a finger register.
 
 ``US_CMD`` reads as 0.
 
@@ -211,7 +230,10 @@ The finger holds four 64-bit words of user state for each user, at
 4u + 3       word 3      [41:0] long-code mask, [63:42] reserved
 0x100        ``ENABLE``  bit u enables user u (reset 0)
 0x101        ``ADAPT``   bit u lets the weight update write user u (reset 0)
-0x102        ``MU``      [4:0] the step size exponent m (reset 16)
+0x102        ``MU``      [4:0] the step size exponent m (reset 16), read back with 0
+                         above bit 4
+0x103 to     unused      read as 0, writes ignored
+0x1FF
 ===========  ==========  ================================================================
 
 A user-state write changes only the bits of the fields named in ``FIELDS``:
@@ -225,11 +247,17 @@ word    weights (bit 0)   delay (bit 1)     code (bit 2)      mask (bit 3)
 3       none              none              none              [63:0]
 ======  ================  ================  ================  ================
 
-Reserved bits belong to the field beside them and read back as written.
-Weights are complex 12-bit values with 512 meaning one. ``ENABLE``,
-``ADAPT`` and ``MU`` are written whole and ignore ``FIELDS``. ``ENABLE``,
-``ADAPT`` and ``MU`` are cleared or reset by ``rst_n``. The user-state SRAM is
-not, so its contents survive a core reset.
+Reserved bits belong to the field beside them and read back as written. The
+code-state write-back writes only word 1 bits 62:48 and word 2 bits 56:0, and
+the weight update only bits 47:0 of words 0 and 1, so neither changes a
+reserved bit. Weights are complex 12-bit values with 512 meaning one.
+``ENABLE``, ``ADAPT`` and ``MU`` are written whole and ignore ``FIELDS``.
+``ENABLE``, ``ADAPT`` and ``MU`` are cleared or reset by ``rst_n``. The
+user-state SRAM is not, so its contents survive a core reset.
+
+The user-state SRAM is never initialized, and a word that was never written
+reads as an undefined value. Software must therefore write every field of a
+user's four words before it enables the user.
 
 Where requests meet
 -------------------
@@ -240,22 +268,36 @@ case                                                outcome
 a write to user u's weights, delay, ``ENABLE`` or   every Walsh-buffer region tagged with u loses its tag, so
 ``ADAPT`` bit after u's slot began                  a weight update computed from older state is never written
 a weight write and the weight update for the        the update writes only if the region's tag is still set
-same user                                           in the cycle of its SRAM write; otherwise software wins
+same user                                           in the cycle in which its first word's write is granted;
+                                                    otherwise software wins
+the two word writes of one weight update            no ``cfg_`` access is performed between them, so the
+                                                    update writes both words or neither (a core reset
+                                                    between them aside), and ``sts_update`` pulses once
 a code-state write to u during u's slot             the slot's code-state write-back is cancelled, so the
                                                     written states stand
 u disabled during its slot                          the code-state write-back is cancelled
+u enabled during its own slot                       the finger samples ``ENABLE`` when the slot takes its
+                                                    state, so the slot runs as for a disabled user (no tag,
+                                                    zero data) and gets no code-state write-back
 a write to u between the prefetch of u's state and  the write also lands in the prefetched copy, so the slot
 the start of u's slot                               uses it
 a read of a word that the slot's write-back or the  the read returns the whole word as it stands in the cycle
 weight update is writing                            of the read, old or new; both orders can occur
 two writes to one finger                            performed in the order accepted
+the weight update and a posted access want the      the update goes first
+user-state port in one cycle
 a sample write and a despread read on one bank      the read goes first; the write waits at most one cycle,
                                                     which the read schedule leaves free
 a decision for a region already being rewritten     the new slot retags the region at its start, so the
                                                     decision finds no matching tag and is skipped
+a decision while the finger's update of the         ignored; the top never sends one, since decisions come
+previous one is still running                       one a slot and an update takes about 100 cycles
 a result with the soft-bit FIFO full                dropped and counted; no decision is lost for the weight
                                                     update, which follows ``dec_`` only
 ==================================================  ==========================================================
+
+A user-state write clears u's tags when it carries the weights field to word 0
+or 1, or the delay field to word 0, whatever value it writes.
 
 Software disables a user before rewriting its code states and delay, and
 enables it again afterwards. Weights may be written at any time.
@@ -270,18 +312,39 @@ reset                       outcome
                             written chip, so no slot is valid until the window refills.
                             ``ENABLE``, ``ADAPT``, ``MU``, ``CTRL``, ``REF``, ``STATUS``,
                             the counters, the soft-bit FIFO and the region tags are cleared.
-                            User state in SRAM survives. While the synchronized core reset
-                            is asserted, every APB access to a ``clk``-domain register or
-                            ``US_CMD`` completes with ``apb_slverr`` = 1 and changes
-                            nothing; ``STAGE_LO`` and ``STAGE_HI`` still work. The core
-                            does not perform a request that was issued before or during its
-                            reset.
+                            User state in SRAM survives. Accesses waiting in a finger's
+                            posted-write FIFO are dropped, as is a finger read whose data
+                            has not returned. A reset in the one cycle between the two word
+                            writes of a code-state write-back or a weight update leaves the
+                            first word written and the second not, which is accepted
+                            because software reprograms its users after a core reset.
+
+                            While the synchronized core reset is asserted, every APB access
+                            to a ``clk``-domain register or ``US_CMD`` completes with
+                            ``apb_slverr`` = 1 and changes nothing; ``STAGE_LO`` and
+                            ``STAGE_HI`` still work. The APB side sees the core reset
+                            through a synchronizer of its own, which asserts with the core
+                            and releases two ``pclk`` edges after it, so APB sees the core
+                            leave reset last. The core does not perform a request that was
+                            issued before or during its reset. For three cycles after the
+                            reset it follows the request toggle without acting on it.
 ``presetn`` alone           The bridge returns to idle and ``STAGE_LO`` and ``STAGE_HI``
-                            clear. The core keeps demodulating. A request already passed to
-                            the core is performed whole, with its original address and data.
-                            The bridge holds ``apb_ready`` low on the next ``clk``-domain
-                            access until the acknowledge of that request has come back,
-                            so a new access never completes on a stale acknowledge.
+                            clear. The core keeps demodulating, since ``presetn`` has no
+                            effect in the ``clk`` domain. ``presetn`` touches neither the
+                            request toggle, which is reset with the core, nor the held
+                            address and data. A request already passed to the core is
+                            performed whole, with its original address and data. A
+                            ``US_CMD`` read cut off this way is still performed by the
+                            finger, but its word never reaches ``STAGE_LO`` and
+                            ``STAGE_HI``. The bridge holds ``apb_ready`` low on the next
+                            ``clk``-domain access until the acknowledge of that request has
+                            come back, so a new access never completes on a stale
+                            acknowledge.
+
+                            A transfer whose setup phase falls while the bridge is still
+                            held by the synchronized ``presetn`` is taken up in its access
+                            phase, so a master that starts in the first cycle after
+                            ``presetn`` is served.
 ==========================  ===============================================================
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -325,14 +388,16 @@ port               dir  width  meaning
 ``bf_valid``       out  1      one beat per Walsh chip, 64 per slot
 ``bf_re``          out  16     beamformed Walsh chip b(m), real
 ``bf_im``          out  16     imaginary
-``bf_window``      out  1      every chip the slot read was written since ``rst_n``
-``bf_enable``      out  1      the user was enabled in this finger at the slot's start
+``bf_window``      out  1      every chip the slot read was written since ``rst_n``; low
+                               for a disabled user
+``bf_enable``      out  1      the user was enabled in this finger when the slot took its
+                               state
 ``dec_valid``      in   1      a decision beat
 ``dec_user``       in   6
 ``dec_index``      in   6      the decided Walsh index k
 ``dec_err_re``     in   12     the scaled error e
 ``dec_err_im``     in   12
-``sts_update``     out  1      one-cycle pulse when a weight update is written
+``sts_update``     out  1      one-cycle pulse with the first word write of a weight update
 =================  ===  =====  ===============================================================
 
 The top sends a half-0 beat before each half-1 beat of the same chip, at the end
@@ -341,6 +406,35 @@ of each half window. The finger writes the 64-bit chip word to ``bank_even``
 arrives. The 64 ``bf_`` beats of a slot come at a fixed offset from
 ``seq_start``, four cycles apart, with ``bf_window`` and ``bf_enable``
 constant through the slot. A disabled user sends zero data.
+
+The table gives the timing at the partition's pins. S is the cycle in which
+``seq_start`` is high at the pin.
+
+=====================================  =====================================================
+event                                  cycle
+=====================================  =====================================================
+``seq_start`` at finger i              1 + i cycles after the first cycle of the slot on the
+                                       time base
+``smp_`` beat at finger i              2 + i cycles after the last cycle of its half window
+``bf_window`` and ``bf_enable``        from S + 4, constant through the slot
+``bf_`` beat m (0 to 63)               S + 21 + 4m, the last at S + 273
+user-state write of a ``cfg_`` access  3 cycles after ``cfg_valid``, with the port free
+``cfg_rvalid`` of a read               6 cycles after ``cfg_valid``, with the port free
+``sts_update``                         102 cycles after ``dec_valid`` at ``NUM_MULT`` = 5
+                                       (90 at 8, 88 at 12), with the port free
+``cfg_ready`` around ``rst_n``         low during the reset, high again in the second cycle
+                                       after it
+=====================================  =====================================================
+
+The slot's own user-state cycles can delay a ``cfg_`` access or a weight
+update by up to six cycles. Note that the half-1 beat of the last chip of a
+period reaches every finger in the same cycle as ``seq_start`` of slot 0.
+
+The top groups a slot's beats from its own copy of ``seq_start``, so every
+``bf_`` beat of a slot must arrive after that slot's ``seq_start`` and before
+the next one. It takes ``bf_window`` and ``bf_enable`` from the 64th beat. A
+slot whose 64 beats do not all arrive gives no result and no decision, and the
+next slot starts clean.
 
 ``cfg_ready`` accounts for the two register stages on the way in, so the top
 may send while it is high and never overfills the FIFO.
