@@ -15,8 +15,9 @@ The block runs at 117.9648 MHz, 96 cycles per chip at 1.2288 Mcps. A Walsh
 symbol is 256 chips, so one symbol period is 24,576 cycles, which we split
 into 64 slots of 384 cycles, one per user. Each finger despreads one chip per
 cycle, so it processes a user's whole symbol in the first 257 cycles of the
-user's slot. Ports and registers are in the interface description; this page
-gives the arithmetic and the schedule behind them.
+user's slot. Ports and registers are in the interface description. This page
+gives the arithmetic and the schedule behind them, the sizes and margins that
+follow, and the physical plan.
 
 Datapath arithmetic
 ===================
@@ -48,9 +49,11 @@ x^5 + x^3 + x^2 + x + 1 and the short PN polynomials x^15 + x^13 + x^9 + x^8
 of the 2^15 sequence. A code bit of 0 is the chip +1 and a bit of 1 is -1.
 
 Each generator steps once per chip, 256 times per slot, starting from the
-user's stored state. For an enabled user the states after 256 steps are
-written back at the end of the slot, valid window or not, so the stored
-states always belong to the first chip of the user's next slot.
+user's stored state. The states after 256 steps are written back at the end
+of the slot, valid window or not, when the user was enabled as the slot took
+its state, is still enabled at the write-back and had no code-state write
+during the slot. The stored states therefore belong to the first chip of the
+user's next slot, unless software has written its own.
 
 Window and delay
 ----------------
@@ -69,8 +72,12 @@ at most 512: d runs from 0 to 1,024. The oldest, chip 256(P-3), is still in
 the 1,024-chip window. A slot is valid only when 256(P-3) + D is not below 0,
 that is P at least 3, or P = 2 with D of 256 or more, or P = 1 with D = 512.
 The finger computes this from ``seq_fill`` and the delay. A larger delay is
-not allowed; the finger reads it modulo the window, which gives no useful
-result.
+not allowed. The finger reads it modulo the window, which gives no useful
+result, and the reference model refuses it.
+
+A disabled user reads from chip 0 and reports ``bf_window`` low, so an
+unprogrammed delay (unknown in a four-state simulation) never reaches
+``bf_window`` or the bank schedule.
 
 Despreading
 -----------
@@ -139,34 +146,486 @@ its weights:
 
     zs_a = z_a >>> 2                                          (12 bits)
 
-    d_re = zs_re * e_re + zs_im * e_im
+    d_re = zs_re * dec_err_re + zs_im * dec_err_im
 
-    d_im = zs_im * e_re - zs_re * e_im
+    d_im = zs_im * dec_err_re - zs_re * dec_err_im
 
     w_a = sat_12(w_a + (d >>> MU)), per component
 
-The weights read for the update are those stored when the update reads them.
-The new weights are written to words 0 and 1 with the weight field only, and
-only if the tag is still valid in the cycle of the write. The tag is then
-cleared, so a region is used once.
+The error here is the 12-bit ``dec_err`` that the finger receives, after
+``ERR_SHIFT`` and saturation, not e itself.
+
+The update reads the user's words 0 and 1 as soon as its decision is
+accepted, and adds to the weights stored then. It correlates the 64 region
+words on port B of the Walsh buffers in 68 cycles, issues
+ceil(16 / (``NUM_MULT`` - 4)) rounds of products on the pool lanes that the
+beamformer leaves free, forms the eight weight components one a cycle and
+writes both words with the weight field only. A write to the weights after
+the update has read them clears the tag, so the update is dropped and the
+written weights stand. The tag is checked when the first word's write is
+granted and cleared after the update, so a region is used once.
 
 Slot schedule
 =============
 
-t is the cycle within a slot as the finger sees it, 0 at ``seq_start``.
+S is the cycle in which ``seq_start`` is high at the finger's pin. The finger
+registers every port, so it starts the slot one cycle later and takes the
+slot's state from the load registers at S + 2.
 
-=================  ==========================================================
-cycles             finger activity
-=================  ==========================================================
-0 to 256           one bank read per cycle, alternating banks; despreading
-about 4 to 270     Walsh chips into the buffers, beamforming, ``bf_`` beats
-after 256          code-state write-back for the slot's user
-late in the slot   prefetch of the next user's four words
-any free cycle     posted ``cfg_`` accesses, weight-update reads and writes
-=================  ==========================================================
+============================================  ==================================
+event                                         cycles
+============================================  ==================================
+state taken from the load registers           S + 2
+user-state port held for the slot edge        S + 2 and S + 3
+bank reads, one a cycle, alternating banks    S + 4 to S + 260 (257 reads)
+Walsh-buffer writes on port A                 S + 13 + 4m, m = 0 to 63
+code-state write-back                         S + 264 (word 1) and S + 265
+                                              (word 2)
+prefetch of the next user's four words        S + 281 to S + 284, port held to
+                                              S + 286
+weight update and posted ``cfg_`` accesses    any cycle that the slot does
+                                              not hold, the update first
+============================================  ==================================
+
+The next user is the slot's user plus one, since the sequencer serves users in
+order. A write to that user performed after the prefetch is merged into the
+load registers, up to and including cycle S + 1 of its slot. The two held
+cycles after the prefetch let the read data reach the load registers before a
+merged write can land on them.
 
 Since the banks alternate, each bank is idle every other cycle during the
-reads and takes the sample writes then.
+reads and takes the sample writes then. A bank receives one chip word every
+two chips (192 cycles), so a write waits at most one cycle.
 
-The top's decision for a slot reaches the fingers well within the 768 cycles
-that the four-region Walsh buffer allows after the slot's last ``bf_`` beat.
+Sizes and margins
+=================
+
+Cycle budget of a slot
+----------------------
+
+A slot is four chips of 96 cycles, 384 cycles. The finger despreads one chip
+a cycle, so 256 reads cover the symbol, and one more is needed because a
+half-chip delay takes the last Q sample from the word after the last chip.
+The 257 reads take 67% of the slot. The write-back follows the reads at
+S + 264, the last ``bf_`` beat leaves at S + 273 and the prefetch ends at
+S + 286, so the slot's work is done 97 cycles before the next
+``seq_start``. The user-state port is held for ten cycles a slot (two at the
+slot edge, two for the write-back, six around the prefetch), so 374 cycles a
+slot remain for posted accesses and weight updates.
+
+Multipliers
+-----------
+
+The beamformer forms four complex products per Walsh chip, 16 real products,
+and a Walsh chip comes every four cycles, so it keeps four multipliers busy
+all the time. The weight update needs 16 real products per user and there is
+one user a slot, 16 products in 384 cycles. Five multipliers are therefore
+the least that keeps full throughput. Lanes 0 to 3 of the pool belong to the
+beamformer and the others to the update. The update runs while the
+beamformer is busy, so it could rarely borrow lanes 0 to 3, and a fixed split
+keeps the lane multiplexers small.
+
+``NUM_MULT`` only changes how many rounds the update needs, and so the cycle
+of its write. The beats, written weights and read-backs are the same for
+every value from 5 to 12. Trial synthesis with the project's synthesis
+script gave these sizes (logic cells, with buffers and ties left out):
+
+============  ===========
+``NUM_MULT``  logic cells
+============  ===========
+5             16,601
+6             17,444
+7             18,420
+8             19,091
+============  ===========
+
+A lane costs about 830 cells, so the planned eight would spend about 2,500
+cells on lanes that buy no throughput. We chose ``NUM_MULT`` = 5, the count
+nearest the 17,000 cells planned per partition.
+
+Decision loop
+-------------
+
+Slot s writes region s mod 4 of the Walsh buffers, and slot s + 4 retags
+that region when it takes its state, 1,536 cycles later (S + 1,538). The
+update for slot s must reach its first weight write before then. It takes at
+most 108 cycles from its decision (102 with the port free, plus up to six
+held cycles), so the decision must arrive by about S + 1,430, some 1,150
+cycles after the last beat at S + 273. The requirement of 768 cycles sits
+well inside that. Each finger checks it with the assertion ``decision_loop``,
+which measures the age of a decision from the slot timer and so relies on
+384-cycle slots served in user order.
+
+The top uses 82 to 88 cycles of the 768, depending on the finger. Most of it
+is the transform, which flushes for 68 cycles after the 64th beat, and the
+rest is the decision pipeline and the band registers. The transform gets at
+least 128 cycles between the last beat of one slot and the first of the next.
+
+Programming time
+----------------
+
+Broadcast programming writes the 256 user-state words (64 users, four words
+each) once for all four fingers. A word takes three APB transfers, two
+staging writes of two ``pclk`` cycles each and the ``US_CMD`` write, which
+waits seven to eight cycles for the crossing. That is about 14 ``pclk``
+cycles (280 ns) a word, so the whole load takes about 72 us. A symbol period
+is 24,576 x 8.4771 ns = 208.3 us, so programming fits in about a third of
+one period, and the register and flag writes add only a few transfers. A
+finger sees one ``cfg_`` access about every 33 cycles and performs it within
+a few cycles, so its posted FIFO never backs up.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the port registers, so the
+clock tree's insertion delay is not part of them. Every port register sits
+beside its pins.
+
+=========================  ==============  ==============  ===============================
+ports                      outside         inside          inside holds
+=========================  ==============  ==============  ===============================
+``fe_`` in and out         5.51 ns (65%)   2.97 ns         pin buffer and capture flop at
+                                                           the west pins
+``sb_`` in and out         3.81 ns (45%)   4.67 ns         soft-bit FIFO head register
+``apb_`` in and out        8 ns            12 ns           bridge flops in ``pclk``
+partition data ports       5.09 ns (60%)   3.39 ns         port flop beside the pin
+partition ``rst_n``        3.39 ns (40%)   5.09 ns         reset tree to every flop
+partition ``scan_out``     2.12 ns (25%)   6.36 ns         lockup latch on the falling
+                                                           edge
+top ``scan_in/scan_out``   50%             50%             band flop at each chain end
+=========================  ==============  ==============  ===============================
+
+The sample bus is the tight one. The down-converter sits across the die with
+no register between, so it takes 65% of the period, and 2.72 ns remain after
+the 0.25 ns setup uncertainty. The capture flops therefore sit at the west
+pins inside the band's height, with no logic before them, and ``fe_ovf``
+leaves from flops beside its pins. ``sb_ready`` arrives at 45%, so it steers
+only the FIFO's head register and the read side of its ring, never the
+storage.
+
+The partition boundary is registered on both sides. The top's band flop and
+its wire to the pin get 60%, which leaves the partition about 3.1 ns from
+pin to port flop after uncertainty. The reset is the exception, since it
+comes straight from the top's synchronizer and fans out to every flop of the
+partition, so the top keeps 40% and the partition's tree gets the rest. A
+partition chain ends on a lockup latch that opens on the falling edge, so
+its output leaves half a period late and the top keeps only 25% (10 ns in
+``shift``) to the band flop that takes it.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition is 900.00 x 1,450.00 um. Its five SRAMs stand flush with the
+west edge in one stack, with three logic bands between them, so every SRAM
+faces the band that uses it. Each SRAM has all its signal pins on Metal2
+along one edge, and the orientation decides which band that edge faces.
+
+==================  ================================  ======  ===========
+y range (um)        content                           orient  pins face
+==================  ================================  ======  ===========
+0 to 140.00         band S: port registers, slot
+                    control, ``cfg_`` port and FIFO,
+                    user-state control, user flags,
+                    weight-update arithmetic
+140.00 to 258.78    ``user_state``                    R0      band S
+263.78 to 400.75    ``walsh_a``                       MX      band M
+400.75 to 660.00    band M: multiplier pool,
+                    beamformer, LMS correlator,
+                    Walsh-buffer ports
+660.00 to 796.97    ``walsh_b``                       R0      band M
+801.97 to 993.31    ``bank_even``                     MX      band N
+993.31 to 1,258.66  band N: bank writes, read
+                    addressing, code generators,
+                    despreader
+1,258.66 to         ``bank_odd``, flush with the      R0      band N
+1,450.00            north edge
+==================  ================================  ======  ===========
+
+==================  =================================  ================
+instance            macro                              size (um)
+==================  =================================  ================
+``bank_even``,      RM_IHPSG13_1P_512x64_c2_bm_bist    784.48 x 191.34
+``bank_odd``
+``walsh_a``,        RM_IHPSG13_2P_256x32_c2_bm_bist    702.83 x 136.97
+``walsh_b``
+``user_state``      RM_IHPSG13_1P_256x64_c2_bm_bist    784.48 x 118.78
+==================  =================================  ================
+
+Each SRAM has a 5 um halo with no rows under it, so the placer cannot put
+cells in the 5 um gaps between back-to-back macros. The SRAMs block Metal1 to
+Metal4, and only Metal5 crosses them. A spine 115.52 um wide runs along the
+east edge beside the stack, with rows over the whole height, and carries the
+traffic between the bands. Data that changes once a slot, such as the
+weights, crosses it over several cycles, so the spine can stay narrow.
+Partition signals use Metal2 to Metal5.
+
+Every port is on the south edge, on Metal2 and Metal4 in turn at a 1.92 um
+pitch. ``clk`` and ``rst_n`` sit in the middle (x = 450 um), where the tree is
+rooted. The ``smp_``, ``seq_`` and ``cfg_`` groups run west from them, and the
+``bf_``, ``dec_``, ``sts_`` and test groups east, 12 um apart.
+
+The width is the widest SRAM, 784.48 um, plus the spine, 900.00 um on the
+0.48 um track grid. The height follows from the utilization of 53%, which we
+measure as placed standard-cell area (taps, clock and repair cells included,
+filler excluded) over the core area less the SRAM area. The sign-off
+command's ``utilisation_pct`` counts the macros too and is not this figure.
+The SRAMs cover 585,918 um2. Run 6 placed 380,347 um2 of cells, which at 53%
+needs 717,600 um2 of free area, so the partition needs
+(585,918 + 717,600) / 900 = 1,448 um of height, and we take 1,450 um. The
+stack holds 775.40 um of SRAM and two 5 um gaps, which leaves 664.60 um for
+the three bands.
+
+Top
+---
+
+The four partitions stand in a row along the north edge, all R0, at
+y = 241.92 um and x = 20.16, 960.00, 1,899.84 and 2,839.68 um. Three channels
+of 39.84 um lie between them, within the 40 um allowed, with margins of
+20.16 um at the west and east ends. Both are multiples of 0.48 um, so every
+partition origin stays on the track grid and its pins meet the top's tracks.
+The channels and margins hold no rows and carry only power trunks and wires.
+The band is 64 rows (241.92 um) along the whole south edge, under every
+partition's pin edge, and a margin of 20.42 um lies above the partitions.
+
+West to east, the band holds the sample capture at the west pins, the time
+base, the APB bridge and register file under the middle partitions, one band
+stage beside each partition (its port registers and the combine adder), and
+the transform, decision, soft-bit FIFO and ``dec_`` source at the east end
+beside the soft-bit pins. Buses along the band are registered beside each
+partition. Top signals use Metal2 to TopMetal1, and TopMetal2 carries power
+alone.
+
+=====  ==========================================================  ==============
+edge   pins                                                        layers
+=====  ==========================================================  ==============
+west   ``fe_valid``, ``fe_phase``, ``fe_data`` and ``fe_ovf``,     Metal3, Metal5
+       centred in the band's height
+east   ``sb_valid``, ``sb_ready`` and ``sb_data``, centred in      Metal3, Metal5
+       the band's height
+south  ``clk`` in the middle (x = 1,879.92 um), with ``pclk``,     Metal2, Metal4
+       ``presetn`` and ``apb_`` to its west and ``rst_n``,
+       ``test_mode`` and ``scan_en`` to its east
+south  ``scan_in`` and ``scan_out`` of chains 4i to 4i + 3         Metal2, Metal4
+       under partition i, about 560 um east of its west edge
+=====  ==========================================================  ==============
+
+Pins are 1.92 um apart. The die is 2 x 20.16 + 4 x 900.00 + 3 x 39.84 =
+3,759.84 um wide and 241.92 + 1,450.00 + 20.42 = 1,712.34 um tall, 2.20 to
+1, long east-west.
+
+The band height comes from the top's cells. Run 7 placed 444,773 um2 of top
+cells in a band of 909,580 um2 (48.9%). A band of 59 rows would hold them at
+53%, but the die would then be 2.22 to 1, further from the 2 to 1 asked for.
+
+The current placement figures below come from run 7 of the run table
+(commit f61cfc5), with the partition of run 6. Both were placed with ideal
+clocks and timed with placement parasitics at the slow corner, so the slacks
+are estimates.
+
+=================================  ===================  ===================
+figure                             ``rake_top``         ``rake_finger``
+=================================  ===================  ===================
+outline (um)                       3,759.84 x 1,712.34  900.00 x 1,450.00
+placed cell area (um2)             444,773              380,347
+utilization (band, partition)      48.9%                52.9%
+setup WNS after placement (ns)     0.819                0.449
+=================================  ===================  ===================
+
+Clocking
+========
+
+``clk`` is the core clock at 117.9648 MHz (8.4771 ns), 96 times the chip rate.
+``pclk`` is the APB clock at 50 MHz (20 ns), asynchronous to ``clk``, and
+clocks only the APB side of the bridge (207 flops). In ``shift`` the tester
+runs both at 25 MHz (40 ns), still asynchronous. Setup and hold are timed at
+the slow corner (1.08 V, 125 C) and hold also at the fast corner, with 5% OCV
+on cells and nets, 0.25 ns setup and 0.05 ns hold uncertainty.
+
+``clk`` enters at the middle of the south edge. The top's tree reaches the
+band registers and the four partition clock pins, and allows for each
+partition's insertion delay as its timing view gives it, so the partition's
+flops see the clock with the band's. Inside the partition the tree is rooted
+at its clock pin in the middle of the south edge. The kit's fanout limit of 8
+binds the tree too, so leaves take at most eight sinks, and root buffers stand
+at most 100 um apart in the partition and 150 um at the top.
+
+Early SRAM clock
+----------------
+
+The SRAMs need a long input hold, 1.05 ns on ``A_DIN`` and 0.85 ns on
+``A_ADDR`` at the slow corner and 0.41 ns on ``A_DIN`` at the fast corner,
+while a flop beside the pins gives only a few hundred picoseconds of
+clock-to-output and wire. Placed with ideal clocks, ``A_DIN`` and ``A_BM``
+missed hold by up to 0.59 ns (runs 2 to 6), and every such input would have
+needed hold buffers in the crowded rows beside the SRAMs. So the SRAM clock
+pins take their clock from a branch of their own that leaves the tree early
+and arrives about 1.0 ns ahead of the flops at the slow corner. That turns
+the 0.59 ns miss into about 0.4 ns of slack at slow, without hold buffers.
+
+The read side gains the same 1.0 ns. The 512x64 banks give their data 6.4 to
+6.6 ns after their clock at the slow corner (5.3 ns for the Walsh buffers and
+5.2 ns for the user state), so with the early branch the bank data arrives
+about 5.6 ns after the flops' edge. That leaves about 2.6 ns, less
+uncertainty and OCV, for the short wire to the flop beside the pins, where
+each data output is registered with no logic before it. The inputs give up
+the 1.0 ns, and their path from a flop to the SRAM's earlier edge still has
+about 7.5 ns, so input setup keeps several nanoseconds. The bit masks of the
+banks and Walsh buffers are tied high, and only the user state drives its
+mask, from the field masks.
+
+These figures rest on placement with ideal clocks and are estimates. The
+routed partition must show the lead and the hold slack at both corners.
+
+Clock gates
+-----------
+
+Every gate is the kit's ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper,
+with its test enable on ``scan_en`` so that shift opens it. Each follows its
+own stage's pipeline valid, so no stage stops before its last Walsh chip has
+left it. The synthesis script keeps the gate cell out of mapping, so these
+six are the only gates.
+
+=============  ===========================  ========================================
+level          gated logic                  clock runs while
+=============  ===========================  ========================================
+partition      bank read, code generators,  the slot loads, reads, despreads or
+               despreader, Walsh write      writes Walsh chips
+partition      beamformer and multiplier    the beamformer holds a Walsh chip or
+               pool                         the update uses its lanes
+partition      LMS correlator and weight    the correlator or the update is busy
+               update
+top            transform butterflies        each transform step (64 beats and 68
+                                            flush steps a slot)
+top            decision maxima              transform outputs stream (64 cycles a
+                                            slot)
+top            soft-bit pipeline            10 cycles a slot
+=============  ===========================  ========================================
+
+The user-state load registers are never gated, because writes merged after
+the prefetch can arrive at any time.
+
+Clock-domain crossing
+---------------------
+
+The APB bridge is the only crossing. A register access is held in ``pclk``
+registers and announced by a request toggle, which passes through a two-flop
+synchronizer into ``clk``. The core copies the held access into its command
+registers when it sees the toggle, performs it, puts any read word into a
+``clk`` register and answers with an acknowledge toggle through a second
+synchronizer. Held data is written one ``pclk`` cycle (20 ns) before the
+request toggles, and read data one ``clk`` cycle (8.48 ns) before the
+acknowledge toggles, and each stays put until the far side has used it.
+
+The constraints bound every path below by ``set_max_delay 8
+-ignore_clock_latency`` with ``set_false_path -hold``. A bound of 8 ns is
+shorter than the smaller of the two windows, so every word has settled
+before the toggle that announces it can be seen. Clock latency is left out
+because the two trees are unrelated, and hold has no meaning between
+asynchronous clocks. The asynchronous ``rst_n`` and ``presetn`` pins reach
+only their synchronizers and are bounded by 8 ns in the same way.
+
+=============================================  ===========================================
+from                                           to
+=============================================  ===========================================
+``u_bridge.held_*`` (``pclk``)                 ``u_bridge.command_*`` (``clk``)
+``u_bridge.request`` (``pclk``)                ``u_bridge.u_request_sync`` (``clk``)
+``u_bridge.read_data`` (``clk``)               ``u_bridge.apb_rdata``, ``u_bridge.stage``
+                                               (``pclk``)
+``u_bridge.acknowledge`` (``clk``)             ``u_bridge.u_acknowledge_sync`` (``pclk``)
+``u_core_reset.second`` (``clk``)              ``u_core_reset_pclk`` reset pins (``pclk``)
+=============================================  ===========================================
+
+Resets
+======
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. ``rst_n`` gives the core reset, which drives
+every ``clk`` flop of the top that has a reset and the ``rst_n`` pin of every
+partition. The partition uses that pin directly, without a register, which is
+why its budget is split 40% to 60% in the partition's favour.
+
+The core reset also feeds a second synchronizer in ``pclk``, which asserts
+with the core and releases two ``pclk`` edges after it. That copy resets the
+request toggle and the acknowledge synchronizer and tells the bridge to
+answer with ``apb_slverr``. ``presetn`` goes through a synchronizer of its own
+to the bridge's state, the staging register and the APB outputs, and never
+reaches the ``clk`` domain. This split keeps a reset of one domain from
+replaying or inventing a transfer (Design review, finding 2). In
+``test_mode`` each synchronizer passes its pin straight through, so the
+tester drives the resets directly.
+
+Data registers that are read only beside a valid bit have no reset. The
+user-state SRAM is never reset, and the enable and adapt flags of the 64
+users are flops, so ``rst_n`` alone stops every user. What each reset does at
+the ports is given in the interface description, under Resets.
+
+Scan
+====
+
+Scan is full scan with mux-D scan flops, put in at the floorplan and stitched
+by location after global placement. Chains never mix ``clk`` and ``pclk``.
+
+The partition has four chains on ``clk``, from ``scan_in[3:0]`` to
+``scan_out[3:0]``, declared in its RTL and tied low there until they are
+stitched. The flops are ordered in serpentine bands within each clock branch
+and cut into four equal pieces. A lockup latch stands wherever a chain
+changes clock branch and at each chain's end, since the next stage sits on
+the top's tree, and the last latch stands by its ``scan_out`` pin so that it
+drives a short wire. A synchronizer's two stages stay next to each other, so
+no chain ends on a first stage.
+
+The top has 17 chains. Chain 4i + n (0 to 15) runs from ``scan_in[4i+n]``
+through a band flop beside partition i's ``scan_in[n]`` pin and a lockup
+latch, through chain n of ``u_finger<i>``, then through a band flop beside
+its ``scan_out[n]`` pin and a share of the top's ``clk`` flops to
+``scan_out[4i+n]``. No top port path therefore ends on a partition pin, where
+the partition's insertion delay would put it outside the port-skew window.
+Chain 16 holds the 207 ``pclk`` flops of the APB side alone.
+
+A partition has about 2,900 flops at ``NUM_MULT`` = 5, about 720 a chain, and
+the top about 4,800 ``clk`` flops, about 300 a chain. A top chain thus holds
+about 1,020 flops and shifts in about 41 us at 25 MHz. These counts come from
+synthesis and are estimates.
+
+In ``shift``, ``test_mode`` and ``scan_en`` are high and ``rst_n`` and
+``presetn`` are held inactive. The reset synchronizers are bypassed, every
+clock gate is open and the SRAMs are disabled. The SRAMs' BIST ports are tied
+off, so the block gives no test access to its memories.
+
+Power
+=====
+
+There are two rails. ``VDD`` also feeds each SRAM's ``VDD!`` and
+``VDDARRAY!``, and ``VSS`` its ``VSS!``.
+
+The partition grid has Metal1 followpins on the rows and TopMetal1 straps,
+3.20 um wide at a 45.60 um pitch, that run the full height over the SRAMs
+too. Those straps are the partition's supply pins. The SRAMs' supply pins run
+upright on Metal4, so Metal5 straps at a 25 um pitch cross them, and each
+SRAM's ``VDD!`` section (its 38 to 47 um next to the pins) gets a strap of
+each rail, joined to TopMetal1 above. The partition uses no TopMetal2.
+
+The top has Metal1 followpins in the band, with TopMetal1 straps there under
+each partition in line with the partition's own, and a TopMetal1 trunk of
+12 um a rail in each channel. Horizontal TopMetal2 straps, 6 um wide at a
+48 um pitch, cover the whole die and join every TopMetal1 strap and trunk
+below them and every partition's straps. North-south current runs on
+TopMetal1 and east-west current on TopMetal2, so no strap crosses one of the
+other rail on its own layer. Each rail has six TopMetal2 taps, three on the
+north edge and three on the south, at the channels, each on its rail's
+outermost strap where that strap crosses the channel's trunk.
+
+The requirement is a static drop of 24 mV (2%) per rail at 1.25 times the
+power-virus power, on the whole block with the partition grids joined. The
+sign-off command judges each level at the workload's own power, and static
+drop scales with current, so the limit there is 2% / 1.25 = 1.6% (19.2 mV).
+A cell inside a partition sees the top's drop to the partition's straps plus
+the partition's own, so the two levels share the 1.6%. We give the top 1.0%
+(12 mV) and the partition 0.6% (7.2 mV). The top carries the current of all
+four partitions from taps at the die's edges, while a partition spreads only
+its own current from straps that run over all of it. Hot spots that the
+virus run shows are cleared by an ECO on the timing-closed database, with
+added straps and vias and spread clock buffers.
