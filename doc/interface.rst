@@ -427,7 +427,8 @@ user-state write of a ``cfg_`` access  3 cycles after ``cfg_valid``, with the po
 =====================================  =====================================================
 
 The slot's own user-state cycles can delay a ``cfg_`` access or a weight
-update by up to six cycles. Note that the half-1 beat of the last chip of a
+update by up to six cycles. After ``rst_n`` the finger starts no slot until
+the next ``seq_start``. Note that the half-1 beat of the last chip of a
 period reaches every finger in the same cycle as ``seq_start`` of slot 0.
 
 The top groups a slot's beats from its own copy of ``seq_start``, so every

@@ -243,6 +243,10 @@ A lane costs about 830 cells, so the planned eight would spend about 2,500
 cells on lanes that buy no throughput. We chose ``NUM_MULT`` = 5, the count
 nearest the 17,000 cells planned per partition.
 
+The top, synthesized with the partitions as black boxes, comes to 13,036
+cells against the 14,000 planned. Of its 4,986 flops, 2,508 are the
+transform's delay lines and about 1,100 the band registers.
+
 Decision loop
 -------------
 
