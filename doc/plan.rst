@@ -213,8 +213,8 @@ S + 286, so the slot's work is done 97 cycles before the next
 slot edge, two for the write-back, six around the prefetch), so 374 cycles a
 slot remain for posted accesses and weight updates.
 
-Multipliers
------------
+Multipliers and size
+--------------------
 
 The beamformer forms four complex products per Walsh chip, 16 real products,
 and a Walsh chip comes every four cycles, so it keeps four multipliers busy
