@@ -74,8 +74,8 @@ module rake_tb;
   logic        apb_slverr;
   logic        test_mode;
   logic        scan_en;
-  logic [15:0] scan_in;
-  logic [15:0] scan_out;
+  logic [16:0] scan_in;
+  logic [16:0] scan_out;
 
   rake_top dut (
     .clk        (clk),
@@ -163,13 +163,16 @@ module rake_tb;
   bit          quiet = 0;
   int          quiet_until = 0;
 
-  // fe_ovf pulses
+  // fe_ovf pulses, with the cycle each one is high in
   bit ovf_counting = 0;
   int ovf_count [2] = '{0, 0};
+  int ovf_cycles [2][$];
 
   // APB
   realtime apb_edge_time = -1.0;
   int      apb_waits = 0;
+  int      apb_waits_most = 0;
+  int      command_waits_most = 0;
   int      clk_transfers = 0;
   int      command_latency = 24;
 
@@ -300,10 +303,14 @@ module rake_tb;
 
     // fe_ovf pulses
     if (rst_n && reset_acted && ovf_counting) begin
-      if (fe_ovf[0] === 1'b1)
+      if (fe_ovf[0] === 1'b1) begin
         ovf_count[0]++;
-      if (fe_ovf[1] === 1'b1)
+        ovf_cycles[0].push_back(tcyc - 1);
+      end
+      if (fe_ovf[1] === 1'b1) begin
         ovf_count[1]++;
+        ovf_cycles[1].push_back(tcyc - 1);
+      end
     end
 
     if (total_cycles > watchdog_cycles && !finished) begin
@@ -358,6 +365,11 @@ module rake_tb;
     if (apb_slverr === 1'bx)
       error($sformatf("apb_slverr unknown on access to %03h", address));
     apb_waits = waits;
+    if (address[11:2] == US_CMD_ADDR[11:2]) begin
+      if (!slverr && waits > command_waits_most)
+        command_waits_most = waits;
+    end else if (clk_domain(address) && !slverr && waits > apb_waits_most)
+      apb_waits_most = waits;
     apb_sel <= 1'b0;
     apb_enable <= 1'b0;
     apb_edge_time = $realtime;
@@ -557,7 +569,7 @@ module rake_tb;
     apb_prot = 3'h0;
     test_mode = 1'b0;
     scan_en = 1'b0;
-    scan_in = 16'h0;
+    scan_in = 17'h0;
     for (int finger = 0; finger < 4; finger++)
       for (int address = 0; address < 512; address++)
         shadow[finger][address] = 'x;
@@ -813,9 +825,6 @@ module rake_tb;
   task automatic enable_case();
     int issued;
     int completed;
-    int slot;
-    int period;
-    bit full;
     if (tcyc >= slot_start(enable_period - 1, 63)) begin
       error($sformatf("programming ran past slot 63 of period %0d", enable_period - 1));
       return;
@@ -998,10 +1007,11 @@ module rake_tb;
     if (program_last >= PERIOD_CYCLES)
       error($sformatf("user-state programming ended in cycle %0d, after period 0", program_last));
 
-    // the whole run, reset included, stays within the virus length
-    stop = run_length;
-    if (stop + (total_cycles - tcyc) > VIRUS_CYCLES)
-      stop = VIRUS_CYCLES - (total_cycles - tcyc);
+    // the whole run, reset and the closing SB_DROPS read included, stays
+    // within the virus length
+    stop = run_length + RUN_TAIL;
+    if (stop + (total_cycles - tcyc) + 32 > VIRUS_CYCLES)
+      stop = VIRUS_CYCLES - (total_cycles - tcyc) - 32;
     run_until(stop);
 
     required = required_by(stop);
@@ -1019,7 +1029,8 @@ module rake_tb;
         error($sformatf("symbol_cycles %0d exceeds %0d", figure, PERIOD_CYCLES));
     end else
       error($sformatf("only %0d soft-bit transfers, no throughput to measure", count));
-    note($sformatf("%0d clk cycles simulated", total_cycles));
+    if (total_cycles > VIRUS_CYCLES)
+      error($sformatf("the virus ran %0d clk cycles, more than %0d", total_cycles, VIRUS_CYCLES));
     $display("FIGURE cycles %0d", total_cycles);
   endtask
 
@@ -1103,9 +1114,10 @@ module rake_tb;
       note($sformatf("error figure of result period %0d: %0.1f", index, figure[index]));
     if (figure.size() < 2)
       error($sformatf("results cover %0d periods, at least 2 needed to see convergence", figure.size()));
-    else if (!(figure[figure.size() - 1] < figure[0]))
-      error($sformatf("error figure did not fall: %0.1f first, %0.1f last",
-                      figure[0], figure[figure.size() - 1]));
+    for (int index = 1; index < figure.size(); index++)
+      if (!(figure[index] < figure[index - 1]))
+        error($sformatf("error figure did not fall from result period %0d to %0d: %0.1f then %0.1f",
+                        index - 1, index, figure[index - 1], figure[index]));
     readback_case();
   endtask
 
@@ -1158,10 +1170,12 @@ module rake_tb;
     sample_list[sample_count] = '1;
   endtask
 
+  task automatic check_pulse(input int pulse, input int cause, input string what);
+    if (pulse < cause || pulse > cause + 2)
+      error($sformatf("fe_ovf pulse for the %s in cycle %0d, cause in cycle %0d", what, pulse, cause));
+  endtask
+
   task automatic run_apb();
-    logic [31:0] data;
-    logic [63:0] word;
-    logic [63:0] mask;
     logic [63:0] pattern;
     int users [3] = '{0, 37, 63};
     int slot;
@@ -1172,7 +1186,6 @@ module rake_tb;
     int boundary;
     int start;
     bit full;
-    bit slverr;
 
     make_samples(400);
     watchdog_cycles = 60000;
@@ -1264,6 +1277,13 @@ module rake_tb;
     if (ovf_count[0] != 2 || ovf_count[1] != 1)
       error($sformatf("fe_ovf pulses %0d and %0d after a missing, a doubled and a full-scale sample, expected 2 and 1",
                       ovf_count[0], ovf_count[1]));
+    else begin
+      // at most two cycles after the last cycle of the empty half window,
+      // the second sample and the full-scale sample
+      check_pulse(ovf_cycles[0][0], 30 * CHIP_CYCLES + 2 * HALF_CYCLES - 1, "padding of a missing sample");
+      check_pulse(ovf_cycles[0][1], 40 * CHIP_CYCLES + 32, "drop of a doubled sample");
+      check_pulse(ovf_cycles[1][0], 50 * CHIP_CYCLES + 24, "full-scale sample");
+    end
     expect_reg(STATUS_ADDR, 32'h3, 32'h7, "STATUS after sample errors");
     write_reg(STATUS_ADDR, 32'h0);
     expect_reg(STATUS_ADDR, 32'h3, 32'h7, "STATUS after writing 0");
@@ -1367,6 +1387,13 @@ module rake_tb;
     for (int finger = 0; finger < 4; finger++)
       expect_finger(finger, ENABLE_ADDR, 64'h0, '1, "ENABLE after a broadcast write");
 
+    // a clk-domain register access holds apb_ready low for seven to eight
+    // pclk cycles; US_CMD also waits for the finger
+    if (apb_waits_most > 8)
+      error($sformatf("a clk-domain register access took %0d wait states", apb_waits_most));
+    note($sformatf("clk-domain register accesses took at most %0d wait states, US_CMD at most %0d",
+                   apb_waits_most, command_waits_most));
+
     expect_reg(STATUS_ADDR, 32'h0, 32'h7, "STATUS at the end");
     if (tcyc > (sample_count / 2 - 2) * CHIP_CYCLES)
       error("the run outlasted its sample stream");
@@ -1388,10 +1415,9 @@ module rake_tb;
     int burst;
     int drop_first;
     int required;
-    logic [31:0] data;
 
     start_case("workload");
-    stop = run_length < slot_start(enable_period, 46) ? run_length : slot_start(enable_period, 46);
+    stop = run_length + RUN_TAIL;
 
     // random ready, then stalls of two and a half slots that the FIFO absorbs
     wait_slot(enable_period, 0);
@@ -1443,8 +1469,12 @@ module rake_tb;
 
     drop_first = kept_before + 4;
     build_wanted('0, '0, drop_first, 6);
-    required = wanted_among(required_by(stop));
+    required = wanted_among(guaranteed);
     compare_results(0, got_data.size(), required, "results");
+    check_ovf_counts(tcyc);
+
+    // a dropped result still updates the weights
+    readback_case();
   endtask
 
   // -------------------------------------------------------------------
