@@ -220,3 +220,54 @@ ci: $(BUILD)/rake_finger/global_place.odb $(BUILD)/rake_top/synth.v
 	@$(MAKE) --no-print-directory early-rake_finger early-rake_top VIEW_STAGE=place
 
 FORCE:
+
+# Own checks
+#   fourstate            four-state Icarus run of rake_top from the RTL, no unknown
+#                        control output after reset
+#   scan-shift-LEVEL     shift simulation through every chain of the netlist written
+#                        from build/LEVEL/place.odb (the top with the partition's netlist)
+#   bench-mult           the bench's decode run with NUM_MULT at 5 and at 12
+#   utilization          the partition's utilization, build/checks/utilization.txt
+#   own-checks           all of the above
+#   own-checks-fault     each of them on a bad input, where each must fail
+CHECKS := $(BUILD)/checks
+.PHONY: fourstate scan-shift-rake_finger scan-shift-rake_top bench-mult utilization own-checks
+.PHONY: fourstate-fault scan-shift-fault bench-mult-fault utilization-fault own-checks-fault
+
+fourstate:
+	@scripts/sim/fourstate.sh $(CHECKS)/fourstate
+
+scan-shift-rake_finger: $(BUILD)/rake_finger/place.odb
+	@env BUILD=$(BUILD) scripts/sim/scan_shift.sh rake_finger $(CHECKS)/scan_rake_finger
+
+scan-shift-rake_top: $(BUILD)/rake_top/place.odb $(BUILD)/rake_finger/place.odb
+	@env BUILD=$(BUILD) scripts/sim/scan_shift.sh rake_top $(CHECKS)/scan_rake_top
+
+bench-mult:
+	@scripts/sim/bench_mult.sh $(CHECKS)/bench_mult_5 5
+	@scripts/sim/bench_mult.sh $(CHECKS)/bench_mult_12 12
+
+utilization: $(BUILD)/rake_finger/place.odb
+	@scripts/sim/utilization.sh $< $(CHECKS)/utilization.txt
+
+own-checks: fourstate scan-shift-rake_finger scan-shift-rake_top bench-mult utilization
+
+fourstate-fault:
+	@scripts/sim/expect_fail.sh $@ $(CHECKS)/fourstate_fault.log "unknown top control output" \
+	  scripts/sim/fourstate.sh $(CHECKS)/fourstate_fault tests/own/fourstate_fault.patch
+
+scan-shift-fault: $(BUILD)/rake_finger/place.odb
+	@scripts/sim/expect_fail.sh $@ $(CHECKS)/scan_short.log "FAIL chain 1: the pattern comes out after" \
+	  env BUILD=$(BUILD) scripts/sim/scan_shift.sh rake_finger $(CHECKS)/scan_short short
+	@scripts/sim/expect_fail.sh $@ $(CHECKS)/scan_cut.log "FAIL chain 1: .* bits wrong" \
+	  env BUILD=$(BUILD) scripts/sim/scan_shift.sh rake_finger $(CHECKS)/scan_cut cut
+
+bench-mult-fault:
+	@scripts/sim/expect_fail.sh $@ $(CHECKS)/bench_mult_fault.log "^decode: results: .* [1-9][0-9]* mismatches" \
+	  scripts/sim/bench_mult.sh $(CHECKS)/bench_mult_fault 5 tests/own/bench_gate_fault.patch
+
+utilization-fault: $(BUILD)/rake_finger/floorplan.odb
+	@scripts/sim/expect_fail.sh $@ $(CHECKS)/utilization_fault.log "are not placed" \
+	  scripts/sim/utilization.sh $< $(CHECKS)/utilization_fault.txt
+
+own-checks-fault: fourstate-fault scan-shift-fault bench-mult-fault utilization-fault

@@ -1,7 +1,6 @@
 #!/bin/bash
 # Shift simulation of every scan chain of a placed level, against the lengths in its chain list
 # Usage: scan_shift.sh LEVEL OUT [short|cut]
-#   short: chain 1 of the chain list loses one flop, cut: a flop in chain 1 loses its scan input
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 level=$1
@@ -32,16 +31,17 @@ for each in $levels; do
   cp "$build/$each/scan_chains.txt" "$out/${each}_chains.txt"
 done
 
-# the faults touch chain 1 of the level under test
+# Faults, both in chain 1 of the level under test: the chain list loses its
+# first flop (short), or the middle flop's scan input is left open (cut).
 chains=$out/${level}_chains.txt
 first_flop=$(awk '/^chain 1 /{on = 1; next} /^chain /{on = 0} on && !/ lockup$/ && !/ scan_in\[/ {print $1; exit}' "$chains")
 middle_flop=$(awk '/^chain 1 /{on = 1; next} /^chain /{on = 0} on && !/ lockup$/ && !/ scan_in\[/ {flops[n++] = $1} END {print flops[int(n / 2)]}' "$chains")
 case $fault in
   short)
-    awk -v drop="$first_flop" '
+    drop=$first_flop awk '
       /^chain 1 / { $6 = $6 - 1; on = 1; print; next }
       /^chain / { on = 0 }
-      on && $1 == drop && !done { done = 1; next }
+      on && $1 == ENVIRON["drop"] && !done { done = 1; next }
       { print }' "$build/$level/scan_chains.txt" > "$chains"
     echo "chain list with $first_flop taken out of chain 1"
     ;;
