@@ -482,7 +482,7 @@ module rake_tb;
   endfunction
 
   // -------------------------------------------------------------------
-  // Code generators, as the plan gives them
+  // Code generators
 
   function automatic logic [41:0] step_long(input logic [41:0] state, input int steps);
     for (int step = 0; step < steps; step++)
@@ -878,9 +878,9 @@ module rake_tb;
     return count;
   endfunction
 
-  // absent: users whose results must not appear; user_only: users whose
-  // results are checked by user number alone; dropped: expected results
-  // that the soft-bit FIFO loses.
+  // Results of `absent` users must not appear, those of `user_only` users
+  // are checked by user number alone, and `drop_count` results from
+  // `drop_first` on are the ones that the soft-bit FIFO loses.
   task automatic build_wanted(input logic [63:0] absent, input logic [63:0] user_only,
                               input int drop_first, input int drop_count);
     int user;
@@ -1347,7 +1347,7 @@ module rake_tb;
     finger_write(2, 1'b0, 84, 4'b0011, random64());
     expect_finger(2, 84, shadow[2][84], '1, "word 0 after a weights and delay write");
 
-    // broadcast: whole words, then a masked one; FINGER is ignored
+    // broadcast writes, whole and masked, with FINGER ignored
     for (int word_index = 0; word_index < 4; word_index++)
       finger_write(1, 1'b1, 200 + word_index, 4'hF, random64());
     finger_write(3, 1'b1, 201, 4'b0100, random64());
@@ -1363,7 +1363,7 @@ module rake_tb;
         expect_finger(finger, 4 * users[index] + 3, shadow[finger][4 * users[index] + 3], '1,
                       "user state after later writes");
 
-    // finger registers; FIELDS is ignored for them
+    // finger registers, which ignore FIELDS
     for (int finger = 0; finger < 4; finger++)
       finger_write(finger, 1'b0, MU_ADDR, 4'h0, 64'(finger * 5 + 2));
     for (int finger = 0; finger < 4; finger++)
@@ -1387,8 +1387,8 @@ module rake_tb;
     for (int finger = 0; finger < 4; finger++)
       expect_finger(finger, ENABLE_ADDR, 64'h0, '1, "ENABLE after a broadcast write");
 
-    // a clk-domain register access holds apb_ready low for seven to eight
-    // pclk cycles; US_CMD also waits for the finger
+    // A clk-domain register access holds apb_ready low for seven to eight
+    // pclk cycles. US_CMD also waits for the finger, so it is not bounded.
     if (apb_waits_most > 8)
       error($sformatf("a clk-domain register access took %0d wait states", apb_waits_most));
     note($sformatf("clk-domain register accesses took at most %0d wait states, US_CMD at most %0d",
@@ -1501,8 +1501,8 @@ module rake_tb;
     initial_reset();
     samples_on = 1;
 
-    // after an odd number of transfers, the last one a CTRL write: a replay
-    // would leave CTRL at 0x35
+    // After an odd number of transfers, the last one a CTRL write. A replay
+    // would leave CTRL at 0x35.
     read_reg(ID_ADDR, data);
     if (clk_transfers % 2 == 1)
       read_reg(ID_ADDR, data);
@@ -1581,8 +1581,8 @@ module rake_tb;
     if (rst_n !== 1'b0)
       error("the accesses meant for the core reset outlasted it");
 
-    // release while writes and reads run back to back across it; every
-    // access served must see the reset values and the writes served before
+    // Release while writes and reads run back to back across it. Every
+    // access served must see the reset values and the writes served before.
     fork
       release_core_reset(60);
     join_none
@@ -1657,7 +1657,7 @@ module rake_tb;
                       "delay after the core reset");
       end
 
-    // reprogram; nothing may come out before the users are valid again
+    // reprogram, with nothing out before the users are valid again
     program_case();
     enable_case();
     stop = slot_start(enable_period, 7);
