@@ -2,12 +2,14 @@
 Runs
 ====
 
-Every run placed the level with ideal clocks and was timed at the slow corner
-(1.08 V, 125 C) in ``func`` mode, with 5% OCV, 0.25 ns setup uncertainty,
-scan flops, lockup latches and clock gates in. Slack is in ns. Hold is the
-slow corner's with ideal clocks, before any hold repair. Overflow is the
-global placer's final density overflow, since nothing is routed yet, so no
-DRC count exists. Cell area counts placed standard cells (ties, scan and
+Runs 1 to 7 placed the level with ideal clocks and were timed at the slow
+corner (1.08 V, 125 C) in ``func`` mode, with 5% OCV, 0.25 ns setup
+uncertainty, scan flops, lockup latches and clock gates in. Slack is in ns.
+For those runs hold is the slow corner's with ideal clocks, before any hold
+repair, and overflow is the global placer's final density overflow. From
+run 8 on, the clock is propagated, setup is the slow corner's and hold the
+fast corner's after repair, both on placement parasitics, and overflow is
+the global router's total. Cell area counts placed standard cells (ties, scan and
 repair buffers included). Utilization is the project's figure for the
 partition (cell area over the core less the SRAMs) and the band's for the top.
 
@@ -21,12 +23,19 @@ run  date        commit       level        stage  WNS     TNS     hold    overfl
 5    2026-12-22  9760f69      rake_finger  place  0.249   0.00    -0.587  0.099     --   380,324     52.9%        :doc:`rake_finger_chain_end`
 6    2026-12-22  f61cfc5      rake_finger  place  0.449   0.00    -0.587  0.099     --   380,347     52.9%        :doc:`rake_finger_chain_end`
 7    2026-12-22  f61cfc5      rake_top     place  0.819   0.00    0.229   0.100     --   444,773     48.9%        :doc:`rake_top_first_placement`
+8    2026-12-22  87891b5 [2]  rake_finger  cts    0.354   0.00    0.053   --        --   389,207     54.1%        :doc:`rake_finger_clock_tree`
+9    2026-12-22  87891b5      rake_finger  cts    0.354   0.00    0.053   --        --   389,344     54.2%        :doc:`rake_finger_clock_tree`
+10   2026-12-22  87891b5      rake_finger  grt    --      --      --      19,775    --   --          --           :doc:`rake_finger_spine_overflow`
 ===  ==========  ===========  ===========  =====  ======  ======  ======  ========  ===  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
 overflow, area and utilization were not recorded for this run.
 
+[2] The clock file of 87891b5 without the trim of the SRAM branch.
+
 The top's runs use the partition's views written from the partition's run
 just before them (run 3 for run 4, run 6 for run 7). Runs 2, 3, 4, 6 and 7
 were repeated from clean worktrees of their commits (runs 6 and 7 of d74ad07,
 which changes only where the build folder lies) and gave the same figures.
+Run 9 ran three times at 8 threads, from the floorplan on, with the same
+figures each time.

@@ -24,8 +24,13 @@ set utilization_tolerance 3.0
 set max_channel 40.0
 set target [dict create \
   rake_finger [dict create top_layer Metal5 chains 4 pin_layers {Metal2 Metal4} supply_layer TopMetal1] \
-  rake_top [dict create top_layer TopMetal1 chains 16 supply_layer TopMetal2]]
-set scan_clock clk
+  rake_top [dict create top_layer TopMetal1 chains 17 supply_layer TopMetal2]]
+
+# Every chain runs on clk, but for the top's last, which holds the pclk flops alone.
+proc chain_clock {index} {
+  if {$::level eq "rake_top" && $index == 16} { return pclk }
+  return clk
+}
 
 set failures 0
 proc fail {message} {
@@ -166,7 +171,7 @@ proc is_scan_flop {inst} {
   return [string match sg13g2_sdf* [[$inst getMaster] getName]]
 }
 
-# The chain's next element on a net, through repair buffers: a scan flop's
+# The chain's next element on a net, through repair and hold buffers: a scan flop's
 # SCD, a lockup latch, a partition's scan input, or a scan output port
 proc chain_step {net {depth 0}} {
   set found {}
@@ -184,7 +189,7 @@ proc chain_step {net {depth 0}} {
       lappend found [list latch $inst]
     } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
       lappend found [list partition $inst $pin]
-    } elseif {[string match sg13g2_buf_* $master] && $pin eq "A"} {
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} $master] && $pin eq "A"} {
       lappend found {*}[chain_step [[$inst findITerm X] getNet] [expr {$depth + 1}]]
     }
   }
@@ -254,7 +259,7 @@ proc first_stage {inst} {
 }
 
 proc check_chains {count} {
-  set chained 0
+  set chained [dict create clk 0 pclk 0]
   for {set index 0} {$index < $count} {incr index} {
     set result [trace_chain $index]
     if {[lindex $result 0] eq "error"} {
@@ -263,10 +268,11 @@ proc check_chains {count} {
     }
     set ends [lindex $result 1]
     array set info [lrange $result 2 end]
-    incr chained $info(flops)
+    set clock [chain_clock $index]
+    dict incr chained $clock $info(flops)
     if {$ends ne "scan_out\[$index\]"} { fail "chain $index ends at $ends" }
-    if {$info(clocks) ne [list $::scan_clock]} {
-      fail "chain $index runs on clocks {$info(clocks)}, not $::scan_clock alone"
+    if {$info(clocks) ne [list $clock]} {
+      fail "chain $index runs on clocks {$info(clocks)}, not $clock alone"
     }
     if {$info(flops) == 0} { fail "chain $index has no flops" }
     if {$info(last) ne "" && [first_stage $info(last)]} {
@@ -275,20 +281,25 @@ proc check_chains {count} {
     set partitions [join $info(partitions) " "]
     puts "chain $index: $info(flops) flops, clock $info(clocks) $partitions"
     if {$::level eq "rake_top"} {
-      set expected "u_finger[expr {$index / 4}]/scan_in\[[expr {$index % 4}]\]"
-      if {$info(partitions) ne [list $expected]} {
-        fail "chain $index passes {$info(partitions)}, not $expected"
+      set expected {}
+      if {$clock eq "clk"} {
+        set expected [list "u_finger[expr {$index / 4}]/scan_in\[[expr {$index % 4}]\]"]
+      }
+      if {$info(partitions) ne $expected} {
+        fail "chain $index passes {$info(partitions)}, not {$expected}"
       }
     }
   }
-  set total 0
-  foreach inst [$::block getInsts] {
-    if {[is_scan_flop $inst] && [clock_root [[$inst findITerm CLK] getNet]] eq $::scan_clock} { incr total }
-  }
-  if {$chained != $total} {
-    fail "$chained of $total scan flops on $::scan_clock are in chains"
-  } else {
-    pass "$count chains hold all $total scan flops on $::scan_clock"
+  dict for {clock count} $chained {
+    set total 0
+    foreach inst [$::block getInsts] {
+      if {[is_scan_flop $inst] && [clock_root [[$inst findITerm CLK] getNet]] eq $clock} { incr total }
+    }
+    if {$count != $total} {
+      fail "$count of $total scan flops on $clock are in chains"
+    } else {
+      pass "chains hold all $total scan flops on $clock"
+    }
   }
 }
 

@@ -1,17 +1,32 @@
-# Abstract and timing view of a placed partition, one corner a session.
+# Abstract and timing view of the partition, one corner a session.
 # With several corners loaded, every view would get the slow corner's
 # clock-to-output and hide hold misses at the top.
 source flow/lib/common.tcl
 
 set corner $::env(CORNER)
+set stage $::env(VIEW_STAGE)
 set ::env(TIMING_VIEW) 1
-load_stage place $corner
-estimate_parasitics -placement
+if {$stage ne "place"} { set ::clock_tree_built 1 }
+load_stage $stage $corner
+
+if {$stage eq "final"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+# The view's arcs count from the partition's clock pin, so the tree's
+# insertion delay is in them and no source latency is.
+set_clock_latency -source 0 [all_clocks]
 
 set views $build/views
 file mkdir $views
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $views/${design}_$corner.lib
+if {$stage eq "final"} {
+  write_spef $views/${design}_$corner.spef
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

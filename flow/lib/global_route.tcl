@@ -1,0 +1,47 @@
+# Global route stage: routing, repair on routed parasitics, antennas
+source flow/lib/common.tcl
+
+set ::clock_tree_built 1
+load_stage cts {slow fast}
+set block [ord::get_db_block]
+set_routing_layers_for_level
+set_dont_use $dont_use_cells
+set_placement_padding -global -left 1 -right 1
+
+if {[file exists flow/$level/route.tcl]} { source flow/$level/route.tcl }
+
+pin_access
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $build/global_route.congestion.rpt
+
+estimate_parasitics -global_routing
+report_stage_timing global_route_unrepaired
+
+# Repair on global-route parasitics. Each round moves cells, so the nets
+# they touch are routed again.
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/global_route.repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 \
+  -repair_tns 100 -max_buffer_percent 5 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/global_route.repair_timing.rpt
+
+# Diodes where a long net would otherwise break the ratio, with a margin,
+# since the router's later detours lengthen some nets.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $build/global_route.antenna.rpt
+
+estimate_parasitics -global_routing
+require_clean_setup
+report_clock_arrivals global_route
+report_hold_buffers global_route
+report_stage_timing global_route
+report_design_area
+write_guides $build/route.guide
+save_stage global_route
