@@ -41,12 +41,7 @@ if {$mode eq "func"} {
 }
 
 # Boundary drive and load
-# Timing views leave the clocks' drivers out, because write_timing_model would
-# add their delay to every arc of the view.
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
-if {![info exists ::env(TIMING_VIEW)]} {
-  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk pclk}]
-}
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -77,12 +72,25 @@ set_output_delay {*}$bus_clock -min 0.0 $apb_outputs
 
 # Scan ports, south edge
 # Each chain starts and ends on a band flop, so half the period is the
-# tester's and half the band's.
+# tester's and half the band's. Chain 16 holds the pclk flops and counts
+# from pclk.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
 set scan_budget [expr {0.5 * [get_property [get_clocks clk] period]}]
-set_input_delay {*}$core_clock -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$core_clock -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_clock -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out*]
+set_input_delay {*}$core_clock -max $scan_budget $core_scan_inputs
+set_input_delay {*}$core_clock -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_clock -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
+
+set bus_scan_budget [expr {0.5 * [get_property [get_clocks pclk] period]}]
+set_input_delay {*}$bus_clock -max $bus_scan_budget [get_ports {scan_in[16]}]
+set_input_delay {*}$bus_clock -min 0.0 [get_ports {scan_in[16]}]
+set_output_delay {*}$bus_clock -max $bus_scan_budget [get_ports {scan_out[16]}]
+set_output_delay {*}$bus_clock -min 0.0 [get_ports {scan_out[16]}]
 
 # Asynchronous resets
 # Each is referred to the clock of its own synchronizer with no delay, and the

@@ -354,7 +354,8 @@ proc stitch_partition_chains {} {
 }
 
 # Top chain 4i+n: scan_in, a band flop next to partition i, its chain n, a
-# second band flop, a share of the top's flops and scan_out.
+# second band flop, a share of the top's clk flops and scan_out. The pclk
+# flops follow on a chain of their own.
 proc stitch_top_chains {} {
   set partitions {}
   foreach inst [$::block getInsts] {
@@ -365,7 +366,18 @@ proc stitch_top_chains {} {
   }}} $partitions]
   set chains_each $::partition_chains
 
-  set units [scan_units [chain_flops]]
+  set core_flops {}
+  set own_chain_flops [dict create]
+  foreach inst [chain_flops] {
+    set clock [flop_clock_root $inst]
+    if {$clock in $::own_chain_clocks} {
+      dict lappend own_chain_flops $clock $inst
+    } else {
+      lappend core_flops $inst
+    }
+  }
+
+  set units [scan_units $core_flops]
   set singles [dict create]
   foreach unit $units {
     if {[llength $unit] == 1} { dict set singles [[lindex $unit 0] getName] $unit }
@@ -434,6 +446,19 @@ proc stitch_top_chains {} {
       write_chain $handle $index scan_in\[$index\] scan_out\[$index\] $clocks $lockups $elements
       incr index
     }
+  }
+
+  # Clocks that no chain may mix with the core's get a chain each.
+  foreach clock $::own_chain_clocks {
+    set clocks {}
+    set lockups 0
+    set elements {}
+    set units [branch_order [scan_units [dict get $own_chain_flops $clock]] 60 1]
+    lassign [link_chain [scan_source_net scan_in\[$index\]] $units \
+      clocks lockups elements] net last_clock
+    drive_scan_port scan_out\[$index\] $net
+    write_chain $handle $index scan_in\[$index\] scan_out\[$index\] $clocks $lockups $elements
+    incr index
   }
   close $handle
 }

@@ -60,8 +60,10 @@ place_pin_row $ports east [expr {($band_height - [llength $ports] * $pin_pitch) 
 
 set centre [expr {$die_width / 2}]
 place_pin_row clk south $centre $pin_pitch $south_layers
-place_pin_row [lreverse [ports_matching $apb_pins]] south [expr {$centre - 12.0}] \
-  -$pin_pitch $south_layers
+set x [place_pin_row [lreverse [ports_matching $apb_pins]] south [expr {$centre - 12.0}] \
+  -$pin_pitch $south_layers]
+# The pclk chain starts and ends beside the APB pins, under the bridge.
+place_pin_row {scan_out[16] scan_in[16]} south [expr {$x - 12.0}] -$pin_pitch $south_layers
 place_pin_row [ports_matching $control_pins] south [expr {$centre + 12.0}] \
   $pin_pitch $south_layers
 

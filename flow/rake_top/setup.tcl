@@ -34,9 +34,11 @@ set signal_layers Metal2-TopMetal1
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
 # Scan
-set scan_chains 16
+# Sixteen chains through the partitions on clk, and one of the pclk flops
+set scan_chains 17
 set partition_chains 4
-set scan_clocks {clk}
+set scan_clocks {clk pclk}
+set own_chain_clocks {pclk}
 
 # Placement
 set place_density 0.55
