@@ -241,7 +241,13 @@ module finger_weight_update #(
       else
         weights[47:0] <= read_data[47:0];
     end else if (shift_valid) begin
-      weights[12*shift_component +: 12] <= limited_weight;
+      // Written by a compare per component: Yosys's reading of the variable
+      // part-select here kept only component 0, so netlists and mutants lost
+      // the other seven.
+      for (int component = 0; component < 8; component++) begin
+        if (shift_component == 3'(component))
+          weights[12*component +: 12] <= limited_weight;
+      end
     end
   end
 
