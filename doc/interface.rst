@@ -85,8 +85,8 @@ port           dir  width  meaning
 =============  ===  =====  =================================================
 
 A result moves when ``sb_valid`` and ``sb_ready`` are both high. With the
-FIFO empty, a slot's result is on ``sb_data`` about 90 cycles after the slot's
-last ``bf_`` beat, and always within 768 cycles of it. ``sb_valid``
+FIFO empty, a slot's result is on ``sb_data`` about 82 cycles after the last
+``bf_`` beat of ``u_finger3``, and always within 768 cycles of it. ``sb_valid``
 never falls and ``sb_data`` never changes until the result has moved. Results
 leave in the order of their slots.
 
@@ -265,8 +265,10 @@ Where requests meet
 ==================================================  ==========================================================
 case                                                outcome
 ==================================================  ==========================================================
-a write to user u's weights, delay, ``ENABLE`` or   every Walsh-buffer region tagged with u loses its tag, so
-``ADAPT`` bit after u's slot began                  a weight update computed from older state is never written
+a write to user u's weights or delay, or a          every Walsh-buffer region tagged with u loses its tag, so
+write that changes u's ``ENABLE`` or                a weight update computed from older state is never written;
+``ADAPT`` bit, after u's slot began                 a bitmap write that leaves u's bits as they were keeps
+                                                    u's tags
 a weight write and the weight update for the        the update writes only if the region's tag is still set
 same user                                           in the cycle in which its first word's write is granted;
                                                     otherwise software wins
@@ -326,7 +328,10 @@ reset                       outcome
                             through a synchronizer of its own, which asserts with the core
                             and releases two ``pclk`` edges after it, so APB sees the core
                             leave reset last. The core does not perform a request that was
-                            issued before or during its reset. For three cycles after the
+                            issued before or during its reset. An access already in flight when the
+                            core reset asserts completes with ``apb_slverr``, and may or may
+                            not have been performed; a finger write it carried can remain
+                            in the user-state SRAM. For three cycles after the
                             reset it follows the request toggle without acting on it.
 ``presetn`` alone           The bridge returns to idle and ``STAGE_LO`` and ``STAGE_HI``
                             clear. The core keeps demodulating, since ``presetn`` has no
@@ -354,10 +359,13 @@ Partition ports
 
 Every partition port except ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` and
 the scan chains is registered inside the partition. Buses along the band are
-registered once beside each partition, so finger i sees every broadcast one
-cycle after finger i-1. All four fingers therefore run the same schedule,
-staggered by one cycle each, and the top's combine chain adds them without
-further alignment.
+registered once beside each partition. ``smp_`` and ``seq_`` run west to
+east, so finger i sees them one cycle after finger i-1, and all four fingers
+run the same schedule staggered by one cycle each. The top's combine chain
+therefore adds them without further alignment. ``cfg_`` leaves the register
+file under the middle partitions and reaches fingers 1 and 2 one cycle later
+and fingers 0 and 3 two cycles later. ``dec_`` runs east to west, from the
+decision beside finger 3.
 
 =================  ===  =====  ===============================================================
 port               dir  width  meaning
@@ -382,7 +390,7 @@ port               dir  width  meaning
 ``cfg_addr``       in   9      finger address
 ``cfg_field``      in   4      field mask of a user-state write
 ``cfg_wdata``      in   64
-``cfg_ready``      out  1      the posted-write FIFO can take two more accesses
+``cfg_ready``      out  1      the posted-write FIFO is empty and nothing is on its way in
 ``cfg_rvalid``     out  1      read data is on ``cfg_rdata`` for one cycle
 ``cfg_rdata``      out  64
 ``bf_valid``       out  1      one beat per Walsh chip, 64 per slot
@@ -437,5 +445,8 @@ the next one. It takes ``bf_window`` and ``bf_enable`` from the 64th beat. A
 slot whose 64 beats do not all arrive gives no result and no decision, and the
 next slot starts clean.
 
-``cfg_ready`` accounts for the two register stages on the way in, so the top
-may send while it is high and never overfills the FIFO.
+``cfg_ready`` is high only when the finger's three-entry FIFO is empty and its
+input register is free, which covers the three accesses that can be in flight
+between the register file and the FIFO. The top may send while it is high and
+never overfills the FIFO. A read holds ``cfg_ready`` low until its data has
+returned.
