@@ -12,8 +12,8 @@
 #   check-fault        the same check on a copy with one SRAM flipped, which must fail
 #   early-LEVEL        signoff run --early (partition: placed database, top: netlist)
 #   picture-LEVEL      build/LEVEL/place.png of the placed design
-#   test               everything CI runs: the model's tests, the bench on the RTL
-#                      by sign-off, and ci
+#   test               everything CI runs: the model's tests, the bench and its
+#                      mutants at both levels by sign-off, ci, and the four-state run
 #   ci                 the flow's part of CI: the partition through global placement, its
 #                      checks, the top's netlist and both early sign-off runs
 #                      (the top's with the partition's views, so the partition
@@ -210,8 +210,10 @@ early-rake_top: $(BUILD)/rake_top/synth.v $(VIEWS_rake_top)
 
 test:
 	python3 -m pytest -q model/tests
-	signoff run signoff/rake_top.toml --only lock,design,bench
+	signoff run signoff/rake_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_ci/rake_top
+	signoff run signoff/rake_finger.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_ci/rake_finger
 	@$(MAKE) --no-print-directory ci
+	@$(MAKE) --no-print-directory fourstate fourstate-fault
 
 ci: $(BUILD)/rake_finger/global_place.odb $(BUILD)/rake_top/synth.v
 	@env LEVEL=rake_finger DATABASE=$(BUILD)/rake_finger/global_place.odb \
