@@ -243,8 +243,12 @@ A lane costs about 830 cells, so the planned eight would spend about 2,500
 cells on lanes that buy no throughput. We chose ``NUM_MULT`` = 5, the count
 nearest the 17,000 cells planned per partition.
 
-The top, synthesized with the partitions as black boxes, comes to 13,036
-cells against the 14,000 planned. Of its 4,986 flops, 2,508 are the
+The top, synthesized by the flow's script with the partitions as black boxes,
+comes to 15,415 logic cells (buffers and ties excluded) against the 14,000
+first estimated, so we plan the top at 15,400 cells and the block at about
+81,800 placed cells with four partitions of 16,600. Booth multipliers and
+Kogge-Stone carries account for the rise: a plain ripple mapping gave 13,036
+cells, but missed the clock. Of the top's 4,986 flops, 2,508 are the
 transform's delay lines and about 1,100 the band registers.
 
 Decision loop
