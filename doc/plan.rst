@@ -246,9 +246,9 @@ nearest the 17,000 cells planned per partition.
 The top, synthesized by the flow's script with the partitions as black boxes,
 comes to 15,415 logic cells (buffers and ties excluded) against the 14,000
 first estimated, so we plan the top at 15,400 cells and the block at about
-81,800 placed cells with four partitions of 16,600. Booth multipliers and
-Kogge-Stone carries account for the rise: a plain ripple mapping gave 13,036
-cells, but missed the clock. Of the top's 4,986 flops, 2,508 are the
+81,800 placed cells with four partitions of 16,600. The Booth multipliers and
+Kogge-Stone carries that the partition needed to meet the clock account for
+the rise; a plain mapping of the top gave 13,036 cells. Of the top's 4,986 flops, 2,508 are the
 transform's delay lines and about 1,100 the band registers.
 
 Decision loop
