@@ -59,7 +59,7 @@ First review
        valid only if every chip it reads was written since reset
        (``bf_window``).
      - ``core_reset`` (no output until users are valid again); the four-state
-       Icarus run (no unknown control output after reset).
+       Icarus run, ``make fourstate`` (no unknown control output after reset).
    * - 5
      - With the three-period lag, a two-period virus run sees written
        samples only at the top of the delay range.
@@ -107,8 +107,8 @@ First review
      - major
      - Each partition chain is a segment of a top chain with a band flop at
        each end.
-     - ``signoff run`` clocks check in ``shift``; the scan shift simulation
-       (first routed run).
+     - ``signoff run`` clocks check in ``shift`` (first routed run); the scan
+       shift simulation of every chain, ``make scan-shift-rake_top``.
    * - 12
      - One registered ``dec_`` entry is overwritten by later decisions.
      - minor
