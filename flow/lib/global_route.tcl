@@ -4,6 +4,7 @@ source flow/lib/common.tcl
 set ::clock_tree_built 1
 load_stage cts {slow fast}
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set_routing_layers_for_level
 set_dont_use $dont_use_cells
 set_placement_padding -global -left 1 -right 1

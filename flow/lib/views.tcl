@@ -27,6 +27,22 @@ write_timing_model -library_name ${design}_$corner -cell_name $design \
 if {$stage eq "final"} {
   write_spef $views/${design}_$corner.spef
 }
+# The bloated obstruction reaches past the south edge and over the pins,
+# which leaves the top's router no access to them. On the pin layers it
+# starts above the pins instead, so the top enters them from the south.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  set handle [open $views/$design.lef]
+  set abstract [read $handle]
+  close $handle
+  set pin_top [expr {[[[lindex [[ord::get_db_block] getBTerms] 0] getBBox] yMax] / 1000.0}]
+  set split [string first "  OBS" $abstract]
+  set obstructions [string range $abstract $split end]
+  foreach layer {Metal2 Metal4} {
+    regsub [format {(LAYER %s ;\s*RECT\s+\S+\s+)\S+} $layer] $obstructions "\\1$pin_top" obstructions
+  }
+  set abstract [string range $abstract 0 [expr {$split - 1}]]$obstructions
+  set handle [open $views/$design.lef w]
+  puts -nonewline $handle $abstract
+  close $handle
 }

@@ -1,4 +1,4 @@
-# Top clock tree (not run yet: the flow ends at placement)
+# Top clock trees
 
 set cts_args {
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -7,10 +7,123 @@ set cts_args {
   -sink_clustering_size 8
   -sink_clustering_max_diameter 60
   -distance_between_buffers 150
+  -repair_clock_nets
 }
 
-# The clock enters in the middle of the south edge. The tree reaches the band's
-# registers and the four partition clock pins, and allows for each partition's
-# own insertion delay as its timing view gives it, so the partition's flops see
-# the clock with the band's. The views are written after the partition's tree,
-# one corner a session.
+# Partition branch
+# Each partition's flops see the clock its own insertion delay after its
+# clock pin, about 2.2 ns at slow, far more than the band's tree. The
+# partition pins therefore leave the clock net while the tree is built and
+# take the clock from a branch of their own, and the band's tree is then
+# delayed at its root until the band's flops and the partitions' meet.
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set partition_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} continue
+  set iterm [$inst findITerm clk]
+  if {[$iterm getNet] ne $clock_net} {
+    utl::error FLW 40 "[$inst getName]/clk is not on the clock net"
+  }
+  $iterm disconnect
+  lappend partition_clock_pins $iterm
+}
+
+clock_tree_synthesis {*}$cts_args
+
+# The insertion delay at slow, as the partition's timing view states it. The
+# view's shortest clock path is the SRAM branch, so the longest one stands
+# for the partition's flops.
+proc view_insertion {} {
+  set handle [open [lindex $::block_views 1]/[lindex $::block_views 0]_slow.lib]
+  set text [read $handle]
+  close $handle
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
+    $text -> value]} {
+    utl::error FLW 44 "no max_clock_tree_path in the partition's slow view"
+  }
+  return $value
+}
+set partition_insertion [view_insertion]
+utl::info FLW 45 [format "partition insertion delay %.3f ns at slow" $partition_insertion]
+
+proc new_buffer {master name x y input output} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  return $inst
+}
+
+set trunk [odb::dbNet_create $block partition_clock_trunk]
+$trunk setSigType CLOCK
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set port_x [expr {[$port_box xMin] / double($dbu)}]
+new_buffer sg13g2_buf_16 partition_clock_root [expr {$port_x - 20.0}] 4.0 $clock_net $trunk
+foreach iterm $partition_clock_pins {
+  set name [[$iterm getInst] getName]
+  set pin_box [$iterm getBBox]
+  set net [odb::dbNet_create $block partition_clock_$name]
+  $net setSigType CLOCK
+  new_buffer sg13g2_buf_8 partition_clock_buffer_$name [expr {[$pin_box xMin] / double($dbu)}] \
+    [expr {$band_height - 12.0}] $trunk $net
+  $iterm connect $net
+}
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
+proc pin_arrival {iterm} {
+  sta::worst_slack_cmd max
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [sta::time_sta_ui [dict get $arrival clk slow]]
+}
+
+proc delay_cell {excess} {
+  if {$excess > 0.45} { return sg13g2_dlygate4sd1_1 }
+  return sg13g2_buf_2
+}
+
+# Band delay
+# The band's tree root takes delay cells in series until its flops' mean
+# arrival is the latest partition's pin arrival plus the insertion delay.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+for {set step 0} {$step < 16} {incr step} {
+  set latest -1e9
+  foreach iterm $partition_clock_pins { set latest [expr {max($latest, [pin_arrival $iterm])}] }
+  set shortfall [expr {$latest + $partition_insertion - [mean_clock_arrival clk slow]}]
+  utl::info FLW 42 [format "band tree %.3f ns short of the partitions' flops" $shortfall]
+  if {$shortfall <= 0.05} break
+  set root {}
+  foreach iterm [$clock_net getITerms] {
+    if {[[$iterm getInst] getName] ne "partition_clock_root"} { set root $iterm }
+  }
+  insert_buffer -buffer_cell [delay_cell $shortfall] -net [$clock_net getName] \
+    -load_pins [list "[[$root getInst] getName]/[[$root getMTerm] getName]"] \
+    -location [list [expr {$port_x + 10.0 + 8.0 * $step}] 6.0] \
+    -buffer_name clock_delay_$step -net_name clock_delay_$step
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Partitions that still lead the band take delay cells ahead of their buffer.
+foreach iterm $partition_clock_pins {
+  set name [[$iterm getInst] getName]
+  for {set step 0} {$step < 8} {incr step} {
+    set excess [expr {[mean_clock_arrival clk slow] - [pin_arrival $iterm] - $partition_insertion}]
+    utl::info FLW 43 [format "%s flops %.3f ns ahead of the band's" $name $excess]
+    if {$excess < 0.15} break
+    set buffer [$block findInst partition_clock_buffer_$name]
+    lassign [$buffer getLocation] x y
+    insert_buffer -buffer_cell [delay_cell $excess] -net [[[$buffer findITerm A] getNet] getName] \
+      -load_pins [list "partition_clock_buffer_$name/A"] \
+      -location [list [expr {$x / double($dbu) + 6.0 * ($step + 1)}] [expr {$y / double($dbu)}]] \
+      -buffer_name partition_clock_delay_${name}_$step -net_name partition_clock_delay_${name}_$step
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
