@@ -2,7 +2,7 @@
 rake_finger: clock tree and SRAMs
 ================================
 
-Runs 8 and 9 of :doc:`table`.
+Runs 8, 9 and 12 of :doc:`table`.
 
 The partition's tree is built in two parts. The seven SRAM clock pins leave
 the clock net before ``clock_tree_synthesis`` runs, so the tree builder
@@ -46,6 +46,12 @@ SRAM pin, which is the target of the early branch::
     cts: 148 hold buffers, 0 of them on macro inputs
     cts slow: setup worst slack 0.354 ns, tns 0.00 ns, hold worst slack 0.261 ns (propagated clocks)
     cts fast: setup worst slack 1.566 ns, tns 0.00 ns, hold worst slack 0.053 ns (propagated clocks)
+
+Run 12 repeated run 9 on the RTL of af27276, whose weight update writes one
+component at a time (16,908 logic cells after synthesis). The SRAMs led the
+flops by 1.10 to 1.16 ns at slow and 0.51 to 0.63 ns at fast, setup had
+0.254 ns at slow and hold 0.053 ns at fast, and none of the 170 hold buffers
+drives an SRAM pin.
 
 The flops spread over 0.58 ns at slow. The gated branches are balanced
 against the free one only coarsely, as the tree builder does.

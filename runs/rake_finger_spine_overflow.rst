@@ -2,7 +2,7 @@
 rake_finger: the spine does not route
 =====================================
 
-Run 10 of :doc:`table`, with the experiments that followed it.
+Runs 10 and 13 of :doc:`table`, with the experiments that followed run 10.
 
 Global routing of the partition (the database of run 9) did not converge.
 After 30 extra iterations the router gave up the clock net's non-default
@@ -17,7 +17,8 @@ gave the picture::
     Metal5          188756         67018           35.51%             5 /  1 / 270
     Total           499333        266099           53.29%            16 / 20 / 19775
 
-Nearly all of it is vertical, on Metal2 and Metal4, in two bands of rows:
+The netlist of run 12 (RTL of af27276) gave the same picture with 16,521
+overflow (Metal4 14,069, Metal2 2,172). Nearly all of it is vertical, on Metal2 and Metal4, in two bands of rows:
 y = 100 to 400 um (``user_state`` and ``walsh_a``) and y = 600 to 1,000 um
 (``walsh_b`` and ``bank_even``). The router reports zero vertical capacity
 over the SRAMs, since their obstructions and supply pins cover Metal4 in

@@ -26,12 +26,25 @@ run  date        commit       level        stage  WNS     TNS     hold    overfl
 8    2026-12-22  87891b5 [2]  rake_finger  cts    0.354   0.00    0.053   --        --   389,207     54.1%        :doc:`rake_finger_clock_tree`
 9    2026-12-22  87891b5      rake_finger  cts    0.354   0.00    0.053   --        --   389,344     54.2%        :doc:`rake_finger_clock_tree`
 10   2026-12-22  87891b5      rake_finger  grt    --      --      --      19,775    --   --          --           :doc:`rake_finger_spine_overflow`
+11   2026-12-22  3d24e7f      rake_finger  sign   --      --      --      --        --   --          --           :doc:`rake_finger_signoff`
+12   2026-12-22  af27276 [3]  rake_finger  cts    0.254   0.00    0.053   --        --   391,812     54.5%        :doc:`rake_finger_clock_tree`
+13   2026-12-22  af27276 [3]  rake_finger  grt    --      --      --      16,521    --   --          --           :doc:`rake_finger_spine_overflow`
+14   2026-12-22  6419042 [4]  rake_top     cts    0.473   0.00    0.050   --        --   504,681     55.5%        :doc:`rake_top_clock_tree`
+15   2026-12-22  af27276 [3]  rake_top     grt    0.676   0.00    0.050   4,132     --   505,597     55.6%        :doc:`rake_top_clock_tree`
 ===  ==========  ===========  ===========  =====  ======  ======  ======  ========  ===  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
 overflow, area and utilization were not recorded for this run.
 
 [2] The clock file of 87891b5 without the trim of the SRAM branch.
+
+[3] The RTL of af27276 with the flow of ebe6483. Run 13 is a global route
+with five iterations and congestion allowed. Run 15 gives the slack after
+the tree and the overflow of a global route with three iterations at the
+adjustments of the setup file.
+
+[4] With the partition views of run 9. Its global route stopped in pin
+access (DRT-0073).
 
 The top's runs use the partition's views written from the partition's run
 just before them (run 3 for run 4, run 6 for run 7). Runs 2, 3, 4, 6 and 7

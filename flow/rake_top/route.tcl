@@ -38,7 +38,9 @@ detailed_placement
 # Routing capacity
 # With Metal3 at 0.5 the band under the two western partitions overflowed by
 # about 4,100 (mostly Metal3 and Metal5), while Metal4 stayed at 15% use. These
-# adjustments apply to routing alone, so the placement is unchanged.
-foreach {layer adjustment} {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.1 TopMetal1 0.15} {
+# adjustments apply to routing alone, so the placement is unchanged. Metal2
+# keeps 60% because the channel trunks' via stacks to the band's rails leave
+# no Metal2 track under them, and nets must step around.
+foreach {layer adjustment} {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.1 TopMetal1 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
