@@ -1,0 +1,26 @@
+# Detailed route stage
+source flow/lib/common.tcl
+
+set ::clock_tree_built 1
+load_stage global_route {slow fast}
+set block [ord::get_db_block]
+set_routing_layers_for_level
+
+if {![grt::have_routes]} { utl::error FLW 50 "no global route in $build/global_route.odb" }
+
+set route_args [list -output_drc $build/route.drc.rpt -output_maze $build/route.maze.log \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] \
+  -or_seed 42 -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# Antennas that detours left, each round followed by another route
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $build/route.antenna.rpt
+
+if {![design_is_routed]} { utl::error FLW 51 "unrouted nets remain" }
+report_design_area
+save_stage route
