@@ -47,6 +47,12 @@ groups are ``config_port.memory_data`` (59 nets south to middle),
 ``beamformer.walsh_chip`` (24), ``weight_update.product_store`` (21),
 ``adapt_bits`` (14) and ``pool.product`` (14).
 
+The picture (run 12 after the tree, SRAMs grey, flops green, other cells
+blue) shows the spine full of cells from top to bottom. Their own nets add
+vertical demand right where the crossing nets need every track.
+
+.. image:: rake_finger_cts.png
+
 What we tried, each judged at global route:
 
 ==========================================================  ==================  =========================

@@ -2,7 +2,7 @@
 rake_top: clock tree against the partitions
 ===========================================
 
-Run 15 of :doc:`table`, with the partition views of run 12 (written from
+Runs 15 and 16 of :doc:`table`, with the partition views of run 12 (written from
 its clock-tree database, one corner a session).
 
 Each partition's flops see the clock 2.28 ns after its clock pin at slow
@@ -59,4 +59,8 @@ the pins. The top then routed globally with 4,132 overflow, mostly Metal3
 (2,567) and Metal5 (1,030) in the band under the two western partitions,
 with Metal4 at 15% use. Routing adjustments of 0.5, 0.3, 0.15 and 0.1 on
 Metal2 to Metal5 (routing only, so the placement is unchanged) left 9 after
-three iterations.
+three iterations. With Metal2 at 0.4, since the channel trunks' via stacks
+leave no Metal2 track under them, the full global route (run 16) ended with
+no overflow, and setup read -0.080 ns at slow before repair.
+
+.. image:: rake_top_cts.png
