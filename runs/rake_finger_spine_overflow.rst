@@ -18,7 +18,8 @@ gave the picture::
     Total           499333        266099           53.29%            16 / 20 / 19775
 
 The netlist of run 12 (RTL of af27276) gave the same picture with 16,521
-overflow (Metal4 14,069, Metal2 2,172). Nearly all of it is vertical, on Metal2 and Metal4, in two bands of rows:
+overflow (Metal4 14,069, Metal2 2,172). Nearly all of it is vertical, on
+Metal2 and Metal4, in two bands of rows:
 y = 100 to 400 um (``user_state`` and ``walsh_a``) and y = 600 to 1,000 um
 (``walsh_b`` and ``bank_even``). The router reports zero vertical capacity
 over the SRAMs, since their obstructions and supply pins cover Metal4 in
@@ -42,7 +43,8 @@ So about 506 nets cross ``user_state`` and 435 cross ``bank_even``, on top
 of the clock tree, against about 285 tracks. The placer's wirelength model
 charges a net between bands only its vertical distance and not the detour to
 the spine, so it splits logic cones freely across SRAM rows. 151 of the
-middle-to-north nets are unnamed gates inside one cone. The worst named
+middle-to-north nets are driven by unnamed gates, which are logic cones
+split by an SRAM row. The worst named
 groups are ``config_port.memory_data`` (59 nets south to middle),
 ``beamformer.walsh_chip`` (24), ``weight_update.product_store`` (21),
 ``adapt_bits`` (14) and ``pool.product`` (14).
