@@ -68,6 +68,7 @@ netlist cut into the three bands (TritonPart) and fenced    not routed          
                                                                                 (GPL-0305)
 the same cut, legalized into the fences from placement      --                  HPWL +93%, WNS -18 ns
 greedy single-cell moves between bands from the placement   --                  924 to 920 crossings
+spine beside the SRAMs kept free of cells (hard blockage)    12,146              placed WNS -1.57 ns
 ==========================================================  ==================  =========================
 
 The partitioner found a cut of 390 nets, which would fit the spine, but it

@@ -33,8 +33,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route.repair_timing.rpt
 
 # Diodes where a long net would otherwise break the ratio, with a margin,
-# since the router's later detours lengthen some nets.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# since the router's later detours lengthen some nets. One round of diodes
+# only: at the top, jumpers and further rounds each rerouted for many minutes
+# (over 10 in the third round), and the detailed-route stage repairs what
+# is left.
+repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30 -diode_only
 check_placement -verbose
 check_antennas -report_file $build/global_route.antenna.rpt
 
