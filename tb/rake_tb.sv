@@ -155,6 +155,7 @@ module rake_tb;
   // Soft-bit link
   int          ready_mode = 0;
   int          ready_percent = 100;
+  int          ready_from = 0;
   logic [53:0] got_data [$];
   int          got_cycle [$];
   bit          previous_valid = 0;
@@ -225,6 +226,11 @@ module rake_tb;
     #3.7;
     forever #10.0 pclk = ~pclk;
   end
+
+  realtime pclk_rise = -1.0;
+
+  always @(posedge pclk)
+    pclk_rise = $realtime;
 
   // -------------------------------------------------------------------
   // Time base, sample driver, soft-bit monitor and fe_ovf counters
@@ -298,6 +304,8 @@ module rake_tb;
       sb_ready <= 1'b1;
     else if (ready_mode == 1)
       sb_ready <= ($urandom_range(99) < ready_percent);
+    else if (ready_mode == 3)
+      sb_ready <= (tcyc + 1 >= ready_from);
     else
       sb_ready <= 1'b0;
 
@@ -648,6 +656,45 @@ module rake_tb;
     end
     if (refused == 0)
       error($sformatf("%s: no access refused during the core reset", what));
+  endtask
+
+  // Releases rst_n and writes REF so that the setup phase is sampled at pclk
+  // edge `edge_number` after the core reset ends, which is the second clk
+  // edge after rst_n rises. The APB side releases two pclk edges after the
+  // core, so edge 2 must still be refused and edge 3 served. `usable` is 0
+  // when a pclk edge met the core's release too closely to tell the order.
+  task automatic write_at_release(input int edge_number, input int low_cycles, input logic [31:0] value,
+                                  output bit usable);
+    realtime core_release;
+    logic [31:0] data;
+    logic slverr;
+    bit refused;
+    assert_core_reset();
+    release_core_reset(low_cycles);
+    repeat (2) @(posedge clk);
+    core_release = $realtime;
+    usable = (core_release - pclk_rise > 0.1);
+    @(posedge pclk);
+    if ($realtime - core_release < 0.1)
+      usable = 0;
+    repeat (edge_number - 2) @(posedge pclk);
+    apb_edge_time = $realtime;
+    apb_access(1'b1, REF_ADDR, value, 4'hF, data, slverr);
+    refused = slverr;
+    wait_core_served();
+    if (!usable) begin
+      note($sformatf("pclk edge within 0.1 ns of the core's release at %0t, repeated", core_release));
+      return;
+    end
+    read_reg(REF_ADDR, data);
+    if (edge_number <= 2 && !refused)
+      error($sformatf("REF write sampled at pclk edge %0d after the core's release was served", edge_number));
+    if (edge_number > 2 && refused)
+      error($sformatf("REF write sampled at pclk edge %0d after the core's release was refused", edge_number));
+    if (data[23:0] !== (refused ? 24'h0 : value[23:0]))
+      error($sformatf("REF reads %06h after a write at pclk edge %0d of the release that was %s",
+                      data[23:0], edge_number, refused ? "refused" : "served"));
+    ref_shadow = {8'h0, data[23:0]};
   endtask
 
   // Waits until clk-domain accesses are served again after a reset.
@@ -1376,6 +1423,16 @@ module rake_tb;
     for (int finger = 0; finger < 4; finger++)
       expect_finger(finger, ADAPT_ADDR, shadow[finger][ADAPT_ADDR], '1, "ADAPT per finger");
 
+    // A read carries the staging data too, so give it a value that MU must
+    // not take. The second read shows whether the first one wrote it.
+    for (int finger = 0; finger < 4; finger++)
+      for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+        write_reg(STAGE_LO_ADDR, 32'h0000_0016);
+        write_reg(STAGE_HI_ADDR, 32'h0);
+        expect_finger(finger, MU_ADDR, 64'h9, 64'h1F,
+                      $sformatf("MU on read %0d with other staging data", repeat_index + 1));
+      end
+
     // enabled users write back code states, so ENABLE goes last, enables
     // only users whose state was written, and is cleared straight away
     for (int finger = 0; finger < 4; finger++)
@@ -1415,6 +1472,9 @@ module rake_tb;
     int burst;
     int drop_first;
     int required;
+    int before_steady;
+    int arrival;
+    int count;
 
     start_case("workload");
     stop = run_length + RUN_TAIL;
@@ -1461,6 +1521,38 @@ module rake_tb;
     write_reg(STATUS_ADDR, 32'h4);
     expect_reg(STATUS_ADDR, 32'h0, 32'h4, "STATUS.SB_DROP after clearing it");
     expect_reg(SB_DROPS_ADDR, 32'd6, 32'hFFFF, "SB_DROPS after clearing STATUS.SB_DROP");
+
+    // With sb_ready held high the FIFO is empty whenever a result arrives,
+    // and results come exactly one slot apart.
+    wait_cycle(slot_start(enable_period, 40));
+    before_steady = got_data.size();
+    wait_cycle(slot_start(enable_period, 43) + 100);
+    count = got_data.size() - before_steady;
+    arrival = got_cycle[got_data.size() - 1];
+    if (count != 3)
+      error($sformatf("%0d results in slots 40 to 42 with sb_ready high, expected 3", count));
+    else if (got_cycle[before_steady + 1] - got_cycle[before_steady] != SLOT_CYCLES
+             || arrival - got_cycle[before_steady + 1] != SLOT_CYCLES)
+      error($sformatf("results at an empty FIFO in cycles %0d, %0d and %0d, not one slot apart",
+                      got_cycle[before_steady], got_cycle[before_steady + 1], arrival));
+
+    // The next result waits in the output register, which then leaves in the
+    // cycle in which the one after it arrives. That one must show a cycle
+    // later than at an empty FIFO, with sb_valid low for the cycle between.
+    arrival += 2 * SLOT_CYCLES;
+    ready_from = arrival - 1;
+    ready_mode = 3;
+    before_steady = got_data.size();
+    wait_cycle(arrival + 32);
+    count = got_data.size() - before_steady;
+    if (count != 2)
+      error($sformatf("%0d results left around cycle %0d, expected 2", count, arrival));
+    else if (got_cycle[before_steady] != arrival - 1 || got_cycle[before_steady + 1] != arrival + 1)
+      error($sformatf("held result left in cycle %0d and the next arrived in cycle %0d, expected %0d and %0d",
+                      got_cycle[before_steady], got_cycle[before_steady + 1], arrival - 1, arrival + 1));
+    else
+      note($sformatf("a result arriving as the head left showed in cycle %0d, one after the empty-FIFO cycle %0d",
+                     arrival + 1, arrival));
 
     ready_mode = 1;
     ready_percent = 50;
@@ -1516,6 +1608,16 @@ module rake_tb;
     core_reset_across_reads(20, ID_ADDR, ID_VALUE, '1, "ID after a reset that followed an even count");
     for (int finger = 0; finger < 4; finger++)
       expect_finger(finger, ENABLE_ADDR, 64'h0, '1, "ENABLE after a reset that followed an even count");
+
+    // the first pclk edge at which APB may see the core out of reset
+    for (int edge_number = 2; edge_number <= 3; edge_number++) begin
+      bit usable;
+      usable = 0;
+      for (int attempt = 0; attempt < 4 && !usable; attempt++)
+        write_at_release(edge_number, 6 + attempt, 32'h0000_2000 + 32'(edge_number), usable);
+      if (!usable)
+        error($sformatf("no core reset release clear of the pclk edges for edge %0d", edge_number));
+    end
 
     // program and run until results flow
     program_case();
@@ -1805,6 +1907,7 @@ module rake_tb;
     localparam int CODE_USER = 20;
     localparam int DISABLE_USER = 30;
     localparam int PREFETCH_USER = 40;
+    localparam int FORWARD_USER = 46;
     localparam int READ_USER = 48;
     localparam int ORDER_USER = 52;
     logic [63:0] absent;
@@ -1812,12 +1915,13 @@ module rake_tb;
     logic [63:0] word;
     logic [63:0] value;
     logic [63:0] enable;
-    logic [63:0] pn_word;
+    logic [63:0] prefetched [2];
     logic [31:0] updates_first;
     logic [31:0] updates_last;
     int completed;
     int stop;
     int target;
+    int user;
     int increment;
     bit same;
 
@@ -1854,29 +1958,43 @@ module rake_tb;
     wait_slot(enable_period, WEIGHT_USER);
     value = random64();
     value[63:48] = 16'd1000;
-    finger_write(1, 1'b0, 4 * WEIGHT_USER, 4'b0011, value);
-    finger_write(1, 1'b0, 4 * WEIGHT_USER + 1, 4'b0001, random64());
-    wait_slot(enable_period, WEIGHT_USER + 4);
-    expect_finger(1, 4 * WEIGHT_USER, shadow[1][4 * WEIGHT_USER], '1,
-                  "weights and delay written between the slot and its update");
-    expect_finger(1, 4 * WEIGHT_USER + 1, shadow[1][4 * WEIGHT_USER + 1], 64'h0000_FFFF_FFFF_FFFF,
-                  "weights written between the slot and its update");
+    finger_write(0, 1'b1, 4 * WEIGHT_USER, 4'b0011, value);
+    finger_write(0, 1'b1, 4 * WEIGHT_USER + 1, 4'b0001, random64());
 
-    // code states written during the slot stand; finger 0 shows the
-    // normal write-back after 256 chips
+    // A user's update writes 80 to 110 cycles into the next slot, so this
+    // window holds the update of this user alone.
+    wait_cycle(slot_start(enable_period, WEIGHT_USER) + 300);
+    read_reg(UPDATES_ADDR, updates_first);
+    wait_cycle(slot_start(enable_period, WEIGHT_USER + 1) + 250);
+    read_reg(UPDATES_ADDR, updates_last);
+    if (updates_last[15:0] !== updates_first[15:0])
+      error($sformatf("UPDATES rose by %0d across the update of a user whose weights were written after its slot began",
+                      int'(16'(updates_last[15:0] - updates_first[15:0]))));
+
+    wait_slot(enable_period, WEIGHT_USER + 4);
+    for (int finger = 0; finger < 4; finger++) begin
+      expect_finger(finger, 4 * WEIGHT_USER, shadow[finger][4 * WEIGHT_USER], '1,
+                    "weights and delay written between the slot and its update");
+      expect_finger(finger, 4 * WEIGHT_USER + 1, shadow[finger][4 * WEIGHT_USER + 1], 64'h0000_FFFF_FFFF_FFFF,
+                    "weights written between the slot and its update");
+    end
+
+    // code states written during the slot stand in every finger; the next
+    // user shows the normal write-back after 256 chips
     wait_slot(enable_period, CODE_USER);
-    pn_word = shadow[2][4 * CODE_USER + 1];
     value = random64();
     value[63:57] = '0;
-    finger_write(2, 1'b0, 4 * CODE_USER + 2, 4'b0100, value);
+    finger_write(0, 1'b1, 4 * CODE_USER + 2, 4'b0100, value);
     wait_slot(enable_period, CODE_USER + 2);
-    expect_finger(2, 4 * CODE_USER + 2, value, '1, "code states written during the slot");
-    expect_finger(2, 4 * CODE_USER + 1, pn_word, 64'h7FFF_0000_0000_0000,
-                  "PN I state of a slot whose write-back was cancelled");
-    expect_finger(0, 4 * CODE_USER + 2, {7'h0, stepped_word2(shadow[0][4 * CODE_USER + 2])},
-                  64'h01FF_FFFF_FFFF_FFFF, "code states written back after 256 chips");
-    expect_finger(0, 4 * CODE_USER + 1, {1'b0, stepped_pn_i(shadow[0][4 * CODE_USER + 1]), 48'h0},
-                  64'h7FFF_0000_0000_0000, "PN I state written back after 256 chips");
+    for (int finger = 0; finger < 4; finger++) begin
+      expect_finger(finger, 4 * CODE_USER + 2, value, '1, "code states written during the slot");
+      expect_finger(finger, 4 * CODE_USER + 1, shadow[finger][4 * CODE_USER + 1], 64'h7FFF_0000_0000_0000,
+                    "PN I state of a slot whose write-back was cancelled");
+      expect_finger(finger, 4 * CODE_USER + 6, {7'h0, stepped_word2(shadow[finger][4 * CODE_USER + 6])},
+                    64'h01FF_FFFF_FFFF_FFFF, "code states written back after 256 chips");
+      expect_finger(finger, 4 * CODE_USER + 5, {1'b0, stepped_pn_i(shadow[finger][4 * CODE_USER + 5]), 48'h0},
+                    64'h7FFF_0000_0000_0000, "PN I state written back after 256 chips");
+    end
 
     // disabled during its slot: no write-back in that finger
     wait_slot(enable_period, DISABLE_USER);
@@ -1889,28 +2007,48 @@ module rake_tb;
     expect_finger(1, 4 * DISABLE_USER + 2, {7'h0, stepped_word2(shadow[1][4 * DISABLE_USER + 2])},
                   64'h01FF_FFFF_FFFF_FFFF, "code states of the same user left enabled in finger 1");
 
-    // code states written at the end of the slot before: the slot uses them
-    wait_slot(enable_period, PREFETCH_USER - 1);
-    pn_word = shadow[3][4 * PREFETCH_USER + 1];
+    // Code states written at the end of the slot before: the slot uses them.
+    // The second user gets the complement, so every bit of the merge into
+    // the prefetched copy is driven both ways.
     value = random64();
     value[63:57] = '0;
-    write_reg(STAGE_LO_ADDR, value[31:0]);
-    write_reg(STAGE_HI_ADDR, value[63:32]);
-    target = slot_start(enable_period, PREFETCH_USER) - 20 - command_latency;
-    wait_cycle(target);
-    write_reg(US_CMD_ADDR, command(3, 4 * PREFETCH_USER + 2, 1'b0, 4'b0100, 1'b0));
-    completed = tcyc;
-    shadow_write(command(3, 4 * PREFETCH_USER + 2, 1'b0, 4'b0100, 1'b0), value);
-    note($sformatf("code-state write for slot %0d accepted %0d cycles before the slot",
-                   PREFETCH_USER, slot_start(enable_period, PREFETCH_USER) - completed));
-    if (completed >= slot_start(enable_period, PREFETCH_USER) - 2)
-      error($sformatf("code-state write meant for the end of slot %0d was accepted in cycle %0d, too late",
-                      PREFETCH_USER - 1, completed));
-    wait_slot(enable_period, PREFETCH_USER + 1);
-    expect_finger(3, 4 * PREFETCH_USER + 2, {7'h0, stepped_word2(value)}, 64'h01FF_FFFF_FFFF_FFFF,
-                  "code states written just before the slot, after 256 chips");
-    expect_finger(3, 4 * PREFETCH_USER + 1, {1'b0, stepped_pn_i(pn_word), 48'h0}, 64'h7FFF_0000_0000_0000,
-                  "PN I state beside code states written just before the slot");
+    for (int index = 0; index < 2; index++) begin
+      user = PREFETCH_USER + 2 * index;
+      wait_slot(enable_period, user - 1);
+      prefetched[index] = index == 0 ? value : {7'h0, ~value[56:0]};
+      write_reg(STAGE_LO_ADDR, prefetched[index][31:0]);
+      write_reg(STAGE_HI_ADDR, prefetched[index][63:32]);
+      target = slot_start(enable_period, user) - 20 - command_latency;
+      wait_cycle(target);
+      write_reg(US_CMD_ADDR, command(0, 4 * user + 2, 1'b1, 4'b0100, 1'b0));
+      completed = tcyc;
+      shadow_write(command(0, 4 * user + 2, 1'b1, 4'b0100, 1'b0), prefetched[index]);
+      note($sformatf("code-state write for slot %0d accepted %0d cycles before the slot",
+                     user, slot_start(enable_period, user) - completed));
+      if (completed >= slot_start(enable_period, user) - 2)
+        error($sformatf("code-state write meant for the end of slot %0d was accepted in cycle %0d, too late",
+                        user - 1, completed));
+    end
+    wait_slot(enable_period, PREFETCH_USER + 3);
+    for (int index = 0; index < 2; index++) begin
+      user = PREFETCH_USER + 2 * index;
+      for (int finger = 0; finger < 4; finger++) begin
+        expect_finger(finger, 4 * user + 2, {7'h0, stepped_word2(prefetched[index])}, 64'h01FF_FFFF_FFFF_FFFF,
+                      "code states written just before the slot, after 256 chips");
+        expect_finger(finger, 4 * user + 1, {1'b0, stepped_pn_i(shadow[finger][4 * user + 1]), 48'h0},
+                      64'h7FFF_0000_0000_0000, "PN I state beside code states written just before the slot");
+      end
+    end
+
+    // Weights of the next user written early in a slot, before its prefetch,
+    // must not reach the slot that is running. Zero weights make any leak
+    // show in that slot's soft bits.
+    wait_slot(enable_period, FORWARD_USER);
+    finger_write(0, 1'b1, 4 * (FORWARD_USER + 1), 4'b0001, 64'h0);
+    finger_write(0, 1'b1, 4 * (FORWARD_USER + 1) + 1, 4'b0001, 64'h0);
+    if (tcyc > slot_start(enable_period, FORWARD_USER) + 200)
+      error($sformatf("weight writes for user %0d ended in cycle %0d, too late in slot %0d",
+                      FORWARD_USER + 1, tcyc, FORWARD_USER));
 
     // a read that meets the write-back returns the old or the new word
     wait_slot(enable_period, READ_USER);
@@ -1944,6 +2082,8 @@ module rake_tb;
     user_only = '0;
     user_only[THREE_FINGERS] = 1'b1;
     user_only[PREFETCH_USER] = 1'b1;
+    user_only[PREFETCH_USER + 2] = 1'b1;
+    user_only[FORWARD_USER + 1] = 1'b1;
     build_wanted(absent, user_only, 0, 0);
     compare_results(0, got_data.size(), wanted_among(required_by(stop)), "results");
   endtask
