@@ -7,7 +7,13 @@
 #   pdn-LEVEL          power grid, build/LEVEL/pdn.odb
 #   global-place-LEVEL global placement and scan chains, build/LEVEL/global_place.odb
 #   place-LEVEL        repair and legal placement, build/LEVEL/place.odb
-#   views              the partition's abstract and timing views, build/rake_finger/views/
+#   cts-LEVEL          clock tree and repair at both corners, build/LEVEL/cts.odb
+#   global-route-LEVEL global route, repair and antennas, build/LEVEL/global_route.odb
+#   route-LEVEL        detailed route, build/LEVEL/route.odb
+#   final-LEVEL        fill, build/LEVEL/final.odb, final.def and final.v
+#   gds-LEVEL          build/LEVEL/final.gds with the cells' and SRAMs' layouts
+#   views              the partition's abstract and timing views, build/rake_finger/views/,
+#                      from the stage VIEW_STAGE names (final, or cts or place)
 #   check-LEVEL        floorplan and scan targets on the placed database
 #   check-fault        the same check on a copy with one SRAM flipped, which must fail
 #   early-LEVEL        signoff run --early (partition: placed database, top: netlist)
