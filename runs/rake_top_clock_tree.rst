@@ -61,6 +61,16 @@ with Metal4 at 15% use. Routing adjustments of 0.5, 0.3, 0.15 and 0.1 on
 Metal2 to Metal5 (routing only, so the placement is unchanged) left 9 after
 three iterations. With Metal2 at 0.4, since the channel trunks' via stacks
 leave no Metal2 track under them, the full global route (run 16) ended with
-no overflow, and setup read -0.080 ns at slow before repair.
+no overflow. Setup read -0.080 ns at slow before repair and hold -0.216 ns
+at slow, and after repair on global-route parasitics::
+
+    global_route: 358 hold buffers, 26 of them on macro inputs
+    global_route slow: setup worst slack 0.105 ns, tns 0.00 ns, hold worst slack 0.184 ns (propagated clocks)
+    global_route fast: setup worst slack 2.113 ns, tns 0.00 ns, hold worst slack 0.052 ns (propagated clocks)
+
+Antenna repair at global route first ran five rounds with jumpers, and its
+third round was still rerouting after more than ten minutes, so we stopped
+it. One round of diodes (139) left two nets over the ratio, which the
+detailed-route stage repairs.
 
 .. image:: rake_top_cts.png

@@ -31,7 +31,7 @@ run  date        commit       level        stage  WNS     TNS     hold    overfl
 13   2026-12-22  af27276 [3]  rake_finger  grt    --      --      --      16,521    --   --          --           :doc:`rake_finger_spine_overflow`
 14   2026-12-22  6419042 [4]  rake_top     cts    0.473   0.00    0.050   --        --   504,681     55.5%        :doc:`rake_top_clock_tree`
 15   2026-12-22  af27276 [3]  rake_top     grt    0.676   0.00    0.050   4,132     --   505,597     55.6%        :doc:`rake_top_clock_tree`
-16   2026-12-22  da1a5aa [5]  rake_top     grt    -0.080  -0.08   -0.216  0         --   --          --           :doc:`rake_top_clock_tree`
+16   2026-12-22  4f2a23b [5]  rake_top     grt    0.105   0.00    0.052   0         --   514,386     56.6%        :doc:`rake_top_clock_tree`
 17   2026-12-22  da1a5aa      rake_top     sign   --      --      --      --        --   --          --           :doc:`rake_top_signoff`
 ===  ==========  ===========  ===========  =====  ======  ======  ======  ========  ===  ==========  ===========  ======================================
 
@@ -45,8 +45,8 @@ with five iterations and congestion allowed. Run 15 gives the slack after
 the tree and the overflow of a global route with three iterations at the
 adjustments of the setup file.
 
-[5] Slack before the repair at global route, both at slow, with the RTL of
-af27276 and Metal2 at 0.4 for routing.
+[5] With the RTL of af27276, Metal2 at 0.4 for routing and one round of
+antenna diodes. Slack after repair on global-route parasitics.
 
 [4] With the partition views of run 9. Its global route stopped in pin
 access (DRT-0073).
