@@ -73,4 +73,14 @@ third round was still rerouting after more than ten minutes, so we stopped
 it. One round of diodes (139) left two nets over the ratio, which the
 detailed-route stage repairs.
 
+The router also warned of one net::
+
+    [WARNING GRT-0281] Net scan_en has a large fanout of 4998 terminals.
+
+``scan_en`` reaches every scan flop unbuffered at both levels (2,889 pins in
+the partition), because ``repair_design`` takes it as constant under the
+``func`` mode's case analysis. It breaks the fanout limit of 8 and must be
+buffered as a tree in the placement stage, with the case analysis lifted
+for that repair.
+
 .. image:: rake_top_cts.png

@@ -9,8 +9,6 @@ set_routing_layers_for_level
 if {![grt::have_routes]} { utl::error FLW 50 "no global route in $build/global_route.odb" }
 
 set route_args [list -output_drc $build/route.drc.rpt -output_maze $build/route.maze.log \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] \
   -or_seed 42 -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
