@@ -28,8 +28,8 @@ timing and deck check stands open in `signoff/pending`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup | 8.4771 ns at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | partition +0.254 ns after its tree; top +0.473 ns after its tree, -0.080 ns at global route | runs 12, 14, 16 (no extraction) |
-| hold | 0 at slow and fast, 0.05 ns uncertainty | partition +0.053 ns, top +0.050 ns after the trees; top -0.216 ns at global route | runs 12, 14, 16 |
+| core clock, setup | 8.4771 ns at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | partition +0.254 ns after its tree; top +0.105 ns at global route after repair | runs 12, 16 (no extraction) |
+| hold | 0 at slow and fast, 0.05 ns uncertainty | partition +0.053 ns after its tree; top +0.052 ns at global route after repair | runs 12, 16 |
 | throughput | `symbol_cycles` at most 24,576 | 24,576 | bench `workload` |
 | cells per partition | 17,000 planned | 16,908 logic cells at `NUM_MULT` = 5 | flow synthesis of b283220, the last RTL change |
 | cells at the top | 14,000 planned, restated as 15,400 | 15,415 logic cells | flow synthesis of b283220, the last RTL change |
