@@ -84,3 +84,15 @@ buffered as a tree in the placement stage, with the case analysis lifted
 for that repair.
 
 .. image:: rake_top_cts.png
+
+Run 18 took the top through detailed route on that database. The router
+went from about 3,500 markers in its first iteration to 20 by the fifth and
+none at the 37th::
+
+    [INFO DRT-0195] Start 37th guides tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 01:25:34, elapsed time = 00:18:52, memory = 3423.76 (MB)
+
+The antenna rounds after it, fill and the top's sign-off on the routed
+database were still to run. Not checked: extracted timing, KLayout DRC and
+LVS of the top, and any GDS, since the partition has none to merge.

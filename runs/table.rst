@@ -33,6 +33,7 @@ run  date        commit       level        stage  WNS     TNS     hold    overfl
 15   2026-12-22  af27276 [3]  rake_top     grt    0.676   0.00    0.050   4,132     --   505,597     55.6%        :doc:`rake_top_clock_tree`
 16   2026-12-22  4f2a23b [5]  rake_top     grt    0.105   0.00    0.052   0         --   514,386     56.6%        :doc:`rake_top_clock_tree`
 17   2026-12-22  da1a5aa      rake_top     sign   --      --      --      --        --   --          --           :doc:`rake_top_signoff`
+18   2026-12-22  6e7d7ab      rake_top     drt    --      --      --      0         0 [6] --          --           :doc:`rake_top_clock_tree`
 ===  ==========  ===========  ===========  =====  ======  ======  ======  ========  ===  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -47,6 +48,10 @@ adjustments of the setup file.
 
 [5] With the RTL of af27276, Metal2 at 0.4 for routing and one round of
 antenna diodes. Slack after repair on global-route parasitics.
+
+[6] The router's own count after 37 iterations (18 min 52 s at 8 threads).
+The antenna rounds, fill and sign-off had not finished when this table was
+written, so no extracted slack or KLayout DRC count exists yet.
 
 [4] With the partition views of run 9. Its global route stopped in pin
 access (DRT-0073).
