@@ -37,7 +37,7 @@ timing and deck check stands open in `signoff/pending`.
 | die | about 2:1, long east-west | 3,759.84 x 1,712.34 um, 2.20 : 1 | run 7 |
 | channels | at most 40 um | 39.84 um | run 7 |
 | static IR drop | 24 mV (2%) at 1.25x virus power | not measured | |
-| routing | no overflow, DRC and LVS clean | partition: global route overflows the east spine (16,521); top: no overflow | runs 13, 16 |
+| routing | no overflow, DRC and LVS clean | partition: global route overflows the east spine (16,521); top: no overflow, detailed route with no router marker, no fill or GDS yet | runs 13, 16, 18 |
 | mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 18 of 20; partition 26 of 30 and 12 of 20 | `make test` |
 
 ## What is closed and what is open
@@ -63,6 +63,8 @@ Open (every sign-off miss is a row in `signoff/pending`):
   across the spine over several cycles, or a wider spine, is the next step.
   Until then there is no GDS, hand-off view from a routed block, extracted
   timing, power, IR drop, DRC or LVS.
+- `scan_en` reaches every scan flop unbuffered at both levels (fanout far over
+  the limit of 8), since repair treats it as constant under case analysis.
 - Gate simulation of the partition (an assertion evaluated before reset), the
   partition's control mutants, flat timing across the hierarchy, the IR-drop
   maps before and after the ECO, and the RTL freeze with the 53% outline.
