@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline fixed at RTL freeze: 900.00 x 1,415.40 um, sized to 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1273900

@@ -57,3 +57,9 @@ output_ns = [0.0, 8.0]
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 24576
+
+# Outline fixed at RTL freeze: 3,759.84 x 1,677.74 um, four partitions in a
+# row above the top's band
+[[goal]]
+figure = "die_area_um2"
+max = 6308100
