@@ -77,7 +77,8 @@
       "+test=sequence",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=races"
+      "+test=races",
+      "+test=apb_protocol"
     ]
   },
   "spec": "doc/interface.rst",

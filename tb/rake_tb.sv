@@ -410,6 +410,69 @@ module rake_tb;
                       what, data, address, expected, mask));
   endtask
 
+  // APB4 phase order, checked in the middle of every pclk cycle of the
+  // apb_protocol run. The master's side holds the bench itself to the
+  // protocol, so that every transfer the bridge sees is a legal one.
+  bit          protocol_on = 0;
+  bit          protocol_setup = 0;
+  bit          protocol_access = 0;
+  logic [51:0] protocol_request = '0;
+  int          protocol_setups = 0;
+  int          protocol_completions = 0;
+  int          protocol_idle_cycles = 0;
+  int          protocol_steps = 0;
+
+  always @(negedge pclk) begin
+    if (protocol_on && presetn) begin
+      if (apb_sel !== 1'b1) begin
+        if (protocol_setup || protocol_access)
+          error("apb_sel fell before its transfer completed");
+        protocol_setup = 0;
+        protocol_access = 0;
+        protocol_idle_cycles++;
+      end else if (apb_enable !== 1'b1) begin
+        if (protocol_setup)
+          error("setup phase longer than one pclk cycle");
+        if (protocol_access)
+          error("setup phase while a transfer still waits in its access phase");
+        if (!apb_write && apb_strb !== 4'h0)
+          error("apb_strb not 0 in a read");
+        protocol_setup = 1;
+        protocol_request = {apb_addr, apb_write, apb_wdata, apb_strb, apb_prot};
+        protocol_setups++;
+      end else begin
+        if (!protocol_setup && !protocol_access)
+          error("access phase with no setup phase before it");
+        if ({apb_addr, apb_write, apb_wdata, apb_strb, apb_prot} !== protocol_request)
+          error("address, control or write data moved between the setup and access phases");
+        if (apb_ready !== 1'b0 && apb_ready !== 1'b1)
+          error("apb_ready unknown in an access phase");
+        protocol_setup = 0;
+        protocol_access = apb_ready !== 1'b1;
+        if (apb_ready === 1'b1)
+          protocol_completions++;
+      end
+    end
+  end
+
+  // Idle cycles with apb_sel low and the other inputs moving, which the
+  // bridge must ignore.
+  task automatic apb_idle(input int cycles);
+    if ($realtime != apb_edge_time)
+      @(posedge pclk);
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      apb_sel    <= 1'b0;
+      apb_enable <= 1'b0;
+      apb_addr   <= 12'($urandom);
+      apb_write  <= 1'($urandom);
+      apb_wdata  <= 32'($urandom);
+      apb_strb   <= 4'($urandom);
+      apb_prot   <= 3'($urandom);
+      @(posedge pclk);
+    end
+    apb_edge_time = $realtime;
+  endtask
+
   // -------------------------------------------------------------------
   // Finger access through the staging register and US_CMD
 
@@ -1897,6 +1960,155 @@ module rake_tb;
   endtask
 
   // -------------------------------------------------------------------
+  // apb_protocol: APB4 phases, back-to-back transfers and wait states
+
+  // One transfer with its checks: the read data under `mask`, and from
+  // `waits_least` to `waits_most` wait states.
+  task automatic protocol_step(input bit write, input logic [11:0] address, input logic [31:0] data,
+                               input logic [31:0] mask, input int waits_least, input int waits_most,
+                               input string what);
+    logic [31:0] rdata;
+    logic slverr;
+    apb_access(write, address, data, 4'hF, rdata, slverr);
+    protocol_steps++;
+    if (slverr)
+      error($sformatf("%s: apb_slverr", what));
+    if (!write && (rdata & mask) !== (data & mask))
+      error($sformatf("%s: read %08h, expected %08h under mask %08h", what, rdata, data, mask));
+    if (apb_waits < waits_least || apb_waits > waits_most)
+      error($sformatf("%s: %0d wait states, expected %0d to %0d", what, apb_waits, waits_least, waits_most));
+  endtask
+
+  task automatic run_apb_protocol();
+    localparam int USER_WORD = 4 * 9 + 3;
+    logic [63:0] word;
+    logic [31:0] value;
+    int setups;
+    int completions;
+    int idle_cycles;
+    int steps;
+
+    make_samples(400);
+    watchdog_cycles = 40000;
+    initial_reset();
+    samples_on = 1;
+    protocol_on = 1;
+
+    // Back to back with apb_sel high throughout: each register class is
+    // written and read straight back, and zero-wait and clk-domain
+    // accesses follow each other both ways.
+    word = random64();
+    setups = protocol_setups;
+    completions = protocol_completions;
+    idle_cycles = protocol_idle_cycles;
+    steps = protocol_steps;
+    protocol_step(1, STAGE_LO_ADDR, word[31:0], '0, 0, 0, "STAGE_LO write");
+    protocol_step(0, STAGE_LO_ADDR, word[31:0], '1, 0, 0, "STAGE_LO read right after its write");
+    protocol_step(1, STAGE_HI_ADDR, word[63:32], '0, 0, 0, "STAGE_HI write");
+    protocol_step(0, STAGE_HI_ADDR, word[63:32], '1, 0, 0, "STAGE_HI read right after its write");
+    protocol_step(1, US_CMD_ADDR, command(1, USER_WORD, 1'b0, 4'hF, 1'b0), '0, 1, APB_TIMEOUT,
+                  "US_CMD write of a user-state word");
+    shadow_write(command(1, USER_WORD, 1'b0, 4'hF, 1'b0), word);
+    protocol_step(1, STAGE_LO_ADDR, ~word[31:0], '0, 0, 0, "STAGE_LO write after a US_CMD write");
+    protocol_step(1, STAGE_HI_ADDR, ~word[63:32], '0, 0, 0, "STAGE_HI write");
+    protocol_step(1, US_CMD_ADDR, command(1, USER_WORD, 1'b0, 4'h0, 1'b1), '0, 1, APB_TIMEOUT,
+                  "US_CMD read right after the write");
+    protocol_step(0, STAGE_LO_ADDR, word[31:0], '1, 0, 0, "user-state word read right after its write, bits 31:0");
+    protocol_step(0, STAGE_HI_ADDR, word[63:32], '1, 0, 0, "user-state word read right after its write, bits 63:32");
+    protocol_step(1, CTRL_ADDR, 32'h0000_00A6, '0, 1, 8, "CTRL write");
+    protocol_step(0, CTRL_ADDR, 32'h0000_00A6, 32'hFF, 1, 8, "CTRL read right after its write");
+    ctrl_shadow = 32'hA6;
+    protocol_step(1, REF_ADDR, 32'h0065_4321, '0, 1, 8, "REF write");
+    protocol_step(0, REF_ADDR, 32'h0065_4321, 32'hFF_FFFF, 1, 8, "REF read right after its write");
+    ref_shadow = 32'h0065_4321;
+    protocol_step(1, STAGE_LO_ADDR, 32'h0000_0007, '0, 0, 0, "STAGE_LO write of a step size");
+    protocol_step(1, US_CMD_ADDR, command(2, MU_ADDR, 1'b0, 4'h0, 1'b0), '0, 1, APB_TIMEOUT, "US_CMD write of MU");
+    protocol_step(1, US_CMD_ADDR, command(2, MU_ADDR, 1'b0, 4'h0, 1'b1), '0, 1, APB_TIMEOUT,
+                  "US_CMD read of MU right after its write");
+    protocol_step(0, STAGE_LO_ADDR, 32'h0000_0007, 32'h1F, 0, 0, "MU read right after its write");
+    shadow[2][MU_ADDR] = 64'h7;
+    protocol_step(0, ID_ADDR, ID_VALUE, '1, 1, 8, "ID read");
+    protocol_step(1, 12'h030, 32'hFFFF_FFFF, '0, 0, 0, "write to an unmapped address");
+    protocol_step(0, 12'h030, 32'h0, '1, 0, 0, "read of an unmapped address right after its write");
+    protocol_step(0, STAGE_LO_ADDR, 32'h0000_0007, '1, 0, 0, "STAGE_LO after an unmapped write");
+    protocol_step(0, CTRL_ADDR, 32'h0000_00A6, 32'hFF, 1, 8, "CTRL after an unmapped write");
+    steps = protocol_steps - steps;
+    if (protocol_idle_cycles != idle_cycles)
+      error($sformatf("apb_sel was low in %0d pclk cycles of a back-to-back sequence",
+                      protocol_idle_cycles - idle_cycles));
+    if (protocol_setups - setups != steps || protocol_completions - completions != steps)
+      error($sformatf("%0d transfers back to back gave %0d setup phases and %0d completions", steps,
+                      protocol_setups - setups, protocol_completions - completions));
+
+    // RW1C straight after the sample errors have set STATUS
+    wait_cycle(51 * CHIP_CYCLES + 64);
+    protocol_step(0, STATUS_ADDR, 32'h3, 32'h7, 1, 8, "STATUS after sample errors");
+    protocol_step(1, STATUS_ADDR, 32'h1, '0, 1, 8, "STATUS write clearing SEQ_ERR");
+    protocol_step(0, STATUS_ADDR, 32'h2, 32'h7, 1, 8, "STATUS read right after clearing SEQ_ERR");
+    protocol_step(1, STATUS_ADDR, 32'h2, '0, 1, 8, "STATUS write clearing FULL_SCALE");
+    protocol_step(0, STATUS_ADDR, 32'h0, 32'h7, 1, 8, "STATUS read right after clearing FULL_SCALE");
+
+    // one to three idle cycles between transfers, with the other inputs
+    // moving while apb_sel is low
+    for (int gap = 1; gap <= 3; gap++) begin
+      value = $urandom;
+      setups = protocol_setups;
+      completions = protocol_completions;
+      protocol_step(1, REF_ADDR, value, '0, 1, 8, $sformatf("REF write before %0d idle cycles", gap));
+      apb_idle(gap);
+      protocol_step(0, REF_ADDR, value, 32'hFF_FFFF, 1, 8, $sformatf("REF read after %0d idle cycles", gap));
+      apb_idle(gap);
+      protocol_step(1, STAGE_HI_ADDR, ~value, '0, 0, 0, $sformatf("STAGE_HI write after %0d idle cycles", gap));
+      apb_idle(gap);
+      protocol_step(0, STAGE_HI_ADDR, ~value, '1, 0, 0, $sformatf("STAGE_HI read after %0d idle cycles", gap));
+      apb_idle(gap);
+      if (protocol_setups - setups != 4 || protocol_completions - completions != 4)
+        error($sformatf("4 transfers with %0d idle cycles between them gave %0d setup phases and %0d completions",
+                        gap, protocol_setups - setups, protocol_completions - completions));
+      ref_shadow = {8'h0, value[23:0]};
+    end
+    protocol_step(0, CTRL_ADDR, ctrl_shadow, 32'hFF, 1, 8, "CTRL after idle cycles with moving inputs");
+    protocol_step(0, REF_ADDR, ref_shadow, 32'hFF_FFFF, 1, 8, "REF after idle cycles with moving inputs");
+    protocol_step(0, STAGE_HI_ADDR, ~value, '1, 0, 0, "STAGE_HI after idle cycles with moving inputs");
+
+    // A master may start in the first cycle after presetn. A setup phase
+    // that the bridge's own reset synchronizer still hides is taken up in
+    // its access phase, which costs at most two wait states. Each start
+    // delay is tried with a staging access first and with a clk-domain one.
+    for (int index = 0; index < 6; index++) begin
+      int delay;
+      bit core_first;
+      delay = index % 3;
+      core_first = index >= 3;
+      apb_idle(1);
+      presetn <= 1'b0;
+      apb_idle(3);
+      presetn <= 1'b1;
+      apb_idle(delay);
+      value = $urandom;
+      if (core_first)
+        protocol_step(1, REF_ADDR, ~value, '0, 1, 10, $sformatf("REF write %0d pclk cycles after presetn", delay));
+      protocol_step(1, STAGE_LO_ADDR, value, '0, 0, core_first ? 0 : 2,
+                    $sformatf("STAGE_LO write %0d pclk cycles after presetn", delay));
+      protocol_step(0, STAGE_LO_ADDR, value, '1, 0, 0, "STAGE_LO read right after its write after presetn");
+      protocol_step(0, STAGE_HI_ADDR, 32'h0, '1, 0, 0, "STAGE_HI after presetn");
+      if (!core_first)
+        protocol_step(1, REF_ADDR, ~value, '0, 1, 8, "REF write after presetn");
+      protocol_step(0, REF_ADDR, ~value, 32'hFF_FFFF, 1, 8, "REF read right after its write after presetn");
+      ref_shadow = {8'h0, ~value[23:0]};
+    end
+    protocol_step(0, CTRL_ADDR, ctrl_shadow, 32'hFF, 1, 8, "CTRL after six APB resets");
+    expect_finger(1, USER_WORD, shadow[1][USER_WORD], '1, "user-state word after six APB resets");
+    expect_finger(2, MU_ADDR, shadow[2][MU_ADDR], 64'h1F, "MU after six APB resets");
+
+    protocol_on = 0;
+    if (got_data.size() != 0)
+      error($sformatf("%0d soft-bit transfers in a run with no valid slot", got_data.size()));
+    note($sformatf("%0d setup phases, %0d completions, %0d idle pclk cycles, finished in cycle %0d",
+                   protocol_setups, protocol_completions, protocol_idle_cycles, tcyc));
+  endtask
+
+  // -------------------------------------------------------------------
   // races: requests that meet on one user
 
   task automatic run_races();
@@ -2112,6 +2324,8 @@ module rake_tb;
       run_apb_reset();
     else if (test_name == "races")
       run_races();
+    else if (test_name == "apb_protocol")
+      run_apb_protocol();
     else
       error($sformatf("unknown run '%s'", test_name));
     finish_run();
