@@ -127,7 +127,7 @@ $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.hash $(BUILD)/$(1)/floorplan.odb
 	$$(call openroad_stage,$(1),pdn)
 
 $(BUILD)/$(1)/global_place.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/global_place.tcl flow/lib/bands.tcl flow/lib/gateways.tcl flow/lib/scan.tcl flow/$(1)/setup.tcl constraints/$(1).sdc)
+	$$(call stamp,$(FLOW_COMMON) flow/lib/global_place.tcl flow/lib/read_registers.tcl flow/lib/bands.tcl flow/lib/gateways.tcl flow/lib/scan.tcl flow/$(1)/setup.tcl constraints/$(1).sdc)
 
 $(BUILD)/$(1)/global_place.odb: $(BUILD)/$(1)/global_place.hash $(BUILD)/$(1)/pdn.odb
 	$$(call openroad_stage,$(1),global_place)
@@ -139,7 +139,7 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.hash $(BUILD)/$(1)/global_place.odb
 	$$(call openroad_stage,$(1),place)
 
 $(BUILD)/$(1)/cts.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/cts.tcl flow/lib/gateways.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).sdc)
+	$$(call stamp,$(FLOW_COMMON) flow/lib/cts.tcl flow/lib/gateways.tcl flow/lib/clock_balance.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).sdc)
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash $(BUILD)/$(1)/place.odb
 	$$(call openroad_stage,$(1),cts)
@@ -157,7 +157,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash $(BUILD)/$(1)/global_route.odb
 	$$(call openroad_stage,$(1),route)
 
 $(BUILD)/$(1)/eco.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/eco.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc)
+	$$(call stamp,$(FLOW_COMMON) flow/lib/eco.tcl flow/lib/clock_balance.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc)
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash $(BUILD)/$(1)/route.odb
 	$$(call openroad_stage,$(1),eco)
@@ -228,7 +228,7 @@ early-rake_top: $(BUILD)/rake_top/synth.v $(VIEWS_rake_top)
 	signoff run signoff/rake_top.toml --early $<
 
 test:
-	python3 -m pytest -q model/tests
+	python3 -m pytest -q -p no:cacheprovider model/tests tests/own
 	signoff run signoff/rake_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/rake_top
 	signoff run signoff/rake_finger.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/rake_finger
 	@$(MAKE) --no-print-directory ci

@@ -55,6 +55,36 @@ proc read_constraints {} {
     }
   }
   source $::platform/setRC.tcl
+  fitted_wire_rc
+}
+
+# The platform's wire values underrate the level's routed wires (Metal5
+# holds 2.3 times its value at the partition), so every estimate from
+# placement on uses the values fitted to the level's last extraction
+# (flow/LEVEL/setup.tcl).
+proc fitted_wire_rc {} {
+  foreach {layer values} $::fitted_layer_rc {
+    lassign $values resistance capacitance
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  lassign $::fitted_wire_rc resistance capacitance
+  set_wire_rc -signal -resistance $resistance -capacitance $capacitance
+  set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+}
+
+# Electrical repair ahead of route: the level's slew bound, tighter than the
+# kit's 2.5 ns, and at placement a maximum wire length, make long nets get
+# strong drivers or repeaters while the paths still have room for them. On
+# global routes the length bound is left out: it found 266 detoured nets
+# there, and their 283 repeaters overflowed the partition's incremental
+# route (GRT-0232).
+proc repair_design_bounded {{length_bound 1}} {
+  set_max_transition $::repair_max_slew [current_design]
+  set length_args {}
+  if {$length_bound} { set length_args [list -max_wire_length $::repair_max_wire_length] }
+  with_test_inputs_free {
+    repair_design {*}$length_args -verbose
+  }
 }
 
 # scan_en and test_mode reach every scan flop, but both modes hold them
@@ -122,6 +152,8 @@ proc set_routing_layers_for_level {} {
 }
 
 proc report_stage_timing {stage} {
+  report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -digits 3 \
+    -format end > $::build/$stage.endpoints.rpt
   set file $::build/$stage.timing.rpt
   report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
     -format full_clock_expanded > $file
@@ -194,4 +226,82 @@ proc report_clock_arrivals {stage} {
     }
   }
   close $handle
+}
+
+# Clock skew on the worst setup paths at slow: the launching register's
+# clock arrival less the capturing one's. A positive skew costs setup.
+proc clock_pin_arrival {pin clock} {
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrival $clock slow]} { return "" }
+  return [sta::time_sta_ui [dict get $arrival $clock slow]]
+}
+
+proc report_path_skew {stage {count 100}} {
+  set handle [open $::build/$stage.clock.rpt a]
+  set worst ""
+  set paths 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $count \
+    -endpoint_path_count 1 -sort_by_slack] {
+    set start [get_property $path_end startpoint]
+    set capture [get_property $path_end endpoint_clock_pin]
+    set clock [get_property $path_end endpoint_clock]
+    if {$capture eq "" || $clock eq "" || [get_property $start is_port]} continue
+    # Clock-gating checks end on a gate, not a register.
+    if {[string match *lgcp* [get_property [get_cells -of_objects $capture] ref_name]]} continue
+    set clock [get_name $clock]
+    # The startpoint is the register's output; its clock pin is the one
+    # that the clock reaches.
+    set launch_time ""
+    foreach pin [get_pins -of_objects [get_cells -of_objects $start]] {
+      if {[get_property $pin direction] ne "input"} continue
+      set launch_time [clock_pin_arrival $pin $clock]
+      if {$launch_time ne ""} { set launch_pin $pin; break }
+    }
+    set capture_time [clock_pin_arrival $capture $clock]
+    if {$launch_time eq "" || $capture_time eq ""} continue
+    incr paths
+    set skew [expr {$launch_time - $capture_time}]
+    set line [format "%s skew %.3f ns, slack %.3f ns: %s (%.3f) to %s (%.3f)" $stage $skew \
+      [get_property $path_end slack] [get_full_name $launch_pin] $launch_time \
+      [get_full_name $capture] $capture_time]
+    if {$worst eq "" || $skew > [lindex $worst 0]} { set worst [list $skew $line] }
+  }
+  if {$worst eq ""} { utl::error FLW 84 "no register-to-register path among the $count worst" }
+  set line "worst launch-after-capture skew of the $paths worst register paths at slow:\
+    [lindex $worst 1]"
+  puts $line
+  puts $handle $line
+  close $handle
+}
+
+# insert_buffer can give a net the name of the buffer that drives it, which
+# neither a Verilog netlist nor the extraction's SPEF can hold, so such nets
+# take a suffix.
+proc rename_nets_named_after_cells {} {
+  set renamed 0
+  foreach net [$::block getNets] {
+    set name [$net getName]
+    if {[$::block findInst $name] ne "NULL"} {
+      $net rename "${name}_net"
+      incr renamed
+    }
+  }
+  utl::info FLW 53 "$renamed nets named after a cell renamed"
+}
+
+# Detailed route, then rounds of antenna diodes where detours left a net
+# over the ratio, each followed by a shorter route from the routed state.
+# The partition keeps a few markers from about the 13th iteration on (1.5
+# min each), so a route stops at 24 iterations unless the level asks for
+# more.
+proc detailed_route_with_antennas {stage} {
+  if {![info exists ::route_iterations]} { set ::route_iterations 24 }
+  set route_args [list -output_drc $::build/$stage.drc.rpt -output_maze $::build/$stage.maze.log \
+    -or_seed 42 -verbose 1]
+  detailed_route {*}$route_args -droute_end_iter $::route_iterations
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_route {*}$route_args -droute_end_iter 8
+  }
+  check_antennas -report_file $::build/$stage.antenna.rpt
 }

@@ -22,7 +22,7 @@ report_clock_arrivals cts_tree
 # Hold is repaired with a margin, since the flow's estimate and sign-off's
 # extraction differ by a few tens of ps. Buffers stay, so the partition's
 # spine gateways keep the nets between bands in the spine.
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 \
+repair_timing -setup -hold -setup_margin 0.05 -hold_margin $hold_margin \
   -repair_tns 100 -max_buffer_percent 10 -skip_buffer_removal -verbose
 
 detailed_placement
@@ -31,6 +31,7 @@ check_placement -verbose
 estimate_parasitics -placement
 require_clean_setup
 report_clock_arrivals cts
+report_path_skew cts
 report_hold_buffers cts
 report_stage_timing cts
 report_design_area

@@ -1,16 +1,9 @@
-# ECO stage: timing and electrical repair of the routed database on its own
-# extracted parasitics, then an incremental route of what changed.
+# ECO stage: the last timing and electrical repair, on the routed
+# database's own extraction, then an incremental route of what changed.
 #
-# The flow's repairs up to global route work on estimated wires, and the
-# platform's layer values underrate Metal5: fitted against the extraction of
-# the routed partition (run 29, 11,915 nets of 20 um and more), a um of wire
-# holds 0.175, 0.197, 0.183 and 0.196 fF on Metal2 to Metal5 (0.13 to 0.198
-# at the top, run 33), where the platform estimates 0.169, 0.183, 0.166 and
-# 0.086. Long nets, which global route puts on Metal5, came out 1.5 to 2.4
-# times the estimate (an xnor2_1 into 142 fF where global route had 50 fF),
-# so the partition missed setup by 2.6 ns at sign-off where global route had
-# shown 0.5. Here the repairs see the extraction, and the nets that they
-# change are estimated with the fitted values.
+# Every stage from global placement on estimates wires with the values fitted
+# to the level's extraction (flow/LEVEL/setup.tcl), so the stage starts near
+# closure, and the nets that its repairs change are estimated with them too.
 source flow/lib/common.tcl
 
 set ::clock_tree_built 1
@@ -20,27 +13,7 @@ set_routing_layers_for_level
 set_dont_use $dont_use_cells
 set_placement_padding -global -left $place_padding -right $place_padding
 
-proc fitted_layer_rc {} {
-  set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.83E-04
-  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.96E-04
-  # Placement estimates use one value for all layers: the extraction's
-  # median, 0.192 fF/um
-  set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.92E-04
-}
-fitted_layer_rc
-
-# insert_buffer can give a net the name of the buffer that drives it; the
-# extraction's SPEF then names pins that the reader cannot find, so such
-# nets take a suffix before anything is extracted.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename "${name}_net"
-    incr renamed
-  }
-}
-utl::info FLW 63 "$renamed nets named after a cell renamed"
+rename_nets_named_after_cells
 
 # Extraction of a saved database, a fresh session for each corner, with the
 # same script and scaling as the flat timing check (capacitance 12% up at
@@ -83,30 +56,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [connections $inst]]
 }
 
-# A buffer in front of the given input pins, which share one net, at x y
-# (um), made in the database; the source net loses its wire and is routed
-# again.
-proc buffer_inputs {master name x y iterms} {
-  set source [[lindex $iterms 0] getNet]
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-  $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $::block ${name}_net]
-  $net setSigType [$source getSigType]
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [$inst findITerm A] connect $source
-  [$inst findITerm X] connect $net
-  if {[$source getWire] ne "NULL"} { odb::dbWire_destroy [$source getWire] }
-  return $inst
-}
-
 # The level's own edits (flow/LEVEL/eco.tcl): the partition's clock
 # balance, the top's port buffers and clock leaves. They measure on the
 # extraction.
 set dbu [$block getDbUnitsPerMicron]
+source flow/lib/clock_balance.tcl
 if {[file exists flow/$level/eco.tcl]} {
   source flow/$level/eco.tcl
 }
@@ -138,33 +92,93 @@ if {$eco_max_slew ne ""} { set_max_transition $eco_max_slew [current_design] }
 with_test_inputs_free { repair_design -slew_margin 10 -cap_margin 10 -verbose }
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_buffer_percent 3 \
   -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 3 -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 3 -verbose
 report_stage_timing eco_repaired
 
-# Legal placement of the new and resized cells. With every other cell
-# locked, the legaliser found no room for 16 upsized flops in the dense
-# rows (DPL-0036), so all cells may move, and those that did are counted
-# with the changed ones.
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [$inst getLocation]
-}
-detailed_placement
-check_placement -verbose
+# Legal placement of the new and resized cells. Unchanged cells are locked
+# where no changed cell stands within the radius, so only the changed cells
+# and their neighbours move, and every other net keeps its wires. A first
+# trial with every unchanged cell locked left 16 upsized flops without room
+# (DPL-0036), so the radius grows until the legaliser succeeds.
 set changed {}
-set moved 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
   if {[[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
   if {![dict exists $before $name] \
     || [dict get $before $name] ne [list [[$inst getMaster] getName] [connections $inst]]} {
     lappend changed $inst
-  } elseif {[dict get $placed $name] ne [$inst getLocation]} {
+  }
+}
+set edited [llength $changed]
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+proc lock_far_cells {changed radius} {
+  set bin [expr {round($radius * $::dbu)}]
+  set near [dict create]
+  foreach inst $changed {
+    lassign [$inst getLocation] x y
+    dict set near [expr {$x / $bin}],[expr {$y / $bin}] 1
+  }
+  set locked 0
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    set column [expr {$x / $bin}]
+    set row [expr {$y / $bin}]
+    set free 0
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        if {[dict exists $near [expr {$column + $dx}],[expr {$row + $dy}]]} { set free 1 }
+      }
+    }
+    if {!$free} { $inst setPlacementStatus LOCKED; incr locked }
+  }
+  return $locked
+}
+
+proc release_locked_cells {placed} {
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $placed $name]} {
+      $inst setPlacementStatus [lindex [dict get $placed $name] 1]
+    }
+  }
+}
+
+set legal 0
+foreach radius {10 20 40} {
+  set locked [lock_far_cells $changed $radius]
+  set failed [catch { detailed_placement } message]
+  release_locked_cells $placed
+  if {!$failed} {
+    utl::info FLW 81 "legalised with $locked cells locked beyond $radius um of a changed cell"
+    set legal 1
+    break
+  }
+  utl::warn FLW 82 "legalisation with $locked cells locked beyond $radius um failed: $message"
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name]} { $inst setLocation {*}[lindex [dict get $placed $name] 0] }
+  }
+}
+if {!$legal} {
+  utl::warn FLW 83 "legalisation with every cell free"
+  detailed_placement
+}
+check_placement -verbose
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock] || $inst in $changed} continue
+  if {[lindex [dict get $placed $name] 0] ne [$inst getLocation]} {
     lappend changed $inst
     incr moved
   }
 }
-utl::info FLW 60 "[llength $changed] instances new, resized, reconnected or moved ($moved moved)"
+utl::info FLW 60 "$edited instances new, resized or reconnected, $moved more moved by the legaliser"
 
 # Nets of changed cells lose their wires, and global route gives detailed
 # route their guides; detailed route keeps the wires of every other net. On
@@ -193,16 +207,7 @@ if {!$eco_incremental_route} {
   global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/eco.congestion.rpt
 }
 
-set route_args [list -output_drc $build/eco.drc.rpt -output_maze $build/eco.maze.log \
-  -or_seed 42 -verbose 1]
-# As in the route stage: 24 iterations unless the level asks for more
-if {![info exists route_iterations]} { set route_iterations 24 }
-detailed_route {*}$route_args -droute_end_iter $route_iterations
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -ratio_margin 10
-  detailed_route {*}$route_args -droute_end_iter 8
-}
-check_antennas -report_file $build/eco.antenna.rpt
+detailed_route_with_antennas eco
 if {![design_is_routed]} { utl::error FLW 62 "unrouted nets remain after the ECO route" }
 
 extract_corners eco_after

@@ -14,17 +14,7 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $build/final.$net.rpt
 }
 
-# insert_buffer can give a net the name of the buffer that drives it, which
-# a Verilog netlist cannot hold, so such nets take a suffix.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename "${name}_net"
-    incr renamed
-  }
-}
-utl::info FLW 53 "$renamed nets named after a cell renamed"
+rename_nets_named_after_cells
 
 write_db $build/final.odb
 write_def $build/final.def

@@ -37,6 +37,14 @@ proc keep_out {inst halo} {
   odb::dbBlockage_create $::block $x1 $y1 $x2 $y2
 }
 
+# A pin as wide as the layer's wire, so that a wire enters it without a step
+# (run 39's Metal2 spacing markers stood at such steps on 0.30 um pins).
+set pin_length 1.00
+proc pin_width {layer} {
+  set tech [[ord::get_db] getTech]
+  return [expr {[[$tech findLayer $layer] getWidth] / double([$tech getDbUnitsPerMicron])}]
+}
+
 # Pins of one edge from a start position, one step apart on alternating layers.
 # A negative step runs the row backwards. Returns the position after the row.
 proc place_pin_row {ports edge start step layers} {
@@ -56,7 +64,7 @@ proc place_pin_row {ports edge start step layers} {
       east  { set location [list $::die_width $position] }
     }
     place_pin -pin_name $port -layer $layer -location $location \
-      -pin_size {0.30 1.00} -force_to_die_boundary
+      -pin_size [list [pin_width $layer] $::pin_length] -force_to_die_boundary
     set position [expr {$position + $step}]
     incr index
   }

@@ -9,6 +9,12 @@ set_dont_use $dont_use_cells
 
 with_test_inputs_free { buffer_ports }
 
+set read_registers {}
+if {[info exists read_register_srams]} {
+  source flow/lib/read_registers.tcl
+  set read_registers [place_read_registers]
+}
+
 global_placement -timing_driven -density $place_density \
   -pad_left $place_padding -pad_right $place_padding
 
@@ -16,6 +22,8 @@ if {[info exists band_boxes]} {
   source flow/lib/bands.tcl
   detailed_placement
 }
+
+foreach inst $read_registers { $inst setPlacementStatus PLACED }
 
 if {[llength $block_views]} {
   stitch_top_chains

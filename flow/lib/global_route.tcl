@@ -23,17 +23,27 @@ report_stage_timing global_route_unrepaired
 
 # Repair on global-route parasitics. Each round moves cells, so the nets
 # they touch are routed again.
-repair_design -verbose
+repair_design_bounded 0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route.repair_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 \
-  -repair_tns 100 -max_buffer_percent 5 -skip_buffer_removal -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/global_route.repair_timing.rpt
+# The legaliser and the new routes take back part of what a repair gains
+# (run 44: +0.028 ns at repair, -0.309 ns on the new routes), so a second
+# round repairs on the routes of the first. The diodes below load the long
+# nets (run 45: +0.003 ns after the second round, -0.139 ns with the
+# diodes), so that round keeps a wider margin. Repair after the diodes
+# stopped with EST-0104 (inconsistent parasitics state).
+foreach {round margin} {1 0.05 2 0.20} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -hold -setup_margin $margin -hold_margin $hold_margin \
+    -repair_tns 100 -max_buffer_percent 5 -skip_buffer_removal -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/global_route.repair_timing_$round.rpt
+  estimate_parasitics -global_routing
+  report_stage_timing global_route_repair_$round
+}
 
 # Diodes where a long net would otherwise break the ratio, with a margin,
 # since the router's later detours lengthen some nets. One round of diodes
@@ -47,6 +57,7 @@ check_antennas -report_file $build/global_route.antenna.rpt
 estimate_parasitics -global_routing
 require_clean_setup
 report_clock_arrivals global_route
+report_path_skew global_route
 report_hold_buffers global_route
 report_stage_timing global_route
 report_design_area

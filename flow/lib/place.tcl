@@ -7,7 +7,7 @@ set_routing_layers_for_level
 set_dont_use $dont_use_cells
 
 estimate_parasitics -placement
-with_test_inputs_free { repair_design -verbose }
+repair_design_bounded
 
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement

@@ -133,7 +133,7 @@ for {set step 0} {$step < 12} {incr step} {
 
 dict for {name iterms} $sram_pins_by_inst {
   regsub -all {[^A-Za-z0-9_]} $name _ label
-  for {set step 0} {$step < 8} {incr step} {
+  for {set step 0} {$step < 12} {incr step} {
     set lead [expr {[mean_clock_arrival clk slow] - [pin_arrival [lindex $iterms 0]]}]
     set excess [expr {$lead - $sram_lead}]
     utl::info FLW 43 [format "%s leads the flops by %.3f ns" $name $lead]
@@ -148,4 +148,12 @@ dict for {name iterms} $sram_pins_by_inst {
     detailed_placement
     estimate_parasitics -placement
   }
+}
+
+# Register groups to the SRAMs' latest clock pin plus the lead
+source flow/lib/clock_balance.tcl
+for {set round 0} {$round < 2} {incr round} {
+  if {[balance_to_sram_lead $sram_lead cts$round] == 0} break
+  detailed_placement
+  estimate_parasitics -placement
 }

@@ -44,6 +44,9 @@ foreach {name master height orientation band} $sram_column {
 set die_height [format %.2f $y]
 set sram_halo 5.0
 
+# SRAMs whose read registers are held beside their read-data pins
+set read_register_srams {walsh_a walsh_b}
+
 # The band that each SRAM's pins face
 set sram_pin_band {user_state S walsh_a M walsh_b M bank_even N bank_odd N}
 
@@ -58,6 +61,26 @@ set pins_east {bf_* dec_* sts_* {test_mode scan_en scan_in* scan_out*}}
 # Routing
 set signal_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1}
+
+# Wire values, resistance and capacitance a um (kOhm, pF)
+# Capacitance fitted to the extraction of run 29's routed partition (11,915
+# nets of 20 um and more); the single value of placement estimates is the
+# extraction's median. Resistance is the platform's.
+set fitted_layer_rc {
+  Metal2 {2.53519E-03 1.75E-04}
+  Metal3 {1.54329E-03 1.97E-04}
+  Metal4 {6.31424E-04 1.83E-04}
+  Metal5 {6.84051E-04 1.96E-04}
+}
+set fitted_wire_rc {2.07259E-03 1.92E-04}
+
+# Repair ahead of route
+set repair_max_slew 0.75
+set repair_max_wire_length 600
+# Hold inside the partition reads a few ps worse in the top's flat timing
+# than here, and run 39 lost 0.06 ns of hold margin between repair and
+# sign-off, so the margin is 0.08 ns.
+set hold_margin 0.08
 
 # Scan
 set scan_chains 4

@@ -33,6 +33,22 @@ set south_layers {Metal2 Metal4}
 set signal_layers Metal2-TopMetal1
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
+# Wire values, resistance and capacitance a um (kOhm, pF)
+# Capacitance fitted to the extraction of run 33's routed top (5,983 nets);
+# resistance and the single value of placement estimates are the platform's.
+set fitted_layer_rc {
+  Metal2 {2.53519E-03 1.30E-04}
+  Metal3 {1.54329E-03 1.64E-04}
+  Metal4 {6.31424E-04 1.51E-04}
+  Metal5 {6.84051E-04 1.98E-04}
+}
+set fitted_wire_rc {2.07259E-03 1.73072E-04}
+
+# Repair ahead of route
+set repair_max_slew 0.75
+set repair_max_wire_length 600
+set hold_margin 0.05
+
 # Scan
 # Sixteen chains through the partitions on clk, and one of the pclk flops
 set scan_chains 17
