@@ -175,3 +175,169 @@ Second review
        after it the bridge waits for the acknowledge to match before a new
        access.
      - ``apb_reset``: write and read cut by ``presetn``.
+
+Review of the changes after RTL freeze
+======================================
+
+The three changes in the partition that followed sign-off run 39 (the
+correlator's registered select, the partition's reset retiming flop and the
+weight update's registered sum, see the plan, section RTL freeze) were
+reviewed against the specification, each by someone who had no part in it,
+with every port compared cycle by cycle against the RTL as frozen. Five
+faults were shown, all in how the changes are checked, none in the function
+at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - No bench run raises ``test_mode``, so the bypass of the retiming flop
+       is the one branch of the partition that coverage leaves open
+       (``rake_finger.sv`` line 70, 289 of 290 branches). The flop is a scan
+       flop like any other (chain 1 in a trial placement). Without the
+       bypass, every 0 that shifts through it clears the 276 flops on the
+       core reset, and chains 1 to 3 come out with 391 to 420 of 799 bits
+       wrong.
+     - minor
+     - Proposed: run ``make scan-shift-rake_finger`` on the partition
+       rebuilt from the changed RTL before the change is taken as done. No
+       RTL change.
+     - ``make scan-shift-rake_finger`` on a netlist placed from the changed
+       RTL passes on all four chains. On one placed from a copy without the
+       bypass it fails on three. The committed build still holds the frozen
+       netlist.
+   * - 21
+     - The retiming cannot be seen at the ports from any start in reset. A
+       design with the core reset still on the pin (the bypass select stuck
+       at 1) gives the same outputs in every bench run and passes the scan
+       shift, so a mutant drawn on the flop or its select survives, and no
+       port-level test can catch it.
+     - minor
+     - None in the RTL. Such a survivor is recorded with this reason, and
+       the retiming is judged by its timing alone.
+     - Recovery slack from ``reset_retimed`` in the routed partition's
+       ``signoff run`` slack check, at both corners (not yet run). The
+       present mutant draw holds no mutant there.
+   * - 22
+     - In ``shift`` the bypass gives the pin every reset flop again (107
+       flops on the pin and 276 through the bypass in synthesis, against
+       382 on the pin before). Yet the plan's sections Resets, Clocking and
+       Port budgets, and the comments of the partition's SDC and sign-off
+       configuration, still give the pin a tree to every flop without
+       naming the mode, and the
+       RTL freeze section says the pin's budget now holds for the port
+       registers and the retiming flop only.
+     - minor
+     - Proposed: state the pin's loads per mode (port registers and the
+       retiming flop in ``func``, every reset flop in ``shift``) in those
+       places.
+     - The ``signoff run`` clocks and slack checks in both modes on the
+       routed partition (not yet run).
+   * - 23
+     - The new assertion ``sum_before_write`` is never seen to fail. The
+       unit runs' must-fail cases are the late and the second decision only,
+       and the sign-off mutants check reads the RTL without assertions. In a
+       copy of the RTL whose ``combine_finished`` compares
+       ``shift_component`` with 6 instead of 7, the writes start one cycle
+       early. The assertion then fires in the unit run at ``NUM_MULT`` = 8
+       and in the ``update`` and ``reset`` runs of ``finger_tb``.
+     - minor
+     - Proposed: a must-fail case in ``tests/unit/finger/run.sh`` that
+       builds that copy of ``finger_weight_update.sv`` in its own build
+       folder and expects ``sum_before_write`` in the log. No RTL change.
+     - The run on that copy described above. It is not yet among the unit
+       runs' must-fail cases.
+   * - 24
+     - The same copy still writes the right weights, only one cycle early.
+       Component 7 is in word 1, and the second write reads it after it has
+       landed. With the assertion taken out, as the mutants check sees the
+       RTL, the copy passes the unit run. That run prints ``sts_update`` 89
+       cycles after ``dec_valid`` against 90 but does not compare the
+       figure. The copy also passes the ``workload``, ``decode``,
+       ``converge``, ``backpressure``, ``core_reset``, ``apb_reset`` and
+       ``races`` runs of ``rake_tb``. Only the ``update`` and ``reset`` runs
+       of ``finger_tb`` catch it (``sts_update pulses with no weight update
+       due``), and they time the update at ``NUM_MULT`` = 5 alone. No test
+       judges the interface's 90 and 88 cycles at 8 and 12.
+     - minor
+     - Proposed: the unit bench fails when ``sts_update`` does not come 102,
+       90 or 88 cycles after ``dec_valid`` at ``NUM_MULT`` 5, 8 and 12 with
+       the port free. Bench change only.
+     - ``finger_tb`` ``update`` and ``reset`` (``NUM_MULT`` = 5), and the
+       unit bench at 8 and 12 once it compares the latency.
+
+The ports behave as before. The RTL as frozen and the changed RTL were
+simulated side by side, with every partition output compared in every
+cycle. This was done under the four ``finger_tb`` runs (``access``,
+``slots``, ``update``, ``reset``) with three seeds each, and under the nine
+``rake_tb`` runs. No output differed, so ``cfg_ready``, ``bf_`` timing,
+``sts_update`` and the read returns are unchanged. The same holds for a
+``seq_start``, ``dec_`` beat and access in the first cycle after a reset,
+and for the resets that ``reset`` and ``core_reset`` apply in mid-traffic.
+The comparison fails when the flop is given a second stage. Then the
+``reset`` run loses the slot that starts in the first cycle after a reset
+(``bf_valid low where a beat is due``), as the plan says it would.
+
+No reset ordering fault was found. With only idle inputs, every core
+register with a reset stays at its reset value, so the cycle in which only
+the port registers are out of reset changes nothing. The first beat that a
+port register passes on reaches the core in the core's first cycle out of
+reset, so no beat is lost or taken twice. ``rst_n`` clears the retiming flop
+directly, so the core enters reset together with the port registers. That
+assertion is not timed, as before.
+
+The correlator's index is stable for as long as it is read.
+``held_index`` is written only on acceptance, which needs the update idle,
+and the update leaves idle in that cycle and returns only after its writes.
+An added check saw no change of the index in any cycle in which the
+correlator's pipeline was busy (910 cycles in ``update``, 11,570 in
+``decode``). ``make bench-mult`` passes at ``NUM_MULT`` 5 and 12. On the
+unplaced synthesized netlist at the slow corner, the select now reaches the
+accumulators in 1.60 ns (2.13 ns from the index before). The registered
+first-word clear, which also fans out to all 112 accumulator bits, takes
+2.52 ns, so how much the routed path gains is still to be measured.
+
+The four-state run, ``make fourstate``, passes on the changed RTL (17,194
+checks, no unknown control output). ``subtract`` and ``first_word`` have no
+reset and are read only with ``data_valid``. The crossings check takes an
+input as asynchronous only when it has no input delay, a false path or a
+maximum delay, or is named in a crossing. The partition's ``rst_n`` has its
+40% input delay in both modes, so the check has nothing to judge at the
+partition, now or before. Reset-domain crossings are left to the benches,
+which the comparison above covers. Synthesis maps the bypass to one
+``sg13g2_mux2_1`` whose select is ``test_mode``, so in ``shift`` the
+shifting flop only toggles the deselected input. The sign-off ``bench``,
+``coverage`` and ``mutants`` checks pass on the changed RTL (mutants 90% and
+70%, with the draw moved by one mutant, now caught). The routed slack of
+both changes, gate simulation and the equivalence checks were not run.
+
+No fault was found in the weight update's sum stage. The update before and
+after the change, with the rest of the partition's RTL the same on both
+sides, was simulated side by side. Every partition output and every
+user-state SRAM write was compared in every cycle, under the unit bench at
+``NUM_MULT`` 5, 8 and 12 over six periods, the four ``finger_tb`` runs and
+the ten ``rake_tb`` runs. Nothing differed, so the weights written, their
+cycles and ``sts_update`` (102, 90 and 88 cycles after ``dec_valid``) are
+as before. The comparison does catch the one-cycle-early copy of row 24.
+
+An added check in the update counted the hazards in every one of those
+runs. The first write was granted in the cycle after the last sum in every
+update. No write was granted with a component in any stage, and no read
+returned while a component was in any stage. The combine waits for both
+read returns, and exactly two reads are issued, so a return cannot meet a
+sum. Components reached the sum stage in order 0 to 7. Saturation gave 2047
+and -2048 as specified, with the sums 2047, -2048, 2048 and -2049 each
+reached in the unit reset run. The ``reset`` run of ``finger_tb`` resets
+the core once with a sum in flight, and the update then writes nothing. A
+decision is taken only while the update is idle, and the update returns to
+idle only after its writes, so no decision can meet a sum. The assertion is
+one cycle stricter than the hazard: the eight sums come in consecutive
+cycles, so any early move to the writes overlaps them. Synthesis, timing,
+gate simulation and equivalence of the new stage were not part of this
+review.

@@ -667,13 +667,74 @@ added straps and vias and spread clock buffers.
 RTL freeze
 ==========
 
-The RTL was frozen at commit 58d1d57. The partition's RTL last changed at
-2263e5f, which sets up the weight update's lane operands in the correlator
-so that the 112-bit correlation no longer crosses the spine, and the top's at
-58d1d57, which makes the band's schedule assertion wait for the reset so that
-gate simulation from a random start can pass. The partition outline of
-900.00 x 1,415.40 um was sized on the frozen netlist's placement, where
-369,300 um2 of cells fill 53.7% of the core less the SRAMs (run 26 of the run
-table). The floorplan check now fails outside 53% +- 3. From freeze on, an RTL change needs a reason from a report, a review
-finding or a failing test, and CI runs coverage with its other sign-off
-checks.
+The RTL was frozen at commit 58d1d57. At the freeze the partition's RTL had
+last changed at 2263e5f, which sets up the weight update's lane operands in
+the correlator so that the 112-bit correlation no longer crosses the spine,
+and the top's at 58d1d57, which makes the band's schedule assertion wait for
+the reset so that gate simulation from a random start can pass. The
+partition outline of 900.00 x 1,415.40 um was sized on the frozen netlist's
+placement, where 369,300 um2 of cells fill 53.7% of the core less the SRAMs
+(run 26 of the run table). The floorplan check now fails outside 53% +- 3.
+From freeze on, an RTL change needs a reason from a report, a review finding
+or a failing test, and CI runs coverage with its other sign-off checks.
+
+Since the freeze the partition's RTL has taken three changes. The first two
+are for violations of the routed partition in sign-off run 39. The third is
+for the worst path of a trial global route of the frozen partition, timed
+before repair with each layer's wire capacitance fitted to extraction.
+
+=====================  ======================================================
+change                 reason (slow corner, ``func``)
+=====================  ======================================================
+correlator select      run 39, setup -1.261 ns from ``correlator.index[5]``
+                       to ``correlator.scaled[95]`` (``sum[7][13]``)
+partition reset        run 39, recovery -0.102 ns from ``rst_n`` to
+                       ``weight_update.difference_valid``
+weight update sum      trial global route, setup -1.016 ns from
+                       ``weight_update.shifted[0]`` to
+                       ``weight_update.weights[52]``, with 90 of the
+                       ``weights`` bits among 218 failing endpoints
+=====================  ======================================================
+
+The correlator's worst path ran from the held Walsh index through two spine
+buffers, the parity that picks add or subtract, and a fanout tree to all
+eight accumulators, before the 14-bit add. The correlator now registers the
+select one cycle ahead from ``arrive_word``, together with the first word's
+clear, and folds the sign into the adder's carry in. The weight update holds
+the index from the decision's acceptance until it writes its weights, so
+taking it one cycle earlier gives the same sums. The correlation still takes
+68 cycles, and no latency in the interface description changes.
+
+The reset pin reached every flop of the partition through a tree that had
+60% of the period. Now only the port registers take the pin, and every other
+flop with a reset takes a copy that one flop releases a cycle later. So the
+partition logic behind the port registers leaves reset one cycle later than
+before, and its tree starts at a register with a whole period. The port
+registers still hold their reset values in that cycle, so the logic sees the
+same inputs as before and every port behaves as before. For example
+``cfg_ready`` still rises in the second cycle after the reset, and a
+``seq_start`` in the first cycle after it still starts a slot. The top's
+two-stage synchronizer was not reused for this, because a second stage would
+keep the logic in reset in the cycle in which a port register passes on a
+beat taken in the first cycle after the reset, and the beat would be lost. In
+``test_mode`` the flop is bypassed, as in the top's synchronizers, so the
+tester still drives every reset from the pin. The top is unchanged. What
+Resets and Port budgets say of the partition's reset pin now holds for the
+port registers and the retiming flop only.
+
+The weight update formed each new component as the 26-bit sum of the old
+component and the shifted correlation, saturated it to 12 bits and wrote it
+into the held weights, all in one cycle. In the trial route that took 8.1 ns
+of the period. The sum is now registered, and the saturation and the write
+follow one cycle later. The state machine already took a cycle after the last
+component to move to the writes, and the last sum is written in that cycle,
+so the writes start in the same cycle as before and read every new component.
+``sts_update`` still comes 102 cycles after ``dec_valid`` at ``NUM_MULT`` = 5.
+Synthesized alone and timed without wires at the slow corner, the old stage
+took 3.60 ns, and the new ones take 3.41 ns for the sum and 1.66 ns for the
+saturation and write. ABC maps the sum alone onto slower cells than it used
+inside the old stage, and the trial's cells were about twice as slow under
+their wires before repair, so these figures only rank the stages.
+
+None of the three changes has been through layout yet, so the routed slack of
+these paths is still to be measured.

@@ -41,6 +41,7 @@ module finger_lms_correlator #(
   logic [31:0] a_data;
   logic [31:0] b_data;
   logic        subtract;
+  logic        first_word;
   logic signed [7:0]  chip [8];
   logic signed [13:0] sum [8];
   logic signed [11:0] error_re;
@@ -97,7 +98,14 @@ module finger_lms_correlator #(
     b_data <= b_rdata;
   end
 
-  assign subtract = ^(index & data_word);
+  // Add or subtract, and the first word's clear, are registered a cycle
+  // ahead from arrive_word, so that the parity and its fanout no longer sit
+  // in front of the adders. index is held from the decision's acceptance to
+  // the end of the update, so taking it a cycle early is exact.
+  always_ff @(posedge gated_clk) begin
+    subtract <= ^(index & arrive_word);
+    first_word <= arrive_word == 6'd0;
+  end
 
   always_comb begin
     for (int part = 0; part < 4; part++) begin
@@ -110,7 +118,7 @@ module finger_lms_correlator #(
   always_ff @(posedge gated_clk) begin
     if (data_valid) begin
       for (int part = 0; part < 8; part++) begin
-        sum[part] <= (data_word == 6'd0 ? 14'sd0 : sum[part]) + (subtract ? -14'(chip[part]) : 14'(chip[part]));
+        sum[part] <= (first_word ? 14'sd0 : sum[part]) + (14'(chip[part]) ^ {14{subtract}}) + 14'(subtract);
       end
     end
   end

@@ -71,6 +71,8 @@ module finger_weight_update #(
   logic [2:0]  difference_component;
   logic        shift_valid;
   logic [2:0]  shift_component;
+  logic        sum_valid;
+  logic [2:0]  sum_component;
   logic        combine_finished;
   logic signed [23:0] product_store [16];
   logic signed [23:0] pair_first;
@@ -208,20 +210,20 @@ module finger_weight_update #(
         weights[95:48] <= read_data[47:0];
       else
         weights[47:0] <= read_data[47:0];
-    end else if (shift_valid) begin
+    end else if (sum_valid) begin
       // Written by a compare per component: Yosys's reading of the variable
       // part-select here kept only component 0, so netlists and mutants lost
       // the other seven.
       for (int component = 0; component < 8; component++) begin
-        if (shift_component == 3'(component))
+        if (sum_component == 3'(component))
           weights[12*component +: 12] <= limited_weight;
       end
     end
   end
 
-  // Components pass select, difference, shift and sum stages, so that each
-  // stage holds one 25-bit add or one shift. d = p(2c) + p(2c + 1) for a real
-  // part and p(2c) - p(2c + 1) for an imaginary one.
+  // Components pass select, difference, shift, sum and saturation stages, so
+  // that each stage holds at most one add or one shift. d = p(2c) + p(2c + 1)
+  // for a real part and p(2c) - p(2c + 1) for an imaginary one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       combine_issue <= 1'b0;
@@ -229,6 +231,7 @@ module finger_weight_update #(
       select_valid <= 1'b0;
       difference_valid <= 1'b0;
       shift_valid <= 1'b0;
+      sum_valid <= 1'b0;
       combine_finished <= 1'b0;
     end else begin
       if (state == MULTIPLY && products_ready && reads_returned == 2'd2) begin
@@ -242,6 +245,10 @@ module finger_weight_update #(
       select_valid <= combine_issue;
       difference_valid <= select_valid;
       shift_valid <= difference_valid;
+      sum_valid <= shift_valid;
+      // The last sum is written into weights in the cycle in which the state
+      // moves to WRITE, so combine_finished still follows the last shift and
+      // the first write request still reads every new component.
       combine_finished <= shift_valid & (shift_component == 3'd7);
     end
   end
@@ -250,6 +257,7 @@ module finger_weight_update #(
     select_component <= combine_component;
     difference_component <= select_component;
     shift_component <= difference_component;
+    sum_component <= shift_component;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -267,9 +275,9 @@ module finger_weight_update #(
       shifted <= difference >>> mu;
       weight_part <= weights[12*difference_component +: 12];
     end
+    if (shift_valid)
+      new_weight <= 26'(weight_part) + 26'(shifted);
   end
-
-  assign new_weight = 26'(weight_part) + 26'(shifted);
 
   always_comb begin
     if (new_weight > 26'sd2047)
@@ -287,6 +295,13 @@ module finger_weight_update #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       decision_while_busy: assert (!(busy && decision_valid));
+    end
+  end
+
+  // every sum is in weights before the writes start
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      sum_before_write: assert (!(sum_valid && state == WRITE));
     end
   end
 

@@ -53,6 +53,22 @@ module rake_finger #(
   // chains are stitched after placement
   assign scan_out = 4'd0;
 
+  // Only the port registers take rst_n from the pin. The logic behind them
+  // leaves reset one cycle later, from a flop, so that its reset tree starts
+  // at a register and has a whole period while the ports behave as before.
+  // Test mode bypasses the flop, as in the top's reset synchronizers.
+  logic reset_retimed;
+  logic core_rst_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_retimed <= 1'b0;
+    else
+      reset_retimed <= 1'b1;
+  end
+
+  assign core_rst_n = test_mode ? rst_n : reset_retimed;
+
   // registered ports
   logic        sample_valid;
   logic        sample_half;
@@ -261,7 +277,7 @@ module rake_finger #(
 
   finger_slot_control slot (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (core_rst_n),
     .start            (start),
     .start_user       (start_user),
     .start_period     (start_period),
@@ -287,7 +303,7 @@ module rake_finger #(
 
   finger_config_port config_port (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (core_rst_n),
     .access_valid     (access_valid),
     .access_write     (access_write),
     .access_addr      (access_addr),
@@ -316,7 +332,7 @@ module rake_finger #(
 
   finger_user_state user_state_control (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (core_rst_n),
     .slot_load        (slot_load),
     .slot_user        (slot_user),
     .slot_enable      (slot_enable),
@@ -377,7 +393,7 @@ module rake_finger #(
   // sample window
   finger_sample_write sample_write (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (core_rst_n),
     .sample_valid  (sample_valid),
     .sample_half   (sample_half),
     .sample_bank   (sample_bank),
@@ -393,7 +409,7 @@ module rake_finger #(
   finger_bank_read bank_read (
     .clk           (clk),
     .gated_clk     (despread_clk),
-    .rst_n         (rst_n),
+    .rst_n         (core_rst_n),
     .slot_load     (slot_load),
     .start_chip    (start_chip),
     .pending_valid (pending_valid),
@@ -461,7 +477,7 @@ module rake_finger #(
   finger_despreader despreader (
     .clk          (clk),
     .gated_clk    (despread_clk),
-    .rst_n        (rst_n),
+    .rst_n        (core_rst_n),
     .slot_load    (slot_load),
     .chip_valid   (chip_valid),
     .half_delay   (half_delay),
@@ -479,7 +495,7 @@ module rake_finger #(
   finger_walsh_write walsh_write (
     .clk          (clk),
     .gated_clk    (despread_clk),
-    .rst_n        (rst_n),
+    .rst_n        (core_rst_n),
     .walsh_valid  (walsh_valid),
     .walsh_index  (walsh_index),
     .walsh_chip   (walsh_chip),
@@ -530,7 +546,7 @@ module rake_finger #(
   finger_beamformer beamformer (
     .clk          (clk),
     .gated_clk    (beam_clk),
-    .rst_n        (rst_n),
+    .rst_n        (core_rst_n),
     .walsh_valid  (walsh_valid),
     .walsh_chip   (walsh_write_data),
     .weights      (load_weights),
@@ -555,7 +571,7 @@ module rake_finger #(
   // weight update
   finger_region_tags region_tags (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (core_rst_n),
     .slot_load        (slot_load),
     .slot_user        (slot_user),
     .tag_valid        (tag_valid),
@@ -582,7 +598,7 @@ module rake_finger #(
   ) correlator (
     .clk             (clk),
     .gated_clk       (update_clk),
-    .rst_n           (rst_n),
+    .rst_n           (core_rst_n),
     .start           (correlator_start),
     .region          (held_region),
     .index           (held_index),
@@ -604,7 +620,7 @@ module rake_finger #(
   ) weight_update (
     .clk              (clk),
     .gated_clk        (update_clk),
-    .rst_n            (rst_n),
+    .rst_n            (core_rst_n),
     .decision_valid   (decision_valid),
     .decision_user    (decision_user),
     .decision_index   (decision_index),
@@ -646,7 +662,7 @@ module rake_finger #(
   assign decision_age = 16'(slots_behind) * 16'd384 + 16'(slot_time);
 
   always_ff @(posedge clk) begin
-    if (rst_n && decision_valid) begin
+    if (core_rst_n && decision_valid) begin
       decision_loop: assert (decision_age <= 16'(LAST_BEAT + LOOP_LIMIT));
     end
   end
