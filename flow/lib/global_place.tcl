@@ -12,7 +12,7 @@ with_test_inputs_free { buffer_ports }
 set read_registers {}
 if {[info exists read_register_srams]} {
   source flow/lib/read_registers.tcl
-  set read_registers [place_read_registers]
+  set read_registers [place_read_buffers]
 }
 
 global_placement -timing_driven -density $place_density \
