@@ -242,12 +242,18 @@ proc report_path_skew {stage {count 100}} {
   set paths 0
   foreach path_end [find_timing_paths -path_delay max -group_path_count $count \
     -endpoint_path_count 1 -sort_by_slack] {
+    # Ports, unclocked ends (the top's set_max_delay paths, on which asking
+    # for the capture pin crashed) and clock-gating checks are skipped, and
+    # so are a partition's clock pins at the top.
     set start [get_property $path_end startpoint]
-    set capture [get_property $path_end endpoint_clock_pin]
+    if {[get_property $start is_port]} continue
     set clock [get_property $path_end endpoint_clock]
-    if {$capture eq "" || $clock eq "" || [get_property $start is_port]} continue
-    # Clock-gating checks end on a gate, not a register.
-    if {[string match *lgcp* [get_property [get_cells -of_objects $capture] ref_name]]} continue
+    if {$clock eq "" || $clock eq "NULL"} continue
+    set capture [get_property $path_end endpoint_clock_pin]
+    if {$capture eq "" || $capture eq "NULL"} continue
+    set capture_cell [get_cells -of_objects $capture]
+    if {[string match *lgcp* [get_property $capture_cell ref_name]]} continue
+    if {[[[sta::sta_to_db_inst $capture_cell] getMaster] isBlock]} continue
     set clock [get_name $clock]
     # The startpoint is the register's output; its clock pin is the one
     # that the clock reaches.

@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
 }
 
 # The level's own edits (flow/LEVEL/eco.tcl): the partition's clock
-# balance, the top's port buffers and clock leaves. They measure on the
+# balance (the top's edits moved to its earlier stages). They measure on the
 # extraction.
 set dbu [$block getDbUnitsPerMicron]
 source flow/lib/clock_balance.tcl

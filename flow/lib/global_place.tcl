@@ -23,6 +23,9 @@ if {[info exists band_boxes]} {
   detailed_placement
 }
 
+# The level's own edits of the first placement, ahead of the chains
+if {[file exists flow/$level/global_place.tcl]} { source flow/$level/global_place.tcl }
+
 foreach inst $read_registers { $inst setPlacementStatus PLACED }
 
 if {[llength $block_views]} {

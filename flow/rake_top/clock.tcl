@@ -10,6 +10,29 @@ set cts_args {
   -repair_clock_nets
 }
 
+# Lockup latches beside the flop that they follow
+# The stitching puts each lockup latch at the flop after it, on another
+# clock branch, so the tree stretched a leaf of the latch's own branch to
+# reach it (scan_lockup_11: 289 ps of clock slew at typical). Each latch,
+# with its tie cell, moves beside the flop whose output it holds.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]] || ![string match sg13g2_dll* [[$inst getMaster] getName]]} continue
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if {![$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    $inst setLocation $x $y
+    foreach tie [[[$inst findITerm RESET_B] getNet] getITerms] {
+      if {[$tie isOutputSignal]} { [$tie getInst] setLocation $x $y }
+    }
+    incr moved
+  }
+}
+utl::info FLW 107 "$moved lockup latches moved beside the flop that they follow"
+set_placement_padding -global -left $place_padding -right $place_padding
+detailed_placement
+estimate_parasitics -placement
+
 # Partition branch
 # Each partition's flops see the clock its own insertion delay after its
 # clock pin, about 2.2 ns at slow, far more than the band's tree. The
@@ -30,6 +53,72 @@ foreach inst [$block getInsts] {
 }
 
 clock_tree_synthesis {*}$cts_args
+
+# Clock gate enables
+# The tree builder moves each clock gate to the middle of its registers,
+# away from where repair had sized its enable (u_decision.u_post_gate by
+# 1.1 mm, with 4.1 ns of slew on GATE in run 33), so the enables are
+# repaired again to the level's bounds.
+repair_design_bounded
+
+# Clock leaves
+# The tree builder clusters sinks within 60 um, but a leaf can still reach a
+# sink that stands apart (run 33: clknet_5_24_0_u_decision.post_clk over
+# 1.3 mm, 322.8 ps of slew at typical against 150). A leaf whose sinks
+# spread wider than 500 um keeps the half nearer its driver, and the other
+# half gets a buf_8 at its own centre. Leaves of up to 350 um stayed within
+# the limit in run 33.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend sinks $iterm }
+  }
+  if {$driver eq "" || [llength $sinks] < 2} continue
+  if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  # Leaves only: a net that drives buffers or clock gates is part of the trunk.
+  set leaf 1
+  foreach iterm $sinks {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] \
+      || [string match *lgcp* [[[$iterm getInst] getMaster] getName]]} { set leaf 0 }
+  }
+  if {!$leaf} continue
+  set xs [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 1 }]
+  set spread [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$spread <= 500.0} continue
+  lassign [[$driver getInst] getLocation] dx dy
+  set by_distance [lsort -real -index 0 [lmap iterm $sinks {
+    lassign [[$iterm getInst] getLocation] sx sy
+    list [expr {abs($sx - $dx) + abs($sy - $dy)}] $iterm
+  }]]
+  set far [lmap entry [lrange $by_distance [expr {[llength $by_distance] / 2}] end] { lindex $entry 1 }]
+  set cx 0
+  set cy 0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] sx sy
+    incr cx $sx
+    incr cy $sy
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_leaf_split_$split]
+  $buffer setLocation [expr {$cx / [llength $far]}] [expr {$cy / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block clock_leaf_split_${split}_net]
+  $output setSigType CLOCK
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  utl::info FLW 71 [format "%s: sinks over %.0f um, %d moved to clock_leaf_split_%d" \
+    [$net getName] $spread [llength $far] $split]
+  incr split
+}
+utl::info FLW 72 "$split clock leaves split"
 
 # The insertion delay at slow, as the partition's timing view states it. The
 # view's shortest clock path is the SRAM branch, so the longest one stands

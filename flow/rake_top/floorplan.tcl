@@ -23,6 +23,74 @@ for {set index 0} {$index < 4} {incr index} {
   keep_out $inst $partition_halo
 }
 
+# A register of the cfg_ bus for each partition
+# The two middle bands' cfg_ data registers load the same word every cycle,
+# and so do the two outer bands', so synthesis merged each pair: one flop
+# drove finger 0's and finger 3's pins 2.8 mm apart (898 fF, run 33). Each
+# partition gets its own register back, as the RTL has it. Partitions take
+# them from the middle outward, and a register whose data comes from a copied
+# one takes it from the copy that serves the nearest partition.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  lappend partitions [list [expr {abs($x - $die_width / 2)}] $x $inst]
+}
+set partitions [lsort -real -index 0 $partitions]
+
+# Each register on a cfg_ pin, with the x of every partition that it serves
+# and the register (itself or a copy) that serves it
+set registers_for [dict create]
+set copies 0
+foreach entry $partitions {
+  lassign $entry distance x partition
+  foreach iterm [$partition getITerms] {
+    if {![string match cfg_* [[$iterm getMTerm] getName]] || ![$iterm isInputSignal]} continue
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "NULL" || ![string match sg13g2_*df* [[[$driver getInst] getMaster] getName]]} continue
+    set register [$driver getInst]
+    if {![dict exists $registers_for $register]} {
+      dict set registers_for $register [list $x $register]
+      continue
+    }
+    set name "[[$iterm getNet] getName]_[$partition getName]"
+    set copy [odb::dbInst_create $block [$register getMaster] ${name}_register]
+    foreach pin {CLK D RESET_B} {
+      [$copy findITerm $pin] connect [[$register findITerm $pin] getNet]
+    }
+    set output [odb::dbNet_create $block $name]
+    [$copy findITerm Q] connect $output
+    $iterm disconnect
+    $iterm connect $output
+    dict lappend registers_for $register $x $copy
+    incr copies
+  }
+}
+
+proc nearest_register {candidates x} {
+  set best ""
+  foreach {candidate_x register} $candidates {
+    if {$best eq "" || abs($candidate_x - $x) < $best_distance} {
+      set best $register
+      set best_distance [expr {abs($candidate_x - $x)}]
+    }
+  }
+  return $best
+}
+
+dict for {register candidates} $registers_for {
+  foreach {x serving} $candidates {
+    set source [net_driver [[$serving findITerm D] getNet]]
+    if {$source eq "NULL" || ![dict exists $registers_for [$source getInst]]} continue
+    set nearest [nearest_register [dict get $registers_for [$source getInst]] $x]
+    set data [$serving findITerm D]
+    $data disconnect
+    $data connect [[$nearest findITerm Q] getNet]
+  }
+}
+utl::info FLW 100 "$copies cfg_ registers copied, one for each partition"
+
 # The channels and margins above the band carry power trunks and wires only.
 set top [expr {round($die_height * $dbu)}]
 set bottom [expr {round($band_height * $dbu)}]

@@ -40,7 +40,9 @@ detailed_placement
 # about 4,100 (mostly Metal3 and Metal5), while Metal4 stayed at 15% use. These
 # adjustments apply to routing alone, so the placement is unchanged. Metal2
 # keeps 60% because the channel trunks' via stacks to the band's rails leave
-# no Metal2 track under them, and nets must step around.
-foreach {layer adjustment} {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.1 TopMetal1 0.15} {
+# no Metal2 track under them, and nets must step around. Metal5 keeps 95%:
+# at 90% a few cells where the band's traffic crosses a trunk's via stacks
+# at x = 1,060 um stayed one track over (2 to 9 overflows).
+foreach {layer adjustment} {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.05 TopMetal1 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
