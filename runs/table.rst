@@ -56,6 +56,16 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 38   2026-12-23  4e426c5 [18]  rake_finger  eco    -1.261  -14.45   -0.012  --        20      --          --           :doc:`rake_finger_eco`
 39   2026-12-23  4e426c5 [19]  rake_finger  sign   -1.261  -14.45   -0.011  --        7       422,075     --           :doc:`rake_finger_eco`
 40   2026-12-23  18550e8 [20]  rake_top     drt    -0.091  -0.09    0.062   0         0       --          --           :doc:`rake_finger_eco`
+41   2026-12-23  --- [21]      rake_finger  grt    --      --       --      --        --      --          --           :doc:`rake_finger_closure`
+42   2026-12-23  --- [21]      rake_finger  grt    --      --       --      582       --      --          --           :doc:`rake_finger_closure`
+43   2026-12-23  --- [21]      rake_finger  grt    -1.016  -61.97   --      --        --      --          --           :doc:`rake_finger_closure`
+44   2026-12-23  --- [21]      rake_finger  grt    -0.309  -1.15    0.003   0         --      --          --           :doc:`rake_finger_closure`
+45   2026-12-23  --- [21]      rake_finger  grt    -0.139  -0.34    0.013   0         --      --          --           :doc:`rake_finger_closure`
+46   2026-12-23  --- [21]      rake_finger  grt    --      --       --      --        --      --          --           :doc:`rake_finger_closure`
+47   2026-12-23  --- [21]      rake_finger  grt    -0.131  -0.38    0.048   0         --      --          --           :doc:`rake_finger_closure`
+48   2026-12-23  73307d5 [22]  rake_finger  grt    --      --       --      167       --      --          --           :doc:`rake_finger_closure`
+49   2026-12-23  67f6887 [23]  rake_finger  grt    0.049   0.00     0.080   0         --      --          --           :doc:`rake_finger_closure`
+50   2026-12-23  a3227d3 [24]  rake_top     grt    0.647   0.00     -0.015  0         --      --          --           :doc:`rake_finger_closure`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -139,6 +149,24 @@ route (its report ``eco_before``). The stage then stopped in its detailed
 route with DRT-0352 (input route guides are congested), so the top has no
 GDS from this run (see the record); the top's stage now routes its changes
 incrementally.
+
+[21] Trials on the frozen netlist of runs 27 to 39 in a scratch folder
+(``build/trial``), the flow's stages run one by one with the uncommitted
+changes of the record; slack and hold at global route (hold at fast), run
+43 before repair. Runs 41 and 46 stopped (no convergence, EST-0104).
+
+[22] ``make THREADS=8 views`` from the changed RTL: global route stopped
+with 167 overflow (GRT-0116) where the held Walsh read registers' outputs
+converged on the correlator.
+
+[23] The same with a buffer held beside each Walsh read-data pin in place
+of the register; slack after the second repair round and the diodes, hold
+at fast.
+
+[24] The top from the floorplan to global route with the flow of a3227d3,
+against the partition's views of run 38 (the rebuilt partition's views did
+not exist yet), stage by stage at 4 threads in a scratch folder
+(``build/toph2``); hold at fast.
 
 [4] With the partition views of run 9. Its global route stopped in pin
 access (DRT-0073).
