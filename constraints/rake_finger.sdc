@@ -46,8 +46,9 @@ set_load 0.010 [all_outputs]
 # Every port but the clock, reset, test and scan ports is registered on both
 # sides of the boundary. The top's side (band flop and wire to the pin) gets
 # 60% of the period, which leaves this side about 3 ns after uncertainty.
-# The reset comes straight from the top's synchronizer and fans out to every
-# flop here, so the top gets 40% of the period and the tree here the rest.
+# The reset comes straight from the top's synchronizer to the port flops and
+# the retiming flop, and in shift, where that flop is bypassed, to every flop
+# here, so the top gets 40% of the period and the tree here the rest.
 # Each chain ends on a lockup latch that opens on the falling edge, so its
 # output leaves half a period late and the top keeps only 25% to the band flop
 # that takes it.

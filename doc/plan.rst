@@ -297,7 +297,7 @@ ports                      outside         inside          inside holds
 ``sb_`` in and out         3.81 ns (45%)   4.67 ns         soft-bit FIFO head register
 ``apb_`` in and out        8 ns            12 ns           bridge flops in ``pclk``
 partition data ports       5.09 ns (60%)   3.39 ns         port flop beside the pin
-partition ``rst_n``        3.39 ns (40%)   5.09 ns         reset tree to every flop
+partition ``rst_n``        3.39 ns (40%)   5.09 ns         port flops and retiming flop
 partition ``scan_out``     2.12 ns (25%)   6.36 ns         lockup latch on the falling
                                                            edge
 top ``scan_in/scan_out``   50%             50%             band flop at each chain end
@@ -313,9 +313,10 @@ storage.
 
 The partition boundary is registered on both sides. The top's band flop and
 its wire to the pin get 60%, which leaves the partition about 3.1 ns from
-pin to port flop after uncertainty. The reset is the exception, since it
-comes straight from the top's synchronizer and fans out to every flop of the
-partition, so the top keeps 40% and the partition's tree gets the rest. A
+pin to port flop after uncertainty. The reset is the exception. In ``func`` it
+reaches the 106 port flops and the retiming flop, and in ``shift``, where
+the retiming flop is bypassed, every flop of the partition (about 380), so
+the top keeps 40% and the partition's tree gets the rest. A
 partition chain ends on a lockup latch that opens on the falling edge, so
 its output leaves half a period late and the top keeps only 25% (10 ns in
 ``shift``) to the band flop that takes it.
@@ -483,8 +484,8 @@ drives a port must see the clock near that mean. The limit at each corner is
 the larger of 3% of the period and 0.5 ns, because both levels hold macros.
 That is 0.5 ns for ``clk`` and 0.6 ns for ``pclk`` in ``func``, and 1.2 ns
 for both in ``shift``. In the partition the reset is a port, and it reaches
-about 380 flops, so there the limit holds much of the tree and not only the
-flops beside the pins.
+107 flops in ``func`` and about 380 in ``shift``, so there the limit holds
+much of the tree and not only the flops beside the pins.
 
 Early SRAM clock
 ----------------
@@ -578,8 +579,10 @@ Resets
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. ``rst_n`` gives the core reset, which drives
 every ``clk`` flop of the top that has a reset and the ``rst_n`` pin of every
-partition. The partition uses that pin directly, without a register, which is
-why its budget is split 40% to 60% in the partition's favour.
+partition. In the partition the port flops take that pin directly, and the rest of
+the logic takes it through one retiming flop (see RTL freeze), which is
+bypassed in ``shift``; the budget is split 40% to 60% in the partition's
+favour for the ``shift`` case.
 
 The core reset also feeds a second synchronizer in ``pclk``, which asserts
 with the core and releases two ``pclk`` edges after it. That copy resets the

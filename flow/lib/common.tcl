@@ -300,12 +300,12 @@ proc rename_nets_named_after_cells {} {
 # The partition keeps a few markers from about the 13th iteration on (1.5
 # min each), so a route stops at 24 iterations unless the level asks for
 # more.
-proc detailed_route_with_antennas {stage} {
+proc detailed_route_with_antennas {stage {antenna_rounds 3}} {
   if {![info exists ::route_iterations]} { set ::route_iterations 24 }
   set route_args [list -output_drc $::build/$stage.drc.rpt -output_maze $::build/$stage.maze.log \
     -or_seed 42 -verbose 1]
   detailed_route {*}$route_args -droute_end_iter $::route_iterations
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp -ratio_margin 10
     detailed_route {*}$route_args -droute_end_iter 8
   }

@@ -207,7 +207,12 @@ if {!$eco_incremental_route} {
   global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/eco.congestion.rpt
 }
 
-detailed_route_with_antennas eco
+# On the partition, whose route here follows a global route with congestion
+# allowed, the first antenna round's route refused the guides that
+# repair_antennas left (DRT-0352, run 49), so a level may ask for no rounds
+# and keep the antenna misses for the report.
+if {![info exists eco_antenna_rounds]} { set eco_antenna_rounds 3 }
+detailed_route_with_antennas eco $eco_antenna_rounds
 if {![design_is_routed]} { utl::error FLW 62 "unrouted nets remain after the ECO route" }
 
 extract_corners eco_after
