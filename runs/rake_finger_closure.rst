@@ -136,3 +136,39 @@ sign-off. The hold miss is on two paths from the band into ``u_finger0``
 registers' clock arrivals at slow spread from 3.775 to 4.793 ns, the late
 end being five lockup latches and the result registers behind the copied
 gates. The top has not been routed with these changes.
+
+After detailed route
+====================
+
+Extracted after run 49's detailed route (the ECO stage's ``eco_before``),
+the worst path reads -0.468 ns against +0.049 ns at global route, a gap of
+0.52 ns (2.1 ns before the fitted values). The 20 worst endpoints
+(``scripts/slack_correlation.py`` on the stages' endpoint reports):
+
+====================================  ======  ======  ======  =========
+endpoint                              place   tree    global  extracted
+                                                      route
+====================================  ======  ======  ======  =========
+beamformer.product_re_re[15]          -2.544  0.158   0.049   -0.468
+beamformer.beat_re[15]                -0.838  -0.016  0.056   -0.431
+codes.long_state[3]                   0.537   0.128   0.370   -0.391
+beamformer.product_re_re[19]          -3.001  0.028   0.073   -0.343
+beamformer.product_re_re[18]          -2.937  0.038   0.075   -0.330
+despreader.sum_re[0][5]               0.213   0.234   0.161   -0.317
+beamformer.product_re_re[17]          -2.790  0.102   0.145   -0.308
+despreader.sum_re[1][5]               0.390   0.085   0.157   -0.287
+despreader.sum_re[2][5]               0.138   0.219   0.165   -0.286
+beamformer.product_im_re[19]          0.009   0.073   0.221   -0.284
+====================================  ======  ======  ======  =========
+
+(The first ten of twenty; placement is before timing repair, with ideal
+clocks.) The ECO stage (run 51) changed 387 cells, moved 910 neighbours
+with every other cell locked, and rerouted 2,348 nets; its repair estimated
++0.053 ns, and its own extraction after the route read -1.403 ns on
+``pool.product[114]`` (38 endpoints), hold +0.035 ns at fast. Its first
+antenna round had stopped with DRT-0352 on the guides that
+``repair_antennas`` left after a global route with congestion allowed, so
+the stage now runs without antenna rounds on the partition, and 17 antenna
+nets remain. The stage made this database worse; why the rerouted nets come
+out so much heavier than estimated was not analysed in this pass, and
+``signoff run`` was not run on it.

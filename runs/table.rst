@@ -66,6 +66,7 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 48   2026-12-23  73307d5 [22]  rake_finger  grt    --      --       --      167       --      --          --           :doc:`rake_finger_closure`
 49   2026-12-23  67f6887 [23]  rake_finger  grt    0.049   0.00     0.080   0         --      --          --           :doc:`rake_finger_closure`
 50   2026-12-23  a3227d3 [24]  rake_top     grt    0.647   0.00     -0.015  0         --      --          --           :doc:`rake_finger_closure`
+51   2026-12-23  7feab3d [25]  rake_finger  eco    -1.403  -17.98   0.035   --        2       --          --           :doc:`rake_finger_closure`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -167,6 +168,11 @@ at fast.
 against the partition's views of run 38 (the rebuilt partition's views did
 not exist yet), stage by stage at 4 threads in a scratch folder
 (``build/toph2``); hold at fast.
+
+[25] Run 49's partition through ``make THREADS=8 views`` (ECO stage without
+antenna rounds, fill, GDS, views). Slack and hold from the stage's own
+extraction after its route (hold at fast); DRC is the router's count. Its
+extraction before the stage read -0.468 ns and hold -0.094 ns at slow.
 
 [4] With the partition views of run 9. Its global route stopped in pin
 access (DRT-0073).

@@ -20,14 +20,27 @@ register, and the outcome wherever requests meet), `integration.rst` and
 
 RTL freeze was declared at commit 58d1d57, with the partition outline of
 900.00 x 1,415.40 um sized to 53.7% utilization on the frozen netlist's
-placement (`doc/plan.rst`, RTL freeze). Both levels are routed to GDS by
-`make`, and the sign-off command has run in full on both: the partition in
-run 29 and, after the ECO stage, in run 39; the top in run 33 (every check,
-DRC and its extra rules included, on the top rebuilt against the
-partition's final views of run 27). The block is **not signed off**. Every
+placement (`doc/plan.rst`, RTL freeze). Three changes in the partition
+followed it, each with a report as its reason and a review
+(`doc/design_review.rst`): the correlator's accumulator and the weight
+update's sum are split by a register, and the partition's reset is retimed
+by one flop. Both levels are routed to GDS by `make`, and the sign-off
+command has run in full on both. The block is **not signed off**. Every
 check that still fails stands in `signoff/pending` with its figure and
-cause. The partition's figures below come from the flow of commit 4e426c5
-(runs 38 and 39), the top's from the flow of e725041 (runs 31 and 33).
+cause.
+
+The flow now estimates wires with values fitted to the extraction from
+global placement on, and the partition rebuilt from the changed RTL (run
+49, flow of 67f6887) meets setup and hold at global route (+0.049 ns,
+`runs/rake_finger_closure.rst`). Extracted after detailed route it reads
+-0.468 ns (hold -0.094 ns), and after the ECO stage -1.403 ns on the
+multiplier pool's products (38 endpoints, hold +0.035 ns at fast): the
+stage's reroute of 2,348 nets lost 1.4 ns against its own +0.053 ns
+estimate, so it made this database worse. `signoff run` has not been run on
+run 49; the partition of record for sign-off is still run 39.
+The top of record is still run 33 (flow of e725041, built against run 27's
+partition); its changes of this pass were judged at global route only (run
+50, +0.647 ns).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -42,7 +55,7 @@ cause. The partition's figures below come from the flow of commit 4e426c5
 | static IR drop | 24 mV (2%) at 1.25x virus power | 10.55 mV (0.88%) worst over the whole block, top 9.79 mV plus partition 0.98 mV, at 1.25 times the workload's power (215 mW in all) | `make ir-rake_top` on the databases of runs 27 and 28, with the power of runs 29 and 30 |
 | routing, DRC | no overflow, DRC and LVS clean | partition: 6 router markers (4 at its south pins, 2 on `clock_spine_1`) and 7 M2.b at its south pins, LVS clean; top: one router marker, 41 M2.b and 3 M4.b at the partitions' south pins, 12,288 off-grid markers inside the kit's SRAM cells (a `tool:` row), LVS open at 11 partition pins | runs 39, 33 |
 | coverage | 90% of lines and branches | partition 100% and 100% with both benches (99.1% and 99.0% by the top's bench alone); top passes | run 29, `make test` |
-| mutants | 85% of 30, 70% of 20 in control | partition 27 of 30 and 16 of 20 (65% to 70% in control by the top's bench alone); top passes | run 29, `make test` |
+| mutants | 85% of 30, 70% of 20 in control | partition 27 of 30 and 16 of 20 with both benches, 14 of 20 (70%) in control by the top's bench alone, which binds at a release; top passes | changed RTL, `signoff run --only mutants` |
 
 ## What is closed and what is open
 
@@ -51,7 +64,8 @@ Closed:
   generates (`tests/cases/`).
 - RTL of both levels, frozen at 58d1d57, with full scan ports, clock gates
   and SRAM wrappers.
-- The self-checking top bench (`tb/rake_tb.sv`, nine runs against the model)
+- The self-checking top bench (`tb/rake_tb.sv`, ten runs against the model,
+  the APB protocol run `apb_protocol` among them)
   and the partition bench (`tb/finger_tb.sv`, four runs at the partition's
   own ports). Lock, design, bench, coverage and mutants pass at both levels.
 - The flow from RTL to GDS at both levels, by `make`: the partition's logic
@@ -78,32 +92,24 @@ Closed:
   checks were not run again on the ECO'd partition.
 
 Open (every sign-off miss is a row in `signoff/pending`):
-- Partition timing after the ECO stage (run 39): setup -1.261 ns at slow on
-  63 endpoints (a carry path in the correlator, launched 0.48 ns after its
-  capture clock), recovery -0.102 ns from `rst_n`, hold -0.011 ns on two
-  SRAM inputs, and six SRAM read-data pins over their 64 fF (74 fF). The
-  stage's repair had estimated -0.243 ns: its legaliser moved 2,669 cells,
-  and the 7,258 nets rerouted among the kept wires came back 1.2 to 2 times
-  heavier, 1.4 ns on the worst path's 30 gates (`runs/rake_finger_eco.rst`).
-- The top has not reached GDS with the ECO stage. Rebuilt against the
-  ECO'd partition's views (run 40), it routes without a marker and has
-  setup -0.091 ns extracted, but the stage's detailed route refused the
-  congested guides of its whole-block global route (DRT-0352). The top's
-  stage now routes its changes incrementally; on run 40's database that
-  passed DRT-0352 and was converging (1,559 markers after two iterations)
-  when this pass closed, so whether `make gds-rake_top` completes is not yet
-  seen. The top of record (run 33) is the one built against the
-  partition's views of run 27, before the ECO stage existed.
-- Metal2 spacing (and M2.b, M4.b) at the partitions' south-edge pins, at
-  both levels, and the LVS touches of top wires at those pins: the pins sit
-  on Metal2 at the die edge, and the router leaves a notch where it joins
-  them. Fixing them needs a new pin shape or offset in the partition's
-  floorplan and a new route.
-- The control mutant draw passes with the partition bench; by the top's
-  bench alone it is below 70%, which would fail at a release. The survivors
-  change nothing at the partition's ports (a power-only clock enable, a read
-  term used only by an assertion, resets of registers that are reloaded
-  before use).
+- Partition: run 49 (flow of 7feab3d) reaches +0.049 ns at global route but
+  -0.468 ns extracted after detailed route, and -1.403 ns after the ECO
+  stage, on `pool.product` and `beamformer.product_re_re` (12 by 12
+  products). The ECO stage's incremental route still loses more than its
+  repair gains; 17 antenna nets remain after its route (its antenna rounds
+  are off, DRT-0352). Not yet judged by `signoff run`; run 39's figures stand
+  in the pending rows.
+- The estimate-to-extraction gap is 0.52 ns on the worst path of run 49
+  (0.15 ns aimed at), table in `runs/rake_finger_closure.rst`.
+- The top has not been rebuilt against the new partition; its changes of
+  this pass are judged at global route only (run 50). Its pending rows
+  (slack, electrical, clocks, LVS, routing, M2.b, M4.b) hold run 33's
+  figures with what run 50 shows.
+- The off-grid Metal1 pin shapes inside the kit's SRAM cells stay a `tool:`
+  row: the partition GDS keeps the kit's cells under their own names, and
+  the kit's own SRAM GDS files hold the shapes.
+- Control mutants by the top's bench alone are at 70%, exactly the release
+  bar; the six survivors are unreachable from the top's ports.
 
 ## Use
 
