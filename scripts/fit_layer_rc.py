@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Wire capacitance per routing layer, fitted to a routed DEF and its extraction."""
+"""Wire capacitance and resistance per routing layer, and resistance per via,
+fitted to a routed DEF and its extraction."""
 import argparse
 import os
 import re
@@ -13,12 +14,14 @@ PATH_OPTIONS = {'TAPER': 0, 'TAPERRULE': 1, 'STYLE': 1, 'MASK': 1}
 # A layer with less of the wire than this is left out, because a few nets
 # cannot fix its value and would swing it far from the truth.
 MIN_LAYER_SHARE = 0.005
+MIN_VIA_SHARE = 0.05
 
 SPEF_HEADER = {'*SPEF', '*DESIGN', '*DATE', '*VENDOR', '*PROGRAM', '*VERSION', '*DESIGN_FLOW',
                '*DIVIDER', '*DELIMITER', '*BUS_DELIMITER', '*T_UNIT', '*C_UNIT', '*R_UNIT',
                '*L_UNIT'}
 SPEF_SUPPLY = {'*POWER_NETS', '*GROUND_NETS'}
 CAP_UNITS = {'FF': 1.0, 'PF': 1e3, 'NF': 1e6}
+RES_UNITS = {'OHM': 1.0, 'KOHM': 1e3}
 
 
 class Failure(Exception):
@@ -26,12 +29,25 @@ class Failure(Exception):
 
 
 class Net:
-    __slots__ = ('use', 'rule', 'lengths')
+    __slots__ = ('use', 'rule', 'lengths', 'vias')
 
     def __init__(self):
         self.use = 'SIGNAL'
         self.rule = None
         self.lengths = {}
+        self.vias = {}
+
+
+# The cut layer of a via by its name: the kit's single-cut vias (Via1_YY,
+# TopVia1_EW) and the router's generated arrays (via1_2_3200_...)
+VIA_NAME = re.compile(r'(?i)^(top)?via(\d)')
+
+
+def cut_layer(via):
+    match = VIA_NAME.match(via)
+    if not match:
+        return None
+    return ('TopVia' if match.group(1) else 'Via') + match.group(2)
 
 
 def plain(name):
@@ -141,6 +157,10 @@ def read_def_nets(tokens, units, path):
                 next(tokens)
         else:
             after_via = True
+            cut = cut_layer(token)
+            if cut is None:
+                raise Failure(f'{path}: net {name} holds {token}, which is no via of a known cut layer')
+            net.vias[cut] = net.vias.get(cut, 0) + 1
     else:
         raise Failure(f'{path} ends inside its NETS section')
     return nets
@@ -153,6 +173,8 @@ def read_spef(path):
     names = {}
     totals = {}
     loads = {}
+    resistances = {}
+    r_unit = None
     state = 'header'
     net = None
     cap_sum = 0.0
@@ -174,6 +196,8 @@ def read_spef(path):
                         design = words[1].strip('"')
                     elif keyword == '*C_UNIT':
                         unit = float(words[1]) * CAP_UNITS[words[2].upper()]
+                    elif keyword == '*R_UNIT':
+                        r_unit = float(words[1]) * RES_UNITS[words[2].upper()]
                     elif keyword == '*DESIGN_FLOW':
                         flow = ' '.join(words[1:]).replace('"', '').split()
                         if 'PIN_CAP' in flow:
@@ -191,6 +215,7 @@ def read_spef(path):
                     net = plain(names.get(words[1], words[1]))
                     totals[net] = float(words[2])
                     loads[net] = 0.0
+                    resistances[net] = 0.0
                     cap_sum = 0.0
                     cap_seen = False
                     state = 'net'
@@ -209,7 +234,9 @@ def read_spef(path):
                     state = 'induc'
                 elif state == 'cap' and keyword.isdigit() and len(words) in (3, 4):
                     cap_sum += float(words[-1])
-                elif state in ('res', 'induc') and keyword.isdigit() and len(words) == 4:
+                elif state == 'res' and keyword.isdigit() and len(words) == 4:
+                    resistances[net] += float(words[3])
+                elif state == 'induc' and keyword.isdigit() and len(words) == 4:
                     float(words[3])
                 elif keyword == '*END' and state in ('net', 'conn', 'cap', 'res', 'induc'):
                     wire = totals[net] - loads[net]
@@ -226,11 +253,14 @@ def read_spef(path):
         raise Failure(f'{path} holds no complete *D_NET')
     if unit is None:
         raise Failure(f'{path} gives no *C_UNIT')
+    if r_unit is None:
+        raise Failure(f'{path} gives no *R_UNIT')
     if mismatches:
         net, total, parts = mismatches[0]
         raise Failure(f'{path}: {len(mismatches)} nets whose total is not the sum of their *CAP lines, '
                       f'first {net} ({total:g} against {parts:g})')
-    return design, {net: total * unit for net, total in totals.items()}, pin_cap
+    return (design, {net: total * unit for net, total in totals.items()},
+            {net: total * r_unit for net, total in resistances.items()}, pin_cap)
 
 
 # PIN_CAP NONE (the OpenROAD extraction) leaves the cells' pin capacitance
@@ -249,6 +279,9 @@ def pin_load(words, pin_cap, path, number):
     return float(words[words.index('*L') + 1])
 
 
+VIA_RC = re.compile(r'set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)')
+
+
 def read_platform_rc(path):
     values = {}
     pattern = re.compile(r'set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)')
@@ -258,6 +291,11 @@ def read_platform_rc(path):
             if match:
                 layer, resistance, capacitance = match.groups()
                 values[layer] = (resistance, float(capacitance))
+                continue
+            match = VIA_RC.search(line.split('#')[0])
+            if match:
+                cut, resistance = match.groups()
+                values[cut] = (resistance, None)
     if not values:
         raise Failure(f'{path} sets no layer values')
     return values
@@ -307,7 +345,7 @@ def fit(args):
         raise Failure('--scale must be positive')
     platform = read_platform_rc(args.platform_rc)
     def_design, nets = read_def(args.def_file)
-    spef_design, totals, pin_cap = read_spef(args.spef)
+    spef_design, totals, resistances, pin_cap = read_spef(args.spef)
     if def_design and spef_design and def_design != spef_design:
         raise Failure(f'the DEF holds {def_design} but the SPEF {spef_design}')
 
@@ -319,18 +357,36 @@ def fit(args):
         raise Failure(f'no net of {args.min_length:g} um or more is in both the DEF and the SPEF')
 
     wire = {}
+    cuts = {}
     for net in used.values():
         for layer, length in net.lengths.items():
             wire[layer] = wire.get(layer, 0.0) + length
+        for cut, count in net.vias.items():
+            cuts[cut] = cuts.get(cut, 0) + count
     all_wire = sum(wire.values())
     layers = [layer for layer in sorted(wire, key=layer_order) if wire[layer] >= MIN_LAYER_SHARE * all_wire]
     dropped = [layer for layer in sorted(wire, key=layer_order) if layer not in layers]
+    # A cut layer is fitted where the nets used hold, on the whole, at
+    # least one of its vias in twenty.
+    via_layers = [cut for cut in sorted(cuts, key=layer_order) if cuts[cut] >= MIN_VIA_SHARE * len(used)]
+    dropped_vias = [cut for cut in sorted(cuts, key=layer_order) if cut not in via_layers]
 
     rows = [[net.lengths.get(layer, 0.0) for layer in layers] for net in used.values()]
     extracted = [totals[plain(name)] / args.scale for name in used]
     values = least_squares(rows, extracted)
     fitted = [sum(value * length for value, length in zip(values, row)) for row in rows]
     per_um = [total / sum(net.lengths.values()) for total, net in zip(extracted, used.values())]
+
+    # Resistance: the nets' extracted total (every segment's resistance
+    # summed) against their wire on each layer and their vias on each cut
+    # layer. The extraction's resistance is the same at every corner.
+    resistance_rows = [row + [float(net.vias.get(cut, 0)) for cut in via_layers]
+                       for row, net in zip(rows, used.values())]
+    extracted_resistance = [resistances[plain(name)] for name in used]
+    resistance_values = least_squares(resistance_rows, extracted_resistance)
+    fitted_resistance = [sum(value * x for value, x in zip(resistance_values, row)) for row in resistance_rows]
+    layer_resistance = dict(zip(layers, resistance_values[:len(layers)]))
+    via_resistance = dict(zip(via_layers, resistance_values[len(layers):]))
 
     print(f'DEF {args.def_file}, SPEF {args.spef} (capacitance divided by {args.scale:g}, PIN_CAP {pin_cap})')
     print(f'Nets: {len(nets)} in the DEF, {len(routed)} routed, {len(routed) - len(signal)} clock, supply or '
@@ -340,36 +396,48 @@ def fit(args):
     if unmatched:
         print(f'SPEF nets not in the DEF: {unmatched}')
     print()
-    print(f'{"Layer":<10} {"Wire (um)":>12} {"Fitted (fF/um)":>15} {"Platform (fF/um)":>17} {"Ratio":>7}')
+    print(f'{"Layer":<10} {"Wire (um)":>12} {"Fitted (fF/um)":>15} {"Platform (fF/um)":>17} {"Ratio":>7}'
+          f' {"Fitted (ohm/um)":>16} {"Platform (ohm/um)":>18}')
     for layer, value in zip(layers, values):
+        resistance = f'{layer_resistance[layer]:>16.3f}'
         if layer in platform:
             reference = platform[layer][1] * 1e3
-            print(f'{layer:<10} {wire[layer]:>12.0f} {value:>15.3f} {reference:>17.3f} {value / reference:>7.2f}')
+            print(f'{layer:<10} {wire[layer]:>12.0f} {value:>15.3f} {reference:>17.3f} {value / reference:>7.2f}'
+                  f' {resistance} {float(platform[layer][0]) * 1e3:>18.3f}')
         else:
-            print(f'{layer:<10} {wire[layer]:>12.0f} {value:>15.3f} {"--":>17} {"--":>7}')
+            print(f'{layer:<10} {wire[layer]:>12.0f} {value:>15.3f} {"--":>17} {"--":>7} {resistance} {"--":>18}')
     for layer in dropped:
         print(f'{layer:<10} {wire[layer]:>12.0f} {"not fitted":>15}  (under {MIN_LAYER_SHARE:.1%} of the wire)')
     print()
+    print(f'{"Cut layer":<10} {"Vias":>12} {"Fitted (ohm)":>15} {"Platform (ohm)":>17}')
+    for cut in via_layers:
+        reference = f'{float(platform[cut][0]) * 1e3:>17.3f}' if cut in platform else f'{"--":>17}'
+        print(f'{cut:<10} {cuts[cut]:>12} {via_resistance[cut]:>15.3f} {reference}')
+    for cut in dropped_vias:
+        print(f'{cut:<10} {cuts[cut]:>12} {"not fitted":>15}  (under one via in {round(1 / MIN_VIA_SHARE)} nets)')
+    print()
     print(f'Correlation of fitted and extracted net capacitance: {correlation(fitted, extracted):.3f}')
+    print(f'Correlation of fitted and extracted net resistance: '
+          f'{correlation(fitted_resistance, extracted_resistance):.3f}')
     print(f'Median capacitance per um over the nets used: {statistics.median(per_um):.3f} fF/um')
 
-    entries = [f'{layer} {{{platform[layer][0]} {value * 1e-3:.2E}}}'
-               for layer, value in zip(layers, values) if layer in platform]
+    entries = [f'{layer} {{{layer_resistance[layer] * 1e-3:.3E} {value * 1e-3:.2E}}}'
+               for layer, value in zip(layers, values)]
     print()
-    print('Tcl (resistance from the platform, kOhm/um and pF/um):')
+    print('Tcl (kOhm/um and pF/um, kOhm a via):')
     print('  ' + ' '.join(entries))
-    missing = [layer for layer in layers if layer not in platform]
-    if missing:
-        print(f'  {", ".join(missing)} left out: the platform gives no resistance')
+    print('  ' + ' '.join(f'{cut} {via_resistance[cut] * 1e-3:.3E}' for cut in via_layers))
 
     negative = [layer for layer, value in zip(layers, values) if value <= 0]
+    negative += [name for name, value in list(layer_resistance.items()) + list(via_resistance.items())
+                 if value <= 0]
     if negative:
         raise Failure(f'{", ".join(negative)} fitted at or below zero, so the DEF and the SPEF '
                       f'may come from different databases')
 
 
 def layer_order(name):
-    match = re.fullmatch(r'(Top)?Metal(\d+)', name)
+    match = re.fullmatch(r'(Top)?(?:Metal|Via)(\d+)', name)
     if not match:
         return (2, 0, name)
     return (1 if match.group(1) else 0, int(match.group(2)), name)

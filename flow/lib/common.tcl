@@ -27,6 +27,7 @@ proc read_views_lef {} {
 }
 
 proc read_views_liberty {corners} {
+  set ::loaded_corners $corners
   define_corners {*}$corners
   foreach corner $corners {
     read_liberty -corner $corner \
@@ -59,17 +60,28 @@ proc read_constraints {} {
 }
 
 # The platform's wire values underrate the level's routed wires (Metal5
-# holds 2.3 times its value at the partition), so every estimate from
-# placement on uses the values fitted to the level's last extraction
-# (flow/LEVEL/setup.tcl).
+# holds 2.3 times its value at the partition) and overrate their resistance,
+# so every estimate from placement on uses the values fitted to the level's
+# last extraction (flow/LEVEL/setup.tcl). Those are nominal; sign-off's
+# timing reads the extraction with capacitance 12% up at slow and 12% down
+# at fast, so each corner's estimate is scaled the same way.
+set wire_cap_scale {slow 1.12 typ 1.0 fast 0.88}
 proc fitted_wire_rc {} {
-  foreach {layer values} $::fitted_layer_rc {
-    lassign $values resistance capacitance
-    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  foreach corner $::loaded_corners {
+    set scale [dict get $::wire_cap_scale $corner]
+    foreach {layer values} $::fitted_layer_rc {
+      lassign $values resistance capacitance
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+        -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach {cut resistance} $::fitted_via_rc {
+      set_layer_rc -corner $corner -via $cut -resistance $resistance
+    }
+    lassign $::fitted_wire_rc resistance capacitance
+    set capacitance [expr {$capacitance * $scale}]
+    set_wire_rc -corner $corner -signal -resistance $resistance -capacitance $capacitance
+    set_wire_rc -corner $corner -clock -resistance $resistance -capacitance $capacitance
   }
-  lassign $::fitted_wire_rc resistance capacitance
-  set_wire_rc -signal -resistance $resistance -capacitance $capacitance
-  set_wire_rc -clock -resistance $resistance -capacitance $capacitance
 }
 
 # Electrical repair ahead of route: the level's slew bound, tighter than the

@@ -62,17 +62,23 @@ set pins_east {bf_* dec_* sts_* {test_mode scan_en scan_in* scan_out*}}
 set signal_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1}
 
-# Wire values, resistance and capacitance a um (kOhm, pF)
-# Capacitance fitted to the extraction of run 29's routed partition (11,915
-# nets of 20 um and more); the single value of placement estimates is the
-# extraction's median. Resistance is the platform's.
+# Wire values, resistance and capacitance a um (kOhm, pF), and resistance
+# a via (kOhm)
+# Fitted (scripts/fit_layer_rc.py) to the extraction of run 51's routed
+# partition at nominal capacitance (14,645 nets of 20 um and more;
+# correlation 0.985 for capacitance, 1.000 for resistance). The platform's
+# values put 1.4 to 5.7 times the extracted resistance on the wires and a
+# tenth of it on the vias, so the tree's wide spine nets were estimated up
+# to four times too slow (run 49). The single value of placement estimates
+# is the wires' resistance and the extraction's median capacitance.
 set fitted_layer_rc {
-  Metal2 {2.53519E-03 1.75E-04}
-  Metal3 {1.54329E-03 1.97E-04}
-  Metal4 {6.31424E-04 1.83E-04}
-  Metal5 {6.84051E-04 1.96E-04}
+  Metal2 {4.407E-04 1.81E-04}
+  Metal3 {4.408E-04 1.97E-04}
+  Metal4 {4.388E-04 1.90E-04}
+  Metal5 {4.388E-04 1.99E-04}
 }
-set fitted_wire_rc {2.07259E-03 1.92E-04}
+set fitted_via_rc {Via1 2.008E-02 Via2 2.009E-02 Via3 2.006E-02 Via4 2.013E-02}
+set fitted_wire_rc {4.40E-04 1.94E-04}
 
 # Repair ahead of route
 set repair_max_slew 0.75

@@ -33,16 +33,22 @@ set south_layers {Metal2 Metal4}
 set signal_layers Metal2-TopMetal1
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
-# Wire values, resistance and capacitance a um (kOhm, pF)
-# Capacitance fitted to the extraction of run 33's routed top (5,983 nets);
-# resistance and the single value of placement estimates are the platform's.
+# Wire values, resistance and capacitance a um (kOhm, pF), and resistance
+# a via (kOhm)
+# Capacitance fitted to the extraction of run 33's routed top (5,983 nets).
+# Resistance is the partition's fit to run 51 (flow/rake_finger/setup.tcl):
+# the same layers of the same width, which the extraction gives 0.44 ohm a
+# um and 20 ohm a via (the platform's values are 1.4 to 5.7 times the first
+# and a tenth of the second). The single value of placement estimates is
+# that resistance and the top's median capacitance.
 set fitted_layer_rc {
-  Metal2 {2.53519E-03 1.30E-04}
-  Metal3 {1.54329E-03 1.64E-04}
-  Metal4 {6.31424E-04 1.51E-04}
-  Metal5 {6.84051E-04 1.98E-04}
+  Metal2 {4.407E-04 1.30E-04}
+  Metal3 {4.408E-04 1.64E-04}
+  Metal4 {4.388E-04 1.51E-04}
+  Metal5 {4.388E-04 1.98E-04}
 }
-set fitted_wire_rc {2.07259E-03 1.73072E-04}
+set fitted_via_rc {Via1 2.008E-02 Via2 2.009E-02 Via3 2.006E-02 Via4 2.013E-02}
+set fitted_wire_rc {4.40E-04 1.73072E-04}
 
 # Repair ahead of route
 set repair_max_slew 0.75
