@@ -248,11 +248,16 @@ at the ports.
        early. The assertion then fires in the unit run at ``NUM_MULT`` = 8
        and in the ``update`` and ``reset`` runs of ``finger_tb``.
      - minor
-     - Proposed: a must-fail case in ``tests/unit/finger/run.sh`` that
+     - Added: a must-fail case in ``tests/unit/finger/run.sh`` that
        builds that copy of ``finger_weight_update.sv`` in its own build
        folder and expects ``sum_before_write`` in the log. No RTL change.
-     - The run on that copy described above. It is not yet among the unit
-       runs' must-fail cases.
+     - A must-fail case of ``tests/unit/finger/run.sh``. It makes that copy
+       with ``sed`` in its own build folder, fails if the substitution
+       changes no line, and builds the unit bench on it at ``NUM_MULT`` 5, 8
+       and 12. It passes only when ``sum_before_write`` fires in each run,
+       and it did (``early write at NUM_MULT=8: sum_before_write fires as it
+       must``). The unchanged RTL passes every unit run with the assertions
+       on.
    * - 24
      - The same copy still writes the right weights, only one cycle early.
        Component 7 is in word 1, and the second write reads it after it has
@@ -266,11 +271,20 @@ at the ports.
        due``), and they time the update at ``NUM_MULT`` = 5 alone. No test
        judges the interface's 90 and 88 cycles at 8 and 12.
      - minor
-     - Proposed: the unit bench fails when ``sts_update`` does not come 102,
+     - Added: the unit bench fails when ``sts_update`` does not come 102,
        90 or 88 cycles after ``dec_valid`` at ``NUM_MULT`` 5, 8 and 12 with
        the port free. Bench change only.
-     - ``finger_tb`` ``update`` and ``reset`` (``NUM_MULT`` = 5), and the
-       unit bench at 8 and 12 once it compares the latency.
+     - The unit bench now fails when ``sts_update`` does not come 102, 90
+       or 88 cycles after ``dec_valid`` at ``NUM_MULT`` 5, 8 and 12 with the
+       port free, or in the first free cycle after that when the slot holds
+       the port. Its decisions are moved by -27 to +7 cycles, so that both
+       cases occur. ``tests/unit/finger/run.sh`` passes on the RTL at all
+       three values (``NUM_MULT 8: sts_update 90 to 96 cycles after
+       dec_valid``, with 97 updates on a free port and 94 held). The row 23
+       copy, built with the assertions and run on past them, fails at all
+       three (``sts_update 89 cycles after dec_valid, expected 90`` at 8,
+       101 at 5, 87 at 12). ``finger_tb`` ``update`` and ``reset`` still
+       time the update at ``NUM_MULT`` = 5.
 
 The ports behave as before. The RTL as frozen and the changed RTL were
 simulated side by side, with every partition output compared in every

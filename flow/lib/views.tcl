@@ -9,9 +9,14 @@ set ::env(TIMING_VIEW) 1
 if {$stage ne "place"} { set ::clock_tree_built 1 }
 load_stage $stage $corner
 
+# The kit's rules hold one nominal model. Each corner's view takes it with
+# the capacitance scaled as sign-off's timing reads it (12% up at slow, 12%
+# down at fast), once in a session, since adjust_rc keeps its factors.
 if {$stage eq "final"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set scale [dict get $wire_cap_scale $corner]
+  adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
 } else {
   estimate_parasitics -placement
 }

@@ -42,7 +42,9 @@ detailed_placement
 # keeps 60% because the channel trunks' via stacks to the band's rails leave
 # no Metal2 track under them, and nets must step around. Metal5 keeps 95%:
 # at 90% a few cells where the band's traffic crosses a trunk's via stacks
-# at x = 1,060 um stayed one track over (2 to 9 overflows).
-foreach {layer adjustment} {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.05 TopMetal1 0.15} {
+# at x = 1,060 um stayed one track over (2 to 9 overflows). Metal3 keeps 75%:
+# at 70% one Metal5 cell in the band under the west pins of u_finger1 stayed
+# one track over after 30 iterations (run 53), and 75% routed without any.
+foreach {layer adjustment} {Metal2 0.4 Metal3 0.25 Metal4 0.15 Metal5 0.05 TopMetal1 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }

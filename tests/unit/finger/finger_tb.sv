@@ -17,6 +17,9 @@ module finger_tb;
   localparam int CYCLES_PER_PERIOD = 24576;
   localparam int ENABLE_CYCLE = 63 * CYCLES_PER_SLOT + 100;
 
+  // sts_update after dec_valid with the user-state port free
+  localparam int UPDATE_LATENCY = NUM_MULT == 5 ? 102 : NUM_MULT == 8 ? 90 : NUM_MULT == 12 ? 88 : 0;
+
   // ports
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -187,6 +190,9 @@ module finger_tb;
   int          update_latency_max = 0;
   int          read_sent = -1;
   int          read_latency = -1;
+  int          updates_port_free = 0;
+  int          updates_port_held = 0;
+  int          slot_starts [3] = '{-1000, -1000, -1000};
 
   task automatic fail(input string what);
     errors++;
@@ -196,6 +202,32 @@ module finger_tb;
 
   function automatic bit window_ok(int fill, int delay);
     return 256 * (fill - 3) + (delay >> 1) >= 0;
+  endfunction
+
+  // The decision comes up to 27 cycles early or 7 late, so that at each
+  // NUM_MULT some first writes fall on the next slot's write-back or prefetch.
+  function automatic int decision_offset(int slot);
+    case (slot % 8)
+      1: return -27;
+      2: return -15;
+      3: return -13;
+      4: return -10;
+      5: return 2;
+      6: return 4;
+      7: return 7;
+      default: return 0;
+    endcase
+  endfunction
+
+  // user-state port cycles held by a slot, counted from seq_start at the pin
+  function automatic bit port_held(int at);
+    int offset;
+    for (int index = 0; index < 3; index++) begin
+      offset = at - slot_starts[index];
+      if (offset == 2 || offset == 3 || offset == 264 || offset == 265 || (offset >= 281 && offset <= 286))
+        return 1;
+    end
+    return 0;
   endfunction
 
   // one slot: expected beats, region tag and code-state write-back
@@ -307,7 +339,7 @@ module finger_tb;
 
     // a decision for every valid slot
     if (valid) begin
-      decision_cycle.push_back(slot * CYCLES_PER_SLOT + 273 + DECISION_DELAY);
+      decision_cycle.push_back(slot * CYCLES_PER_SLOT + 273 + DECISION_DELAY + decision_offset(slot));
       decision_user_queue.push_back(user);
       decision_index_queue.push_back($urandom_range(63, 0));
       decision_re_queue.push_back($urandom_range(4095, 0) - 2048);
@@ -584,6 +616,7 @@ module finger_tb;
     access_wait = 0;
     burst = 0;
     slot_counter = 0;
+    slot_starts = '{-1000, -1000, -1000};
 
     // read at once after the release
     queue_access(0, 'h100, 4'h0, 64'd0);
@@ -650,6 +683,9 @@ module finger_tb;
       if (seq_start) begin
         int period;
         period = cycle / CYCLES_PER_PERIOD;
+        slot_starts[2] = slot_starts[1];
+        slot_starts[1] = slot_starts[0];
+        slot_starts[0] = cycle;
         seq_user = 6'(slot_counter % 64);
         seq_period = 2'(period % 4);
         seq_fill = 2'(period > 3 ? 3 : period);
@@ -730,6 +766,16 @@ module finger_tb;
       if ((^{cfg_ready, cfg_rvalid, bf_valid, bf_window, bf_enable, sts_update}) === 1'bx)
         fail($sformatf("unknown value on a control output: %b", {cfg_ready, cfg_rvalid, bf_valid, bf_window, bf_enable, sts_update}));
       if (sts_update) begin
+        int due;
+        due = decision_sent + UPDATE_LATENCY;
+        while (port_held(due))
+          due++;
+        if (due == decision_sent + UPDATE_LATENCY)
+          updates_port_free++;
+        else
+          updates_port_held++;
+        if (UPDATE_LATENCY > 0 && cycle != due)
+          fail($sformatf("sts_update %0d cycles after dec_valid, expected %0d", cycle - decision_sent, due - decision_sent));
         seen_updates++;
         if (cycle - decision_sent < update_latency_min)
           update_latency_min = cycle - decision_sent;
@@ -807,6 +853,13 @@ module finger_tb;
              NUM_MULT, beats_checked, reads_checked, seen_updates, first_beat_offset);
     $display("NUM_MULT %0d: sts_update %0d to %0d cycles after dec_valid, cfg_rvalid %0d cycles after cfg_valid",
              NUM_MULT, update_latency_min, update_latency_max, read_latency);
+    if (UPDATE_LATENCY > 0) begin
+      $display("NUM_MULT %0d: %0d updates with the port free, %0d held by the slot", NUM_MULT, updates_port_free, updates_port_held);
+      if (updates_port_free == 0)
+        fail("no weight update with the port free");
+    end else begin
+      $display("NUM_MULT %0d: sts_update latency not judged, since the interface states none at this NUM_MULT", NUM_MULT);
+    end
     if (errors == 0 && beats_checked > 0)
       $display("UNIT PASS");
     else

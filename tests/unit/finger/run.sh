@@ -2,11 +2,11 @@
 # Unit runs of rake_finger: Verilator at NUM_MULT 5, 8 and 12, the same run
 # recomputed by the reference model, rst_n in mid-traffic, a four-state Icarus
 # run with that reset, and runs that must fail: a corrupted expectation, a
-# corrupted trace, a decision one cycle late and a second decision while the
-# update is busy.
+# corrupted trace, a decision one cycle late, a second decision while the
+# update is busy and a weight update that writes one cycle early.
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/finger/unit
+build=${BUILD:-$root/build}/finger/unit
 mkdir -p "$build"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 periods=${PERIODS:-6}
@@ -125,5 +125,45 @@ else
   echo "build failed" > "$build/run_icarus.log"
 fi
 judge "icarus four-state" "$build/run_icarus.log"
+
+# A copy of the weight update that leaves the combine one component early, so
+# its writes start a cycle early. sum_before_write must stop it. The same build
+# then runs on past the assertion, as the mutants check sees the RTL, and the
+# bench must fail it on the sts_update latency alone.
+early=$build/early_write
+mkdir -p "$early"
+sed "s/(shift_component == 3'd7)/(shift_component == 3'd6)/" "$root/rtl/finger/finger_weight_update.sv" \
+  > "$early/finger_weight_update.sv"
+if [ "$(diff "$root/rtl/finger/finger_weight_update.sv" "$early/finger_weight_update.sv" | grep -c '^>')" != 1 ]; then
+  echo "early-write copy: MISS (the substitution did not change exactly one line)"
+  status=1
+fi
+for index in "${!sources[@]}"; do
+  if [ "${sources[$index]}" = "$root/rtl/finger/finger_weight_update.sv" ]; then
+    sources[$index]=$early/finger_weight_update.sv
+  fi
+done
+
+for mult in 5 8 12; do
+  name=early_$mult
+  if verilate "$name" -GPERIODS=2 -GNUM_MULT="$mult"; then
+    timeout 600 "$build/obj_$name/finger_sim" > "$build/run_${name}_assert.log" 2>&1
+    timeout 600 "$build/obj_$name/finger_sim" +verilator+error+limit+100000 > "$build/run_$name.log" 2>&1
+  else
+    echo "build failed" | tee "$build/run_${name}_assert.log" > "$build/run_$name.log"
+  fi
+  if grep -q "Assertion failed.*sum_before_write" "$build/run_${name}_assert.log"; then
+    echo "early write at NUM_MULT=$mult: sum_before_write fires as it must"
+  else
+    echo "early write at NUM_MULT=$mult: sum_before_write MISS (see $build/run_${name}_assert.log)"
+    status=1
+  fi
+  if grep -q "^UNIT FAIL" "$build/run_$name.log" && grep -q "sts_update [0-9]* cycles after dec_valid, expected" "$build/run_$name.log"; then
+    echo "early write at NUM_MULT=$mult: $(grep -m 1 -o "sts_update [0-9]* cycles after dec_valid, expected [0-9]*" "$build/run_$name.log"), fails as it must"
+  else
+    echo "early write at NUM_MULT=$mult: latency MISS (see $build/run_$name.log)"
+    status=1
+  fi
+done
 
 exit $status
