@@ -207,12 +207,43 @@ if {!$eco_incremental_route} {
   global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/eco.congestion.rpt
 }
 
-# On the partition, whose route here follows a global route with congestion
-# allowed, the first antenna round's route refused the guides that
-# repair_antennas left (DRT-0352, run 49), so a level may ask for no rounds
-# and keep the antenna misses for the report.
+# Antenna rounds
 if {![info exists eco_antenna_rounds]} { set eco_antenna_rounds 3 }
 detailed_route_with_antennas eco $eco_antenna_rounds
+
+# A level may instead route only the nets that get a diode, by an
+# incremental global route. On the partition, after the stage's global
+# route with congestion allowed, repair_antennas' own reroute left guides
+# that detailed route refused (DRT-0352, run 49).
+proc repair_antennas_incremental {stage rounds} {
+  set route_args [list -output_drc $::build/$stage.drc.rpt -or_seed 42 -verbose 1]
+  for {set round 0} {$round < $rounds && [check_antennas]} {incr round} {
+    set before [dict create]
+    foreach inst [$::block getInsts] { dict set before [$inst getName] 1 }
+    global_route -start_incremental
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    set nets [dict create]
+    foreach inst [$::block getInsts] {
+      if {[dict exists $before [$inst getName]]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+      }
+    }
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    utl::info FLW 85 "antenna round [expr {$round + 1}]: [dict size $nets] nets with new diodes routed again"
+    global_route -end_incremental
+    detailed_route {*}$route_args -droute_end_iter 8
+  }
+  check_antennas -report_file $::build/$stage.antenna.rpt
+}
+
+if {[info exists eco_incremental_antenna_rounds]} {
+  repair_antennas_incremental eco $eco_incremental_antenna_rounds
+}
 if {![design_is_routed]} { utl::error FLW 62 "unrouted nets remain after the ECO route" }
 
 extract_corners eco_after

@@ -6,6 +6,8 @@
 set sram_lead 1.0
 balance_to_sram_lead $sram_lead eco
 
-# No antenna rounds after the stage's route (DRT-0352 in run 49's first
-# round); what is left shows in eco.antenna.rpt and at sign-off.
+# Antenna rounds route only the nets that get a diode (DRT-0352 in run 49's
+# first plain round). Run 52's route left two nets over the ratio, and two
+# such rounds cleared them.
 set eco_antenna_rounds 0
+set eco_incremental_antenna_rounds 3
