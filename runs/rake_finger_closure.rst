@@ -172,3 +172,106 @@ the stage now runs without antenna rounds on the partition, and 17 antenna
 nets remain. The stage made this database worse; why the rerouted nets come
 out so much heavier than estimated was not analysed in this pass, and
 ``signoff run`` was not run on it.
+
+Estimates fitted for resistance and each corner
+===============================================
+
+Run 49's gap lay on both sides of its worst paths. On
+``codes.long_state[3]`` the capture clock came 0.43 ns earlier extracted
+than at global route, and the data path 0.36 ns later. The tree's spine
+nets carry a wide non-default rule, and the platform's resistance (2.5 ohm
+a um on Metal2, against the extraction's 0.44) put up to four times their
+real delay on them (``clock_spine_1``, 574 um of Metal2: 0.074 ns estimated,
+0.019 ns extracted). The data paths lost what the estimate left out, since
+the fitted capacitance was nominal while sign-off reads it 12% up at slow.
+
+``scripts/fit_layer_rc.py`` now fits resistance too, per layer and per via,
+against each net's extracted total. On run 51's routed partition (14,645
+nets) every routing layer comes out at 0.44 ohm a um and every via at
+20 ohm, the tech LEF's own figure (correlation 1.000). The platform gives
+the wires 0.63 to 2.5 ohm a um and the vias 2 ohm. The flow's estimates
+take those values at both levels, and each corner's capacitance is scaled
+as sign-off reads it (1.12 at slow, 0.88 at fast). Re-estimated on run 49's
+own global routes, its three worst paths read -0.376, -0.441 and -0.338 ns,
+against -0.391, -0.468 and -0.317 ns extracted.
+
+Run 52 rebuilds the partition with these values from the floorplan
+(``make THREADS=8``, flow of fd66a40). The 20 worst endpoints, extracted
+after detailed route:
+
+===========================  ======  ======  ======  =========
+Endpoint                      place    tree  global  extracted
+===========================  ======  ======  ======  =========
+``despreader.sum_re[3][5]``  -0.526   0.127   0.018      0.049
+``despreader.sum_im[3][5]``  -0.640   0.053   0.068      0.163
+``despreader.sum_im[2][2]``  -0.066   0.332   0.055      0.171
+``despreader.sum_re[2][5]``  -0.839   0.102   0.055      0.173
+``despreader.sum_im[1][4]``  -0.512   0.092   0.028      0.189
+``despreader.sum_re[2][4]``  -0.640   0.248   0.082      0.195
+``despreader.sum_re[0][4]``  -0.625   0.140   0.064      0.198
+``despreader.sum_im[0][5]``  -0.697   0.082   0.023      0.200
+``despreader.sum_im[2][3]``  -0.171   0.277   0.057      0.203
+``despreader.sum_im[1][5]``  -0.528   0.085   0.064      0.204
+``despreader.sum_re[1][3]``  -0.579   0.202  -0.009      0.207
+``despreader.sum_re[1][5]``  -0.988  -0.007   0.109      0.208
+``despreader.sum_im[2][5]``  -0.354   0.072   0.075      0.211
+``codes.pn_i_state[1]``       1.385   0.720   0.240      0.224
+``despreader.sum_re[3][4]``  -0.350   0.317   0.137      0.224
+``despreader.sum_im[2][4]``  -0.325   0.095   0.042      0.232
+``despreader.sum_re[0][5]``  -0.833   0.060  -0.009      0.236
+``codes.long_state[39]``      0.934   0.403   0.236      0.246
+``codes.long_state[7]``       1.024   0.254   0.254      0.258
+``codes.pn_i_state[2]``       1.385   0.721   0.260      0.264
+worst listed                 -0.988  -0.262  -0.009      0.049
+===========================  ======  ======  ======  =========
+
+(Slack in ns at slow; placement is before repair, with ideal clocks.)
+Global route read -0.009 ns (TNS -0.02 ns, no overflow, 312 hold buffers)
+and the extraction after detailed route +0.049 ns, so the estimate now
+errs on the safe side by 0.03 to 0.06 ns on the worst paths, inside R1's
+0.15 ns. Hold read -0.065 ns at slow and -0.030 ns at fast after route.
+The ECO stage then balanced the clock groups on the extraction and
+repaired hold, changing 180 cells, moving 426 neighbours and rerouting
+1,157 nets. Its own extraction afterwards reads:
+
+============================  ============  ===========
+extracted, at slow             run 52,       run 55,
+                               after route   after ECO
+============================  ============  ===========
+setup WNS                      +0.049 ns     +0.051 ns
+setup TNS                      0.00 ns       0.00 ns
+hold, slow                     -0.065 ns     +0.236 ns
+hold, fast                     -0.030 ns     +0.082 ns
+router markers                 0             0
+antenna nets                   1             0
+============================  ============  ===========
+
+Run 52's ECO route left two nets over the antenna ratio (``spine_48`` at
+227, ``sram_clock_trunk`` at 392), which sign-off's antenna check failed
+(run 54; every other check of that run passed). The stage's antenna rounds
+now place diodes with ``repair_antennas`` inside an incremental global
+route and reroute only the nets that got one. Run 55 is the same stage with
+those rounds: two rounds cleared both nets without DRT-0352, and the
+timing is unchanged (the table's last column).
+
+Sign-off
+========
+
+``signoff run signoff/rake_finger.toml --record -j 6`` on run 55 gives
+SIGNOFF PASS with every check, DRC with its 862 KLayout rules among them
+(run 56). Its timing equals the ECO stage's own extraction:
+
+=================================  ===========================================================
+item                               sign-off, run 56
+=================================  ===========================================================
+setup, slow, ``func``              +0.051 ns, ``codes.long_state[8]`` to ``despreader.sum_re[3][5]``
+recovery, slow                     +1.460 ns, ``rst_n`` to ``cfg_rdata[7]``
+hold, fast                         +0.051 ns, ``smp_data[29]`` to ``ports.sample_data[29]``
+hold, typical                      +0.122 ns, ``codes.load_long[41]`` to ``codes.long_state[41]``
+SRAM output load                   45.8 fF at most (64 fF limit)
+router markers, DRC, antenna, LVS  0, 0, 0, clean
+static IR drop (workload)          0.84 mV
+=================================  ===========================================================
+
+Run 54, the same check on run 52 before the antenna rounds, differed only
+in the two antenna nets.

@@ -1,18 +1,18 @@
 name,figure,value
 rake_finger,bench_cycles,49138
 rake_finger,bench_symbol_cycles,24576
-rake_finger,cell_area_um2,422075
+rake_finger,cell_area_um2,429801
 rake_finger,core_area_um2,1.27235e+06
 rake_finger,die_area_um2,1.27386e+06
 rake_finger,excepted_endpoints,0
 rake_finger,exceptions,4
-rake_finger,hold_slack_ns,-0.010667
+rake_finger,hold_slack_ns,0.050632
 rake_finger,period_ns,8.4771
-rake_finger,power_mw,35.9543
-rake_finger,setup_slack_ns,-1.26103
-rake_finger,synth_cells,18307
-rake_finger,timed_endpoints,13131
-rake_finger,wire_length_um,1.8691e+06
+rake_finger,power_mw,36.5096
+rake_finger,setup_slack_ns,0.051141
+rake_finger,synth_cells,17987
+rake_finger,timed_endpoints,13265
+rake_finger,wire_length_um,1.85635e+06
 rake_top,bench_cycles,49138
 rake_top,bench_symbol_cycles,24576
 rake_top,cell_area_um2,519668

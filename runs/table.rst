@@ -67,6 +67,11 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 49   2026-12-23  67f6887 [23]  rake_finger  grt    0.049   0.00     0.080   0         --      --          --           :doc:`rake_finger_closure`
 50   2026-12-23  a3227d3 [24]  rake_top     grt    0.647   0.00     -0.015  0         --      --          --           :doc:`rake_finger_closure`
 51   2026-12-23  7feab3d [25]  rake_finger  eco    -1.403  -17.98   0.035   --        2       --          --           :doc:`rake_finger_closure`
+52   2026-12-23  fd66a40 [26]  rake_finger  eco    0.051   0.00     0.081   0         0       --          --           :doc:`rake_finger_closure`
+53   2026-12-23  9b144ed [27]  rake_top     grt    0.601   0.00     0.051   0         --      --          --           :doc:`rake_finger_closure`
+54   2026-12-23  fd66a40 [28]  rake_finger  sign   0.051   0.00     0.045   --        0       --          --           :doc:`rake_finger_closure`
+55   2026-12-23  b13e1dc [29]  rake_finger  eco    0.051   0.00     0.082   0         0       --          --           :doc:`rake_finger_closure`
+56   2026-12-23  b13e1dc [30]  rake_finger  sign   0.051   0.00     0.051   --        0       429,801     --           :doc:`rake_finger_closure`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -173,6 +178,29 @@ not exist yet), stage by stage at 4 threads in a scratch folder
 antenna rounds, fill, GDS, views). Slack and hold from the stage's own
 extraction after its route (hold at fast); DRC is the router's count. Its
 extraction before the stage read -0.468 ns and hold -0.094 ns at slow.
+
+[26] ``make THREADS=8`` from the floorplan to the ECO stage with the wire
+values fitted for resistance and scaled per corner. Global route -0.009 ns
+(overflow 0); extracted after route +0.049 ns, hold -0.065 ns at slow;
+the row gives the ECO stage's own extraction (hold at fast). Two antenna
+nets left.
+
+[27] The top from the floorplan to global route against run 51's views, at
+4 threads in a scratch folder (``build/toph3``). With Metal3 at 70% of its
+capacity one Metal5 cell stayed one track over (GRT-0116); the row is the
+rerun of the stage with 75%.
+
+[28] ``signoff run signoff/rake_finger.toml --record`` on run 52: every
+check passes but the antenna check (two nets, ratios 227 and 392), and the
+pending rows for slack, electrical, routing and DRC, which no longer fail.
+The row gives sign-off's setup slack at slow and hold at fast (both modes).
+
+[29] Run 52's ECO stage again with antenna rounds inside an incremental
+global route (``make THREADS=8 views``): no antenna net, no router marker.
+
+[30] ``signoff run signoff/rake_finger.toml --record -j 6`` on run 55:
+SIGNOFF PASS, every check (29 passed; frozen, rebuilt, levels, faults and
+record not applicable). Hold at fast in both modes.
 
 [4] With the partition views of run 9. Its global route stopped in pin
 access (DRT-0073).
