@@ -14,3 +14,10 @@ set eco_max_slew ""
 # which detailed route refused (DRT-0352, run 40); the top's changes are
 # few (862 cells, 411 moved), and the incremental route served.
 set eco_incremental_route 1
+
+# Hold into the partitions
+# At fast the partition's timing view asks its inputs for a hold time about
+# 0.19 ns below what flat timing finds (run 57: +0.048 ns here, -0.134 ns
+# flat on 151 paths into the partitions' port registers), so the paths that
+# a partition captures are repaired with that much more uncertainty.
+set_clock_uncertainty -hold 0.25 [get_pins u_finger*/clk]
