@@ -625,6 +625,12 @@ module rake_tb;
   // Resets
 
   task automatic initial_reset();
+    // A falling edge on both resets, whatever the simulator gave them before
+    // time 0: with no edge, a flop with an asynchronous reset keeps its random
+    // start until the first clock edge.
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    #1;
     rst_n = 1'b0;
     presetn = 1'b0;
     fe_valid = 1'b0;
