@@ -182,22 +182,20 @@ The block is not signed off. The run table in ``runs/`` and the README give
 the current status; every sign-off miss is a row in ``signoff/pending``. At
 this writing:
 
-* The partition, after the ECO stage (runs 38 and 39), misses setup by
-  1.261 ns at slow on 63 endpoints, recovery by 0.102 ns from ``rst_n``, and
-  hold by 0.011 ns on two SRAM inputs; six SRAM read-data pins carry 74 fF
-  against their 64 fF. Clocks, LVS, equivalence, IR and power pass.
-* The top of record (runs 31 and 33) was built against the partition's
-  views of its database before the ECO stage, and misses setup by 0.286 ns
-  on ``sb_ready`` to ``sb_data``, capacitance on the band's ``cfg_`` buses
-  and clock-pin slew at typical on the decision's tree. It has not yet been
-  rebuilt against the present partition views.
-* Both levels keep Metal2 (and at the top Metal4) spacing markers at the
-  partition's south-edge pins, and at the top 11 LVS faults where top wires
-  meet those pins. An integrator reusing the partition's LEF should expect
-  the same at its pins until the pin shapes are changed.
-* Static IR passes with margin on the databases of runs 27 and 28 (10.55 mV
-  worst over the whole block against 24 mV, at 1.25 times the workload's
-  power), so no power-virus ECO was made.
+* The partition is signed off (run 56, on run 55's database): setup
+  +0.051 ns at slow, hold +0.051 ns at fast, no DRC, LVS, antenna or router
+  fault. Its south-edge pins are 0.20 um wide, and its abstract keeps the
+  obstruction beside each pin down to the edge, so a top reaches each pin
+  only in its own column.
+* Its fast timing view asks about 0.19 ns less hold at its inputs than flat
+  timing finds (run 57). The top's ECO stage repairs paths into the
+  partitions with 0.25 ns of hold uncertainty for that reason; an
+  integrator timing against the view should keep the same margin.
+* The top (run 60) passes slack, DRC, LVS and the electrical checks, and
+  misses the static drop on VDD (1.046% against 1.0%) along the band's top
+  row, whose rail the band's TopMetal1 trunks do not reach; one clock pin
+  has 202 ps of slew at typical against 150 ps. Flat timing misses hold by
+  0.061 ns at fast on 58 endpoints inside a level.
 * The committed constraints take the mean clock arrival from the sign-off
   tool's helper script (``at_mean_arrival``), so the SDC for hand-off must be
   written with those values resolved.

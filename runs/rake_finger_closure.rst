@@ -275,3 +275,47 @@ static IR drop (workload)          0.84 mV
 
 Run 54, the same check on run 52 before the antenna rounds, differed only
 in the two antenna nets.
+
+The top against the signed-off partition
+========================================
+
+Run 57 rebuilds the top against run 55's views with the fitted resistance
+(global route +0.540 ns, no overflow once Metal3 keeps 75% of its capacity,
+run 53). Extracted after its ECO stage it reads +0.636 ns and hold
++0.048 ns at fast, but flat timing of both levels finds hold -0.134 ns at
+fast on 151 paths from the band into the partitions' port registers. On
+``band[2].u_band.dec_user_in[3]`` to ``u_finger3/decision_user[3]`` the
+partition's fast view asks for 1.14 ns of hold after its clock pin, while
+the flat netlist needs about 1.33 ns. Run 59's ECO stage therefore repairs
+the paths that a partition captures with 0.25 ns of hold uncertainty:
+flat timing then gives +0.027 ns across the boundary, and -0.061 ns at
+fast on 58 endpoints inside a level, which the flat check's report does
+not name and which were not analysed in this pass.
+
+``signoff run signoff/rake_top.toml --record`` on run 59 (run 60):
+
+=====================  ===========================================================
+check                  result
+=====================  ===========================================================
+slack                  pass: setup +0.625 ns (``sb_ready`` to ``u_fifo.ring_count[0]``), hold +0.053 ns at fast
+electrical, routing    pass: no Liberty miss, no router marker
+DRC, LVS, antenna      pass
+levels                 pass, against run 56's partition
+gatesim                fail: every run from seed 1 stops at 4 ns on the partition's ``decision_while_busy`` assertion
+ir                     fail: VDD 1.046% (12.5 mV) against 1.0%
+clocks                 open: one clock pin at 201.9 ps against 150 ps at typical
+=====================  ===========================================================
+
+The gate-level runs start ``rst_n`` at 0 at time 0. Where the simulator's
+random start already held 0 there was no falling edge, so no asynchronous
+reset acted before the first clock edge, and the partition's core, still on
+its random start, met its own assertion. The bench now raises both resets
+for 1 ps first; the gate-level runs then pass 20 of 20 (``--only gatesim``),
+and bench, coverage and mutants pass again at both levels.
+
+The drop lies along the band's top row, the VDD rail at y = 238.14 um from
+the west edge to about x = 500 um. The band's TopMetal1 trunks under the
+partitions end at y = 234.99 um, so that rail meets no trunk and is fed only
+through the channel trunks, 940 um apart; every rail below it drops under
+3.3 mV. The cure belongs in the top's power grid and was not built in this
+pass.

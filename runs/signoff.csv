@@ -15,16 +15,16 @@ rake_finger,timed_endpoints,13265
 rake_finger,wire_length_um,1.85635e+06
 rake_top,bench_cycles,49138
 rake_top,bench_symbol_cycles,24576
-rake_top,cell_area_um2,519668
+rake_top,cell_area_um2,565882
 rake_top,core_area_um2,6.296e+06
 rake_top,die_area_um2,6.30803e+06
-rake_top,excepted_endpoints,800
+rake_top,excepted_endpoints,798
 rake_top,exceptions,18
-rake_top,hold_slack_ns,0.078695
+rake_top,hold_slack_ns,0.052734
 rake_top,max_delays_ns,8
 rake_top,period_ns,8.4771
-rake_top,power_mw,172.04
-rake_top,setup_slack_ns,-0.286419
+rake_top,power_mw,177.016
+rake_top,setup_slack_ns,0.624704
 rake_top,synth_cells,16436
-rake_top,timed_endpoints,21999
-rake_top,wire_length_um,2.3357e+06
+rake_top,timed_endpoints,22638
+rake_top,wire_length_um,2.33853e+06

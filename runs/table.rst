@@ -72,6 +72,10 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 54   2026-12-23  fd66a40 [28]  rake_finger  sign   0.051   0.00     0.045   --        0       --          --           :doc:`rake_finger_closure`
 55   2026-12-23  b13e1dc [29]  rake_finger  eco    0.051   0.00     0.082   0         0       --          --           :doc:`rake_finger_closure`
 56   2026-12-23  b13e1dc [30]  rake_finger  sign   0.051   0.00     0.051   --        0       429,801     --           :doc:`rake_finger_closure`
+57   2026-12-23  b13e1dc [31]  rake_top     eco    0.636   0.00     0.048   0         0       --          --           :doc:`rake_finger_closure`
+58   2026-12-23  b13e1dc [32]  rake_top     sign   --      --       --      --        --      --          --           :doc:`rake_finger_closure`
+59   2026-12-23  f1814c4 [33]  rake_top     eco    0.630   0.00     0.022   0         0       --          --           :doc:`rake_finger_closure`
+60   2026-12-23  f1814c4 [34]  rake_top     sign   0.625   0.00     0.053   --        0       565,882     --           :doc:`rake_finger_closure`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -201,6 +205,28 @@ global route (``make THREADS=8 views``): no antenna net, no router marker.
 [30] ``signoff run signoff/rake_finger.toml --record -j 6`` on run 55:
 SIGNOFF PASS, every check (29 passed; frozen, rebuilt, levels, faults and
 record not applicable). Hold at fast in both modes.
+
+[31] ``make THREADS=8 gds-rake_top`` against run 55's views. Global route
++0.540 ns, hold +0.051 ns at fast, no overflow. Its ECO stage first stopped
+in the legalisation check (DPL-0033, padding of 26 cells beside locked
+ones); the row is the stage run again with the check's padding left out
+(f1814c4's ``flow/lib/eco.tcl``), from its own extraction. Flat timing on
+it: hold -0.134 ns at fast on 151 paths into the partitions.
+
+[32] ``signoff run signoff/rake_top.toml --only`` all but DRC and the
+benches on run 57, stopped after its rtl check together with a full run started
+beside it, once flat timing had shown the hold misses; what it reported
+is in :doc:`rake_finger_closure`.
+
+[33] Run 57's ECO stage again, paths captured by a partition repaired with
+0.25 ns hold uncertainty. Hold in the row includes that uncertainty. Flat
+timing: +0.027 ns across the partition boundary, -0.061 ns at fast on 58
+endpoints inside a level.
+
+[34] ``signoff run signoff/rake_top.toml --record -j 10`` on run 59: SIGNOFF
+FAIL on the gate-level runs from seed 1 (the bench's reset, fixed in
+b95b353) and the static drop on VDD (1.046%), the clock check open on one
+pin; 27 checks passed, DRC and LVS among them. Cell area is sign-off's. Its --record wrote the top's figures into runs/signoff.csv beside run 56's for the partition, though the top did not pass.
 
 [4] With the partition views of run 9. Its global route stopped in pin
 access (DRT-0073).

@@ -9,6 +9,8 @@ Hadamard transform and sends six soft bits per symbol to the deinterleaver.
 It is built as a partition, `rake_finger` (one finger for each of 64 users,
 five SRAMs), placed four times under the top `rake_top`.
 
+![The routed top: four partitions over the band, drawn from the GDS (active, poly and Metal4)](runs/rake_top_gds.png)
+
 ![The routed partition: five SRAMs flush west, three logic bands, the spine on the east](runs/rake_finger_final.png)
 
 The specification is in `doc/`: `plan.rst` (the design, its arithmetic,
@@ -18,44 +20,48 @@ register, and the outcome wherever requests meet), `integration.rst` and
 
 ## Status
 
+The figures below come from runs 52 to 60 (flows of fd66a40 to f1814c4,
+`runs/table.rst`), on the databases that `make` builds from commit f1814c4.
+
 RTL freeze was declared at commit 58d1d57, with the partition outline of
 900.00 x 1,415.40 um sized to 53.7% utilization on the frozen netlist's
 placement (`doc/plan.rst`, RTL freeze). Three changes in the partition
 followed it, each with a report as its reason and a review
 (`doc/design_review.rst`): the correlator's accumulator and the weight
 update's sum are split by a register, and the partition's reset is retimed
-by one flop. Both levels are routed to GDS by `make`, and the sign-off
-command has run in full on both. The block is **not signed off**. Every
-check that still fails stands in `signoff/pending` with its figure and
-cause.
+by one flop.
 
-The flow now estimates wires with values fitted to the extraction from
-global placement on, and the partition rebuilt from the changed RTL (run
-49, flow of 67f6887) meets setup and hold at global route (+0.049 ns,
-`runs/rake_finger_closure.rst`). Extracted after detailed route it reads
--0.468 ns (hold -0.094 ns), and after the ECO stage -1.403 ns on the
-multiplier pool's products (38 endpoints, hold +0.035 ns at fast): the
-stage's reroute of 2,348 nets lost 1.4 ns against its own +0.053 ns
-estimate, so it made this database worse. `signoff run` has not been run on
-run 49; the partition of record for sign-off is still run 39.
-The top of record is still run 33 (flow of e725041, built against run 27's
-partition); its changes of this pass were judged at global route only (run
-50, +0.647 ns).
+**The partition `rake_finger` is signed off**: `signoff run
+signoff/rake_finger.toml --record` gives SIGNOFF PASS on run 55's database
+and GDS (run 56, flow of b13e1dc), with every check, DRC with its extra
+rules among them. The flow now estimates wires with the resistance and
+capacitance fitted to the extraction, scaled per corner as sign-off reads
+them, so global route predicted the routed slack within 0.06 ns
+(`runs/rake_finger_closure.rst`).
+
+**The top `rake_top` is not signed off.** It was rebuilt against run 55's
+views (runs 57 and 59, flow of f1814c4). Its sign-off run of record (run 60,
+on run 59) passed 27 checks, DRC, LVS, slack, electrical, routing, antenna
+and levels among them, and gives SIGNOFF FAIL on two: the gate-level runs
+from seed 1 (a bench fault, fixed since: 20 of 20 pass with the bench of
+b95b353, run separately) and the static drop on VDD (1.046% against
+1.0%, along the band's top row, whose rail the band's trunks do not reach).
+Its clock check stays open on one pin.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup | 8.4771 ns at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | partition -1.261 ns after the ECO stage (63 endpoints, TNS -14.45 ns; -2.590 ns in run 29), recovery -0.102 ns; top -0.286 ns (13 endpoints, `sb_ready` to `sb_data`), extracted | runs 39, 33 |
-| hold | 0 at every corner, 0.05 ns uncertainty | partition -0.011 ns at typical, -0.007 ns at fast (2 endpoints at an SRAM input); top met (+0.079 ns) | runs 39, 33 |
+| core clock, setup | 8.4771 ns at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | partition +0.051 ns, top +0.625 ns (sign-off, both modes) | runs 56, 60 |
+| hold | 0 at every corner, 0.05 ns uncertainty | partition +0.051 ns at fast; top +0.053 ns at fast by sign-off; flat timing -0.061 ns at fast on 58 endpoints within a level (+0.027 ns across the partition boundary) | runs 56, 60, `make flat-timing` |
 | throughput | `symbol_cycles` at most 24,576 | 24,576 | bench `workload` |
-| cells per partition | 17,000 planned (34,000 limit) | 16,715 logic cells at `NUM_MULT` = 5 | synthesis of 2263e5f |
+| cells per partition | 17,000 planned (34,000 limit) | 16,381 logic cells, 25,697 placed | run 56 |
 | cells at the top | 14,000 planned, restated as 15,400 | 15,213 logic cells | synthesis of 58d1d57 |
-| partition utilization | 53% at RTL freeze | 53.7% in 900.00 x 1,415.40 um | run 26, `make utilization` |
-| die | about 2:1, long east-west | 3,759.84 x 1,677.74 um, 2.24 : 1 | run 28 |
-| channels | at most 40 um | 39.84 um | run 28 |
-| static IR drop | 24 mV (2%) at 1.25x virus power | 10.55 mV (0.88%) worst over the whole block, top 9.79 mV plus partition 0.98 mV, at 1.25 times the workload's power (215 mW in all) | `make ir-rake_top` on the databases of runs 27 and 28, with the power of runs 29 and 30 |
-| routing, DRC | no overflow, DRC and LVS clean | partition: 6 router markers (4 at its south pins, 2 on `clock_spine_1`) and 7 M2.b at its south pins, LVS clean; top: one router marker, 41 M2.b and 3 M4.b at the partitions' south pins, 12,288 off-grid markers inside the kit's SRAM cells (a `tool:` row), LVS open at 11 partition pins | runs 39, 33 |
-| coverage | 90% of lines and branches | partition 100% and 100% with both benches (99.1% and 99.0% by the top's bench alone); top passes | run 29, `make test` |
-| mutants | 85% of 30, 70% of 20 in control | partition 27 of 30 and 16 of 20 with both benches, 14 of 20 (70%) in control by the top's bench alone, which binds at a release; top passes | changed RTL, `signoff run --only mutants` |
+| partition utilization | 53% at RTL freeze | 55.5% of the standard-cell area | run 55, `make utilization` |
+| die | about 2:1, long east-west | 3,759.84 x 1,677.74 um, 2.24 : 1 | run 59 |
+| channels | at most 40 um | 39.84 um | run 59 |
+| static IR drop | 24 mV (2%) at 1.25x virus power | partition 0.84 mV by sign-off and 1.05 mV by `make ir-rake_finger`; top 12.5 mV (1.046%, over sign-off's 1.0%) on the band's top row, every other row under 3.3 mV | runs 56, 60 |
+| routing, DRC | no overflow, DRC and LVS clean | no router marker, DRC, antenna or LVS fault at either level | runs 56, 60 |
+| coverage | 90% of lines and branches | partition 100% and 99.7% | run 56 |
+| mutants | 85% of 30, 70% of 20 in control | partition 90% and 75% in control | run 56 |
 
 ## What is closed and what is open
 
@@ -67,49 +73,35 @@ Closed:
 - The self-checking top bench (`tb/rake_tb.sv`, ten runs against the model,
   the APB protocol run `apb_protocol` among them)
   and the partition bench (`tb/finger_tb.sv`, four runs at the partition's
-  own ports). Lock, design, bench, coverage and mutants pass at both levels.
-- The flow from RTL to GDS at both levels, by `make`: the partition's logic
-  in three bands with every net between bands cut at gateway buffers on the
-  spine (`runs/rake_finger_spine_gateways.rst`), clock trees, repair, global
-  and detailed route, antennas, an ECO stage on the routed database's own
-  extraction (`runs/rake_finger_eco.rst`), fill, GDS, and the partition's
-  views, one corner a session.
-- Equivalence and the RTL comparison pass at both levels: the partitions'
-  `scan_in` pins, rewired by the chains, are held at 0 as `scan_en` is, and
-  the correlator's `sum` registers, which synthesis renames, are listed as
-  such.
-- Own checks, each shown failing on a bad input: the four-state Icarus run,
-  scan shift through every chain (4 in the partition, 17 at the top), the
-  decode run at `NUM_MULT` 5 and 12, utilization (53.7%), clock insertion
-  delay and port-register skew (partition 0.425 ns from the mean at slow
-  against 0.5 ns), the static IR drop with its maps
-  (`runs/ir_rake_top_vdd.png`) and the top's pin grid apart from the kit's
-  SRAM cells (`make pin-grid`, standing in for sign-off's off-grid item).
-  All pass on the routed databases of runs 27 and 28 but flat timing across
-  the hierarchy, which fails on the partition's own paths (setup -2.587 ns,
-  hold -0.115 ns before the ECO stage); every path that crosses a partition
-  boundary has positive slack (setup +0.244 ns, hold +0.032 ns). The own
-  checks were not run again on the ECO'd partition.
+  own ports). The unit bench judges the weight update's latency at
+  `NUM_MULT` 5, 8 and 12 (`tests/unit/finger/run.sh`).
+- The flow from RTL to GDS at both levels, by `make`, with wire estimates
+  fitted to the extraction (`scripts/fit_layer_rc.py`), an ECO stage on the
+  routed database's own extraction, fill, GDS and the partition's views, one
+  corner a session.
+- The partition: SIGNOFF PASS (run 56, with the bench of b13e1dc; bench,
+  coverage and mutants pass again at both levels with the bench of b95b353).
+- The off-grid Metal1 pin shapes inside the kit's SRAM cells, a `tool:` row
+  before: sign-off 1.6d judges the top's DRC with the partition as a black
+  box, and nothing fails there any more, so the row is gone; `make pin-grid`
+  still finds them only inside the kit's SRAM cells.
+- Own checks on runs 55 and 59: scan shift through all 4 and 17 chains,
+  utilization, the partition's static drop, clock insertion and
+  port-register skew at both levels, and the top's pin grid outside the
+  kit's SRAM cells pass.
 
 Open (every sign-off miss is a row in `signoff/pending`):
-- Partition: run 49 (flow of 7feab3d) reaches +0.049 ns at global route but
-  -0.468 ns extracted after detailed route, and -1.403 ns after the ECO
-  stage, on `pool.product` and `beamformer.product_re_re` (12 by 12
-  products). The ECO stage's incremental route still loses more than its
-  repair gains; 17 antenna nets remain after its route (its antenna rounds
-  are off, DRT-0352). Not yet judged by `signoff run`; run 39's figures stand
-  in the pending rows.
-- The estimate-to-extraction gap is 0.52 ns on the worst path of run 49
-  (0.15 ns aimed at), table in `runs/rake_finger_closure.rst`.
-- The top has not been rebuilt against the new partition; its changes of
-  this pass are judged at global route only (run 50). Its pending rows
-  (slack, electrical, clocks, LVS, routing, M2.b, M4.b) hold run 33's
-  figures with what run 50 shows.
-- The off-grid Metal1 pin shapes inside the kit's SRAM cells stay a `tool:`
-  row: the partition GDS keeps the kit's cells under their own names, and
-  the kit's own SRAM GDS files hold the shapes.
-- Control mutants by the top's bench alone are at 70%, exactly the release
-  bar; the six survivors are unreachable from the top's ports.
+- Top: the static drop on the band's top row (1.046%): the band's
+  TopMetal1 trunks under the partitions end at y = 234.99 um and leave the
+  VDD rail at 238.14 um fed only from the channel trunks; one clock pin at
+  202 ps against 150 ps at typical; a full `signoff run` with the bench of
+  b95b353 (its gate-level runs pass alone).
+- Flat timing (`make flat-timing`) fails at fast: -0.061 ns on 58 endpoints
+  inside a level. Paths across the partition boundary pass (+0.027 ns) since
+  the top's ECO repairs them with 0.19 ns more hold, by which the
+  partition's fast view underrates flat timing's hold at its inputs; the
+  view itself is not corrected.
+- Issue 10 (power-virus ECO, hand-off views, release) is in progress.
 
 ## Use
 
