@@ -393,3 +393,50 @@ pin-grid-fault: $(BUILD)/rake_top/final.gds
 	@scripts/sim/expect_fail.sh $@ $(CHECKS)/pin_grid_fault.log "1 off-grid pin shapes in rake_top" \
 	  klayout -b -r scripts/pin_grid.py -rd gds=$< -rd top=rake_top -rd fault=1
 
+
+# Power-virus ECO on the closed database: straps, vias and spread clock
+# buffers at each level's IR hot spots (flow/lib/power_eco.tcl)
+#   power-eco-LEVEL      build/LEVEL/power_eco.odb, .def, .v and .gds
+#   ir-power-eco-LEVEL   static IR drop of build/LEVEL/power_eco.odb, with the power
+#                        that signoff/LEVEL_pv.toml's run wrote, and its maps in
+#                        build/checks/ir_power_eco_LEVEL/
+# The top's GDS holds the partition's ECO'd layout.
+GDS_POWER_ECO_rake_finger := $(GDS_rake_finger)
+GDS_POWER_ECO_rake_top := $(PLATFORM)/gds/sg13g2_stdcell.gds $(BUILD)/rake_finger/power_eco.gds
+
+define power_eco_rules
+.PHONY: power-eco-$(1) ir-power-eco-$(1)
+power-eco-$(1): $(BUILD)/$(1)/power_eco.gds
+
+$(BUILD)/$(1)/power_eco.hash: FORCE
+	$$(call stamp,$(FLOW_COMMON) flow/lib/power_eco.tcl flow/$(1)/power_eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc)
+
+$(BUILD)/$(1)/power_eco.odb: $(BUILD)/$(1)/power_eco.hash $(BUILD)/$(1)/final.odb
+	$$(call openroad_stage,$(1),power_eco)
+
+$(BUILD)/$(1)/power_eco.gds: $(BUILD)/$(1)/power_eco.odb scripts/stream_gds.py $(GDS_POWER_ECO_$(1))
+	@echo "== $(1) power_eco gds"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/sg13g2.lyt \
+	  --output $(BUILD)/$(1)/power_eco.lyt --lef-files $(LEFS_$(1)) --reference-dir $(BUILD)/$(1) \
+	  --map-files $(PLATFORM)/sg13g2.map > $(BUILD)/$(1)/power_eco_gds.log 2>&1
+	@klayout -zz -rd design=$(1) -rd def_file=$(BUILD)/$(1)/power_eco.def \
+	  -rd tech=$(BUILD)/$(1)/power_eco.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
+	  -rd lefs="$(LEFS_$(1))" -rd gds="$(GDS_POWER_ECO_$(1))" -rd out=$$@ \
+	  -r scripts/stream_gds.py >> $(BUILD)/$(1)/power_eco_gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/power_eco_gds.log; exit 1; }
+	@tail -1 $(BUILD)/$(1)/power_eco_gds.log
+endef
+
+$(eval $(call power_eco_rules,rake_finger))
+$(eval $(call power_eco_rules,rake_top))
+
+IR_POWER_ECO_rake_finger := $(SIGNOFF_OUT)/rake_finger_pv/power/instances.tsv
+IR_POWER_ECO_rake_top := $(SIGNOFF_OUT)/rake_top_pv/power/instances.tsv
+
+ir-power-eco-rake_finger: $(BUILD)/rake_finger/power_eco.odb
+	@env THREADS=$(THREADS) scripts/ir/ir_drop.sh rake_finger $< $(IR_POWER_ECO_rake_finger) \
+	  $(CHECKS)/ir_power_eco_rake_finger
+
+ir-power-eco-rake_top: $(BUILD)/rake_top/power_eco.odb ir-power-eco-rake_finger
+	@env THREADS=$(THREADS) scripts/ir/ir_drop.sh rake_top $< $(IR_POWER_ECO_rake_top) \
+	  $(CHECKS)/ir_power_eco_rake_top $(IR_POWER_ECO_rake_finger) $(CHECKS)/ir_power_eco_rake_finger/summary.txt

@@ -1,0 +1,127 @@
+# Sign-off of the partition after the power-virus ECO (make power-eco-rake_finger)
+include = "signoff/rake_finger.limits.toml"
+design = "designs/rake_finger.json"
+
+[files]
+synth = "build/rake_finger/synth.v"
+odb = "build/rake_finger/power_eco.odb"
+gds = "build/rake_finger/power_eco.gds"
+
+# The ECO adds supply straps and vias, moves clock buffers to free sites,
+# and routes again only the nets of the moved buffers and the nets that gave
+# way to new stacks. Fill is placed again, so only fill cells come and go.
+[frozen]
+start = "build/rake_finger/final.odb"
+keep = ["logic", "netlist", "ports", "pins", "pin_order", "outline"]
+reason = "a supply ECO on the closed database: the logic, every connection, the ports and the pins stay as they were"
+
+# Targets of the ECO, set before its run from the virus run on the closed
+# database at 1.25 times its power (make ir-rake_finger, then
+# make ir-power-eco-rake_finger for the result). Each figure below must come
+# out lower than before by at least the amount stated. The drop at a hot
+# spot is the largest of any cell terminal in its box (flow/rake_finger/power_eco.tcl).
+#
+#   worst drop on VDD                 10% lower
+#   worst drop on VSS                 10% lower
+#   band_m        (multiplier band)   10% lower on both rails
+#   band_n_centre (bank clocks)        5% lower on VDD
+#   band_n_west   (band N tree)       10% lower on VSS
+#   band_n_east   (delay buffers)      8% lower on both rails
+#   south_edge    (first row's VSS)   30% lower on VSS
+#
+# Sign-off's own figure (ir_drop_mv, the worse of the two rails at the
+# workload's power) must fall by 10% too. Its bound below is 10% under the
+# 0.75 mV (VSS; VDD 0.58 mV) that sign-off's ir check found on run 51's
+# database, the stand-in on which the ECO was tried, and must be set again
+# from the closed database's own run.
+[[goal]]
+figure = "ir_drop_mv"
+max = 0.67
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rake_finger.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rake_finger.sdc"]
+vars = { MODE = "shift" }
+
+# Port budgets of the registered boundary: the top's band flop and wire take
+# 60% of the period, the reset's tree here gets 60%, and the chains' lockup
+# latches leave 25% to the top's band flop.
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 3.39]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.12]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 5.09]
+output_ns = [0.0, 5.09]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 24.0]
+output_ns = [0.0, 24.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops go in at the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain changes clock branch and at each chain's end"
+
+# The partition driven at its own ports: any user order and slot spacing,
+# decisions inside the decision-loop bound, accesses clear of the update's
+# own port cycles, and rst_n in every state.
+[[extra_bench]]
+top = "finger_tb"
+files = ["tb/finger_tb.sv"]
+plusargs = ["+test=access", "+test=slots", "+test=update", "+test=reset"]
+
+# Synthesis names 14 bits of the correlator's sum registers after the
+# flattened array or after the combinational alias that reads them
+# (sum[6][13:2] as scaled[72] to scaled[83], sum[1][1:0] as sum[0][15:14]),
+# so the register comparison cannot pair them with the RTL's (run 29:
+# 12 unmatched, 2 differing, 2 only in the netlist). The outputs and the
+# other registers that they feed are proved equal to the RTL.
+[[retimed]]
+registers = ["correlator.sum*"]
+reason = "synthesis renames 14 bits of the correlator's sum registers after the flattened array and after the alias scaled"
