@@ -14,7 +14,7 @@
 #                      incremental route, build/LEVEL/eco.odb
 #   final-LEVEL        fill, build/LEVEL/final.odb, final.def and final.v
 #   gds-LEVEL          build/LEVEL/final.gds with the cells' and SRAMs' layouts
-#   views              the partition's abstract and timing views, build/rake_finger/views/,
+#   flow-views         the partition's abstract and timing views, build/rake_finger/views/,
 #                      from the stage VIEW_STAGE names (final, or cts or place)
 #   check-LEVEL        floorplan and scan targets on the placed database
 #   check-fault        the same check on a copy with one SRAM flipped, which must fail
@@ -68,8 +68,8 @@ GDS_rake_top := $(PLATFORM)/gds/sg13g2_stdcell.gds $(BUILD)/rake_finger/final.gd
 TOOL_VERSIONS := $(shell openroad -version 2>/dev/null; yosys -V)
 FLOW_COMMON := flow/lib/common.tcl
 
-.PHONY: all test ci views check-fault FORCE
-all: place-rake_finger views place-rake_top
+.PHONY: all test ci flow-views check-fault FORCE
+all: place-rake_finger flow-views place-rake_top
 
 # Input hash of a stage: the content of its input files and the tools' versions
 define stamp
@@ -196,10 +196,10 @@ $(eval $(call level_rules,rake_top))
 # Partition views, one corner a session, from the routed database
 # (VIEW_STAGE=place gives views of the placed one, which CI uses)
 VIEW_STAGE ?= final
-views: $(VIEWS_rake_top) $(BUILD)/rake_finger/final.gds
+flow-views: $(VIEWS_rake_top) $(BUILD)/rake_finger/final.gds
 
 $(BUILD)/rake_finger/views.hash: FORCE
-	$(call stamp,$(FLOW_COMMON) flow/lib/views.tcl flow/rake_finger/setup.tcl constraints/rake_finger.sdc,$(VIEW_STAGE))
+	$(call stamp,$(FLOW_COMMON) flow/lib/views.tcl flow/lib/abstract.tcl flow/rake_finger/setup.tcl constraints/rake_finger.sdc,$(VIEW_STAGE))
 
 $(BUILD)/rake_finger/views/rake_finger_%.lib: $(BUILD)/rake_finger/views.hash $(BUILD)/rake_finger/$(VIEW_STAGE).odb
 	$(call openroad_stage,rake_finger,views,CORNER=$* VIEW_STAGE=$(VIEW_STAGE),_$*)
@@ -240,15 +240,43 @@ ci: $(BUILD)/rake_finger/global_place.odb $(BUILD)/rake_top/synth.v
 	@$(MAKE) --no-print-directory check-fault
 	@$(MAKE) --no-print-directory early-rake_finger early-rake_top VIEW_STAGE=place
 
-# Sign-off: both levels to GDS, the command on each (figures into
-# runs/signoff.csv), then the project's own checks. Hours, outside CI.
+# Sign-off: both levels to GDS and through the power-virus ECO, the command
+# on each level and each ECO configuration (figures into runs/signoff.csv),
+# then the project's own checks. Hours, outside CI; make -j4 signoff runs
+# what can go side by side. Each run leaves its verdict in
+# build/signoff/NAME.verdict and the target fails unless all are SIGNOFF PASS.
+# The top's levels check needs the partition's pass on the same GDS, so the
+# partition's run comes first at each of the two stages.
 SIGNOFF_JOBS ?= 8
-.PHONY: signoff
-signoff: $(BUILD)/rake_finger/final.gds $(VIEWS_rake_top) $(BUILD)/rake_top/final.gds
+SIGNOFF_RUNS := rake_finger rake_top rake_finger_pv rake_top_pv
+.PHONY: signoff $(foreach run,$(SIGNOFF_RUNS),signoff-$(run))
+
+define signoff_run
+@mkdir -p $(BUILD)/signoff
+@echo "== signoff $(1)"
+@{ signoff run signoff/$(1).toml --record -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/$(1).log 2>&1; \
+   tail -1 $(BUILD)/signoff/$(1).log > $(BUILD)/signoff/$(1).verdict; } || true
+@cat $(BUILD)/signoff/$(1).verdict
+endef
+
+signoff-rake_finger: $(BUILD)/rake_finger/final.gds
+	$(call signoff_run,rake_finger)
+
+signoff-rake_top: $(BUILD)/rake_top/final.gds signoff-rake_finger
+	$(call signoff_run,rake_top)
+
+signoff-rake_finger_pv: $(BUILD)/rake_finger/power_eco.gds signoff-rake_top
+	$(call signoff_run,rake_finger_pv)
+
+signoff-rake_top_pv: $(BUILD)/rake_top/power_eco.gds signoff-rake_finger_pv
+	$(call signoff_run,rake_top_pv)
+
+signoff: $(foreach run,$(SIGNOFF_RUNS),signoff-$(run))
 	@status=0; \
-	signoff run signoff/rake_finger.toml --record -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/rake_top.toml --record -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory -k own-checks ir-power-eco-rake_top || status=1; \
+	for run in $(SIGNOFF_RUNS); do \
+	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff/$$run.verdict || { echo "not signed off: $$run"; status=1; }; \
+	done; \
 	exit $$status
 
 FORCE:
@@ -440,3 +468,5 @@ ir-power-eco-rake_finger: $(BUILD)/rake_finger/power_eco.odb
 ir-power-eco-rake_top: $(BUILD)/rake_top/power_eco.odb ir-power-eco-rake_finger
 	@env THREADS=$(THREADS) scripts/ir/ir_drop.sh rake_top $< $(IR_POWER_ECO_rake_top) \
 	  $(CHECKS)/ir_power_eco_rake_top $(IR_POWER_ECO_rake_finger) $(CHECKS)/ir_power_eco_rake_finger/summary.txt
+
+include flow/handoff.mk

@@ -2,200 +2,344 @@
 Rake demodulator integration notes
 ==================================
 
-``rake_top`` is the reverse-link space-time rake demodulator of one sector, and
-the modem places three of them. Each is a hard block of 3,759.84 x 1,677.74 um
-(run 28 of the run table), long east-west, with its four
-``rake_finger`` partitions along the north edge and a band of top logic along
-the south edge. It has one core clock, one APB clock, one supply domain with
-two rails, and no pads. Samples come in on the west edge, soft bits leave on
-the east edge, and APB, clocks, resets and scan are on the south edge. Ports,
-registers and their behaviour are in the interface description, and the
-reasons behind the figures here are in the design plan.
+``rake_top`` is the reverse-link space-time rake demodulator of one sector,
+and the modem places three of them. Each copy is a hard block with four
+``rake_finger`` partitions in a row along its north edge and a band of top
+logic along its south edge. It has a core clock, an APB clock, one supply
+domain with two rails and no pads. Samples come in on the west edge, soft
+bits leave on the east edge, and APB, clocks, resets and scan are on the
+south edge. Every port and register is specified in the interface
+description, and the reasons behind the sizes here are in the design plan.
 
-Placement and supplies
-======================
+The block is not signed off. Measured figures are collected under Figures,
+and every open point is listed under Known misses, each with the run that
+gave it.
 
-The block routes its signals up to TopMetal1 and uses TopMetal2 for its power
-mesh, which covers the whole die, so chip-level routing must not cross it on
-TopMetal2. ``VDD`` and ``VSS`` are always on. Each SRAM's ``VDD!`` and
-``VDDARRAY!`` are joined to ``VDD`` inside the block, and ``VSS!`` to ``VSS``.
+Outline and layers
+==================
 
-Each rail has six taps on TopMetal2, 12 um wide, three on the north edge and
-three on the south edge, at the channels between the partitions. Every tap
-sits on its rail's outermost TopMetal2 strap.
+The outline is a rectangle of 3,759.84 x 1,677.74 um (2.24 to 1), long
+east-west, with its origin at the lower left and the core equal to the die.
+The partitions stand at y = 241.92 um and x = 20.16, 960.00, 1,899.84 and
+2,839.68 um, all R0, with channels of 39.84 um between them. The band is the
+strip from y = 0 to 241.92 um under them.
 
-=======  ============  ============================================
-rail     edges         tap centres, x (um)
-=======  ============  ============================================
-``VDD``  north, south  932.08, 1,871.92, 2,811.76
-``VSS``  north, south  948.08, 1,887.92, 2,827.76
-=======  ============  ============================================
-
-The block's static drop limit is 24 mV (2%) per rail at 1.25 times the
-power-virus power, measured from these taps. The chip grid's own drop to the
-taps comes on top of it and must be budgeted at chip level.
+Signals are routed on Metal1 to TopMetal1, and a TopMetal2 power mesh of
+east-west straps covers the whole outline. TopMetal2 is the kit's top metal,
+so no wire of the chip can cross a copy, and chip routing goes around it.
 
 Pins
 ====
 
-Pins are 1.92 um apart, on alternating layers.
+The block has 220 signal pins, all 0.20 um wide and 1 um deep at the die
+edge. Each row alternates between its two layers, starting with the first
+one listed. The positions below are the pin centres as the floorplan script
+places them: south pins on the 0.48 um track grid, west and east pins on the
+0.42 um grid, which makes their pitch 2.10 um rather than 1.92 um.
 
-======  ==================================================  ======  ==============  ==================================
-edge    pins                                                count   layers          position
-======  ==================================================  ======  ==============  ==================================
-west    ``fe_valid``, ``fe_phase``, ``fe_data[31:0]``,      36      Metal3, Metal5  centred in the band,
-        ``fe_ovf[1:0]``                                                             y = 86 to 154 um
-east    ``sb_valid``, ``sb_ready``, ``sb_data[53:0]``       56      Metal3, Metal5  centred in the band,
-                                                                                    y = 67 to 173 um
-south   ``clk``                                             1       Metal2          x = 1,879.92 um, the die's middle
-south   ``pclk``, ``presetn``, ``apb_*``                    90      Metal2, Metal4  west of ``clk``, x = 1,697 to
-                                                                                    1,868 um
-south   ``rst_n``, ``test_mode``, ``scan_en``               3       Metal2, Metal4  just east of ``clk``
-south   ``scan_in`` and ``scan_out`` of chains 4i to        8 each  Metal2, Metal4  x = 580, 1,520, 2,460 and 3,400 um
-        4i + 3                                                                      for i = 0 to 3
-======  ==================================================  ======  ==============  ==================================
+=====  =======================================================  =====  ==============  ==========================
+edge   pins, in order of position                               count  layers          position (um)
+=====  =======================================================  =====  ==============  ==========================
+west   ``fe_valid``, ``fe_phase``, ``fe_data[0]`` to ``[31]``,  36     Metal3, Metal5  y = 86.52 to 160.02
+       ``fe_ovf[0]``, ``fe_ovf[1]``, south to north
+east   ``sb_valid``, ``sb_ready``, ``sb_data[0]`` to ``[53]``,  56     Metal3, Metal5  y = 67.20 to 182.70
+       south to north
+south  ``scan_in[4i+n]`` and ``scan_out[4i+n]`` in pairs,       8 x 4  Metal2, Metal4  from x = 580.32, 1,520.16,
+       n = 0 to 3, under partition i, west to east                                     2,460.00 and 3,399.84,
+                                                                                       13.44 um long each
+south  ``scan_in[16]``, ``scan_out[16]``, west to east          2      Metal2, Metal4  x = 1,681.44 and 1,683.36
+south  ``pclk``, ``presetn``, ``apb_sel``, ``apb_enable``,      90     Metal2, Metal4  x = 1,697.28 to 1,868.16
+       ``apb_write``, ``apb_prot``, ``apb_strb``,
+       ``apb_addr``, ``apb_wdata``, ``apb_ready``,
+       ``apb_slverr``, ``apb_rdata``, west to east, buses
+       from bit 0 up
+south  ``clk``                                                  1      Metal2          x = 1,880.16
+south  ``rst_n``, ``test_mode``, ``scan_en``                    3      Metal2, Metal4  x = 1,892.16 to 1,896.00
+=====  =======================================================  =====  ==============  ==========================
 
-The ``fe_`` bus has the tightest budget of the block (65% of the period
-outside), because the down-converter drives it across the die with no register
-between. Its capture flops sit at the west pins, so the chip-level wire from
-the down-converter's flops to these pins must fit inside 5.51 ns from the mean
-clock arrival, and the same holds for ``fe_ovf`` on its way back.
+Every data port has its register beside its pins in the band. Sign-off
+assumed a ``sg13g2_buf_4`` driving each input and 10 fF on each output, so a
+long chip wire should get a buffer near the pin.
 
-Results wait in a FIFO of four entries behind the soft-bit link. If the
-deinterleaver holds ``sb_ready`` low for longer than four slots (about 13 us),
-later results are dropped and counted in ``SB_DROPS``, while the weight
-updates go on.
+The soft-bit link holds four results. One result comes per slot (3.26 us),
+so the deinterleaver can hold ``sb_ready`` low for about four slots (13 us)
+before a result is dropped and counted in ``SB_DROPS``.
+
+Supplies
+========
+
+``VDD`` and ``VSS`` are always on. Each SRAM's ``VDD!`` and ``VDDARRAY!`` are
+joined to ``VDD`` inside the block, and ``VSS!`` to ``VSS``. The chip feeds
+the block only at its taps. Each rail has six, on TopMetal2, three at the
+north edge and three at the south edge, in line with the three channels. A
+tap is 12 um wide and covers the 6 um width of its rail's outermost strap at
+that edge. The exact rectangles are in the abstract.
+
+=======  ===================  ==========================================
+rail     edges                tap centres, x (um)
+=======  ===================  ==========================================
+``VDD``  north, south         932.08, 1,871.92, 2,811.76
+``VSS``  north, south         948.08, 1,887.92, 2,827.76
+=======  ===================  ==========================================
+
+The middle south taps span x = 1,866 to 1,894 um, around ``clk`` and over
+the last APB and first control pins, so the chip's TopMetal2 feeds to them
+pass above the wires that reach those pins.
+
+The specification limits the block's static drop to 24 mV (2%) on each rail
+at 1.25 times the power-virus power, measured from the taps, with the
+partitions' grids joined. The chip's own grid is not part of that budget.
+The slow corner is timed at 1.08 V at the cells, with no allowance for drop,
+and the drops on ``VDD`` and ``VSS`` add. The cells therefore keep 1.08 V only if
+the taps hold at least 1.08 + 2 x 0.024 = 1.128 V between ``VDD`` and ``VSS``
+at that load. From the kit's nominal 1.20 V, the chip's regulation and its
+grid together may take 72 mV at the taps, counting both rails. We ask the
+chip to budget against the limit rather than against the measured drop.
 
 Clocks and resets
 =================
 
-==============  =================================  ==============================================
-port            in ``func``                        notes
-==============  =================================  ==============================================
-``clk``         117.9648 MHz (8.4771 ns)           core clock, 96 times the chip rate
-``pclk``        50 MHz (20 ns)                     APB clock, asynchronous to ``clk``
-``rst_n``       asynchronous, active low           released inside through a two-flop synchronizer
-``presetn``     asynchronous, active low           released inside through a two-flop synchronizer
-==============  =================================  ==============================================
+==============  =========================  ================  ===================================
+port            ``func``                   ``shift``         notes
+==============  =========================  ================  ===================================
+``clk``         117.9648 MHz (8.4771 ns)   25 MHz (40 ns)    core clock, 96 times the chip rate
+``pclk``        50 MHz (20 ns)             25 MHz (40 ns)    APB clock, asynchronous to ``clk``
+``rst_n``       asynchronous, active low   held high         core reset
+``presetn``     asynchronous, active low   held high         APB reset
+``test_mode``   held low                   held high         bypasses the reset synchronizers,
+                                                             disables the SRAMs
+``scan_en``     held low                   held high         shift enable, opens every clock gate
+==============  =========================  ================  ===================================
 
-In ``shift`` both clocks run at 25 MHz (40 ns) from the tester. Nothing needs
-``clk`` and ``pclk`` to be related, and either reset can be pulled alone at
-any time. The port budgets count from the mean clock arrival at the block's
-port registers.
+The two clocks are never related, in either mode. Each reset takes effect at
+once when asserted and is released through a two-flop synchronizer in its own
+domain, so its clock must run for the release. The core reset also reaches
+the APB side through a second synchronizer, which releases two ``pclk``
+edges after the core.
 
-=================================  ==========================  =================
-ports                              input and output delay      against
-=================================  ==========================  =================
-``fe_valid``, ``fe_phase``,        5.51 ns                     ``clk``
-``fe_data``, ``fe_ovf``
-``sb_valid``, ``sb_data``,         3.81 ns                     ``clk``
-``sb_ready``
-``apb_*``                          8 ns                        ``pclk``
-``scan_in``, ``scan_out``          50% of the period           ``clk``
-=================================  ==========================  =================
+Either reset can be asserted or released alone at any time and in any order.
+No port accepts a transfer while the logic behind it is in reset. While the
+core is in reset, samples are ignored, ``sb_valid`` and ``fe_ovf`` stay low,
+and every APB access to a ``clk``-domain register ends with ``apb_slverr``.
+What each reset clears is given in the interface description, under Resets.
 
-Reset and start-up
-------------------
+In a gate-level simulation of the chip, both resets must fall after time 0.
+A reset that starts at 0 gives the simulator no edge, so the flops keep their
+random start and the partitions' own assertions stop the run. The block's
+testbench drops both resets at 1 ps for that reason.
 
-#. Run both clocks and assert ``rst_n`` and ``presetn``, in any order. Each
-   takes effect at once.
+Start-up and programming
+========================
+
+A start-up from power-on runs as follows:
+
+#. Run both clocks, and assert ``rst_n`` and ``presetn`` in either order.
 #. Release both. The core leaves reset two ``clk`` edges after ``rst_n``
-   rises, and the APB side sees that two ``pclk`` edges later. Until then
-   every access to a ``clk``-domain register ends with ``apb_slverr``.
+   rises, and the APB side sees that two ``pclk`` edges later.
 #. Read ``ID`` until it returns 0x5241_4B45 without ``apb_slverr``.
-#. The time base starts at cycle 0 in the first cycle after the core's
-   release. No slot is valid until the sample window has filled, which takes
-   up to three symbol periods (625 us) depending on the delays. ``TIME`` bit 8
-   shows when three periods have passed.
-
-A core reset leaves the user state in the SRAMs but clears ``ENABLE``,
-``ADAPT`` and ``MU``, so software programs every finger again after it.
-
-Programming
------------
-
-Every finger write is a ``STAGE_LO`` write, a ``STAGE_HI`` write and a
-``US_CMD`` write, about 280 ns in all. A broadcast write reaches all four
-fingers at once, so a full load of 256 user-state words takes about 72 us,
-about a third of a symbol period (208.3 us).
-
 #. Write ``CTRL`` and ``REF``, and ``MU`` in each finger.
-#. For every user and finger, write the four user-state words with all four
-   ``FIELDS`` bits set, by broadcast where the fingers share a value. The
-   user-state SRAM is never initialized, so no field may be left out. The
-   code states are those of the first chip that the user's first enabled slot
-   will despread, chip 256(E - 3) + D for period E, where D is the whole-chip
-   part of the delay.
+#. Write all four user-state words of every user in every finger with all
+   four ``FIELDS`` bits set, by broadcast where the fingers share a value.
+   The user-state SRAM is never initialized, so no field may be left out.
+   A user whose first enabled period is E gets the code states of system
+   chip 256(E - 3).
 #. Write ``ADAPT`` in each finger.
-#. Read ``TIME`` until its slot field reads 63, then write ``ENABLE`` in each
-   finger. Every user then starts in period E, the next one. Slot 63 is used
-   because no user's slot can pass between the enable and period E, and user
-   63, enabled inside its own slot, gets no code-state write-back. The slot
-   lasts 3.26 us, which leaves room for the four per-finger writes (about
-   1.1 us) and the ``TIME`` read.
+#. Read ``TIME`` until its slot field reads 63 in period E - 1, then write
+   ``ENABLE`` in each finger. Every user then starts in period E.
 
-To move a running user to a new path, clear its ``ENABLE`` bit in that
-finger, write its delay and code states, and set the bit again as in the last
-step. ``ENABLE`` and ``ADAPT`` are written whole, so software keeps a copy of
-each. Weights can be written at any time, and a weight update that was
-computed from the older weights is then dropped.
+A finger write takes three APB transfers, about 280 ns, so a full broadcast
+load of 256 words takes about 72 us, a third of a symbol period (208.3 us).
+Slot 63 is chosen because no user's slot begins between the enable and
+the start of period E. It lasts 3.26 us, which leaves room for the four ``ENABLE``
+writes (about 1.1 us) and the ``TIME`` read. No slot is valid until the
+sample window has filled, up to three symbol periods (625 us) after the core
+leaves reset, and ``TIME`` bit 8 shows when they have passed.
+
+A core reset keeps the user state in the SRAMs but clears ``ENABLE``,
+``ADAPT`` and ``MU``, so software programs every finger again after it. To
+move a running user to a new path, clear its ``ENABLE`` bit in that finger,
+write its delay and code states, and set the bit again as in the last step.
+
+Port budgets
+============
+
+Input and output delays count from the mean clock arrival at the block's own
+port registers, not from its clock pin. A chip path that drives ``fe_data``
+must therefore reach the pin within 5.51 ns of the clock edge at those
+registers, and the difference between the chip's clock at its launch flop
+and the block's insertion delay counts against it. Every minimum delay is 0,
+so data from the chip must not change at a pin before the clock edge has
+reached the port registers.
+
+=================================  ===================  ===========  ===============
+ports                              input and output     against      modes
+                                   delay, maximum
+=================================  ===================  ===========  ===============
+``fe_valid``, ``fe_phase``,        5.51 ns (65%)        ``clk``      both
+``fe_data``, ``fe_ovf``
+``sb_valid``, ``sb_data``,         3.81 ns (45%)        ``clk``      both
+``sb_ready``
+``apb_*``                          8 ns                 ``pclk``     both
+``scan_in[15:0]``,                 50% of the period    ``clk``      both
+``scan_out[15:0]``                 (4.24 ns, 20 ns)
+``scan_in[16]``, ``scan_out[16]``  50% of the period    ``pclk``     both
+                                   (10 ns, 20 ns)
+``rst_n``, ``presetn``             asynchronous, 8 ns   own clock    ``func``
+                                   to the synchronizer
+=================================  ===================  ===========  ===============
+
+Timing uses 0.25 ns of setup and 0.05 ns of hold uncertainty on every
+clock, and a 5% derate on cells and nets, early and late. The sample bus is
+the tight one, because the down-converter drives it from across the die with
+no register between. ``test_mode`` and ``scan_en`` are constant in each mode and carry no
+budget.
+
+Hand-off views
+==============
+
+``make views`` writes the views of both levels into ``build/handoff/LEVEL/``
+from the databases after the power-virus ECO, and ``make views-check``
+checks that each is present, that each Liberty view is at its own corner and
+that the SDC files read back in plain STA. The chip places ``rake_top``
+only. The ``rake_finger`` views serve a hierarchical or flat analysis of the
+block.
+
+========================  ====================================================
+file                      content
+========================  ====================================================
+``LEVEL.gds``             full layout, standard cells and SRAMs included
+``LEVEL.lef``             abstract: outline, pins, supply taps, obstructions
+``LEVEL_slow.lib``        timing model at the slow corner
+``LEVEL_typ.lib``         timing model at the typical corner
+``LEVEL_fast.lib``        timing model at the fast corner
+``LEVEL.v``               netlist
+``LEVEL_CORNER.spef``     extracted parasitics, one file per corner
+``LEVEL_func.sdc``,       constraints of each mode, every value resolved
+``LEVEL_shift.sdc``
+========================  ====================================================
+
+========  ===========================  ===========================
+corner    standard cells               SRAMs
+========  ===========================  ===========================
+slow      1.08 V, 125 C                1.08 V, 125 C
+typ       1.20 V, 25 C                 1.20 V, 25 C
+fast      1.32 V, -40 C                1.32 V, -55 C
+========  ===========================  ===========================
+
+The kit characterises its SRAMs at -55 C for the fast corner and its cells at
+-40 C, and the fast view pairs the two. The kit's extraction rules hold one
+nominal model, so each corner's parasitics take its capacitance 12% up at
+slow and 12% down at fast, as sign-off's timing reads it. Each Liberty view is
+written in a session with its own corner loaded, so that it carries no other
+corner's clock-to-output. It is written from the ``func`` constraints
+without their driving cell, whose delay would otherwise be added to every
+arc. Its arcs count from the clock pin, so the block's own insertion delay
+is inside them. The SDC files are written with all three corners loaded, so
+each port budget refers to the register nearest the mean clock arrival at
+every corner.
+
+The timing model leaves out the following:
+
+* The ``shift`` mode. The models hold ``func`` only, so scan timing at chip
+  level needs the netlist, the SPEF and the ``shift`` constraints.
+* The paths inside the block, the ``clk`` to ``pclk`` crossing and the
+  resets' paths to their synchronizers. These are bounded and checked inside
+  the block, so the chip can drive either reset from any domain.
+* Part of the hold at the inputs. The partition's fast view asks less hold at
+  its inputs than flat timing finds (Known misses). The top's views have not
+  been compared with flat timing, so we advise 0.25 ns of hold uncertainty at
+  fast on chip paths into the block, as the top's own ECO uses toward its
+  partitions.
+
+A flat analysis from the netlists and SPEF will find the SRAM clock pins
+inside each partition about 1.0 ns ahead of the flops at the slow corner.
+They take the clock from a branch of their own on purpose, to cover the
+SRAMs' long input hold, so a chip-level tree or ECO must not balance them
+with the flops.
+
+Three copies on the chip
+========================
+
+We expect the three copies to stand one above another with their long edges
+facing, all in R0. The three sample buses then arrive from the west and the
+three soft-bit links leave to the east, and every copy has its pins and taps
+at the same x. Every gap between copies holds the upper copy's 128 south
+pins and the taps of both copies, so the chip routes APB, clocks, resets and
+scan there and feeds six taps a rail, three from each copy.
+
+Each copy is a block of its own:
+
+* Its ``clk`` pin sits in the middle of its south edge. The chip's tree
+  should reach the three pins with the same latency, using the insertion
+  delay from the views, so that each sample bus keeps its 5.51 ns.
+* Its APB port is a separate slave with a 12-bit byte address. ``ID`` reads
+  the same in every copy.
+* It has its own 17 scan chains, 51 for the three copies.
+* Its drop limit is measured from its own taps. The power of one copy in the
+  virus run is in Figures, and the three copies draw three times that.
 
 Scan
 ====
 
-The block has 17 mux-D scan chains. Chains 0 to 15 are on ``clk`` and each
-runs through one partition chain, with a band flop at each end of it. Chain 16
-holds the APB side's ``pclk`` flops alone. During shift, ``test_mode`` and
-``scan_en`` are high, ``rst_n`` and ``presetn`` are held high, and both clocks
-run at 25 MHz. ``test_mode`` bypasses the reset synchronizers, opens every
-clock gate with ``scan_en`` and disables the SRAMs. From synthesis counts,
-chains 0 to 15 hold about 1,020 flops each and chain 16 about 210, so a load
-takes about 41 us.
+The block has 17 mux-D scan chains. Chains 0 to 15 are on ``clk``, and chain
+4i + n runs through chain n of partition i with a band flop at each end.
+Chain 16 holds the APB side's ``pclk`` flops alone. In ``shift``,
+``test_mode`` and ``scan_en`` are high, both resets are held high and both
+clocks run at 25 MHz. The SRAMs' BIST ports are tied off inside their
+wrappers, so the block gives no test access to its memories.
 
-The SRAMs' BIST ports are tied off inside their wrappers, so the block gives
-no test access to its memories.
+Figures
+=======
 
-Timing views
+The figures come from the runs of the run table named beside them. Run 56 is
+the partition's sign-off on run 55's database, and run 60 the top's sign-off
+on run 59's database, built against run 55's views.
+
+=========================================  ================================================  ================
+figure                                     value                                             run
+=========================================  ================================================  ================
+setup slack, slow, both modes              partition +0.051 ns, top +0.625 ns                56, 60
+hold slack, fast, both modes               partition +0.051 ns, top +0.053 ns                56, 60
+flat hold, fast, across the partition      +0.027 ns                                         59 (flat timing)
+boundary
+static drop, sign-off, virus power         partition 0.84 mV, top ``VDD`` 12.5 mV (1.046%),  56, 60
+                                           top ``VSS`` 0.37%
+power of one copy, sign-off, virus         177.0 mW (partition 36.5 mW)                      60 (56)
+workload
+router markers, DRC, antenna, LVS          none at either level                              56, 60
+scan chain length and load time            about 1,020 flops a chain and 41 us a load        synthesis
+                                                                                             estimate
+=========================================  ================================================  ================
+
+Known misses
 ============
 
-The hand-off holds the GDS, a LEF abstract, Liberty models at the slow
-(1.08 V, 125 C), typical (1.20 V, 25 C) and fast corners, the netlist, SPEF
-and the constraints of both modes (``func`` and ``shift``). At the fast corner
-the kit characterises the standard cells at -40 C and the SRAMs at -55 C, and
-the fast view pairs the two. Each Liberty view is written in a session with
-one corner loaded, so that it carries no other corner's clock-to-output, and
-without the clock's driving cell, whose delay would otherwise be added to
-every arc. Views written from the routed block count their arcs from the
-clock pins, so the block's own insertion delay is inside them.
+Sign-off's open items also stand as rows in ``signoff/pending``.
 
-Inside each partition the SRAM clock pins are fed from a branch of their own
-that arrives about 1.0 ns ahead of the flops at the slow corner. That lead
-covers the SRAMs' input hold (1.05 ns on ``A_DIN`` at slow) without hold
-buffers and gives the read path its margin. A flat chip-level analysis will
-show the SRAM clock pins early by that amount. A chip-level tree or ECO must
-not balance them with the flops.
-
-Not yet signed off
-==================
-
-The block is not signed off. The run table in ``runs/`` and the README give
-the current status; every sign-off miss is a row in ``signoff/pending``. At
-this writing:
-
-* The partition is signed off (run 56, on run 55's database): setup
-  +0.051 ns at slow, hold +0.051 ns at fast, no DRC, LVS, antenna or router
-  fault. Its south-edge pins are 0.20 um wide, and its abstract keeps the
-  obstruction beside each pin down to the edge, so a top reaches each pin
-  only in its own column.
-* Its fast timing view asks about 0.19 ns less hold at its inputs than flat
-  timing finds (run 57). The top's ECO stage repairs paths into the
-  partitions with 0.25 ns of hold uncertainty for that reason; an
-  integrator timing against the view should keep the same margin.
-* The top (run 60) passes slack, DRC, LVS and the electrical checks, and
-  misses the static drop on VDD (1.046% against 1.0%) along the band's top
-  row, whose rail the band's TopMetal1 trunks do not reach; one clock pin
-  has 202 ps of slew at typical against 150 ps. Flat timing misses hold by
-  0.061 ns at fast on 58 endpoints inside a level.
-* The committed constraints take the mean clock arrival from the sign-off
-  tool's helper script (``at_mean_arrival``), so the SDC for hand-off must be
-  written with those values resolved.
+======================================  ===============================================  ======  =============================================
+miss                                    figure                                           run     state
+======================================  ===============================================  ======  =============================================
+top static drop on ``VDD``              1.046% (12.5 mV) against 1.0%, on the band's     60      The band's TopMetal1 trunks stopped short of
+                                        top rail (y = 238.14 um, x = 2 to about                  that rail, so it was fed only from the
+                                        500 um), every other rail under 3.3 mV                   channel trunks, 940 um apart. The top's grid
+                                                                                                 is now built without the partitions' halo so
+                                                                                                 that the trunks reach it. Not yet run.
+top clock-pin slew at typical           201.9 ps against 150 ps on one pin in            60      Not analysed.
+                                        ``shift``, the clock pin of the band's
+                                        ``cfg_wdata_in[42]`` copy for ``u_finger2``
+flat hold at fast                       -0.061 ns on 58 endpoints inside a level         59      Not analysed. Across the partition boundary
+                                                                                                 it passes.
+partition fast view, hold at its        about 0.19 ns less than flat timing finds (for   57      The view is not corrected. The top's ECO
+inputs                                  example 1.14 ns against 1.33 ns into                     repairs those paths with 0.25 ns of hold
+                                        ``u_finger3/decision_user[3]``)                          uncertainty (run 59).
+top gate-level runs                     every run from seed 1 stopped at 4 ns on the     60      The testbench's reset is fixed and 20 of 20
+                                        partition's ``decision_while_busy`` assertion            pass alone. A full sign-off run with it is
+                                                                                                 not yet done.
+power-virus ECO                         whole block ``VDD`` 10.63 to 9.71 mV at 1.25     28, 51  Tried on stand-ins only (partition run 51,
+                                        times the virus power                                    top run 28). Not yet run on the closed
+                                                                                                 databases from which the views are written.
+off-grid Metal1 pin shapes              12,288 ``metal1_pin_Offgrid`` markers inside     33      In the kit's own SRAM layout. Sign-off now
+                                        the kit's SRAM cell ``RM_IHPSG13_1P_BLDRV``              judges the top with the partitions as black
+                                                                                                 boxes, so a flat chip-level DRC with the kit's
+                                                                                                 deck will report them.
+======================================  ===============================================  ======  =============================================
