@@ -470,3 +470,19 @@ ir-power-eco-rake_top: $(BUILD)/rake_top/power_eco.odb ir-power-eco-rake_finger
 	  $(CHECKS)/ir_power_eco_rake_top $(IR_POWER_ECO_rake_finger) $(CHECKS)/ir_power_eco_rake_finger/summary.txt
 
 include flow/handoff.mk
+
+# Drop at each hot spot before and after the power ECO, against the targets
+# in flow/LEVEL/power_eco.tcl; the fault compares the closed database with
+# itself, which must miss every target
+.PHONY: hot-spots-rake_finger hot-spots-rake_top hot-spots-fault
+hot-spots-rake_finger: ir-rake_finger ir-power-eco-rake_finger
+	@python3 scripts/ir/hot_spots.py flow/rake_finger/power_eco.tcl $(CHECKS)/ir_rake_finger \
+	  $(CHECKS)/ir_power_eco_rake_finger | tee $(CHECKS)/hot_spots_rake_finger.txt; exit $${PIPESTATUS[0]}
+
+hot-spots-rake_top: ir-rake_top ir-power-eco-rake_top
+	@python3 scripts/ir/hot_spots.py flow/rake_top/power_eco.tcl $(CHECKS)/ir_rake_top \
+	  $(CHECKS)/ir_power_eco_rake_top | tee $(CHECKS)/hot_spots_rake_top.txt; exit $${PIPESTATUS[0]}
+
+hot-spots-fault: ir-rake_finger
+	@scripts/sim/expect_fail.sh $@ $(CHECKS)/hot_spots_fault.log "hot-spots: FAIL, [0-9]+ targets not met" \
+	  python3 scripts/ir/hot_spots.py flow/rake_finger/power_eco.tcl $(CHECKS)/ir_rake_finger $(CHECKS)/ir_rake_finger

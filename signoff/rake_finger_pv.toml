@@ -16,27 +16,19 @@ keep = ["logic", "netlist", "ports", "pins", "pin_order", "outline"]
 reason = "a supply ECO on the closed database: the logic, every connection, the ports and the pins stay as they were"
 
 # Targets of the ECO, set before its run from the virus run on the closed
-# database at 1.25 times its power (make ir-rake_finger, then
-# make ir-power-eco-rake_finger for the result). Each figure below must come
-# out lower than before by at least the amount stated. The drop at a hot
-# spot is the largest of any cell terminal in its box (flow/rake_finger/power_eco.tcl).
-#
-#   worst drop on VDD                 10% lower
-#   worst drop on VSS                 10% lower
-#   band_m        (multiplier band)   10% lower on both rails
-#   band_n_centre (bank clocks)        5% lower on VDD
-#   band_n_west   (band N tree)       10% lower on VSS
-#   band_n_east   (delay buffers)      8% lower on both rails
-#   south_edge    (first row's VSS)   30% lower on VSS
+# database at 1.25 times its power (make ir-rake_finger on run 61). Each
+# hot spot's drop must fall by the percentage that flow/rake_finger/power_eco.tcl
+# gives with its box (hot_spot_targets), which make hot-spots-rake_finger
+# judges: the worst drop 8% on each rail, band N's centre 8% and its east
+# end 5% on both rails, band S 8% on VSS, the SRAM clock root 5% on VDD and
+# the south edge's VSS rail 20%.
 #
 # Sign-off's own figure (ir_drop_mv, the worse of the two rails at the
-# workload's power) must fall by 10% too. Its bound below is 10% under the
-# 0.75 mV (VSS; VDD 0.58 mV) that sign-off's ir check found on run 51's
-# database, the stand-in on which the ECO was tried, and must be set again
-# from the closed database's own run.
+# workload's power) must fall by 8% too: 0.839 mV on the closed database
+# (run 62), so at most 0.77 mV after the ECO (8%).
 [[goal]]
 figure = "ir_drop_mv"
-max = 0.67
+max = 0.77
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

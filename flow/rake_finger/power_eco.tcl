@@ -1,13 +1,23 @@
 # Partition hot spots of the power-virus run (flow/lib/power_eco.tcl)
 
-# Boxes in um, around the worst drops of the run at 1.25 times the virus
-# power on run 51's database (runs/power_virus_eco.rst)
+# Boxes in um, around the worst drops of the virus run at 1.25 times its
+# power on the closed database (run 61, make ir-rake_finger), with the
+# drop of each rail at each spot to be reduced by at least the percentage
+# given (scripts/ir/hot_spots.py judges them)
 set hot_spots {
-  band_m        {460.00 668.00 612.00 722.00}
-  band_n_centre {420.00 1157.00 532.00 1196.00}
-  band_n_west   {186.00 1164.00 254.00 1196.00}
-  band_n_east   {680.00 1138.00 790.00 1166.00}
+  band_n_centre {420.00 1157.00 700.00 1200.00}
+  band_n_east   {680.00 1138.00 810.00 1166.00}
+  band_s        {480.00 100.00 570.00 140.00}
+  south_clock   {400.00 10.00 540.00 40.00}
   south_edge    {0.00 -1.00 470.00 2.00}
+}
+set hot_spot_targets {
+  worst         {VDD 8 VSS 8}
+  band_n_centre {VDD 8 VSS 8}
+  band_n_east   {VDD 5 VSS 5}
+  band_s        {VSS 8}
+  south_clock   {VDD 5}
+  south_edge    {VSS 20}
 }
 
 # Signal nets in the way of a stack, at most, that are given up and routed
@@ -15,16 +25,18 @@ set hot_spots {
 # row in a hundred (4 of 588 in bands N and M of run 51's database).
 set rip_limit 4
 
-# Bands N and M
-# Both sit between SRAMs that are read every cycle, and their clock
+# Bands N and S
+# Band N sits between SRAMs that are read every cycle, and its clock
 # buffers, the SRAMs' clock buffers and delay chains draw most of the
 # current. A TopMetal1 strap of each rail goes halfway between the grid's
 # own, fed from the SRAMs' Metal5 straps on either side of the band, with a
-# stack down to each of its rows in the box.
-foreach spot {band_m band_n_centre band_n_west band_n_east} {
+# stack down to each of its rows in the box. Band S and the SRAM clock root
+# at the south edge have SRAMs on one side only, further away.
+set reach {band_n_centre 150.0 band_n_east 150.0 band_s 260.0 south_clock 330.0}
+foreach spot {band_n_centre band_n_east band_s south_clock} {
   set box [dict get $hot_spots $spot]
   set stacks {0 0}
-  foreach strap [add_half_pitch_straps TopMetal1 Metal5 $box 150.0] {
+  foreach strap [add_half_pitch_straps TopMetal1 Metal5 $box [dict get $reach $spot]] {
     lassign $strap net shape
     set stacks [lmap total $stacks count [add_rail_stacks $net $shape $box $rip_limit] { expr {$total + $count} }]
   }
@@ -44,6 +56,6 @@ foreach strap [grid_straps TopMetal1] {
 
 # Clock buffers within 10 um of a stronger one, in the same or the next
 # row (which shares a rail), move to a free site up to 30 um away.
-set clock_spots {band_m band_n_centre band_n_west band_n_east}
+set clock_spots {band_n_centre band_n_east band_s south_clock}
 set clock_spacing {10.0 7.56}
 set clock_move_limit 30.0

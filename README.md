@@ -113,11 +113,25 @@ and the OpenROAD flow platform under `$FLOW_HOME`.
 | command | what it does |
 |---|---|
 | `make test` | what CI runs: the model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement with its checks, the early sign-off runs and the four-state check |
-| `make gds-rake_finger`, `make views`, `make gds-rake_top` | each level to GDS, and the partition's abstract and timing views |
+| `make gds-rake_finger`, `make flow-views`, `make gds-rake_top` | each level to GDS, and the partition's abstract and timing views that the top is built with |
+| `make power-eco-rake_finger`, `make power-eco-rake_top` | the power-virus ECO on each closed database (`runs/power_virus_eco.rst`) |
+| `make views`, `make views-check` | the hand-off views of both levels, below, and their check |
 | `make signoff` | both levels to GDS, `signoff run --record` on each, then the own checks (hours) |
 | `make own-checks`, `make own-checks-fault` | the project's own checks, and each on a bad input |
 | `make eco-rake_finger`, `make eco-rake_top` | the ECO stage alone, from the routed database |
 | `python3 model/make_cases.py --out tests/cases` | regenerates the test inputs |
+
+Hand-off views, in `build/handoff/LEVEL/` for `rake_top` and `rake_finger`,
+from the power-ECO'd databases:
+
+| view | file | made by |
+|---|---|---|
+| layout | `LEVEL.gds` | the ECO'd GDS, cells and SRAMs merged (the top's holds the partition's) |
+| abstract | `LEVEL.lef` | `write_abstract_lef`; the partition's obstruction opened at its pins |
+| netlist | `LEVEL.v` | `write_verilog` |
+| timing models | `LEVEL_slow.lib`, `LEVEL_typ.lib`, `LEVEL_fast.lib` | `write_timing_model`, one corner a session, `func` constraints without a driving cell |
+| parasitics | `LEVEL_slow.spef`, `LEVEL_typ.spef`, `LEVEL_fast.spef` | extraction, capacitance scaled 1.12, 1.0 and 0.88 |
+| constraints | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | `write_sdc` with the clock tree built; port delays count from a named register clock pin |
 
 `build/` holds every result and can be a link to a cache folder; `make`
 rebuilds everything from committed files.
