@@ -273,7 +273,7 @@ signoff-rake_top_pv: $(BUILD)/rake_top/power_eco.gds signoff-rake_finger_pv
 
 signoff: $(foreach run,$(SIGNOFF_RUNS),signoff-$(run))
 	@status=0; \
-	$(MAKE) --no-print-directory -k own-checks ir-power-eco-rake_top || status=1; \
+	$(MAKE) --no-print-directory -k own-checks hot-spots-rake_finger hot-spots-rake_top || status=1; \
 	for run in $(SIGNOFF_RUNS); do \
 	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff/$$run.verdict || { echo "not signed off: $$run"; status=1; }; \
 	done; \
@@ -476,13 +476,14 @@ include flow/handoff.mk
 # itself, which must miss every target
 .PHONY: hot-spots-rake_finger hot-spots-rake_top hot-spots-fault
 hot-spots-rake_finger: ir-rake_finger ir-power-eco-rake_finger
-	@python3 scripts/ir/hot_spots.py flow/rake_finger/power_eco.tcl $(CHECKS)/ir_rake_finger \
+	@python3 scripts/ir/hot_spots.py --supply 1.2 flow/rake_finger/power_eco.tcl $(CHECKS)/ir_rake_finger \
 	  $(CHECKS)/ir_power_eco_rake_finger | tee $(CHECKS)/hot_spots_rake_finger.txt; exit $${PIPESTATUS[0]}
 
 hot-spots-rake_top: ir-rake_top ir-power-eco-rake_top
-	@python3 scripts/ir/hot_spots.py flow/rake_top/power_eco.tcl $(CHECKS)/ir_rake_top \
+	@python3 scripts/ir/hot_spots.py --supply 1.2 flow/rake_top/power_eco.tcl $(CHECKS)/ir_rake_top \
 	  $(CHECKS)/ir_power_eco_rake_top | tee $(CHECKS)/hot_spots_rake_top.txt; exit $${PIPESTATUS[0]}
 
 hot-spots-fault: ir-rake_finger
 	@scripts/sim/expect_fail.sh $@ $(CHECKS)/hot_spots_fault.log "hot-spots: FAIL, [0-9]+ targets not met" \
-	  python3 scripts/ir/hot_spots.py flow/rake_finger/power_eco.tcl $(CHECKS)/ir_rake_finger $(CHECKS)/ir_rake_finger
+	  python3 scripts/ir/hot_spots.py --supply 1.2 flow/rake_finger/power_eco.tcl $(CHECKS)/ir_rake_finger $(CHECKS)/ir_rake_finger
+own-checks-fault: hot-spots-fault

@@ -76,6 +76,8 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 58   2026-12-23  b13e1dc [32]  rake_top     sign   --      --       --      --        --      --          --           :doc:`rake_finger_closure`
 59   2026-12-23  f1814c4 [33]  rake_top     eco    0.630   0.00     0.022   0         0       --          --           :doc:`rake_finger_closure`
 60   2026-12-23  f1814c4 [34]  rake_top     sign   0.625   0.00     0.053   --        0       565,882     --           :doc:`rake_finger_closure`
+61   2026-12-24  7d9fc57 [35]  rake_finger  eco    0.051   0.00     0.082   0         0       --          --           :doc:`rake_finger_closure`
+62   2026-12-24  7d9fc57 [36]  rake_finger  sign   0.051   0.00     0.051   --        0       429,801     --           :doc:`rake_finger_closure`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -228,6 +230,14 @@ FAIL on the gate-level runs from seed 1 (the bench's reset, fixed in
 b95b353) and the static drop on VDD (1.046%), the clock check open on one
 pin; 27 checks passed, DRC and LVS among them. Cell area is sign-off's. Its --record wrote the top's figures into runs/signoff.csv beside run 56's for the partition, though the top did not pass.
 
+
+[35] ``make THREADS=8 gds-rake_finger`` from an empty build folder on a
+new machine, with the partition's flow as of 7d9fc57 (unchanged since
+b13e1dc). Every stage gave run 55's figures: global route -0.009 ns,
+ECO +0.051 ns, hold +0.082 ns at fast.
+
+[36] ``signoff run signoff/rake_finger.toml --record -j 6`` on run 61:
+SIGNOFF PASS, the same figures as run 56 (``runs/signoff_run62_rake_finger.txt``).
 [4] With the partition views of run 9. Its global route stopped in pin
 access (DRT-0073).
 

@@ -201,18 +201,44 @@ if {[file exists $top_spef]} {
   read_parasitics $top_spef
 }
 
-# Slack over every path
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-set setup_violations [sta::endpoint_violation_count max]
-set hold_violations [sta::endpoint_violation_count min]
-if {abs([sta::time_sta_ui $setup]) > 1e6 || abs([sta::time_sta_ui $hold]) > 1e6} {
-  fail "no constrained path"
+# Slack between registers
+# Port budgets count from the mean clock arrival at the registers. Sign-off
+# takes that mean over the top's own registers, since the partitions are
+# blocks there, while in this flat netlist the sign-off helper averages the
+# partitions' registers too and picks a register inside a partition, about
+# 0.05 ns later at fast. Port paths are therefore judged by the top's
+# sign-off and only reported here, and the verdict rests on the paths
+# between registers and macros.
+set registers_from [all_registers -clock_pins]
+set registers_to [all_registers -data_pins]
+proc worst_between {check} {
+  set paths [find_timing_paths -from $::registers_from -to $::registers_to -path_delay $check \
+    -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} { return "" }
+  return [get_property [lindex $paths 0] slack]
 }
-puts $handle "setup worst slack [ns $setup] ns, $setup_violations violating endpoints"
-puts $handle "hold worst slack [ns $hold] ns, $hold_violations violating endpoints"
-if {$setup < 0} { fail "setup slack [ns $setup] ns" }
-if {$hold < 0} { fail "hold slack [ns $hold] ns" }
+proc violations_between {check} {
+  set paths [find_timing_paths -from $::registers_from -to $::registers_to -path_delay $check \
+    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+  return [llength $paths]
+}
+set setup [worst_between max]
+set hold [worst_between min]
+if {$setup eq "" || $hold eq ""} {
+  fail "no constrained path between registers"
+  set setup 0.0
+  set hold 0.0
+}
+set setup_violations [violations_between max]
+set hold_violations [violations_between min]
+puts $handle "between registers: setup worst slack [format %.3f $setup] ns, $setup_violations violating endpoints"
+puts $handle "between registers: hold worst slack [format %.3f $hold] ns, $hold_violations violating endpoints"
+if {$setup < 0} { fail "setup slack [format %.3f $setup] ns" }
+if {$hold < 0} { fail "hold slack [format %.3f $hold] ns" }
+
+# Port paths, reported against the flat reference
+puts $handle "every path, ports included: setup worst slack [ns [sta::worst_slack_cmd max]] ns,\
+  hold worst slack [ns [sta::worst_slack_cmd min]] ns"
 
 # Paths across a partition boundary pass a pin of a partition copy.
 set boundary [get_pins -of_objects [get_cells $copies]]
@@ -247,8 +273,8 @@ report_checks -path_delay min -group_path_count 20 -format end >> ${report}_path
 
 lassign $crossing crossing_setup crossing_hold
 set line [format "flat %s %s: setup %s ns (%d violating), hold %s ns (%d violating),\
-  across partitions setup %s ns, hold %s ns, %s" $mode $corner [ns $setup] $setup_violations \
-  [ns $hold] $hold_violations $crossing_setup $crossing_hold \
+  across partitions setup %s ns, hold %s ns, %s" $mode $corner [format %.3f $setup] $setup_violations \
+  [format %.3f $hold] $hold_violations $crossing_setup $crossing_hold \
   [expr {[llength $failures] ? "FAIL" : "pass"}]]
 puts $handle $line
 close $handle

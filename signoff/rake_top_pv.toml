@@ -19,27 +19,16 @@ keep = ["logic", "netlist", "ports", "pins", "pin_order", "outline", "clock_tree
 reason = "a supply ECO on the closed database: the logic, every connection, the clock tree, the ports and the pins stay as they were"
 
 # Targets of the ECO, set before its run from the virus run on the closed
-# databases at 1.25 times its power (make ir-rake_top, then
-# make ir-power-eco-rake_top for the result). Each figure below must come
-# out lower than before by at least the amount stated. The drop in a box is
-# the largest of any cell terminal or partition feed in it
-# (flow/rake_top/power_eco.tcl); the whole block's is the top's worst plus
-# the partition's own.
-#
-#   worst drop on VDD, top alone        5% lower
-#   worst drop on VSS, top alone        5% lower
-#   worst drop per rail, whole block    5% lower
-#   west_end  (partition 0, capture)    5% lower on both rails
-#   east_end  (partition 3)             5% lower on both rails
-#   band_top_rail (band's last row)    30% lower on VDD
+# databases at 1.25 times its power (make ir-rake_top on run 63). Each drop
+# must fall by the percentage that flow/rake_top/power_eco.tcl gives
+# (hot_spot_targets), which make hot-spots-rake_top judges: 5% on each rail
+# for the top's worst, the whole block's worst and each end of the die.
 #
 # Sign-off's own figure (ir_drop_mv, at the workload's power) must fall by
-# 5% too. Its bound below is 5% under 7.93 mV, the own check's 9.91 mV at
-# 1.25 times the power on the top of run 28 scaled to the power itself, and
-# must be set again from the closed database's own sign-off run.
+# 5% too: 6.38 mV on the closed database (run 66), so at most 6.06 mV.
 [[goal]]
 figure = "ir_drop_mv"
-max = 7.53
+max = 6.06
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -21,3 +21,58 @@ set eco_incremental_route 1
 # flat on 151 paths into the partitions' port registers), so the paths that
 # a partition captures are repaired with that much more uncertainty.
 set_clock_uncertainty -hold 0.25 [get_pins u_finger*/clk]
+
+# Clock pins far from their driver
+# The tree left band[0].u_band.cfg_wdata_in[42]_u_finger2_register on a
+# level-5 net of the register tree, 851 um from its buffer, where sign-off
+# read 217 ps of clock slew at typical against 150 (run 66). A register
+# on a net above the leaves whose clock pin stands more than 300 um from
+# its driver moves to the nearest leaf buffer of the same tree that has room
+# under the fanout limit. Leaves themselves reach up to 372 um with at most
+# 88 ps.
+proc far_clock_pins {limit} {
+  set found {}
+  foreach net [$::block getNets] {
+    if {![string match clknet_* [$net getName]] || [string match *_leaf_* [$net getName]]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getLocation] dx dy
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      if {[string match *lgcp* [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $dx) + abs($y - $dy) > $limit} { lappend found $iterm $driver }
+    }
+  }
+  return $found
+}
+
+set moved_clock_pins 0
+foreach {iterm driver} [far_clock_pins [expr {round(300.0 * $dbu)}]] {
+  regexp {_([^_]+_[^_]+)$} [$driver getName] -> tree
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_*_$tree [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {[llength [$net getITerms]] > 8} continue
+    lassign [$inst getLocation] lx ly
+    set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 130 "no leaf of $tree with room for [[$iterm getInst] getName]"
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $best
+  utl::info FLW 131 "[[$iterm getInst] getName]/CLK from [$driver getName] to [$best getName], [expr {$best_distance / $dbu}] um"
+  incr moved_clock_pins
+}
+utl::info FLW 132 "$moved_clock_pins register clock pins moved to a nearer leaf"
