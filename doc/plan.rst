@@ -653,7 +653,13 @@ below them and every partition's straps. North-south current runs on
 TopMetal1 and east-west current on TopMetal2, so no strap crosses one of the
 other rail on its own layer. Each rail has six TopMetal2 taps, three on the
 north edge and three on the south, at the channels, each on its rail's
-outermost strap where that strap crosses the channel's trunk.
+outermost strap where that strap crosses the channel's trunk. At each edge
+one rail's strap lies further out, so the other rail's taps there run out to
+the die edge through a gap in that strap, and a chip feed on TopMetal2
+reaches every tap. The band's straps end at the partitions with a stack on
+the band's top rail. The partitions' own grid is built after the core's,
+since pdngen cut the band's straps about 10 um short of the partitions when
+both were built in one call (run 60 dropped 1.046% on that rail).
 
 The requirement is a static drop of 24 mV (2%) per rail at 1.25 times the
 power-virus power, on the whole block with the partition grids joined. The

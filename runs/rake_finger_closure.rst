@@ -319,3 +319,63 @@ partitions end at y = 234.99 um, so that rail meets no trunk and is fed only
 through the channel trunks, 940 um apart; every rail below it drops under
 3.3 mV. The cure belongs in the top's power grid and was not built in this
 pass.
+
+Both levels from an empty build folder
+======================================
+
+Run 61 builds the partition again on a new machine from an empty build
+folder, with the partition's flow unchanged since b13e1dc. Every stage
+repeats run 55's figures (global route -0.009 ns, ECO +0.051 ns, hold
++0.082 ns at fast), and sign-off repeats run 56's (run 62, SIGNOFF PASS).
+
+The top's drop
+--------------
+
+pdngen cut the band's TopMetal1 trunks about 10 um short of the
+partitions when the partitions' macro grid was built in the same call, so
+no trunk reached the band's top VDD rail, and it then trimmed each trunk
+back to its last stack. The partitions' grid is now built in a second
+call after the core's. On the floorplan the VDD trunks end at 238.77 um
+with a stack on that rail (79 in all), and the TopVia2 arrays over the
+partitions are the same 2,490 and 2,492 as before. A first try that only
+dropped the partitions' 2 um halo changed nothing. Sign-off's ir check on
+run 63::
+
+    VDD.log:Worstcase IR drop: 6.38e-03 V
+    VDD.log:Percentage drop  : 0.53 %
+    VSS.log:Percentage drop  : 0.38 %
+
+against 12.5 mV (1.046%) in run 60. The same change runs each tap behind
+the other rail's edge strap out to the die edge through a gap in that
+strap, so a chip feed on TopMetal2 reaches all twelve.
+
+The top's clock pin
+-------------------
+
+Run 66 found the one slow clock pin again::
+
+    fail slew/func/typ_1p20V_25C: 217.15 ps (at most 150), band[0].u_band.cfg_wdata_in[42]_u_finger2_register/CLK; 1 of 5176 pins over
+
+The register hangs on ``clknet_5_24_0_clk_regs``, a net above the leaves,
+851 um from its ``buf_16``, at the far end of a 0.83 kOhm run of wire in
+sign-off's extraction. The ECO stage now moves a register clock pin that
+stands more than 300 um from its driver on such a net to the nearest leaf
+of the same tree with room under the fanout limit (run 67: 142 um, to
+``clknet_leaf_214_clk_regs``). Leaves themselves reach up to 372 um with at
+most 88 ps. ``signoff run --only clocks`` on run 67 then passes all 16
+items.
+
+Flat timing
+-----------
+
+The earlier -0.061 ns "inside a level" (run 59) and run 63's -0.034 ns at
+fast are output hold checks on ``sb_data`` and two ``scan_out`` pins, not
+register paths. In the flat netlist the sign-off helper takes the port
+reference as the register nearest the mean of every register, the
+partitions' included (``u_finger1/weight_update.weights[77]``), about
+0.05 ns later than the top's own mean that sign-off uses with the
+partitions as blocks. The flat check now judges the paths between
+registers and macros, and reports the port paths against the flat
+reference only. Run 63 flat, between registers: setup +0.051 ns, hold
++0.249 ns at slow and +0.048 ns at fast, both modes; across the partition
+boundary +0.048 ns of hold at fast.

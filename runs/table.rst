@@ -78,6 +78,11 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 60   2026-12-23  f1814c4 [34]  rake_top     sign   0.625   0.00     0.053   --        0       565,882     --           :doc:`rake_finger_closure`
 61   2026-12-24  7d9fc57 [35]  rake_finger  eco    0.051   0.00     0.082   0         0       --          --           :doc:`rake_finger_closure`
 62   2026-12-24  7d9fc57 [36]  rake_finger  sign   0.051   0.00     0.051   --        0       429,801     --           :doc:`rake_finger_closure`
+63   2026-12-24  868079d [37]  rake_top     eco    0.574   0.00     0.056   0         0       --          --           :doc:`rake_finger_closure`
+64   2026-12-24  ee930be [38]  rake_finger  pvir   0.047   0.00     0.082   --        0       --          --           :doc:`power_virus_eco`
+65   2026-12-24  ee930be [39]  rake_finger  sign   0.047   0.00     0.053   --        0       429,801     --           :doc:`power_virus_eco`
+66   2026-12-24  868079d [40]  rake_top     sign   0.572   0.00     0.056   --        0       565,714     --           :doc:`rake_finger_closure`
+67   2026-12-24  1642609 [41]  rake_top     eco    0.575   0.00     0.055   0         0       --          --           :doc:`rake_finger_closure`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -238,6 +243,25 @@ ECO +0.051 ns, hold +0.082 ns at fast.
 
 [36] ``signoff run signoff/rake_finger.toml --record -j 6`` on run 61:
 SIGNOFF PASS, the same figures as run 56 (``runs/signoff_run62_rake_finger.txt``).
+
+[37] ``make THREADS=8 gds-rake_top`` against run 61's views, with the top's
+grid of 868079d (the partitions' grid built after the core's, and the taps
+run out to the die edge). Global route +0.536 ns; the ECO stage's hold
+repair took the paths into the partitions from -0.236 to +0.051 ns at fast.
+
+[38] ``make power-eco-rake_finger`` on run 61: 23 straps, 97 rail stacks and
+524 vias, 16 clock buffers moved, no router marker before or after.
+
+[39] ``signoff run signoff/rake_finger_pv.toml --record -j 6`` on run 64:
+SIGNOFF PASS, the frozen check included.
+
+[40] ``signoff run signoff/rake_top.toml --record -j 8`` on run 63: static
+drop 6.38 mV (0.53%) on VDD, where run 60 read 12.5 mV; SIGNOFF FAIL only
+because the drop's pending row still stood, and the clock check open on
+one pin, 217 ps against 150 ps (``runs/signoff_run66_rake_top.txt``).
+
+[41] Run 63's ECO stage again, the far clock pin moved to a leaf (flow of
+1642609). ``signoff run --only clocks`` on it passes.
 [4] With the partition views of run 9. Its global route stopped in pin
 access (DRT-0073).
 

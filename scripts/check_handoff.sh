@@ -9,6 +9,12 @@ database=$3
 partition=${4:-}
 failures=0
 
+# The sessions below run in a work folder, so every path is made absolute.
+absolute() { [[ -z $1 ]] || echo "$(cd "$(dirname "$1")" && pwd)/$(basename "$1")"; }
+folder=$(absolute "$folder")
+database=$(absolute "$database")
+partition=$(absolute "$partition")
+
 fail() {
   echo "FAIL $*"
   failures=$((failures + 1))
