@@ -67,7 +67,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=races",
-      "+test=apb_protocol"
+      "+test=apb_protocol",
+      "+test=adapt"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2307,6 +2307,76 @@ module rake_tb;
   endtask
 
   // -------------------------------------------------------------------
+  // adapt: weight updates kept to their own user and finger
+
+  // Users 0 and 1 of the converge case are programmed alike in all four
+  // fingers, which then see the same chips and decisions. Only finger 0 lets
+  // the update write user 0, so its update of user 1 always follows one of
+  // another region, while the other fingers' follow user 1's own.
+  localparam int ADAPT_CHECK_SLOT = 8;
+
+  task automatic run_adapt();
+    logic [63:0] programmed [8];
+    logic [63:0] data;
+    logic [63:0] reference [2];
+    logic [31:0] updates;
+    int issued;
+    int completed;
+
+    load_case("converge");
+    watchdog_cycles = slot_start(enable_period + 1, ADAPT_CHECK_SLOT) + 40000;
+    initial_reset();
+    samples_on = 1;
+
+    // registers, then every user-state word as a broadcast
+    for (int line = 0; line < reg_count; line++) begin
+      write_reg(reg_list[line][43:32], reg_list[line][31:0]);
+      if (reg_list[line][43:32] == CTRL_ADDR)
+        ctrl_shadow = {24'h0, reg_list[line][7:0]};
+      if (reg_list[line][43:32] == REF_ADDR)
+        ref_shadow = {8'h0, reg_list[line][23:0]};
+    end
+    for (int line = 0; line < prog_count; line++) begin
+      raw_command(prog_list[line][95:64] | 32'h0000_4000, prog_list[line][63:0], issued, completed);
+      if (prog_list[line][72:64] < 9'd8)
+        programmed[prog_list[line][72:64]] = prog_list[line][63:0];
+    end
+
+    // users 0 and 1 everywhere, user 0 adapting in finger 0 alone
+    wait_slot(enable_period - 1, 63);
+    finger_write(0, 1'b1, ENABLE_ADDR, 4'h0, 64'h3);
+    finger_write(0, 1'b0, ADAPT_ADDR, 4'h0, 64'h3);
+    for (int finger = 1; finger < 4; finger++)
+      finger_write(finger, 1'b0, ADAPT_ADDR, 4'h0, 64'h2);
+    check_still_slot63();
+
+    // two periods of updates, read back clear of the slots of users 0 and 1
+    wait_slot(enable_period + 1, ADAPT_CHECK_SLOT);
+    for (int word = 0; word < 2; word++) begin
+      finger_read(1, 4 + word, reference[word]);
+      if (reference[word][47:0] === programmed[4 + word][47:0])
+        error($sformatf("finger 1: user 1 weight word %0d still as programmed after two periods", word));
+      for (int finger = 0; finger < 4; finger++) begin
+        if (finger != 1)
+          expect_finger(finger, 4 + word, reference[word], '1,
+                        $sformatf("user 1 weight word %0d against finger 1's", word));
+      end
+      finger_read(0, word, data);
+      if (data[47:0] === programmed[word][47:0])
+        error($sformatf("finger 0: user 0 weight word %0d still as programmed after two periods", word));
+      for (int finger = 1; finger < 4; finger++)
+        expect_finger(finger, word, programmed[word], 64'h0000_FFFF_FFFF_FFFF,
+                      $sformatf("user 0 weight word %0d with its ADAPT bit clear", word));
+    end
+
+    // two updates a period in finger 0 and one in each of the others
+    read_reg(UPDATES_ADDR, updates);
+    if (updates[15:0] !== 16'd10)
+      error($sformatf("UPDATES reads %0d after two periods, expected 10", updates[15:0]));
+    note($sformatf("adapt checks ended in cycle %0d", tcyc));
+  endtask
+
+  // -------------------------------------------------------------------
   // Run selection
 
   initial begin
@@ -2332,6 +2402,8 @@ module rake_tb;
       run_races();
     else if (test_name == "apb_protocol")
       run_apb_protocol();
+    else if (test_name == "adapt")
+      run_adapt();
     else
       error($sformatf("unknown run '%s'", test_name));
     finish_run();
