@@ -11,9 +11,10 @@ bits leave on the east edge, and APB, clocks, resets and scan are on the
 south edge. Every port and register is specified in the interface
 description, and the reasons behind the sizes here are in the design plan.
 
-The block is not signed off. Measured figures are collected under Figures,
-and every open point is listed under Known misses, each with the run that
-gave it.
+Both levels are signed off in release 1.0 (commit 1642609): SIGNOFF PASS
+on the partition (run 69) and on the top built against it (run 70). The
+measured figures are collected under Figures, and every open point is
+listed under Known misses, each with the run that gave it.
 
 Outline and layers
 ==================
@@ -72,8 +73,11 @@ Supplies
 joined to ``VDD`` inside the block, and ``VSS!`` to ``VSS``. The chip feeds
 the block only at its taps. Each rail has six, on TopMetal2, three at the
 north edge and three at the south edge, in line with the three channels. A
-tap is 12 um wide and covers the 6 um width of its rail's outermost strap at
-that edge. The exact rectangles are in the abstract.
+tap is 12 um wide and covers its rail's outermost strap at that edge. At
+each edge one rail's strap lies further out (``VSS`` at the south, ``VDD``
+at the north), so the other rail's taps there run from the die edge to
+their strap through a gap in it, and a chip feed on TopMetal2 reaches all
+twelve from outside. The exact rectangles are in the abstract.
 
 =======  ===================  ==========================================
 rail     edges                tap centres, x (um)
@@ -291,55 +295,64 @@ wrappers, so the block gives no test access to its memories.
 Figures
 =======
 
-The figures come from the runs of the run table named beside them. Run 56 is
-the partition's sign-off on run 55's database, and run 60 the top's sign-off
-on run 59's database, built against run 55's views.
+The figures come from the runs of the run table named beside them. Runs 69
+and 70 are the release run's sign-off of the partition and the top; runs 76
+and 77 sign off both after the power-virus ECO, with the partition's ECO run
+again without its edge stacks (run 75).
 
-=========================================  ================================================  ================
-figure                                     value                                             run
-=========================================  ================================================  ================
-setup slack, slow, both modes              partition +0.051 ns, top +0.625 ns                56, 60
-hold slack, fast, both modes               partition +0.051 ns, top +0.053 ns                56, 60
-flat hold, fast, across the partition      +0.027 ns                                         59 (flat timing)
-boundary
-static drop, sign-off, virus power         partition 0.84 mV, top ``VDD`` 12.5 mV (1.046%),  56, 60
-                                           top ``VSS`` 0.37%
-power of one copy, sign-off, virus         177.0 mW (partition 36.5 mW)                      60 (56)
+==============================  ====================================================  ==================
+figure                          value                                                 run
+==============================  ====================================================  ==================
+setup slack, slow, both modes   partition +0.051 ns, top +0.573 ns                    69, 70
+hold slack, fast, both modes    partition +0.051 ns, top +0.063 ns                    69, 70
+flat timing between registers,  setup +0.051 ns, hold +0.050 ns at fast, the same     68
+both levels                     hold across the partition boundary
+static drop, sign-off,          partition 0.84 mV, top 6.38 mV (0.53%) on VDD, 0.38%  69, 70, 76, 77
+workload power                  on VSS; after the power-virus ECO 0.68 and 5.42 mV
+static drop, whole block, 1.25  VDD 12.29 mV, VSS 11.15 mV; after the power-virus     68, 77
+times the virus power           ECO 10.80 and 9.95 mV
+power of one copy, sign-off,    177.0 mW (partition 36.5 mW)                          70 (69)
 workload
-router markers, DRC, antenna, LVS          none at either level                              56, 60
-scan chain length and load time            about 1,020 flops a chain and 41 us a load        synthesis
-                                                                                             estimate
-=========================================  ================================================  ================
+clock-pin slew at typical,      partition 94 ps, top 88 ps                            69, 70
+worst
+router markers, DRC, antenna,   none at either level                                  69, 70, 76, 77
+LVS
+scan chain length and load      about 1,020 flops a chain and 41 us a load            synthesis estimate
+time
+==============================  ====================================================  ==================
 
 Known misses
 ============
 
-Sign-off's open items also stand as rows in ``signoff/pending``.
+``signoff/pending`` is empty: nothing that sign-off checks is open. These
+stand outside it.
 
-======================================  ===============================================  ======  =============================================
-miss                                    figure                                           run     state
-======================================  ===============================================  ======  =============================================
-top static drop on ``VDD``              1.046% (12.5 mV) against 1.0%, on the band's     60      The band's TopMetal1 trunks stopped short of
-                                        top rail (y = 238.14 um, x = 2 to about                  that rail, so it was fed only from the
-                                        500 um), every other rail under 3.3 mV                   channel trunks, 940 um apart. The top's grid
-                                                                                                 is now built without the partitions' halo so
-                                                                                                 that the trunks reach it. Not yet run.
-top clock-pin slew at typical           201.9 ps against 150 ps on one pin in            60      Not analysed.
-                                        ``shift``, the clock pin of the band's
-                                        ``cfg_wdata_in[42]`` copy for ``u_finger2``
-flat hold at fast                       -0.061 ns on 58 endpoints inside a level         59      Not analysed. Across the partition boundary
-                                                                                                 it passes.
-partition fast view, hold at its        about 0.19 ns less than flat timing finds (for   57      The view is not corrected. The top's ECO
-inputs                                  example 1.14 ns against 1.33 ns into                     repairs those paths with 0.25 ns of hold
-                                        ``u_finger3/decision_user[3]``)                          uncertainty (run 59).
-top gate-level runs                     every run from seed 1 stopped at 4 ns on the     60      The testbench's reset is fixed and 20 of 20
-                                        partition's ``decision_while_busy`` assertion            pass alone. A full sign-off run with it is
-                                                                                                 not yet done.
-power-virus ECO                         whole block ``VDD`` 10.63 to 9.71 mV at 1.25     28, 51  Tried on stand-ins only (partition run 51,
-                                        times the virus power                                    top run 28). Not yet run on the closed
-                                                                                                 databases from which the views are written.
-off-grid Metal1 pin shapes              12,288 ``metal1_pin_Offgrid`` markers inside     33      In the kit's own SRAM layout. Sign-off now
-                                        the kit's SRAM cell ``RM_IHPSG13_1P_BLDRV``              judges the top with the partitions as black
-                                                                                                 boxes, so a flat chip-level DRC with the kit's
-                                                                                                 deck will report them.
-======================================  ===============================================  ======  =============================================
+==========================  ==================================  ========  ========================================
+miss                        figure                              run       state
+==========================  ==================================  ========  ========================================
+power-virus hot spot at     drop on VDD 3.8% lower after the    68, 77    The spot's 8 new stacks left 4 rows
+the partition's SRAM clock  ECO (0.70 mV), against a target of            without room, and its buffers found no
+root                        5%                                            free site.
+power-virus hot spot on     0.66 mV, unchanged, against a       77        The extra stacks there broke the top's
+the partition's south-edge  target of 20% lower                           DRC (run 72) and were removed, so the
+VSS rail                                                                  rail keeps the grid's own stacks.
+partition fast view, hold   about 0.19 ns less than flat        57        The view is not corrected. The top's ECO
+at its inputs               timing finds (1.14 ns against 1.33            repairs the paths into the partitions
+                            ns into ``decision_user[3]`` of               with 0.25 ns of hold uncertainty, and a
+                            ``u_finger3``)                                chip that uses the view should do the
+                                                                          same.
+partition control mutants   13 of 20 (65%) by the top's bench   73, 78    The difference is mutant 90, which the
+at a release                in run 73, 14 of 20 (70%) in run              prover left undecided in run 73 and
+                            78, against 70%                               proved equivalent in run 78. Survivors
+                                                                          92, 94, 104, 106, 107 and 109 change
+                                                                          nothing at the top's ports under any
+                                                                          traffic that the top sends.
+off-grid Metal1 pin shapes  3,072 pin shapes of the kit's SRAM  68        In the kit's own layout. Sign-off judges
+                            cell ``RM_IHPSG13_1P_BLDRV`` 1 nm             the top with the partitions as black
+                            off the 5 nm grid                             boxes, so a flat chip-level DRC with the
+                                                                          kit's deck will report them.
+flat timing of output       ``sb_data`` and ``scan_out``        63        Sign-off times the ports against the
+ports                       output hold -0.034 ns against the             top's own registers and passes (+0.063
+                            flat netlist's port reference, a              ns). The flat check judges only paths
+                            register inside a partition                   between registers.
+==========================  ==================================  ========  ========================================

@@ -379,3 +379,60 @@ registers and macros, and reports the port paths against the flat
 reference only. Run 63 flat, between registers: setup +0.051 ns, hold
 +0.249 ns at slow and +0.048 ns at fast, both modes; across the partition
 boundary +0.048 ns of hold at fast.
+
+The release run
+---------------
+
+Release run 68 (:doc:`release_1_0`) gives SIGNOFF PASS on both levels:
+the partition (run 69) with the figures of run 62, and the top (run 70) with
+setup +0.573 ns, hold +0.063 ns at fast, a static drop of 0.53% and 88 ps
+of clock-pin slew at worst. Its flat timing passes: +0.051 ns of setup and
++0.050 ns of hold between registers, the same hold across the partition
+boundary.
+
+Misses by class
+===============
+
+From run 39 for the partition and run 33 for the top, to the release run.
+Each fix names the run that brought it and, where it closed a sign-off
+check, the check's own line.
+
+====================  ==========================  ==========================  ============================================
+class                 partition, run 39 to run    top, run 33 to run 70       fix, and the tool's line
+                      69
+====================  ==========================  ==========================  ============================================
+setup (slow)          -1.261 ns on 63 endpoints,  -0.286 ns on 13 endpoints,  fitted wire values from placement on, the
+                      to +0.051 ns                to +0.573 ns                carry and sum paths split (runs 47 to 52),
+                                                                              the soft-bit FIFO at the east pins (run 50);
+                                                                              PASS slack 42 of 42 items passed
+hold (fast)           -0.007 ns (typical -0.011   +0.079 ns, to +0.063 ns;    hold margin 0.08 ns; the top's paths into
+                      ns), to +0.051 ns           flat -0.134 ns into the     the partitions repaired with 0.25 ns of
+                                                  partitions (run 57), to     uncertainty (run 59)
+                                                  +0.050 ns
+recovery              -0.102 ns, to +1.460 ns     met                         the partition's reset retimed by a flop (the
+                                                                              plan's RTL freeze section)
+capacitance           ``B_DOUT`` 74.37 fF on 6    ``cfg_`` nets up to 898     a ``buf_2`` at each Walsh read-data pin (run
+                      pins against 64 fF, to      fF, 138 pins over, to none  49), a ``cfg_`` register for each partition
+                      45.8 fF                                                 (run 50); PASS electrical 19 of 19 items
+                                                                              passed
+slew                  passes                      114 pins, to none           placement repair to 0.75 ns and 600 um (run
+                                                                              44)
+clock slew (typical)  passes                      15 pins up to 322.8 ps, 1   the decision's gate cloned per cluster (run
+                                                  pin at 217 ps (run 66), to  50), a far clock pin moved to a leaf (run
+                                                  none (88 ps worst)          67); PASS clocks 16 of 16 items passed
+router markers        6, to 0                     3 (run 31), 1 (run 32), to  pins 0.20 um wide and the abstract open at
+                                                  0                           each pin (run 52); PASS routing 6 of 6 items
+                                                                              passed
+DRC M2.b              7, to 0                     41, to 0; 2 again in the    as for router markers; the partition power
+                                                  ECO configuration (run 72)  ECO's edge stacks removed (run 75)
+DRC M4.b              none                        3, to 0; 1 again in the     as for M2.b
+                                                  ECO configuration (run 72)
+off-grid pins         not reported (the SRAMs     12,288 inside the kit's     sign-off 1.6d judges the top with the
+                      are the kit's black boxes)  SRAM cell, now inside the   partition as a black box; make pin-grid
+                                                  partition's black box       finds none outside the kit's cells
+LVS                   clean                       11 touches at the south     the abstract's obstruction open at each pin
+                                                  pins, to clean              (run 52); PASS lvs 10 of 10 items passed
+antenna               2 nets (run 54), to 0       none                        incremental antenna rounds (run 55)
+static drop           0.877 mV, to 0.839 mV       1.046% on VDD (run 60), to  the partitions' grid built after the core's
+                      (0.07%)                     0.53% (6.38 mV)             (run 63)
+====================  ==========================  ==========================  ============================================

@@ -20,25 +20,40 @@ rake_finger_pv,core_area_um2,1.27235e+06
 rake_finger_pv,die_area_um2,1.27386e+06
 rake_finger_pv,excepted_endpoints,0
 rake_finger_pv,exceptions,4
-rake_finger_pv,hold_slack_ns,0.052749
+rake_finger_pv,hold_slack_ns,0.05278
 rake_finger_pv,period_ns,8.4771
-rake_finger_pv,power_mw,36.5192
-rake_finger_pv,setup_slack_ns,0.046808
+rake_finger_pv,power_mw,36.5194
+rake_finger_pv,setup_slack_ns,0.047231
 rake_finger_pv,synth_cells,17987
 rake_finger_pv,timed_endpoints,13265
-rake_finger_pv,wire_length_um,1.85681e+06
+rake_finger_pv,wire_length_um,1.85679e+06
 rake_top,bench_cycles,49138
 rake_top,bench_symbol_cycles,24576
-rake_top,cell_area_um2,565714
+rake_top,cell_area_um2,565735
 rake_top,core_area_um2,6.296e+06
 rake_top,die_area_um2,6.30803e+06
 rake_top,excepted_endpoints,800
 rake_top,exceptions,18
-rake_top,hold_slack_ns,0.056426
+rake_top,hold_slack_ns,0.062537
 rake_top,max_delays_ns,8
 rake_top,period_ns,8.4771
-rake_top,power_mw,177.021
-rake_top,setup_slack_ns,0.572292
+rake_top,power_mw,177.019
+rake_top,setup_slack_ns,0.57301
 rake_top,synth_cells,16436
 rake_top,timed_endpoints,22639
-rake_top,wire_length_um,2.33936e+06
+rake_top,wire_length_um,2.3389e+06
+rake_top_pv,bench_cycles,49138
+rake_top_pv,bench_symbol_cycles,24576
+rake_top_pv,cell_area_um2,565735
+rake_top_pv,core_area_um2,6.296e+06
+rake_top_pv,die_area_um2,6.30803e+06
+rake_top_pv,excepted_endpoints,800
+rake_top_pv,exceptions,18
+rake_top_pv,hold_slack_ns,0.061603
+rake_top_pv,max_delays_ns,8
+rake_top_pv,period_ns,8.4771
+rake_top_pv,power_mw,177.063
+rake_top_pv,setup_slack_ns,0.568988
+rake_top_pv,synth_cells,16436
+rake_top_pv,timed_endpoints,22639
+rake_top_pv,wire_length_um,2.3389e+06

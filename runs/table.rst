@@ -83,6 +83,18 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 65   2026-12-24  ee930be [39]  rake_finger  sign   0.047   0.00     0.053   --        0       429,801     --           :doc:`power_virus_eco`
 66   2026-12-24  868079d [40]  rake_top     sign   0.572   0.00     0.056   --        0       565,714     --           :doc:`rake_finger_closure`
 67   2026-12-24  1642609 [41]  rake_top     eco    0.575   0.00     0.055   0         0       --          --           :doc:`rake_finger_closure`
+68   2026-12-24  1642609 [42]  rake_top     pvir   0.572   0.00     0.062   --        0       --          --           :doc:`release_1_0`
+69   2026-12-24  1642609 [43]  rake_finger  sign   0.051   0.00     0.051   --        0       429,801     --           :doc:`release_1_0`
+70   2026-12-24  1642609 [43]  rake_top     sign   0.573   0.00     0.063   --        0       565,735     --           :doc:`release_1_0`
+71   2026-12-24  1642609 [43]  rake_finger  sign   0.047   0.00     0.053   --        0       429,801     --           :doc:`release_1_0`
+72   2026-12-24  1642609 [44]  rake_top     sign   --      --       --      --        3       --          --           :doc:`release_1_0`
+73   2026-12-24  1642609 [45]  rake_finger  sign   0.051   0.00     0.051   --        0       429,801     --           :doc:`release_1_0`
+74   2026-12-24  1642609 [45]  rake_top     sign   0.573   0.00     0.063   --        0       565,735     --           :doc:`release_1_0`
+75   2026-12-24  6a4f872 [46]  rake_finger  pvir   0.047   0.00     0.084   --        0       --          --           :doc:`power_virus_eco`
+76   2026-12-24  6a4f872 [47]  rake_finger  sign   0.047   0.00     0.053   --        0       429,801     --           :doc:`power_virus_eco`
+77   2026-12-24  6a4f872 [47]  rake_top     sign   0.569   0.00     0.062   --        0       --          --           :doc:`power_virus_eco`
+78   2026-12-24  22aab2a [48]  rake_finger  sign   0.051   0.00     0.051   --        0       429,801     --           :doc:`release_1_0`
+79   2026-12-24  22aab2a [48]  rake_top     sign   0.573   0.00     0.063   --        0       565,735     --           :doc:`release_1_0`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -262,6 +274,31 @@ one pin, 217 ps against 150 ps (``runs/signoff_run66_rake_top.txt``).
 
 [41] Run 63's ECO stage again, the far clock pin moved to a leaf (flow of
 1642609). ``signoff run --only clocks`` on it passes.
+
+[42] The release run, ``make -j3 THREADS=8 SIGNOFF_JOBS=8 signoff`` in a
+clean clone of 1642609 with the session's build folder: the top's
+power-virus ECO (68 TopMetal2 straps, 5,604 vias), then runs 69 to 72 and
+the own checks, in 1 h 08 min.
+
+[43] Its sign-off runs of the partition, the top and the partition's ECO
+configuration: SIGNOFF PASS each.
+
+[44] Its sign-off run of the top's ECO configuration: SIGNOFF FAIL on DRC,
+two M2.b and one M4.b at the partitions' south pins, where the partition's
+new edge stacks met the top's wires (DRC column: markers).
+
+[45] ``signoff run --release`` on the release's databases. The partition
+fails on the control mutants (13 of 20 by the top's bench against 14), the
+top only on its levels check, which reads the partition's release verdict.
+
+[46] ``make power-eco-rake_finger`` without the edge stacks: 23 straps, 91
+rail stacks, 494 vias.
+
+[47] ``signoff run --record`` on the partition's and the top's ECO
+configurations with run 75's partition.
+
+[48] ``signoff run --release`` again, with the bench of 22aab2a (the run
+adapt added) on the same databases.
 [4] With the partition views of run 9. Its global route stopped in pin
 access (DRT-0073).
 
