@@ -127,7 +127,7 @@ $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.hash $(BUILD)/$(1)/floorplan.odb
 	$$(call openroad_stage,$(1),pdn)
 
 $(BUILD)/$(1)/global_place.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/global_place.tcl flow/lib/read_registers.tcl flow/lib/bands.tcl flow/lib/gateways.tcl flow/lib/scan.tcl $(wildcard flow/$(1)/global_place.tcl) flow/$(1)/setup.tcl constraints/$(1).sdc)
+	$$(call stamp,$(FLOW_COMMON) flow/lib/global_place.tcl flow/lib/spares.tcl flow/lib/read_registers.tcl flow/lib/bands.tcl flow/lib/gateways.tcl flow/lib/scan.tcl $(wildcard flow/$(1)/global_place.tcl) flow/$(1)/setup.tcl constraints/$(1).sdc)
 
 $(BUILD)/$(1)/global_place.odb: $(BUILD)/$(1)/global_place.hash $(BUILD)/$(1)/pdn.odb
 	$$(call openroad_stage,$(1),global_place)
@@ -157,7 +157,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash $(BUILD)/$(1)/global_route.odb
 	$$(call openroad_stage,$(1),route)
 
 $(BUILD)/$(1)/eco.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/eco.tcl flow/lib/clock_balance.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc)
+	$$(call stamp,$(FLOW_COMMON) flow/lib/eco.tcl flow/lib/extract.tcl scripts/flat_extract.tcl flow/lib/clock_balance.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc)
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash $(BUILD)/$(1)/route.odb
 	$$(call openroad_stage,$(1),eco)
@@ -169,7 +169,12 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.hash $(BUILD)/$(1)/eco.odb
 	$$(call openroad_stage,$(1),final)
 
 # GDS: the routed DEF with the cells' and macros' own layouts merged in
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb scripts/stream_gds.py $(GDS_$(1))
+# The stream follows its inputs' content, as the stages do, so that a
+# fresh checkout does not stream again.
+$(BUILD)/$(1)/gds.hash: FORCE | $(BUILD)/$(1)/final.odb $(GDS_$(1))
+	$$(call stamp,scripts/stream_gds.py $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map $(LEFS_$(1)) $(GDS_$(1)) $(BUILD)/$(1)/final.def)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.hash $(BUILD)/$(1)/final.odb
 	@echo "== $(1) gds"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/sg13g2.lyt \
 	  --output $(BUILD)/$(1)/klayout.lyt --lef-files $(LEFS_$(1)) --reference-dir $(BUILD)/$(1) \
@@ -279,6 +284,43 @@ signoff: $(foreach run,$(SIGNOFF_RUNS),signoff-$(run))
 	done; \
 	exit $$status
 
+# Release: the four sign-off runs of make signoff, then signoff run
+# --release on each configuration in the same order (a verdict each in
+# build/release/NAME.verdict), then the own checks of make signoff and the
+# hand-off views of the power-ECO'd databases with their check. Fails
+# unless all eight verdicts are SIGNOFF PASS and every check passes.
+RELEASE := $(BUILD)/release
+.PHONY: release $(foreach run,$(SIGNOFF_RUNS),release-$(run))
+
+define release_run
+@mkdir -p $(RELEASE)
+@echo "== signoff --release $(1)"
+@{ signoff run signoff/$(1).toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE)/$(1) > $(RELEASE)/$(1).log 2>&1; \
+   tail -1 $(RELEASE)/$(1).log > $(RELEASE)/$(1).verdict; } || true
+@cat $(RELEASE)/$(1).verdict
+endef
+
+release-rake_finger: signoff-rake_top_pv
+	$(call release_run,rake_finger)
+
+release-rake_top: release-rake_finger
+	$(call release_run,rake_top)
+
+release-rake_finger_pv: release-rake_top
+	$(call release_run,rake_finger_pv)
+
+release-rake_top_pv: release-rake_finger_pv
+	$(call release_run,rake_top_pv)
+
+release: $(foreach run,$(SIGNOFF_RUNS),release-$(run))
+	@status=0; \
+	$(MAKE) --no-print-directory -k own-checks hot-spots-rake_finger hot-spots-rake_top views views-check || status=1; \
+	for run in $(SIGNOFF_RUNS); do \
+	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff/$$run.verdict || { echo "not signed off: $$run"; status=1; }; \
+	  grep -q "^SIGNOFF PASS" $(RELEASE)/$$run.verdict || { echo "not released: $$run"; status=1; }; \
+	done; \
+	exit $$status
+
 FORCE:
 
 # Own checks
@@ -301,6 +343,9 @@ FORCE:
 #   pin-grid             pin shapes of build/rake_top/final.gds off the kit's 5 nm grid,
 #                        outside the kit's SRAM cells (stands in for sign-off's
 #                        metal1_pin_Offgrid at the top, see signoff/pending)
+#   spares-LEVEL         spare cells of build/LEVEL/final.odb and power_eco.odb against the
+#                        clusters of the flow's settings, and every register's distance to
+#                        the nearest one, build/checks/spares_LEVEL.txt
 #   own-checks           all of the above
 #   own-checks-fault     each of them on a bad input, where each must fail
 CHECKS := $(BUILD)/checks
@@ -421,6 +466,41 @@ pin-grid-fault: $(BUILD)/rake_top/final.gds
 	@scripts/sim/expect_fail.sh $@ $(CHECKS)/pin_grid_fault.log "1 off-grid pin shapes in rake_top" \
 	  klayout -b -r scripts/pin_grid.py -rd gds=$< -rd top=rake_top -rd fault=1
 
+# Spare cells in the final databases of both ECO configurations
+.PHONY: spares-rake_finger spares-rake_top spares-fault
+own-checks: spares-rake_finger spares-rake_top
+own-checks-fault: spares-fault
+
+spares-rake_finger spares-rake_top: spares-%: $(BUILD)/%/final.odb $(BUILD)/%/power_eco.odb
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/spares_$*.txt
+	@status=0; \
+	for stage in final power_eco; do \
+	  log=$(CHECKS)/spares_$*_$$stage.log; \
+	  env LEVEL=$* DATABASE=$(BUILD)/$*/$$stage.odb REPORT=$(CHECKS)/spares_$*.txt \
+	    openroad -no_init -exit -threads 1 scripts/check_spares.tcl > $$log 2>&1 || status=1; \
+	  grep -q "^check_spares $*: " $$log || { tail -5 $$log; status=1; }; \
+	  grep "^FAIL \|^spare cells of \|^logic cells \|^registers \|^check_spares " $$log; \
+	done; \
+	exit $$status
+
+# The partition's final database with one spare gate removed, and with one
+# spare input left open
+spares-fault: $(BUILD)/rake_finger/final.odb
+	@mkdir -p $(CHECKS)
+	@env DATABASE=$< FAULT=$(CHECKS)/spares_removed.odb REMOVE=spare_s1_2_nand2_1 \
+	  openroad -no_init -exit -threads 1 scripts/spare_fault.tcl > $(CHECKS)/spares_removed_edit.log 2>&1 \
+	  || { tail -5 $(CHECKS)/spares_removed_edit.log; exit 1; }
+	@scripts/sim/expect_fail.sh $@ $(CHECKS)/spares_removed.log "^FAIL spare_s1_2_nand2_1 is missing" \
+	  env LEVEL=rake_finger DATABASE=$(CHECKS)/spares_removed.odb \
+	  openroad -no_init -exit -threads 1 scripts/check_spares.tcl
+	@env DATABASE=$< FAULT=$(CHECKS)/spares_open.odb OPEN=spare_s1_2_mux2_1/S \
+	  openroad -no_init -exit -threads 1 scripts/spare_fault.tcl > $(CHECKS)/spares_open_edit.log 2>&1 \
+	  || { tail -5 $(CHECKS)/spares_open_edit.log; exit 1; }
+	@scripts/sim/expect_fail.sh $@ $(CHECKS)/spares_open.log "^FAIL spare_s1_2_mux2_1/S is open" \
+	  env LEVEL=rake_finger DATABASE=$(CHECKS)/spares_open.odb \
+	  openroad -no_init -exit -threads 1 scripts/check_spares.tcl
+
 
 # Power-virus ECO on the closed database: straps, vias and spread clock
 # buffers at each level's IR hot spots (flow/lib/power_eco.tcl)
@@ -437,12 +517,15 @@ define power_eco_rules
 power-eco-$(1): $(BUILD)/$(1)/power_eco.gds
 
 $(BUILD)/$(1)/power_eco.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/power_eco.tcl flow/$(1)/power_eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc)
+	$$(call stamp,$(FLOW_COMMON) flow/lib/power_eco.tcl flow/lib/extract.tcl scripts/flat_extract.tcl flow/$(1)/power_eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc)
 
 $(BUILD)/$(1)/power_eco.odb: $(BUILD)/$(1)/power_eco.hash $(BUILD)/$(1)/final.odb
 	$$(call openroad_stage,$(1),power_eco)
 
-$(BUILD)/$(1)/power_eco.gds: $(BUILD)/$(1)/power_eco.odb scripts/stream_gds.py $(GDS_POWER_ECO_$(1))
+$(BUILD)/$(1)/power_eco_gds.hash: FORCE | $(BUILD)/$(1)/power_eco.odb $(GDS_POWER_ECO_$(1))
+	$$(call stamp,scripts/stream_gds.py $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map $(LEFS_$(1)) $(GDS_POWER_ECO_$(1)) $(BUILD)/$(1)/power_eco.def)
+
+$(BUILD)/$(1)/power_eco.gds: $(BUILD)/$(1)/power_eco_gds.hash $(BUILD)/$(1)/power_eco.odb
 	@echo "== $(1) power_eco gds"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/sg13g2.lyt \
 	  --output $(BUILD)/$(1)/power_eco.lyt --lef-files $(LEFS_$(1)) --reference-dir $(BUILD)/$(1) \

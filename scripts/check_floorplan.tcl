@@ -327,11 +327,12 @@ proc check_layers {top} {
   pass "signal layers up to $top"
 }
 
-proc cell_area {} {
+proc cell_area {{spares 0}} {
   set area 0
   foreach inst [$::block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller]} continue
+    if {[string match spare_* [$inst getName]] != $spares} continue
     if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} continue
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
@@ -409,9 +410,14 @@ if {$level eq "rake_finger"} {
   set macro_area 0.0
   foreach inst $macros { set macro_area [expr {$macro_area + [clipped_area [$inst getBBox]]}] }
   set free [expr {[clipped_area $core] - $macro_area}]
+  # The target sizes the frozen outline for the design's own cells. The
+  # spare cells went into its free area after RTL freeze and are given
+  # apart.
   set utilization [expr {100.0 * [cell_area] / $free}]
-  puts [format "utilization %.1f%% of %.0f um2 (target %.0f%% +- %.0f)" \
-    $utilization $free $utilization_target $utilization_tolerance]
+  set spare_area [cell_area 1]
+  puts [format "utilization %.1f%% of %.0f um2 (target %.0f%% +- %.0f), %.1f%% with %.0f um2 of spare cells" \
+    $utilization $free $utilization_target $utilization_tolerance \
+    [expr {100.0 * ([cell_area] + $spare_area) / $free}] $spare_area]
   if {abs($utilization - $utilization_target) > $utilization_tolerance} {
     fail [format "utilization %.1f%% outside the frozen outline's %.0f%% +- %.0f" \
       $utilization $utilization_target $utilization_tolerance]

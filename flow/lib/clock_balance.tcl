@@ -171,7 +171,13 @@ proc balance_registers {target} {
           set next [lindex $path $depth]
           if {$next ne ""} { lappend inputs [clock_input $next] }
         }
-        set inputs [lsort -unique $inputs]
+        # Ordered by name, since the buffers go beside the first input and
+        # handles sort by address, which changes from run to run
+        set named [dict create]
+        foreach iterm $inputs {
+          dict set named [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm
+        }
+        set inputs [lmap name [lsort [dict keys $named]] { dict get $named $name }]
       }
       delay_inputs $inputs $count $label
       incr label

@@ -132,15 +132,39 @@ proc remove_rebuffer_chains {} {
   if {[llength $chained]} { remove_buffers {*}$chained }
 }
 
-# Every endpoint constrained, every register clocked
+# Every endpoint constrained, every register clocked but the spare flops,
+# whose clock pins are tied low
 proc require_clean_setup {} {
   sta::redirect_string_begin
   check_setup -verbose
   set output [sta::redirect_string_end]
+  set kept {}
+  set spares 0
+  set in_unclocked 0
+  foreach line [split $output "\n"] {
+    if {[regexp {^Warning: There (are|is) \d+ unclocked register} $line]} {
+      set in_unclocked 1
+      set header $line
+      set listed {}
+      continue
+    }
+    if {$in_unclocked && [regexp {^\s+(\S+)$} $line -> pin]} {
+      if {[string match spare_* $pin]} { incr spares } else { lappend listed $line }
+      continue
+    }
+    if {$in_unclocked} {
+      if {[llength $listed]} { lappend kept $header {*}$listed }
+      set in_unclocked 0
+    }
+    lappend kept $line
+  }
+  if {$in_unclocked && [llength $listed]} { lappend kept $header {*}$listed }
+  set output [join $kept "\n"]
   if {[string trim $output] ne ""} {
     puts $output
     utl::error FLW 4 "check_setup is not clean"
   }
+  if {$spares} { utl::info FLW 141 "$spares spare flop clock pins left unclocked" }
 }
 
 # A stage starts from the database of the stage before it.

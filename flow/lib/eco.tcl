@@ -15,26 +15,7 @@ set_placement_padding -global -left $place_padding -right $place_padding
 
 rename_nets_named_after_cells
 
-# Extraction of a saved database, a fresh session for each corner, with the
-# same script and scaling as the flat timing check (capacitance 12% up at
-# slow and 12% down at fast, as sign-off's timing reads it).
-proc extract_corners {tag} {
-  write_db $::build/${tag}.odb
-  set runs {}
-  foreach corner {slow fast} {
-    lappend runs "CORNER=$corner DATABASE=$::build/${tag}.odb SPEF=$::build/${tag}_$corner.spef\
-      openroad -no_init -exit scripts/flat_extract.tcl > $::build/${tag}_$corner.extract.log 2>&1 &\
-      pids=\"\$pids \$!\""
-  }
-  set script "pids=; [join $runs {; }]; status=0; for p in \$pids; do wait \$p || status=1; done; exit \$status"
-  if {[catch {exec sh -c $script} message]} {
-    utl::error FLW 64 "extraction of $tag failed ($message): $::build/${tag}_*.extract.log"
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::build/${tag}_$corner.spef
-  }
-  file delete $::build/${tag}.odb
-}
+source flow/lib/extract.tcl
 
 # Timing before the ECO, on the extraction alone
 extract_corners eco_before
@@ -240,7 +221,7 @@ proc repair_antennas_incremental {stage rounds} {
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     utl::info FLW 85 "antenna round [expr {$round + 1}]: [dict size $nets] nets with new diodes routed again"
-    global_route -end_incremental
+    global_route -end_incremental -congestion_report_file $::build/$stage.antenna_[expr {$round + 1}].congestion.rpt
     detailed_route {*}$route_args -droute_end_iter 8
   }
   check_antennas -report_file $::build/$stage.antenna.rpt

@@ -42,6 +42,9 @@ if {[info exists band_boxes]} {
   detailed_placement
 }
 
+source flow/lib/spares.tcl
+add_spare_cells
+
 estimate_parasitics -placement
 require_clean_setup
 report_stage_timing global_place

@@ -19,26 +19,7 @@ proc overlaps {a b} {
   expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}
 }
 
-# Extraction of a saved database in a fresh session a corner, with the
-# scaling of the flat timing check, as the ECO stage does it
-proc extract_corners {tag} {
-  write_db $::build/${tag}.odb
-  set runs {}
-  foreach corner {slow fast} {
-    lappend runs "CORNER=$corner DATABASE=$::build/${tag}.odb SPEF=$::build/${tag}_$corner.spef\
-      openroad -no_init -exit scripts/flat_extract.tcl > $::build/${tag}_$corner.extract.log 2>&1 &\
-      pids=\"\$pids \$!\""
-  }
-  set script "pids=; [join $runs {; }]; status=0; for p in \$pids; do wait \$p || status=1; done; exit \$status"
-  if {[catch {exec sh -c $script} message]} {
-    utl::error FLW 90 "extraction of $tag failed ($message): $::build/${tag}_*.extract.log"
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::build/${tag}_$corner.spef
-  }
-  file delete $::build/${tag}.odb
-}
-
+source flow/lib/extract.tcl
 extract_corners power_eco_before
 report_clock_arrivals power_eco_before
 report_stage_timing power_eco_before
@@ -163,10 +144,6 @@ proc conflicts {layer box margin {net_name ""}} {
     }
   }
   return $found
-}
-
-proc is_free {layer box margin} {
-  expr {[llength [conflicts $layer $box $margin]] == 0}
 }
 
 # Spacing kept to other shapes: the tech LEF's spacing for wide shapes on the
@@ -303,6 +280,99 @@ proc add_rail_stacks {net_name strap box rip_limit {reach 0}} {
   return [list $placed $blocked]
 }
 
+# Stacks on the die's south edge rail
+# The edge rail is centred on the edge, so the grid's own stacks put half of
+# each pad outside the partition, where the top's wires turn into the
+# pins. These stacks keep every pad inside instead: the cuts sit in the
+# rail's inner half, with the thin enclosure across the rail, and two cuts
+# wide. The TopVia1 stands higher, under the strap's centre, so that its
+# TopMetal1 pad also ends inside, and a Metal5 patch joins the two. Pads
+# keep the spacing margin to the pins, which puts them inside the
+# abstract's obstruction beside each pin column, where the top's router
+# keeps its own spacing.
+proc edge_via {name template cuts bottom top} {
+  set via [$::block findVia $name]
+  if {$via ne "NULL"} { return $via }
+  set template [lindex [lsearch -all -inline -glob [lmap via [$::block getVias] {$via getName}] $template] 0]
+  set source [$::block findVia $template]
+  set via [odb::dbVia_create $::block $name]
+  $via setViaGenerateRule [$source getViaGenerateRule]
+  set params [$source getViaParams]
+  $params setNumCutCols $cuts
+  $params setNumCutRows 1
+  lassign [lmap value [concat $bottom $top] { to_dbu $value }] bottom_x bottom_y top_x top_y
+  $params setXBottomEnclosure $bottom_x
+  $params setYBottomEnclosure $bottom_y
+  $params setXTopEnclosure $top_x
+  $params setYTopEnclosure $top_y
+  $via setViaParams $params
+  return $via
+}
+
+proc add_edge_stacks {net_name strap box rip_limit} {
+  lassign $strap sx1 sy1 sx2 sy2
+  lassign [box_dbu $box] bx1 by1 bx2 by2
+  set edge [[$::block getDieArea] yMin]
+  set lower [list \
+    [edge_via via1_2_edge via1_2_3200_440_* 2 {0.05 0.01} {0.065 0.005}] \
+    [edge_via via2_3_edge via2_3_3200_440_* 2 {0.065 0.005} {0.065 0.005}] \
+    [edge_via via3_4_edge via3_4_3200_440_* 2 {0.065 0.005} {0.065 0.005}] \
+    [edge_via via4_5_edge via4_5_3200_440_* 2 {0.065 0.005} {0.065 0.005}]]
+  set upper [edge_via via5_6_edge via5_6_3200_440_* 2 {0.1 0.1} {0.42 0.42}]
+  set inside [to_dbu 0.01]
+  set upper_box [$upper getBBox]
+  set upper_y [expr {$edge + $inside - [$upper_box yMin]}]
+  set upper_x [expr {($sx1 + $sx2) / 2}]
+  set step [to_dbu 0.02]
+  set reach [to_dbu 2.0]
+  set placed 0
+  set blocked 0
+  foreach swire [[$::block findNet $net_name] getSWires] {
+    if {$swire in [dict values $::eco_swires]} continue
+    foreach rail [$swire getWires] {
+      if {[$rail isVia] || [$rail getWireShapeType] ne "FOLLOWPIN"} continue
+      set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
+      if {$y != $edge || $y < $by1 || $y > $by2 || $sx1 < $bx1 || $sx2 > $bx2} continue
+      if {[$rail xMin] > $sx1 || [$rail xMax] < $sx2} continue
+      if {"fixed" in [conflicts Via1 [list $sx1 [expr {$y - 1}] $sx2 [expr {$y + 1}]] 0]} continue
+
+      set lower_y [expr {$edge + $inside - [[[lindex $lower 1] getBBox] yMin]}]
+      set best ""
+      for {set shift 0} {$shift <= $reach} {incr shift $step} {
+        foreach x [lsort -unique [list [expr {$upper_x - $shift}] [expr {$upper_x + $shift}]]] {
+          set nets {}
+          set patch [list [expr {min($x, $upper_x)}] $lower_y [expr {max($x, $upper_x)}] $upper_y]
+          foreach {layer pad} [concat [via_boxes $lower $x $lower_y] [via_boxes [list $upper] $upper_x $upper_y]] {
+            if {$layer ni {Metal2 Metal3 Metal4 Metal5}} continue
+            lappend nets {*}[conflicts $layer $pad [margin $layer]]
+            if {$layer ne "Metal5"} continue
+            lassign $pad px1 py1 px2 py2
+            lset patch 0 [expr {min([lindex $patch 0], $px1)}]
+            lset patch 1 [expr {min([lindex $patch 1], $py1)}]
+            lset patch 2 [expr {max([lindex $patch 2], $px2)}]
+            lset patch 3 [expr {max([lindex $patch 3], $py2)}]
+          }
+          lappend nets {*}[conflicts Metal5 $patch [margin Metal5]]
+          set nets [lsort -unique $nets]
+          if {"fixed" in $nets || [llength $nets] > $rip_limit} continue
+          if {[llength [lmap name $nets { if {[dict exists $::clock_nets $name]} { set name } else continue }]]} continue
+          if {$best eq "" || [llength $nets] < [llength [lindex $best 2]]} { set best [list $x $patch $nets] }
+        }
+        if {$best ne "" && ![llength [lindex $best 2]]} break
+      }
+      if {$best eq ""} { incr blocked; continue }
+      lassign $best x patch nets
+      foreach name $nets { dict set ::ripped $name 1 }
+      foreach via $lower { add_via $net_name $via $x $lower_y }
+      add_via $net_name $upper $upper_x $upper_y
+      add_shape $net_name Metal5 $patch
+      incr placed
+    }
+  }
+  dict incr ::added stacks $placed
+  return [list $placed $blocked]
+}
+
 # Straps of a layer, found in the grid itself (not those added here)
 proc grid_straps {layer} {
   set straps {}
@@ -389,6 +459,17 @@ proc connect_down {net_name upper_layer lower_layer strap} {
   return $count
 }
 
+# Straps that this stage added on a layer
+proc eco_straps {net_name layer} {
+  if {![dict exists $::eco_swires $net_name]} { return {} }
+  set straps {}
+  foreach box [[dict get $::eco_swires $net_name] getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+    lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $straps
+}
+
 # Straps halfway between the grid's own, of the same width, across the box,
 # on every rail where the layer keeps its spacing. Each reaches on along its
 # length, by up to reach um, to the nearest shape of its net on the layer
@@ -426,12 +507,40 @@ proc add_half_pitch_straps {layer lower_layer box reach} {
         if {$shape_high <= $start && ($first == $start || $shape_low > $first)} { set first $shape_low }
         if {$shape_low >= $end && ($last == $end || $shape_high < $last)} { set last $shape_high }
       }
+      # A strap that an earlier spot put in the same column is met, not
+      # crossed: the new one stops a strap width inside it and is fed through
+      # it. Release 1.0 lost band S's three columns at the SRAM clock root
+      # because each new strap counted the earlier one as an obstacle.
+      set joins 0
+      foreach earlier [eco_straps $net_name $layer] {
+        lassign $earlier ex1 ey1 ex2 ey2
+        lassign [expr {$vertical ? [list $ex1 $ex2 $ey1 $ey2] : [list $ey1 $ey2 $ex1 $ex2]}] across_low across_high along_low along_high
+        if {$across_low != $low || $across_high != $high} continue
+        if {$along_high <= $first || $along_low >= $last} continue
+        set width [expr {$high - $low}]
+        if {$along_low <= $first && $along_high >= $last} {
+          set first $along_low
+          set last $along_high
+          set joins -1
+          break
+        } elseif {$along_low > $first && $along_high >= $last} {
+          set last [expr {min($last, $along_low + $width)}]
+          set joins 1
+        } elseif {$along_low <= $first && $along_high < $last} {
+          set first [expr {max($first, $along_high - $width)}]
+          set joins 1
+        }
+      }
       set strap [expr {$vertical ? [list $low $first $high $last] : [list $first $low $last $high]}]
-      if {![is_free $layer $strap [margin $layer]]} {
+      if {$joins < 0} {
+        lappend new [list $net_name $strap 0]
+        continue
+      }
+      if {[llength [conflicts $layer $strap [margin $layer] [expr {$joins ? $net_name : ""}]]]} {
         utl::warn FLW 92 "no room for a $net_name strap on $layer at [lmap value $strap {microns $value}]"
         continue
       }
-      if {![llength [lower_shapes $net_name $lower_layer $strap]]} {
+      if {!$joins && ![llength [lower_shapes $net_name $lower_layer $strap]]} {
         utl::warn FLW 93 "$net_name strap on $layer at [lmap value $strap {microns $value}] would cross no $lower_layer of its net"
         continue
       }

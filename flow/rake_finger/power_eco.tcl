@@ -44,11 +44,18 @@ foreach spot {band_n_centre band_n_east band_s south_clock} {
 }
 
 # South edge
-# The edge's VSS rail keeps the grid's own stacks only. Stacks between the
-# pins there (run 64) put Metal2 and Metal4 pads on the rail at the
-# partition's edge, where the top's wires turn into the pins outside the
-# abstract, and the top's DRC found M2.b and M4.b at three of them, 0.23 um
-# below the edge (run 72). Its target stays, as a miss.
+# The grid left out the edge VSS rail's stacks where they would meet the
+# pins, so the first row is fed along the rail from x = 6.4 and 462.4 um.
+# Stacks between the pins with pads centred on the rail (run 64) stood
+# 0.23 um from the top's wires that turn into the pins outside the
+# abstract (M2.b and M4.b in the top's DRC, run 72), so these keep every
+# pad inside the edge.
+foreach strap [grid_straps TopMetal1] {
+  lassign $strap net x1 y1 x2 y2
+  if {$net ne "VSS"} continue
+  lassign [add_edge_stacks VSS [list $x1 $y1 $x2 $y2] [dict get $hot_spots south_edge] $rip_limit] placed blocked
+  if {$placed || $blocked} { utl::info FLW 111 "south edge at x = [microns $x1] um: $placed stacks, $blocked without room" }
+}
 
 # Clock buffers within 10 um of a stronger one, in the same or the next
 # row (which shares a rail), move to a free site up to 30 um away.

@@ -92,6 +92,19 @@ set hold_margin 0.08
 set scan_chains 4
 set scan_clocks {clk}
 
+# Spare cells, rows of clusters (name, x from, x to, y, count), which
+# keep every register within about 100 um of a cluster: three rows in
+# band S, two in band M and one in band N. The east column of each row
+# serves the spine, whose rows between the SRAMs hold no register.
+set spare_rows {
+  s0 0 900 50 6
+  s1 0 900 160 6
+  s2 0 900 275 5
+  m0 0 900 640 5
+  m1 0 900 745 5
+  n0 0 900 1179 5
+}
+
 # Placement
 set place_density 0.60
 set place_padding 0

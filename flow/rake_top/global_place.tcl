@@ -92,7 +92,10 @@ foreach bterm [$block getBTerms] {
     set net [[[$driver getInst] findITerm A] getNet]
   }
 }
-set seeds [lsort -unique $seeds]
+# Ordered by name: the packing keeps the cone's order where two cells tie,
+# and handles sort by address, which changes from run to run (two builds
+# of one commit placed 390 FIFO cells differently)
+set seeds [lmap name [lsort -unique [lmap inst $seeds { $inst getName }]] { $block findInst $name }]
 set fifo [group_cone $seeds]
 
 # The timing-driven placement keeps the buffers of its trial repair, and

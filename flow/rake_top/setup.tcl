@@ -62,6 +62,13 @@ set partition_chains 4
 set scan_clocks {clk pclk}
 set own_chain_clocks {pclk}
 
+# Spare cells, rows of clusters (name, x from, x to, y, count): two rows
+# along the band, 171 um apart in each
+set spare_rows {
+  t0 0 3759.84 58 22
+  t1 0 3759.84 176 22
+}
+
 # Placement
 set place_density 0.55
 set place_padding 1
