@@ -204,7 +204,7 @@ VIEW_STAGE ?= final
 flow-views: $(VIEWS_rake_top) $(BUILD)/rake_finger/final.gds
 
 $(BUILD)/rake_finger/views.hash: FORCE
-	$(call stamp,$(FLOW_COMMON) flow/lib/views.tcl flow/lib/abstract.tcl flow/rake_finger/setup.tcl constraints/rake_finger.sdc,$(VIEW_STAGE))
+	$(call stamp,$(FLOW_COMMON) flow/lib/views.tcl flow/lib/abstract.tcl scripts/handoff/timing_model.tcl flow/rake_finger/setup.tcl constraints/rake_finger.sdc,$(VIEW_STAGE))
 
 $(BUILD)/rake_finger/views/rake_finger_%.lib: $(BUILD)/rake_finger/views.hash $(BUILD)/rake_finger/$(VIEW_STAGE).odb
 	$(call openroad_stage,rake_finger,views,CORNER=$* VIEW_STAGE=$(VIEW_STAGE),_$*)
@@ -287,7 +287,8 @@ signoff: $(foreach run,$(SIGNOFF_RUNS),signoff-$(run))
 # Release: the four sign-off runs of make signoff, then signoff run
 # --release on each configuration in the same order (a verdict each in
 # build/release/NAME.verdict), then the own checks of make signoff and the
-# hand-off views of the power-ECO'd databases with their check. Fails
+# hand-off views of the power-ECO'd databases with their check and their
+# correlation against the netlists. Fails
 # unless all eight verdicts are SIGNOFF PASS and every check passes.
 RELEASE := $(BUILD)/release
 .PHONY: release $(foreach run,$(SIGNOFF_RUNS),release-$(run))
@@ -314,7 +315,7 @@ release-rake_top_pv: release-rake_finger_pv
 
 release: $(foreach run,$(SIGNOFF_RUNS),release-$(run))
 	@status=0; \
-	$(MAKE) --no-print-directory -k own-checks hot-spots-rake_finger hot-spots-rake_top views views-check || status=1; \
+	$(MAKE) --no-print-directory -k own-checks hot-spots-rake_finger hot-spots-rake_top views views-check views-correlate || status=1; \
 	for run in $(SIGNOFF_RUNS); do \
 	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff/$$run.verdict || { echo "not signed off: $$run"; status=1; }; \
 	  grep -q "^SIGNOFF PASS" $(RELEASE)/$$run.verdict || { echo "not released: $$run"; status=1; }; \

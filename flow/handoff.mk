@@ -10,6 +10,12 @@
 #   views-check-fault  the check on the partition's views with the fast Liberty
 #                      replaced by the slow one, and with an SDC that sources the
 #                      sign-off helper, where it must fail
+#   views-correlate    each level's Liberty at every corner against its own netlist
+#                      and SPEF in plain sta: input setup and hold, output delay
+#                      at least and at most, worst per port group in
+#                      build/handoff/correlation.txt; fails past CORRELATION_LIMIT_PS
+#   views-correlate-fault  the same on the partition with its slow Liberty in
+#                      place of the fast one, where it must fail
 # Included from the Makefile, whose stamp, BUILD, THREADS and FLOW_COMMON it uses.
 
 HANDOFF_STAGE ?= power_eco
@@ -29,7 +35,7 @@ HANDOFF_ENV_rake_finger :=
 HANDOFF_ENV_rake_top := PARTITION_VIEWS=$(HANDOFF)/rake_finger
 HANDOFF_PARTITION_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rake_finger/rake_finger_$(corner).lib)
 
-.PHONY: views views-check views-check-fault $(addprefix views-,$(HANDOFF_LEVELS))
+.PHONY: views views-check views-check-fault views-correlate views-correlate-fault $(addprefix views-,$(HANDOFF_LEVELS))
 views: $(addprefix views-,$(HANDOFF_LEVELS))
 
 # Hand-off session: LEVEL, log name, environment, files removed on failure
@@ -45,7 +51,7 @@ define handoff_rules
 views-$(1): $(call handoff_files,$(1))
 
 $(HANDOFF)/$(1)/work/handoff.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/handoff.tcl flow/lib/abstract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc /opt/signoff/sdc.tcl,$(HANDOFF_STAGE))
+	$$(call stamp,$(FLOW_COMMON) flow/lib/handoff.tcl flow/lib/abstract.tcl scripts/handoff/timing_model.tcl flow/$(1)/setup.tcl constraints/$(1).sdc /opt/signoff/sdc.tcl,$(HANDOFF_STAGE))
 
 HANDOFF_INPUTS_$(1) := $(HANDOFF)/$(1)/work/handoff.hash $(BUILD)/$(1)/$(HANDOFF_STAGE).odb
 
@@ -103,3 +109,24 @@ views-check-fault: $(call handoff_files,rake_finger)
 	  scripts/check_handoff.sh rake_finger $(HANDOFF_FAULT)/corner $(BUILD)/rake_finger/$(HANDOFF_STAGE).odb
 	@scripts/sim/expect_fail.sh $@ $(HANDOFF_FAULT)/helper.log "FAIL rake_finger_func.sdc: .*source /opt/signoff/sdc.tcl" \
 	  scripts/check_handoff.sh rake_finger $(HANDOFF_FAULT)/helper $(BUILD)/rake_finger/$(HANDOFF_STAGE).odb
+
+# Timing models against their netlists. The sessions give each port the
+# clock of its delay in the func SDC, with no delay, driver or uncertainty,
+# and time the model in a wrapper with the same ports.
+CORRELATION_LIMIT_PS ?= 20
+CORRELATION_FILES = $(addprefix $(HANDOFF)/$(1)/$(1),.v _func.sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+
+views-correlate: $(foreach level,$(HANDOFF_LEVELS),$(call CORRELATION_FILES,$(level)))
+	@scripts/handoff/correlate_views.sh $(HANDOFF)/correlation.txt $(CORRELATION_LIMIT_PS) \
+	  $(foreach level,$(HANDOFF_LEVELS),$(level) $(HANDOFF)/$(level) $(BUILD)/$(level)/$(HANDOFF_STAGE).odb)
+
+HANDOFF_CORRELATION_FAULT := $(HANDOFF)/fault_correlation
+views-correlate-fault: $(call CORRELATION_FILES,rake_finger)
+	@rm -rf $(HANDOFF_CORRELATION_FAULT) && mkdir -p $(HANDOFF_CORRELATION_FAULT)/rake_finger
+	@cp $(call CORRELATION_FILES,rake_finger) $(HANDOFF_CORRELATION_FAULT)/rake_finger/
+	@sed 's/^library (rake_finger_slow)/library (rake_finger_fast)/' $(HANDOFF)/rake_finger/rake_finger_slow.lib \
+	  > $(HANDOFF_CORRELATION_FAULT)/rake_finger/rake_finger_fast.lib
+	@scripts/sim/expect_fail.sh $@ $(HANDOFF_CORRELATION_FAULT)/run.log "FAIL rake_finger fast .* ps at " \
+	  scripts/handoff/correlate_views.sh $(HANDOFF_CORRELATION_FAULT)/correlation.txt $(CORRELATION_LIMIT_PS) \
+	  rake_finger $(HANDOFF_CORRELATION_FAULT)/rake_finger $(BUILD)/rake_finger/$(HANDOFF_STAGE).odb

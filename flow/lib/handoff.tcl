@@ -47,6 +47,9 @@ if {$view eq "corner"} {
   # Extraction scaled as in the partition's flow views, once in a session
   # since adjust_rc keeps its factors. A placed database has only the
   # estimate.
+  # extract_parasitics leaves the timer without parasitics, so the SPEF is
+  # read back. Without it the model timed pin loads alone, and the fast
+  # model asked 0.1 ns less input hold than the netlist with its SPEF.
   set spef $handoff/${design}_$corner.spef
   if {$stage in {place cts}} {
     estimate_parasitics -placement -spef_file $spef
@@ -59,12 +62,13 @@ if {$view eq "corner"} {
     write_spef $spef
   }
   if {![file exists $spef]} { utl::error FLW 132 "no parasitics written for $corner" }
+  if {$stage ni {place cts}} { read_spef $spef }
 
   # The arcs count from the clock pin, so they hold the tree's insertion
   # delay and no source latency.
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name ${design}_$corner -cell_name $design \
-    $handoff/${design}_$corner.lib
+  source scripts/handoff/timing_model.tcl
+  write_derated_timing_model ${design}_$corner $design $handoff/${design}_$corner.lib
 }
 
 # Constraints of one mode with every value resolved

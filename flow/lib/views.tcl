@@ -12,11 +12,17 @@ load_stage $stage $corner
 # The kit's rules hold one nominal model. Each corner's view takes it with
 # the capacitance scaled as sign-off's timing reads it (12% up at slow, 12%
 # down at fast), once in a session, since adjust_rc keeps its factors.
+# extract_parasitics leaves the timer without parasitics, so the SPEF is
+# read back before the model is written.
+set views $build/views
+file mkdir $views
 if {$stage eq "final"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   set scale [dict get $wire_cap_scale $corner]
   adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
+  write_spef $views/${design}_$corner.spef
+  read_spef $views/${design}_$corner.spef
 } else {
   estimate_parasitics -placement
 }
@@ -25,13 +31,8 @@ if {$stage eq "final"} {
 # insertion delay is in them and no source latency is.
 set_clock_latency -source 0 [all_clocks]
 
-set views $build/views
-file mkdir $views
-write_timing_model -library_name ${design}_$corner -cell_name $design \
-  $views/${design}_$corner.lib
-if {$stage eq "final"} {
-  write_spef $views/${design}_$corner.spef
-}
+source scripts/handoff/timing_model.tcl
+write_derated_timing_model ${design}_$corner $design $views/${design}_$corner.lib
 if {$corner eq "slow"} {
   source flow/lib/abstract.tcl
   write_partition_abstract $views/$design.lef

@@ -16,11 +16,11 @@ set eco_max_slew ""
 set eco_incremental_route 1
 
 # Hold into the partitions
-# At fast the partition's timing view asks its inputs for a hold time about
-# 0.19 ns below what flat timing finds (run 57: +0.048 ns here, -0.134 ns
-# flat on 151 paths into the partitions' port registers), so the paths that
-# a partition captures are repaired with that much more uncertainty.
-set_clock_uncertainty -hold 0.25 [get_pins u_finger*/clk]
+# The partition's views take its clock pin's edge as ideal, while the top
+# delivers 0.05 ns of slew there at fast, which delays every register of
+# the partition by about 0.02 ns. Paths that a partition captures are
+# repaired with 0.03 ns more uncertainty for that.
+set_clock_uncertainty -hold 0.08 [get_pins u_finger*/clk]
 
 # Clock pins far from their driver
 # The tree left band[0].u_band.cfg_wdata_in[42]_u_finger2_register on a
