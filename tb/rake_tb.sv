@@ -766,6 +766,71 @@ module rake_tb;
     ref_shadow = {8'h0, data[23:0]};
   endtask
 
+  // Releases rst_n and sends a US_CMD access to one finger with its setup
+  // phase sampled at pclk edge 3 after the core's release, the first that
+  // may be served (see write_at_release). A read of MU must return the reset
+  // value, and a write of ADAPT must read back whole. The access is then
+  // repeated with the core long out of reset, and the first may take at
+  // most one wait state more (the crossing's phase), so the finger took it
+  // at once.
+  task automatic finger_access_at_release(input int finger, input bit write, input int low_cycles,
+                                          output bit usable);
+    realtime core_release;
+    logic [63:0] value;
+    logic [63:0] word;
+    logic [31:0] cmd;
+    logic [31:0] data;
+    logic slverr;
+    string kind;
+    int waits;
+
+    kind = write ? "write of ADAPT" : "read of MU";
+    value = {32'h0DA7_0000 + 32'(finger), 32'h1234_5678 ^ 32'(finger)};
+    cmd = write ? command(finger, ADAPT_ADDR, 1'b0, 4'h0, 1'b0) : command(finger, MU_ADDR, 1'b0, 4'h0, 1'b1);
+    if (write) begin
+      write_reg(STAGE_LO_ADDR, value[31:0]);
+      write_reg(STAGE_HI_ADDR, value[63:32]);
+    end
+    assert_core_reset();
+    release_core_reset(low_cycles);
+    repeat (2) @(posedge clk);
+    core_release = $realtime;
+    usable = (core_release - pclk_rise > 0.1);
+    @(posedge pclk);
+    if ($realtime - core_release < 0.1)
+      usable = 0;
+    @(posedge pclk);
+    apb_edge_time = $realtime;
+    apb_access(1'b1, US_CMD_ADDR, cmd, 4'hF, data, slverr);
+    waits = apb_waits;
+    if (!usable) begin
+      wait_core_served();
+      note($sformatf("pclk edge within 0.1 ns of the core's release at %0t, repeated", core_release));
+      return;
+    end
+    if (slverr) begin
+      error($sformatf("US_CMD %s of finger %0d at the first pclk edge after the core reset was refused",
+                      kind, finger));
+      wait_core_served();
+      return;
+    end
+
+    if (write) begin
+      shadow_write(cmd, value);
+    end else begin
+      read_reg(STAGE_LO_ADDR, word[31:0]);
+      read_reg(STAGE_HI_ADDR, word[63:32]);
+      if (word !== 64'(MU_RESET))
+        error($sformatf("MU of finger %0d read by the first access after the core reset is %016h", finger, word));
+    end
+    write_reg(US_CMD_ADDR, cmd);
+    if (waits > apb_waits + 1)
+      error($sformatf("US_CMD %s of finger %0d at the first pclk edge after the core reset took %0d wait states, %0d later",
+                      kind, finger, waits, apb_waits));
+    if (write)
+      expect_finger(finger, ADAPT_ADDR, value, '1, "ADAPT written by the first access after the core reset");
+  endtask
+
   // Waits until clk-domain accesses are served again after a reset.
   task automatic wait_core_served();
     logic [31:0] data;
@@ -1688,6 +1753,19 @@ module rake_tb;
         error($sformatf("no core reset release clear of the pclk edges for edge %0d", edge_number));
     end
 
+    // The first finger access after each release, to every finger. The read
+    // goes last, so its reset leaves ADAPT clear for the case.
+    for (int finger = 0; finger < 4; finger++) begin
+      for (int write = 1; write >= 0; write--) begin
+        bit usable;
+        usable = 0;
+        for (int attempt = 0; attempt < 4 && !usable; attempt++)
+          finger_access_at_release(finger, write[0], 6 + attempt, usable);
+        if (!usable)
+          error($sformatf("no core reset release clear of the pclk edges for finger %0d", finger));
+      end
+    end
+
     // program and run until results flow
     program_case();
     enable_case();
@@ -1933,6 +2011,15 @@ module rake_tb;
     expect_reg(CTRL_ADDR, ctrl_shadow, 32'hFF, "CTRL read right after a read cut by presetn");
     expect_reg(REF_ADDR, old_ref, 32'hFF_FFFF, "REF after a read cut by presetn");
     expect_reg(STAGE_LO_ADDR, 32'h0, '1, "STAGE_LO after a presetn pulse");
+
+    // a finger read as the first transfer after a presetn on an idle bus
+    @(posedge pclk);
+    #3.0;
+    presetn = 1'b0;
+    repeat (2) @(posedge pclk);
+    presetn <= 1'b1;
+    apb_edge_time = $realtime;
+    expect_finger(3, MU_ADDR, shadow[3][MU_ADDR], 64'h1F, "MU read by the first transfer after presetn");
 
     // a write cut by a long presetn
     wait_slot(enable_period, 20);
