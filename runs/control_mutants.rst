@@ -132,6 +132,11 @@ and 231 s at ``-j 4``, the ``finger_tb`` one 123 s. With the new steps,
 372 s, mutants 90% and 75%). The steps add 6 us to ``core_reset``, which now
 ends at 467 us, and nothing to the length of ``apb_reset``.
 
+A third try gave the prover more time: the same judgement with
+``patience = 3``, which multiplies every tool's time-out by three
+(``h_mut/pat3``, 306 s at ``-j 3`` beside a place-and-route run), still
+left mutant 90 undecided, 13 of 20. The setting was taken out again.
+
 The bar of 15 of 20 with mutant 90 counted as a survivor is not met by the
 top's bench, and no run through the top's ports can meet it. It is met when
 ``finger_tb`` is the partition's design bench, with 26 of 30 against the

@@ -2,11 +2,6 @@
 include = "signoff/rake_finger.limits.toml"
 design = "designs/rake_finger.json"
 
-# The mutant prover settles mutant 90 in about 13 s of its 20 s at the
-# default, and leaves it undecided on a loaded machine; three times the
-# time-outs settle it, with room.
-patience = 3
-
 [files]
 synth = "build/rake_finger/synth.v"
 odb = "build/rake_finger/power_eco.odb"
