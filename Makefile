@@ -127,13 +127,13 @@ $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.hash $(BUILD)/$(1)/floorplan.odb
 	$$(call openroad_stage,$(1),pdn)
 
 $(BUILD)/$(1)/global_place.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/global_place.tcl flow/lib/spares.tcl flow/lib/read_registers.tcl flow/lib/bands.tcl flow/lib/gateways.tcl flow/lib/scan.tcl $(wildcard flow/$(1)/global_place.tcl) flow/$(1)/setup.tcl constraints/$(1).sdc)
+	$$(call stamp,$(FLOW_COMMON) flow/lib/global_place.tcl flow/lib/spares.tcl flow/lib/fanout.tcl flow/lib/read_registers.tcl flow/lib/bands.tcl flow/lib/gateways.tcl flow/lib/scan.tcl $(wildcard flow/$(1)/global_place.tcl) flow/$(1)/setup.tcl constraints/$(1).sdc)
 
 $(BUILD)/$(1)/global_place.odb: $(BUILD)/$(1)/global_place.hash $(BUILD)/$(1)/pdn.odb
 	$$(call openroad_stage,$(1),global_place)
 
 $(BUILD)/$(1)/place.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/place.tcl flow/$(1)/setup.tcl constraints/$(1).sdc)
+	$$(call stamp,$(FLOW_COMMON) flow/lib/place.tcl flow/lib/fanout.tcl flow/lib/scan.tcl flow/$(1)/setup.tcl constraints/$(1).sdc)
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.hash $(BUILD)/$(1)/global_place.odb
 	$$(call openroad_stage,$(1),place)

@@ -95,6 +95,9 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 77   2026-12-24  6a4f872 [47]  rake_top     sign   0.569   0.00     0.062   --        0       --          --           :doc:`power_virus_eco`
 78   2026-12-24  22aab2a [48]  rake_finger  sign   0.051   0.00     0.051   --        0       429,801     --           :doc:`release_1_0`
 79   2026-12-24  22aab2a [48]  rake_top     sign   0.573   0.00     0.063   --        0       565,735     --           :doc:`release_1_0`
+80   2026-12-24  14847d2 [49]  rake_top     eco    0.594   0.00     0.048   0         0       --          --           :doc:`rake_top_repeatability`
+81   2026-12-24  dfa263b [50]  rake_finger  eco    -1.002  -15.33   0.074   0         0       --          --           :doc:`spare_cells`
+82   2026-12-24  ba07d12 [51]  rake_finger  eco    -0.882  -3.41    0.111   0         0       --          --           :doc:`spare_cells`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -301,6 +304,23 @@ configurations with run 75's partition.
 adapt added) on the same databases.
 [4] With the partition views of run 9. Its global route stopped in pin
 access (DRT-0073).
+
+[49] The top built again at 8 threads from a worktree of 14847d2, against
+run 61's partition views, to see whether the top repeats. Its global
+placement put 390 FIFO cells elsewhere than run 63 did, and every later
+figure moved (ECO-stage estimates; runs 63 and 67 read +0.575 ns and 0.055
+ns).
+
+[50] The partition with its spare cells (224 and 32 tie cells), from the
+floorplan on. Global route -0.392 ns, and the ECO's incremental route
+doubled the capacitance of the nets that its repair had changed on
+despreader.half_delay's seven-buffer chain, so the stage ended at -1.002 ns.
+
+[51] Run 81 with the trial repair's buffer chains rebuilt as trees in the
+placement stage (145 chains, 1,173 buffers into 1,244). Global route
+-0.270 ns; the ECO's repair reached +0.109 ns on its estimate, and after
+its incremental route -0.882 ns, on a codes-to-despreader path whose
+repaired nand2 net came out at 0.16 pF. Not closed; no sign-off run.
 
 The top's runs use the partition's views written from the partition's run
 just before them (run 3 for run 4, run 6 for run 7). Runs 2, 3, 4, 6 and 7

@@ -6,6 +6,10 @@ set block [ord::get_db_block]
 set_routing_layers_for_level
 set_dont_use $dont_use_cells
 
+source flow/lib/scan.tcl
+source flow/lib/fanout.tcl
+rebuild_fanout_chains place
+
 estimate_parasitics -placement
 repair_design_bounded
 

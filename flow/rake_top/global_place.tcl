@@ -163,44 +163,7 @@ utl::info FLW 102 [format "FIFO: %d cells, %.0f um2, packed at x %.0f to %.0f um
 # its way to the sb_data registers (1.3 ns, run 33). A FIFO net with more
 # than 8 loads gets a buf_4 for each group of up to 8 neighbouring loads,
 # and its driver a tree of them.
-proc fanout_tree {net name} {
-  set added 0
-  while 1 {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} { lappend loads [list $iterm {*}[[$iterm getInst] getLocation]] }
-    }
-    if {[llength $loads] <= 8} { return $added }
-    set groups [expr {int(ceil([llength $loads] / 8.0))}]
-    set columns [expr {int(ceil(sqrt($groups)))}]
-    set loads [lsort -integer -index 1 $loads]
-    set per_column [expr {int(ceil([llength $loads] / double($columns)))}]
-    for {set column 0} {$column < $columns} {incr column} {
-      set members [lsort -integer -index 2 [lrange $loads [expr {$column * $per_column}] \
-        [expr {($column + 1) * $per_column - 1}]]]
-      set size [expr {int(ceil([llength $members] / ceil([llength $members] / 8.0)))}]
-      for {set first 0} {$first < [llength $members]} {incr first $size} {
-        set group [lrange $members $first [expr {$first + $size - 1}]]
-        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_$added]
-        set output [odb::dbNet_create $::block ${name}_${added}_net]
-        set x 0
-        set y 0
-        foreach load $group {
-          lassign $load iterm load_x load_y
-          $iterm disconnect
-          $iterm connect $output
-          incr x $load_x
-          incr y $load_y
-        }
-        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $output
-        incr added
-      }
-    }
-  }
-}
+source flow/lib/fanout.tcl
 
 set tree_buffers 0
 set trees 0
