@@ -221,9 +221,18 @@ at the ports.
      - minor
      - None in the RTL. Such a survivor is recorded with this reason, and
        the retiming is judged by its timing alone.
-     - Recovery slack from ``reset_retimed`` in the routed partition's
-       ``signoff run`` slack check, at both corners (not yet run). The
-       present mutant draw holds no mutant there.
+     - The bench's ``core_reset`` run now writes ``ADAPT`` and reads
+       ``MU`` in every finger at the first ``pclk`` edge served after each
+       core reset, and reads ``ENABLE``, ``ADAPT`` and ``MU`` back. A copy
+       with the bypass select stuck at 1 passes every run with every
+       partition output unchanged in every cycle, so the finding holds for
+       the select. A copy whose ``reset_retimed`` is never reset fails
+       ``core_reset`` on the ``ENABLE`` read-back, so a mutant on the flop
+       itself would be caught (``runs/control_mutants.rst``). Release 1.0's sign-off of
+       the partition (run 69) met every recovery check at both corners,
+       the worst +1.460 ns from ``rst_n``. The paths from
+       ``reset_retimed`` were not read out on their own. The present
+       mutant draw holds no mutant there.
    * - 22
      - In ``shift`` the bypass gives the pin every reset flop again (107
        flops on the pin and 276 through the bypass in synthesis, against
@@ -238,7 +247,8 @@ at the ports.
        retiming flop in ``func``, every reset flop in ``shift``) in those
        places.
      - The ``signoff run`` clocks and slack checks in both modes on the
-       routed partition (not yet run).
+       routed partition pass in release 1.0 (run 69, both modes); the
+       documents' wording was not changed.
    * - 23
      - The new assertion ``sum_before_write`` is never seen to fail. The
        unit runs' must-fail cases are the late and the second decision only,

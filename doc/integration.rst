@@ -292,6 +292,56 @@ Chain 16 holds the APB side's ``pclk`` flops alone. In ``shift``,
 clocks run at 25 MHz. The SRAMs' BIST ports are tied off inside their
 wrappers, so the block gives no test access to its memories.
 
+Spare cells
+===========
+
+Both levels carry spare cells for a metal-only change after tapeout. They
+are added after global placement in clusters of seven, and every register of
+the level lies within about 105 um of a cluster. Each cluster has one tie
+cell (``sg13g2_tielo``) whose net ties every input of the cluster's spares
+low, and every output is left open. The gates, the tie cell and its net are
+``dont_touch``, so no repair, legalisation or ECO takes them. The flops are
+left free because a ``dont_touch`` flop stops the clock tree builder, and
+their clock pins are tied low, so the tree never reaches them.
+
+The clusters come in three kinds, taken in turn along each row of clusters
+so that neighbours differ:
+
+====  ===================================================================
+kind  cells (``sg13g2_`` left out)
+====  ===================================================================
+a     ``inv_2``, ``buf_2``, ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``mux2_1``, ``sdfrbpq_1``
+b     ``inv_4``, ``buf_4``, ``and2_1``, ``or2_1``, ``xor2_1``, ``o21ai_1``, ``sdfrbpq_1``
+c     ``inv_2``, ``buf_2``, ``nand2_1``, ``nor2_1``, ``xnor2_1``, ``mux2_1``, ``sdfrbpq_1``
+====  ===================================================================
+
+===========  ===================================================  ========  ===========
+level        rows of clusters (centre y, count)                   clusters  spare cells
+===========  ===================================================  ========  ===========
+partition    band S: 50 um (6), 160 um (6), 275 um (5); band M:   32        224
+             640 um (5), 745 um (5); band N: 1,179 um (5)
+top          the band: 58 um (22), 176 um (22)                    44        308
+===========  ===================================================  ========  ===========
+
+The clusters of a row are spread evenly over the level's width. The
+partition's spine holds no register between the SRAMs, and the east cluster
+of each row serves the spine's cells in the bands. A spare is named
+``spare_CLUSTER_CELL`` (for example ``spare_s1_2_nand2_1``), its cluster's
+tie cell ``spare_CLUSTER_tie`` and the tie net ``spare_CLUSTER_low``. The
+place of every cluster on the final databases is in
+``runs/spare_cells.rst``.
+
+A metal-only change takes the spares that it needs from the clusters
+nearest its logic: it disconnects their inputs from the tie net, connects
+them and their outputs to the changed nets, and routes those nets again
+with every other net held. On the flow's databases that is an incremental
+global route with the touched nets' wires destroyed, then detailed route.
+``make spares-LEVEL`` counts the spares on both final databases of a level
+and fails if one is missing, moved off its master, unplaced, has an input
+off its tie net or an output in use, or has lost ``dont_touch``. It has no
+list of spares in use yet, so after a change it fails on each spare taken,
+which the change's record must then name.
+
 Figures
 =======
 
@@ -331,22 +381,34 @@ stand outside it.
 miss                        figure                              run       state
 ==========================  ==================================  ========  ========================================
 power-virus hot spot at     drop on VDD 3.8% lower after the    68, 77    The spot's 8 new stacks left 4 rows
-the partition's SRAM clock  ECO (0.70 mV), against a target of            without room, and its buffers found no
-root                        5%                                            free site.
-power-virus hot spot on     0.66 mV, unchanged, against a       77        The extra stacks there broke the top's
-the partition's south-edge  target of 20% lower                           DRC (run 72) and were removed, so the
-VSS rail                                                                  rail keeps the grid's own stacks.
-partition fast view, hold   about 0.19 ns less than flat        57        The view is not corrected. The top's ECO
-at its inputs               timing finds (1.14 ns against 1.33            repairs the paths into the partitions
-                            ns into ``decision_user[3]`` of               with 0.25 ns of hold uncertainty, and a
-                            ``u_finger3``)                                chip that uses the view should do the
-                                                                          same.
-partition control mutants   13 of 20 (65%) by the top's bench   73, 78    The difference is mutant 90, which the
-at a release                in run 73, 14 of 20 (70%) in run              prover left undecided in run 73 and
-                            78, against 70%                               proved equivalent in run 78. Survivors
-                                                                          92, 94, 104, 106, 107 and 109 change
-                                                                          nothing at the top's ports under any
-                                                                          traffic that the top sends.
+the partition's SRAM clock  ECO (0.70 mV), against a target of            without room. The ECO on main joins
+root                        5%                                            each new strap to an earlier one in
+                                                                          its column, and on release 1.0's
+                                                                          database a scratch run of it met the
+                                                                          target (-7.1%, 0.680 mV).
+power-virus hot spot on     0.66 mV, unchanged, against a       77        The extra stacks broke the top's DRC
+the partition's south-edge  target of 20% lower                           (run 72) and were removed. The ECO on
+VSS rail                                                                  main keeps every edge pad inside the
+                                                                          partition (0.255 um from the top's
+                                                                          nearest wire); on release 1.0's
+                                                                          database a scratch run met the target
+                                                                          (-43.2%, 0.375 mV). The top's DRC has
+                                                                          not been run on it.
+partition fast view, hold   about 0.20 ns less than its own     57        The view writer timed the model
+at its inputs               netlist and SPEF ask (1.14 ns                 without the extraction and dropped the
+                            against 1.34 ns into                          derates from the check arcs. Main's
+                            ``dec_user[3]`` of ``u_finger3``)             writer agrees with the netlists within
+                                                                          2.2 ps (the record of the timing
+                                                                          models), but release 1.0's views are
+                                                                          the old ones, which a chip that uses
+                                                                          them must time with 0.25 ns more
+                                                                          hold uncertainty into the partitions,
+                                                                          as the top's ECO did.
+partition control mutants   13 of 20 (65%) by the top's bench   73, 78    Mutant 90 decides the verdict: the
+at a release                with mutant 90 undecided, 14 with             prover settled it in run 78 only, and
+                            it proved equivalent, against 70%             not with three times its time-out.
+                                                                          No survivor reaches the top's ports
+                                                                          (``runs/control_mutants.rst``).
 off-grid Metal1 pin shapes  3,072 pin shapes of the kit's SRAM  68        In the kit's own layout. Sign-off judges
                             cell ``RM_IHPSG13_1P_BLDRV`` 1 nm             the top with the partitions as black
                             off the 5 nm grid                             boxes, so a flat chip-level DRC with the

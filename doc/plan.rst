@@ -437,7 +437,7 @@ south  ``scan_in`` and ``scan_out`` of chains 4i to 4i + 3         Metal2, Metal
        under partition i, about 560 um east of its west edge
 =====  ==========================================================  ==============
 
-Pins are 1.92 um apart. The die is 2 x 20.16 + 4 x 900.00 + 3 x 39.84 =
+Pins on the south edge are 1.92 um apart, and on the west and east edges 2.10 um, five tracks of the 0.42 um grid. The die is 2 x 20.16 + 4 x 900.00 + 3 x 39.84 =
 3,759.84 um wide and 241.92 + 1,415.40 + 20.42 = 1,677.74 um tall, 2.24 to
 1, long east-west.
 

@@ -30,7 +30,7 @@ check has not yet seen that database.
 The spares take 4,273 um2, which lifts the partition's utilization from
 55.5% to 56.1% of the area beside the SRAMs. The floorplan check judges
 the frozen outline's 53% +- 3 on the design's own cells and gives the
-figure with the spares beside it.
+figure with the spares be  side it.
 
 Timing
 ======
@@ -50,14 +50,14 @@ estimate (+0.109 ns) and lost it on the routes: the worst path runs from
 and the NAND2 ``_17003_`` that the repair had changed drives 0.16 pF with
 0.77 ns of slew after the ECO's route.
 
-=======================  ==============  ==============  ==============
-figure                   release 1.0     run 81          run 82
-=======================  ==============  ==============  ==============
-global route, slow       -0.009 ns       -0.392 ns       -0.270 ns
-ECO estimate, slow       --              +0.208 ns       +0.109 ns
-ECO stage end, slow      +0.051 ns       -1.002 ns       -0.882 ns
-ECO stage end, fast hold +0.082 ns       +0.074 ns       +0.111 ns
-=======================  ==============  ==============  ==============
+=========================  ==============  ==============  ==============
+figure                     release 1.0     run 81          run 82
+=========================  ==============  ==============  ==============
+global route, slow         -0.009 ns       -0.392 ns       -0.270 ns
+ECO estimate, slow         --              +0.208 ns       +0.109 ns
+ECO stage end, slow        +0.051 ns       -1.002 ns       -0.882 ns
+ECO stage end, fast hold   +0.082 ns       +0.074 ns       +0.111 ns
+=========================  ==============  ==============  ==============
 
 Both times the nets that the ECO's repair touched came back from its
 incremental route two to three times longer than estimated, all in band

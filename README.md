@@ -20,6 +20,35 @@ register, and the outcome wherever requests meet), `integration.rst` and
 
 ## Status
 
+**Release 1.0 is commit 22aab2a and stays the signed-off release.** The
+figures below are its own. Main after it holds the work toward release 1.1
+(spare cells and the release review's findings), which is not closed: the
+partition rebuilt with its spare cells misses setup after the ECO stage
+(runs 81 and 82, -1.002 and -0.882 ns), so neither level has been signed
+off from main's flow, and `make release` has not been run. The README's
+release-1.1 lines below come from commit 802b02c and later.
+
+| item of release 1.1 | state on main |
+|---|---|
+| spare cells | in the flow at both levels (partition 32 clusters, 224 spares and 32 ties; top 44 clusters, 308 spares and 44 ties); intact on run 82's final partition database, every register within 102.5 um of a cluster (`runs/spare_cells.rst`); the top not built with them |
+| V1, control mutants at a release | 13 of 20 with mutant 90 counted as a survivor, against 15 asked; a first-access test after each reset added, and each survivor shown to change nothing the top's ports can see (`runs/control_mutants.rst`) |
+| V2, timing models | cause found and the view writers fixed: every hand-off model within 2.2 ps of its netlist and SPEF on release 1.0's databases (`runs/timing_model_correlation.rst`, `make views-correlate`); the top's hold uncertainty into the partitions set to 0.08 ns, not yet built |
+| V3, power-virus hot spots | both met by main's power ECO on a copy of release 1.0's partition (SRAM clock root -7.1%, south edge -43.2%); not run on a main build, and the top's DRC not run against the new edge stacks |
+| V4, `make release` | in the Makefile, not run |
+| V5, records | cell counts below; west and east pin pitch measured at 2.10 um (plan corrected); design review rows 21 and 22 given their state |
+| V6, flow hygiene | one extraction procedure for both ECO stages, hashed with its script; GDS streams follow content; the ECO's antenna rounds write their own congestion report, but a stray file (`U` and a control byte) still appeared in run 82's ECO, and two files named after instance handles appeared in the checkout during run 82 |
+| V7, top repeatability | cause found: the FIFO packing ordered tied cells by handle address (run 80: 390 cells placed elsewhere); fixed, two global placements byte-identical; two full builds from one commit not yet shown |
+
+Cell counts of release 1.0. Sign-off's `synth_cells` counts every cell of
+the synthesized netlist (17,987 in the partition, 16,436 at the top), and
+the logic-cell figure leaves out synthesis's buffers and ties (16,381 and
+15,213). The whole block holds 4 x 17,987 + 16,436 = 88,384 synthesized
+cells and 4 x 25,701 + 26,968 = 129,772 placed cells, against about 82,000
+placed in the plan. Main's spares add 256 cells to each partition (224
+spares, 32 ties) and 352 at the top (308 and 44).
+
+### Release 1.0
+
 **Release 1.0 is commit 22aab2a**, and both levels are signed off in it.
 Its release run (run 68) is `make -j3 signoff` from a clean clone of
 1642609, with a build folder that had started empty in the same session,
@@ -91,18 +120,18 @@ Closed:
   the pin grid, and the hand-off views' check.
 
 Open:
-- Two hot spots of the partition's power-virus run are not cleared to
-  their targets: the SRAM clock root at the south edge fell by 3.8%
-  against 5% (0.70 mV), and the south edge's VSS rail is unchanged against
-  20% (0.66 mV), since its extra stacks broke the top's DRC. Both drops are
-  far under the 24 mV limit.
-- The partition's control mutants at a release pass with no margin: 14 of
-  20 by the top's bench in run 78 and 13 in run 73, the difference being
-  one mutant that the prover settled in one run and not the other. The
-  remaining survivors change nothing at the top's ports.
-- The partition's fast timing view asks about 0.19 ns less hold at its
-  inputs than flat timing finds (run 57). The top's ECO repairs those paths
-  with 0.25 ns of hold uncertainty; the view itself is not corrected.
+- Main's flow does not close the partition with its spare cells: the ECO
+  stage's repairs meet on its estimate and lose 1 ns on their own
+  incremental routes in band M (runs 81, 82). Until that is found, main
+  builds no signed-off database, and release 1.0 stands.
+- Release 1.0's two partition hot spots (SRAM clock root -3.8% against
+  -5%, south-edge VSS rail unchanged against -20%) stay in its hand-off;
+  main's power ECO meets both on a copy of its database.
+- The partition's control mutants at a release: 13 of 20 with mutant 90
+  undecided, 14 when the prover settles it, against 14 needed; the issue's
+  15 is not reachable through the top's ports.
+- Release 1.0's timing views ask about 0.20 ns less input hold than the
+  partition's netlist; main's writer is fixed, release 1.0's views are not.
 - The kit's SRAM layout has 3,072 Metal1 pin shapes 1 nm off the 5 nm grid;
   a flat chip-level DRC with the kit's deck will report them.
 - Every known miss, with its figure, is also in `doc/integration.rst`.
@@ -121,6 +150,8 @@ and the OpenROAD flow platform under `$FLOW_HOME`.
 | `make power-eco-rake_finger`, `make power-eco-rake_top` | the power-virus ECO on each closed database (`runs/power_virus_eco.rst`) |
 | `make views`, `make views-check` | the hand-off views of both levels, below, and their check |
 | `make signoff` | both levels to GDS and through the power-virus ECO, `signoff run --record` on each level and each ECO configuration, then the own checks (about 70 minutes with `-j3` from routed databases) |
+| `make release` | `make signoff`'s four runs, then `signoff run --release` on each configuration, the own checks and the hand-off views with their check and correlation; fails unless all pass (not yet run) |
+| `make views-correlate`, `make spares-LEVEL` | the hand-off timing models against their netlists, and the spare cells on both final databases of a level (the latter among the own checks) |
 | `make own-checks`, `make own-checks-fault` | the project's own checks, and each on a bad input |
 | `make eco-rake_finger`, `make eco-rake_top` | the ECO stage alone, from the routed database |
 | `python3 model/make_cases.py --out tests/cases` | regenerates the test inputs |
