@@ -62,6 +62,10 @@ ECO stage end, fast hold   +0.082 ns       +0.074 ns       +0.111 ns
 Both times the nets that the ECO's repair touched came back from its
 incremental route two to three times longer than estimated, all in band
 M, where the despreader sits and two rows of spare clusters now stand.
-The cause of the detours (band M's congestion with the spares' tie nets,
-or the incremental route itself) has not been found, and nothing after the
-ECO stage was run on either build.
+On the partition the ECO unroutes the nets of every changed or moved cell
+(1,321 in run 82: 195 cells new, resized or reconnected, 482 moved by the
+legaliser) and routes them with a global route of the whole block that
+counts every kept wire as a blockage. In run 82 that route ended with
+congestion (GRT-0115), which is the likeliest source of the detours; band
+M's extra tie nets may add to it. Neither has been confirmed, and nothing
+after the ECO stage was run on either build.
