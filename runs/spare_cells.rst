@@ -69,3 +69,10 @@ counts every kept wire as a blockage. In run 82 that route ended with
 congestion (GRT-0115), which is the likeliest source of the detours; band
 M's extra tie nets may add to it. Neither has been confirmed, and nothing
 after the ECO stage was run on either build.
+
+A trial on run 82's routed database (outside the flow, not in the run
+table) routed the ECO's changes by an incremental global route instead, as
+the top does. It unrouted only 175 nets and met on its estimate again
+(+0.109 ns), but stopped after its three antenna rounds with nets left
+unrouted (FLW-0062), so it gave no routed timing. The nets of the 482
+cells that the legaliser moved are the likely gap.
