@@ -16,6 +16,7 @@ set_placement_padding -global -left $place_padding -right $place_padding
 rename_nets_named_after_cells
 
 source flow/lib/extract.tcl
+source flow/lib/congestion_report.tcl
 
 # Timing before the ECO, on the extraction alone
 extract_corners eco_before
@@ -37,14 +38,25 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [connections $inst]]
 }
 
-# The level's own edits (flow/LEVEL/eco.tcl): the partition's clock
-# balance (the top's edits moved to its earlier stages). They measure on the
-# extraction.
+# The level's settings and edits (flow/LEVEL/eco.tcl): the partition's
+# clock balance, the top's clock pins moved to nearer leaves. They measure
+# on the extraction. The file sets the stage's variables at once, and its
+# edits run from level_eco_edits, after the incremental route has opened.
 set dbu [$block getDbUnitsPerMicron]
 source flow/lib/clock_balance.tcl
 if {[file exists flow/$level/eco.tcl]} {
   source flow/$level/eco.tcl
 }
+
+# Global route of what the ECO changes: incremental where the level asks
+# for it (eco_incremental_route), else of the whole block after the
+# legaliser (below). The incremental route opens ahead of the edits: it
+# routes only the nets that it sees created, reconnected or moved while it
+# is open, and the 14 nets that run 82's clock balance had created before
+# it opened were left without a route (FLW-0062, a trial on run 82's route).
+if {![info exists eco_incremental_route]} { set eco_incremental_route 0 }
+if {$eco_incremental_route} { global_route -start_incremental }
+if {[info procs level_eco_edits] ne ""} { level_eco_edits }
 
 # The repairs below estimate the nets that they change from placement, with
 # the fitted values; every other net keeps its extracted parasitics, read
@@ -55,12 +67,6 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/eco_before_$corner.spef
 }
 report_stage_timing eco_edited
-
-# Global route of what the repairs change: incremental where the level asks
-# for it (eco_incremental_route), else of the whole block after the
-# legaliser (below).
-if {![info exists eco_incremental_route]} { set eco_incremental_route 0 }
-if {$eco_incremental_route} { global_route -start_incremental }
 
 # Slew
 # Single gates such as xnor2_1 drive the partition's long nets (1.3 to
@@ -167,15 +173,21 @@ foreach inst [$block getInsts] {
 utl::info FLW 60 "$edited instances new, resized or reconnected, $moved more moved by the legaliser"
 
 # Nets of changed cells lose their wires, and global route gives detailed
-# route their guides; detailed route keeps the wires of every other net. On
-# the partition an incremental global route crashed with signal 11 once
-# 2,829 cells had moved, so it routes the whole block, counting the kept
-# wires as blockages, and may end congested. At the top, whose router
-# refused such congested guides (DRT-0352, run 40), the incremental route
-# served with 411 cells moved.
-if {$eco_incremental_route} {
-  global_route -end_incremental -congestion_report_file $build/eco.congestion.rpt
-}
+# route their guides; detailed route keeps the wires of every other net.
+# A level routes either incrementally (eco_incremental_route) or the whole
+# block, counting the kept wires as blockages. The whole-block route may end
+# congested: on run 82's partition it did (GRT-0115), and the repaired nets
+# in band M came out at twice their estimated capacitance (-0.882 ns).
+# The incremental route gives new guides only to the nets that it holds
+# dirty. With the wires destroyed after it, as before, 175 nets were left
+# with only their old guides, and detailed route left nets unrouted
+# (FLW-0062, a trial on run 82's route). So the wires go while it is open. Run 36 crashed so (signal 11) after 6,132
+# nets had lost their wires, with 2,829 cells moved and every cell free;
+# the locked legalisation now moves a few hundred. Run 82's whole-block
+# route had ended with 15 grid cells over capacity by one track (nine at the
+# west edge near y = 200 um, six at the east spine near y = 750 um), and
+# the incremental route stopped on overflow (GRT-0232) until congestion was
+# allowed; detailed route then takes the guides.
 set rerouted 0
 set seen [dict create]
 foreach inst $changed {
@@ -188,9 +200,11 @@ foreach inst $changed {
   }
 }
 utl::info FLW 61 "$rerouted nets of changed cells unrouted"
-if {!$eco_incremental_route} {
+if {$eco_incremental_route} {
+  global_route -end_incremental -allow_congestion -congestion_report_file [congestion_report $build/eco.congestion.rpt]
+} else {
   pin_access
-  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/eco.congestion.rpt
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file [congestion_report $build/eco.congestion.rpt]
 }
 
 # Antenna rounds
@@ -206,7 +220,8 @@ proc repair_antennas_incremental {stage rounds} {
   for {set round 0} {$round < $rounds && [check_antennas]} {incr round} {
     set before [dict create]
     foreach inst [$::block getInsts] { dict set before [$inst getName] 1 }
-    global_route -start_incremental
+    set report [congestion_report $::build/$stage.antenna_[expr {$round + 1}].congestion.rpt]
+    global_route -start_incremental -congestion_report_file $report
     repair_antennas sg13g2_antennanp -ratio_margin 10
     set nets [dict create]
     foreach inst [$::block getInsts] {
@@ -221,7 +236,7 @@ proc repair_antennas_incremental {stage rounds} {
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     utl::info FLW 85 "antenna round [expr {$round + 1}]: [dict size $nets] nets with new diodes routed again"
-    global_route -end_incremental -congestion_report_file $::build/$stage.antenna_[expr {$round + 1}].congestion.rpt
+    global_route -end_incremental -congestion_report_file $report
     detailed_route {*}$route_args -droute_end_iter 8
   }
   check_antennas -report_file $::build/$stage.antenna.rpt
@@ -230,7 +245,10 @@ proc repair_antennas_incremental {stage rounds} {
 if {[info exists eco_incremental_antenna_rounds]} {
   repair_antennas_incremental eco $eco_incremental_antenna_rounds
 }
-if {![design_is_routed]} { utl::error FLW 62 "unrouted nets remain after the ECO route" }
+if {![design_is_routed -verbose]} {
+  write_db $build/eco_unrouted.odb
+  utl::error FLW 62 "unrouted nets remain after the ECO route (listed above; database in eco_unrouted.odb)"
+}
 
 extract_corners eco_after
 require_clean_setup

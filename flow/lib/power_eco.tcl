@@ -20,6 +20,7 @@ proc overlaps {a b} {
 }
 
 source flow/lib/extract.tcl
+source flow/lib/congestion_report.tcl
 extract_corners power_eco_before
 report_clock_arrivals power_eco_before
 report_stage_timing power_eco_before
@@ -770,7 +771,7 @@ foreach name [dict keys $unrouted] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-global_route -end_incremental -congestion_report_file $build/power_eco.congestion.rpt
+global_route -end_incremental -congestion_report_file [congestion_report $build/power_eco.congestion.rpt]
 set counts [dict create buffer 0 stack 0]
 dict for {name reason} $unrouted { dict incr counts $reason }
 utl::info FLW 97 "[dict get $counts buffer] nets of moved buffers and [dict get $counts stack] nets in the way of stacks unrouted"

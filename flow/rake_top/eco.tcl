@@ -1,4 +1,4 @@
-# Top settings of the ECO stage (flow/lib/eco.tcl)
+# Top settings and edits of the ECO stage (flow/lib/eco.tcl)
 
 # Slew bound of the repairs
 # The partition's ECO repairs to a slew of 0.75 ns. On the top of run 31 that
@@ -50,29 +50,32 @@ proc far_clock_pins {limit} {
   return $found
 }
 
-set moved_clock_pins 0
-foreach {iterm driver} [far_clock_pins [expr {round(300.0 * $dbu)}]] {
-  regexp {_([^_]+_[^_]+)$} [$driver getName] -> tree
-  lassign [[$iterm getInst] getLocation] x y
-  set best ""
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_*_$tree [$inst getName]]} continue
-    set net [[$inst findITerm X] getNet]
-    if {[llength [$net getITerms]] > 8} continue
-    lassign [$inst getLocation] lx ly
-    set distance [expr {abs($x - $lx) + abs($y - $ly)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+proc level_eco_edits {} {
+  global block dbu
+  set moved_clock_pins 0
+  foreach {iterm driver} [far_clock_pins [expr {round(300.0 * $dbu)}]] {
+    regexp {_([^_]+_[^_]+)$} [$driver getName] -> tree
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_leaf_*_$tree [$inst getName]]} continue
+      set net [[$inst findITerm X] getNet]
+      if {[llength [$net getITerms]] > 8} continue
+      lassign [$inst getLocation] lx ly
+      set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
     }
+    if {$best eq ""} {
+      utl::warn FLW 130 "no leaf of $tree with room for [[$iterm getInst] getName]"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    utl::info FLW 131 "[[$iterm getInst] getName]/CLK from [$driver getName] to [$best getName], [expr {$best_distance / $dbu}] um"
+    incr moved_clock_pins
   }
-  if {$best eq ""} {
-    utl::warn FLW 130 "no leaf of $tree with room for [[$iterm getInst] getName]"
-    continue
-  }
-  $iterm disconnect
-  $iterm connect $best
-  utl::info FLW 131 "[[$iterm getInst] getName]/CLK from [$driver getName] to [$best getName], [expr {$best_distance / $dbu}] um"
-  incr moved_clock_pins
+  utl::info FLW 132 "$moved_clock_pins register clock pins moved to a nearer leaf"
 }
-utl::info FLW 132 "$moved_clock_pins register clock pins moved to a nearer leaf"
