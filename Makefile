@@ -157,7 +157,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash $(BUILD)/$(1)/global_route.odb
 	$$(call openroad_stage,$(1),route)
 
 $(BUILD)/$(1)/eco.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/congestion_report.tcl scripts/flat_extract.tcl flow/lib/clock_balance.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc)
+	$$(call stamp,$(FLOW_COMMON) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/congestion_report.tcl flow/lib/antenna_rounds.tcl scripts/flat_extract.tcl flow/lib/clock_balance.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc)
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash $(BUILD)/$(1)/route.odb
 	$$(call openroad_stage,$(1),eco)
@@ -518,7 +518,7 @@ define power_eco_rules
 power-eco-$(1): $(BUILD)/$(1)/power_eco.gds
 
 $(BUILD)/$(1)/power_eco.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/power_eco.tcl flow/lib/extract.tcl flow/lib/congestion_report.tcl scripts/flat_extract.tcl flow/$(1)/power_eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc)
+	$$(call stamp,$(FLOW_COMMON) flow/lib/power_eco.tcl flow/lib/extract.tcl flow/lib/congestion_report.tcl flow/lib/antenna_rounds.tcl scripts/flat_extract.tcl flow/$(1)/power_eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc)
 
 $(BUILD)/$(1)/power_eco.odb: $(BUILD)/$(1)/power_eco.hash $(BUILD)/$(1)/final.odb
 	$$(call openroad_stage,$(1),power_eco)

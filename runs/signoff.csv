@@ -1,47 +1,47 @@
 name,figure,value
 rake_finger,bench_cycles,49138
 rake_finger,bench_symbol_cycles,24576
-rake_finger,cell_area_um2,429801
+rake_finger,cell_area_um2,445682
 rake_finger,core_area_um2,1.27235e+06
 rake_finger,die_area_um2,1.27386e+06
 rake_finger,excepted_endpoints,0
 rake_finger,exceptions,4
-rake_finger,hold_slack_ns,0.050632
+rake_finger,hold_slack_ns,0.11164
 rake_finger,period_ns,8.4771
-rake_finger,power_mw,36.5096
-rake_finger,setup_slack_ns,0.051141
+rake_finger,power_mw,36.6808
+rake_finger,setup_slack_ns,0.031278
 rake_finger,synth_cells,17987
 rake_finger,timed_endpoints,13265
-rake_finger,wire_length_um,1.85635e+06
+rake_finger,wire_length_um,1.92525e+06
 rake_finger_pv,bench_cycles,49138
 rake_finger_pv,bench_symbol_cycles,24576
-rake_finger_pv,cell_area_um2,429801
+rake_finger_pv,cell_area_um2,445682
 rake_finger_pv,core_area_um2,1.27235e+06
 rake_finger_pv,die_area_um2,1.27386e+06
 rake_finger_pv,excepted_endpoints,0
 rake_finger_pv,exceptions,4
-rake_finger_pv,hold_slack_ns,0.05278
+rake_finger_pv,hold_slack_ns,0.111498
 rake_finger_pv,period_ns,8.4771
-rake_finger_pv,power_mw,36.5194
-rake_finger_pv,setup_slack_ns,0.047231
+rake_finger_pv,power_mw,36.6877
+rake_finger_pv,setup_slack_ns,0.029849
 rake_finger_pv,synth_cells,17987
 rake_finger_pv,timed_endpoints,13265
-rake_finger_pv,wire_length_um,1.85679e+06
+rake_finger_pv,wire_length_um,1.92555e+06
 rake_top,bench_cycles,49138
 rake_top,bench_symbol_cycles,24576
-rake_top,cell_area_um2,565735
+rake_top,cell_area_um2,575916
 rake_top,core_area_um2,6.296e+06
 rake_top,die_area_um2,6.30803e+06
 rake_top,excepted_endpoints,800
 rake_top,exceptions,18
-rake_top,hold_slack_ns,0.062537
+rake_top,hold_slack_ns,0.020748
 rake_top,max_delays_ns,8
 rake_top,period_ns,8.4771
-rake_top,power_mw,177.019
-rake_top,setup_slack_ns,0.57301
+rake_top,power_mw,177.755
+rake_top,setup_slack_ns,0.131497
 rake_top,synth_cells,16436
-rake_top,timed_endpoints,22639
-rake_top,wire_length_um,2.3389e+06
+rake_top,timed_endpoints,22635
+rake_top,wire_length_um,2.41507e+06
 rake_top_pv,bench_cycles,49138
 rake_top_pv,bench_symbol_cycles,24576
 rake_top_pv,cell_area_um2,565735

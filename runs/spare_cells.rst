@@ -60,19 +60,55 @@ ECO stage end, fast hold   +0.082 ns       +0.074 ns       +0.111 ns
 =========================  ==============  ==============  ==============
 
 Both times the nets that the ECO's repair touched came back from its
-incremental route two to three times longer than estimated, all in band
-M, where the despreader sits and two rows of spare clusters now stand.
-On the partition the ECO unroutes the nets of every changed or moved cell
-(1,321 in run 82: 195 cells new, resized or reconnected, 482 moved by the
-legaliser) and routes them with a global route of the whole block that
-counts every kept wire as a blockage. In run 82 that route ended with
-congestion (GRT-0115), which is the likeliest source of the detours; band
-M's extra tie nets may add to it. Neither has been confirmed, and nothing
-after the ECO stage was run on either build.
+route two to three times longer than estimated, all in band M, where the
+despreader sits beside the spine and two rows of spare clusters now stand.
 
-A trial on run 82's routed database (outside the flow, not in the run
-table) routed the ECO's changes by an incremental global route instead, as
-the top does. It unrouted only 175 nets and met on its estimate again
-(+0.109 ns), but stopped after its three antenna rounds with nets left
-unrouted (FLW-0062), so it gave no routed timing. The nets of the 482
-cells that the legaliser moved are the likely gap.
+The ECO stage's route
+=====================
+
+Five trials on run 82's routed database (outside the flow's build folder,
+8 threads, not in the run table) found the cause and the fix:
+
+==================================  ==========  =============  =============================
+trial                               changed     slow setup     outcome
+==================================  ==========  =============  =============================
+run 82: slew bound 0.75 ns, whole   195 + 482   -0.882 ns      routed
+block route, level's adjustments
+slew bound, incremental route       195 + 482   --             175 nets unrouted (FLW-0062)
+(nets destroyed after it)
+slew bound, incremental, level's    195 + 482   --             14 nets unrouted, 24 shorts
+adjustments (destroyed while open)
+slew bound, incremental, tracks'    195 + 482   -1.989 ns      routed, no marker
+own capacity
+kit's slew limits, incremental      54 + 181    -0.733 ns      routed, no marker
+kit's slew limits, whole block      54 + 181    +0.031 ns      routed, no marker
+==================================  ==========  =============  =============================
+
+(changed: cells new, resized or reconnected, plus cells that the legaliser
+moved.) What the trials showed:
+
+* The clock balance alone takes setup from -0.266 to +0.094 ns on the
+  extraction. The stage's slew bound of 0.75 ns then buffered 91 nets, and
+  the global routes of the changed nets beside the spine in band M, where
+  placement is densest (86% in the 100 um square east of x = 800 um at
+  y = 750 um), went round by up to 600 um: the worst path's NAND2
+  ``_17003_`` and the repair's ``rebuffer10864`` each drove 0.19 pF. With
+  the kit's limits, as the top has, the stage changes 54 cells in place of
+  195.
+* The incremental route routes only the nets that it sees created,
+  reconnected or moved while it is open. Wires destroyed after it kept only
+  their old guides, and the 14 nets that the clock balance creates before
+  it opened got none: both left nets unrouted. It now opens ahead of the
+  level's edits and the wires go while it is open (the top's ECO routes so;
+  a trial on release 1.0's top routed with no marker, +0.570 ns).
+* With the level's adjustments the incremental route found no room in the
+  channel over ``walsh_a.memory``'s pins and sent the tie net of its
+  ``B_DIN[23]`` across the SRAM on Metal4, shorted to the SRAM's supply
+  pins. The ECO's global route now counts the tracks as they stand (0.15
+  kept on Metal2).
+* On the partition the incremental route still sent the changed nets
+  further round the spine than the whole-block route did, so the partition
+  keeps the whole-block route.
+
+The stage as committed (d97d79c) is the last row. Run 83 below is that
+stage and every later one of the partition on run 82's route.

@@ -98,6 +98,13 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 80   2026-12-24  14847d2 [49]  rake_top     eco    0.594   0.00     0.048   0         0       --          --           :doc:`rake_top_repeatability`
 81   2026-12-24  dfa263b [50]  rake_finger  eco    -1.002  -15.33   0.074   0         0       --          --           :doc:`spare_cells`
 82   2026-12-24  ba07d12 [51]  rake_finger  eco    -0.882  -3.41    0.111   0         0       --          --           :doc:`spare_cells`
+83   2026-12-24  d97d79c [52]  rake_finger  eco    0.031   0.00     0.112   0         0       --          --           :doc:`spare_cells`
+84   2026-12-24  d97d79c [53]  rake_finger  sign   0.031   0.00     0.112   --        0       445,682     --           :doc:`release_1_1_main_build`
+85   2026-12-24  d97d79c [53]  rake_top     eco    0.131   0.00     -0.031  0         0       --          --           :doc:`release_1_1_main_build`
+86   2026-12-24  d97d79c [53]  rake_top     sign   0.131   0.00     0.021   --        0       575,916     --           :doc:`release_1_1_main_build`
+87   2026-12-24  d97d79c [54]  rake_top     eco    0.131   0.00     -0.031  0         0       --          --           :doc:`release_1_1_main_build`
+88   2026-12-24  d97d79c [53]  rake_finger  pvir   0.030   0.00     0.112   --        0       --          --           :doc:`release_1_1_main_build`
+89   2026-12-24  d97d79c [55]  rake_finger  sign   --      --       --      --        --      --          --           :doc:`release_1_1_main_build`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -321,6 +328,23 @@ placement stage (145 chains, 1,173 buffers into 1,244). Global route
 -0.270 ns; the ECO's repair reached +0.109 ns on its estimate, and after
 its incremental route -0.882 ns, on a codes-to-despreader path whose
 repaired nand2 net came out at 0.16 pF. Not closed; no sign-off run.
+
+[52] Run 82's partition from its routed database on, with the ECO stage of
+d97d79c: the kit's slew limits and the whole-block route at the tracks'
+own capacity. The trials that led to it are in the record.
+
+[53] ``make -j2 THREADS=8 SIGNOFF_JOBS=8 release`` in the working
+checkout's build folder, on run 83's partition. Hold of the top's ECO
+stage is the flow's own at fast, on the ``sb_data`` outputs whose budget
+counts from a register clock pin; sign-off, on its own port budgets,
+reads +0.021 ns (run 86).
+
+[54] The top built a second time from synthesis, in a folder of its own,
+against the same partition views: every database byte-identical to run
+85's.
+
+[55] SIGNOFF FAIL on the antenna check alone: one net left by the
+partition's power-virus ECO at a Metal4 ratio of 203.23 against 200.
 
 The top's runs use the partition's views written from the partition's run
 just before them (run 3 for run 4, run 6 for run 7). Runs 2, 3, 4, 6 and 7

@@ -21,6 +21,7 @@ proc overlaps {a b} {
 
 source flow/lib/extract.tcl
 source flow/lib/congestion_report.tcl
+source flow/lib/antenna_rounds.tcl
 extract_corners power_eco_before
 report_clock_arrivals power_eco_before
 report_stage_timing power_eco_before
@@ -775,11 +776,15 @@ global_route -end_incremental -congestion_report_file [congestion_report $build/
 set counts [dict create buffer 0 stack 0]
 dict for {name reason} $unrouted { dict incr counts $reason }
 utl::info FLW 97 "[dict get $counts buffer] nets of moved buffers and [dict get $counts stack] nets in the way of stacks unrouted"
-# No antenna rounds unless the level asks: on the partition the rounds'
-# route refused their guides (DRT-0352, run 49). What is left shows in
+# No antenna rounds unless the level asks, plain or incremental
+# (flow/lib/antenna_rounds.tcl): on the partition the plain rounds' route
+# refused their guides (DRT-0352, run 49). What is left shows in
 # power_eco.antenna.rpt.
 if {![info exists power_eco_antenna_rounds]} { set power_eco_antenna_rounds 0 }
 detailed_route_with_antennas power_eco $power_eco_antenna_rounds
+if {[info exists power_eco_incremental_antenna_rounds]} {
+  repair_antennas_incremental power_eco $power_eco_incremental_antenna_rounds
+}
 if {![design_is_routed]} { utl::error FLW 98 "unrouted nets remain after the route" }
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -62,3 +62,10 @@ foreach strap [grid_straps TopMetal1] {
 set clock_spots {band_n_centre band_n_east band_s south_clock}
 set clock_spacing {10.0 7.56}
 set clock_move_limit 30.0
+
+# Antenna rounds
+# The route of the ripped and moved nets left net10261 at a Metal4 ratio of
+# 203.2 against 200 on run 83's final database, and sign-off failed the
+# power-virus configuration on it (run 89). Up to three rounds route only
+# the nets that get a diode, as the ECO stage does.
+set power_eco_incremental_antenna_rounds 3

@@ -1,0 +1,123 @@
+====================================================
+Release 1.1 work: both levels built with spare cells
+====================================================
+
+Runs 83 to 91 build main's flow of d97d79c (the ECO stage of
+``runs/spare_cells.rst``, The ECO stage's route) at both levels with their
+spare cells, in the build folder of the working checkout, 8 threads a
+stage: ``make -j2 THREADS=8 SIGNOFF_JOBS=8 release``, started at 18:45 UTC
+on 2026-12-24. The partition's stages up to detailed route are run 82's
+(their inputs' hashes unchanged since then); every later stage of the
+partition and every stage of the top ran in this build. This is not the
+release run, which starts from a clean clone with an empty build folder.
+At the time of this record the run had reached the top's power-virus
+sign-off; the ``--release`` runs, the own checks of the target and the
+hand-off views had not run. The own checks below were run by hand on the
+same databases.
+
+Sign-off
+========
+
+==================  =====  ==================  ===================================================
+configuration       run    verdict             note
+==================  =====  ==================  ===================================================
+``rake_finger``     84     SIGNOFF PASS        29 checks passed
+``rake_top``        86     SIGNOFF PASS        30 checks passed, levels among them
+``rake_finger_pv``  89     SIGNOFF FAIL        antenna: ``net10261`` at ``fanout10097/A``, Metal4
+                                               ratio 203.23 against 200, left by the power-virus
+                                               ECO's route of the ripped nets
+``rake_top_pv``     91     see the README      running when this record was written
+==================  =====  ==================  ===================================================
+
+The partition's power-virus ECO did not repair antennas after routing its
+ripped and moved nets again. It now takes up to three rounds that route
+only the nets that get a diode, as the ECO stage does
+(``flow/lib/antenna_rounds.tcl``). That change has not yet run through
+sign-off.
+
+Figures against release 1.0
+===========================
+
+Sign-off's figures (``runs/signoff.csv`` holds those of runs 84 and 86,
+and run 89's for the partition's power-virus configuration):
+
+=============================  ===============  ===============
+figure                         release 1.0      runs 84 and 86
+=============================  ===============  ===============
+partition setup, slow          +0.051 ns        +0.031 ns
+partition hold                 +0.051 ns        +0.112 ns
+partition cell area            429,801 um2      445,682 um2
+partition wire                 1,856,400 um     1,925,200 um
+top setup, slow                +0.573 ns        +0.131 ns
+top hold                       +0.063 ns        +0.021 ns
+top cell area                  565,735 um2      575,916 um2
+top wire                       2,338,900 um     2,415,070 um
+flat setup, slow               +0.051 ns        +0.024 ns
+flat hold, fast                +0.050 ns        +0.021 ns
+=============================  ===============  ===============
+
+Every margin stays positive, and setup and hold are smaller than release
+1.0's at both levels but the partition's hold. The costs and their causes,
+as far as they were read:
+
+* Partition setup, 20 ps: the worst path runs from ``codes.long_mask[16]``
+  across the spine into ``despreader.sum_im[2][5]``, in band M beside the
+  spine, where the spare clusters and the fanout trees of run 82 now stand
+  and placement is densest. The ECO stage's repair, without the slow-slew
+  bound, stops at +0.094 ns on its estimate.
+* Top setup, 0.44 ns: one endpoint, ``band[1].u_band.sum_re[15]``, whose
+  last net (an ``xnor2_1`` through a ``buf_4``, 0.22 pF together) reaches
+  the register far from its adder; the next endpoint has +0.383 ns. Its
+  cause was not traced further.
+* Top hold, 42 ps: sign-off's worst hold is in shift mode between
+  ``band[3].u_band.dec_index_in[4]`` and ``band[2]``'s, at fast. The flow's
+  own timing at the ECO stage read -0.031 ns at fast on the ``sb_data``
+  outputs, whose hold budget counts from a register clock pin: the ECO
+  moved one far register clock pin off ``clknet_5_24_0_clk_regs``, and the
+  incremental route of that net made ``clkbuf_leaf_21_clk_regs`` 0.08 ns
+  later than the estimate. Release 1.0's flat timing read -0.034 ns on
+  the same ports (run 63, a known miss in ``doc/integration.rst``).
+  Sign-off, which times the ports against its own budgets, does not see
+  that miss.
+* Flat hold at fast, 29 ps: +0.021 ns in both modes; its path was not
+  read.
+* Cell area: the spares (4,273 um2 in the partition) and placement's repair.
+
+Own checks
+==========
+
+Run by hand on runs 83 and 85's databases (``make scan-shift-rake_finger
+scan-shift-rake_top clocks-rake_finger clocks-rake_top spares-rake_finger
+spares-rake_top pin-grid utilization flat-timing ir-rake_finger
+ir-rake_top``)::
+
+    scan-shift-rake_finger: 4 passed, 0 failed
+    scan-shift-rake_top: 17 passed, 0 failed
+    clocks-rake_finger: pass        clocks-rake_top: pass
+    check_spares rake_finger: pass  (final and power_eco, 256 spares and ties, farthest register 102.5 um)
+    check_spares rake_top: pass     (final and power_eco, 352 spares and ties, farthest register 106.5 um)
+    pin_grid: 3072 off the 5 nm grid in the kit's SRAM cells, 0 elsewhere
+    utilization: FAIL, utilization 56.9% outside the frozen outline's 53% +- 3
+    flat func slow: setup 0.024 ns, hold 0.196 ns, pass
+    flat func fast: setup 2.981 ns, hold 0.021 ns, pass
+    flat shift fast: setup 7.402 ns, hold 0.021 ns, pass
+    ir-rake_finger: pass (VDD 0.84 mV, VSS 0.81 mV own)
+    ir-rake_top: pass (whole block VDD 12.34 mV, VSS 10.91 mV)
+
+The utilization check reads the placed partition at 56.9% of the area
+beside the SRAMs without the spares (57.6% with them), against the frozen
+outline's 53% +- 3; release 1.0 placed 55.5%. The placed standard cells
+grew by about 9,600 um2; the fanout trees that placement now builds are
+part of it, and the rest was not broken down. The hot-spot targets, the
+power-virus ECO's drop, the four-state run, the bench's multiplier runs
+and the hand-off views were not run on these databases.
+
+Repeating the top
+=================
+
+Run 87 built the top a second time from the same commit and the same
+partition views, in a build folder of its own, from synthesis to the
+final stage, while run 85 shared the machine with sign-off runs. Every
+database of the two builds is byte-identical: global placement, placement,
+clock tree, global route, route, ECO and final, and so are the final DEF
+and netlist. The top now repeats from committed files.

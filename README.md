@@ -22,22 +22,28 @@ register, and the outcome wherever requests meet), `integration.rst` and
 
 **Release 1.0 is commit 22aab2a and stays the signed-off release.** The
 figures below are its own. Main after it holds the work toward release 1.1
-(spare cells and the release review's findings), which is not closed: the
-partition rebuilt with its spare cells misses setup after the ECO stage
-(runs 81 and 82, -1.002 and -0.882 ns), so neither level has been signed
-off from main's flow, and `make release` has not been run. The README's
-release-1.1 lines below come from commit 802b02c and later.
+(spare cells and the release review's findings), which is not closed. Main's
+flow of d97d79c, with spare cells at both levels, signs off both levels in
+a build of the working checkout (runs 83 to 88): SIGNOFF PASS on
+`rake_finger` (run 84, setup +0.031 ns, hold +0.112 ns) and on `rake_top`
+built against it (run 86, setup +0.131 ns, hold +0.021 ns). The partition's
+power-virus configuration fails sign-off on one antenna ratio (run 89,
+203.23 against 200), mended in the flow after that build and not yet run;
+the top's power-virus configuration had not finished when the README was
+written. `make release` from a clean clone has not been run. The README's
+release-1.1 lines below come from that build of d97d79c, recorded in
+`runs/release_1_1_main_build.rst`.
 
 | item of release 1.1 | state on main |
 |---|---|
-| spare cells | in the flow at both levels (partition 32 clusters, 224 spares and 32 ties; top 44 clusters, 308 spares and 44 ties); intact on run 82's final partition database, every register within 102.5 um of a cluster (`runs/spare_cells.rst`); the top not built with them |
+| spare cells | in the flow at both levels (partition 32 clusters, 224 spares and 32 ties; top 44 clusters, 308 spares and 44 ties); intact on both final and power-ECO'd databases of runs 83 and 85, every register within 102.5 um (partition) and 106.5 um (top) of a cluster (`runs/spare_cells.rst`) |
 | V1, control mutants at a release | 13 of 20 with mutant 90 counted as a survivor, against 15 asked; a first-access test after each reset added, and each survivor shown to change nothing the top's ports can see (`runs/control_mutants.rst`) |
-| V2, timing models | cause found and the view writers fixed: every hand-off model within 2.2 ps of its netlist and SPEF on release 1.0's databases (`runs/timing_model_correlation.rst`, `make views-correlate`); the top's hold uncertainty into the partitions set to 0.08 ns, not yet built |
-| V3, power-virus hot spots | both met by main's power ECO on a copy of release 1.0's partition (SRAM clock root -7.1%, south edge -43.2%); not run on a main build, and the top's DRC not run against the new edge stacks |
-| V4, `make release` | in the Makefile, not run |
+| V2, timing models | cause found and the view writers fixed: every hand-off model within 2.2 ps of its netlist and SPEF on release 1.0's databases (`runs/timing_model_correlation.rst`, `make views-correlate`); the top's hold uncertainty into the partitions is 0.08 ns in run 85, and flat hold across the partition boundary reads +0.073 ns at fast; the views of runs 83 and 85 not yet correlated |
+| V3, power-virus hot spots | both met by main's power ECO on a copy of release 1.0's partition (SRAM clock root -7.1%, south edge -43.2%); on run 83 the power ECO ran (run 88) but the hot-spot check has not; the top's DRC with the new edge stacks is judged in the top's power-virus sign-off, not finished |
+| V4, `make release` | in the Makefile; run in the working checkout's build folder up to the power-virus sign-offs, not from a clean clone |
 | V5, records | cell counts below; west and east pin pitch measured at 2.10 um (plan corrected); design review rows 21 and 22 given their state |
-| V6, flow hygiene | one extraction procedure for both ECO stages, hashed with its script; GDS streams follow content; the ECO's antenna rounds write their own congestion report, but a stray file (`U` and a control byte) still appeared in run 82's ECO, and two files named after instance handles appeared in the checkout during run 82 |
-| V7, top repeatability | cause found: the FIFO packing ordered tied cells by handle address (run 80: 390 cells placed elsewhere); fixed, two global placements byte-identical; two full builds from one commit not yet shown |
+| V6, flow hygiene | one extraction procedure for both ECO stages, hashed with its script; GDS streams follow content; congestion report names held in a variable, and run 83's ECO stage left no stray file in the checkout (the ECO trials before the fix left such files); the global-route stage still names its reports the old way |
+| V7, top repeatability | cause found (FIFO packing ordered by handle address) and fixed; two builds of the top from d97d79c (runs 85 and 87) byte-identical at every stage from global placement to final |
 
 Cell counts of release 1.0. Sign-off's `synth_cells` counts every cell of
 the synthesized netlist (17,987 in the partition, 16,436 at the top), and
@@ -57,10 +63,10 @@ four sign-off runs, the two power-virus ECOs and the own checks. Two of its
 misses were then mended at their cause, which makes 22aab2a: the
 partition's power ECO without its south-edge stacks (6a4f872) and a bench
 run (22aab2a). Those were judged again on the same databases by hand, not
-by a second `make signoff`. Later commits change only records and
-documents. `runs/release_1_0.rst` has the run and each verdict,
-`runs/signoff.csv` the figures of runs 69, 70, 76 and 77, and
-`runs/table.rst` every run.
+by a second `make signoff`. `runs/release_1_0.rst` has the run and each
+verdict, `runs/signoff.csv` at 22aab2a the figures of runs 69, 70, 76 and
+77 (on main it holds those that runs 84, 86 and 89 wrote, the last from a
+failing run), and `runs/table.rst` every run.
 
 | configuration | release run 68 (1642609) | 22aab2a |
 |---|---|---|
@@ -120,10 +126,16 @@ Closed:
   the pin grid, and the hand-off views' check.
 
 Open:
-- Main's flow does not close the partition with its spare cells: the ECO
-  stage's repairs meet on its estimate and lose 1 ns on their own
-  incremental routes in band M (runs 81, 82). Until that is found, main
-  builds no signed-off database, and release 1.0 stands.
+- Main's build (runs 83 to 88) signs off both levels, but not yet the
+  partition's power-virus configuration (one antenna ratio of 203.23
+  against 200, mended in the flow and not yet run), and `make release`
+  from a clean clone has not been run; release 1.0 stands.
+- Main's margins are smaller than release 1.0's: partition setup +0.031
+  against +0.051 ns, top setup +0.131 against +0.573 ns (one endpoint),
+  top hold +0.021 against +0.063 ns, flat setup +0.024 and hold +0.021 ns
+  (`runs/release_1_1_main_build.rst`).
+- The partition's placed utilization on main is 56.9% without spares,
+  outside the frozen outline's 53% +- 3 (`make utilization` fails).
 - Release 1.0's two partition hot spots (SRAM clock root -3.8% against
   -5%, south-edge VSS rail unchanged against -20%) stay in its hand-off;
   main's power ECO meets both on a copy of its database.
