@@ -26,14 +26,52 @@ configuration       run    verdict             note
 ``rake_finger_pv``  89     SIGNOFF FAIL        antenna: ``net10261`` at ``fanout10097/A``, Metal4
                                                ratio 203.23 against 200, left by the power-virus
                                                ECO's route of the ripped nets
-``rake_top_pv``     91     see the README      running when this record was written
+``rake_top_pv``     93     SIGNOFF FAIL        levels alone, on run 89's verdict; DRC passed with
+                                               the partition's new south-edge stacks
+``rake_finger_pv``  91     SIGNOFF PASS        the power ECO with antenna rounds (run 90)
+``rake_top_pv``     94     see the README      running when this record was written
+``rake_finger``,    95     SIGNOFF PASS        ``signoff run --release``; control mutants 14 of 20
+``--release``                                  (mutant 90 proved this time)
+``rake_top``,       96     SIGNOFF PASS        ``signoff run --release``
+``--release``
 ==================  =====  ==================  ===================================================
 
 The partition's power-virus ECO did not repair antennas after routing its
 ripped and moved nets again. It now takes up to three rounds that route
 only the nets that get a diode, as the ECO stage does
-(``flow/lib/antenna_rounds.tcl``). That change has not yet run through
-sign-off.
+(``flow/lib/antenna_rounds.tcl``, 500b6b5); one round cleared the net.
+That commit moved the rounds' procedure out of the ECO stage's file,
+which changes that stage's hash, so ``make`` would have built the ECO
+stage and the whole top again. Run 90 is the power ECO of 500b6b5 run
+outside the build folder on run 83's final database (comments aside, the
+committed files), its results copied into the build folder, its GDS
+streamed and the top's power-ECO GDS streamed again by ``make`` with
+those databases held (``-o``); runs 91 and 94 are ``signoff run
+--record`` by hand on them. ``make release`` carried on meanwhile, and its
+``--release`` run of the partition's power-virus configuration read the
+new GDS.
+
+Hot spots of the partition's power-virus ECO (run 90, ``make
+hot-spots-rake_finger`` with the databases held)::
+
+    spot            rail    before   after   change  target
+    worst           VDD      0.836   0.770    -7.9%     -8%  FAIL
+    worst           VSS      0.809   0.656   -18.9%     -8%  met
+    band_n_centre   VDD      0.836   0.670   -19.9%     -8%  met
+    band_n_centre   VSS      0.809   0.607   -25.0%     -8%  met
+    band_n_east     VDD      0.602   0.534   -11.3%     -5%  met
+    band_n_east     VSS      0.730   0.656   -10.1%     -5%  met
+    band_s          VSS      0.576   0.531    -7.8%     -8%  FAIL
+    south_clock     VDD      0.424   0.386    -9.0%     -5%  met
+    south_edge      VSS      0.734   0.309   -57.9%    -20%  met
+
+The two targets that release 1.0 missed are met on a main build: the SRAM
+clock root (``south_clock``) -9.0% against 5%, the south edge's VSS rail
+-57.9% against 20%, and the top's DRC passes beside the new edge stacks
+(run 93). Two others now fall short by 0.1 and 0.2 points: the worst VDD
+drop (-7.9% against 8%) and band S's VSS (-7.8% against 8%). Their boxes
+were drawn around run 61's worst drops; on this database they were not
+read again.
 
 Figures against release 1.0
 ===========================

@@ -15,18 +15,18 @@ rake_finger,timed_endpoints,13265
 rake_finger,wire_length_um,1.92525e+06
 rake_finger_pv,bench_cycles,49138
 rake_finger_pv,bench_symbol_cycles,24576
-rake_finger_pv,cell_area_um2,445682
+rake_finger_pv,cell_area_um2,445687
 rake_finger_pv,core_area_um2,1.27235e+06
 rake_finger_pv,die_area_um2,1.27386e+06
 rake_finger_pv,excepted_endpoints,0
 rake_finger_pv,exceptions,4
 rake_finger_pv,hold_slack_ns,0.111498
 rake_finger_pv,period_ns,8.4771
-rake_finger_pv,power_mw,36.6877
-rake_finger_pv,setup_slack_ns,0.029849
+rake_finger_pv,power_mw,36.6878
+rake_finger_pv,setup_slack_ns,0.029853
 rake_finger_pv,synth_cells,17987
 rake_finger_pv,timed_endpoints,13265
-rake_finger_pv,wire_length_um,1.92555e+06
+rake_finger_pv,wire_length_um,1.92557e+06
 rake_top,bench_cycles,49138
 rake_top,bench_symbol_cycles,24576
 rake_top,cell_area_um2,575916
@@ -44,16 +44,16 @@ rake_top,timed_endpoints,22635
 rake_top,wire_length_um,2.41507e+06
 rake_top_pv,bench_cycles,49138
 rake_top_pv,bench_symbol_cycles,24576
-rake_top_pv,cell_area_um2,565735
+rake_top_pv,cell_area_um2,575916
 rake_top_pv,core_area_um2,6.296e+06
 rake_top_pv,die_area_um2,6.30803e+06
 rake_top_pv,excepted_endpoints,800
 rake_top_pv,exceptions,18
-rake_top_pv,hold_slack_ns,0.061603
+rake_top_pv,hold_slack_ns,0.018253
 rake_top_pv,max_delays_ns,8
 rake_top_pv,period_ns,8.4771
-rake_top_pv,power_mw,177.063
-rake_top_pv,setup_slack_ns,0.568988
+rake_top_pv,power_mw,177.788
+rake_top_pv,setup_slack_ns,0.123977
 rake_top_pv,synth_cells,16436
-rake_top_pv,timed_endpoints,22639
-rake_top_pv,wire_length_um,2.3389e+06
+rake_top_pv,timed_endpoints,22635
+rake_top_pv,wire_length_um,2.41505e+06
