@@ -10,31 +10,32 @@ on 2026-12-24. The partition's stages up to detailed route are run 82's
 (their inputs' hashes unchanged since then); every later stage of the
 partition and every stage of the top ran in this build. This is not the
 release run, which starts from a clean clone with an empty build folder.
-At the time of this record the run had reached the top's power-virus
-sign-off; the ``--release`` runs, the own checks of the target and the
-hand-off views had not run. The own checks below were run by hand on the
-same databases.
+The target was stopped during its last ``--release`` run (below), and the
+own checks, hot spots and hand-off views were run by hand on the same
+databases.
 
 Sign-off
 ========
 
-==================  =====  ==================  ===================================================
-configuration       run    verdict             note
-==================  =====  ==================  ===================================================
-``rake_finger``     84     SIGNOFF PASS        29 checks passed
-``rake_top``        86     SIGNOFF PASS        30 checks passed, levels among them
-``rake_finger_pv``  89     SIGNOFF FAIL        antenna: ``net10261`` at ``fanout10097/A``, Metal4
-                                               ratio 203.23 against 200, left by the power-virus
-                                               ECO's route of the ripped nets
-``rake_top_pv``     93     SIGNOFF FAIL        levels alone, on run 89's verdict; DRC passed with
-                                               the partition's new south-edge stacks
-``rake_finger_pv``  91     SIGNOFF PASS        the power ECO with antenna rounds (run 90)
-``rake_top_pv``     94     see the README      running when this record was written
-``rake_finger``,    95     SIGNOFF PASS        ``signoff run --release``; control mutants 14 of 20
-``--release``                                  (mutant 90 proved this time)
-``rake_top``,       96     SIGNOFF PASS        ``signoff run --release``
+====================  =====  ==================  ===================================================
+configuration         run    verdict             note
+====================  =====  ==================  ===================================================
+``rake_finger``       84     SIGNOFF PASS        29 checks passed
+``rake_top``          86     SIGNOFF PASS        30 checks passed, levels among them
+``rake_finger_pv``    89     SIGNOFF FAIL        antenna: ``net10261`` at ``fanout10097/A``, Metal4
+                                                 ratio 203.23 against 200, left by the power-virus
+                                                 ECO's route of the ripped nets
+``rake_top_pv``       93     SIGNOFF FAIL        levels alone, on run 89's verdict; DRC passed with
+                                                 the partition's new south-edge stacks
+``rake_finger_pv``    91     SIGNOFF PASS        the power ECO with antenna rounds (run 90)
+``rake_top_pv``       94     SIGNOFF PASS        31 checks passed, levels and DRC among them
+``rake_finger``,      95     SIGNOFF PASS        ``signoff run --release``; control mutants 14 of 20
+``--release``                                    (mutant 90 proved this time)
+``rake_top``,         96     SIGNOFF PASS        ``signoff run --release``
 ``--release``
-==================  =====  ==================  ===================================================
+``rake_finger_pv``,   97     SIGNOFF FAIL        mutants alone: 13 of 20 control mutants, mutant 90
+``--release``                                    undecided (run 91 ran beside it)
+====================  =====  ==================  ===================================================
 
 The partition's power-virus ECO did not repair antennas after routing its
 ripped and moved nets again. It now takes up to three rounds that route
@@ -47,9 +48,17 @@ outside the build folder on run 83's final database (comments aside, the
 committed files), its results copied into the build folder, its GDS
 streamed and the top's power-ECO GDS streamed again by ``make`` with
 those databases held (``-o``); runs 91 and 94 are ``signoff run
---record`` by hand on them. ``make release`` carried on meanwhile, and its
-``--release`` run of the partition's power-virus configuration read the
-new GDS.
+--record`` by hand on them, both SIGNOFF PASS. ``make release`` carried on meanwhile, and its
+``--release`` run of the partition's power-virus configuration (run 97)
+read the new GDS. It failed on the control mutants alone, with mutant 90
+left undecided while run 91 shared the machine: run 95 had proved the
+same mutant equivalent an hour earlier on the partition's own databases.
+This is the release review's finding V1 as it stands
+(``runs/control_mutants.rst``). ``make release`` was then stopped during
+its ``--release`` run of the top's power-virus configuration, before its
+own checks: with the ECO stage's hash changed, those would have built the
+partition's ECO stage and the top again. The own checks, views, view check
+and correlation below were run by hand with the databases held.
 
 Hot spots of the partition's power-virus ECO (run 90, ``make
 hot-spots-rake_finger`` with the databases held)::
@@ -142,13 +151,31 @@ ir-rake_top``)::
     ir-rake_finger: pass (VDD 0.84 mV, VSS 0.81 mV own)
     ir-rake_top: pass (whole block VDD 12.34 mV, VSS 10.91 mV)
 
+Also run: ``make bench-mult`` (the decode run at ``NUM_MULT`` 5 and 12:
+pass), and the four-state run in CI's clean clone of 500b6b5 (17,194
+checks passed). Hand-off views of runs 90 and 92's power-ECO'd databases
+(``make views views-check views-correlate``)::
+
+    check_handoff rake_finger: PASS, 11 views
+    check_handoff rake_top: PASS, 11 views
+    views-correlate: PASS, 294 groups within 20 ps, worst +2.9 ps
+      (rake_top fast apb_slverr output_max)
+
+The view check first failed on both levels: plain STA's read-back of each
+hand-off SDC warned of 32 and 44 unclocked register pins, the spare flops'
+clock pins, which are tied low. The check now lets that warning stand only
+when it lists a pin that is not a spare flop's ``CLK``; a copy of the
+partition's read-back log with one spare's pin renamed to a functional
+register's fails it.
+
 The utilization check reads the placed partition at 56.9% of the area
 beside the SRAMs without the spares (57.6% with them), against the frozen
 outline's 53% +- 3; release 1.0 placed 55.5%. The placed standard cells
 grew by about 9,600 um2; the fanout trees that placement now builds are
-part of it, and the rest was not broken down. The hot-spot targets, the
-power-virus ECO's drop, the four-state run, the bench's multiplier runs
-and the hand-off views were not run on these databases.
+part of it, and the rest was not broken down. The top's hot spots after its
+power-virus ECO (run 92, ``make hot-spots-rake_top`` with the databases
+held) all meet their targets: whole block VDD 12.34 to 10.87 mV (-11.9%),
+VSS 10.91 to 9.80 mV (-10.2%), against 5%.
 
 Repeating the top
 =================

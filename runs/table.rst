@@ -109,8 +109,10 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 91   2026-12-24  500b6b5 [56]  rake_finger  sign   0.030   0.00     0.112   --        0       445,690     --           :doc:`release_1_1_main_build`
 92   2026-12-24  d97d79c [53]  rake_top     pvir   0.124   0.00     -0.046  --        0       --          --           :doc:`release_1_1_main_build`
 93   2026-12-24  d97d79c [57]  rake_top     sign   --      --       --      --        0       --          --           :doc:`release_1_1_main_build`
+94   2026-12-24  500b6b5 [56]  rake_top     sign   0.124   0.00     0.018   --        0       575,916     --           :doc:`release_1_1_main_build`
 95   2026-12-24  d97d79c [58]  rake_finger  sign   0.031   0.00     0.112   --        0       445,680     --           :doc:`release_1_1_main_build`
 96   2026-12-24  d97d79c [58]  rake_top     sign   0.131   0.00     0.021   --        0       575,916     --           :doc:`release_1_1_main_build`
+97   2026-12-24  d97d79c [59]  rake_finger  sign   0.030   0.00     0.112   --        0       445,690     --           :doc:`release_1_1_main_build`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -354,14 +356,19 @@ partition's power-virus ECO at a Metal4 ratio of 203.23 against 200.
 
 [56] The partition's power-virus ECO of 500b6b5 (antenna rounds) on run
 83's final database, run by hand outside the build folder and copied in;
-``signoff run --record`` by hand. Run 94, the top's power-virus sign-off
-again on it, was running when this table was written.
+``signoff run --record`` by hand. Run 94 is the top's power-virus
+sign-off again on it, its GDS streamed again with the partition's.
 
 [57] SIGNOFF FAIL on levels alone (run 89's verdict); DRC passed. Its
 figures were overwritten by run 94's.
 
 [58] ``signoff run --release`` within the ``make release`` of note [53]; run 95
 caught 14 of 20 control mutants, mutant 90 proved equivalent.
+
+[59] ``signoff run --release`` of the partition's power-virus
+configuration on run 90's databases, within the same ``make release``:
+SIGNOFF FAIL on the control mutants alone (13 of 20, mutant 90 undecided
+while run 91 shared the machine).
 
 The top's runs use the partition's views written from the partition's run
 just before them (run 3 for run 4, run 6 for run 7). Runs 2, 3, 4, 6 and 7

@@ -79,6 +79,23 @@ for mode in $modes; do
 done
 
 # Each SDC read back by plain sta on the netlist and the slow Liberty
+# Errors, warnings and missing objects of a read-back log. The spare flops
+# (flow/lib/spares.tcl) have their clock pins tied low, so check_setup's
+# warning of unclocked register pins stands only when it lists a pin that
+# is not a spare flop's CLK.
+readback_problems() {
+  awk '
+    /^Warning: There are [0-9]+ unclocked register\/latch pins\./ { unclocked = $0; listing = 1; next }
+    listing && /^  / {
+      if ($1 !~ /^spare_[a-z0-9]+_[0-9]+_sdfrbpq_1\/CLK$/) { other = other " " $1 }
+      next
+    }
+    { listing = 0 }
+    tolower($0) ~ /^(error|warning)/ || /not found/ { print }
+    END { if (other != "") print unclocked " Not spare flops:" other }
+  ' "$1" | head -3
+}
+
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 libraries=("$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
@@ -102,7 +119,7 @@ for mode in $modes; do
   [[ -d $folder/work ]] || log=$work/readback_$mode.log
   (cd "$work" && sta -no_init -exit "$script") > "$log" 2>&1
   status=$?
-  problems=$(grep -E -i '^(error|warning)|not found' "$log" | head -3)
+  problems=$(readback_problems "$log")
   if [[ $status -ne 0 ]] || ! grep -q "^read back: [1-9]" "$log" || [[ -n $problems ]]; then
     fail "${level}_$mode.sdc: plain sta read-back ($log): ${problems:-exit $status}"
   fi

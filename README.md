@@ -22,28 +22,30 @@ register, and the outcome wherever requests meet), `integration.rst` and
 
 **Release 1.0 is commit 22aab2a and stays the signed-off release.** The
 figures below are its own. Main after it holds the work toward release 1.1
-(spare cells and the release review's findings), which is not closed. Main's
-flow of d97d79c, with spare cells at both levels, signs off both levels in
-a build of the working checkout (runs 83 to 96): SIGNOFF PASS on
-`rake_finger` (run 84, setup +0.031 ns, hold +0.112 ns), on `rake_top`
-built against it (run 86, setup +0.131 ns, hold +0.021 ns), on the
-partition's power-virus configuration once its ECO repairs antennas (run
-91; run 89 had failed on one antenna ratio of 203.23 against 200), and
-with `signoff run --release` on both levels (runs 95 and 96). The top's
-power-virus configuration was still running when the README was written.
-`make release` from a clean clone has not been run. The README's
+(spare cells and the release review's findings), which is not closed.
+Main's flow of d97d79c and 500b6b5, with spare cells at both levels, signs
+off all four configurations in a build of the working checkout (runs 83
+to 97): SIGNOFF PASS on `rake_finger` (run 84, setup +0.031 ns, hold
++0.112 ns), on `rake_top` built against it (run 86, setup +0.131 ns, hold
++0.021 ns), on the partition's power-virus configuration once its ECO
+repairs antennas (run 91; run 89 had failed on one antenna ratio of
+203.23 against 200) and on the top's (run 94), and with `signoff run
+--release` on both levels (runs 95 and 96). The `--release` run of the
+partition's power-virus configuration failed on the control mutants alone
+(run 97, 13 of 20 with mutant 90 undecided), which is finding V1 as it
+stands. `make release` from a clean clone has not been run. The README's
 release-1.1 lines below come from that build, recorded in
 `runs/release_1_1_main_build.rst`.
 
 | item of release 1.1 | state on main |
 |---|---|
 | spare cells | in the flow at both levels (partition 32 clusters, 224 spares and 32 ties; top 44 clusters, 308 spares and 44 ties); intact on both final and power-ECO'd databases of runs 83 and 85, every register within 102.5 um (partition) and 106.5 um (top) of a cluster (`runs/spare_cells.rst`) |
-| V1, control mutants at a release | 13 of 20 with mutant 90 counted as a survivor, against 15 asked; a first-access test after each reset added, and each survivor shown to change nothing the top's ports can see (`runs/control_mutants.rst`) |
-| V2, timing models | cause found and the view writers fixed: every hand-off model within 2.2 ps of its netlist and SPEF on release 1.0's databases (`runs/timing_model_correlation.rst`, `make views-correlate`); the top's hold uncertainty into the partitions is 0.08 ns in run 85, and flat hold across the partition boundary reads +0.073 ns at fast; the views of runs 83 and 85 not yet correlated |
-| V3, power-virus hot spots | both met on main's build (run 90: SRAM clock root -9.0% against 5%, south edge VSS -57.9% against 20%), and the top's DRC passes beside the new edge stacks (run 93); two other targets now miss by 0.1 and 0.2 points (worst VDD -7.9%, band S VSS -7.8%, against 8%) |
+| V1, control mutants at a release | 13 of 20 with mutant 90 counted as a survivor, against 15 asked; a first-access test after each reset added, and each survivor shown to change nothing the top's ports can see (`runs/control_mutants.rst`); on main's build the prover settled mutant 90 in run 95 (14 of 20, PASS) and not in run 97 (13, FAIL) |
+| V2, timing models | cause found and the view writers fixed; on main's build every hand-off model is within 2.9 ps of its netlist and SPEF (294 groups, `make views-correlate` on runs 90 and 92); the top's hold uncertainty into the partitions is 0.08 ns, and flat hold across the partition boundary reads +0.073 ns at fast |
+| V3, power-virus hot spots | both met on main's build (run 90: SRAM clock root -9.0% against 5%, south edge VSS -57.9% against 20%), and the top's DRC passes beside the new edge stacks (run 93), and every top target met (run 92); two other partition targets now miss by 0.1 and 0.2 points (worst VDD -7.9%, band S VSS -7.8%, against 8%) |
 | V4, `make release` | in the Makefile; run in the working checkout's build folder (`--release` PASS on both levels, runs 95 and 96), not yet from a clean clone |
 | V5, records | cell counts below; west and east pin pitch measured at 2.10 um (plan corrected); design review rows 21 and 22 given their state |
-| V6, flow hygiene | one extraction procedure for both ECO stages, hashed with its script; GDS streams follow content; congestion report names held in a variable, and run 83's ECO stage left no stray file in the checkout (the ECO trials before the fix left such files); the global-route stage still names its reports the old way |
+| V6, flow hygiene | one extraction procedure for both ECO stages, hashed with its script; GDS streams follow content; congestion report names held in a variable, and run 83's ECO stage left no stray file in the checkout (the ECO trials before the fix left such files); the global-route stage still names its reports the old way. The hand-off view check accepts the spare flops' unclocked clock pins, and only those |
 | V7, top repeatability | cause found (FIFO packing ordered by handle address) and fixed; two builds of the top from d97d79c (runs 85 and 87) byte-identical at every stage from global placement to final |
 
 Cell counts of release 1.0. Sign-off's `synth_cells` counts every cell of
@@ -66,8 +68,8 @@ partition's power ECO without its south-edge stacks (6a4f872) and a bench
 run (22aab2a). Those were judged again on the same databases by hand, not
 by a second `make signoff`. `runs/release_1_0.rst` has the run and each
 verdict, `runs/signoff.csv` at 22aab2a the figures of runs 69, 70, 76 and
-77 (on main it holds those that runs 84, 86 and 89 wrote, the last from a
-failing run), and `runs/table.rst` every run.
+77 (on main it holds those that runs 84, 86, 91 and 94 wrote), and
+`runs/table.rst` every run.
 
 | configuration | release run 68 (1642609) | 22aab2a |
 |---|---|---|
@@ -127,11 +129,11 @@ Closed:
   the pin grid, and the hand-off views' check.
 
 Open:
-- Main's build (runs 83 to 96) signs off both levels and the partition's
-  power-virus configuration, the last on a power ECO run by hand after
-  its antenna fix (run 90); the top's power-virus sign-off on it was not
-  finished, and `make release` from a clean clone has not been run;
-  release 1.0 stands.
+- Main's build (runs 83 to 97) signs off all four configurations (runs
+  84, 86, 91, 94), the partition's power-virus one on a power ECO run by
+  hand after its antenna fix (run 90); the `--release` run of that
+  configuration failed on mutant 90 (run 97), and `make release` from a
+  clean clone has not been run; release 1.0 stands.
 - Main's margins are smaller than release 1.0's: partition setup +0.031
   against +0.051 ns, top setup +0.131 against +0.573 ns (one endpoint),
   top hold +0.021 against +0.063 ns, flat setup +0.024 and hold +0.021 ns
