@@ -186,3 +186,19 @@ final stage, while run 85 shared the machine with sign-off runs. Every
 database of the two builds is byte-identical: global placement, placement,
 clock tree, global route, route, ECO and final, and so are the final DEF
 and netlist. The top now repeats from committed files.
+
+Pictures
+========
+
+.. figure:: release_1_1_rake_finger.png
+
+   The partition after its power-virus ECO (run 90's database): SRAMs in
+   grey, the three logic bands, the spine on the east. Drawn by
+   ``scripts/layout_png.tcl`` (``DATABASE=build/rake_finger/power_eco.odb
+   PICTURE_WIDTH=400``).
+
+.. figure:: release_1_1_rake_top.png
+
+   The top after its power-virus ECO (run 92's database): four partitions
+   over the band. Drawn by ``scripts/layout_png.tcl``
+   (``DATABASE=build/rake_top/power_eco.odb PICTURE_WIDTH=760``).
