@@ -11,10 +11,20 @@ bits leave on the east edge, and APB, clocks, resets and scan are on the
 south edge. Every port and register is specified in the interface
 description, and the reasons behind the sizes here are in the design plan.
 
-Both levels are signed off in release 1.0 (commit 1642609): SIGNOFF PASS
-on the partition (run 69) and on the top built against it (run 70). The
-measured figures are collected under Figures, and every open point is
-listed under Known misses, each with the run that gave it.
+These notes describe the build of commit 9af7b10, the candidate for
+release 1.1, which adds spare cells at both levels for a metal-only change
+and hand-off timing models that agree with the netlists. Its release run,
+``make release`` from a clean clone with an empty build folder (run 98 of
+the run table), gives SIGNOFF PASS on the partition (run 99) and on the
+top built against it (run 100), on both after the power-virus ECO (runs
+101 and 102), and with ``signoff run --release`` on both levels (runs 103
+and 104). With ``--release`` the two power-virus configurations fail
+(runs 105 and 106), on the partition's control mutants alone (Known
+misses), so release 1.1 is not closed, and release 1.0 (commit 22aab2a)
+stays the signed-off hand-off. What changed since release 1.0 is under
+Changes from release 1.0. The measured figures are collected under
+Figures, and every open point is listed under Known misses, each with the
+run that gave it.
 
 Outline and layers
 ==================
@@ -249,11 +259,14 @@ The timing model leaves out the following:
 * The paths inside the block, the ``clk`` to ``pclk`` crossing and the
   resets' paths to their synchronizers. These are bounded and checked inside
   the block, so the chip can drive either reset from any domain.
-* Part of the hold at the inputs. The partition's fast view asks less hold at
-  its inputs than flat timing finds (Known misses). The top's views have not
-  been compared with flat timing, so we advise 0.25 ns of hold uncertainty at
-  fast on chip paths into the block, as the top's own ECO uses toward its
-  partitions.
+* Nothing at the inputs. Each model was timed against its own netlist and
+  SPEF at its corner, port group by port group (input setup and hold,
+  output delay, minimum and maximum): in the release run the worst of the
+  294 groups differs by 2.9 ps (``make views-correlate``, the record of the
+  timing models). No extra hold uncertainty is needed on chip paths into
+  the block. The top's own ECO repairs the paths that a partition captures
+  with 0.03 ns more hold uncertainty, for the clock slew at the
+  partition's pin, which the partition's views take as ideal.
 
 A flat analysis from the netlists and SPEF will find the SRAM clock pins
 inside each partition about 1.0 ns ahead of the flops at the slow corner.
@@ -297,12 +310,13 @@ Spare cells
 
 Both levels carry spare cells for a metal-only change after tapeout. They
 are added after global placement in clusters of seven, and every register of
-the level lies within about 105 um of a cluster. Each cluster has one tie
-cell (``sg13g2_tielo``) whose net ties every input of the cluster's spares
-low, and every output is left open. The gates, the tie cell and its net are
-``dont_touch``, so no repair, legalisation or ECO takes them. The flops are
-left free because a ``dont_touch`` flop stops the clock tree builder, and
-their clock pins are tied low, so the tree never reaches them.
+the level lies within 102.5 um (partition) or 106.5 um (top) of a cluster.
+Each cluster has one tie cell (``sg13g2_tielo``) whose net ties every input
+of the cluster's spares low, and every output is left open. The gates, the
+tie cell and its net are ``dont_touch``, so no repair, legalisation or ECO
+takes them. The flops are left free because a ``dont_touch`` flop stops the
+clock tree builder, and their clock pins are tied low, so the tree never
+reaches them.
 
 The clusters come in three kinds, taken in turn along each row of clusters
 so that neighbours differ:
@@ -345,28 +359,36 @@ which the change's record must then name.
 Figures
 =======
 
-The figures come from the runs of the run table named beside them. Runs 69
-and 70 are the release run's sign-off of the partition and the top; runs 76
-and 77 sign off both after the power-virus ECO, with the partition's ECO run
-again without its edge stacks (run 75).
+The figures come from the release run of release 1.1 (run 98 of the run
+table, ``make release`` from a clean clone of 9af7b10 with an empty build
+folder) and from its sign-off runs: runs 99 and 100 sign off the
+partition and the top, runs 101 and 102 both after the power-virus ECO.
+The own checks (flat timing, static drop, hot spots) ran within the same
+``make release``.
 
 ==============================  ====================================================  ==================
 figure                          value                                                 run
 ==============================  ====================================================  ==================
-setup slack, slow, both modes   partition +0.051 ns, top +0.573 ns                    69, 70
-hold slack, fast, both modes    partition +0.051 ns, top +0.063 ns                    69, 70
-flat timing between registers,  setup +0.051 ns, hold +0.050 ns at fast, the same     68
-both levels                     hold across the partition boundary
-static drop, sign-off,          partition 0.84 mV, top 6.38 mV (0.53%) on VDD, 0.38%  69, 70, 76, 77
-workload power                  on VSS; after the power-virus ECO 0.68 and 5.42 mV
-static drop, whole block, 1.25  VDD 12.29 mV, VSS 11.15 mV; after the power-virus     68, 77
-times the virus power           ECO 10.80 and 9.95 mV
-power of one copy, sign-off,    177.0 mW (partition 36.5 mW)                          70 (69)
+setup slack, slow, both modes   partition +0.031 ns, top +0.131 ns                    99, 100
+hold slack, fast, both modes    partition +0.112 ns, top +0.021 ns                    99, 100
+setup and hold after the        partition +0.030 and +0.112 ns, top +0.124 and        101, 102
+power-virus ECO                 +0.018 ns
+flat timing between registers,  setup +0.024 ns, hold +0.021 ns at fast; across the   98
+both levels                     partition boundary, hold +0.073 ns
+static drop, sign-off,          partition 0.67 mV, top 6.41 mV (0.53%) on VDD;        99, 100, 101, 102
+workload power                  after the power-virus ECO 0.62 and 5.44 mV
+static drop, whole block, 1.25  VDD 12.34 mV, VSS 10.91 mV; after the power-virus     98
+times the virus power           ECO 10.87 and 9.80 mV
+power of one copy, sign-off,    177.8 mW (partition 36.7 mW)                          100 (99)
 workload
-clock-pin slew at typical,      partition 94 ps, top 88 ps                            69, 70
+clock-pin slew at typical,      partition 121 ps, top 104 ps                          99, 100
 worst
-router markers, DRC, antenna,   none at either level                                  69, 70, 76, 77
+router markers, DRC, antenna,   none at either level                                  99 to 102
 LVS
+cells, whole block (four        80,737 logic cells by sign-off's count (4 x 16,381 +  100
+partitions and the top)         15,213); 4 x 26,050 + 27,282 = 131,482 placed,
+                                spares and their ties included (1,376 of them)
+spare cells                     partition 224 and 32 ties, top 308 and 44 ties        98
 scan chain length and load      about 1,020 flops a chain and 41 us a load            synthesis estimate
 time
 ==============================  ====================================================  ==================
@@ -380,41 +402,62 @@ stand outside it.
 ==========================  ==================================  ========  ========================================
 miss                        figure                              run       state
 ==========================  ==================================  ========  ========================================
-power-virus hot spot at     drop on VDD 3.8% lower after the    68, 77    The spot's 8 new stacks left 4 rows
-the partition's SRAM clock  ECO (0.70 mV), against a target of            without room. The ECO on main joins
-root                        5%                                            each new strap to an earlier one in
-                                                                          its column, and on release 1.0's
-                                                                          database a scratch run of it met the
-                                                                          target (-7.1%, 0.680 mV).
-power-virus hot spot on     0.66 mV, unchanged, against a       77        The extra stacks broke the top's DRC
-the partition's south-edge  target of 20% lower                           (run 72) and were removed. The ECO on
-VSS rail                                                                  main keeps every edge pad inside the
-                                                                          partition (0.255 um from the top's
-                                                                          nearest wire); on release 1.0's
-                                                                          database a scratch run met the target
-                                                                          (-43.2%, 0.375 mV). The top's DRC has
-                                                                          not been run on it.
-partition fast view, hold   about 0.20 ns less than its own     57        The view writer timed the model
-at its inputs               netlist and SPEF ask (1.14 ns                 without the extraction and dropped the
-                            against 1.34 ns into                          derates from the check arcs. Main's
-                            ``dec_user[3]`` of ``u_finger3``)             writer agrees with the netlists within
-                                                                          2.2 ps (the record of the timing
-                                                                          models), but release 1.0's views are
-                                                                          the old ones, which a chip that uses
-                                                                          them must time with 0.25 ns more
-                                                                          hold uncertainty into the partitions,
-                                                                          as the top's ECO did.
-partition control mutants   13 of 20 (65%) by the top's bench   73, 78    Mutant 90 decides the verdict: the
-at a release                with mutant 90 undecided, 14 with             prover settled it in run 78 only, and
-                            it proved equivalent, against 70%             not with three times its time-out.
-                                                                          No survivor reaches the top's ports
+two power-virus hot spots   worst VDD drop 7.9% lower after     98        The boxes were drawn around the worst
+of the partition            the ECO, band S's VSS 7.8%, each              drops of run 61's database and not
+                            against a target of 8%                        read again on this one. The other
+                                                                          seven targets are met, the SRAM clock
+                                                                          root (-9.0% against 5%) and the south
+                                                                          edge's VSS rail (-57.9% against 20%)
+                                                                          among them.
+partition control mutants   13 of 20 (65%) by the top's bench   103,      Mutant 90 decides the verdict: the
+at a release                with mutant 90 undecided, 14 with   105, 108  prover proved it in run 103 and left it
+                            it proved equivalent, against 70%             undecided in run 105 on the same RTL
+                                                                          and bench, and the release run failed
+                                                                          there, and again in run 108 by hand on
+                                                                          an idle machine. No survivor reaches
+                                                                          the top's ports
                                                                           (``runs/control_mutants.rst``).
-off-grid Metal1 pin shapes  3,072 pin shapes of the kit's SRAM  68        In the kit's own layout. Sign-off judges
+partition utilization       56.9% of the core less the SRAMs,   98        Placement's fanout trees take a
+                            spares left out (57.6% with                   ``sg13g2_buf_4`` at every node, 1,244 of
+                            them), against 53% +- 3 at the                them (18,057 um2) where release 1.0's
+                            frozen outline                                chains of mostly ``buf_1`` held 12,518
+                                                                          um2 (``runs/release_1_1.rst``). The
+                                                                          outline is unchanged and closes.
+timing margins              partition setup +0.031 ns, top      99, 100   Smaller than release 1.0's (+0.051,
+                            setup +0.131 ns, top hold +0.021              +0.573, +0.063 ns). Each level's repair
+                            ns, flat hold +0.021 ns                       stops at 0.05 ns of setup margin; the
+                                                                          causes are in ``runs/release_1_1.rst``.
+off-grid Metal1 pin shapes  3,072 pin shapes of the kit's SRAM  98        In the kit's own layout. Sign-off judges
                             cell ``RM_IHPSG13_1P_BLDRV`` 1 nm             the top with the partitions as black
                             off the 5 nm grid                             boxes, so a flat chip-level DRC with the
                                                                           kit's deck will report them.
-flat timing of output       ``sb_data`` and ``scan_out``        63        Sign-off times the ports against the
-ports                       output hold -0.034 ns against the             top's own registers and passes (+0.063
-                            flat netlist's port reference, a              ns). The flat check judges only paths
-                            register inside a partition                   between registers.
+flat timing of output       ``sb_data`` output hold -0.031 ns   85        Sign-off times the ports against the
+ports                       at fast in the flow's own timing              top's own registers and passes (+0.021
+                            at the ECO stage, against a                   ns). Release 1.0's flat timing read
+                            budget that counts from one                   -0.034 ns on the same ports. The flat
+                            register clock pin                            check judges only paths between
+                                                                          registers.
 ==========================  ==================================  ========  ========================================
+
+Changes from release 1.0
+========================
+
+* Spare cells at both levels (Spare cells, above). They add 256 cells to
+  each partition and 352 to the top, and 4,273 um2 to the partition.
+* Timing models. Release 1.0's partition fast view asked about 0.20 ns
+  less input hold than its netlist and SPEF (1.14 against 1.34 ns into
+  ``dec_user[3]`` of ``u_finger3``): its writer timed the model without the
+  extraction and dropped the derates from the check arcs. Release 1.1's
+  views are written from the extraction with the derates, and agree with
+  the netlists (Hand-off views). A chip that used release 1.0's views with
+  0.25 ns more hold uncertainty into the block needs it no longer.
+* Power-virus ECO. Release 1.0 left the partition's SRAM clock root 3.8%
+  lower against 5% and its south-edge VSS rail unchanged against 20%.
+  Release 1.1 meets both: each new strap at the clock root joins an earlier
+  one in its column, and the south edge's stacks keep every pad inside the
+  partition, so the top's wires into the pins keep their spacing (the
+  top's DRC passes, run 102).
+* Margins. Setup and hold are smaller at both levels (Known misses), and
+  both levels still close at every corner in both modes.
+* Pins. The west and east pins stand on the 0.42 um grid, 2.10 um apart,
+  as measured on the database; release 1.0's notes gave 1.92 um.

@@ -745,5 +745,19 @@ saturation and write. ABC maps the sum alone onto slower cells than it used
 inside the old stage, and the trial's cells were about twice as slow under
 their wires before repair, so these figures only rank the stages.
 
-None of the three changes has been through layout yet, so the routed slack of
-these paths is still to be measured.
+All three changes went through layout in release 1.0 and again in release
+1.1, and the partition closes with them (setup +0.051 ns in release 1.0's
+sign-off run 69, +0.031 ns in release 1.1's run 99).
+
+Release 1.1
+===========
+
+Release 1.1 changes no RTL. It adds spare cells at both levels after global
+placement (the integration notes, Spare cells): 224 spares and 32 ties in
+the partition, 4,273 um2, and 308 spares and 44 ties at the top. The
+partition's placement also rebuilds the trial repair's buffer chains as
+fanout trees of ``sg13g2_buf_4``, which take 9,422 um2 more than the
+chains did. The outline is unchanged, and the partition now places 56.9%
+of its free area without the spares, outside the 53% +- 3 of the freeze;
+``runs/release_1_1.rst`` gives the count by kind of cell and a trial with
+smaller leaves (56.0%).

@@ -111,7 +111,22 @@ run (folder or table number)            bench         control mutants caught    
 78, release                             22aab2a       14 of 20 (90 equivalent)    13 of 20
 ``h_mut/base_rel``, ``--only mutants``  22aab2a       14 of 20 (90 equivalent)    13 of 20
 ``h_mut/rel_mut``, ``--only mutants``   first access  14 of 20 (90 equivalent)    13 of 20
+95, release (main's build)              d97d79c       14 of 20 (90 equivalent)    13 of 20
+97, release (main's build)              d97d79c       13 of 20                    13 of 20
+103, release run of 1.1                 9af7b10       14 of 20 (90 equivalent)    13 of 20
+105, release run of 1.1                 9af7b10       13 of 20                    13 of 20
+108, the same again, machine idle       9af7b10       13 of 20                    13 of 20
 ======================================  ============  ==========================  =============
+
+Runs 103 and 105 judged the same RTL with the same bench twenty minutes
+apart, within one ``make release``. In run 105 the prover's log for
+mutant 90 stops after its first step, about 7 s after it started, with no
+verdict (its limit is 20 s of processor time); in run 103 it proved the
+mutant equivalent in 12.2 s. The release run failed on it. Run 108
+judged the power-virus configuration again on the same databases with
+nothing else running on the machine, and its prover stopped in the same
+way, 6 s after it started: 13 of 20. The verdict does not follow the
+machine's load alone.
 
 The same draw judged with ``finger_tb`` counted, as outside a release, and
 with ``finger_tb`` as the design bench in place of the top's (a copy of

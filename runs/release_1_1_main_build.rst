@@ -14,6 +14,12 @@ The target was stopped during its last ``--release`` run (below), and the
 own checks, hot spots and hand-off views were run by hand on the same
 databases.
 
+The release run of release 1.1 (run 98, ``runs/release_1_1.rst``) later
+built these databases again from a clean clone, byte for byte at every
+stage of both levels but one: the partition's global-route database
+differs by 44 bytes, with the same log and figures, and the route that
+follows from it is identical.
+
 Sign-off
 ========
 
@@ -98,7 +104,7 @@ partition wire                 1,856,400 um     1,925,200 um
 top setup, slow                +0.573 ns        +0.131 ns
 top hold                       +0.063 ns        +0.021 ns
 top cell area                  565,735 um2      575,916 um2
-top wire                       2,338,900 um     2,415,070 um
+top wire                       2,338,900 um     2,415,100 um
 flat setup, slow               +0.051 ns        +0.024 ns
 flat hold, fast                +0.050 ns        +0.021 ns
 =============================  ===============  ===============

@@ -30,7 +30,7 @@ check has not yet seen that database.
 The spares take 4,273 um2, which lifts the partition's utilization from
 55.5% to 56.1% of the area beside the SRAMs. The floorplan check judges
 the frozen outline's 53% +- 3 on the design's own cells and gives the
-figure with the spares be  side it.
+figure with the spares beside it.
 
 Timing
 ======
@@ -110,5 +110,27 @@ moved.) What the trials showed:
   further round the spine than the whole-block route did, so the partition
   keeps the whole-block route.
 
-The stage as committed (d97d79c) is the last row. Run 83 below is that
-stage and every later one of the partition on run 82's route.
+The stage as committed (d97d79c) is the last row. Run 83 of the run table
+is that stage and every later one of the partition on run 82's route
+(``runs/release_1_1_main_build.rst``).
+
+In the release run
+==================
+
+The release run of release 1.1 (run 98, ``runs/release_1_1.rst``) built
+both levels with their spares from a clean clone, and ``make
+spares-rake_finger spares-rake_top`` within it passed on the final and the
+power-ECO'd database of each level::
+
+    logic cells 25883 with spares, 25627 without (256 spare cells and ties in 32 clusters, 0.99%)
+    registers 2976 (spare flops 32 left out), farthest from a cluster beamformer.weights\[95\]$_DFFE_PP_ at (731.3, 689.9) um, 102.5 um from m0_4 (limit 110 um)
+    check_spares rake_finger: pass
+    logic cells 25952 with spares, 25600 without (352 spare cells and ties in 44 clusters, 1.36%)
+    registers 5175 (spare flops 44 left out), farthest from a cluster u_transform.u_stage0.line_re\[19\]\[2\]$_DFF_P_ at (3433.2, 1.9) um, 106.5 um from t0_20 (limit 110 um)
+    check_spares rake_top: pass
+
+The lines are those of the final databases; the power-ECO'd ones give the
+same counts.
+
+Sign-off counts them among the placed cells: 26,050 in the partition and
+27,282 at the top (runs 99 and 100).

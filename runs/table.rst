@@ -106,13 +106,24 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 88   2026-12-24  d97d79c [53]  rake_finger  pvir   0.030   0.00     0.112   --        0       --          --           :doc:`release_1_1_main_build`
 89   2026-12-24  d97d79c [55]  rake_finger  sign   --      --       --      --        --      --          --           :doc:`release_1_1_main_build`
 90   2026-12-24  500b6b5 [56]  rake_finger  pvir   0.030   0.00     0.112   --        0       --          --           :doc:`release_1_1_main_build`
-91   2026-12-24  500b6b5 [56]  rake_finger  sign   0.030   0.00     0.112   --        0       445,690     --           :doc:`release_1_1_main_build`
+91   2026-12-24  500b6b5 [56]  rake_finger  sign   0.030   0.00     0.112   --        0       445,687     --           :doc:`release_1_1_main_build`
 92   2026-12-24  d97d79c [53]  rake_top     pvir   0.124   0.00     -0.046  --        0       --          --           :doc:`release_1_1_main_build`
 93   2026-12-24  d97d79c [57]  rake_top     sign   --      --       --      --        0       --          --           :doc:`release_1_1_main_build`
 94   2026-12-24  500b6b5 [56]  rake_top     sign   0.124   0.00     0.018   --        0       575,916     --           :doc:`release_1_1_main_build`
-95   2026-12-24  d97d79c [58]  rake_finger  sign   0.031   0.00     0.112   --        0       445,680     --           :doc:`release_1_1_main_build`
+95   2026-12-24  d97d79c [58]  rake_finger  sign   0.031   0.00     0.112   --        0       445,682     --           :doc:`release_1_1_main_build`
 96   2026-12-24  d97d79c [58]  rake_top     sign   0.131   0.00     0.021   --        0       575,916     --           :doc:`release_1_1_main_build`
-97   2026-12-24  d97d79c [59]  rake_finger  sign   0.030   0.00     0.112   --        0       445,690     --           :doc:`release_1_1_main_build`
+97   2026-12-24  d97d79c [59]  rake_finger  sign   0.030   0.00     0.112   --        0       445,687     --           :doc:`release_1_1_main_build`
+98   2026-12-24  9af7b10 [60]  rake_top     pvir   0.124   0.00     -0.046  --        0       --          --           :doc:`release_1_1`
+99   2026-12-25  9af7b10 [61]  rake_finger  sign   0.031   0.00     0.112   --        0       445,682     --           :doc:`release_1_1`
+100  2026-12-25  9af7b10 [61]  rake_top     sign   0.131   0.00     0.021   --        0       575,916     --           :doc:`release_1_1`
+101  2026-12-25  9af7b10 [61]  rake_finger  sign   0.030   0.00     0.112   --        0       445,687     --           :doc:`release_1_1`
+102  2026-12-25  9af7b10 [61]  rake_top     sign   0.124   0.00     0.018   --        0       575,916     --           :doc:`release_1_1`
+103  2026-12-25  9af7b10 [62]  rake_finger  sign   0.031   0.00     0.112   --        0       445,682     --           :doc:`release_1_1`
+104  2026-12-25  9af7b10 [62]  rake_top     sign   0.131   0.00     0.021   --        0       575,916     --           :doc:`release_1_1`
+105  2026-12-25  9af7b10 [63]  rake_finger  sign   0.030   0.00     0.112   --        0       445,687     --           :doc:`release_1_1`
+106  2026-12-25  9af7b10 [63]  rake_top     sign   0.124   0.00     0.018   --        0       575,916     --           :doc:`release_1_1`
+107  2026-12-24  9af7b10 [64]  rake_finger  grt    -0.246  -2.74    0.080   0         --      389,670     56.0%        :doc:`release_1_1`
+108  2026-12-25  9af7b10 [65]  rake_finger  sign   0.030   0.00     0.112   --        0       445,687     --           :doc:`release_1_1`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -124,6 +135,9 @@ overflow, area and utilization were not recorded for this run.
 with five iterations and congestion allowed. Run 15 gives the slack after
 the tree and the overflow of a global route with three iterations at the
 adjustments of the setup file.
+
+[4] With the partition views of run 9. Its global route stopped in pin
+access (DRT-0073).
 
 [5] With the RTL of af27276, Metal2 at 0.4 for routing and one round of
 antenna diodes. Slack after repair on global-route parasitics.
@@ -317,8 +331,6 @@ configurations with run 75's partition.
 
 [48] ``signoff run --release`` again, with the bench of 22aab2a (the run
 adapt added) on the same databases.
-[4] With the partition views of run 9. Its global route stopped in pin
-access (DRT-0073).
 
 [49] The top built again at 8 threads from a worktree of 14847d2, against
 run 61's partition views, to see whether the top repeats. Its global
@@ -369,6 +381,34 @@ caught 14 of 20 control mutants, mutant 90 proved equivalent.
 configuration on run 90's databases, within the same ``make release``:
 SIGNOFF FAIL on the control mutants alone (13 of 20, mutant 90 undecided
 while run 91 shared the machine).
+
+[60] The release run of release 1.1: ``make -j3 THREADS=8 SIGNOFF_JOBS=8
+release`` in a clean clone of 9af7b10 with an empty build folder and an
+empty environment but for the tools' paths, from 22:48 UTC on 2026-12-24
+to 03:09 on 2026-12-25 (4 h 20 min). Every stage of both levels was built
+from committed files, byte-identical to runs 83, 85, 90 and 92. The row
+gives the top's power-virus ECO (flow's own timing; its fast hold is on
+the ``sb_data`` ports' reference-pin budget, as in run 92).
+
+[61] Its four ``signoff run --record`` runs: SIGNOFF PASS each. The lock
+check is not applicable there (no lock folder beside the clone).
+
+[62] Its ``signoff run --release`` on the partition and the top: SIGNOFF
+PASS, mutant 90 proved equivalent (12.2 s).
+
+[63] Its ``signoff run --release`` on the two power-virus configurations:
+the partition's fails on the control mutants alone (13 of 20, mutant 90
+left undecided), and the top's on its levels check alone, which reads
+that verdict.
+
+[64] A trial outside the release run, at 4 threads: the partition of
+9af7b10 up to global route with the fanout trees' leaves as
+``sg13g2_buf_2``. Utilization is that of its placement, cell area that of
+placement too.
+
+[65] ``signoff run --release`` of the partition's power-virus
+configuration by hand on run 98's databases, nothing else running:
+SIGNOFF FAIL on the control mutants alone, as in run 105.
 
 The top's runs use the partition's views written from the partition's run
 just before them (run 3 for run 4, run 6 for run 7). Runs 2, 3, 4, 6 and 7
