@@ -1,6 +1,6 @@
-=====================
-Release 1.1 (run 98)
-=====================
+=====================================
+Release 1.1: the release run (run 98)
+=====================================
 
 The release run is ``make release`` at commit 9af7b10, from a clean clone
 with an empty build folder, in an empty environment but for the tools'
@@ -16,18 +16,17 @@ the power-virus ECO and the hand-off views. ``make release`` exited with
 an error: two ``--release`` verdicts failed, and two own checks (below).
 The clone's checkout held no file that git did not know after the run.
 
-Every database of the run is byte-identical to those of the working
+Every database of the run but one is byte-identical to those of the working
 checkout's build of the same flow (runs 83, 85, 90 and 92 of
-``runs/release_1_1_main_build.rst``): the partition from synthesis to
-clock tree and from detailed route to the ECO stage, final and
-power-virus ECO, the partition's views, and the top from global placement
-to final and its power-virus ECO, netlists and DEF included. The
-partition's global-route database alone differs, in size by 44 bytes,
-with the same log and figures, and the route that follows from it is
-identical. The top's run 85 had itself
+``runs/release_1_1_main_build.rst``): the partition from synthesis to clock
+tree and from detailed route to the ECO stage, final and power-virus ECO,
+the partition's views, and the top from global placement to final and its
+power-virus ECO, netlists and DEF included. The partition's global-route
+database alone differs, in size by 44 bytes, with the same log and figures,
+and the route that follows from it is identical. The top's run 85 had itself
 repeated in run 87, so the top now repeats from committed files in three
-builds (V7). Sign-off's ``--record`` wrote the same ``runs/signoff.csv``
-as runs 84, 86, 91 and 94.
+builds (V7). Sign-off's ``--record`` wrote the same ``runs/signoff.csv`` as
+runs 84, 86, 91 and 94.
 
 Verdicts
 ========
@@ -180,13 +179,13 @@ release 1.0's +0.573 ns at the top was not a target. What was read:
   ``sg13g2_buf_1``, 46 fF to the pin (4.757 ns from the clock edge in
   sign-off's timing of the partition, ``report_checks -to bf_re[1]`` on
   run 84's database). That port has 2.21 ns of slack against the
-  partition's output budget (60% of the period), so nothing in the
-  partition's flow asks for a faster output. At the top, the band's
-  adder ends in an ``sg13g2_xnor2_1`` that drives 66 fF (0.84 ns, slew
-  0.86 ns) and a ``buf_4`` that drives 145 fF to the register (0.61 ns).
-  The top's path after the pin takes 5.85 ns, more than the 40% of the
-  period that the partition's budget leaves outside it; sign-off does not
-  judge whether the levels' budgets match. A tighter output budget on
+  partition's output budget, which leaves 60% of the period (5.09 ns)
+  outside the partition, so nothing in the partition's flow asks for a
+  faster output. At the top, the band's adder ends in an
+  ``sg13g2_xnor2_1`` that drives 66 fF (0.84 ns, slew 0.86 ns) and a
+  ``buf_4`` that drives 145 fF to the register (0.61 ns). The top's path
+  from the pin to the register takes 5.85 ns, more than those 5.09 ns;
+  sign-off does not judge whether the levels' budgets match. A tighter output budget on
   ``bf_*`` would make the partition's repair mend the port; it was not
   tried.
 * Partition setup, 20 ps. The worst path runs from ``codes.long_mask[16]``
