@@ -422,7 +422,9 @@ partition utilization       56.9% of the core less the SRAMs,   98        Placem
                             them), against 53% +- 3 at the                them (18,057 um2) where release 1.0's
                             frozen outline                                chains of mostly ``buf_1`` held 12,518
                                                                           um2 (``runs/release_1_1.rst``). The
-                                                                          outline is unchanged and closes.
+                                                                          outline is unchanged and closes. A
+                                                                          trial with ``buf_1`` leaves placed
+                                                                          55.8% (run 109, to global route).
 timing margins              partition setup +0.031 ns, top      99, 100   Smaller than release 1.0's (+0.051,
                             setup +0.131 ns, top hold +0.021              +0.573, +0.063 ns). Each level's repair
                             ns, flat hold +0.021 ns                       stops at 0.05 ns of setup margin; the

@@ -759,5 +759,6 @@ partition's placement also rebuilds the trial repair's buffer chains as
 fanout trees of ``sg13g2_buf_4``, which take 9,422 um2 more than the
 chains did. The outline is unchanged, and the partition now places 56.9%
 of its free area without the spares, outside the 53% +- 3 of the freeze;
-``runs/release_1_1.rst`` gives the count by kind of cell and a trial with
-smaller leaves (56.0%).
+``runs/release_1_1.rst`` gives the count by kind of cell and two trials
+with smaller leaves: ``buf_2`` (56.0%) and ``buf_1`` (55.8%, inside the
+window, and -0.080 ns at global route), judged at global route only.

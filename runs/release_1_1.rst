@@ -242,9 +242,17 @@ window (``make utilization`` fails on it). Timing at global route held:
 -0.246 ns against -0.270 ns (run 82's, the same stage of this release's
 flow), hold +0.080 ns at fast. The change was not taken into release 1.1,
 whose flow was fixed when its release run started, and the trial went no
-further than global route. With smaller leaves still, or with the spine's
-trees alone at ``buf_4``, the partition would come back inside the window;
-that is work for the next release.
+further than global route.
+
+A second trial (run 109, the same way, at 4 threads up to global route)
+took ``sg13g2_buf_1`` at the leaves. The trees fell to 9,859 um2, the
+placed partition to 55.8% without spares (56.4% with them), inside the
+window, and ``make utilization`` passes on it. Global route gave -0.080 ns
+at slow, hold +0.062 ns at fast and no overflow, better than run 82's
+-0.270 ns; why the smaller leaves time better was not read. Its detailed
+route and ECO stage were started after this record and are not part of
+it. The change is for the next release, once the partition closes with
+it.
 
 Findings of the release review
 ==============================
@@ -286,4 +294,5 @@ Not run
   ones, which the sign-off runs time.
 * The partition's hot-spot boxes were not drawn again around this
   database's worst drops.
-* The trial of run 107 went no further than global route.
+* The trials of runs 107 and 109 were judged at global route; neither was
+  routed within this record.

@@ -124,6 +124,7 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 106  2026-12-25  9af7b10 [63]  rake_top     sign   0.124   0.00     0.018   --        0       575,916     --           :doc:`release_1_1`
 107  2026-12-24  9af7b10 [64]  rake_finger  grt    -0.246  -2.74    0.080   0         --      389,670     56.0%        :doc:`release_1_1`
 108  2026-12-25  9af7b10 [65]  rake_finger  sign   0.030   0.00     0.112   --        0       445,687     --           :doc:`release_1_1`
+109  2026-12-25  9af7b10 [66]  rake_finger  grt    -0.080  -0.36    0.062   0         --      387,743     55.8%        :doc:`release_1_1`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -409,6 +410,8 @@ placement too.
 [65] ``signoff run --release`` of the partition's power-virus
 configuration by hand on run 98's databases, nothing else running:
 SIGNOFF FAIL on the control mutants alone, as in run 105.
+
+[66] As note [64], with the trees' leaves as ``sg13g2_buf_1``.
 
 The top's runs use the partition's views written from the partition's run
 just before them (run 3 for run 4, run 6 for run 7). Runs 2, 3, 4, 6 and 7

@@ -125,7 +125,9 @@ Open:
   frozen outline's 53% +- 3 (`make utilization` fails, so `make release`
   exits with an error). Placement's fanout trees take a `buf_4` at each
   node (1,244 buffers, 18,057 um2) where release 1.0's chains of mostly
-  `buf_1` held 12,518 um2; the spares add 4,273 um2 more.
+  `buf_1` held 12,518 um2; the spares add 4,273 um2 more. A trial with
+  `buf_1` at the trees' leaves places 55.8% and gives -0.080 ns at global
+  route (run 109), not yet routed or taken into the flow.
 - Two partition hot-spot targets miss by 0.1 and 0.2 points (worst VDD
   -7.9%, band S VSS -7.8%, against 8%; `make hot-spots-rake_finger`
   fails). Their boxes date from run 61's database.
