@@ -55,7 +55,8 @@ VIEWS_rake_finger :=
 PICTURE_WIDTH_rake_finger := 400
 PICTURE_WIDTH_rake_top := 760
 VIEWS_rake_top := $(BUILD)/rake_finger/views/rake_finger.lef \
-  $(foreach corner,slow typ fast,$(BUILD)/rake_finger/views/rake_finger_$(corner).lib)
+  $(foreach corner,slow typ fast,$(BUILD)/rake_finger/views/rake_finger_$(corner).lib) \
+  $(BUILD)/rake_finger/views/rake_finger_slow.arrival
 
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lef/$(sram).lef)
 SRAM_GDS := $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/gds/$(sram).gds)
@@ -115,37 +116,37 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
 	  python3 scripts/bands.py $(BUILD)/$(1)/synth_source.v flow/$(1)/bands.txt $(BUILD)/$(1)/bands.cells; fi
 
 $(BUILD)/$(1)/floorplan.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1).sdc)
+	$$(call stamp,$(FLOW_COMMON) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.hash $(BUILD)/$(1)/synth.v $(VIEWS_$(1))
 	$$(call openroad_stage,$(1),floorplan)
 
 $(BUILD)/$(1)/pdn.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/pdn.tcl flow/$(1)/setup.tcl flow/$(1)/pdn.tcl constraints/$(1).sdc)
+	$$(call stamp,$(FLOW_COMMON) flow/lib/pdn.tcl flow/$(1)/setup.tcl flow/$(1)/pdn.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
 
 $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.hash $(BUILD)/$(1)/floorplan.odb
 	$$(call openroad_stage,$(1),pdn)
 
 $(BUILD)/$(1)/global_place.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/global_place.tcl flow/lib/spares.tcl flow/lib/fanout.tcl flow/lib/read_registers.tcl flow/lib/bands.tcl flow/lib/gateways.tcl flow/lib/scan.tcl $(wildcard flow/$(1)/global_place.tcl) flow/$(1)/setup.tcl constraints/$(1).sdc)
+	$$(call stamp,$(FLOW_COMMON) flow/lib/global_place.tcl flow/lib/spares.tcl flow/lib/ties.tcl flow/lib/fanout.tcl flow/lib/read_registers.tcl flow/lib/bands.tcl flow/lib/gateways.tcl flow/lib/scan.tcl $(wildcard flow/$(1)/global_place.tcl) flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
 
 $(BUILD)/$(1)/global_place.odb: $(BUILD)/$(1)/global_place.hash $(BUILD)/$(1)/pdn.odb
 	$$(call openroad_stage,$(1),global_place)
 
 $(BUILD)/$(1)/place.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/place.tcl flow/lib/fanout.tcl flow/lib/scan.tcl flow/$(1)/setup.tcl constraints/$(1).sdc)
+	$$(call stamp,$(FLOW_COMMON) flow/lib/place.tcl flow/lib/fanout.tcl flow/lib/scan.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.hash $(BUILD)/$(1)/global_place.odb
 	$$(call openroad_stage,$(1),place)
 
 $(BUILD)/$(1)/cts.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/cts.tcl flow/lib/gateways.tcl flow/lib/clock_balance.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).sdc)
+	$$(call stamp,$(FLOW_COMMON) flow/lib/cts.tcl flow/lib/gateways.tcl flow/lib/clock_balance.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash $(BUILD)/$(1)/place.odb
 	$$(call openroad_stage,$(1),cts)
 
 $(BUILD)/$(1)/global_route.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/global_route.tcl $(wildcard flow/$(1)/route.tcl) flow/$(1)/setup.tcl constraints/$(1).sdc)
+	$$(call stamp,$(FLOW_COMMON) flow/lib/global_route.tcl flow/lib/congestion_report.tcl $(wildcard flow/$(1)/route.tcl) flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
 
 $(BUILD)/$(1)/global_route.odb: $(BUILD)/$(1)/global_route.hash $(BUILD)/$(1)/cts.odb
 	$$(call openroad_stage,$(1),global_route)
@@ -157,7 +158,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash $(BUILD)/$(1)/global_route.odb
 	$$(call openroad_stage,$(1),route)
 
 $(BUILD)/$(1)/eco.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/congestion_report.tcl flow/lib/antenna_rounds.tcl scripts/flat_extract.tcl flow/lib/clock_balance.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc)
+	$$(call stamp,$(FLOW_COMMON) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/congestion_report.tcl flow/lib/antenna_rounds.tcl scripts/flat_extract.tcl flow/lib/clock_balance.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash $(BUILD)/$(1)/route.odb
 	$$(call openroad_stage,$(1),eco)
@@ -210,6 +211,9 @@ $(BUILD)/rake_finger/views/rake_finger_%.lib: $(BUILD)/rake_finger/views.hash $(
 	$(call openroad_stage,rake_finger,views,CORNER=$* VIEW_STAGE=$(VIEW_STAGE),_$*)
 
 $(BUILD)/rake_finger/views/rake_finger.lef: $(BUILD)/rake_finger/views/rake_finger_slow.lib
+	@test -f $@
+
+$(BUILD)/rake_finger/views/rake_finger_slow.arrival: $(BUILD)/rake_finger/views/rake_finger_slow.lib
 	@test -f $@
 
 # The check must fail on a database with one SRAM turned over.
@@ -334,6 +338,10 @@ FORCE:
 #   flat-timing          setup and hold of rake_top flat, with both levels' routed netlists
 #                        and extracted parasitics, both modes at slow and fast,
 #                        build/checks/flat_timing/summary.txt
+#   budgets              the partition's port budgets (signoff/rake_finger.toml) at every
+#                        pin of every copy, on flat-timing's netlists and parasitics,
+#                        setup at slow and hold at fast in both modes,
+#                        build/checks/budgets/summary.txt
 #   ir-LEVEL             static IR drop of build/LEVEL/final.odb at 1.25 times the
 #                        workload's power from sign-off's power check, with the drop
 #                        maps, build/checks/ir_LEVEL/ (the top adds the partition's drop)
@@ -406,6 +414,22 @@ flat-timing-fault: $(BUILD)/rake_top/place.odb $(BUILD)/rake_finger/place.odb \
 	  env BUILD=$(BUILD) THREADS=$(THREADS) scripts/flat_timing.sh $(CHECKS)/flat_timing_withheld final u_finger3
 
 own-checks-fault: fourstate-fault scan-shift-fault bench-mult-fault utilization-fault flat-timing-fault
+
+# Port budgets of the partition against the flat timing. The fault cuts
+# every latest budget to a tenth, which the top's paths must miss.
+.PHONY: budgets budgets-fault
+own-checks: budgets
+own-checks-fault: budgets-fault
+
+budgets: flat-timing
+	@scripts/check_budgets.sh $(CHECKS)/flat_timing $(CHECKS)/budgets
+
+budgets-fault: flat-timing
+	@mkdir -p $(CHECKS)
+	@python3 -c 'import re, sys; print(re.sub(r"(_ns = \[[0-9.]+, )([0-9.]+)\]", lambda m: f"{m[1]}{float(m[2]) / 10:.3f}]", open(sys.argv[1]).read()), end="")' \
+	  signoff/rake_finger.toml > $(CHECKS)/budgets_fault.toml
+	@scripts/sim/expect_fail.sh $@ $(CHECKS)/budgets_fault.log "pins miss their budget, worst \S+ (in|out)put setup \S+ ns against 0\.509" \
+	  scripts/check_budgets.sh $(CHECKS)/flat_timing $(CHECKS)/budgets_fault $(CHECKS)/budgets_fault.toml
 
 # Static IR drop, from the per-instance power that sign-off's power check
 # wrote for each level (signoff run must come first)
@@ -518,7 +542,7 @@ define power_eco_rules
 power-eco-$(1): $(BUILD)/$(1)/power_eco.gds
 
 $(BUILD)/$(1)/power_eco.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/power_eco.tcl flow/lib/extract.tcl flow/lib/congestion_report.tcl flow/lib/antenna_rounds.tcl scripts/flat_extract.tcl flow/$(1)/power_eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc)
+	$$(call stamp,$(FLOW_COMMON) flow/lib/power_eco.tcl flow/lib/extract.tcl flow/lib/congestion_report.tcl flow/lib/antenna_rounds.tcl scripts/flat_extract.tcl flow/$(1)/power_eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
 
 $(BUILD)/$(1)/power_eco.odb: $(BUILD)/$(1)/power_eco.hash $(BUILD)/$(1)/final.odb
 	$$(call openroad_stage,$(1),power_eco)

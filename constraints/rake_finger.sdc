@@ -40,7 +40,17 @@ if {$mode eq "func"} {
 if {![info exists ::env(TIMING_VIEW)]} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
-set_load 0.010 [all_outputs]
+# Each output group is loaded as the top loads it: the top's wire and its
+# loads' pins, the most of the four copies at slow in the release run of
+# release 1.1, rounded up to 10 fF. Repair here then sizes the port buffers
+# for the top's wires.
+foreach {pattern load} {
+  cfg_ready 0.060  cfg_rvalid 0.070  cfg_rdata* 0.140
+  bf_valid 0.060  bf_re* 0.110  bf_im* 0.120  bf_window 0.040  bf_enable 0.080
+  sts_update 0.080  scan_out* 0.030
+} {
+  set_load $load [get_ports $pattern]
+}
 
 # Port budgets
 # Every port but the clock, reset, test and scan ports is registered on both
@@ -49,17 +59,23 @@ set_load 0.010 [all_outputs]
 # The reset comes straight from the top's synchronizer to the port flops and
 # the retiming flop, and in shift, where that flop is bypassed, to every flop
 # here, so the top gets 40% of the period and the tree here the rest.
+# The beamformed chip (bf_) leaves its port register through the port buffer
+# in about 1.2 ns, and the top's combine adder and its wire from the pin take
+# more than 60% (5.86 ns in the release run of release 1.1, make budgets), so
+# those outputs leave the top 70%.
 # Each chain ends on a lockup latch that opens on the falling edge, so its
 # output leaves half a period late and the top keeps only 25% to the band flop
 # that takes it.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget [expr {0.60 * $period}]
+set combine_budget [expr {0.70 * $period}]
 set reset_budget [expr {0.40 * $period}]
 set chain_budget [expr {0.25 * $period}]
 
 set data_inputs [get_ports {smp_* seq_* cfg_valid cfg_write cfg_addr* cfg_field* cfg_wdata* dec_* scan_in*}]
-set data_outputs [get_ports {cfg_ready cfg_rvalid cfg_rdata* bf_* sts_*}]
+set data_outputs [get_ports {cfg_ready cfg_rvalid cfg_rdata* sts_*}]
+set combine_outputs [get_ports bf_*]
 
 set_input_delay {*}$outside -max $budget $data_inputs
 set_input_delay {*}$outside -min 0.0 $data_inputs
@@ -67,5 +83,7 @@ set_input_delay {*}$outside -max $reset_budget [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 set_output_delay {*}$outside -max $budget $data_outputs
 set_output_delay {*}$outside -min 0.0 $data_outputs
+set_output_delay {*}$outside -max $combine_budget $combine_outputs
+set_output_delay {*}$outside -min 0.0 $combine_outputs
 set_output_delay {*}$outside -max $chain_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

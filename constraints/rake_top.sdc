@@ -134,3 +134,10 @@ set_false_path -hold -from $acknowledge -to [get_clocks pclk]
 set_max_delay 8.0 -ignore_clock_latency -from $core_reset -to [get_clocks pclk]
 # clk to pclk: core reset, no hold check across the crossing
 set_false_path -hold -from $core_reset -to [get_clocks pclk]
+
+# Partition budgets, in the flow only
+# The flow's repairs also time each partition pin against the partition's
+# port budgets, which sign-off does not judge (make budgets does).
+if {$mode eq "func" && [info exists ::env(PARTITION_BUDGETS)]} {
+  source flow/rake_top/budgets.tcl
+}

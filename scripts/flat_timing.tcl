@@ -196,9 +196,17 @@ foreach {clock pin} [array get ::clock_arrival::chosen] {
 }
 
 # The SDC's set_load comes after the first read, and OpenSTA times a port's
-# load wrongly until the top's parasitics are read again.
+# load wrongly until the top's parasitics are read again. That read leaves
+# each boundary net with the top's half alone (u_finger1's bf_re[1] was timed
+# without its 47 fF inside the partition), so the partitions' are read again
+# after it.
 if {[file exists $top_spef]} {
   read_parasitics $top_spef
+}
+foreach copy $copies {
+  if {$copy ne $withheld && [file exists $partition_spef]} {
+    read_parasitics $partition_spef -path $copy
+  }
 }
 
 # Slack between registers

@@ -15,6 +15,12 @@ if {[info exists read_register_srams]} {
   set read_registers [place_read_buffers]
 }
 
+# The timing-driven placer sees the outputs at 10 fF. With the top's loads
+# from the constraints (up to 150 fF), the partition's placement split the
+# pool's multipliers between two spots 300 um apart (-10.7 ns here against
+# -2.8, and global route congested after repair). Repair from the next stage
+# on sizes the port buffers for the constraints' loads.
+set_load 0.010 [all_outputs]
 global_placement -timing_driven -density $place_density \
   -pad_left $place_padding -pad_right $place_padding
 
@@ -41,6 +47,11 @@ if {[info exists band_boxes]} {
   release_gateways
   detailed_placement
 }
+
+# Ties are shared once the chains, which take some constant pins, are stitched.
+source flow/lib/ties.tcl
+share_ties sg13g2_tiehi L_HI $tie_bin
+share_ties sg13g2_tielo L_LO $tie_bin
 
 source flow/lib/spares.tcl
 add_spare_cells

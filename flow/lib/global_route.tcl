@@ -1,5 +1,6 @@
 # Global route stage: routing, repair on routed parasitics, antennas
 source flow/lib/common.tcl
+source flow/lib/congestion_report.tcl
 
 set ::clock_tree_built 1
 load_stage cts {slow fast}
@@ -16,7 +17,7 @@ detailed_placement
 
 pin_access
 global_route -congestion_iterations 30 -verbose \
-  -congestion_report_file $build/global_route.congestion.rpt
+  -congestion_report_file [congestion_report $build/global_route.congestion.rpt]
 
 estimate_parasitics -global_routing
 report_stage_timing global_route_unrepaired
@@ -26,7 +27,7 @@ report_stage_timing global_route_unrepaired
 repair_design_bounded 0
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/global_route.repair_design.rpt
+global_route -end_incremental -congestion_report_file [congestion_report $build/global_route.repair_design.congestion.rpt]
 
 # The legaliser and the new routes take back part of what a repair gains
 # (run 44: +0.028 ns at repair, -0.309 ns on the new routes), so a second
@@ -40,7 +41,7 @@ foreach {round margin} {1 0.05 2 0.20} {
     -repair_tns 100 -max_buffer_percent 5 -skip_buffer_removal -verbose
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $build/global_route.repair_timing_$round.rpt
+  global_route -end_incremental -congestion_report_file [congestion_report $build/global_route.repair_timing_$round.congestion.rpt]
   estimate_parasitics -global_routing
   report_stage_timing global_route_repair_$round
 }

@@ -33,6 +33,12 @@ set_clock_latency -source 0 [all_clocks]
 
 source scripts/handoff/timing_model.tcl
 write_derated_timing_model ${design}_$corner $design $views/${design}_$corner.lib
+
+# The registers' mean clock arrival, from which the port budgets count. The
+# top's flow times the partitions' pins against their budgets with it.
+set handle [open $views/${design}_$corner.arrival w]
+puts $handle [format %.3f [mean_clock_arrival clk]]
+close $handle
 if {$corner eq "slow"} {
   source flow/lib/abstract.tcl
   write_partition_abstract $views/$design.lef

@@ -106,5 +106,7 @@ set spare_rows {
 }
 
 # Placement
+# Tie cells are shared by the constant pins inside each 30 um square.
+set tie_bin 30
 set place_density 0.60
 set place_padding 0

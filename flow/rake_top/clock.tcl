@@ -120,21 +120,12 @@ foreach net [$block getNets] {
 }
 utl::info FLW 72 "$split clock leaves split"
 
-# The insertion delay at slow, as the partition's timing view states it. The
-# view's shortest clock path is the SRAM branch, so the longest one stands
-# for the partition's flops.
-proc view_insertion {} {
-  set handle [open [lindex $::block_views 1]/[lindex $::block_views 0]_slow.lib]
-  set text [read $handle]
-  close $handle
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
-    $text -> value]} {
-    utl::error FLW 44 "no max_clock_tree_path in the partition's slow view"
-  }
-  return $value
-}
-set partition_insertion [view_insertion]
-utl::info FLW 45 [format "partition insertion delay %.3f ns at slow" $partition_insertion]
+# The partition's registers see the clock their mean arrival after its clock
+# pin (at slow, as its views give it), and its port budgets count from there.
+set handle [open [lindex $::block_views 1]/[lindex $::block_views 0]_slow.arrival]
+set partition_insertion [string trim [read $handle]]
+close $handle
+utl::info FLW 45 [format "partition registers' mean clock arrival %.3f ns after its pin at slow" $partition_insertion]
 
 proc new_buffer {master name x y input output} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
@@ -171,28 +162,78 @@ proc pin_arrival {iterm} {
   return [sta::time_sta_ui [dict get $arrival clk slow]]
 }
 
+# The band's registers on paths to and from the partitions' data pins. They
+# are balanced to the partitions' registers, and not the top's mean: the
+# band's gated branches stand later than these, and with the mean balanced
+# the band's boundary registers took the clock up to 0.72 ns before the
+# partitions' registers (release run of release 1.1, make budgets).
+proc boundary_registers {} {
+  set registers [dict create]
+  foreach inst [get_cells -filter "ref_name == [lindex $::block_views 0]" *] {
+    set name [get_name $inst]
+    foreach pattern {bf_* cfg_ready cfg_rvalid cfg_rdata* sts_*} {
+      foreach pin [get_pins -quiet $name/$pattern] {
+        foreach end [get_fanout -from $pin -endpoints_only -flat] { dict set registers [get_full_name $end] 1 }
+      }
+    }
+    foreach pattern {smp_* seq_* cfg_valid cfg_write cfg_addr* cfg_field* cfg_wdata* dec_*} {
+      foreach pin [get_pins -quiet $name/$pattern] {
+        foreach start [get_fanin -to $pin -startpoints_only -flat] { dict set registers [get_full_name $start] 1 }
+      }
+    }
+  }
+  set clock_pins {}
+  foreach name [dict keys $registers] {
+    set inst [get_cells -quiet [file dirname $name]]
+    if {![llength $inst]} continue
+    foreach pin [get_pins -of_objects $inst -filter "is_clock == 1"] { lappend clock_pins [get_full_name $pin] }
+  }
+  return [lsort -unique $clock_pins]
+}
+
+proc boundary_arrival {clock_pins} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach name $clock_pins {
+    set arrival [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise 1]
+    if {![dict exists $arrival clk slow]} continue
+    set total [expr {$total + [dict get $arrival clk slow]}]
+    incr count
+  }
+  if {!$count} { utl::error FLW 44 "no band register on a partition path" }
+  return [sta::time_sta_ui [expr {$total / $count}]]
+}
+
 proc delay_cell {excess} {
   if {$excess > 0.45} { return sg13g2_dlygate4sd1_1 }
   return sg13g2_buf_2
 }
 
 # Band delay
-# The band's tree root takes delay cells in series until its flops' mean
-# arrival is the latest partition's pin arrival plus the insertion delay.
+# The band's tree root takes delay cells in series until its boundary
+# registers' mean arrival is the latest partition's pin arrival plus the
+# partition registers' own.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+set boundary [boundary_registers]
+utl::info FLW 47 "[llength $boundary] band registers on partition paths"
 for {set step 0} {$step < 16} {incr step} {
   set latest -1e9
   foreach iterm $partition_clock_pins { set latest [expr {max($latest, [pin_arrival $iterm])}] }
-  set shortfall [expr {$latest + $partition_insertion - [mean_clock_arrival clk slow]}]
+  set shortfall [expr {$latest + $partition_insertion - [boundary_arrival $boundary]}]
   utl::info FLW 42 [format "band tree %.3f ns short of the partitions' flops" $shortfall]
   if {$shortfall <= 0.05} break
-  set root {}
+  # The clock net feeds more than one tree root besides the partitions'
+  # branch, and all of them take each delay cell.
+  set roots {}
   foreach iterm [$clock_net getITerms] {
-    if {[[$iterm getInst] getName] ne "partition_clock_root"} { set root $iterm }
+    if {[[$iterm getInst] getName] ne "partition_clock_root"} {
+      lappend roots "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
   }
   insert_buffer -buffer_cell [delay_cell $shortfall] -net [$clock_net getName] \
-    -load_pins [list "[[$root getInst] getName]/[[$root getMTerm] getName]"] \
+    -load_pins $roots \
     -location [list [expr {$port_x + 10.0 + 8.0 * $step}] 6.0] \
     -buffer_name clock_delay_$step -net_name clock_delay_$step
   detailed_placement
@@ -203,7 +244,7 @@ for {set step 0} {$step < 16} {incr step} {
 foreach iterm $partition_clock_pins {
   set name [[$iterm getInst] getName]
   for {set step 0} {$step < 8} {incr step} {
-    set excess [expr {[mean_clock_arrival clk slow] - [pin_arrival $iterm] - $partition_insertion}]
+    set excess [expr {[boundary_arrival $boundary] - [pin_arrival $iterm] - $partition_insertion}]
     utl::info FLW 43 [format "%s flops %.3f ns ahead of the band's" $name $excess]
     if {$excess < 0.15} break
     set buffer [$block findInst partition_clock_buffer_$name]

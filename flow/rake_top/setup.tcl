@@ -4,6 +4,9 @@ set design rake_top
 set sram_masters {}
 set partition_master rake_finger
 set block_views [list $partition_master [file dirname $build]/$partition_master/views]
+# The flow's repairs time the partitions' pins against their port budgets
+# (constraints, partition budgets).
+set ::env(PARTITION_BUDGETS) 1
 
 # Outline
 # Four partitions (900 x 1415.40 um) stand in a row along the north with three
@@ -70,6 +73,8 @@ set spare_rows {
 }
 
 # Placement
+# Tie cells are shared by the constant pins inside each 30 um square.
+set tie_bin 30
 set place_density 0.55
 set place_padding 1
 
