@@ -36,39 +36,18 @@
     "sync": false
   },
   "bench": {
-    "top": "rake_tb",
+    "top": "finger_tb",
     "files": [
-      "rtl/common/sync_2ff.sv",
-      "rtl/common/reset_sync.sv",
-      "rtl/top/apb_bridge.sv",
-      "rtl/top/finger_band.sv",
-      "rtl/top/hadamard_stage.sv",
-      "rtl/top/hadamard_transform.sv",
-      "rtl/top/register_file.sv",
-      "rtl/top/sample_capture.sv",
-      "rtl/top/soft_bit_fifo.sv",
-      "rtl/top/symbol_decision.sv",
-      "rtl/top/time_base.sv",
-      "rtl/top/rake_top.sv",
-      "tb/rake_tb.sv"
+      "tb/finger_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "instance": "dut.u_finger0",
+    "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=decode",
-      "+test=converge",
-      "+test=apb",
-      "+test=backpressure",
-      "+test=sequence",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=races",
-      "+test=apb_protocol",
-      "+test=adapt"
+      "+test=access",
+      "+test=slots",
+      "+test=update",
+      "+test=reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -66,6 +66,9 @@ First review
      - major
      - Virus delays at 1,024 half-chips, power taken over period 1 only.
      - ``workload``: 64 results in period 1, ``FIGURE symbol_cycles``.
+       The partition's own bench has its share of the virus
+       (``finger_tb`` ``workload``), and the partition's power is taken
+       over its 64 busy slots alone.
    * - 6
      - A 0.7 ns early SRAM clock misses ``A_DIN`` hold (1.05 ns at slow).
      - major
@@ -232,7 +235,11 @@ at the ports.
        the partition (run 69) met every recovery check at both corners,
        the worst +1.460 ns from ``rst_n``. The paths from
        ``reset_retimed`` were not read out on their own. The present
-       mutant draw holds no mutant there.
+       mutant draw holds no mutant there. At a release each level's
+       mutants are judged by its design bench alone: the partition's by
+       ``finger_tb``, the top's by ``rake_tb``
+       (``runs/partition_bench.rst``). ``finger_tb`` keeps ``test_mode``
+       low, so it cannot see the select either.
    * - 22
      - In ``shift`` the bypass gives the pin every reset flop again (107
        flops on the pin and 276 through the bypass in synthesis, against
@@ -294,7 +301,10 @@ at the ports.
        copy, built with the assertions and run on past them, fails at all
        three (``sts_update 89 cycles after dec_valid, expected 90`` at 8,
        101 at 5, 87 at 12). ``finger_tb`` ``update`` and ``reset`` still
-       time the update at ``NUM_MULT`` = 5.
+       time the update at ``NUM_MULT`` = 5. ``finger_tb`` is now the
+       partition's design bench, so these runs count at a release, where
+       the partition's mutants are judged by it alone and the top's by
+       ``rake_tb`` alone.
 
 The ports behave as before. The RTL as frozen and the changed RTL were
 simulated side by side, with every partition output compared in every

@@ -297,6 +297,7 @@ ports                      outside         inside          inside holds
 ``sb_`` in and out         3.81 ns (45%)   4.67 ns         soft-bit FIFO head register
 ``apb_`` in and out        8 ns            12 ns           bridge flops in ``pclk``
 partition data ports       5.09 ns (60%)   3.39 ns         port flop beside the pin
+partition ``bf_`` outputs  5.93 ns (70%)   2.54 ns         port flop and port buffer
 partition ``rst_n``        3.39 ns (40%)   5.09 ns         port flops and retiming flop
 partition ``scan_out``     2.12 ns (25%)   6.36 ns         lockup latch on the falling
                                                            edge
@@ -313,7 +314,12 @@ storage.
 
 The partition boundary is registered on both sides. The top's band flop and
 its wire to the pin get 60%, which leaves the partition about 3.1 ns from
-pin to port flop after uncertainty. The reset is the exception. In ``func`` it
+pin to port flop after uncertainty. The beamformed chip on ``bf_`` is the
+exception on the way out. It leaves its port flop through the port buffer
+in about 1.2 ns, while the top adds it to the sum from the west in the
+band's combine adder behind the pin, which took 5.86 ns of the top's side in
+release 1.1's first release run. Those outputs leave the top 70%, and the
+partition keeps 2.29 ns after uncertainty. The reset is the other exception. In ``func`` it
 reaches the 106 port flops and the retiming flop, and in ``shift``, where
 the retiming flop is bypassed, every flop of the partition (about 380), so
 the top keeps 40% and the partition's tree gets the rest. A
@@ -471,9 +477,15 @@ the slow corner (1.08 V, 125 C) and hold also at the fast corner, with 5% OCV
 on cells and nets, 0.25 ns setup and 0.05 ns hold uncertainty.
 
 ``clk`` enters at the middle of the south edge. The top's tree reaches the
-band registers and the four partition clock pins, and allows for each
-partition's insertion delay as its timing view gives it, so the partition's
-flops see the clock with the band's. Inside the partition the tree is rooted
+band registers and the four partition clock pins. The partitions' pins take
+the clock from a branch of their own, and the band's tree is delayed at its
+root until the band registers on paths to and from the partitions see the
+clock, on average, when the partitions' registers do (the partition's mean
+arrival after its pin, which its views give). Balanced to the mean of all
+the top's registers instead, as in release 1.1's first release run, those
+band registers took the clock up to 0.72 ns before the partitions', which
+cost the partitions' outputs that much of their share and broke the hold
+budget of their inputs. Inside the partition the tree is rooted
 at its clock pin in the middle of the south edge. The kit's fanout limit of 8
 binds the tree too, so leaves take at most eight sinks, and root buffers stand
 at most 100 um apart in the partition and 150 um at the top.
@@ -486,6 +498,16 @@ That is 0.5 ns for ``clk`` and 0.6 ns for ``pclk`` in ``func``, and 1.2 ns
 for both in ``shift``. In the partition the reset is a port, and it reaches
 107 flops in ``func`` and about 380 in ``shift``, so there the limit holds
 much of the tree and not only the flops beside the pins.
+
+The two levels' budgets must agree, which sign-off does not judge. The top's
+flow therefore times every partition pin at the edge of its budget as well
+as by the partition's view. An output pin leaves at the latest time that the
+partition's budget allows, and an input pin must be reached by the latest
+time that the partition's budget asks, so repair at the top works on a path
+that is longer than its share even where the partition's own side is early.
+``make budgets`` then holds every pin of every copy to its budget on the
+flat timing of the routed levels, in both modes, setup at slow and hold at
+fast.
 
 Early SRAM clock
 ----------------

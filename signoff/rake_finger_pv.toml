@@ -50,8 +50,9 @@ sdc = ["constraints/rake_finger.sdc"]
 vars = { MODE = "shift" }
 
 # Port budgets of the registered boundary: the top's band flop and wire take
-# 60% of the period, the reset's tree here gets 60%, and the chains' lockup
-# latches leave 25% to the top's band flop.
+# 60% of the period, and 70% behind the beamformed chip's outputs, which feed
+# the top's combine adder; the reset's tree here gets 60%, and the chains'
+# lockup latches leave 25% to the top's band flop.
 [[timing.port]]
 name = "rst_n"
 modes = ["func", "shift"]
@@ -89,6 +90,57 @@ output_ns = [0.0, 24.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+[[timing.port]]
+name = "bf_*"
+modes = ["func"]
+output_ns = [0.0, 5.93]
+
+[[timing.port]]
+name = "bf_*"
+modes = ["shift"]
+output_ns = [0.0, 28.0]
+
+# Outputs carry the top's measured load (constraints, boundary drive and load).
+[[timing.port]]
+name = "cfg_ready"
+load_ff = 60
+
+[[timing.port]]
+name = "cfg_rvalid"
+load_ff = 70
+
+[[timing.port]]
+name = "cfg_rdata*"
+load_ff = 140
+
+[[timing.port]]
+name = "bf_valid"
+load_ff = 60
+
+[[timing.port]]
+name = "bf_re*"
+load_ff = 110
+
+[[timing.port]]
+name = "bf_im*"
+load_ff = 120
+
+[[timing.port]]
+name = "bf_window"
+load_ff = 40
+
+[[timing.port]]
+name = "bf_enable"
+load_ff = 80
+
+[[timing.port]]
+name = "sts_update"
+load_ff = 80
+
+[[timing.port]]
+name = "scan_out*"
+load_ff = 30
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -100,13 +152,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain changes clock branch and at each chain's end"
 
-# The partition driven at its own ports: any user order and slot spacing,
-# decisions inside the decision-loop bound, accesses clear of the update's
-# own port cycles, and rst_n in every state.
-[[extra_bench]]
-top = "finger_tb"
-files = ["tb/finger_tb.sv"]
-plusargs = ["+test=access", "+test=slots", "+test=update", "+test=reset"]
+# Power over the virus period of the bench's workload run: 64 slots with
+# every user enabled and adapting, after the lead-in that programs them.
+[power]
+workload = "test=workload"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 
 # Synthesis names 14 bits of the correlator's sum registers after the
 # flattened array or after the combinational alias that reads them

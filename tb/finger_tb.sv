@@ -45,6 +45,11 @@ module finger_tb;
   // its bank write, and the fast pace fills the window in 8,192 cycles.
   localparam int HALF_SPACING = 4;
 
+  // The fastest safe pace: half 1 right behind half 0, and the next chip's
+  // half 0 three cycles later, after a bank write that waited behind a read.
+  localparam int FAST_HALF_GAP = 1;
+  localparam int FAST_CHIP_GAP = 3;
+
   localparam int MESSAGE_LIMIT = 40;
 
   // Ports
@@ -260,8 +265,16 @@ module finger_tb;
 
   chip_t sample_queue [$];
   int    sample_next = 0;
+  int    sample_half_gap = HALF_SPACING;
+  int    sample_chip_gap = HALF_SPACING;
   int    sample_phase = 0;
   chip_t sample_current;
+
+  // workload: idle inputs held, background accesses
+  bit hold_idle_data = 1'b0;
+  bit traffic_on = 1'b0;
+  int traffic_burst = 0;
+  int traffic_read = 0;
 
   // resets
   int reset_at = -1;
@@ -285,6 +298,7 @@ module finger_tb;
 
   // counts for the summary
   int beats_checked = 0;
+  int slot_ends [$];
   int reads_checked = 0;
   int updates_seen = 0;
   int slots_seen = 0;
@@ -762,11 +776,10 @@ module finger_tb;
   // ---------------------------------------------------------------------
   // Output checks, every cycle once the first reset has acted
 
+  // scan_out is left out: it is tied low in the RTL alone, and the chains
+  // stitched after placement drive it in the final netlist.
   task automatic check_outputs(int cycle);
     bit busy;
-
-    if (scan_out !== 4'd0)
-      fail($sformatf("scan_out is %b", scan_out));
 
     // beats
     if (beat_expect.exists(cycle)) begin
@@ -775,8 +788,11 @@ module finger_tb;
       else if ({bf_re, bf_im} !== beat_expect[cycle])
         fail($sformatf("beat %0d/%0d where %0d/%0d is due", $signed(bf_re), $signed(bf_im),
                        $signed(beat_expect[cycle][31:16]), $signed(beat_expect[cycle][15:0])));
-      else
+      else begin
         beats_checked++;
+        if (cycle == slot_start + BEAT_AT + 63 * BEAT_STEP)
+          slot_ends.push_back(cycle);
+      end
       beat_expect.delete(cycle);
     end else if (bf_valid !== 1'b0) begin
       fail("bf_valid high where no beat is due");
@@ -852,26 +868,30 @@ module finger_tb;
   endfunction
 
   task automatic drive_inputs(int cycle);
-    // data without a valid is noise
     smp_valid = 1'b0;
-    smp_half = 1'($urandom);
-    smp_bank = 1'($urandom);
-    smp_addr = 9'($urandom);
-    smp_data = $urandom;
     seq_start = 1'b0;
-    seq_user = 6'($urandom);
-    seq_period = 2'($urandom);
-    seq_fill = 2'($urandom);
     cfg_valid = 1'b0;
-    cfg_write = 1'($urandom);
-    cfg_addr = 9'($urandom);
-    cfg_field = 4'($urandom);
-    cfg_wdata = {$urandom, $urandom};
     dec_valid = 1'b0;
-    dec_user = 6'($urandom);
-    dec_index = 6'($urandom);
-    dec_err_re = 12'($urandom);
-    dec_err_im = 12'($urandom);
+
+    // Data without a valid is noise. The workload holds it instead, as the
+    // top's band registers do, so that its power comes from real traffic.
+    if (!hold_idle_data) begin
+      smp_half = 1'($urandom);
+      smp_bank = 1'($urandom);
+      smp_addr = 9'($urandom);
+      smp_data = $urandom;
+      seq_user = 6'($urandom);
+      seq_period = 2'($urandom);
+      seq_fill = 2'($urandom);
+      cfg_write = 1'($urandom);
+      cfg_addr = 9'($urandom);
+      cfg_field = 4'($urandom);
+      cfg_wdata = {$urandom, $urandom};
+      dec_user = 6'($urandom);
+      dec_index = 6'($urandom);
+      dec_err_re = 12'($urandom);
+      dec_err_im = 12'($urandom);
+    end
 
     if (in_reset) begin
       // nothing is taken while the partition is in reset
@@ -944,6 +964,9 @@ module finger_tb;
       decision_seen = next;
     end
 
+    if (traffic_on && access_queue.size() == 0)
+      queue_traffic();
+
     // posted accesses, in bursts of up to three once ready is seen
     if (burst_left == 0 && cfg_ready === 1'b1 && cycle - last_send > 2)
       burst_left = 3;
@@ -973,7 +996,7 @@ module finger_tb;
         smp_addr = 9'((sample_current.chip % 1024) / 2);
         smp_data = sample_current.word[31:0];
         sample_phase = 1;
-        sample_next = cycle + HALF_SPACING;
+        sample_next = cycle + sample_half_gap;
       end else if (sample_phase == 1) begin
         int chip;
         chip = sample_current.chip % 1024;
@@ -988,7 +1011,7 @@ module finger_tb;
         bank[chip] = sample_current.word;
         chip_written[chip] = cycle;
         sample_phase = 0;
-        sample_next = cycle + HALF_SPACING;
+        sample_next = cycle + sample_chip_gap;
       end
     end
   endtask
@@ -1108,6 +1131,31 @@ module finger_tb;
       @(negedge clk);
   endtask
 
+  // Chips in groups of four as a, b, ~a, ~b, each with its half-chip sample
+  // the inverse of its on-time one, so that the bus and each bank's data
+  // pins swing in full
+  logic [31:0] swing_a = 32'd0;
+  logic [31:0] swing_b = 32'd0;
+  int          swing_count = 0;
+
+  function automatic void queue_swing(int first, int count);
+    for (int chip = first; chip < first + count; chip++) begin
+      logic [31:0] on_time;
+      if (swing_count % 4 == 0) begin
+        swing_a = $urandom;
+        swing_b = $urandom;
+      end
+      case (swing_count % 4)
+        0:       on_time = swing_a;
+        1:       on_time = swing_b;
+        2:       on_time = ~swing_a;
+        default: on_time = ~swing_b;
+      endcase
+      sample_queue.push_back('{chip % 1024, {~on_time, on_time}});
+      swing_count++;
+    end
+  endfunction
+
   task automatic decide_random(int cycle, int user);
     decide_at(cycle, user, $urandom_range(0, 63), random_error(), random_error());
   endtask
@@ -1154,6 +1202,145 @@ module finger_tb;
 
   // ---------------------------------------------------------------------
   // Runs
+
+  // Power virus, the partition's share of the block's. The lead-in programs
+  // all 64 users with the delay at the top of its range, then fills the
+  // window while a few slots run. The virus period follows: 64 slots with
+  // every user enabled and adapting, one weight update a slot, samples at
+  // the fastest safe pace and the user-state port kept busy by accesses.
+  // Power is taken over that period alone.
+  localparam int VIRUS_CYCLES = 49152;
+  localparam int VIRUS_DELAY = 1024;
+  localparam int LEAD_SLOTS = 8;
+  localparam int PERIOD_CYCLES = 64 * SLOT_CYCLES;
+  localparam int DECIDE_AT = 290;
+
+  // Users in pairs whose words are inverses, so that the load registers and
+  // the user-state data pins swing in full from one slot to the next
+  logic [63:0] pair_word [4];
+
+  function automatic logic [63:0] virus_word(int user, int word);
+    logic [63:0] value;
+    if (user % 2 == 0)
+      pair_word[word] = {$urandom, $urandom};
+    value = user % 2 == 0 ? pair_word[word] : ~pair_word[word];
+    case (word)
+      0: value[58:48] = 11'(VIRUS_DELAY);
+      1: if (value[62:48] == 15'd0) value[48] = 1'b1;
+      2: begin
+        if (value[41:0] == 42'd0) value[0] = 1'b1;
+        if (value[56:42] == 15'd0) value[42] = 1'b1;
+      end
+      default: ;
+    endcase
+    return value;
+  endfunction
+
+  // Mask writes that leave each mask as it is, to a pair of users whose
+  // masks are inverses, and in every other burst a read that walks all 256
+  // user-state words
+  task automatic queue_traffic();
+    int user;
+    user = 2 * $urandom_range(0, 31);
+    write(4 * user + 3, FIELD_MASK, user_word[4*user+3]);
+    write(4 * user + 7, FIELD_MASK, user_word[4*user+7]);
+    if (traffic_burst % 2 == 0) begin
+      read(traffic_read);
+      traffic_read = (traffic_read + 1) % 256;
+    end else begin
+      write(4 * user + 3, FIELD_MASK, user_word[4*user+3]);
+    end
+    traffic_burst++;
+  endtask
+
+  task automatic run_workload();
+    int  start;
+    int  first_start;
+    int  stream_chip;
+    int  first_slot_end;
+    int  updates_before;
+    int  slots_ended;
+    real start_ns;
+    int  symbol_cycles;
+
+    watchdog_cycles = VIRUS_CYCLES;
+    hold_idle_data = 1'b1;
+    sample_half_gap = FAST_HALF_GAP;
+    sample_chip_gap = FAST_CHIP_GAP;
+    begin_run();
+
+    // lead-in: the lead slots' own chips first, then the rest of the window
+    queue_swing(768, 258);
+    queue_swing(2, 766);
+    for (int user = 0; user < 64; user++)
+      for (int word = 0; word < 4; word++)
+        write(4 * user + word, FIELD_ALL, virus_word(user, word));
+    write(ADAPT_ADDR, FIELD_ALL, '1);
+    write(MU_ADDR, FIELD_ALL, 64'd8);
+    settle();
+    while (sample_queue.size() > 766 || sample_phase != 0)
+      @(negedge clk);
+
+    // The first slot after reset has no prefetched state, so ENABLE is
+    // written only once that slot has taken its state as disabled.
+    start = slot_at(now + 10, 64 - LEAD_SLOTS, 0, 0);
+    write(ENABLE_ADDR, FIELD_ALL, '1, start);
+    traffic_on = 1'b1;
+    for (int lead = 1; lead < LEAD_SLOTS; lead++)
+      start = slot_at(start + SLOT_CYCLES, 64 - LEAD_SLOTS + lead, 0, 0);
+
+    // the virus period, with samples only outside the chips that it reads
+    stream_chip = 258;
+    updates_before = -1;
+    first_slot_end = -1;
+    for (int user = 0; user < 64; user++) begin
+      start = slot_at(start + SLOT_CYCLES, user, 1, 1);
+      wait_to(start);
+      if (user == 0) begin
+        first_start = start;
+        start_ns = $realtime + period_ns / 2.0;
+        updates_before = updates_seen;
+        first_slot_end = slot_ends.size();
+      end
+      for (int chip = 0; chip < SLOT_CYCLES / (FAST_HALF_GAP + FAST_CHIP_GAP); chip++) begin
+        queue_swing(stream_chip, 1);
+        stream_chip = stream_chip == 1023 ? 258 : stream_chip + 1;
+      end
+      wait_to(start + 2);
+      if (!(slot_enabled && slot_window))
+        fail($sformatf("user %0d is not busy in the virus period", user));
+      decide_random(start + DECIDE_AT, user);
+    end
+    wait_to(first_start + PERIOD_CYCLES);
+    traffic_on = 1'b0;
+    settle();
+
+    // every update's weights
+    for (int user = 0; user < 64; user++) begin
+      read(4 * user);
+      read(4 * user + 1);
+    end
+    settle();
+
+    slots_ended = slot_ends.size() - first_slot_end;
+    if (slots_ended != 64)
+      fail($sformatf("%0d of the virus period's 64 slots sent their last beat", slots_ended));
+    if (updates_seen - updates_before != 64)
+      fail($sformatf("%0d weight updates in the virus period, 64 due", updates_seen - updates_before));
+    if (slots_ended >= 2) begin
+      symbol_cycles = int'($ceil(64.0 * real'(slot_ends[$] - slot_ends[first_slot_end]) / real'(slots_ended - 1)));
+      $display("FIGURE symbol_cycles %0d", symbol_cycles);
+      if (symbol_cycles > PERIOD_CYCLES)
+        fail($sformatf("symbol_cycles %0d exceeds %0d", symbol_cycles, PERIOD_CYCLES));
+    end
+    $display("FIGURE virus_start_ns %.1f", start_ns);
+    $display("FIGURE virus_end_ns %.1f", start_ns + PERIOD_CYCLES * period_ns);
+    if (now > VIRUS_CYCLES)
+      fail($sformatf("the virus ran %0d cycles, more than %0d", now, VIRUS_CYCLES));
+    $display("FIGURE cycles %0d", now);
+  endtask
+
+  // ---------------------------------------------------------------------
 
   // Every kind of cfg_ access with no slot running: field masks on each
   // word, the three registers, unused addresses, bursts and read order.
@@ -1740,6 +1927,7 @@ module finger_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "access";
     case (test_name)
+      "workload":       run_workload();
       "access":         run_access();
       "slots":          run_slots();
       "update":         run_update();
