@@ -11,7 +11,8 @@
 #   global-route-LEVEL global route, repair and antennas, build/LEVEL/global_route.odb
 #   route-LEVEL        detailed route, build/LEVEL/route.odb
 #   eco-LEVEL          repair on the routed database's extracted parasitics and an
-#                      incremental route, build/LEVEL/eco.odb
+#                      incremental route, build/LEVEL/eco.odb; the partition's
+#                      last round on its result, build/rake_finger/eco_last.odb
 #   final-LEVEL        fill, build/LEVEL/final.odb, final.def and final.v
 #   gds-LEVEL          build/LEVEL/final.gds with the cells' and SRAMs' layouts
 #   flow-views         the partition's abstract and timing views, build/rake_finger/views/,
@@ -47,6 +48,9 @@ SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 RTL_rake_finger := $(call json_files,designs/rake_finger.json)
 RTL_rake_top := $(call json_files,designs/rake_top.json)
+# The partition's ECO stage has a last round on its own route.
+LAST_ECO_rake_finger := eco_last
+LAST_ECO_rake_top := eco
 BLACKBOXES_rake_finger :=
 BLACKBOXES_rake_top := rake_finger
 MACROS_rake_finger := $(SRAMS)
@@ -163,11 +167,17 @@ $(BUILD)/$(1)/eco.hash: FORCE
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash $(BUILD)/$(1)/route.odb
 	$$(call openroad_stage,$(1),eco)
 
-$(BUILD)/$(1)/final.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/final.tcl flow/$(1)/setup.tcl)
+$(BUILD)/$(1)/eco_last.hash: FORCE
+	$$(call stamp,$(FLOW_COMMON) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/congestion_report.tcl flow/lib/antenna_rounds.tcl scripts/flat_extract.tcl flow/lib/clock_balance.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
 
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.hash $(BUILD)/$(1)/eco.odb
-	$$(call openroad_stage,$(1),final)
+$(BUILD)/$(1)/eco_last.odb: $(BUILD)/$(1)/eco_last.hash $(BUILD)/$(1)/eco.odb
+	$$(call openroad_stage,$(1),eco,ECO_FROM=eco ECO_STAGE=eco_last,_last)
+
+$(BUILD)/$(1)/final.hash: FORCE
+	$$(call stamp,$(FLOW_COMMON) flow/lib/final.tcl flow/$(1)/setup.tcl,$(LAST_ECO_$(1)))
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.hash $(BUILD)/$(1)/$(LAST_ECO_$(1)).odb
+	$$(call openroad_stage,$(1),final,ECO_STAGE=$(LAST_ECO_$(1)))
 
 # GDS: the routed DEF with the cells' and macros' own layouts merged in
 # The stream follows its inputs' content, as the stages do, so that a

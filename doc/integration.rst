@@ -295,6 +295,20 @@ Each copy is a block of its own:
 * Its drop limit is measured from its own taps. The power of one copy in the
   virus run is in Figures, and the three copies draw three times that.
 
+Verification
+============
+
+Each level is signed off on its own bench. The top's bench (``rake_tb``)
+runs the whole block, with all four partitions as RTL, against the bit-exact
+model, and its ``workload`` run is the power virus. The partition's bench
+(``finger_tb``) drives one partition at its own ports, and its ``workload``
+run is the partition's share of the virus, with all 64 users busy in every
+slot. The partition's coverage, mutants and power come from ``finger_tb``,
+the top's from ``rake_tb``. The partition's virus draws more than any copy
+does in the top's virus (47.5 against 39.9 mW on release 1.1's first
+database, ``runs/partition_bench.rst``), so the top counts every copy at
+the partition's figure, and the whole block's drop takes it too.
+
 Scan
 ====
 

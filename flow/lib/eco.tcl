@@ -6,8 +6,15 @@
 # closure, and the nets that its repairs change are estimated with them too.
 source flow/lib/common.tcl
 
+# A last round (ECO_STAGE eco_last, from the first round's database) repairs
+# what the first round's route left, without the level's edits.
+set eco_stage eco
+set eco_from route
+if {[info exists ::env(ECO_STAGE)]} { set eco_stage $::env(ECO_STAGE) }
+if {[info exists ::env(ECO_FROM)]} { set eco_from $::env(ECO_FROM) }
+
 set ::clock_tree_built 1
-load_stage route {slow fast}
+load_stage $eco_from {slow fast}
 set block [ord::get_db_block]
 set_routing_layers_for_level
 set_dont_use $dont_use_cells
@@ -20,8 +27,8 @@ source flow/lib/congestion_report.tcl
 source flow/lib/antenna_rounds.tcl
 
 # Timing before the ECO, on the extraction alone
-extract_corners eco_before
-report_stage_timing eco_before
+extract_corners ${eco_stage}_before
+report_stage_timing ${eco_stage}_before
 
 # What stands before the edits and repairs: the master of every instance
 # and the net on each of its pins (repair_timing swaps the pins of
@@ -56,8 +63,12 @@ if {[file exists flow/$level/eco.tcl]} {
 # is open, and the 14 nets that run 82's clock balance had created before
 # it opened were left without a route (FLW-0062, a trial on run 82's route).
 if {![info exists eco_incremental_route]} { set eco_incremental_route 0 }
+# The last round routes incrementally. With the global router idle, its
+# repairs crashed inside it on the first round's database (signal 11 in
+# getPinGridPositions and in addDirtyNet).
+if {$eco_stage ne "eco"} { set eco_incremental_route 1 }
 if {$eco_incremental_route} { global_route -start_incremental }
-if {[info procs level_eco_edits] ne ""} { level_eco_edits }
+if {$eco_stage eq "eco" && [info procs level_eco_edits] ne ""} { level_eco_edits }
 
 # The repairs below estimate the nets that they change from placement, with
 # the fitted values; every other net keeps its extracted parasitics, read
@@ -65,9 +76,9 @@ if {[info procs level_eco_edits] ne ""} { level_eco_edits }
 # the tree of a net whose wires stand from detailed route: RSZ-0074.)
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/eco_before_$corner.spef
+  read_spef -corner $corner $build/${eco_stage}_before_$corner.spef
 }
-report_stage_timing eco_edited
+report_stage_timing ${eco_stage}_edited
 
 # Slew
 # Single gates such as xnor2_1 drive the partition's long nets (1.3 to
@@ -80,14 +91,60 @@ if {$eco_max_slew ne ""} { set_max_transition $eco_max_slew [current_design] }
 with_test_inputs_free { repair_design -slew_margin 10 -cap_margin 10 -verbose }
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_buffer_percent 3 \
   -skip_buffer_removal -verbose
+# The last round then sizes up the buffers on every path that repair left
+# within 0.1 ns of failing, one step at a time while the path gains and the
+# worst slack holds. On run 115's first round repair_timing stopped at
+# +0.012 ns on pool.product[116] and left a buf_2 there driving 0.11 pF.
+proc upsize_path_buffers {margin} {
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $margin] {
+    set buffers {}
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [get_cells -of_objects $pin]
+      if {[lsearch -exact $sizes [get_property $inst ref_name]] >= 0} { lappend buffers [get_full_name $inst] }
+    }
+    lappend paths [get_full_name [$path_end pin]] $buffers
+  }
+  set changed 0
+  foreach {endpoint buffers} $paths {
+    foreach name $buffers {
+      set inst [get_cells $name]
+      set master [get_property $inst ref_name]
+      foreach bigger [lrange $sizes [expr {[lsearch -exact $sizes $master] + 1}] end] {
+        set worst [sta::worst_slack_cmd max]
+        set slack [get_property [get_pins $endpoint] slack_max]
+        replace_cell $inst $bigger
+        if {[get_property [get_pins $endpoint] slack_max] > $slack + 0.005 \
+          && [sta::worst_slack_cmd max] >= min($worst, 0.0) - 1e-12} {
+          set master $bigger
+          incr changed
+        } else {
+          replace_cell $inst $master
+          break
+        }
+      }
+    }
+  }
+  return $changed
+}
+if {$eco_stage ne "eco"} {
+  utl::info FLW 154 "[upsize_path_buffers 0.1] buffers sized up on paths within 0.1 ns"
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 3 -verbose
-report_stage_timing eco_repaired
+report_stage_timing ${eco_stage}_repaired
 
 # Legal placement of the new and resized cells. Unchanged cells are locked
 # where no changed cell stands within the radius, so only the changed cells
 # and their neighbours move, and every other net keeps its wires. A first
 # trial with every unchanged cell locked left 16 upsized flops without room
 # (DPL-0036), so the radius grows until the legaliser succeeds.
+# Unchanged cells on paths within 0.1 ns of failing stay locked at any
+# radius. The repairs are judged before the legaliser moves their
+# neighbours, and in a trial with the fanout trees' leaves as buf_1 it moved
+# a nand2_1 on despreader.sum_re[2][5]'s path 26.5 um from its load, whose
+# net grew from 26 to 65 fF once routed, and the path lost 0.24 ns.
 set changed {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
@@ -103,6 +160,13 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus]]
 }
 
+set critical [dict create]
+foreach inst [get_cells *] {
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    if {[get_property $pin slack_max] < 0.1} { dict set critical [get_full_name $inst] 1 }
+  }
+}
+
 proc lock_far_cells {changed radius} {
   set bin [expr {round($radius * $::dbu)}]
   set near [dict create]
@@ -110,6 +174,8 @@ proc lock_far_cells {changed radius} {
     lassign [$inst getLocation] x y
     dict set near [expr {$x / $bin}],[expr {$y / $bin}] 1
   }
+  set free_changed [dict create]
+  foreach inst $changed { dict set free_changed [$inst getName] 1 }
   set locked 0
   foreach inst [$::block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
@@ -122,6 +188,8 @@ proc lock_far_cells {changed radius} {
         if {[dict exists $near [expr {$column + $dx}],[expr {$row + $dy}]]} { set free 1 }
       }
     }
+    set name [$inst getName]
+    if {[dict exists $::critical $name] && ![dict exists $free_changed $name]} { set free 0 }
     if {!$free} { $inst setPlacementStatus LOCKED; incr locked }
   }
   return $locked
@@ -142,7 +210,7 @@ foreach radius {10 20 40} {
   set failed [catch { detailed_placement } message]
   release_locked_cells $placed
   if {!$failed} {
-    utl::info FLW 81 "legalised with $locked cells locked beyond $radius um of a changed cell"
+    utl::info FLW 81 "legalised with $locked cells locked beyond $radius um of a changed cell or on a critical path ([dict size $critical] cells)"
     set legal 1
     break
   }
@@ -202,29 +270,29 @@ foreach inst $changed {
 }
 utl::info FLW 61 "$rerouted nets of changed cells unrouted"
 if {$eco_incremental_route} {
-  global_route -end_incremental -allow_congestion -congestion_report_file [congestion_report $build/eco.congestion.rpt]
+  global_route -end_incremental -allow_congestion -congestion_report_file [congestion_report $build/$eco_stage.congestion.rpt]
 } else {
   pin_access
-  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file [congestion_report $build/eco.congestion.rpt]
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file [congestion_report $build/$eco_stage.congestion.rpt]
 }
 
 # Antenna rounds
 if {![info exists eco_antenna_rounds]} { set eco_antenna_rounds 3 }
-detailed_route_with_antennas eco $eco_antenna_rounds
+detailed_route_with_antennas $eco_stage $eco_antenna_rounds
 
 # A level may instead route only the nets that get a diode
 # (flow/lib/antenna_rounds.tcl).
 if {[info exists eco_incremental_antenna_rounds]} {
-  repair_antennas_incremental eco $eco_incremental_antenna_rounds
+  repair_antennas_incremental $eco_stage $eco_incremental_antenna_rounds
 }
 if {![design_is_routed -verbose]} {
-  write_db $build/eco_unrouted.odb
-  utl::error FLW 62 "unrouted nets remain after the ECO route (listed above; database in eco_unrouted.odb)"
+  write_db $build/${eco_stage}_unrouted.odb
+  utl::error FLW 62 "unrouted nets remain after the ECO route (listed above; database in ${eco_stage}_unrouted.odb)"
 }
 
-extract_corners eco_after
+extract_corners ${eco_stage}_after
 require_clean_setup
-report_hold_buffers eco
-report_stage_timing eco
+report_hold_buffers $eco_stage
+report_stage_timing $eco_stage
 report_design_area
-save_stage eco
+save_stage $eco_stage

@@ -2,7 +2,7 @@
 source flow/lib/common.tcl
 
 set ::clock_tree_built 1
-load_stage eco {slow fast}
+load_stage $::env(ECO_STAGE) {slow fast}
 set block [ord::get_db_block]
 
 # Plain fill only. The kit's decap cells break M1.b beside some cells.

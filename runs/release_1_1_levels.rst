@@ -1,0 +1,231 @@
+===========================================================
+Release 1.1, second attempt: ties, budgets and the rebuild
+===========================================================
+
+Release 1.1's first release run (run 98, ``runs/release_1_1.rst``) failed
+on the partition's utilization, two of its hot spots and, at a release, on
+one mutant that the prover settled only sometimes. It also showed that the
+two levels' port budgets did not agree. This record covers the changes made
+for a second release run and the working checkout's builds that tried them
+(runs 110 to 117). All runs are at 8 threads unless noted, on the working
+checkout's build folder or on a scratch folder named below.
+
+Tie cells
+=========
+
+The floorplan gives every constant pin a tie cell of its own
+(``repair_tie_fanout -separation 5``). Run 98's placed partition held
+3,693 ties, 26,802 um2, more area than the fanout trees and the spares
+together. What they drive, counted on that database:
+
+=======================================  ======  ======================
+loads                                    pins    ties
+=======================================  ======  ======================
+``RESET_B`` of flops without a reset     2,592   one ``sg13g2_tiehi``
+                                                 each
+SRAM BIST, mask and unused data pins     1,068   one each, both kinds
+inputs of the spare cells                523     32, one per cluster
+other                                    1       one
+=======================================  ======  ======================
+
+Synthesis maps every flop to a scan flop with a reset pin, so a flop
+without a reset gets ``RESET_B`` tied high. None of these pins has timing,
+and the kit limits a tie's fanout to 8 (its Liberty default). After the
+chains are stitched, ``flow/lib/ties.tcl`` now bins the loads of each tie
+master in squares of 30 um and gives each bin one tie per group of up to
+eight loads, placed at the group's centre for the legaliser. The spares'
+and the lockup latches' ties stay as they are. Bins of 20, 30, 40 and 60 um
+on run 98's global placement gave 1,413, 786, 664 and 583 ties. At 30 um a
+tie's net spans at most about eight rows, and larger bins save little more.
+
+In the rebuild (run 115) the 3,654 ties of the floorplan became 786
+(``FLW-0153``), and the partition places at 54.6% with its spares counted
+(53.9% without them), inside 53% +- 3. ``make utilization`` now counts the
+spares, as the target asks. Run 98 placed 57.6% with them.
+
+Fanout trees
+============
+
+The fanout trees keep their ``buf_4`` leaves. With the ties shared they fit
+the window, and run 98's ECO stage closed with them. The trial with
+``buf_1`` leaves (run 109 and its continuation in a scratch folder) had
+lost 0.24 ns in the ECO stage's route on ``despreader.sum_re[2][5]``. The
+cause was read from that trial's databases: the ECO's legaliser moved
+``_16386_``, a ``nand2_1`` on that path, from (45.6, 207.9) to (52.8,
+181.4) um, 26.5 um further from its load, to make room for the clock
+balance's buffers, and its net grew from 26 fF (before the ECO) to 65 fF
+(after its route, slow SPEF). The stage judged its edits before the
+legaliser moved anything, so its estimate (+0.136 ns) did not show the
+loss (-0.105 ns after the route). The ECO stage now keeps every unchanged
+cell whose output is within 0.1 ns of failing locked at every radius of
+its legalisation, so that only cells with slack to spare make room.
+
+Output loads
+============
+
+The partition's outputs were loaded with 10 fF, while the top loads them
+with up to 132 fF of wire and pins. The constraints now load each output
+group with the most that the top's wire and loads put on it over the four
+copies in run 98 (pins and wire at slow, rounded up to 10 fF: ``cfg_rdata``
+140, ``bf_im`` 120, ``bf_re`` 110, ``bf_enable`` and ``sts_update`` 80,
+``cfg_rvalid`` 70, ``cfg_ready`` and ``bf_valid`` 60, ``bf_window`` 40,
+``scan_out`` 30 fF), and both partition configurations hold them as the
+ports' ``load_ff``. A first set (run 110) took the whole net's capacitance
+at the pin, which counts the partition's own port wire too; it was replaced.
+
+With the new loads, run 110's timing-driven global placement differed from
+run 98's and split the pool's multiplier cones between two places 300 um
+apart (``_19607_`` at x = 460.8 um and its load ``_19608_`` at 154.1 um),
+-10.7 ns after global placement against -2.8 ns, -1.78 ns after the clock
+tree against -0.15, and global route stopped on congestion after its first
+repair (``GRT-0232``). Global placement alone now times the outputs at
+10 fF, which gives run 98's placement exactly (``GPL-1013``, 12,470.37 um2
+of timing-driven area in both), and repair from the next stage on sizes the
+port buffers for the constraints' loads.
+
+Budgets of the two levels
+=========================
+
+``make budgets`` (``scripts/check_budgets.sh`` and
+``scripts/check_budgets.tcl``) holds every pin of every partition copy to
+the partition's port budgets on the flat timing of both routed levels: the
+time that the top's side takes from an output pin (to the latest arrival at
+which every path from it still meets setup) or to an input pin, counted from
+the copy's mean register clock arrival, in both modes, setup at slow and
+hold at fast. A pin held by case analysis, one that carries the clock and
+one whose far side loads nothing are listed as such. ``make budgets-fault``
+cuts every budget to a tenth and must fail.
+
+On run 98's databases it fails (scratch run in ``b3``):
+
+==========  =====  ===========================================  ==========
+mode        check  worst margin                                 pins that
+                                                                miss
+==========  =====  ===========================================  ==========
+``func``    setup  -1.889 ns, ``u_finger1/bf_re[1]`` (6.979 ns  29 of 1,128
+                   against 5.09)
+``shift``   setup  +3.163 ns                                    0
+``func``    hold   -0.258 ns, ``u_finger0/smp_data[23]``        363
+``shift``   hold   -0.258 ns                                    363
+==========  =====  ===========================================  ==========
+
+A hand report of ``u_finger1/bf_re[1]`` gives the same figure: the pin's
+latest allowed arrival is 5.522 ns, the copy's mean clock arrival 4.274 ns,
+and 4.274 + 8.4771 - 0.25 - 5.522 = 6.979 ns. Of that, 5.858 ns is the data
+path from the pin to ``band[1].u_band.sum_re[15]``, 0.397 ns the flop's
+setup, and 0.724 ns the band flop's clock arriving before the partition's
+registers. The hold misses have the same cause the other way: the band's
+registers launch into the partitions up to 0.4 ns before the partitions'
+registers see the clock, while every partition input assumes no change
+before that. Flat hold there passes only because the partition's own hold
+buffers cover it.
+
+Three causes were fixed:
+
+* The top's clock balance delayed the band's tree until the mean of all the
+  top's registers met the partitions' insertion delay. The band's gated
+  branches stand later than its boundary registers, so those took the clock
+  early. ``flow/rake_top/clock.tcl`` now balances the 1,077 band registers
+  on paths to and from the partitions' data pins to the partitions' mean
+  register arrival, which the partition's views now give
+  (``views/rake_finger_slow.arrival``, 3.420 ns after the pin at slow). The
+  same step had put its delay cells on one of the clock net's two tree
+  roots at a time, so half of them did nothing; each delay cell now takes
+  both.
+* The top's flow timed the partitions only by their views, so a pin that is
+  early inside the partition hid a top path longer than its share.
+  ``flow/rake_top/budgets.tcl``, which the top's SDC sources in the flow
+  alone, times every partition pin at the edge of its budget as well.
+* The band's combine adder behind ``bf_`` needs more than 60% of the period,
+  while the partition's side of ``bf_`` is a port flop and its buffer (about
+  1.2 ns). Those outputs now leave the top 70% (5.93 ns, 28 ns in
+  ``shift``), in the partition's constraints and both configurations, which
+  leaves the partition 2.29 ns after uncertainty.
+
+Trials of the top's flow to global route, on run 98's partition views in a
+scratch folder (``b3top``) at 4 threads:
+
+=====  ==========================================  ========  ========  =======
+run    top flow                                    clock     global    hold,
+                                                   tree      route     fast
+=====  ==========================================  ========  ========  =======
+98     as released (no budgets in the flow)        +0.435    +0.203    +0.050
+112    budgets in the flow                         -0.889    -0.290    +0.053
+113    and the boundary registers balanced         -0.772    -0.194    +0.051
+114    and ``bf_`` at 70%                          +0.099    +0.181    +0.051
+=====  ==========================================  ========  ========  =======
+
+In run 112 repair had strung up to 32 ``rebuffer`` cells on the band's
+adder paths and failed on them, the trap the flow already clears before
+global route. With the shares matched, run 114 needs none.
+
+Flat timing fault
+=================
+
+``scripts/flat_timing.tcl`` reads the top's parasitics again after the SDC,
+since OpenSTA times a port's load wrongly until then. That second read
+replaced each boundary net's parasitics with the top's half alone, so
+``u_finger1/bf_re[1]`` was timed with its pin load and none of its 47 fF
+inside the partition. The partitions' parasitics are now read again after
+it. On run 98's flat netlists at slow in ``func`` the setup across the
+partitions is +0.065 ns, not the +0.483 ns that run 98's record gives, and
+between registers +0.041 ns against +0.024. Both still pass, and the
+release run's other flat figures are unchanged.
+
+The partition rebuilt (run 115)
+===============================
+
+Run 115 is the partition of the working checkout rebuilt from its
+floorplan with the shared ties, the measured loads and the ``bf_`` budget
+(commits a9f3fb0 and 22e5d30), at 8 threads. The stage figures, setup at
+slow and hold at fast:
+
+===================  ==========  ==========  ==========
+stage                run 98      run 111     run 115
+===================  ==========  ==========  ==========
+global placement     -2.797      -2.797      -2.797
+placement            -1.873      -1.892      -1.892
+clock tree           -0.150      -0.241      -0.067
+global route         -0.270      -0.083      -0.554
+ECO, before edits    -0.266      --          -0.366
+ECO, estimate        +0.094      --          -0.027
+ECO, after route     +0.031      --          -0.065
+ECO's last round     --          --          +0.062, hold +0.078
+===================  ==========  ==========  ==========
+
+Run 111 had the first loads, which counted the partition's own port wire,
+and was stopped at detailed route when they were replaced. Run 115's
+global route is worse than run 98's on the despreader's sums across the
+spine (-0.554 ns at ``despreader.sum_re[0][5]``): the launching register
+group took the clock 0.54 ns after the capturing one, a skew that only the
+ECO stage's clock balance reads on extracted wires. The ECO stage then
+balanced nine register groups and came to -0.065 ns after its route, on
+two endpoints (``pool.product[116]`` -0.065 ns, ``despreader.sum_im[0][4]``
+-0.016 ns), with 137 cells on critical paths kept locked by its legaliser.
+
+The ECO stage now has a last round for what its route leaves
+(``eco_last``, the partition only). It starts from the first round's
+database, skips the level's clock balance, repairs and routes
+incrementally. Three things were needed:
+
+* Without an incremental global route open, the round's repairs crashed in
+  the global router on the routed database (signal 11 in
+  ``getPinGridPositions`` during rebuffering, then in ``addDirtyNet`` during
+  a pin swap with buffering skipped). The round now always routes
+  incrementally.
+* ``repair_timing`` stopped at +0.012 ns on its estimate, with or without
+  buffering, and left ``fanout11057`` a ``buf_2`` driving 0.11 pF on
+  ``pool.product[116]``'s path; its route then gave -0.028 ns. Sizing that
+  buffer up by hand gave +0.22 ns on the same estimate. The round now sizes
+  up, one step at a time, every buffer on a path within 0.1 ns of failing
+  while the path gains and the worst slack holds (13 buffers in run 115).
+* With that, the round ended at +0.062 ns at slow and +0.078 ns of hold at
+  fast after its route, 42 instances changed and 83 moved by the
+  legaliser.
+
+The first round's database of run 115 was made before the stage took its
+round name as a setting. The change leaves the first round's steps as they
+were, so that database was kept rather than rebuilt, and ``make`` was told
+so by stamping the stage's inputs again. The release run rebuilds it from
+the committed script.
+
