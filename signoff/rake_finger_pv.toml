@@ -15,20 +15,20 @@ start = "build/rake_finger/final.odb"
 keep = ["logic", "netlist", "ports", "pins", "pin_order", "outline"]
 reason = "a supply ECO on the closed database: the logic, every connection, the ports and the pins stay as they were"
 
-# Targets of the ECO, set before its run from the virus run on the closed
-# database at 1.25 times its power (make ir-rake_finger on run 61). Each
-# hot spot's drop must fall by the percentage that flow/rake_finger/power_eco.tcl
-# gives with its box (hot_spot_targets), which make hot-spots-rake_finger
-# judges: the worst drop 8% on each rail, band N's centre 8% and its east
-# end 5% on both rails, band S 8% on VSS, the SRAM clock root 5% on VDD and
+# Targets of the ECO, set before its run from the virus run (finger_tb's
+# workload) on the closed database at 1.25 times its power (make
+# ir-rake_finger on run 116). Each hot spot's drop must fall by the
+# percentage that flow/rake_finger/power_eco.tcl gives with its box
+# (hot_spot_targets), which make hot-spots-rake_finger judges: the worst drop
+# 8% on each rail, band N's centre 8% and its east end 5% on both rails, and
 # the south edge's VSS rail 20%.
 #
 # Sign-off's own figure (ir_drop_mv, the worse of the two rails at the
-# workload's power) must fall by 8% too: 0.839 mV on the closed database
-# (run 62), so at most 0.77 mV after the ECO (8%).
+# workload's power) must fall by 8% too: 1.466 mV on the closed database
+# (run 116, the south edge's VSS rail), so at most 1.34 mV after the ECO.
 [[goal]]
 figure = "ir_drop_mv"
-max = 0.77
+max = 1.34
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -1,22 +1,25 @@
 # Partition hot spots of the power-virus run (flow/lib/power_eco.tcl)
 
-# Boxes in um, around the worst drops of the virus run at 1.25 times its
-# power on the closed database (run 61, make ir-rake_finger), with the
-# drop of each rail at each spot to be reduced by at least the percentage
-# given (scripts/ir/hot_spots.py judges them)
+# Boxes in um, around the worst drops of the partition's virus run
+# (finger_tb's workload) at 1.25 times its power on the closed database
+# (run 116, make ir-rake_finger), with the drop of each rail at each spot to
+# be reduced by at least the percentage given (scripts/ir/hot_spots.py
+# judges them). On that map VDD is worst along band N's north rows, from
+# x = 400 um to the east edge (0.84 mV at x = 787 um), and VSS along the
+# south edge's rail from x = 150 to 650 um (1.63 mV at x = 349 um). Band S
+# and the SRAM clock root, hot spots of run 61's map, stand at 0.50 and
+# 0.53 mV there: their straps stay, and their targets go.
 set hot_spots {
   band_n_centre {420.00 1157.00 700.00 1200.00}
-  band_n_east   {680.00 1138.00 810.00 1166.00}
+  band_n_east   {680.00 1138.00 900.00 1200.00}
   band_s        {480.00 100.00 570.00 140.00}
   south_clock   {400.00 10.00 540.00 40.00}
-  south_edge    {0.00 -1.00 470.00 2.00}
+  south_edge    {0.00 -1.00 650.00 2.00}
 }
 set hot_spot_targets {
   worst         {VDD 8 VSS 8}
   band_n_centre {VDD 8 VSS 8}
   band_n_east   {VDD 5 VSS 5}
-  band_s        {VSS 8}
-  south_clock   {VDD 5}
   south_edge    {VSS 20}
 }
 
