@@ -60,7 +60,7 @@ PICTURE_WIDTH_rake_finger := 400
 PICTURE_WIDTH_rake_top := 760
 VIEWS_rake_top := $(BUILD)/rake_finger/views/rake_finger.lef \
   $(foreach corner,slow typ fast,$(BUILD)/rake_finger/views/rake_finger_$(corner).lib) \
-  $(BUILD)/rake_finger/views/rake_finger_slow.arrival
+  $(foreach corner,slow fast,$(BUILD)/rake_finger/views/rake_finger_$(corner).arrival)
 
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lef/$(sram).lef)
 SRAM_GDS := $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/gds/$(sram).gds)
@@ -223,7 +223,7 @@ $(BUILD)/rake_finger/views/rake_finger_%.lib: $(BUILD)/rake_finger/views.hash $(
 $(BUILD)/rake_finger/views/rake_finger.lef: $(BUILD)/rake_finger/views/rake_finger_slow.lib
 	@test -f $@
 
-$(BUILD)/rake_finger/views/rake_finger_slow.arrival: $(BUILD)/rake_finger/views/rake_finger_slow.lib
+$(BUILD)/rake_finger/views/rake_finger_%.arrival: $(BUILD)/rake_finger/views/rake_finger_%.lib
 	@test -f $@
 
 # The check must fail on a database with one SRAM turned over.

@@ -3,13 +3,16 @@
 # The top's repairs time every partition pin at the edge of its budget:
 # an output leaves at the latest time that the partition's budget allows,
 # and an input must arrive by the latest time that the partition's budget
-# asks. A partition pin that is early in the partition's own timing then
+# asks and change no earlier than it allows. A partition pin that is early in the partition's own timing then
 # cannot hide a top path that takes more than the top's share of the period.
 # Sign-off times the real arcs, and make budgets judges the shares.
 set views [lindex $::block_views 1]
-set handle [open $views/rake_finger_slow.arrival]
-set partition_arrival [string trim [read $handle]]
-close $handle
+foreach corner {slow fast} {
+  set handle [open $views/rake_finger_$corner.arrival]
+  set arrival($corner) [string trim [read $handle]]
+  close $handle
+}
+set partition_arrival $arrival(slow)
 
 # Shares of the period outside the partition, as its constraints give them
 set period 8.4771
@@ -19,7 +22,7 @@ set combine_share [expr {0.70 * $period}]
 set reset_share [expr {0.40 * $period}]
 
 set output_patterns {cfg_ready cfg_rvalid cfg_rdata* sts_*}
-set input_patterns {smp_* seq_* cfg_valid cfg_write cfg_addr* cfg_field* cfg_wdata* dec_*}
+set input_patterns {smp_* seq_* cfg_valid cfg_write cfg_addr* cfg_field* cfg_wdata* dec_* scan_in*}
 foreach partition [get_cells -filter "ref_name == [lindex $::block_views 0]" *] {
   set name [get_name $partition]
   set reference [list -clock clk]
@@ -37,4 +40,9 @@ foreach partition [get_cells -filter "ref_name == [lindex $::block_views 0]" *] 
     [expr {$period - $setup_uncertainty - $partition_arrival - $data_share}] $inputs
   set_output_delay {*}$reference -max \
     [expr {$period - $setup_uncertainty - $partition_arrival - $reset_share}] [get_pins $name/rst_n]
+
+  # No input may change before the partition's registers see the clock.
+  # Their mean arrival at fast binds, where the clocks are shortest; at slow
+  # the same figure asks less.
+  set_output_delay {*}$reference -min [expr {-$arrival(fast)}] [concat $inputs [get_pins $name/rst_n]]
 }

@@ -205,9 +205,14 @@ proc boundary_arrival {clock_pins} {
   return [sta::time_sta_ui [expr {$total / $count}]]
 }
 
+# The band's delay is built of the partition's own delay cell. A chain of
+# dlygate4sd1 and buf_2 cells shrank to 38% of its slow delay at fast, the
+# partition's buf_16 chains to 50% and its registers' mean arrival to 44%,
+# so the band's boundary registers, balanced at slow, took the clock up to
+# 0.42 ns before the partition's registers at fast, and flat hold into the
+# partitions failed by 0.086 ns (run 117).
 proc delay_cell {excess} {
-  if {$excess > 0.45} { return sg13g2_dlygate4sd1_1 }
-  return sg13g2_buf_2
+  return sg13g2_buf_16
 }
 
 # Band delay
@@ -218,7 +223,7 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 set boundary [boundary_registers]
 utl::info FLW 47 "[llength $boundary] band registers on partition paths"
-for {set step 0} {$step < 16} {incr step} {
+for {set step 0} {$step < 32} {incr step} {
   set latest -1e9
   foreach iterm $partition_clock_pins { set latest [expr {max($latest, [pin_arrival $iterm])}] }
   set shortfall [expr {$latest + $partition_insertion - [boundary_arrival $boundary]}]
