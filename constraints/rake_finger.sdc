@@ -65,7 +65,8 @@ foreach {pattern load} {
 # those outputs leave the top 70%.
 # Each chain ends on a lockup latch that opens on the falling edge, so its
 # output leaves half a period late and the top keeps only 25% to the band flop
-# that takes it.
+# that takes it. Each chain also enters from such a latch at the top, so
+# scan_in leaves the top 70%, as bf_ does.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget [expr {0.60 * $period}]
@@ -73,12 +74,15 @@ set combine_budget [expr {0.70 * $period}]
 set reset_budget [expr {0.40 * $period}]
 set chain_budget [expr {0.25 * $period}]
 
-set data_inputs [get_ports {smp_* seq_* cfg_valid cfg_write cfg_addr* cfg_field* cfg_wdata* dec_* scan_in*}]
+set data_inputs [get_ports {smp_* seq_* cfg_valid cfg_write cfg_addr* cfg_field* cfg_wdata* dec_*}]
+set chain_inputs [get_ports scan_in*]
 set data_outputs [get_ports {cfg_ready cfg_rvalid cfg_rdata* sts_*}]
 set combine_outputs [get_ports bf_*]
 
 set_input_delay {*}$outside -max $budget $data_inputs
 set_input_delay {*}$outside -min 0.0 $data_inputs
+set_input_delay {*}$outside -max $combine_budget $chain_inputs
+set_input_delay {*}$outside -min 0.0 $chain_inputs
 set_input_delay {*}$outside -max $reset_budget [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 set_output_delay {*}$outside -max $budget $data_outputs

@@ -7,7 +7,7 @@ on the partition's utilization, two of its hot spots and, at a release, on
 one mutant that the prover settled only sometimes. It also showed that the
 two levels' port budgets did not agree. This record covers the changes made
 for a second release run and the working checkout's builds that tried them
-(runs 110 to 117). All runs are at 8 threads unless noted, on the working
+(runs 110 to 121). All runs are at 8 threads unless noted, on the working
 checkout's build folder or on a scratch folder named below.
 
 Tie cells
@@ -228,4 +228,83 @@ round name as a setting. The change leaves the first round's steps as they
 were, so that database was kept rather than rebuilt, and ``make`` was told
 so by stamping the stage's inputs again. The release run rebuilds it from
 the committed script.
+
+The partition's sign-off and power-virus ECO (runs 116 and 118)
+===============================================================
+
+``signoff run --record`` on run 115's databases (run 116): SIGNOFF PASS,
+29 checks, lock check included. Setup +0.062 ns at slow, hold +0.052 ns at
+fast, 47.67 mW on ``finger_tb``'s workload, 427,170 um2 of cells, 23,310
+placed cells, clock-pin slew 75 ps at typical, coverage 100% and 99.7%,
+mutants 27 of 30 and 15 of 20. Sign-off's drop at the workload's power is
+1.466 mV, on the south edge's VSS rail.
+
+``make ir-rake_finger`` at 1.25 times that power showed VDD worst along band
+N's north rows from x = 400 um to the east edge (0.836 mV at x = 787 um)
+and VSS along the south edge's rail from x = 150 to 650 um (1.630 mV at
+x = 349 um). Band S and the SRAM clock root, hot spots on run 61's map,
+stood at 0.50 and 0.53 mV. The boxes were drawn again on this map (band
+N's east box widened to the east edge and the band's top, the south edge's
+box to x = 650 um), the targets of band S and the clock root dropped, and
+sign-off's goal set to at most 1.34 mV (8% under 1.466), all committed
+before the ECO ran. After the ECO (run 118, SIGNOFF PASS, 30 checks):
+
+=============  ====  ======  =====  ======  ======
+spot           rail  before  after  change  target
+=============  ====  ======  =====  ======  ======
+worst          VDD   0.836   0.760  -9.1%   -8%
+worst          VSS   1.630   0.789  -51.6%  -8%
+band N centre  VDD   0.796   0.587  -26.3%  -8%
+band N centre  VSS   0.734   0.661  -9.9%   -8%
+band N east    VDD   0.836   0.677  -19.0%  -5%
+band N east    VSS   0.839   0.757  -9.8%   -5%
+south edge     VSS   1.630   0.789  -51.6%  -20%
+=============  ====  ======  =====  ======  ======
+
+Every target is met at the first attempt. Sign-off's drop after the ECO is
+0.636 mV, setup +0.023 ns and hold +0.061 ns. ``make utilization``,
+``scan-shift-rake_finger``, ``spares-rake_finger`` (farthest register
+105.2 um from a cluster, against 110) and ``clocks-rake_finger`` pass on
+the same databases.
+
+The partition's workload against the top's copies, on run 115's final
+database with sign-off's power check (scratch runs): ``finger_tb``
+47.67 mW over its virus period, and the top's virus at ``u_finger0``
+40.03 mW over its period 1. On run 98's database the same comparison gave
+47.54 against 39.87 mW for the busiest copy (``runs/partition_bench.rst``).
+
+The top against it (runs 117, 119 and 120)
+===========================================
+
+Run 117 is the top built against run 115's partition views with the
+budgets in its flow, at 8 threads: setup +0.100 ns after the clock tree,
++0.225 ns at global route, +0.083 ns and hold +0.051 ns after the ECO
+stage. Its sign-off (run 119) failed on hold at fast alone, -0.095 ns from
+``band[0].u_band.cfg_wdata[43]_u_finger0_register`` into ``u_finger0``, 69
+endpoints in both modes. Flat timing on runs 115 and 117 failed the same way
+(-0.086 ns, 52 endpoints), and ``make budgets`` found 371 partition inputs
+under their hold budget at fast (-0.273 ns at ``u_finger0/cfg_wdata[34]``),
+and four ``scan_in`` pins over their setup budget in ``func`` (-0.117 ns).
+
+The band registers took the clock with the partitions' at slow, where the
+clock step balances them, but 0.42 ns earlier at fast. The band's delay was
+a chain of ``dlygate4sd1`` and ``buf_2`` cells, which keep 38% and 40% of
+their slow delay at fast, while the partition's own delay chains are
+``buf_16`` (50%) and its registers' mean arrival keeps 44% (3.496 and
+1.539 ns). The band's delay is now built of ``buf_16`` cells too, up to 32
+steps, and the top's flow holds every partition input to its hold budget
+with the partitions' mean arrival at fast.
+
+``scan_in`` is driven at the top by a lockup latch that opens on the falling
+edge, so its data leaves half a period late and the top's side takes about
+5.2 to 5.5 ns, more than the 60% that the partition gave it in ``func``.
+The partition's constraints now give ``scan_in`` 70% outside in both modes,
+as ``bf_``, and the top's flow times it so. That changes the partition's
+constraints, so the partition is built again with it (run 121, in progress
+when these figures were taken).
+
+Run 120, the top built again with the new delay cells, was still in its
+detailed route when these figures were taken. Its stages before the
+``scan_in`` budget changed read the 60% share, and its global route ended
+at -0.443 ns, on ``scan_in`` paths alone.
 

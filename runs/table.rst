@@ -125,6 +125,16 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 107  2026-12-24  9af7b10 [64]  rake_finger  grt    -0.246  -2.74    0.080   0         --      389,670     56.0%        :doc:`release_1_1`
 108  2026-12-25  9af7b10 [65]  rake_finger  sign   0.030   0.00     0.112   --        0       445,687     --           :doc:`release_1_1`
 109  2026-12-25  9af7b10 [66]  rake_finger  grt    -0.080  -0.36    0.062   0         --      387,743     55.8%        :doc:`release_1_1`
+110  2026-12-25  a9f3fb0 [67]  rake_finger  grt    -3.000  -59.77   -0.180  fail      --      --          --           :doc:`release_1_1_levels`
+111  2026-12-25  a9f3fb0 [68]  rake_finger  grt    -0.083  -0.08    0.081   0         --      --          --           :doc:`release_1_1_levels`
+112  2026-12-25  a9f3fb0 [69]  rake_top     grt    -0.290  -1.71    0.053   0         --      --          --           :doc:`release_1_1_levels`
+113  2026-12-25  a9f3fb0 [69]  rake_top     grt    -0.194  -0.75    0.051   0         --      --          --           :doc:`release_1_1_levels`
+114  2026-12-25  a9f3fb0 [69]  rake_top     grt    0.181   0.00     0.051   0         --      --          --           :doc:`release_1_1_levels`
+115  2026-12-25  11c3fec [70]  rake_finger  eco    0.062   0.00     0.078   0         0       427,170     54.6%        :doc:`release_1_1_levels`
+116  2026-12-25  11c3fec [71]  rake_finger  sign   0.062   0.00     0.052   --        0       427,170     --           :doc:`release_1_1_levels`
+117  2026-12-25  11c3fec [72]  rake_top     eco    0.083   0.00     0.051   0         0       --          --           :doc:`release_1_1_levels`
+118  2026-12-25  11c3fec [71]  rake_finger  sign   0.023   0.00     0.061   --        0       427,170     --           :doc:`release_1_1_levels`
+119  2026-12-25  11c3fec [73]  rake_top     sign   --      --       -0.095  --        --      --          --           :doc:`release_1_1_levels`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -412,6 +422,31 @@ configuration by hand on run 98's databases, nothing else running:
 SIGNOFF FAIL on the control mutants alone, as in run 105.
 
 [66] As note [64], with the trees' leaves as ``sg13g2_buf_1``.
+
+[67] The partition with the shared ties and the first output loads, which
+also timed global placement with them: global route stopped on congestion
+after its first repair (``GRT-0232``); the figures are those before that
+repair. Runs 110 to 114 ran on the working tree before a9f3fb0.
+
+[68] As run 110, with global placement timing the outputs at 10 fF; stopped
+at detailed route when the loads were replaced.
+
+[69] Scratch trials of the top's flow (``b3top``) at 4 threads on run 98's
+partition views: 112 with the budgets in the flow, 113 with the boundary
+registers balanced as well, 114 with ``bf_`` at 70% too.
+
+[70] The partition rebuilt with the measured loads and the ``bf_`` budget;
+its ECO stage's last round ends the row (the first round: -0.065 ns).
+
+[71] ``signoff run --record`` on run 115's final database (116) and after
+its power-virus ECO (118): SIGNOFF PASS.
+
+[72] The top against run 115's views, with the budgets and the boundary
+balance in its flow, before its delay cells were changed.
+
+[73] Sign-off of run 117: SIGNOFF FAIL on hold at fast (-0.095 ns into
+``u_finger0``, 69 endpoints) and on clock-pin slew (229.8 ps at
+``band[3].u_band.dec_err_re_in[8]``, 2 pins), both modes.
 
 The top's runs use the partition's views written from the partition's run
 just before them (run 3 for run 4, run 6 for run 7). Runs 2, 3, 4, 6 and 7

@@ -51,8 +51,9 @@ vars = { MODE = "shift" }
 
 # Port budgets of the registered boundary: the top's band flop and wire take
 # 60% of the period, and 70% behind the beamformed chip's outputs, which feed
-# the top's combine adder; the reset's tree here gets 60%, and the chains'
-# lockup latches leave 25% to the top's band flop.
+# the top's combine adder, and ahead of scan_in, which the top's lockup
+# latches drive from the falling edge; the reset's tree here gets 60%, and
+# the chains' own lockup latches leave 25% to the top's band flop.
 [[timing.port]]
 name = "rst_n"
 modes = ["func", "shift"]
@@ -99,6 +100,16 @@ output_ns = [0.0, 5.93]
 name = "bf_*"
 modes = ["shift"]
 output_ns = [0.0, 28.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 5.93]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 28.0]
 
 # Outputs carry the top's measured load (constraints, boundary drive and load).
 [[timing.port]]

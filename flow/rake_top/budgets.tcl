@@ -22,7 +22,7 @@ set combine_share [expr {0.70 * $period}]
 set reset_share [expr {0.40 * $period}]
 
 set output_patterns {cfg_ready cfg_rvalid cfg_rdata* sts_*}
-set input_patterns {smp_* seq_* cfg_valid cfg_write cfg_addr* cfg_field* cfg_wdata* dec_* scan_in*}
+set input_patterns {smp_* seq_* cfg_valid cfg_write cfg_addr* cfg_field* cfg_wdata* dec_*}
 foreach partition [get_cells -filter "ref_name == [lindex $::block_views 0]" *] {
   set name [get_name $partition]
   set reference [list -clock clk]
@@ -31,6 +31,7 @@ foreach partition [get_cells -filter "ref_name == [lindex $::block_views 0]" *] 
   }
   set outputs [get_pins [lmap pattern $output_patterns { string cat $name/$pattern }]]
   set combine_outputs [get_pins $name/bf_*]
+  set chain_inputs [get_pins $name/scan_in*]
   set inputs [get_pins [lmap pattern $input_patterns { string cat $name/$pattern }]]
   set_input_delay {*}$reference -max \
     [expr {$partition_arrival + $period - $data_share - $setup_uncertainty}] $outputs
@@ -40,6 +41,8 @@ foreach partition [get_cells -filter "ref_name == [lindex $::block_views 0]" *] 
     [expr {$period - $setup_uncertainty - $partition_arrival - $data_share}] $inputs
   set_output_delay {*}$reference -max \
     [expr {$period - $setup_uncertainty - $partition_arrival - $reset_share}] [get_pins $name/rst_n]
+  set_output_delay {*}$reference -max \
+    [expr {$period - $setup_uncertainty - $partition_arrival - $combine_share}] $chain_inputs
 
   # No input may change before the partition's registers see the clock.
   # Their mean arrival at fast binds, where the clocks are shortest; at slow
