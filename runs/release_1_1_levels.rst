@@ -281,7 +281,12 @@ budgets in its flow, at 8 threads: setup +0.100 ns after the clock tree,
 +0.225 ns at global route, +0.083 ns and hold +0.051 ns after the ECO
 stage. Its sign-off (run 119) failed on hold at fast alone, -0.095 ns from
 ``band[0].u_band.cfg_wdata[43]_u_finger0_register`` into ``u_finger0``, 69
-endpoints in both modes. Flat timing on runs 115 and 117 failed the same way
+endpoints in both modes, and on clock-pin slew at typical (229.8 ps at
+``band[3].u_band.dec_err_re_in[8]``, 2 of 5,174 pins). Its other figures:
+setup +0.083 ns, 547,450 um2 of cells and 23,468 placed cells (27,282 in
+run 98, the ties shared here too), 221.6 mW with every copy at the
+partition's own virus power, and sign-off's drop 8.25 mV at that power
+(6.41 mV in run 98). Flat timing on runs 115 and 117 failed the same way
 (-0.086 ns, 52 endpoints), and ``make budgets`` found 371 partition inputs
 under their hold budget at fast (-0.273 ns at ``u_finger0/cfg_wdata[34]``),
 and four ``scan_in`` pins over their setup budget in ``func`` (-0.117 ns).

@@ -134,7 +134,7 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 116  2026-12-25  11c3fec [71]  rake_finger  sign   0.062   0.00     0.052   --        0       427,170     --           :doc:`release_1_1_levels`
 117  2026-12-25  11c3fec [72]  rake_top     eco    0.083   0.00     0.051   0         0       --          --           :doc:`release_1_1_levels`
 118  2026-12-25  11c3fec [71]  rake_finger  sign   0.023   0.00     0.061   --        0       427,170     --           :doc:`release_1_1_levels`
-119  2026-12-25  11c3fec [73]  rake_top     sign   --      --       -0.095  --        --      --          --           :doc:`release_1_1_levels`
+119  2026-12-25  11c3fec [73]  rake_top     sign   0.083   0.00     -0.095  --        0       547,450     --           :doc:`release_1_1_levels`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
