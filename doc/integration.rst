@@ -19,12 +19,15 @@ the run table), gives SIGNOFF PASS on the partition (run 99) and on the
 top built against it (run 100), on both after the power-virus ECO (runs
 101 and 102), and with ``signoff run --release`` on both levels (runs 103
 and 104). With ``--release`` the two power-virus configurations fail
-(runs 105 and 106), on the partition's control mutants alone (Known
-misses), so release 1.1 is not closed, and release 1.0 (commit 22aab2a)
-stays the signed-off hand-off. What changed since release 1.0 is under
-Changes from release 1.0. The measured figures are collected under
-Figures, and every open point is listed under Known misses, each with the
-run that gave it.
+(runs 105 and 106), on the partition's control mutants alone, so release
+1.1 is not closed, and release 1.0 (commit 22aab2a) stays the signed-off
+hand-off. A second attempt is in the working checkout and not yet through
+a release run: the partition is signed off on its own bench, shares its
+tie cells, and is loaded and budgeted as the top uses it (runs 115 to 118),
+and the top is being rebuilt against it (Known misses). What changed since
+release 1.0 is under Changes from release 1.0. The measured figures are
+collected under Figures, and every open point is listed under Known
+misses, each with the run that gave it.
 
 Outline and layers
 ==================
@@ -410,35 +413,40 @@ time
 Known misses
 ============
 
-``signoff/pending`` is empty: nothing that sign-off checks is open. These
-stand outside it.
+``signoff/pending`` lists one row of the project's own (the partition
+bench's ``read_hold`` run) and nothing that sign-off checks. These stand
+outside sign-off.
 
 ==========================  ==================================  ========  ========================================
 miss                        figure                              run       state
 ==========================  ==================================  ========  ========================================
-two power-virus hot spots   worst VDD drop 7.9% lower after     98        The boxes were drawn around the worst
-of the partition            the ECO, band S's VSS 7.8%, each              drops of run 61's database and not
-                            against a target of 8%                        read again on this one. The other
-                                                                          seven targets are met, the SRAM clock
-                                                                          root (-9.0% against 5%) and the south
-                                                                          edge's VSS rail (-57.9% against 20%)
-                                                                          among them.
-partition control mutants   13 of 20 (65%) by the top's bench   103,      Mutant 90 decides the verdict: the
-at a release                with mutant 90 undecided, 14 with   105, 108  prover proved it in run 103 and left it
-                            it proved equivalent, against 70%             undecided in run 105 on the same RTL
-                                                                          and bench, and the release run failed
-                                                                          there, and again in run 108 by hand on
-                                                                          an idle machine. No survivor reaches
-                                                                          the top's ports
-                                                                          (``runs/control_mutants.rst``).
-partition utilization       56.9% of the core less the SRAMs,   98        Placement's fanout trees take a
-                            spares left out (57.6% with                   ``sg13g2_buf_4`` at every node, 1,244 of
-                            them), against 53% +- 3 at the                them (18,057 um2) where release 1.0's
-                            frozen outline                                chains of mostly ``buf_1`` held 12,518
-                                                                          um2 (``runs/release_1_1.rst``). The
-                                                                          outline is unchanged and closes. A
-                                                                          trial with ``buf_1`` leaves placed
-                                                                          55.8% (run 109, to global route).
+two power-virus hot spots   worst VDD drop 7.9% lower after     98        Drawn again on the rebuilt partition's
+of the partition            the ECO, band S's VSS 7.8%, each              map at its own virus power and every
+                            against a target of 8%                        target met (runs 116 and 118, second
+                                                                          attempt, not yet in a release run).
+partition control mutants   13 of 20 (65%) by the top's bench   103,      The partition is now signed off on its
+at a release                with mutant 90 undecided, 14 with   105, 108  own bench: 15 of 20 with mutant 90
+                            it proved equivalent, against 70%             counted as a survivor, 16 in three
+                                                                          runs of the release draw
+                                                                          (``runs/partition_bench.rst``), not
+                                                                          yet in a release run.
+partition utilization       56.9% of the core less the SRAMs,   98        Ties shared (3,654 become 786): 54.6%
+                            spares left out (57.6% with                   with the spares in the rebuilt
+                            them), against 53% +- 3 at the                partition (run 115), not yet in a
+                            frozen outline                                release run.
+levels' port budgets        ``u_finger1/bf_re[1]`` takes 6.98   98, 119   ``make budgets`` judges them. Loads,
+                            ns of the top's side against 5.09;            ``bf_`` and ``scan_in`` shares and the
+                            after the first fixes, 371                    top's flow changed
+                            partition inputs under their hold             (``runs/release_1_1_levels.rst``); the
+                            budget at fast (-0.273 ns) and                top's build with the last fix was not
+                            sign-off hold -0.095 ns at the top            signed off when these notes were
+                                                                          written.
+``read_hold`` run of the    ``cfg_ready`` rises three cycles    --        The finger holds the next access back
+partition bench             before a read's data returns                  until the data returns, so order is
+                                                                          kept; the interface says that a read
+                                                                          holds ``cfg_ready`` low. Listed in
+                                                                          ``signoff/pending``; not among the
+                                                                          design bench's runs.
 timing margins              partition setup +0.031 ns, top      99, 100   Smaller than release 1.0's (+0.051,
                             setup +0.131 ns, top hold +0.021              +0.573, +0.063 ns). Each level's repair
                             ns, flat hold +0.021 ns                       stops at 0.05 ns of setup margin; the
