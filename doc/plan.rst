@@ -298,6 +298,7 @@ ports                      outside         inside          inside holds
 ``apb_`` in and out        8 ns            12 ns           bridge flops in ``pclk``
 partition data ports       5.09 ns (60%)   3.39 ns         port flop beside the pin
 partition ``bf_`` outputs  5.93 ns (70%)   2.54 ns         port flop and port buffer
+partition ``scan_in``     5.93 ns (70%)   2.54 ns         first flop of each chain
 partition ``rst_n``        3.39 ns (40%)   5.09 ns         port flops and retiming flop
 partition ``scan_out``     2.12 ns (25%)   6.36 ns         lockup latch on the falling
                                                            edge
@@ -319,7 +320,9 @@ exception on the way out. It leaves its port flop through the port buffer
 in about 1.2 ns, while the top adds it to the sum from the west in the
 band's combine adder behind the pin, which took 5.86 ns of the top's side in
 release 1.1's first release run. Those outputs leave the top 70%, and the
-partition keeps 2.29 ns after uncertainty. The reset is the other exception. In ``func`` it
+partition keeps 2.29 ns after uncertainty. ``scan_in`` gets the same split,
+since the top drives each chain into a partition from a lockup latch that
+opens on the falling edge. The reset is the other exception. In ``func`` it
 reaches the 106 port flops and the retiming flop, and in ``shift``, where
 the retiming flop is bypassed, every flop of the partition (about 380), so
 the top keeps 40% and the partition's tree gets the rest. A
