@@ -298,7 +298,7 @@ ports                      outside         inside          inside holds
 ``apb_`` in and out        8 ns            12 ns           bridge flops in ``pclk``
 partition data ports       5.09 ns (60%)   3.39 ns         port flop beside the pin
 partition ``bf_`` outputs  5.93 ns (70%)   2.54 ns         port flop and port buffer
-partition ``scan_in``     5.93 ns (70%)   2.54 ns         first flop of each chain
+partition ``scan_in``      5.93 ns (70%)   2.54 ns         first flop of each chain
 partition ``rst_n``        3.39 ns (40%)   5.09 ns         port flops and retiming flop
 partition ``scan_out``     2.12 ns (25%)   6.36 ns         lockup latch on the falling
                                                            edge
