@@ -308,8 +308,16 @@ as ``bf_``, and the top's flow times it so. That changes the partition's
 constraints, so the partition is built again with it (run 121, in progress
 when these figures were taken).
 
-Run 120, the top built again with the new delay cells, was still in its
-detailed route when these figures were taken. Its stages before the
-``scan_in`` budget changed read the 60% share, and its global route ended
-at -0.443 ns, on ``scan_in`` paths alone.
+Run 120 is the top built again with the new delay cells against the same
+partition views (run 115's, whose ``scan_in`` still had the 60% share).
+Its stages up to global route read the 60% share for ``scan_in`` in the top's
+flow too, and its global route ended at -0.443 ns on those paths alone; its
+ECO stage read the 70% share. At fast the band's registers now take the clock
+within 0.06 ns of the partitions' mean (1.892 ns against 1.951 ns for
+``u_finger0`` at global route, 0.42 ns apart in run 117). Its ECO stage began
+at -0.305 ns on the APB bridge's read data inside the top and ended at
++0.008 ns at slow and +0.042 ns of hold at fast after its route. Its
+sign-off, flat timing and ``make budgets`` had not run when these figures
+were taken, and neither had run 121, the partition built again with the
+70% ``scan_in`` share.
 

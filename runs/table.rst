@@ -135,6 +135,7 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 117  2026-12-25  11c3fec [72]  rake_top     eco    0.083   0.00     0.051   0         0       --          --           :doc:`release_1_1_levels`
 118  2026-12-25  11c3fec [71]  rake_finger  sign   0.023   0.00     0.061   --        0       427,170     --           :doc:`release_1_1_levels`
 119  2026-12-25  11c3fec [73]  rake_top     sign   0.083   0.00     -0.095  --        0       547,450     --           :doc:`release_1_1_levels`
+120  2026-12-25  9565963 [74]  rake_top     eco    0.008   0.00     0.042   0         --      --          --           :doc:`release_1_1_levels`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -447,6 +448,11 @@ balance in its flow, before its delay cells were changed.
 [73] Sign-off of run 117: SIGNOFF FAIL on hold at fast (-0.095 ns into
 ``u_finger0``, 69 endpoints) and on clock-pin slew (229.8 ps at
 ``band[3].u_band.dec_err_re_in[8]``, 2 pins), both modes.
+
+[74] The top again with the band's delay of ``buf_16`` cells and the
+partitions' hold budgets in its flow, against run 115's views; its
+``scan_in`` share changed from 60% to 70% between its global route and its
+ECO stage.
 
 The top's runs use the partition's views written from the partition's run
 just before them (run 3 for run 4, run 6 for run 7). Runs 2, 3, 4, 6 and 7

@@ -11,6 +11,8 @@ five SRAMs), placed four times under the top `rake_top`.
 
 ![Release 1.1's top after its power-virus ECO, four partitions over the band, drawn by scripts/layout_png.tcl from run 92's database, which the release run (run 98) built again byte for byte](runs/release_1_1_rake_top.png)
 
+![The partition of the second attempt after its power-virus ECO, with the new straps in band N and the south edge's stacks out to x = 650 um, drawn by scripts/layout_png.tcl from run 118's database](runs/release_1_1_second_rake_finger.png)
+
 ![Release 1.1's partition after its power-virus ECO: five SRAMs flush west, three logic bands, the spine on the east, from run 90's database, which the release run built again byte for byte](runs/release_1_1_rake_finger.png)
 
 The specification is in `doc/`: `plan.rst` (the design, its arithmetic,
@@ -33,7 +35,7 @@ but not yet by a release run:
 |---|---|
 | the partition judged by its own bench | done. `finger_tb` is the partition's design bench, with a `workload` run that is the partition's share of the power virus (47.7 mW, against 40.0 mW for the busiest copy of the top's virus on the same database); mutants 27 of 30 and 15 of 20 with mutant 90 counted as a survivor, 16 of 20 in three runs of the release draw; coverage 100% and 99.7% |
 | partition utilization | done. Tie cells shared (3,654 become 786): 54.6% with the spares counted (`make utilization`, run 115), against 57.6% in run 98. The fanout trees keep their `buf_4` leaves |
-| the levels' budgets | `make budgets` holds every partition pin to its budget on the flat timing. On run 98 it fails (`u_finger1/bf_re[1]` 6.98 ns against 5.09). Fixed at the causes: the partition's outputs loaded as the top loads them, `bf_` at 70% outside, the top's flow timing the partitions' pins against their budgets, the top's boundary registers balanced to the partitions' mean clock arrival with the partitions' own delay cell. The top built before the last of these (run 117) still missed the hold budget of the partition inputs at fast (flat hold -0.086 ns, sign-off hold -0.095 ns, run 119); the top is being built again with it |
+| the levels' budgets | `make budgets` holds every partition pin to its budget on the flat timing. On run 98 it fails (`u_finger1/bf_re[1]` 6.98 ns against 5.09). Fixed at the causes: the partition's outputs loaded as the top loads them, `bf_` at 70% outside, the top's flow timing the partitions' pins against their budgets, the top's boundary registers balanced to the partitions' mean clock arrival with the partitions' own delay cell. The top built before the last of these (run 117) still missed the hold budget of the partition inputs at fast (flat hold -0.086 ns, sign-off hold -0.095 ns, run 119). Built again with it (run 120), its band registers take the clock within 0.06 ns of the partitions' at fast, and its ECO stage ends at +0.008 ns setup and +0.042 ns hold; its sign-off and `make budgets` have not run yet |
 | partition hot spots | boxes drawn again on run 116's map at the partition's virus power, targets set before the ECO, every target met at the first attempt (worst VDD -9.1%, south edge VSS -51.6%, `make hot-spots-rake_finger`) |
 | global-route report names | done, as the ECO stage names them |
 | sign-off | `rake_finger` SIGNOFF PASS (run 116) and `rake_finger_pv` SIGNOFF PASS (run 118); `rake_top` and `rake_top_pv` not yet signed off on the rebuilt top; no release run yet |
@@ -121,7 +123,9 @@ Open:
   -0.273 ns on 371 pins), because the band's clock delay cells shrank faster
   at fast than the partition's own. The flow now builds that delay of the
   partition's cell and holds the partitions' inputs to their hold budget;
-  the top's build with it was not finished when these figures were taken.
+  the top's build with it (run 120) closes its ECO stage at +0.008 ns
+  setup and +0.042 ns hold but is not yet signed off, and the partition is
+  being built again with the 70% `scan_in` share (run 121).
   The top's power-virus goal and hot spots must be set again from its new
   closed database, since every partition now counts at its own virus power
   (the top's sign-off drop rises from 6.41 to about 8.2 mV on run 98's
