@@ -317,7 +317,21 @@ within 0.06 ns of the partitions' mean (1.892 ns against 1.951 ns for
 ``u_finger0`` at global route, 0.42 ns apart in run 117). Its ECO stage began
 at -0.305 ns on the APB bridge's read data inside the top and ended at
 +0.008 ns at slow and +0.042 ns of hold at fast after its route. Its
-sign-off, flat timing and ``make budgets`` had not run when these figures
-were taken, and neither had run 121, the partition built again with the
-70% ``scan_in`` share.
+sign-off, flat timing and ``make budgets`` have not run.
+
+Run 121 built the partition again with the 70% ``scan_in`` share, in a
+folder of its own (``b4``). Its timing-driven global placement came out
+different from run 115's (12,425.01 against 12,470.37 um2 of
+``GPL-1013``), the clock tree at -0.449 ns and global route at -1.293 ns on
+the despreader's sums across the spine, where repair's second round made it
+worse (-0.516 ns after the first). It was stopped there. Global placement
+now sees ``scan_in`` at 60%, as it sees the outputs at 10 fF, and a rerun of
+that stage alone on run 115's power grid (folder ``b5``) wrote a database
+byte-identical to run 115's global placement. The stages after it, which
+work to the 70% share, have not been run with it. A build of the top's
+GDS meant for run 120's sign-off started the partition's stages again in
+the working checkout's build folder, since the partition's constraints had
+changed, and stopped when ``flow/lib/global_place.tcl`` changed under it,
+so that folder's partition now holds run 115's databases from placement
+on and newer ones before it; the release run builds every stage afresh.
 

@@ -136,6 +136,7 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 118  2026-12-25  11c3fec [71]  rake_finger  sign   0.023   0.00     0.061   --        0       427,170     --           :doc:`release_1_1_levels`
 119  2026-12-25  11c3fec [73]  rake_top     sign   0.083   0.00     -0.095  --        0       547,450     --           :doc:`release_1_1_levels`
 120  2026-12-25  9565963 [74]  rake_top     eco    0.008   0.00     0.042   0         --      --          --           :doc:`release_1_1_levels`
+121  2026-12-25  9565963 [75]  rake_finger  grt    -1.293  -13.96   0.079   0         --      --          --           :doc:`release_1_1_levels`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -453,6 +454,9 @@ balance in its flow, before its delay cells were changed.
 partitions' hold budgets in its flow, against run 115's views; its
 ``scan_in`` share changed from 60% to 70% between its global route and its
 ECO stage.
+
+[75] The partition with ``scan_in`` at 70%, in a folder of its own, at
+8 threads; stopped after global route.
 
 The top's runs use the partition's views written from the partition's run
 just before them (run 3 for run 4, run 6 for run 7). Runs 2, 3, 4, 6 and 7

@@ -15,12 +15,18 @@ if {[info exists read_register_srams]} {
   set read_registers [place_read_buffers]
 }
 
-# The timing-driven placer sees the outputs at 10 fF. With the top's loads
-# from the constraints (up to 150 fF), the partition's placement split the
-# pool's multipliers between two spots 300 um apart (-10.7 ns here against
-# -2.8, and global route congested after repair). Repair from the next stage
-# on sizes the port buffers for the constraints' loads.
+# The timing-driven placer sees the boundary as release 1.1's first run
+# had it: outputs at 10 fF and scan_in at 60% of the period. Its net
+# weights follow every port's slack, and with the top's loads (up to 150 fF)
+# the partition's placement split the pool's multipliers between two spots
+# 300 um apart (-10.7 ns here against -2.8, run 110); with scan_in at 70% it
+# spread the despreader's sums across the spine (-1.29 ns at global route
+# against -0.55, run 121). Repair from the next stage on works to the
+# constraints as they are.
 set_load 0.010 [all_outputs]
+if {$level eq "rake_finger" && $::env(MODE) eq "func"} {
+  set_input_delay {*}[at_mean_arrival clk] -max [expr {0.60 * [get_property [get_clocks clk] period]}] [get_ports scan_in*]
+}
 global_placement -timing_driven -density $place_density \
   -pad_left $place_padding -pad_right $place_padding
 
