@@ -124,8 +124,14 @@ Open:
   at fast than the partition's own. The flow now builds that delay of the
   partition's cell and holds the partitions' inputs to their hold budget;
   the top's build with it (run 120) closes its ECO stage at +0.008 ns
-  setup and +0.042 ns hold but is not yet signed off, and the partition is
-  being built again with the 70% `scan_in` share (run 121).
+  setup and +0.042 ns hold but is not yet signed off.
+- The partition's `scan_in` now leaves the top 70% (the top drives it from
+  a falling-edge lockup latch; `make budgets` had found it 0.12 ns over 60%
+  in `func`). Built with it, the partition placed differently and stopped
+  at -1.293 ns at global route (run 121). Global placement now sees the
+  old 60%, which reproduces run 115's placement byte for byte; the stages
+  after it have not been run with the 70% share, so runs 116 and 118 stand
+  on constraints one step older than the commit.
   The top's power-virus goal and hot spots must be set again from its new
   closed database, since every partition now counts at its own virus power
   (the top's sign-off drop rises from 6.41 to about 8.2 mV on run 98's
