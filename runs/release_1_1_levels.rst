@@ -335,3 +335,11 @@ changed, and stopped when ``flow/lib/global_place.tcl`` changed under it,
 so that folder's partition now holds run 115's databases from placement
 on and newer ones before it; the release run builds every stage afresh.
 
+
+Run 122 rebuilds the partition in the working checkout's build folder with
+the committed flow (8ffbeaa), from global placement on. Its global
+placement is byte-identical to run 115's, and its clock tree gives run
+115's figures (-0.067 ns setup at slow, +0.080 ns hold at fast); its
+placement stage reports -2.094 ns against -1.892 ns because that report
+times ``scan_in`` at 70% with ideal clocks. The run was still going when
+this record was written.
