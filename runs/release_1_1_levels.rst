@@ -341,5 +341,47 @@ the committed flow (8ffbeaa), from global placement on. Its global
 placement is byte-identical to run 115's, and its clock tree gives run
 115's figures (-0.067 ns setup at slow, +0.080 ns hold at fast); its
 placement stage reports -2.094 ns against -1.892 ns because that report
-times ``scan_in`` at 70% with ideal clocks. The run was still going when
-this record was written.
+times ``scan_in`` at 70% with ideal clocks. It stopped in global route
+when the session ended, and was not resumed: the release run builds the
+same stages from a clean clone at the same thread count.
+
+The top's clock slew and power goal (runs 123 and 124)
+======================================================
+
+Run 123 is ``signoff run --only slack,clocks,power,ir`` on run 120's
+databases (copies in a scratch folder, ``b6``, with run 115's partition
+views). Slack passes in both modes: setup +0.008 ns at slow, on the APB
+bridge's read data inside the top (``command_wdata[12]`` to
+``u_bridge.read_data[7]``, 7.77 ns of logic and repeaters across the band),
+and hold +0.043 ns at fast. Power 221.9 mW with each copy at the
+partition's 47.67 mW. Clocks fail on clock-pin slew at typical, 3 of 5,174
+pins over 150 ps, all read from sign-off's table:
+
+* ``scan_lockup_30/GATE_N``, 221.4 ps. The tree builder left the latch on a
+  trunk net (``clknet_5_24_0_clk_regs``, a ``buf_16`` driving six leaf
+  buffers between x = 1,444 and 2,208 um), 520 um from its driver.
+* ``band[3].u_band.dec_err_re_in[8]`` and ``dec_err_im_in[7]``, 217.9 and
+  202.8 ps. Their leaf (``clknet_4_11__leaf_u_decision.post_clk``) spread
+  over 1,010 um, and the clock step's split, which halves such a leaf once,
+  left its near half 940 um across.
+
+The top's clock step (``flow/rake_top/clock.tcl``) now moves each register
+or latch that the tree builder leaves on a trunk net to the leaf below that
+net with the nearest sink, and cuts a leaf wider than 500 um into clusters
+of at most 300 um, each beyond 450 um of the leaf's driver on a chain of
+``buf_8`` cells at most 450 um apart; every chain of a leaf has as many cells,
+so its sinks keep one arrival. Run 124 ran the clock step alone with it on
+run 120's placement (``b6``, 6 threads): ``scan_lockup_30`` moved to
+``clknet_leaf_116_clk_regs`` (168 um from its nearest sink), the leaf went
+into 3 clusters on chains of 3 ``buf_8`` (9 cells), and the step ended at
++0.105 ns setup at slow and +0.051 ns hold at fast on placement parasitics.
+Clock slew after routing is judged by the release run.
+
+Sign-off's drop on run 120 at the workload's power is 8.25 mV (VDD, at
+``u_finger3``), and ``make ir-rake_top``'s map at 1.25 times that power
+(277.4 mW) has its worst drops at the same ends as run 63's: 14.80 mV on VDD
+at (3,721.3, 500.0) um and 12.95 mV on VSS at (28.2, 344.0) um, whole block
+15.64 and 14.58 mV, inside the top's 24 mV. The top's hot-spot boxes and
+their 5% targets therefore stand, and the power-virus configuration's goal
+is set again, before the ECO runs, 5% under run 120's figure: at most
+7.83 mV (it was 6.06 mV at the old partition power).

@@ -137,6 +137,9 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 119  2026-12-25  11c3fec [73]  rake_top     sign   0.083   0.00     -0.095  --        0       547,450     --           :doc:`release_1_1_levels`
 120  2026-12-25  9565963 [74]  rake_top     eco    0.008   0.00     0.042   0         --      --          --           :doc:`release_1_1_levels`
 121  2026-12-25  9565963 [75]  rake_finger  grt    -1.293  -13.96   0.079   0         --      --          --           :doc:`release_1_1_levels`
+122  2026-12-25  8ffbeaa [76]  rake_finger  cts    -0.067  --       0.080   --        --      --          --           :doc:`release_1_1_levels`
+123  2026-12-25  9e9c0b0 [77]  rake_top     sign   0.008   0.00     0.043   --        --      --          --           :doc:`release_1_1_levels`
+124  2026-12-25  --      [78]  rake_top     cts    0.105   0.00     0.051   --        --      --          --           :doc:`release_1_1_levels`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -457,6 +460,18 @@ ECO stage.
 
 [75] The partition with ``scan_in`` at 70%, in a folder of its own, at
 8 threads; stopped after global route.
+
+[76] The partition with the committed flow in the working checkout's build
+folder, from global placement on; stopped in global route when the session
+ended.
+
+[77] ``signoff run --only slack,clocks,power,ir`` on run 120's databases:
+SIGNOFF FAIL on clock-pin slew alone (221.4 ps at ``scan_lockup_30``, 3
+pins).
+
+[78] The top's clock step alone, with the trunk and leaf repairs, on run
+120's placement at 6 threads, from the working tree before the commit that
+holds it.
 
 The top's runs use the partition's views written from the partition's run
 just before them (run 3 for run 4, run 6 for run 7). Runs 2, 3, 4, 6 and 7

@@ -61,14 +61,111 @@ clock_tree_synthesis {*}$cts_args
 # repaired again to the level's bounds.
 repair_design_bounded
 
+# Registers on the trunk
+# The tree builder can leave a register on a trunk net, one that drives tree
+# buffers and spans far more than a leaf (run 120: scan_lockup_30 on
+# clknet_5_24_0_clk_regs, 221.4 ps of slew at typical against 150). Each
+# register or latch on such a net moves to the leaf below it, through
+# buffers alone, that has the sink nearest to it.
+proc tree_buffer {iterm} {
+  return [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
+}
+
+proc leaves_below {net} {
+  set leaves {}
+  set trunk 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![tree_buffer $iterm]} continue
+    set trunk 1
+    set below [[[$iterm getInst] findITerm X] getNet]
+    if {$below ne "NULL"} { lappend leaves {*}[leaves_below $below] }
+  }
+  if {!$trunk} { return [list $net] }
+  return $leaves
+}
+
+proc register_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {![$iterm isOutputSignal] && [$master isSequential] && ![$master isBlock] \
+    && ![string match *lgcp* [$master getName]]}]
+}
+
+set moved_sinks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+  set leaves [leaves_below $net]
+  if {[llength $leaves] == 1 && [lindex $leaves 0] eq $net} continue
+  foreach iterm [$net getITerms] {
+    if {![register_sink $iterm]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set best_distance 1e18
+    foreach leaf $leaves {
+      foreach sink [$leaf getITerms] {
+        if {![register_sink $sink]} continue
+        lassign [[$sink getInst] getLocation] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} continue
+    $iterm disconnect
+    $iterm connect $best
+    utl::info FLW 73 [format "%s/%s moved from trunk %s to leaf %s, %.0f um from its nearest sink" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [$best getName] \
+      [expr {$best_distance / double($dbu)}]]
+    incr moved_sinks
+  }
+}
+utl::info FLW 74 "$moved_sinks registers moved from trunk nets to leaves"
+
 # Clock leaves
 # The tree builder clusters sinks within 60 um, but a leaf can still reach a
 # sink that stands apart (run 33: clknet_5_24_0_u_decision.post_clk over
-# 1.3 mm, 322.8 ps of slew at typical against 150). A leaf whose sinks
-# spread wider than 500 um keeps the half nearer its driver, and the other
-# half gets a buf_8 at its own centre. Leaves of up to 350 um stayed within
-# the limit in run 33.
+# 1.3 mm, 322.8 ps of slew at typical against 150). Leaves of up to 350 um
+# stayed within the limit in run 33. A leaf whose sinks spread wider than
+# 500 um is cut into clusters along x, each at most 300 um across. A cluster
+# whose sinks all lie within 450 um of the leaf's driver stays on the leaf;
+# every other cluster takes a chain of buf_8 cells from the driver, at most
+# 450 um apart, the last at the cluster's centre. Every chain of one leaf
+# has as many cells, those of the nearer clusters standing at the driver,
+# so that the leaf's sinks keep one arrival. Halving such a leaf once left
+# the near half 940 um across (run 119: clknet_4_11__leaf_u_decision.post_clk,
+# 229.8 ps of slew at typical on band[3].u_band.dec_err_re_in[8]).
+set leaf_spread 500.0
+set leaf_cluster 300.0
+set leaf_hop 450.0
 set split 0
+set split_leaves 0
+
+proc leaf_buffer {input x y} {
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_8] clock_leaf_split_$::split]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $::block clock_leaf_split_${::split}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  incr ::split
+  return $output
+}
+
+proc half_perimeter {points} {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+}
+
+proc centre {points} {
+  set count [llength $points]
+  return [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double($count)}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double($count)}]]
+}
+
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
   set driver ""
@@ -85,40 +182,68 @@ foreach net [$block getNets] {
       || [string match *lgcp* [[[$iterm getInst] getMaster] getName]]} { set leaf 0 }
   }
   if {!$leaf} continue
-  set xs [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 0 }]
-  set ys [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 1 }]
-  set spread [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-  if {$spread <= 500.0} continue
+  # Sinks as {x y iterm}, in x order
+  set points [lsort -integer -index 0 [lmap iterm $sinks { concat [[$iterm getInst] getLocation] [list $iterm] }]]
+  set spread [half_perimeter $points]
+  if {$spread <= $leaf_spread} continue
+  set clusters {}
+  set cluster {}
+  foreach point $points {
+    if {[llength $cluster] && [half_perimeter [concat $cluster [list $point]]] > $leaf_cluster} {
+      lappend clusters $cluster
+      set cluster {}
+    }
+    lappend cluster $point
+  }
+  lappend clusters $cluster
   lassign [[$driver getInst] getLocation] dx dy
-  set by_distance [lsort -real -index 0 [lmap iterm $sinks {
-    lassign [[$iterm getInst] getLocation] sx sy
-    list [expr {abs($sx - $dx) + abs($sy - $dy)}] $iterm
-  }]]
-  set far [lmap entry [lrange $by_distance [expr {[llength $by_distance] / 2}] end] { lindex $entry 1 }]
-  set cx 0
-  set cy 0
-  foreach iterm $far {
-    lassign [[$iterm getInst] getLocation] sx sy
-    incr cx $sx
-    incr cy $sy
+  set chains {}
+  set near {}
+  set hops 0
+  foreach cluster $clusters {
+    set reach [tcl::mathfunc::max {*}[lmap point $cluster {
+      expr {(abs([lindex $point 0] - $dx) + abs([lindex $point 1] - $dy)) / double($dbu)}
+    }]]
+    if {$reach <= $leaf_hop} {
+      lappend near {*}$cluster
+      continue
+    }
+    lassign [centre $cluster] cx cy
+    set length [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($dbu)}]
+    set need [expr {max(1, int(ceil($length / $leaf_hop)))}]
+    set hops [expr {max($hops, $need)}]
+    lappend chains [list $cluster $cx $cy $need]
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_leaf_split_$split]
-  $buffer setLocation [expr {$cx / [llength $far]}] [expr {$cy / [llength $far]}]
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block clock_leaf_split_${split}_net]
-  $output setSigType CLOCK
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $output
+  if {![llength $chains]} continue
+  # Clusters that stay on the leaf take the same number of cells at the
+  # driver, so that they keep the chains' arrival.
+  if {[llength $near]} {
+    lassign [centre $near] cx cy
+    lappend chains [list $near $cx $cy 0]
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  utl::info FLW 71 [format "%s: sinks over %.0f um, %d moved to clock_leaf_split_%d" \
-    [$net getName] $spread [llength $far] $split]
-  incr split
+  set first $split
+  foreach chain $chains {
+    lassign $chain cluster cx cy need
+    set input $net
+    # Cells that the nearer chains need to match the longest stand at the driver.
+    for {set step 0} {$step < $hops - $need} {incr step} {
+      set input [leaf_buffer $input $dx $dy]
+    }
+    for {set step 1} {$step <= $need} {incr step} {
+      set input [leaf_buffer $input [expr {$dx + ($cx - $dx) * $step / double($need)}] \
+        [expr {$dy + ($cy - $dy) * $step / double($need)}]]
+    }
+    foreach point $cluster {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  utl::info FLW 71 [format "%s: sinks over %.0f um in %d clusters, %d chains of %d buf_8, clock_leaf_split_%d to %d" \
+    [$net getName] $spread [llength $clusters] [llength $chains] $hops $first [expr {$split - 1}]]
+  incr split_leaves
 }
-utl::info FLW 72 "$split clock leaves split"
+utl::info FLW 72 "$split_leaves clock leaves split, $split buf_8 cells"
 
 # The partition's registers see the clock their mean arrival after its clock
 # pin (at slow, as its views give it), and its port budgets count from there.

@@ -9,7 +9,11 @@
 # cover the die up to the north edge's outermost straps, which keep the
 # north taps open to the chip. Each target is the least reduction of the
 # drop in percent (scripts/ir/hot_spots.py); whole is the block's worst,
-# the partition's own drop included.
+# the partition's own drop included. With each partition at finger_tb's
+# virus power (run 120's closed database, 277.4 mW at 1.25 times) the worst
+# drops lie at the same ends: 14.80 mV on VDD at partition 3's feeds
+# (3721.3, 500.0) um and 12.95 mV on VSS at partition 0's (28.2, 344.0) um,
+# both inside these boxes, so the boxes and targets stand.
 set hot_spots {
   west_end      {0.00 241.92 932.08 1677.74}
   east_end      {2827.76 241.92 3759.84 1677.74}
