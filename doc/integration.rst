@@ -438,9 +438,16 @@ levels' port budgets        ``u_finger1/bf_re[1]`` takes 6.98   98, 119   ``make
                             ns of the top's side against 5.09;            ``bf_`` and ``scan_in`` shares and the
                             after the first fixes, 371                    top's flow changed
                             partition inputs under their hold             (``runs/release_1_1_levels.rst``); the
-                            budget at fast (-0.273 ns) and                top's build with the last fix was not
-                            sign-off hold -0.095 ns at the top            signed off when these notes were
-                                                                          written.
+                            budget at fast (-0.273 ns) and                top's build with the last fix passes
+                            sign-off hold -0.095 ns at the top            sign-off's slack check (+0.008 ns
+                                                                          setup, +0.043 ns hold, run 123);
+                                                                          ``make budgets`` has not run on it.
+top clock-pin slew          221.4 ps at ``scan_lockup_30``,     123       A latch left on a trunk net and a leaf
+                            217.9 and 202.8 ps at two                     940 um wide. The top's clock step now
+                            ``dec_err`` registers, against                moves such registers to a leaf and
+                            150 ps at typical                             cuts wide leaves onto balanced
+                                                                          ``buf_8`` chains (run 124, clock step
+                                                                          alone); not yet routed or signed off.
 ``read_hold`` run of the    ``cfg_ready`` rises three cycles    --        The finger holds the next access back
 partition bench             before a read's data returns                  until the data returns, so order is
                                                                           kept; the interface says that a read

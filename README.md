@@ -35,10 +35,12 @@ but not yet by a release run:
 |---|---|
 | the partition judged by its own bench | done. `finger_tb` is the partition's design bench, with a `workload` run that is the partition's share of the power virus (47.7 mW, against 40.0 mW for the busiest copy of the top's virus on the same database); mutants 27 of 30 and 15 of 20 with mutant 90 counted as a survivor, 16 of 20 in three runs of the release draw; coverage 100% and 99.7% |
 | partition utilization | done. Tie cells shared (3,654 become 786): 54.6% with the spares counted (`make utilization`, run 115), against 57.6% in run 98. The fanout trees keep their `buf_4` leaves |
-| the levels' budgets | `make budgets` holds every partition pin to its budget on the flat timing. On run 98 it fails (`u_finger1/bf_re[1]` 6.98 ns against 5.09). Fixed at the causes: the partition's outputs loaded as the top loads them, `bf_` at 70% outside, the top's flow timing the partitions' pins against their budgets, the top's boundary registers balanced to the partitions' mean clock arrival with the partitions' own delay cell. The top built before the last of these (run 117) still missed the hold budget of the partition inputs at fast (flat hold -0.086 ns, sign-off hold -0.095 ns, run 119). Built again with it (run 120), its band registers take the clock within 0.06 ns of the partitions' at fast, and its ECO stage ends at +0.008 ns setup and +0.042 ns hold; its sign-off and `make budgets` have not run yet |
+| the levels' budgets | `make budgets` holds every partition pin to its budget on the flat timing. On run 98 it fails (`u_finger1/bf_re[1]` 6.98 ns against 5.09). Fixed at the causes: the partition's outputs loaded as the top loads them, `bf_` at 70% outside, the top's flow timing the partitions' pins against their budgets, the top's boundary registers balanced to the partitions' mean clock arrival with the partitions' own delay cell. The top built before the last of these (run 117) still missed the hold budget of the partition inputs at fast (flat hold -0.086 ns, sign-off hold -0.095 ns, run 119). Built again with it (run 120), its band registers take the clock within 0.06 ns of the partitions' at fast, and its ECO stage ends at +0.008 ns setup and +0.042 ns hold; sign-off's slack check on it passes (+0.008 and +0.043 ns, run 123); `make budgets` has not run on it |
 | partition hot spots | boxes drawn again on run 116's map at the partition's virus power, targets set before the ECO, every target met at the first attempt (worst VDD -9.1%, south edge VSS -51.6%, `make hot-spots-rake_finger`) |
 | global-route report names | done, as the ECO stage names them |
-| sign-off | `rake_finger` SIGNOFF PASS (run 116) and `rake_finger_pv` SIGNOFF PASS (run 118); `rake_top` and `rake_top_pv` not yet signed off on the rebuilt top; no release run yet |
+| top clock-pin slew | run 120 missed 150 ps at 3 pins (a lockup latch left on a trunk net, 221.4 ps; two registers on a leaf 940 um wide; run 123). The top's clock step now moves such registers to a leaf and cuts wide leaves onto balanced `buf_8` chains (run 124, clock step alone); judged after routing by the release run |
+| top power-virus goal | set again before the ECO from run 120's closed database with every partition at its own virus power: sign-off's drop 8.25 mV, goal at most 7.83 mV; the top's hot spots still lie in its end boxes |
+| sign-off | `rake_finger` SIGNOFF PASS (run 116) and `rake_finger_pv` SIGNOFF PASS (run 118); `rake_top` and `rake_top_pv` not yet signed off on the rebuilt top; release run 125 (`make release` from a clean clone of a7c93eb) started 11:37 UTC on 2026-12-25 |
 
 The figures below are release 1.1's first release run's (run 98) unless
 the partition's column names runs 116 and 118. `runs/signoff.csv` holds
@@ -123,8 +125,12 @@ Open:
   -0.273 ns on 371 pins), because the band's clock delay cells shrank faster
   at fast than the partition's own. The flow now builds that delay of the
   partition's cell and holds the partitions' inputs to their hold budget;
-  the top's build with it (run 120) closes its ECO stage at +0.008 ns
-  setup and +0.042 ns hold but is not yet signed off.
+  the top's build with it (run 120) passes sign-off's slack check at
+  +0.008 ns setup and +0.043 ns hold (run 123) but failed its clock-pin slew
+  at 3 pins, whose cause the clock step now mends (run 124, not yet routed).
+  Its setup margin is thin: the worst path is the APB bridge's register read
+  inside the top (`command_wdata[12]` to `u_bridge.read_data[7]`, 7.77 ns of
+  logic and repeaters across the band), against +0.573 ns in release 1.0.
 - The partition's `scan_in` now leaves the top 70% (the top drives it from
   a falling-edge lockup latch; `make budgets` had found it 0.12 ns over 60%
   in `func`). Built with it, the partition placed differently and stopped
@@ -132,10 +138,6 @@ Open:
   old 60%, which reproduces run 115's placement byte for byte; the stages
   after it have not been run with the 70% share, so runs 116 and 118 stand
   on constraints one step older than the commit.
-  The top's power-virus goal and hot spots must be set again from its new
-  closed database, since every partition now counts at its own virus power
-  (the top's sign-off drop rises from 6.41 to about 8.2 mV on run 98's
-  databases).
 - The partition bench's `read_hold` run fails on the RTL: `cfg_ready` rises
   three cycles before a read's data returns, against the interface
   specification (Partition ports). The finger holds the next access back
