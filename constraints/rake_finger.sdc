@@ -67,12 +67,19 @@ foreach {pattern load} {
 # output leaves half a period late and the top keeps only 25% to the band flop
 # that takes it. Each chain also enters from such a latch at the top, so
 # scan_in leaves the top 70%, as bf_ does.
+# Every output changes no earlier than 0.3 ns after the registers' mean
+# clock arrival, so that the top's paths from the pins need not cover the
+# band registers' skew against the partition at fast: with outputs allowed
+# to change at the mean itself, the band took 57 outputs of run 115's copies
+# up to 0.184 ns short of hold (make budgets on run 120), while their own
+# clock-to-output covered it (flat hold +0.054 ns).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget [expr {0.60 * $period}]
 set combine_budget [expr {0.70 * $period}]
 set reset_budget [expr {0.40 * $period}]
 set chain_budget [expr {0.25 * $period}]
+set output_hold 0.30
 
 set data_inputs [get_ports {smp_* seq_* cfg_valid cfg_write cfg_addr* cfg_field* cfg_wdata* dec_*}]
 set chain_inputs [get_ports scan_in*]
@@ -86,8 +93,8 @@ set_input_delay {*}$outside -min 0.0 $chain_inputs
 set_input_delay {*}$outside -max $reset_budget [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 set_output_delay {*}$outside -max $budget $data_outputs
-set_output_delay {*}$outside -min 0.0 $data_outputs
+set_output_delay {*}$outside -min [expr {-$output_hold}] $data_outputs
 set_output_delay {*}$outside -max $combine_budget $combine_outputs
-set_output_delay {*}$outside -min 0.0 $combine_outputs
+set_output_delay {*}$outside -min [expr {-$output_hold}] $combine_outputs
 set_output_delay {*}$outside -max $chain_budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+set_output_delay {*}$outside -min [expr {-$output_hold}] [get_ports scan_out*]

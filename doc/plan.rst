@@ -512,6 +512,17 @@ that is longer than its share even where the partition's own side is early.
 flat timing of the routed levels, in both modes, setup at slow and hold at
 fast.
 
+For hold, every partition output changes no earlier than 0.3 ns after the
+partition registers' mean clock arrival, and every partition input may
+change as soon as that mean. The partition's repair keeps its outputs that
+late; the top relies on it for the band registers that take them, whose
+clock stands up to about 0.2 ns after a copy's mean at fast (``make
+budgets`` on run 120 found 57 outputs short by up to 0.184 ns against a
+budget of 0). One fixed input delay cannot stand for the partition's mean at
+both corners in the top's flow, whose tree inside the partition takes 3.5 ns
+at slow and 1.5 ns at fast, so the output side of hold is kept in the
+partition rather than repaired at the top.
+
 Early SRAM clock
 ----------------
 

@@ -385,3 +385,43 @@ at (3,721.3, 500.0) um and 12.95 mV on VSS at (28.2, 344.0) um, whole block
 their 5% targets therefore stand, and the power-virus configuration's goal
 is set again, before the ECO runs, 5% under run 120's figure: at most
 7.83 mV (it was 6.06 mV at the old partition power).
+
+The levels' hold budget at the partition's outputs (runs 125 and 126)
+=====================================================================
+
+``make flat-timing`` and ``make budgets`` on run 120's databases (``b6``,
+4 threads): flat timing passes in both modes (setup +0.008 ns at slow, hold
++0.054 ns at fast, across the partitions +0.958 and +0.060 ns), and the
+budget check passes setup at slow (worst margin +0.140 ns at
+``u_finger3/bf_im[1]``) but fails hold at fast in both modes: 57 partition
+outputs short of their budget, worst ``u_finger1/cfg_rdata[55]`` by
+0.184 ns, the rest of ``u_finger1``'s ``cfg_rdata``, ``bf_`` and
+``scan_out`` and a few of ``u_finger2``'s. ``u_finger1``'s registers take
+the clock 0.10 ns before ``u_finger0``'s at fast (1.887 against 1.988 ns),
+and the band registers that take its read data stand up to 0.165 ns after
+the band's mean (``band[1].u_band.read_data[37]``), while the partition's
+budget let its outputs change at its registers' mean arrival. Their own
+clock-to-output covered it, so flat hold passed.
+
+Timing the outputs at their earliest budget in the top's flow was tried on
+run 120's placement: a fixed input delay after the partition's clock pin
+stands for its registers' mean at one corner only (1.54 ns after the pin at
+fast, 3.50 ns at slow), so at slow it asked for 2 ns of hold delay, and the
+clock step's repair added 1,744 hold buffers and ended at -1.508 ns setup.
+Instead the partition now keeps its outputs at least 0.3 ns after its
+registers' mean arrival (``set_output_delay -min -0.3`` on every output,
+``output_ns`` from -0.3 in its configuration), and the top counts on that.
+Run 126 ran the partition's clock step alone with it on run 122's placement
+(``b7``, 6 threads): 287 hold buffers against 204, setup -0.067 ns and
+hold +0.080 ns as before, 1,355 um2 more cells.
+
+The same trial showed that ``flow/rake_top/budgets.tcl``, which the top's
+constraints source at global scope, left its variables ``arrival`` and
+``corner`` behind: ``make clocks-rake_top`` stopped on run 120 with "can't
+set arrival: variable is array". The budgets now run inside a procedure of
+their own, and the clock check passes on run 120 (port registers within
+0.218 ns of the mean at slow and 0.165 ns at fast, limit 0.5 ns).
+
+Release run 125 (``make release`` from a clean clone of a7c93eb, started
+11:37 UTC) was stopped in the partition's route at 12:05 UTC, since it
+carried neither fix.

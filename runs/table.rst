@@ -140,6 +140,8 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 122  2026-12-25  8ffbeaa [76]  rake_finger  cts    -0.067  --       0.080   --        --      --          --           :doc:`release_1_1_levels`
 123  2026-12-25  9e9c0b0 [77]  rake_top     sign   0.008   0.00     0.043   --        --      --          --           :doc:`release_1_1_levels`
 124  2026-12-25  --      [78]  rake_top     cts    0.105   0.00     0.051   --        --      --          --           :doc:`release_1_1_levels`
+125  2026-12-25  a7c93eb [79]  both         rel    --      --       --      --        --      --          --           :doc:`release_1_1_levels`
+126  2026-12-25  --      [80]  rake_finger  cts    -0.067  -0.07    0.080   --        --      --          --           :doc:`release_1_1_levels`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -472,6 +474,13 @@ pins).
 [78] The top's clock step alone, with the trunk and leaf repairs, on run
 120's placement at 6 threads, from the working tree before the commit that
 holds it.
+
+[79] ``make release`` from a clean clone, stopped in the partition's route
+when the budget check's findings on run 120 changed the constraints.
+
+[80] The partition's clock step alone with its outputs held 0.3 ns after
+the mean arrival, on run 122's placement at 6 threads, from the working
+tree before the commit that holds it.
 
 The top's runs use the partition's views written from the partition's run
 just before them (run 3 for run 4, run 6 for run 7). Runs 2, 3, 4, 6 and 7

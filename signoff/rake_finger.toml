@@ -30,7 +30,9 @@ vars = { MODE = "shift" }
 # 60% of the period, and 70% behind the beamformed chip's outputs, which feed
 # the top's combine adder, and ahead of scan_in, which the top's lockup
 # latches drive from the falling edge; the reset's tree here gets 60%, and
-# the chains' own lockup latches leave 25% to the top's band flop.
+# the chains' own lockup latches leave 25% to the top's band flop. Every
+# output changes no earlier than 0.3 ns after the registers' mean clock
+# arrival, which the top's paths from the pins count on for hold.
 [[timing.port]]
 name = "rst_n"
 modes = ["func", "shift"]
@@ -41,14 +43,14 @@ load_ff = 10
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 2.12]
+output_ns = [-0.3, 2.12]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.0, 10.0]
+output_ns = [-0.3, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
@@ -56,7 +58,7 @@ load_ff = 10
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 5.09]
-output_ns = [0.0, 5.09]
+output_ns = [-0.3, 5.09]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
@@ -64,19 +66,19 @@ load_ff = 10
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 24.0]
-output_ns = [0.0, 24.0]
+output_ns = [-0.3, 24.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "bf_*"
 modes = ["func"]
-output_ns = [0.0, 5.93]
+output_ns = [-0.3, 5.93]
 
 [[timing.port]]
 name = "bf_*"
 modes = ["shift"]
-output_ns = [0.0, 28.0]
+output_ns = [-0.3, 28.0]
 
 [[timing.port]]
 name = "scan_in*"
