@@ -40,7 +40,8 @@ but not yet by a release run:
 | global-route report names | done, as the ECO stage names them |
 | top clock-pin slew | run 120 missed 150 ps at 3 pins (a lockup latch left on a trunk net, 221.4 ps; two registers on a leaf 940 um wide; run 123). The top's clock step now moves such registers to a leaf and cuts wide leaves onto balanced `buf_8` chains (run 124, clock step alone); judged after routing by the release run |
 | top power-virus goal | set again before the ECO from run 120's closed database with every partition at its own virus power: sign-off's drop 8.25 mV, goal at most 7.83 mV; the top's hot spots still lie in its end boxes |
-| sign-off | `rake_finger` SIGNOFF PASS (run 116) and `rake_finger_pv` SIGNOFF PASS (run 118); `rake_top` and `rake_top_pv` not yet signed off on the rebuilt top; release run 125 (`make release` from a clean clone of a7c93eb) started 11:37 UTC on 2026-12-25 |
+| sign-off | `rake_finger` SIGNOFF PASS (run 116) and `rake_finger_pv` SIGNOFF PASS (run 118); `rake_top` and `rake_top_pv` not yet signed off on the rebuilt top; release run 127 (`make release` from a clean clone of 4b5874d) started 12:11 UTC on 2026-12-25; run 125 (a7c93eb) was stopped in the partition's route when the budget check found the next item |
+| levels' hold budget | `make budgets` on run 120 found 57 partition outputs up to 0.184 ns short of hold at fast against a budget of 0, the band's registers clocked after the copies' mean. Every partition output now changes no earlier than 0.3 ns after its registers' mean arrival (constraints and configuration), which the partition's repair keeps (83 more hold buffers in its clock step, run 126); the top's budgets no longer leak globals into `make clocks-rake_top` |
 
 The figures below are release 1.1's first release run's (run 98) unless
 the partition's column names runs 116 and 118. `runs/signoff.csv` holds
