@@ -440,8 +440,12 @@ levels' port budgets        ``u_finger1/bf_re[1]`` takes 6.98   98, 119   ``make
                             partition inputs under their hold             (``runs/release_1_1_levels.rst``); the
                             budget at fast (-0.273 ns) and                top's build with the last fix passes
                             sign-off hold -0.095 ns at the top            sign-off's slack check (+0.008 ns
-                                                                          setup, +0.043 ns hold, run 123);
-                                                                          ``make budgets`` has not run on it.
+                                                                          setup, +0.043 ns hold, run 123), and
+                                                                          ``make budgets`` on it failed hold at
+                                                                          fast on 57 partition outputs (-0.184
+                                                                          ns); the partition now keeps its
+                                                                          outputs 0.3 ns after its mean clock
+                                                                          arrival (release run 127).
 top clock-pin slew          221.4 ps at ``scan_lockup_30``,     123       A latch left on a trunk net and a leaf
                             217.9 and 202.8 ps at two                     940 um wide. The top's clock step now
                             ``dec_err`` registers, against                moves such registers to a leaf and
