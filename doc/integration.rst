@@ -445,13 +445,22 @@ levels' port budgets        ``u_finger1/bf_re[1]`` takes 6.98   98, 119   ``make
                                                                           fast on 57 partition outputs (-0.184
                                                                           ns); the partition now keeps its
                                                                           outputs 0.3 ns after its mean clock
-                                                                          arrival (release run 127).
-top clock-pin slew          221.4 ps at ``scan_lockup_30``,     123       A latch left on a trunk net and a leaf
-                            217.9 and 202.8 ps at two                     940 um wide. The top's clock step now
-                            ``dec_err`` registers, against                moves such registers to a leaf and
-                            150 ps at typical                             cuts wide leaves onto balanced
-                                                                          ``buf_8`` chains (run 124, clock step
-                                                                          alone); not yet routed or signed off.
+                                                                          arrival; on release run 127's
+                                                                          databases ``make budgets`` passes
+                                                                          (hold +0.068 ns, setup +0.117 ns).
+top clock-pin slew          221.4 ps at ``scan_lockup_30``,     123, 127  A latch left on a trunk net and a leaf
+                            217.9 and 202.8 ps at two                     940 um wide. Wide leaves now go onto
+                            ``dec_err`` registers, against                balanced ``buf_8`` chains (run 127:
+                            150 ps at typical; then clock                 100.2 ps), and each register on a
+                            fanout 9 at two leaves (run                   trunk net gets a ``buf_8`` of its own
+                            127)                                          (run 132, clock step alone); not yet
+                                                                          in a release run.
+partition setup in release  -0.590 ns at                        127       The ECO's incremental route took two
+run 127                     ``beamformer.product_im_re[17]``,             nets of a moved ``nand2_1`` from 6 and
+                            4 endpoints, both partition                   8 fF to 38 and 27 fF. Cells within
+                            configurations                                0.5 ns of failing now stay in place:
+                                                                          +0.095 ns on run 127's route (run
+                                                                          131); not yet in a release run.
 ``read_hold`` run of the    ``cfg_ready`` rises three cycles    --        The finger holds the next access back
 partition bench             before a read's data returns                  until the data returns, so order is
                                                                           kept; the interface says that a read

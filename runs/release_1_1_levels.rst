@@ -425,3 +425,79 @@ their own, and the clock check passes on run 120 (port registers within
 Release run 125 (``make release`` from a clean clone of a7c93eb, started
 11:37 UTC) was stopped in the partition's route at 12:05 UTC, since it
 carried neither fix.
+
+Release run 127 and what it showed (runs 127 to 132)
+====================================================
+
+Release run 127 is ``make release`` from a clean clone of 4b5874d beside
+the lock folder, at 8 threads, started 12:11 UTC. Its partition's stages up
+to the clock tree gave run 126's databases byte for byte (global placement
+and placement as run 122's). Its global route ended at -0.448 ns (run 115:
+-0.554). The ECO stage's first round ended at -0.368 ns after its route
+(estimate +0.039 ns), and the last round at -0.590 ns (estimate +0.108 ns)
+on ``beamformer.product_im_re[17]``: the legaliser had moved ``_17452_``, a
+``nand2_1`` on that path, by 11 um, and the incremental route took the nets
+at its pins from 6 and 8 fF to 38 and 27 fF (routed SPEFs of both rounds
+compared). The multiplier's cells on that path stand up to 200 um apart, so
+their nets cross the densest band.
+
+Sign-off verdicts of run 127, read while it went on:
+
+==================  ============  ==========================================
+configuration       verdict       failed
+==================  ============  ==========================================
+``rake_finger``     SIGNOFF FAIL  slack alone: setup -0.590 ns, 4 endpoints
+``rake_top``        SIGNOFF FAIL  electrical (clock fanout 9 at two leaves)
+                                  and levels (the partition's verdict)
+``rake_finger_pv``  SIGNOFF FAIL  slack alone, as the closed database
+==================  ============  ==========================================
+
+The partition's other checks passed: hold +0.076 ns, 47.74 mW on
+``finger_tb``'s workload, 429,006 um2 and 23,424 placed cells, clock-pin
+slew 74.7 ps, mutants and coverage, sign-off's drop 1.679 mV before its
+power-virus ECO and 0.657 mV after it (goal at most 1.34 mV). The top's
+slack passes at +0.287 ns setup and +0.048 ns hold, clock-pin slew
+100.2 ps (the clock step's leaf repair on its one wide leaf), 222.4 mW,
+sign-off's drop 8.263 mV on its closed database. The two fanout misses are
+the clock step's own doing: it had moved registers from trunk nets onto
+the nearest leaf, and two of those leaves already held eight sinks.
+
+The own checks were run by hand on run 127's databases (``b10``):
+``make budgets`` passes in both modes, setup at slow (worst margin +0.117 ns
+at ``u_finger3/rst_n``) and hold at fast (+0.068 ns at
+``u_finger3/cfg_addr[0]``), so the levels' budgets now agree;
+``make clocks-rake_top`` passes (port registers within 0.251 ns of the mean
+at fast); flat timing fails on the partition's -0.590 ns alone (across the
+partitions +0.825 ns setup and +0.149 ns hold).
+
+What was tried on run 127's partition, at 8 threads (``b8``, ``b9``):
+
+===  ==========================================================  ==========
+run  trial                                                       setup (ns)
+===  ==========================================================  ==========
+128  last round again, cells within 0.5 ns of failing locked     -0.141
+129  a third round after run 128                                 -2.369
+130  as run 128, with a whole-block global route after the       -0.508
+     incremental one
+131  both rounds from the route, cells within 0.5 ns locked      +0.040,
+                                                                 +0.095
+===  ==========================================================  ==========
+
+Run 129's route took a ``nor2_1`` net to 0.18 pF (2.29 ns of slew); more
+rounds do not converge. In run 131 the first round locked 1,647 cells and
+moved 336, and the last locked 1,769 and moved 74; sign-off's slack,
+electrical and clock checks on its final database (``signoff run --only
+slack,electrical,clocks``) pass at +0.095 ns setup and +0.085 ns hold. The
+partition's ECO stage now keeps unchanged cells within 0.5 ns of failing
+in place (``eco_lock_slack``; the top keeps 0.1 ns, which closed it).
+
+The top's clock step now gives each register on a trunk net a ``buf_8`` of
+its own beside it rather than moving it to a leaf. Only the tree builder's
+levels above its leaves count as trunk nets (``clknet_*`` without ``leaf``):
+taken as every net that drives a buffer, the rule caught 24 registers on
+leaves. Its clock step on run 120's placement (run 132, ``b6``, 4 threads)
+gives ``scan_lockup_30`` its buffer, splits the same leaf, and ends at
++0.105 ns setup and +0.051 ns hold, as run 124.
+
+Run 127 was left to run on to its own checks; its further verdicts are in
+the README's status when they came before these notes were committed.

@@ -142,6 +142,13 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 124  2026-12-25  --      [78]  rake_top     cts    0.105   0.00     0.051   --        --      --          --           :doc:`release_1_1_levels`
 125  2026-12-25  a7c93eb [79]  both         rel    --      --       --      --        --      --          --           :doc:`release_1_1_levels`
 126  2026-12-25  --      [80]  rake_finger  cts    -0.067  -0.07    0.080   --        --      --          --           :doc:`release_1_1_levels`
+127  2026-12-25  4b5874d [81]  rake_finger  sign   -0.590  --       0.076   --        0       429,006     --           :doc:`release_1_1_levels`
+127  2026-12-25  4b5874d [81]  rake_top     sign   0.287   --       0.048   --        0       552,488     --           :doc:`release_1_1_levels`
+128  2026-12-25  --      [82]  rake_finger  eco    -0.141  -0.25    0.077   --        --      --          --           :doc:`release_1_1_levels`
+129  2026-12-25  --      [82]  rake_finger  eco    -2.369  -23.39   0.083   --        --      --          --           :doc:`release_1_1_levels`
+130  2026-12-25  --      [82]  rake_finger  eco    -0.508  -1.67    0.078   --        --      --          --           :doc:`release_1_1_levels`
+131  2026-12-25  --      [82]  rake_finger  eco    0.095   0.00     0.085   --        --      --          --           :doc:`release_1_1_levels`
+132  2026-12-25  --      [83]  rake_top     cts    0.105   0.00     0.051   --        --      --          --           :doc:`release_1_1_levels`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -481,6 +488,19 @@ when the budget check's findings on run 120 changed the constraints.
 [80] The partition's clock step alone with its outputs held 0.3 ns after
 the mean arrival, on run 122's placement at 6 threads, from the working
 tree before the commit that holds it.
+
+[81] Sign-off within release run 127 (``make release`` from a clean clone
+of 4b5874d); setup and hold as sign-off read them. The partition's row is
+its closed database; its power-virus configuration failed on the same
+slack.
+
+[82] ECO trials on run 127's partition databases at 8 threads, from the
+working tree before the commit that holds the change: 128 to 130 from its
+first round, 131 from its route (both rounds; hold and setup of the last,
+which sign-off's slack check confirmed).
+
+[83] The top's clock step alone with a ``buf_8`` for each register on a
+trunk net, on run 120's placement at 4 threads.
 
 The top's runs use the partition's views written from the partition's run
 just before them (run 3 for run 4, run 6 for run 7). Runs 2, 3, 4, 6 and 7

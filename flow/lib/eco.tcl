@@ -140,8 +140,8 @@ report_stage_timing ${eco_stage}_repaired
 # and their neighbours move, and every other net keeps its wires. A first
 # trial with every unchanged cell locked left 16 upsized flops without room
 # (DPL-0036), so the radius grows until the legaliser succeeds.
-# Unchanged cells on paths within 0.1 ns of failing stay locked at any
-# radius. The repairs are judged before the legaliser moves their
+# Unchanged cells on paths within eco_lock_slack (0.1 ns unless the level
+# sets it) of failing stay locked at any radius. The repairs are judged before the legaliser moves their
 # neighbours, and in a trial with the fanout trees' leaves as buf_1 it moved
 # a nand2_1 on despreader.sum_re[2][5]'s path 26.5 um from its load, whose
 # net grew from 26 to 65 fF once routed, and the path lost 0.24 ns.
@@ -160,10 +160,11 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus]]
 }
 
+if {![info exists eco_lock_slack]} { set eco_lock_slack 0.1 }
 set critical [dict create]
 foreach inst [get_cells *] {
   foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
-    if {[get_property $pin slack_max] < 0.1} { dict set critical [get_full_name $inst] 1 }
+    if {[get_property $pin slack_max] < $eco_lock_slack} { dict set critical [get_full_name $inst] 1 }
   }
 }
 

@@ -37,6 +37,20 @@ set eco_incremental_antenna_rounds 3
 # guides.
 set eco_incremental_route 0
 
+# Cells kept in place by the legaliser
+# The last round routes incrementally, and a net that it routes again can go
+# far round in the dense bands: in the release run of 4b5874d (run 127) the
+# round's repair ended at +0.108 ns on its estimate, the legaliser moved
+# _17452_ (a nand2_1 on beamformer.product_im_re[17]'s path, then over 0.1 ns
+# from failing) by 11 um, and the nets at its pins, routed again, grew from
+# 6 and 8 fF to 38 and 27 fF: -0.590 ns after the route. Unchanged cells on
+# paths within 0.5 ns of failing therefore stay where they are. On that
+# run's route, both rounds so (run 131) ended at +0.040 and +0.095 ns after
+# their routes, against -0.368 and -0.590 ns; a third round (run 129) and a
+# whole-block global route after the incremental one (run 130) made the
+# last round worse.
+set eco_lock_slack 0.5
+
 # Capacity of the ECO's global route
 # The level's adjustments leave a full detailed route room to work. Here
 # the other nets keep their wires and only a few hundred are routed, so the

@@ -65,23 +65,14 @@ repair_design_bounded
 # The tree builder can leave a register on a trunk net, one that drives tree
 # buffers and spans far more than a leaf (run 120: scan_lockup_30 on
 # clknet_5_24_0_clk_regs, 221.4 ps of slew at typical against 150). Each
-# register or latch on such a net moves to the leaf below it, through
-# buffers alone, that has the sink nearest to it.
+# register or latch on a net of the builder's levels above its leaves
+# (clknet_* without leaf in the name) gets a buf_8 of its own beside it, which
+# stands in the register's place on the trunk. Moving such registers to the
+# nearest leaf instead put a ninth sink on two full leaves against the kit's
+# fanout limit of 8 (release run 127, clkbuf_leaf_134_clk_regs and
+# clkbuf_leaf_212_clk_regs).
 proc tree_buffer {iterm} {
   return [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
-}
-
-proc leaves_below {net} {
-  set leaves {}
-  set trunk 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || ![tree_buffer $iterm]} continue
-    set trunk 1
-    set below [[[$iterm getInst] findITerm X] getNet]
-    if {$below ne "NULL"} { lappend leaves {*}[leaves_below $below] }
-  }
-  if {!$trunk} { return [list $net] }
-  return $leaves
 }
 
 proc register_sink {iterm} {
@@ -90,37 +81,33 @@ proc register_sink {iterm} {
     && ![string match *lgcp* [$master getName]]}]
 }
 
-set moved_sinks 0
+set trunk_leaves 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
-  set leaves [leaves_below $net]
-  if {[llength $leaves] == 1 && [lindex $leaves 0] eq $net} continue
+  # The tree builder's own levels above its leaves (clknet_*_leaf_* are leaves)
+  if {![string match clknet_* [$net getName]] || [string match *leaf* [$net getName]]} continue
+  set trunk 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [tree_buffer $iterm]} { set trunk 1 }
+  }
+  if {!$trunk} continue
   foreach iterm [$net getITerms] {
     if {![register_sink $iterm]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    set best ""
-    set best_distance 1e18
-    foreach leaf $leaves {
-      foreach sink [$leaf getITerms] {
-        if {![register_sink $sink]} continue
-        lassign [[$sink getInst] getLocation] sx sy
-        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-        if {$distance < $best_distance} {
-          set best $leaf
-          set best_distance $distance
-        }
-      }
-    }
-    if {$best eq ""} continue
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_trunk_leaf_$trunk_leaves]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block clock_trunk_leaf_${trunk_leaves}_net]
+    $leaf setSigType CLOCK
     $iterm disconnect
-    $iterm connect $best
-    utl::info FLW 73 [format "%s/%s moved from trunk %s to leaf %s, %.0f um from its nearest sink" \
-      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [$best getName] \
-      [expr {$best_distance / double($dbu)}]]
-    incr moved_sinks
+    $iterm connect $leaf
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    utl::info FLW 73 "[$inst getName]/[[$iterm getMTerm] getName] on trunk [$net getName] takes clock_trunk_leaf_$trunk_leaves"
+    incr trunk_leaves
   }
 }
-utl::info FLW 74 "$moved_sinks registers moved from trunk nets to leaves"
+utl::info FLW 74 "$trunk_leaves registers on trunk nets given a leaf buffer of their own"
 
 # Clock leaves
 # The tree builder clusters sinks within 60 um, but a leaf can still reach a

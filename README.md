@@ -38,10 +38,10 @@ but not yet by a release run:
 | the levels' budgets | `make budgets` holds every partition pin to its budget on the flat timing. On run 98 it fails (`u_finger1/bf_re[1]` 6.98 ns against 5.09). Fixed at the causes: the partition's outputs loaded as the top loads them, `bf_` at 70% outside, the top's flow timing the partitions' pins against their budgets, the top's boundary registers balanced to the partitions' mean clock arrival with the partitions' own delay cell. The top built before the last of these (run 117) still missed the hold budget of the partition inputs at fast (flat hold -0.086 ns, sign-off hold -0.095 ns, run 119). Built again with it (run 120), its band registers take the clock within 0.06 ns of the partitions' at fast, and its ECO stage ends at +0.008 ns setup and +0.042 ns hold; sign-off's slack check on it passes (+0.008 and +0.043 ns, run 123); `make budgets` has not run on it |
 | partition hot spots | boxes drawn again on run 116's map at the partition's virus power, targets set before the ECO, every target met at the first attempt (worst VDD -9.1%, south edge VSS -51.6%, `make hot-spots-rake_finger`) |
 | global-route report names | done, as the ECO stage names them |
-| top clock-pin slew | run 120 missed 150 ps at 3 pins (a lockup latch left on a trunk net, 221.4 ps; two registers on a leaf 940 um wide; run 123). The top's clock step now moves such registers to a leaf and cuts wide leaves onto balanced `buf_8` chains (run 124, clock step alone); judged after routing by the release run |
+| top clock-pin slew | run 120 missed 150 ps at 3 pins (a lockup latch left on a trunk net, 221.4 ps; two registers on a leaf 940 um wide; run 123). With the clock step's leaf chains, release run 127's top passes at 100.2 ps; its move of trunk registers onto leaves broke the fanout limit there, so each now gets a `buf_8` of its own (run 132) |
 | top power-virus goal | set again before the ECO from run 120's closed database with every partition at its own virus power: sign-off's drop 8.25 mV, goal at most 7.83 mV; the top's hot spots still lie in its end boxes |
-| sign-off | `rake_finger` SIGNOFF PASS (run 116) and `rake_finger_pv` SIGNOFF PASS (run 118); `rake_top` and `rake_top_pv` not yet signed off on the rebuilt top; release run 127 (`make release` from a clean clone of 4b5874d) started 12:11 UTC on 2026-12-25; run 125 (a7c93eb) was stopped in the partition's route when the budget check found the next item |
-| levels' hold budget | `make budgets` on run 120 found 57 partition outputs up to 0.184 ns short of hold at fast against a budget of 0, the band's registers clocked after the copies' mean. Every partition output now changes no earlier than 0.3 ns after its registers' mean arrival (constraints and configuration), which the partition's repair keeps (83 more hold buffers in its clock step, run 126); the top's budgets no longer leak globals into `make clocks-rake_top` |
+| sign-off | `rake_finger` SIGNOFF PASS (run 116) and `rake_finger_pv` SIGNOFF PASS (run 118) on run 115's databases. Release run 127 (`make release` from a clean clone of 4b5874d, started 12:11 UTC on 2026-12-25) failed: `rake_finger` and `rake_finger_pv` on setup alone (-0.590 ns, the ECO's last route took two nets of a moved `nand2_1` from 6 and 8 fF to 38 and 27 fF), `rake_top` on clock fanout (9 at two leaves, from the clock step's own move of trunk registers) and on the partition's verdict. Both causes are mended in the flow: the partition's ECO keeps cells within 0.5 ns of failing in place (run 131 on run 127's route: +0.040 and +0.095 ns, sign-off slack +0.095/+0.085 ns), and trunk registers get a buffer of their own (run 132). No release run of the mended flow yet |
+| levels' hold budget | `make budgets` on run 120 found 57 partition outputs up to 0.184 ns short of hold at fast against a budget of 0. Every partition output now changes no earlier than 0.3 ns after its registers' mean arrival, which the partition's repair keeps; on release run 127's databases `make budgets` passes in both modes (setup margin +0.117 ns, hold +0.068 ns) and `make clocks-rake_top` passes |
 
 The figures below are release 1.1's first release run's (run 98) unless
 the partition's column names runs 116 and 118. `runs/signoff.csv` holds
@@ -118,27 +118,24 @@ Closed:
   clock insertion and port-register skew, static drop, hot spots).
 
 Open:
-- Release 1.1: no release run of the second attempt yet. Release 1.0 stays
-  the signed-off release.
-- The top against the rebuilt partition: its first build (run 117) missed
-  the partitions' input hold at fast (sign-off hold -0.095 ns on
-  `u_finger0/cfg_wdata[43]`, run 119; flat hold -0.086 ns; `make budgets`
-  -0.273 ns on 371 pins), because the band's clock delay cells shrank faster
-  at fast than the partition's own. The flow now builds that delay of the
-  partition's cell and holds the partitions' inputs to their hold budget;
-  the top's build with it (run 120) passes sign-off's slack check at
-  +0.008 ns setup and +0.043 ns hold (run 123) but failed its clock-pin slew
-  at 3 pins, whose cause the clock step now mends (run 124, not yet routed).
-  Its setup margin is thin: the worst path is the APB bridge's register read
-  inside the top (`command_wdata[12]` to `u_bridge.read_data[7]`, 7.77 ns of
-  logic and repeaters across the band), against +0.573 ns in release 1.0.
-- The partition's `scan_in` now leaves the top 70% (the top drives it from
-  a falling-edge lockup latch; `make budgets` had found it 0.12 ns over 60%
-  in `func`). Built with it, the partition placed differently and stopped
-  at -1.293 ns at global route (run 121). Global placement now sees the
-  old 60%, which reproduces run 115's placement byte for byte; the stages
-  after it have not been run with the 70% share, so runs 116 and 118 stand
-  on constraints one step older than the commit.
+- Release 1.1: the second attempt's release run (run 127, 4b5874d) failed
+  on the partition's setup (-0.590 ns) and on the top's clock fanout, whose
+  causes are now mended in the flow (above) but not yet built by a release
+  run. Release 1.0 stays the signed-off release. The next release run
+  starts from a clean clone of the commit that holds these notes.
+- Top setup: +0.287 ns in run 127's sign-off against +0.573 ns in release
+  1.0. The worst path in run 120 was the APB bridge's register read inside
+  the top (`command_wdata[12]` to `u_bridge.read_data[7]`, 7.77 ns of logic
+  and repeaters across the band); run 127's paths were not read yet.
+- The partition's ECO stage: its repairs are judged on estimates for the
+  nets that they change, and its incremental route can take those nets far
+  round in the dense bands (run 127: -0.590 ns after the route against
+  +0.108 ns on the estimate). Keeping near-critical cells in place closed
+  run 127's route (run 131); a route that still goes round would show only
+  at sign-off.
+- The partition's `scan_in` leaves the top 70%; global placement still
+  sees the old 60%, which reproduces run 115's placement byte for byte
+  (run 121 placed with 70% and stopped at -1.293 ns at global route).
 - The partition bench's `read_hold` run fails on the RTL: `cfg_ready` rises
   three cycles before a read's data returns, against the interface
   specification (Partition ports). The finger holds the next access back
