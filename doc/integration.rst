@@ -455,6 +455,12 @@ top clock-pin slew          221.4 ps at ``scan_lockup_30``,     123, 127  A latc
                             fanout 9 at two leaves (run                   trunk net gets a ``buf_8`` of its own
                             127)                                          (run 132, clock step alone); not yet
                                                                           in a release run.
+partition antenna           ``spine_341`` on Metal2, ratio      133       The ECO's three antenna rounds each
+                            244.67 against 200                            added a diode and routed the net
+                                                                          again; not mended.
+top global route            10 gcells one track over on Metal3  133       Beside the channel east of partition 0
+                            and Metal5, x = 921 to 936 um                 in the band, with the partition's
+                                                                          views after run 131; not mended.
 partition setup in release  -0.590 ns at                        127       The ECO's incremental route took two
 run 127                     ``beamformer.product_im_re[17]``,             nets of a moved ``nand2_1`` from 6 and
                             4 endpoints, both partition                   8 fF to 38 and 27 fF. Cells within

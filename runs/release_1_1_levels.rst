@@ -499,5 +499,38 @@ leaves. Its clock step on run 120's placement (run 132, ``b6``, 4 threads)
 gives ``scan_lockup_30`` its buffer, splits the same leaf, and ends at
 +0.105 ns setup and +0.051 ns hold, as run 124.
 
-Run 127 was left to run on to its own checks; its further verdicts are in
-the README's status when they came before these notes were committed.
+Run 127's fourth sign-off, ``rake_top_pv``, failed on the same clock fanout
+and on the partition's verdict; its goals passed, sign-off's drop 7.01 mV
+after the top's power-virus ECO against the goal of at most 7.83 mV, setup
++0.286 ns and hold +0.048 ns. The run was then stopped during its first
+``--release`` sign-off, since its partition could not pass; its own checks
+and hot spots did not run within it (budgets, clocks and flat timing were
+run by hand, above).
+
+Run 133: the working build with the mended flow
+===============================================
+
+The working checkout's build folder was seeded with run 127's databases up
+to the partition's route (stages whose inputs the mended flow leaves as they
+were) and run 131's ECO rounds and final database, and ``make`` was told so
+by stamping those stages' inputs again. It then streamed the partition's
+GDS, wrote its views, and began the top from global placement, since the
+views changed.
+
+``signoff run --record`` on the partition (run 133): SIGNOFF FAIL on antenna
+alone, 28 checks passed: net ``spine_341`` breaks the Metal2 rule at
+``spine_in_341_M/A`` (ratio 244.67 against 200). The last round's three
+incremental antenna rounds each put a diode on that net and routed it
+again, and the ratio stayed. Setup +0.095 ns, hold +0.085 ns, 47.70 mW,
+428,910 um2, 23,430 placed cells, clock-pin slew 74.6 ps, sign-off's drop
+1.678 mV. (Run 127's last round, with fewer cells locked, cleared its one
+antenna net.) ``runs/signoff.csv`` was restored, since the run failed.
+
+The top's clock step gave three trunk registers a buffer each and split four
+leaves (14 ``buf_8``), and ended at +0.086 ns setup. Its global route then
+stopped on congestion (``GRT-0116``): ten gcells one track over capacity on
+Metal3 and Metal5, all at x = 921 to 936 um in the band, under partition
+0's east edge beside the channel, where the band's registers of ``u_finger0``
+and ``u_finger1`` and the decision unit's nets meet. Run 127's top, placed
+against the earlier partition views, routed with none. Neither miss was
+mended in this session.

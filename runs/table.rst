@@ -149,6 +149,8 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 130  2026-12-25  --      [82]  rake_finger  eco    -0.508  -1.67    0.078   --        --      --          --           :doc:`release_1_1_levels`
 131  2026-12-25  --      [82]  rake_finger  eco    0.095   0.00     0.085   --        --      --          --           :doc:`release_1_1_levels`
 132  2026-12-25  --      [83]  rake_top     cts    0.105   0.00     0.051   --        --      --          --           :doc:`release_1_1_levels`
+133  2026-12-25  7efa972 [84]  rake_finger  sign   0.095   0.00     0.085   --        0       428,910     --           :doc:`release_1_1_levels`
+133  2026-12-25  7efa972 [84]  rake_top     grt    --      --       --      10        --      --          --           :doc:`release_1_1_levels`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -501,6 +503,10 @@ which sign-off's slack check confirmed).
 
 [83] The top's clock step alone with a ``buf_8`` for each register on a
 trunk net, on run 120's placement at 4 threads.
+
+[84] The working build seeded with run 127's partition up to its route and
+run 131's ECO rounds; the partition's sign-off failed on one antenna net,
+and the top's global route stopped on congestion.
 
 The top's runs use the partition's views written from the partition's run
 just before them (run 3 for run 4, run 6 for run 7). Runs 2, 3, 4, 6 and 7

@@ -40,7 +40,7 @@ but not yet by a release run:
 | global-route report names | done, as the ECO stage names them |
 | top clock-pin slew | run 120 missed 150 ps at 3 pins (a lockup latch left on a trunk net, 221.4 ps; two registers on a leaf 940 um wide; run 123). With the clock step's leaf chains, release run 127's top passes at 100.2 ps; its move of trunk registers onto leaves broke the fanout limit there, so each now gets a `buf_8` of its own (run 132) |
 | top power-virus goal | set again before the ECO from run 120's closed database with every partition at its own virus power: sign-off's drop 8.25 mV, goal at most 7.83 mV; the top's hot spots still lie in its end boxes |
-| sign-off | `rake_finger` SIGNOFF PASS (run 116) and `rake_finger_pv` SIGNOFF PASS (run 118) on run 115's databases. Release run 127 (`make release` from a clean clone of 4b5874d, started 12:11 UTC on 2026-12-25) failed: `rake_finger` and `rake_finger_pv` on setup alone (-0.590 ns, the ECO's last route took two nets of a moved `nand2_1` from 6 and 8 fF to 38 and 27 fF), `rake_top` on clock fanout (9 at two leaves, from the clock step's own move of trunk registers) and on the partition's verdict. Both causes are mended in the flow: the partition's ECO keeps cells within 0.5 ns of failing in place (run 131 on run 127's route: +0.040 and +0.095 ns, sign-off slack +0.095/+0.085 ns), and trunk registers get a buffer of their own (run 132). No release run of the mended flow yet |
+| sign-off | `rake_finger` SIGNOFF PASS (run 116) and `rake_finger_pv` SIGNOFF PASS (run 118) on run 115's databases. Release run 127 (`make release` from a clean clone of 4b5874d, started 12:11 UTC on 2026-12-25) failed: `rake_finger` and `rake_finger_pv` on setup alone (-0.590 ns, the ECO's last route took two nets of a moved `nand2_1` from 6 and 8 fF to 38 and 27 fF), `rake_top` on clock fanout (9 at two leaves, from the clock step's own move of trunk registers) and on the partition's verdict. Both causes are mended in the flow: the partition's ECO keeps cells within 0.5 ns of failing in place (run 131 on run 127's route: +0.040 and +0.095 ns, sign-off slack +0.095/+0.085 ns), and trunk registers get a buffer of their own (run 132). The working build with the mended flow (run 133): `rake_finger` SIGNOFF FAIL on one antenna net alone (`spine_341`, ratio 244.67 against 200, which the ECO's antenna rounds did not clear; setup +0.095 ns, hold +0.085 ns), and the top's global route stopped on congestion (10 gcells one track over at x = 921 to 936 um in the band). No release run of the mended flow yet |
 | levels' hold budget | `make budgets` on run 120 found 57 partition outputs up to 0.184 ns short of hold at fast against a budget of 0. Every partition output now changes no earlier than 0.3 ns after its registers' mean arrival, which the partition's repair keeps; on release run 127's databases `make budgets` passes in both modes (setup margin +0.117 ns, hold +0.068 ns) and `make clocks-rake_top` passes |
 
 The figures below are release 1.1's first release run's (run 98) unless
@@ -127,6 +127,10 @@ Open:
   1.0. The worst path in run 120 was the APB bridge's register read inside
   the top (`command_wdata[12]` to `u_bridge.read_data[7]`, 7.77 ns of logic
   and repeaters across the band); run 127's paths were not read yet.
+- Run 133's two misses, not mended: the partition's antenna net
+  `spine_341` (three diode rounds left the ratio at 244.67) and the top's
+  global-route overflow beside the channel east of partition 0, where run
+  127's top, placed against the earlier partition views, had none.
 - The partition's ECO stage: its repairs are judged on estimates for the
   nets that they change, and its incremental route can take those nets far
   round in the dense bands (run 127: -0.590 ns after the route against
