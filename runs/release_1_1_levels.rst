@@ -532,5 +532,13 @@ stopped on congestion (``GRT-0116``): ten gcells one track over capacity on
 Metal3 and Metal5, all at x = 921 to 936 um in the band, under partition
 0's east edge beside the channel, where the band's registers of ``u_finger0``
 and ``u_finger1`` and the decision unit's nets meet. Run 127's top, placed
-against the earlier partition views, routed with none. Neither miss was
-mended in this session.
+against the earlier partition views, routed with none.
+
+Two global-route trials on run 133's clock-tree database (7 threads, scratch
+folders ``b11`` and ``b12``) did not mend it. Metal3 at 80% of its tracks in
+place of 75% (run 134) left one Metal5 gcell over. Sixty rip-up iterations
+in place of thirty (run 135) ended without overflow, but the stage's last
+timing after its diodes read a clock arrival of 6.656 ns at
+``band[1].u_band.read_data[42]`` (4.2 ns elsewhere), -0.704 ns setup and
+-1.971 ns hold, so a clock net had been sent far round; it was not read
+further. Neither miss was mended in this session.

@@ -151,6 +151,8 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 132  2026-12-25  --      [83]  rake_top     cts    0.105   0.00     0.051   --        --      --          --           :doc:`release_1_1_levels`
 133  2026-12-25  7efa972 [84]  rake_finger  sign   0.095   0.00     0.085   --        0       428,910     --           :doc:`release_1_1_levels`
 133  2026-12-25  7efa972 [84]  rake_top     grt    --      --       --      10        --      --          --           :doc:`release_1_1_levels`
+134  2026-12-25  --      [85]  rake_top     grt    --      --       --      1         --      --          --           :doc:`release_1_1_levels`
+135  2026-12-25  --      [85]  rake_top     grt    -0.704  -1.38    -1.592  0         --      --          --           :doc:`release_1_1_levels`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -507,6 +509,10 @@ trunk net, on run 120's placement at 4 threads.
 [84] The working build seeded with run 127's partition up to its route and
 run 131's ECO rounds; the partition's sign-off failed on one antenna net,
 and the top's global route stopped on congestion.
+
+[85] Global route of the top alone on run 133's clock-tree database at 7
+threads, from the working tree: 134 with Metal3 at 80% of its tracks, 135
+with sixty rip-up iterations.
 
 The top's runs use the partition's views written from the partition's run
 just before them (run 3 for run 4, run 6 for run 7). Runs 2, 3, 4, 6 and 7
