@@ -27,9 +27,13 @@ closed.** Its first release run (run 98, `make release` from a clean clone
 of 9af7b10, `runs/release_1_1.rst`) failed on the partition's control
 mutants at a release, on the partition's utilization and on two partition
 hot spots, and showed that the levels' port budgets did not agree. The
-working checkout now carries the second attempt (`runs/release_1_1_levels.rst`,
-`runs/partition_bench.rst`), built in the working checkout's build folder
-but not yet by a release run:
+second attempt (`runs/release_1_1_levels.rst`, `runs/partition_bench.rst`)
+had its release run on 2026-12-25 (run 127, from a clean clone of 4b5874d),
+which failed on the partition's setup and the top's clock fanout. The
+working checkout carries the mends of both, and of what the working build
+with them (run 133) then showed, not yet built by a release run. Figures in
+this section come from the runs named, each at the commit that the run
+table gives:
 
 | item | state in the working checkout's build |
 |---|---|
