@@ -523,8 +523,12 @@ alone, 28 checks passed: net ``spine_341`` breaks the Metal2 rule at
 incremental antenna rounds each put a diode on that net and routed it
 again, and the ratio stayed. Setup +0.095 ns, hold +0.085 ns, 47.70 mW,
 428,910 um2, 23,430 placed cells, clock-pin slew 74.6 ps, sign-off's drop
-1.678 mV. (Run 127's last round, with fewer cells locked, cleared its one
-antenna net.) ``runs/signoff.csv`` was restored, since the run failed.
+1.678 mV. ``runs/signoff.csv`` was restored, since the run failed. Run
+127's final database holds the same nine diodes on ``spine_341`` and the
+same 237 um run of Metal2 into the gate, and passed; the nearest diode
+stands 30 um north of the gate (the placement of the diodes was not
+traced further), so whether it guards the Metal2 run depends on the layer
+by which the route reaches it.
 
 The top's clock step gave three trunk registers a buffer each and split four
 leaves (14 ``buf_8``), and ended at +0.086 ns setup. Its global route then
