@@ -107,6 +107,23 @@ foreach {left right} $edges {
 odb::dbBlockage_create $block 0 [expr {round(($band_height + $partition_height) * $dbu)}] \
   [expr {round($die_width * $dbu)}] $top
 
+# The band holds no cells under the channel trunks. Each trunk pair spans the
+# channel's centre +-14 um (flow/rake_top/pdn.tcl), and at every rail its
+# via stack lays an 11.7 um pad on Metal2 to Metal5, so no vertical track
+# crosses the trunk and each rail there takes one Metal3 and two Metal5
+# tracks. Run 133's global route stopped one track over in 10 routing cells
+# at x = 921.6-936 um, across the band's height, where the trunk east of
+# partition 0 stands: about 840 nets cross the band there (runs 127 and 133),
+# near all that its horizontal tracks carry, and the cells placed under the
+# trunk (72% of its rows) added their own pins' wires, two of them as
+# vertical wires through routing cells with no vertical track. The blockage
+# keeps the trunk's width and 1 um either side for through-traffic alone.
+for {set index 0} {$index < 3} {incr index} {
+  set centre [expr {$edge_margin + ($index + 1) * ($partition_width + $channel) - $channel / 2}]
+  odb::dbBlockage_create $block [expr {round(($centre - 15.0) * $dbu)}] 0 \
+    [expr {round(($centre + 15.0) * $dbu)}] $bottom
+}
+
 # Rows stay in the band only. Rows left in a margin would get Metal1 rails,
 # and the grid would add a stray TopMetal1 strap to feed them.
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo

@@ -45,6 +45,11 @@ detailed_placement
 # at x = 1,060 um stayed one track over (2 to 9 overflows). Metal3 keeps 75%:
 # at 70% one Metal5 cell in the band under the west pins of u_finger1 stayed
 # one track over after 30 iterations (run 53), and 75% routed without any.
-foreach {layer adjustment} {Metal2 0.4 Metal3 0.25 Metal4 0.15 Metal5 0.05 TopMetal1 0.15} {
+# Metal3 keeps 80% since run 133, whose global route stopped with 10 routing
+# cells one track over where about 840 nets cross the band at the trunk
+# east of partition 0; at 80% (run 134) three were left, two of them
+# vertical wires from cells under the trunk, which the floorplan now keeps
+# out of it.
+foreach {layer adjustment} {Metal2 0.4 Metal3 0.2 Metal4 0.15 Metal5 0.05 TopMetal1 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
