@@ -456,11 +456,20 @@ top clock-pin slew          221.4 ps at ``scan_lockup_30``,     123, 127  A latc
                             127)                                          (run 132, clock step alone); not yet
                                                                           in a release run.
 partition antenna           ``spine_341`` on Metal2, ratio      133       The ECO's three antenna rounds each
-                            244.67 against 200                            added a diode and routed the net
-                                                                          again; not mended.
-top global route            10 gcells one track over on Metal3  133       Beside the channel east of partition 0
-                            and Metal5, x = 921 to 936 um                 in the band, with the partition's
-                                                                          views after run 131; not mended.
+                            244.67 against 200                            added a diode; the nearest stood 30 um
+                                                                          from the gate. Each signal gateway now
+                                                                          has a diode abutting it in a slot of its
+                                                                          own, held there (d718ef5; 0 um apart at
+                                                                          the median and 7.6 um at the 90th
+                                                                          percentile after the clock tree, run
+                                                                          138); judged by release run 139.
+top global route            10 gcells one track over on Metal3  133       Where about 840 nets cross the band at
+                            and Metal5, x = 921 to 936 um                 the trunk east of partition 0, whose via
+                                                                          stacks leave no vertical track. Cells
+                                                                          are now kept out from under the trunks
+                                                                          and Metal3 keeps 80% of its tracks
+                                                                          (d718ef5): no overflow (run 136); judged
+                                                                          by release run 139.
 partition setup in release  -0.590 ns at                        127       The ECO's incremental route took two
 run 127                     ``beamformer.product_im_re[17]``,             nets of a moved ``nand2_1`` from 6 and
                             4 endpoints, both partition                   8 fF to 38 and 27 fF. Cells within

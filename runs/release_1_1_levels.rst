@@ -540,9 +540,54 @@ against the earlier partition views, routed with none.
 
 Two global-route trials on run 133's clock-tree database (7 threads, scratch
 folders ``b11`` and ``b12``) did not mend it. Metal3 at 80% of its tracks in
-place of 75% (run 134) left one Metal5 gcell over. Sixty rip-up iterations
-in place of thirty (run 135) ended without overflow, but the stage's last
-timing after its diodes read a clock arrival of 6.656 ns at
-``band[1].u_band.read_data[42]`` (4.2 ns elsewhere), -0.704 ns setup and
--1.971 ns hold, so a clock net had been sent far round; it was not read
-further. Neither miss was mended in this session.
+place of 75% (run 134) left three gcells over: one on Metal5 and two on
+Metal2 where the trunk leaves no vertical track (this record first said
+one). Sixty rip-up iterations in place of thirty (run 135) ended without
+overflow, but the stage's last timing after its diodes read a clock arrival
+of 6.656 ns at ``band[1].u_band.read_data[42]`` (4.2 ns elsewhere), -0.704
+ns setup and -1.971 ns hold, so a clock net had been sent far round; it was
+not read further. Neither trial mended it.
+
+Runs 136 to 138: run 133's two misses mended at their causes
+=============================================================
+
+The top's overflow. Run 133's ten gcells one track over stand in a column at
+x = 921.6 to 936 um through the band's height. The channel east of partition
+0 carries a TopMetal1 trunk pair there (VDD at x = 926.08 to 938.08 um, VSS
+at 942.08 to 954.08 um), joined to every Metal1 rail of the band by a via
+stack whose pads span the trunk's 11.7 um on Metal2 to Metal5 (read from run
+133's power-grid database). No vertical track crosses a trunk, and each rail
+takes one Metal3 and two Metal5 tracks there. A count of the nets whose pins
+lie on both sides of a vertical line through the band (run 133's clock-tree
+database; run 127's in brackets) gives 790 (767) at x = 880 um, 832 (848) at
+925 um, 822 (828) at 945 um and 842 (820) at 990 um, so the crossing traffic
+is about the same in both runs and near what the band's horizontal tracks
+carry there (33 gcells of 26 tracks). Run 133 and run 127 both placed cells
+under the trunk (62 to 73% and 52 to 84% of the rows in the 7.2 um bins from
+x = 921.6 to 957.6 um), and the two overflows left at 80% Metal3 (run 134)
+were vertical wires of such cells in gcells with no vertical track. The
+floorplan now keeps cells out from under each trunk pair (a hard placement
+blockage over the channel's centre +-15 um in the band), and Metal3 keeps
+80% of its tracks. The top from its floorplan to global route with both,
+seeded with run 133's partition and views (run 136, 8 threads), ends with no
+overflow, and at +0.227 ns setup and +0.032 ns hold after its repair (run
+127: +0.290 and +0.045 ns).
+
+The partition's antenna net. The spine gateways stand in dense rows at the
+band's edges, and the rows beside them are full, so the repair's diodes on
+``spine_341`` were legalized 30 um and more from the gate. Diodes put
+beside every receiving gateway at the start of global routing, on run
+133's clock-tree database and legalized there, stood a median 41 um from
+their gateways (not a numbered run: the stage's first steps alone, at 4
+threads). Each signal gateway's slot now holds a ``sg13g2_antennanp``
+abutting the gateway on the west, joined to a receiving gateway's input
+(404 in all), in the row's orientation. Released with the gateways (run
+137, from global placement to the clock tree at 4 threads on run 133's
+synthesis), gateway and diode stood 0 um apart at the median after global
+placement, 3.8 um after placement and 16.6 um after the clock tree (90th
+percentile 43 um). Held in place while the gateways move (run 138), they
+stand 0 um apart at the median after the clock tree, 7.6 um at the 90th
+percentile and at most 64 um. Setup after the clock tree was -0.141 and
+-0.148 ns against run 133's -0.067 ns, hold +0.088 and +0.086 ns at fast.
+Whether the diodes clear the Metal2 ratio shows only after routing: the
+release run (run 139) is the first to route them.

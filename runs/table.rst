@@ -151,8 +151,11 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 132  2026-12-25  --      [83]  rake_top     cts    0.105   0.00     0.051   --        --      --          --           :doc:`release_1_1_levels`
 133  2026-12-25  7efa972 [84]  rake_finger  sign   0.095   0.00     0.085   --        0       428,910     --           :doc:`release_1_1_levels`
 133  2026-12-25  7efa972 [84]  rake_top     grt    --      --       --      10        --      --          --           :doc:`release_1_1_levels`
-134  2026-12-25  --      [85]  rake_top     grt    --      --       --      1         --      --          --           :doc:`release_1_1_levels`
+134  2026-12-25  --      [85]  rake_top     grt    --      --       --      3         --      --          --           :doc:`release_1_1_levels`
 135  2026-12-25  --      [85]  rake_top     grt    -0.704  -1.38    -1.592  0         --      --          --           :doc:`release_1_1_levels`
+136  2026-12-25  --      [86]  rake_top     grt    0.227   0.00     0.032   0         --      --          --           :doc:`release_1_1_levels`
+137  2026-12-25  --      [87]  rake_finger  cts    -0.141  -0.15    0.088   --        --      --          --           :doc:`release_1_1_levels`
+138  2026-12-25  --      [87]  rake_finger  cts    -0.148  -0.35    0.086   --        --      --          --           :doc:`release_1_1_levels`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -513,6 +516,15 @@ and the top's global route stopped on congestion.
 [85] Global route of the top alone on run 133's clock-tree database at 7
 threads, from the working tree: 134 with Metal3 at 80% of its tracks, 135
 with sixty rip-up iterations.
+
+[86] The top from its floorplan to global route with the trunks' blockage
+and Metal3 at 80%, in a scratch build seeded with run 133's partition and
+its views, at 8 threads, from the working tree of d718ef5.
+
+[87] The partition from global placement to its clock tree in a scratch
+build seeded with run 133's synthesis and floorplan, at 4 threads, from
+the working tree: 137 with the gateways' diodes released with the
+gateways, 138 with them held as in d718ef5.
 
 The top's runs use the partition's views written from the partition's run
 just before them (run 3 for run 4, run 6 for run 7). Runs 2, 3, 4, 6 and 7
