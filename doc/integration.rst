@@ -455,27 +455,31 @@ top clock-pin slew          221.4 ps at ``scan_lockup_30``,     123, 127  A latc
                             fanout 9 at two leaves (run                   trunk net gets a ``buf_8`` of its own
                             127)                                          (run 132, clock step alone); not yet
                                                                           in a release run.
-partition antenna           ``spine_341`` on Metal2, ratio      133       The ECO's three antenna rounds each
-                            244.67 against 200                            added a diode; the nearest stood 30 um
-                                                                          from the gate. Each signal gateway now
-                                                                          has a diode abutting it in a slot of its
-                                                                          own, held there (d718ef5; 0 um apart at
-                                                                          the median and 7.6 um at the 90th
-                                                                          percentile after the clock tree, run
-                                                                          138); judged by release run 139.
+partition antenna           ``spine_341`` on Metal2, ratio      133, 139  Repair diodes stood 16 to 125 um from
+                            244.67 against 200; then                      the gate and none counted at Metal2; a
+                            ``spine_48`` and ``spine_115``,               diode put beside each gateway (d718ef5)
+                            227.42 and 245.08 (release run                was left 15 um behind when the gateway
+                            139)                                          moved (release run 139). Receiving
+                                                                          gateways are now buf_8, whose gate area
+                                                                          (0.7254 against 0.3146 um2) brings the
+                                                                          same wires to about 106; not yet routed.
 top global route            10 gcells one track over on Metal3  133       Where about 840 nets cross the band at
                             and Metal5, x = 921 to 936 um                 the trunk east of partition 0, whose via
                                                                           stacks leave no vertical track. Cells
                                                                           are now kept out from under the trunks
                                                                           and Metal3 keeps 80% of its tracks
-                                                                          (d718ef5): no overflow (run 136); judged
-                                                                          by release run 139.
-partition setup in release  -0.590 ns at                        127       The ECO's incremental route took two
-run 127                     ``beamformer.product_im_re[17]``,             nets of a moved ``nand2_1`` from 6 and
-                            4 endpoints, both partition                   8 fF to 38 and 27 fF. Cells within
-                            configurations                                0.5 ns of failing now stay in place:
-                                                                          +0.095 ns on run 127's route (run
-                                                                          131); not yet in a release run.
+                                                                          (d718ef5): no overflow in run 136 nor in
+                                                                          release run 139.
+partition setup in release  -0.590 ns at                        127, 139  Both from the ECO's route undoing what
+runs                        ``beamformer.product_im_re[17]``              its repair read on estimates: in 127 two
+                            (run 127); -0.380 ns at                       nets of a moved nand2_1 went from 6 and
+                            ``update_gate.gate_cell/GATE``                8 fF to 38 and 27 fF, so cells within
+                            (run 139)                                     0.5 ns of failing now stay in place; in
+                                                                          139 the last round read +0.214 ns after
+                                                                          resizing two gates, and the routed
+                                                                          database's extraction gave -0.380 ns,
+                                                                          through a buf_1 driving 0.11 pF. Not
+                                                                          mended.
 ``read_hold`` run of the    ``cfg_ready`` rises three cycles    --        The finger holds the next access back
 partition bench             before a read's data returns                  until the data returns, so order is
                                                                           kept; the interface says that a read

@@ -591,3 +591,44 @@ percentile and at most 64 um. Setup after the clock tree was -0.141 and
 -0.148 ns against run 133's -0.067 ns, hold +0.088 and +0.086 ns at fast.
 Whether the diodes clear the Metal2 ratio shows only after routing: the
 release run (run 139) is the first to route them.
+
+Run 139: the third release run, stopped on the partition's verdict
+===================================================================
+
+``make release`` from a clean clone of d718ef5 beside the lock folder, with
+an empty build folder, 8 threads (``rel12/run.sh``), started 17:16:59 UTC
+on 2026-12-25 and stopped by hand at 18:49:22 UTC, once the partition's
+sign-off had failed two checks and the top was in detailed route.
+
+The partition. Global route -0.407 ns setup (run 127: -0.448 ns), detailed
+route without markers. Its ECO stage: -0.377 ns before, +0.059 ns on the
+repair's estimates, -0.366 ns after its route; the last round: +0.135 ns
+on the estimates, -0.380 ns after its route. Its three incremental antenna
+rounds each left two or three spine nets over the ratio. ``signoff run``
+on the closed database (stopped during its DRC check, so it gave no
+verdict line): antenna and slack failed, 25 checks passed and two had
+nothing to judge.
+
+- antenna: ``spine_48`` on Metal2 at ``spine_in_48_M/A`` (ratio 227.42) and
+  ``spine_115`` at ``spine_in_115_M/A`` (245.08), against 200. On
+  ``spine_48`` the gateway's own diode stands at (826.08, 786.24) um, the
+  gateway at (842.40, 790.02) um: the repairs after the second placement
+  moved the gateway 15 um east and one row up from the slot where both were
+  put, and six repair diodes stand 96 to 125 um away. The Metal2 ratio
+  counts none of them, so the route joined them above Metal2. The diodes of
+  d718ef5 do not mend the miss.
+- slack: setup -0.380 ns at slow, one endpoint,
+  ``decision_user[0]`` to ``update_gate.gate_cell/GATE``. The path crosses
+  the spine twice (band N to M to S), and the clock gate takes the clock
+  2.77 ns before the launching register (1.41 against 4.18 ns), as every
+  gate near the root does. The worst branch runs through ``place8928``, a
+  ``buf_1`` that drives eight loads and 0.11 pF with 0.67 ns of slew. In
+  the last round the repair resized two gates and read +0.214 ns on this
+  endpoint on its estimates for the changed nets; on the routed database's
+  own extraction the branch came back to -0.380 ns. The same endpoint ended
+  at +0.497 ns in run 127 and +0.157 ns in run 133.
+
+The top, built against this partition: global route without overflow at
++0.212 ns setup and +0.050 ns hold (run 127: +0.290 and +0.045 ns), the
+second database on which the trunks' blockage removes the overflow. Its
+detailed route was stopped.

@@ -156,6 +156,8 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 136  2026-12-25  --      [86]  rake_top     grt    0.227   0.00     0.032   0         --      --          --           :doc:`release_1_1_levels`
 137  2026-12-25  --      [87]  rake_finger  cts    -0.141  -0.15    0.088   --        --      --          --           :doc:`release_1_1_levels`
 138  2026-12-25  --      [87]  rake_finger  cts    -0.148  -0.35    0.086   --        --      --          --           :doc:`release_1_1_levels`
+139  2026-12-25  d718ef5 [88]  rake_finger  sign   -0.380  -0.38    0.083   --        --      --          --           :doc:`release_1_1_levels`
+139  2026-12-25  d718ef5 [88]  rake_top     grt    0.212   0.00     0.050   0         --      --          --           :doc:`release_1_1_levels`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -525,6 +527,10 @@ its views, at 8 threads, from the working tree of d718ef5.
 build seeded with run 133's synthesis and floorplan, at 4 threads, from
 the working tree: 137 with the gateways' diodes released with the
 gateways, 138 with them held as in d718ef5.
+
+[88] Release run 139 (``make release`` from a clean clone of d718ef5),
+stopped by hand once the partition's sign-off had failed antenna and setup;
+setup and hold as sign-off read them, before its DRC check ended.
 
 The top's runs use the partition's views written from the partition's run
 just before them (run 3 for run 4, run 6 for run 7). Runs 2, 3, 4, 6 and 7

@@ -7,7 +7,7 @@
 # buffer chains of its trial repair (place*), the other repair buffers
 # (fanout*, load_slew*, max_cap*, max_length*, wire*), clock and hold cells
 # (clkbuf*, clkload*, delaybuf*, clock_delay*, hold*), antenna diodes
-# (ANTENNA*, spine_diode*), tie cells, and synthesis's gates and flops (the rest).
+# (ANTENNA*), tie cells, and synthesis's gates and flops (the rest).
 # Macros are left out. Prints one line a kind: count and area in um2.
 # A cell that none of these takes stops the script with an error.
 
@@ -32,7 +32,6 @@ proc kind_of {name master} {
     clock_delay*  clock_and_hold
     hold*         clock_and_hold
     ANTENNA*      antenna
-    spine_diode*  antenna
   } {
     if {[string match $pattern $name]} { return $kind }
   }

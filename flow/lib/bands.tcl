@@ -162,14 +162,8 @@ global_placement -density $place_density \
   -pad_left $place_padding -pad_right $place_padding
 project_bands
 
-# The gateways' diodes stay where they were put (FIRM), in the gateway rows
-# where the spine nets enter the band, while repair and legalization move
-# the gateways around them. Released with them on trial run 137, gateway
-# and diode stood 3.8 um apart at the median after placement and 17 um after
-# the clock tree.
 proc release_gateways {} {
   foreach inst [$::block getInsts] {
-    if {[string match "spine_diode_*" [$inst getName]]} continue
     if {[string match "spine_*" [$inst getName]]} { $inst setPlacementStatus PLACED }
   }
 }

@@ -12,23 +12,27 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set right_edge [expr {round($die_width * $dbu)}]
 set band_order {S 0 M 1 N 2}
+# A signal gateway that receives a spine net is a buf_8, for its larger
+# gate. A spine net runs up or down the spine as one straight Metal2 wire of
+# up to 240 um from one band's gateway and ends on that one gate, and the
+# antenna ratio is the wire's area over the gate's: 0.7254 um2 for a buf_8's
+# input against 0.3146 for a buf_4's. Run 133's sign-off failed on such a
+# net (spine_341, Metal2 ratio 244.67 against 200 into spine_in_341_M/A),
+# and release run 139's ECO left two more (spine_48 and spine_115, 227.42
+# and 244.78), although repair had given each of them diodes: the gateway
+# rows and the rows beside them are full, so the diodes stood 16 to 125 um
+# from the gate, and the route joined none below Metal3. A diode held beside
+# each gateway from the start (release run 139) stayed there, but the
+# gateway moved 15 um away from it, and the route joined it above Metal2 too.
+# With a buf_8 the same wires give ratios of about 106 and below, however
+# the route joins them. The flow's repairs only size gateways up (release
+# run 139: one of 404 receiving gateways became a buf_8 and one a buf_16,
+# none smaller), and a gateway made dont_touch could not be connected
+# (ODB-0369).
 set gateway_master [[ord::get_db] findMaster sg13g2_buf_4]
-set gateway_width [$gateway_master getWidth]
-# Each signal gateway's slot also holds an antenna diode, abutting it on the
-# west, which joins a receiving gateway's input. A spine net runs up or down
-# the spine as one straight Metal2 wire of up to 240 um and ends on that one
-# gate. Run 133's sign-off failed on such a net (spine_341, Metal2 ratio
-# 244.67 against 200, a 237 um run into spine_in_341_M/A) although repair had
-# given it nine diodes: the gateway rows and the rows beside them are full,
-# so the nearest diode stood 30 um from the gate, and none of the nine was
-# joined to the gate below Metal3 (the Metal2 ratio counts no diode). Diodes added beside the gateways at
-# global routing were legalized a median 41 um away on run 133's database,
-# hence a place of their own from the start (trial runs 137 and 138).
-# Output gateways leave the diode's place empty, so that all slots keep one
-# pitch.
-set gateway_diode [[ord::get_db] findMaster sg13g2_antennanp]
-set gateway_diode_width [$gateway_diode getWidth]
-set gateway_pitch [expr {$gateway_width + $gateway_diode_width + round(0.96 * $dbu)}]
+set gateway_input_master [[ord::get_db] findMaster sg13g2_buf_8]
+set gateway_width [$gateway_input_master getWidth]
+set gateway_pitch [expr {$gateway_width + round(0.96 * $dbu)}]
 set gateway_columns [expr {round(100.0 * $dbu) / $gateway_pitch}]
 if {![info exists gateway_count]} { set gateway_count {} }
 if {![info exists crossings]} { set crossings 0 }
@@ -66,15 +70,10 @@ proc band_of_iterm {iterm} {
   return ""
 }
 
-proc row_orient {y} {
-  foreach row [$::block getRows] {
-    if {[lindex [$row getOrigin] 1] == $y} { return [$row getOrient] }
-  }
-  utl::error FLW 155 "no row at y = [expr {double($y) / $::dbu}] um for a gateway"
-}
-
 proc place_gateway {name band toward input output master status} {
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set master [[ord::get_db] findMaster $master]
+  if {$status eq "FIRM" && [string match *_in_* $name]} { set master $::gateway_input_master }
+  set inst [odb::dbInst_create $::block $master $name]
   set side [expr {[dict get $::band_order $toward] > [dict get $::band_order $band] ? "top" : "bottom"}]
   lassign [dict get $::band_span $band] bottom top
   if {$status eq "FIRM"} {
@@ -88,21 +87,11 @@ proc place_gateway {name band toward input output master status} {
     set x [expr {$::right_edge - round(110.0 * $::dbu)}]
   }
   set y [expr {$side eq "top" ? $top - ($row + 1) * $::row_height : $bottom + $row * $::row_height}]
-  set x [expr {$x - $x % $::site_width}]
-  $inst setLocation $x $y
+  $inst setLocation [expr {$x - $x % $::site_width}] $y
   $inst setPlacementStatus $status
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output
   dict set ::bands $inst $band
-  if {$status eq "FIRM" && [string match *_in_* $name]} {
-    # The diode stays where it is put, so it takes its row's orientation,
-    # which puts its supply pins on the rails.
-    set diode [odb::dbInst_create $::block $::gateway_diode [regsub {_in_} $name {_diode_}]]
-    $diode setOrient [row_orient $y]
-    $diode setLocation [expr {$x - $::gateway_diode_width}] $y
-    $diode setPlacementStatus FIRM
-    [$diode findITerm A] connect $input
-  }
   return $inst
 }
 

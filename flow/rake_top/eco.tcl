@@ -15,6 +15,14 @@ set eco_max_slew ""
 # few (862 cells, 411 moved), and the incremental route served.
 set eco_incremental_route 1
 
+# Antenna rounds route only the nets that get a diode, as the partition's
+# do. In the plain rounds repair_antennas reroutes globally on its own, and
+# on trial run 136 (149 hold buffers, 901 nets rerouted) that reroute left
+# congested guides, which detailed route refused (DRT-0352) in the first
+# round; the partition met the same in run 49.
+set eco_antenna_rounds 0
+set eco_incremental_antenna_rounds 3
+
 # Hold into the partitions
 # The partition's views take its clock pin's edge as ideal, while the top
 # delivers 0.05 ns of slew there at fast, which delays every register of

@@ -33,8 +33,13 @@ which failed on the partition's setup and the top's clock fanout. The
 working checkout carries the mends of both, and of what the working build
 with them (run 133) then showed: a partition antenna net and the top's
 global-route overflow (runs 136 to 138). Release run 139 (`make release`
-from a clean clone of d718ef5, started 17:17 UTC on 2026-12-25) builds them
-all; its verdicts are not in yet. Figures in this section come from the
+from a clean clone of d718ef5, started 17:17 UTC on 2026-12-25) was stopped
+once the partition's sign-off failed antenna (two more spine nets, the
+diodes of d718ef5 left behind by their gateways) and setup (-0.380 ns at a
+clock gate's enable, after the ECO's route); its top routed globally
+without overflow. Receiving spine gateways are now `buf_8`s, for their
+gate area, and the top's ECO routes its antenna rounds incrementally; both
+are in test in the working build. Figures in this section come from the
 runs named, each at the commit that the run table gives:
 
 | item | state in the working checkout's build |
@@ -46,7 +51,7 @@ runs named, each at the commit that the run table gives:
 | global-route report names | done, as the ECO stage names them |
 | top clock-pin slew | run 120 missed 150 ps at 3 pins (a lockup latch left on a trunk net, 221.4 ps; two registers on a leaf 940 um wide; run 123). With the clock step's leaf chains, release run 127's top passes at 100.2 ps; its move of trunk registers onto leaves broke the fanout limit there, so each now gets a `buf_8` of its own (run 132) |
 | top power-virus goal | set again before the ECO from run 120's closed database with every partition at its own virus power: sign-off's drop 8.25 mV, goal at most 7.83 mV; the top's hot spots still lie in its end boxes |
-| sign-off | `rake_finger` SIGNOFF PASS (run 116) and `rake_finger_pv` SIGNOFF PASS (run 118) on run 115's databases. Release run 127 (`make release` from a clean clone of 4b5874d, started 12:11 UTC on 2026-12-25) failed: `rake_finger` and `rake_finger_pv` on setup alone (-0.590 ns, the ECO's last route took two nets of a moved `nand2_1` from 6 and 8 fF to 38 and 27 fF), `rake_top` on clock fanout (9 at two leaves, from the clock step's own move of trunk registers) and on the partition's verdict. Both causes are mended in the flow: the partition's ECO keeps cells within 0.5 ns of failing in place (run 131 on run 127's route: +0.040 and +0.095 ns, sign-off slack +0.095/+0.085 ns), and trunk registers get a buffer of their own (run 132). The working build with the mended flow (run 133): `rake_finger` SIGNOFF FAIL on one antenna net alone (`spine_341`, ratio 244.67 against 200, which the ECO's antenna rounds did not clear; setup +0.095 ns, hold +0.085 ns), and the top's global route stopped on congestion (10 gcells one track over at x = 921 to 936 um in the band). Both mended at their causes in d718ef5: each spine gateway's input has a diode abutting it, held in place (run 138), and the top's band keeps cells out from under the channel trunks, whose via stacks leave no vertical track, with Metal3 at 80% (run 136: no overflow, +0.227/+0.032 ns after global-route repair). Release run 139 judges them |
+| sign-off | `rake_finger` SIGNOFF PASS (run 116) and `rake_finger_pv` SIGNOFF PASS (run 118) on run 115's databases. Release run 127 (`make release` from a clean clone of 4b5874d, started 12:11 UTC on 2026-12-25) failed: `rake_finger` and `rake_finger_pv` on setup alone (-0.590 ns, the ECO's last route took two nets of a moved `nand2_1` from 6 and 8 fF to 38 and 27 fF), `rake_top` on clock fanout (9 at two leaves, from the clock step's own move of trunk registers) and on the partition's verdict. Both causes are mended in the flow: the partition's ECO keeps cells within 0.5 ns of failing in place (run 131 on run 127's route: +0.040 and +0.095 ns, sign-off slack +0.095/+0.085 ns), and trunk registers get a buffer of their own (run 132). The working build with the mended flow (run 133): `rake_finger` SIGNOFF FAIL on one antenna net alone (`spine_341`, ratio 244.67 against 200, which the ECO's antenna rounds did not clear; setup +0.095 ns, hold +0.085 ns), and the top's global route stopped on congestion (10 gcells one track over at x = 921 to 936 um in the band). The top's band now keeps cells out from under the channel trunks, whose via stacks leave no vertical track, with Metal3 at 80% (runs 136 and 139: no overflow, +0.227/+0.032 and +0.212/+0.050 ns after global-route repair). The partition's diodes beside its gateways (d718ef5) did not mend the antenna miss in release run 139 (`spine_48` 227.42, `spine_115` 245.08), whose partition also failed setup (-0.380 ns, `update_gate` enable); receiving gateways are now `buf_8`s |
 | levels' hold budget | `make budgets` on run 120 found 57 partition outputs up to 0.184 ns short of hold at fast against a budget of 0. Every partition output now changes no earlier than 0.3 ns after its registers' mean arrival, which the partition's repair keeps; on release run 127's databases `make budgets` passes in both modes (setup margin +0.117 ns, hold +0.068 ns) and `make clocks-rake_top` passes |
 
 The figures below are release 1.1's first release run's (run 98) unless
@@ -127,19 +132,22 @@ Open:
 - Release 1.1: the second attempt's release run (run 127, 4b5874d) failed
   on the partition's setup (-0.590 ns) and on the top's clock fanout, whose
   causes are now mended in the flow (above). Release run 139 (d718ef5)
-  builds the mended flow; release 1.0 stays the signed-off release until a
-  release run passes.
+  failed on the partition's antenna and setup (below) and was stopped;
+  release 1.0 stays the signed-off release until a release run passes.
 - Top setup: +0.287 ns in run 127's sign-off against +0.573 ns in release
   1.0. The worst path in run 120 was the APB bridge's register read inside
   the top (`command_wdata[12]` to `u_bridge.read_data[7]`, 7.77 ns of logic
   and repeaters across the band); run 127's paths were not read yet.
-- Run 133's two misses, mended in d718ef5 and not yet judged by sign-off:
-  the partition's antenna net `spine_341` (three diode rounds left the
-  ratio at 244.67; every receiving spine gateway now has its own diode
-  beside it) and the top's global-route overflow beside the channel east
-  of partition 0 (cells now kept out from under the channel trunks; run
-  136 routes globally without overflow). Release run 139 is the first to
-  route the partition's new diodes.
+- The partition's antenna misses on spine nets (run 133: `spine_341`;
+  release run 139: `spine_48` and `spine_115`, up to 245 against 200):
+  repair diodes and diodes put beside the gateways were joined above
+  Metal2. Receiving gateways are now `buf_8`s, whose larger gate brings
+  those wires to about 106; not yet judged by sign-off. The top's
+  global-route overflow is mended (runs 136 and 139).
+- The partition's setup in release run 139: -0.380 ns at the enable of
+  `update_gate`, a clock gate clocked 2.77 ns before its launching
+  register, on a path across the spine twice, after the last ECO round had
+  read +0.214 ns on its estimates.
 - The partition's ECO stage: its repairs are judged on estimates for the
   nets that they change, and its incremental route can take those nets far
   round in the dense bands (run 127: -0.590 ns after the route against
