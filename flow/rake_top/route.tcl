@@ -53,3 +53,13 @@ detailed_placement
 foreach {layer adjustment} {Metal2 0.4 Metal3 0.2 Metal4 0.15 Metal5 0.05 TopMetal1 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Hold margin of this stage's repairs
+# Hold at fast read about 0.07 ns worse on the routed extraction than on this
+# stage's estimates (run 127: +0.045 to -0.025 ns; run 136: +0.032 to -0.040
+# ns), and run 136's ECO then put 149 hold buffers into the routed band,
+# whose reroute of 901 nets left congested guides and a detailed route that
+# kept 23 to 27 markers for thirty iterations. This stage repairs hold to
+# 0.12 ns (flow/rake_top/setup.tcl keeps 0.05 for the other stages), so that
+# those buffers stand before detailed routing.
+set hold_margin 0.12
