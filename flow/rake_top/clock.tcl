@@ -111,17 +111,18 @@ utl::info FLW 74 "$trunk_leaves registers on trunk nets given a leaf buffer of t
 
 # Clock leaves
 # The tree builder clusters sinks within 60 um, but a leaf can still reach a
-# sink that stands apart (run 33: clknet_5_24_0_u_decision.post_clk over
-# 1.3 mm, 322.8 ps of slew at typical against 150). Leaves of up to 350 um
+# sink that stands apart (run 33: clknet_5_24_0_u_decision.post_clk over 1.3
+# mm, 322.8 ps of slew at typical against 150). Leaves of up to 350 um
 # stayed within the limit in run 33. A leaf whose sinks spread wider than
-# 500 um is cut into clusters along x, each at most 300 um across. A cluster
-# whose sinks all lie within 450 um of the leaf's driver stays on the leaf;
-# every other cluster takes a chain of buf_8 cells from the driver, at most
-# 450 um apart, the last at the cluster's centre. Every chain of one leaf
-# has as many cells, those of the nearer clusters standing at the driver,
-# so that the leaf's sinks keep one arrival. Halving such a leaf once left
-# the near half 940 um across (run 119: clknet_4_11__leaf_u_decision.post_clk,
-# 229.8 ps of slew at typical on band[3].u_band.dec_err_re_in[8]).
+# 500 um, its driver counted, is cut into clusters along x, each at most 300
+# um across. A cluster whose sinks all lie within 450 um of the leaf's
+# driver stays on the leaf; every other cluster takes a chain of buf_8 cells
+# from the driver, at most 450 um apart, the last at the cluster's centre.
+# Every chain of one leaf has as many cells, those of the nearer clusters
+# standing at the driver, so that the leaf's sinks keep one arrival. Halving
+# such a leaf once left the near half 940 um across (run 119:
+# clknet_4_11__leaf_u_decision.post_clk, 229.8 ps of slew at typical on
+# band[3].u_band.dec_err_re_in[8]).
 set leaf_spread 500.0
 set leaf_cluster 300.0
 set leaf_hop 450.0
@@ -169,9 +170,13 @@ foreach net [$block getNets] {
       || [string match *lgcp* [[[$iterm getInst] getMaster] getName]]} { set leaf 0 }
   }
   if {!$leaf} continue
-  # Sinks as {x y iterm}, in x order
+  # Sinks as {x y iterm}, in x order. The spread counts the driver too: the
+  # tree builder can leave a leaf's buffer far from a compact cluster (run
+  # 143: clknet_4_10__leaf_u_decision.post_clk_1, five decision_soft
+  # registers within 50 um of one another 1,200 um east of their buf_16,
+  # 199.5 ps of slew at typical).
   set points [lsort -integer -index 0 [lmap iterm $sinks { concat [[$iterm getInst] getLocation] [list $iterm] }]]
-  set spread [half_perimeter $points]
+  set spread [half_perimeter [concat $points [list [[$driver getInst] getLocation]]]]
   if {$spread <= $leaf_spread} continue
   set clusters {}
   set cluster {}
