@@ -459,10 +459,12 @@ partition antenna           ``spine_341`` on Metal2, ratio      133, 139  Repair
                             244.67 against 200; then                      the gate and none counted at Metal2; a
                             ``spine_48`` and ``spine_115``,               diode put beside each gateway (d718ef5)
                             227.42 and 245.08 (release run                was left 15 um behind when the gateway
-                            139)                                          moved (release run 139). Receiving
-                                                                          gateways are now buf_8, whose gate area
-                                                                          (0.7254 against 0.3146 um2) brings the
-                                                                          same wires to about 106; not yet routed.
+                            139)                                          moved. Receiving gateways are now buf_8,
+                                                                          whose gate area (0.7254 against 0.3146
+                                                                          um2) brings the same wires to about 106:
+                                                                          the working build's partition passes
+                                                                          sign-off's antenna check (run 143); not
+                                                                          yet in a release run.
 top global route            10 gcells one track over on Metal3  133       Where about 840 nets cross the band at
                             and Metal5, x = 921 to 936 um                 the trunk east of partition 0, whose via
                                                                           stacks leave no vertical track. Cells
@@ -478,8 +480,12 @@ runs                        ``beamformer.product_im_re[17]``              its re
                                                                           139 the last round read +0.214 ns after
                                                                           resizing two gates, and the routed
                                                                           database's extraction gave -0.380 ns,
-                                                                          through a buf_1 driving 0.11 pF. Not
-                                                                          mended.
+                                                                          through a buf_1 driving 0.11 pF. The
+                                                                          working build's partition (run 143)
+                                                                          signs off at +0.042 ns, that enable at
+                                                                          +0.207 ns in its flow; the ECO's
+                                                                          estimates for the nets that it changes
+                                                                          stay as they were.
 ``read_hold`` run of the    ``cfg_ready`` rises three cycles    --        The finger holds the next access back
 partition bench             before a read's data returns                  until the data returns, so order is
                                                                           kept; the interface says that a read

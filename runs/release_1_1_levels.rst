@@ -632,3 +632,83 @@ The top, built against this partition: global route without overflow at
 +0.212 ns setup and +0.050 ns hold (run 127: +0.290 and +0.045 ns), the
 second database on which the trunks' blockage removes the overflow. Its
 detailed route was stopped.
+
+Runs 140 to 142: buf_8 gateways, and the top's hold repaired before routing
+===========================================================================
+
+The partition (run 140, working tree before 99ddf68 with comments that
+differ only, 6 threads, from global placement on run 133's synthesis and
+floorplan in scratch folder ``b14``). Each receiving spine gateway is a
+``sg13g2_buf_8`` in a 7.2 um slot; none of the diodes of d718ef5 is left.
+A first try with the gateways ``dont_touch`` stopped at once, since the
+gateway cannot then be connected (ODB-0369). Utilization 55.0% with the
+spares (run 133: 54.6%; d718ef5's diodes: 54.8%, run 138). After the clock
+tree 406 receiving gateways are ``buf_8``s and one a ``buf_16``.
+
+======================  ========  ==========  ========
+stage                   run 127   run 139     run 140
+======================  ========  ==========  ========
+global route, setup     -0.448    -0.407      -0.374
+route: antenna nets     33 to 2   29 to 2     9 to 0
+ECO, before its route   -0.142    -0.377      -0.250
+ECO, after its route    -0.368    -0.366      +0.008
+last round, after       -0.590    -0.380      +0.042
+hold at fast, last      +0.076    +0.083      +0.034
+======================  ========  ==========  ========
+
+Setup and hold in ns at slow and fast, from the stages' own timing on the
+extraction; antenna nets as the route stage's first check and its last
+round found them.
+
+In run 140 the ECO's route left one antenna net, which its first
+incremental round mended, and the last round left none. The clock gate's
+enable (``update_gate.gate_cell/GATE``), which failed release run 139 at
+-0.380 ns, ends at +0.207 ns.
+
+The top. On run 136's route the ECO with the partition's incremental
+antenna rounds (run 141, 4 threads) inserted the same 149 hold buffers and
+rerouted 901 nets; its first detailed route ended at 21 markers after 64
+iterations, and the first antenna round's reroute of 32 nets restarted at
+1,651 markers. It was stopped. With the global route's repair holding 0.12
+ns of hold margin (run 142, 6 threads, from run 136's clock-tree database
+in scratch folder ``b15``), global route ends at +0.201 ns setup and +0.106
+ns hold at fast without overflow, detailed route without markers, and the
+ECO starts at -0.202 ns setup and +0.024 ns hold, inserts 22 hold buffers
+and reroutes 185 nets.
+
+Run 143: the working build with buf_8 gateways and the top's hold margin
+=========================================================================
+
+The working checkout's build folder was seeded with run 140's partition up
+to its last ECO round. The stages that run 140 ran from the working tree of
+99ddf68 differ from the commit only in comments of
+``flow/lib/gateways.tcl``, so those two stages' input stamps were written
+again and their results kept. ``make -j3 THREADS=8 SIGNOFF_JOBS=8 signoff``
+of f552329 then built the partition's final database, views and
+power-virus ECO and the top from synthesis, and signed off.
+
+``rake_finger``: SIGNOFF PASS, 29 checks passed (setup +0.042 ns, hold
++0.050 ns, 47.16 mW, 426,163 um2).
+
+The top: global route without overflow (+0.247 ns setup, +0.100 ns hold
+at fast), detailed route without markers, its ECO starting at +0.036 ns
+setup and +0.066 ns hold at fast with 25 nets to reroute, ending at +0.273
+and +0.053 ns after two antenna nets were mended in one incremental
+round. ``signoff run`` on ``rake_top`` failed clocks: clock-pin slew at
+typical 199.47 ps against 150 on five ``decision_soft`` registers. The run
+was stopped before its DRC and mutant checks ended; the other 24 checks
+that had ended passed, setup +0.273 ns (``command_wdata[13]`` to
+``u_bridge.read_data[7]``, the APB bridge's register read across the band,
+as in run 120) and hold +0.053 ns at fast. The five registers stand within
+50 um of one another, 1,200 um east of the ``buf_16`` that drives their
+leaf (``clknet_4_10__leaf_u_decision.post_clk_1``); the clock step's leaf
+split measured the sinks' spread alone, so it left that leaf whole. It now
+counts the driver too (abf7f55), and the top was built again from its
+clock tree.
+
+The partition's two configurations were then signed off again by hand
+(``signoff run ... --record``, as ``make signoff`` runs them), since the
+stopped run had left the record file unwritten: ``rake_finger`` SIGNOFF
+PASS, 29 checks passed (setup +0.042 ns, hold +0.050 ns, 47.16 mW, 426,163
+um2), and ``rake_finger_pv`` SIGNOFF PASS, 30 checks passed (setup +0.065
+ns, hold +0.051 ns, 47.18 mW).

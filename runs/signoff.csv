@@ -3,34 +3,34 @@ rake_finger,bench_cycles,29234
 rake_finger,bench_symbol_cycles,24576
 rake_finger,bench_virus_end_ns,243284
 rake_finger,bench_virus_start_ns,34950.6
-rake_finger,cell_area_um2,427170
+rake_finger,cell_area_um2,426163
 rake_finger,core_area_um2,1.27235e+06
 rake_finger,die_area_um2,1.27386e+06
 rake_finger,excepted_endpoints,0
 rake_finger,exceptions,4
-rake_finger,hold_slack_ns,0.052059
+rake_finger,hold_slack_ns,0.050311
 rake_finger,period_ns,8.4771
-rake_finger,power_mw,47.6736
-rake_finger,setup_slack_ns,0.061991
+rake_finger,power_mw,47.156
+rake_finger,setup_slack_ns,0.04194
 rake_finger,synth_cells,17987
 rake_finger,timed_endpoints,13265
-rake_finger,wire_length_um,1.82721e+06
+rake_finger,wire_length_um,1.83603e+06
 rake_finger_pv,bench_cycles,29234
 rake_finger_pv,bench_symbol_cycles,24576
 rake_finger_pv,bench_virus_end_ns,243284
 rake_finger_pv,bench_virus_start_ns,34950.6
-rake_finger_pv,cell_area_um2,427170
+rake_finger_pv,cell_area_um2,426163
 rake_finger_pv,core_area_um2,1.27235e+06
 rake_finger_pv,die_area_um2,1.27386e+06
 rake_finger_pv,excepted_endpoints,0
 rake_finger_pv,exceptions,4
-rake_finger_pv,hold_slack_ns,0.060924
+rake_finger_pv,hold_slack_ns,0.050529
 rake_finger_pv,period_ns,8.4771
-rake_finger_pv,power_mw,47.7008
-rake_finger_pv,setup_slack_ns,0.023081
+rake_finger_pv,power_mw,47.1817
+rake_finger_pv,setup_slack_ns,0.065149
 rake_finger_pv,synth_cells,17987
 rake_finger_pv,timed_endpoints,13265
-rake_finger_pv,wire_length_um,1.82837e+06
+rake_finger_pv,wire_length_um,1.83686e+06
 rake_top,bench_cycles,49138
 rake_top,bench_symbol_cycles,24576
 rake_top,cell_area_um2,575916

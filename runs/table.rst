@@ -158,6 +158,9 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 138  2026-12-25  --      [87]  rake_finger  cts    -0.148  -0.35    0.086   --        --      --          --           :doc:`release_1_1_levels`
 139  2026-12-25  d718ef5 [88]  rake_finger  sign   -0.380  -0.38    0.083   --        --      --          --           :doc:`release_1_1_levels`
 139  2026-12-25  d718ef5 [88]  rake_top     grt    0.212   0.00     0.050   0         --      --          --           :doc:`release_1_1_levels`
+140  2026-12-25  --      [89]  rake_finger  eco    0.042   0.00     0.034   --        0       --          55.0%        :doc:`release_1_1_levels`
+141  2026-12-25  --      [90]  rake_top     eco    --      --       --      --        21      --          --           :doc:`release_1_1_levels`
+142  2026-12-25  --      [90]  rake_top     grt    0.201   0.00     0.106   0         --      --          --           :doc:`release_1_1_levels`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -531,6 +534,16 @@ gateways, 138 with them held as in d718ef5.
 [88] Release run 139 (``make release`` from a clean clone of d718ef5),
 stopped by hand once the partition's sign-off had failed antenna and setup;
 setup and hold as sign-off read them, before its DRC check ended.
+
+[89] The partition from global placement to its last ECO round with
+``buf_8`` receiving gateways, in a scratch build seeded with run 133's
+synthesis, at 6 threads, from the working tree of 99ddf68 (comments
+differ); utilization at placement, DRC the route's markers.
+
+[90] The top on run 136's databases in scratch builds at 4 and 6 threads,
+from the working tree: 141 the ECO with incremental antenna rounds (stopped;
+DRC the markers after its first detailed route), 142 global route with 0.12
+ns of hold margin, as in f552329.
 
 The top's runs use the partition's views written from the partition's run
 just before them (run 3 for run 4, run 6 for run 7). Runs 2, 3, 4, 6 and 7

@@ -38,20 +38,24 @@ once the partition's sign-off failed antenna (two more spine nets, the
 diodes of d718ef5 left behind by their gateways) and setup (-0.380 ns at a
 clock gate's enable, after the ECO's route); its top routed globally
 without overflow. Receiving spine gateways are now `buf_8`s, for their
-gate area, and the top's ECO routes its antenna rounds incrementally; both
-are in test in the working build. Figures in this section come from the
+gate area, and the top repairs hold at global route with 0.12 ns of margin
+and routes its ECO's antenna rounds incrementally (runs 140 to 142). The
+working build with them (run 143, `make -j3 signoff` in the working
+checkout, the partition seeded from run 140) signs off `rake_finger`
+(SIGNOFF PASS); the other three configurations follow in the table below.
+A release run of f552329 or later has not been made. Figures in this section come from the
 runs named, each at the commit that the run table gives:
 
 | item | state in the working checkout's build |
 |---|---|
 | the partition judged by its own bench | done. `finger_tb` is the partition's design bench, with a `workload` run that is the partition's share of the power virus (47.7 mW, against 40.0 mW for the busiest copy of the top's virus on the same database); mutants 27 of 30 and 15 of 20 with mutant 90 counted as a survivor, 16 of 20 in three runs of the release draw; coverage 100% and 99.7% |
-| partition utilization | done. Tie cells shared (3,654 become 786): 54.6% with the spares counted (`make utilization`, run 115), against 57.6% in run 98. The fanout trees keep their `buf_4` leaves |
+| partition utilization | done. Tie cells shared (3,654 become 786): 54.6% with the spares counted (`make utilization`, run 115), against 57.6% in run 98; 55.0% with the `buf_8` receiving gateways (run 143). The fanout trees keep their `buf_4` leaves |
 | the levels' budgets | `make budgets` holds every partition pin to its budget on the flat timing. On run 98 it fails (`u_finger1/bf_re[1]` 6.98 ns against 5.09). Fixed at the causes: the partition's outputs loaded as the top loads them, `bf_` at 70% outside, the top's flow timing the partitions' pins against their budgets, the top's boundary registers balanced to the partitions' mean clock arrival with the partitions' own delay cell. The top built before the last of these (run 117) still missed the hold budget of the partition inputs at fast (flat hold -0.086 ns, sign-off hold -0.095 ns, run 119). Built again with it (run 120), its band registers take the clock within 0.06 ns of the partitions' at fast, and its ECO stage ends at +0.008 ns setup and +0.042 ns hold; sign-off's slack check on it passes (+0.008 and +0.043 ns, run 123); `make budgets` has not run on it |
 | partition hot spots | boxes drawn again on run 116's map at the partition's virus power, targets set before the ECO, every target met at the first attempt (worst VDD -9.1%, south edge VSS -51.6%, `make hot-spots-rake_finger`) |
 | global-route report names | done, as the ECO stage names them |
-| top clock-pin slew | run 120 missed 150 ps at 3 pins (a lockup latch left on a trunk net, 221.4 ps; two registers on a leaf 940 um wide; run 123). With the clock step's leaf chains, release run 127's top passes at 100.2 ps; its move of trunk registers onto leaves broke the fanout limit there, so each now gets a `buf_8` of its own (run 132) |
+| top clock-pin slew | run 120 missed 150 ps at 3 pins (a lockup latch left on a trunk net, 221.4 ps; two registers on a leaf 940 um wide; run 123). With the clock step's leaf chains, release run 127's top passes at 100.2 ps; its move of trunk registers onto leaves broke the fanout limit there, so each now gets a `buf_8` of its own (run 132). Run 143's first top missed at 199.47 ps on five registers 1,200 um from their leaf's buffer, which the split did not count; it now counts the driver (abf7f55) |
 | top power-virus goal | set again before the ECO from run 120's closed database with every partition at its own virus power: sign-off's drop 8.25 mV, goal at most 7.83 mV; the top's hot spots still lie in its end boxes |
-| sign-off | `rake_finger` SIGNOFF PASS (run 116) and `rake_finger_pv` SIGNOFF PASS (run 118) on run 115's databases. Release run 127 (`make release` from a clean clone of 4b5874d, started 12:11 UTC on 2026-12-25) failed: `rake_finger` and `rake_finger_pv` on setup alone (-0.590 ns, the ECO's last route took two nets of a moved `nand2_1` from 6 and 8 fF to 38 and 27 fF), `rake_top` on clock fanout (9 at two leaves, from the clock step's own move of trunk registers) and on the partition's verdict. Both causes are mended in the flow: the partition's ECO keeps cells within 0.5 ns of failing in place (run 131 on run 127's route: +0.040 and +0.095 ns, sign-off slack +0.095/+0.085 ns), and trunk registers get a buffer of their own (run 132). The working build with the mended flow (run 133): `rake_finger` SIGNOFF FAIL on one antenna net alone (`spine_341`, ratio 244.67 against 200, which the ECO's antenna rounds did not clear; setup +0.095 ns, hold +0.085 ns), and the top's global route stopped on congestion (10 gcells one track over at x = 921 to 936 um in the band). The top's band now keeps cells out from under the channel trunks, whose via stacks leave no vertical track, with Metal3 at 80% (runs 136 and 139: no overflow, +0.227/+0.032 and +0.212/+0.050 ns after global-route repair). The partition's diodes beside its gateways (d718ef5) did not mend the antenna miss in release run 139 (`spine_48` 227.42, `spine_115` 245.08), whose partition also failed setup (-0.380 ns, `update_gate` enable); receiving gateways are now `buf_8`s |
+| sign-off | Release run 127 (4b5874d) failed `rake_finger` and `rake_finger_pv` on setup (-0.590 ns) and `rake_top` on clock fanout; release run 139 (d718ef5) failed `rake_finger` on antenna (two spine nets) and setup (-0.380 ns) and was stopped (`runs/release_1_1_levels.rst`). The working build of run 143 (f552329 with abf7f55's clock step for the top): `rake_finger` SIGNOFF PASS (setup +0.042 ns, hold +0.050 ns, 47.16 mW) and `rake_finger_pv` SIGNOFF PASS (setup +0.065 ns, hold +0.051 ns); its first top failed clock slew alone among the checks that ended, and the top is being built again with the mended clock step |
 | levels' hold budget | `make budgets` on run 120 found 57 partition outputs up to 0.184 ns short of hold at fast against a budget of 0. Every partition output now changes no earlier than 0.3 ns after its registers' mean arrival, which the partition's repair keeps; on release run 127's databases `make budgets` passes in both modes (setup margin +0.117 ns, hold +0.068 ns) and `make clocks-rake_top` passes |
 
 The figures below are release 1.1's first release run's (run 98) unless
