@@ -420,10 +420,14 @@ outside sign-off.
 ==========================  ==================================  ========  ========================================
 miss                        figure                              run       state
 ==========================  ==================================  ========  ========================================
-two power-virus hot spots   worst VDD drop 7.9% lower after     98        Drawn again on the rebuilt partition's
-of the partition            the ECO, band S's VSS 7.8%, each              map at its own virus power and every
-                            against a target of 8%                        target met (runs 116 and 118, second
-                                                                          attempt, not yet in a release run).
+partition hot spots         worst VDD drop 7.9% lower after     98, 143   Drawn again on run 116's map and every
+                            the ECO, band S's VSS 7.8%, each              target met (runs 116 and 118). With the
+                            against a target of 8% (run 98);              buf_8 gateways the worst VDD drop of the
+                            worst VDD 0.721 mV before and                 partition's virus run stands in band M
+                            after the ECO against -8% (run                at (463, 691) um, outside every box, so
+                            143)                                          the ECO leaves it as it was; the boxes
+                                                                          must be drawn again on the new map
+                                                                          before the ECO.
 partition control mutants   13 of 20 (65%) by the top's bench   103,      The partition is now signed off on its
 at a release                with mutant 90 undecided, 14 with   105, 108  own bench: 15 of 20 with mutant 90
                             it proved equivalent, against 70%             counted as a survivor, 16 in three
@@ -448,13 +452,14 @@ levels' port budgets        ``u_finger1/bf_re[1]`` takes 6.98   98, 119   ``make
                                                                           arrival; on release run 127's
                                                                           databases ``make budgets`` passes
                                                                           (hold +0.068 ns, setup +0.117 ns).
-top clock-pin slew          221.4 ps at ``scan_lockup_30``,     123, 127  A latch left on a trunk net and a leaf
-                            217.9 and 202.8 ps at two                     940 um wide. Wide leaves now go onto
-                            ``dec_err`` registers, against                balanced ``buf_8`` chains (run 127:
-                            150 ps at typical; then clock                 100.2 ps), and each register on a
-                            fanout 9 at two leaves (run                   trunk net gets a ``buf_8`` of its own
-                            127)                                          (run 132, clock step alone); not yet
-                                                                          in a release run.
+top clock-pin slew          221.4 ps at ``scan_lockup_30``,     123,      A latch left on a trunk net and a leaf
+                            217.9 and 202.8 ps at two           127, 143  940 um wide: wide leaves now go onto
+                            ``dec_err`` registers, against 150            balanced buf_8 chains, and each register
+                            ps at typical; then clock fanout 9            on a trunk net gets a buf_8 of its own
+                            at two leaves (run 127); 199.47 ps            (run 132). In run 143 a compact cluster
+                            at five ``decision_soft``                     stood 1,200 um from its leaf's buffer,
+                            registers (run 143)                           which the split did not count; the split
+                                                                          now counts the driver (abf7f55).
 partition antenna           ``spine_341`` on Metal2, ratio      133, 139  Repair diodes stood 16 to 125 um from
                             244.67 against 200; then                      the gate and none counted at Metal2; a
                             ``spine_48`` and ``spine_115``,               diode put beside each gateway (d718ef5)
@@ -492,10 +497,14 @@ partition bench             before a read's data returns                  until 
                                                                           holds ``cfg_ready`` low. Listed in
                                                                           ``signoff/pending``; not among the
                                                                           design bench's runs.
-timing margins              partition setup +0.031 ns, top      99, 100   Smaller than release 1.0's (+0.051,
-                            setup +0.131 ns, top hold +0.021              +0.573, +0.063 ns). Each level's repair
-                            ns, flat hold +0.021 ns                       stops at 0.05 ns of setup margin; the
-                                                                          causes are in ``runs/release_1_1.rst``.
+timing margins              partition setup +0.031 ns, top      99, 100,  Against release 1.0's +0.051, +0.573,
+                            setup +0.131 ns, top hold +0.021    143       +0.063 and +0.050 ns. Run 143's top
+                            ns, flat hold +0.021 ns (runs 99,             setup is bound by the soft-bit
+                            100); run 143: +0.042, +0.378,                handshake's input port (sb_ready to
+                            +0.075, +0.075 ns                             sb_data[13], the FIFO's read logic in
+                                                                          the 55% of the period that the port's
+                                                                          budget leaves); the partition's repairs
+                                                                          stop at 0.05 ns of estimated margin.
 off-grid Metal1 pin shapes  3,072 pin shapes of the kit's SRAM  98        In the kit's own layout. Sign-off judges
                             cell ``RM_IHPSG13_1P_BLDRV`` 1 nm             the top with the partitions as black
                             off the 5 nm grid                             boxes, so a flat chip-level DRC with the

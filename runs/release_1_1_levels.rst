@@ -712,3 +712,29 @@ stopped run had left the record file unwritten: ``rake_finger`` SIGNOFF
 PASS, 29 checks passed (setup +0.042 ns, hold +0.050 ns, 47.16 mW, 426,163
 um2), and ``rake_finger_pv`` SIGNOFF PASS, 30 checks passed (setup +0.065
 ns, hold +0.051 ns, 47.18 mW).
+
+The top built again from its clock tree with abf7f55's clock step: 18
+leaves split with 82 buf_8 cells (10 and 59 before), six of them single
+clusters far from their buffer
+(``clknet_4_10__leaf_u_decision.post_clk_1`` among them, three ``buf_8``);
+global route without overflow (+0.225 ns setup, +0.105 ns hold at fast);
+its ECO starting at +0.056 ns setup and +0.074 ns hold with 40 nets to
+reroute and ending at +0.322 and +0.072 ns. ``signoff run --record`` on
+``rake_top``: SIGNOFF PASS, 30 checks passed: setup +0.378 ns (``sb_ready``
+to ``sb_data[13]``: the soft-bit handshake's input port, whose budget
+leaves 55% of the period to the FIFO's read logic), hold +0.075 ns, 221.9
+mW with each partition counted at its own workload's 47.16 mW, 562,903 um2.
+
+Own checks on this build (``make`` targets, run by hand once the top was
+built): ``fourstate`` (17,194 cycles pass), ``scan-shift-rake_finger`` (4
+chains) and ``scan-shift-rake_top`` (17 chains), ``bench-mult``,
+``utilization`` (55.0% of the frozen outline less the SRAMs, with the
+spares) and ``flat-timing`` (setup +0.059 ns at slow, hold +0.075 ns at
+fast; across the partitions' ports +0.825 and +0.159 ns) pass, and so does
+``hot-spots-rake_top``. ``hot-spots-rake_finger`` fails one of its seven
+targets: the worst VDD drop of the partition's virus run, 0.721 mV before
+and after the ECO against a target of 8% less, now stands in band M at
+(463.2, 691.2) um, outside every box drawn on run 116's map, while every
+boxed target is met (south edge VSS -65.1%). The boxes must be drawn again
+on this map before the power-virus ECO. The views checks and the
+``--release`` runs were not run.

@@ -33,31 +33,31 @@ rake_finger_pv,timed_endpoints,13265
 rake_finger_pv,wire_length_um,1.83686e+06
 rake_top,bench_cycles,49138
 rake_top,bench_symbol_cycles,24576
-rake_top,cell_area_um2,575916
+rake_top,cell_area_um2,562903
 rake_top,core_area_um2,6.296e+06
 rake_top,die_area_um2,6.30803e+06
-rake_top,excepted_endpoints,800
+rake_top,excepted_endpoints,796
 rake_top,exceptions,18
-rake_top,hold_slack_ns,0.020748
+rake_top,hold_slack_ns,0.075273
 rake_top,max_delays_ns,8
 rake_top,period_ns,8.4771
-rake_top,power_mw,177.755
-rake_top,setup_slack_ns,0.131497
+rake_top,power_mw,221.913
+rake_top,setup_slack_ns,0.377996
 rake_top,synth_cells,16436
-rake_top,timed_endpoints,22635
-rake_top,wire_length_um,2.41507e+06
+rake_top,timed_endpoints,22625
+rake_top,wire_length_um,2.55538e+06
 rake_top_pv,bench_cycles,49138
 rake_top_pv,bench_symbol_cycles,24576
-rake_top_pv,cell_area_um2,575916
+rake_top_pv,cell_area_um2,562903
 rake_top_pv,core_area_um2,6.296e+06
 rake_top_pv,die_area_um2,6.30803e+06
-rake_top_pv,excepted_endpoints,800
+rake_top_pv,excepted_endpoints,796
 rake_top_pv,exceptions,18
-rake_top_pv,hold_slack_ns,0.018253
+rake_top_pv,hold_slack_ns,0.075213
 rake_top_pv,max_delays_ns,8
 rake_top_pv,period_ns,8.4771
-rake_top_pv,power_mw,177.788
-rake_top_pv,setup_slack_ns,0.123977
+rake_top_pv,power_mw,222.022
+rake_top_pv,setup_slack_ns,0.372372
 rake_top_pv,synth_cells,16436
-rake_top_pv,timed_endpoints,22635
-rake_top_pv,wire_length_um,2.41505e+06
+rake_top_pv,timed_endpoints,22625
+rake_top_pv,wire_length_um,2.55536e+06

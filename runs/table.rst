@@ -161,6 +161,8 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 140  2026-12-25  --      [89]  rake_finger  eco    0.042   0.00     0.034   --        0       --          55.0%        :doc:`release_1_1_levels`
 141  2026-12-25  --      [90]  rake_top     eco    --      --       --      --        21      --          --           :doc:`release_1_1_levels`
 142  2026-12-25  --      [90]  rake_top     grt    0.201   0.00     0.106   0         --      --          --           :doc:`release_1_1_levels`
+143  2026-12-25  f552329 [91]  rake_finger  sign   0.042   0.00     0.050   --        0       426,163     55.0%        :doc:`release_1_1_levels`
+143  2026-12-25  abf7f55 [91]  rake_top     sign   0.378   0.00     0.075   0         0       562,903     --           :doc:`release_1_1_levels`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -544,6 +546,12 @@ differ); utilization at placement, DRC the route's markers.
 from the working tree: 141 the ECO with incremental antenna rounds (stopped;
 DRC the markers after its first detailed route), 142 global route with 0.12
 ns of hold margin, as in f552329.
+
+[91] The working build: the partition seeded with run 140 to its last ECO
+round and built on by ``make`` at f552329, the top built at abf7f55 (its
+clock step changed); setup and hold as sign-off read them, utilization by
+``make utilization``. Both partition configurations and ``rake_top`` are
+SIGNOFF PASS.
 
 The top's runs use the partition's views written from the partition's run
 just before them (run 3 for run 4, run 6 for run 7). Runs 2, 3, 4, 6 and 7

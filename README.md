@@ -11,7 +11,9 @@ five SRAMs), placed four times under the top `rake_top`.
 
 ![Release 1.1's top after its power-virus ECO, four partitions over the band, drawn by scripts/layout_png.tcl from run 92's database, which the release run (run 98) built again byte for byte](runs/release_1_1_rake_top.png)
 
-![The partition of the second attempt after its power-virus ECO, with the new straps in band N and the south edge's stacks out to x = 650 um, drawn by scripts/layout_png.tcl from run 118's database](runs/release_1_1_second_rake_finger.png)
+![Run 143's top after its power-virus ECO in the working build, with no cells under the channel trunks in the band, drawn by scripts/layout_png.tcl from its database](runs/run143_rake_top.png)
+
+![Run 143's partition after its power-virus ECO in the working build, with buf_8 receiving gateways on the spine, drawn by scripts/layout_png.tcl from its database](runs/run143_rake_finger.png)
 
 ![Release 1.1's partition after its power-virus ECO: five SRAMs flush west, three logic bands, the spine on the east, from run 90's database, which the release run built again byte for byte](runs/release_1_1_rake_finger.png)
 
@@ -36,14 +38,17 @@ global-route overflow (runs 136 to 138). Release run 139 (`make release`
 from a clean clone of d718ef5, started 17:17 UTC on 2026-12-25) was stopped
 once the partition's sign-off failed antenna (two more spine nets, the
 diodes of d718ef5 left behind by their gateways) and setup (-0.380 ns at a
-clock gate's enable, after the ECO's route); its top routed globally
-without overflow. Receiving spine gateways are now `buf_8`s, for their
-gate area, and the top repairs hold at global route with 0.12 ns of margin
-and routes its ECO's antenna rounds incrementally (runs 140 to 142). The
-working build with them (run 143, `make -j3 signoff` in the working
-checkout, the partition seeded from run 140) signs off `rake_finger`
-(SIGNOFF PASS); the other three configurations follow in the table below.
-A release run of f552329 or later has not been made. Figures in this section come from the
+clock gate's enable, after the ECO's route); its top routed globally without
+overflow. Receiving spine gateways are now `buf_8`s, for their gate area,
+and the top repairs hold at global route with 0.12 ns of margin and routes
+its ECO's antenna rounds incrementally (runs 140 to 142). The working build
+with them (run 143: the working checkout's build, by `make` and by hand the
+commands that `make signoff` runs, the partition seeded from run 140, the top built again after abf7f55 mended a
+clock leaf) signs off all four configurations (SIGNOFF PASS on
+`rake_finger`, `rake_finger_pv`, `rake_top` and `rake_top_pv`; figures in
+the table below). `make signoff`'s own checks fail on one partition hot-spot
+target (the worst VDD drop, now in band M outside every box). A release run
+of these commits has not been made. Figures in this section come from the
 runs named, each at the commit that the run table gives:
 
 | item | state in the working checkout's build |
@@ -51,17 +56,24 @@ runs named, each at the commit that the run table gives:
 | the partition judged by its own bench | done. `finger_tb` is the partition's design bench, with a `workload` run that is the partition's share of the power virus (47.7 mW, against 40.0 mW for the busiest copy of the top's virus on the same database); mutants 27 of 30 and 15 of 20 with mutant 90 counted as a survivor, 16 of 20 in three runs of the release draw; coverage 100% and 99.7% |
 | partition utilization | done. Tie cells shared (3,654 become 786): 54.6% with the spares counted (`make utilization`, run 115), against 57.6% in run 98; 55.0% with the `buf_8` receiving gateways (run 143). The fanout trees keep their `buf_4` leaves |
 | the levels' budgets | `make budgets` holds every partition pin to its budget on the flat timing. On run 98 it fails (`u_finger1/bf_re[1]` 6.98 ns against 5.09). Fixed at the causes: the partition's outputs loaded as the top loads them, `bf_` at 70% outside, the top's flow timing the partitions' pins against their budgets, the top's boundary registers balanced to the partitions' mean clock arrival with the partitions' own delay cell. The top built before the last of these (run 117) still missed the hold budget of the partition inputs at fast (flat hold -0.086 ns, sign-off hold -0.095 ns, run 119). Built again with it (run 120), its band registers take the clock within 0.06 ns of the partitions' at fast, and its ECO stage ends at +0.008 ns setup and +0.042 ns hold; sign-off's slack check on it passes (+0.008 and +0.043 ns, run 123); `make budgets` has not run on it |
-| partition hot spots | boxes drawn again on run 116's map at the partition's virus power, targets set before the ECO, every target met at the first attempt (worst VDD -9.1%, south edge VSS -51.6%, `make hot-spots-rake_finger`) |
+| partition hot spots | boxes drawn again on run 116's map at the partition's virus power, targets set before the ECO, every target met at the first attempt (worst VDD -9.1%, south edge VSS -51.6%, `make hot-spots-rake_finger`). On run 143's partition (`buf_8` gateways) the worst VDD drop (0.721 mV, 0.06%) stands in band M at (463, 691) um, outside every box, and `make hot-spots-rake_finger` fails its 8% target there; the other six targets are met |
 | global-route report names | done, as the ECO stage names them |
 | top clock-pin slew | run 120 missed 150 ps at 3 pins (a lockup latch left on a trunk net, 221.4 ps; two registers on a leaf 940 um wide; run 123). With the clock step's leaf chains, release run 127's top passes at 100.2 ps; its move of trunk registers onto leaves broke the fanout limit there, so each now gets a `buf_8` of its own (run 132). Run 143's first top missed at 199.47 ps on five registers 1,200 um from their leaf's buffer, which the split did not count; it now counts the driver (abf7f55) |
 | top power-virus goal | set again before the ECO from run 120's closed database with every partition at its own virus power: sign-off's drop 8.25 mV, goal at most 7.83 mV; the top's hot spots still lie in its end boxes |
-| sign-off | Release run 127 (4b5874d) failed `rake_finger` and `rake_finger_pv` on setup (-0.590 ns) and `rake_top` on clock fanout; release run 139 (d718ef5) failed `rake_finger` on antenna (two spine nets) and setup (-0.380 ns) and was stopped (`runs/release_1_1_levels.rst`). The working build of run 143 (f552329 with abf7f55's clock step for the top): `rake_finger` SIGNOFF PASS (setup +0.042 ns, hold +0.050 ns, 47.16 mW) and `rake_finger_pv` SIGNOFF PASS (setup +0.065 ns, hold +0.051 ns); its first top failed clock slew alone among the checks that ended, and the top is being built again with the mended clock step |
+| sign-off | Release run 127 (4b5874d) failed `rake_finger` and `rake_finger_pv` on setup (-0.590 ns) and `rake_top` on clock fanout; release run 139 (d718ef5) failed `rake_finger` on antenna (two spine nets) and setup (-0.380 ns) and was stopped (`runs/release_1_1_levels.rst`). The working build of run 143 (f552329 with abf7f55's clock step for the top): `rake_finger` SIGNOFF PASS (setup +0.042 ns, hold +0.050 ns, 47.16 mW) and `rake_finger_pv` SIGNOFF PASS (setup +0.065 ns, hold +0.051 ns); its first top failed clock slew alone among the checks that ended, and the top built again with the mended clock step is `rake_top` SIGNOFF PASS (setup +0.378 ns, hold +0.075 ns, 221.9 mW with each partition at its own 47.16 mW); and `rake_top_pv` SIGNOFF PASS (setup +0.372 ns, hold +0.075 ns; whole-block drop at 1.25 times the virus power 13.56 mV VDD and 12.30 mV VSS after the ECO, 15.35 and 14.31 before, against 24). Flat timing passes (setup +0.059 ns, hold +0.075 ns), and so do scan shift at both levels, the four-state run, the multiplier-count benches, utilization (55.0%) and the top's hot spots; the partition's hot spots fail one target (above). No `--release` run |
 | levels' hold budget | `make budgets` on run 120 found 57 partition outputs up to 0.184 ns short of hold at fast against a budget of 0. Every partition output now changes no earlier than 0.3 ns after its registers' mean arrival, which the partition's repair keeps; on release run 127's databases `make budgets` passes in both modes (setup margin +0.117 ns, hold +0.068 ns) and `make clocks-rake_top` passes |
 
+Run 143's working build, all four configurations SIGNOFF PASS: partition
+setup +0.042 ns and hold +0.050 ns (+0.065 and +0.051 after its
+power-virus ECO), 47.16 mW, 426,163 um2, 55.0% utilization; top setup
++0.378 ns and hold +0.075 ns (+0.372 and +0.075 after its ECO), 221.9 mW
+with each partition at 47.16 mW, 562,903 um2; flat setup +0.059 ns and
+hold +0.075 ns; whole-block drop 13.56 mV VDD and 12.30 mV VSS after the
+top's power-virus ECO. `runs/signoff.csv` holds these four runs' figures.
+
 The figures below are release 1.1's first release run's (run 98) unless
-the partition's column names runs 116 and 118. `runs/signoff.csv` holds
-the partition's figures of runs 116 and 118 and the top's of runs 100 and
-102 until the top is signed off again.
+the partition's column names runs 116 and 118; they are not yet brought
+to run 143.
 
 Cells. Sign-off's `synth_cells` counts every cell of the synthesized
 netlist (17,987 in the partition, 16,436 at the top), and its
@@ -127,10 +139,12 @@ Closed:
   the routed database's own extraction (the partition's with a last round),
   fill, GDS, the power-virus ECO and the hand-off views.
 - Release 1.0, signed off at both levels.
-- In the working checkout's build: the partition rebuilt (run 115), SIGNOFF
-  PASS before and after its power-virus ECO (runs 116 and 118), with its
-  own checks passing (utilization, scan shift through its 4 chains, spares,
-  clock insertion and port-register skew, static drop, hot spots).
+- In the working checkout's build (run 143, at f552329 for the partition
+  and abf7f55 for the top): SIGNOFF PASS on `rake_finger`,
+  `rake_finger_pv`, `rake_top` and `rake_top_pv`, with flat timing, scan
+  shift at both levels, the four-state run, the multiplier-count benches,
+  utilization (55.0%) and the top's hot spots passing; not a release run,
+  and the views checks and `--release` runs were not run on it.
 
 Open:
 - Release 1.1: the second attempt's release run (run 127, 4b5874d) failed
@@ -138,20 +152,19 @@ Open:
   causes are now mended in the flow (above). Release run 139 (d718ef5)
   failed on the partition's antenna and setup (below) and was stopped;
   release 1.0 stays the signed-off release until a release run passes.
-- Top setup: +0.287 ns in run 127's sign-off against +0.573 ns in release
-  1.0. The worst path in run 120 was the APB bridge's register read inside
-  the top (`command_wdata[12]` to `u_bridge.read_data[7]`, 7.77 ns of logic
-  and repeaters across the band); run 127's paths were not read yet.
-- The partition's antenna misses on spine nets (run 133: `spine_341`;
-  release run 139: `spine_48` and `spine_115`, up to 245 against 200):
-  repair diodes and diodes put beside the gateways were joined above
-  Metal2. Receiving gateways are now `buf_8`s, whose larger gate brings
-  those wires to about 106; not yet judged by sign-off. The top's
-  global-route overflow is mended (runs 136 and 139).
-- The partition's setup in release run 139: -0.380 ns at the enable of
-  `update_gate`, a clock gate clocked 2.77 ns before its launching
-  register, on a path across the spine twice, after the last ECO round had
-  read +0.214 ns on its estimates.
+- Top setup: +0.378 ns in run 143's sign-off against +0.573 ns in release
+  1.0; its worst path is the soft-bit handshake's input port (`sb_ready` to
+  `sb_data[13]`, whose budget leaves 55% of the period to the FIFO's read
+  logic). Partition setup +0.042 ns against +0.051 ns; flat hold +0.075 ns
+  against +0.050 ns.
+- The partition's hot spots on run 143's map: the worst VDD drop (0.721
+  mV) stands in band M, outside every box drawn on run 116's map, so
+  `make hot-spots-rake_finger` fails its 8% target there; the boxes are to
+  be drawn again on the new map before the power-virus ECO.
+- The partition's antenna misses on spine nets (run 133, release run 139)
+  and its setup miss in release run 139 (-0.380 ns at `update_gate`'s
+  enable) are mended in the working build (run 143 passes both), not yet
+  in a release run.
 - The partition's ECO stage: its repairs are judged on estimates for the
   nets that they change, and its incremental route can take those nets far
   round in the dense bands (run 127: -0.590 ns after the route against
