@@ -29,7 +29,11 @@
 #                      checks, the top's netlist and both early sign-off runs
 #                      (the top's with the partition's views, so the partition
 #                      is placed to the end for those)
-# LEVEL is rake_finger or rake_top. THREADS (8) sets OpenROAD's threads.
+# LEVEL is rake_finger or rake_top. THREADS_LEVEL sets OpenROAD's threads in
+# the level's stages, and THREADS (8) in the checks. A stage repeats byte for
+# byte only at the same thread count, so each level keeps the count at which
+# its database closed: 6 for the partition (run 140, global placement to its
+# last ECO round), 8 for the top (run 143). The stamps do not hold the count.
 #
 # Each stage depends on a hash of its own inputs, rewritten only when their
 # content changes, so a fresh checkout doesn't redo stages whose inputs are
@@ -37,6 +41,8 @@
 
 SHELL := /bin/bash
 THREADS ?= 8
+THREADS_rake_finger ?= 6
+THREADS_rake_top ?= 8
 BUILD ?= build
 export TMPDIR := /tmp
 
@@ -86,7 +92,7 @@ endef
 # OpenROAD stage: LEVEL, STAGE, extra environment
 define openroad_stage
 @echo "== $(1) $(2)"
-@env LEVEL=$(1) BUILD=$(BUILD)/$(1) THREADS=$(THREADS) $(3) \
+@env LEVEL=$(1) BUILD=$(BUILD)/$(1) THREADS=$(THREADS_$(1)) $(3) \
   openroad -no_init -exit flow/lib/$(2).tcl > $(BUILD)/$(1)/$(2)$(4).log 2>&1 \
   || { tail -30 $(BUILD)/$(1)/$(2)$(4).log; exit 1; }
 endef

@@ -282,6 +282,83 @@ proc add_rail_stacks {net_name strap box rip_limit {reach 0}} {
   return [list $placed $blocked]
 }
 
+# Metal5 bridges along the rails
+# Where strong buffers crowd a rail section between two of the grid's
+# straps and no strap can be added between them, the drop is in the Metal1
+# rail and in the one stack at each end. A Metal5 bar of the grid's own
+# width (1.6 um) along the rail joins the two straps' Metal5 pads, and
+# stacks from the rail up to the bar every step share the current. The bar
+# and each stack give up at most rip_limit signal nets and never a clock
+# net. Where the whole span would meet a fixed shape or more nets, the
+# longest clear bar from one of the straps serves, and a stack that would
+# meet them is skipped. Returns rails bridged, rails left out and stacks
+# added.
+proc add_rail_bridges {net_name span rip_limit {step 4.8}} {
+  lassign [box_dbu $span] bx1 by1 bx2 by2
+  set half [to_dbu 0.8]
+  set step [to_dbu $step]
+  set vias [lrange [stack_vias 8] 0 3]
+  set bridged 0
+  set left 0
+  set stacks 0
+  foreach swire [[$::block findNet $net_name] getSWires] {
+    if {$swire in [dict values $::eco_swires]} continue
+    foreach rail [$swire getWires] {
+      if {[$rail isVia] || [$rail getWireShapeType] ne "FOLLOWPIN"} continue
+      set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
+      if {$y < $by1 || $y > $by2 || [$rail xMin] > $bx1 || [$rail xMax] < $bx2} continue
+      # The whole span, or else the longest bar from either strap that
+      # leaves the way clear, at least two steps long
+      set best ""
+      foreach {from towards} [list $bx1 1 $bx2 -1] {
+        for {set length [expr {$bx2 - $bx1}]} {$length >= 2 * $step} {set length [expr {$length - $step}]} {
+          set other [expr {$from + $towards * $length}]
+          set bar [list [expr {min($from, $other)}] [expr {$y - $half}] [expr {max($from, $other)}] [expr {$y + $half}]]
+          set nets [conflicts Metal5 $bar [margin Metal5] $net_name]
+          set clocks [lmap name $nets { if {[dict exists $::clock_nets $name]} { set name } else continue }]
+          if {"fixed" in $nets || [llength $clocks] || [llength $nets] > $rip_limit} continue
+          if {$best eq "" || $length > [lindex $best 0]} { set best [list $length $bar $nets] }
+          break
+        }
+      }
+      if {$best eq ""} {
+        utl::warn FLW 112 "$net_name rail at y = [microns $y] um: no Metal5 bridge"
+        incr left
+        continue
+      }
+      lassign $best length bar nets
+      if {$length < $bx2 - $bx1} {
+        utl::info FLW 114 "$net_name rail at y = [microns $y] um: Metal5 bar from [microns [lindex $bar 0]] to [microns [lindex $bar 2]] um only"
+      }
+      foreach name $nets { dict set ::ripped $name 1 }
+      add_shape $net_name Metal5 $bar
+      incr bridged
+      # Stacks along the bar, a step apart, clear of the straps' own
+      lassign $bar barx1 - barx2
+      for {set x [expr {$bx1 + $step}]} {$x <= $bx2 - $step} {incr x $step} {
+        if {$x < $barx1 || $x > $barx2} continue
+        if {"fixed" in [conflicts Via1 [list [expr {$x - $step / 2}] [expr {$y - 1}] [expr {$x + $step / 2}] [expr {$y + 1}]] 0]} continue
+        set nets {}
+        foreach {layer pad} [via_boxes $vias $x $y] {
+          if {$layer eq "Metal5"} {
+            lappend nets {*}[conflicts $layer $pad [margin $layer] $net_name]
+          } elseif {$layer in {Metal2 Metal3 Metal4}} {
+            lappend nets {*}[conflicts $layer $pad [margin $layer]]
+          }
+        }
+        set nets [lsort -unique $nets]
+        if {"fixed" in $nets || [llength $nets] > $rip_limit} continue
+        if {[llength [lmap name $nets { if {[dict exists $::clock_nets $name]} { set name } else continue }]]} continue
+        foreach name $nets { dict set ::ripped $name 1 }
+        foreach via $vias { add_via $net_name $via $x $y }
+        incr stacks
+      }
+    }
+  }
+  dict incr ::added stacks $stacks
+  return [list $bridged $left $stacks]
+}
+
 # Stacks on the die's south edge rail
 # The edge rail is centred on the edge, so the grid's own stacks put half of
 # each pad outside the partition, where the top's wires turn into the
