@@ -420,14 +420,14 @@ outside sign-off.
 ==========================  ==================================  ========  ========================================
 miss                        figure                              run       state
 ==========================  ==================================  ========  ========================================
-partition hot spots         worst VDD drop 7.9% lower after     98, 143   Drawn again on run 116's map and every
-                            the ECO, band S's VSS 7.8%, each              target met (runs 116 and 118). With the
-                            against a target of 8% (run 98);              buf_8 gateways the worst VDD drop of the
-                            worst VDD 0.721 mV before and                 partition's virus run stands in band M
-                            after the ECO against -8% (run                at (463, 691) um, outside every box, so
-                            143)                                          the ECO leaves it as it was; the boxes
-                                                                          must be drawn again on the new map
-                                                                          before the ECO.
+partition hot spots         worst VDD drop 7.9% lower after     98, 143,  Drawn again on run 116's map and every
+                            the ECO, band S's VSS 7.8%, each    148       target met (runs 116 and 118). With the
+                            against a target of 8% (run 98);              buf_8 gateways the worst VDD drop stood
+                            worst VDD 0.721 mV before and                 in band M outside every box (run 143).
+                            after the ECO against -8% (run                Drawn again on run 143's map, with
+                            143)                                          Metal5 bridges along band M's rails:
+                                                                          every target met in run 148 (worst VDD
+                                                                          -10.3%), not yet in a release run.
 partition control mutants   13 of 20 (65%) by the top's bench   103,      The partition is now signed off on its
 at a release                with mutant 90 undecided, 14 with   105, 108  own bench: 15 of 20 with mutant 90
                             it proved equivalent, against 70%             counted as a survivor, 16 in three

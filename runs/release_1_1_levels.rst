@@ -738,3 +738,97 @@ and after the ECO against a target of 8% less, now stands in band M at
 boxed target is met (south edge VSS -65.1%). The boxes must be drawn again
 on this map before the power-virus ECO. The views checks and the
 ``--release`` runs were not run.
+
+Runs 144 to 147: the partition's hot spots drawn again on run 143's map
+=======================================================================
+
+Run 143's partition map (``make ir-rake_finger`` on its closed database, at
+1.25 times ``finger_tb``'s workload power, 58.95 mW) puts the VDD worst
+(0.721 mV) at strong clock buffers outside every box drawn on run 116's
+map, and three more spots above 0.66 mV do the same. Each was read on the
+map's per-layer values and the cells about it:
+
+- band M, west: ``clkbuf_1_0_0_beam_clk_regs`` (``buf_16``) at (459, 694)
+  um, with two ``buf_8`` balance buffers and spine 4's root ``buf_16`` within
+  17 um; the rail section from x = 425 to 471 um carries 0.069 mW. The
+  grid's stacks stand on that rail at both straps; at the one at x = 471 um
+  TopMetal1 reads 0, Metal5 0.06 mV and Metal2 0.42 mV, and the rail at the
+  buffer 0.72 mV, so the drop is in the stacks and the Metal1 rail;
+- south of ``user_state``'s SRAM: ``clkbuf_3_7_0_clock_spine_1_S`` at (523,
+  251) um, 0.708 mV;
+- band M, east of ``walsh_b``'s SRAM: spine 3's root, five ``buf_16``\ s
+  of its tree and its receiving gateway within 30 by 12 um (792 to 821, 780
+  to 792 um), 0.172 mW on one strap pitch, 0.673 mV; there is no SRAM
+  strap east of x = 780 um;
+- band N, west (271 to 279, 1,162 to 1,170 um), 0.654 mV, left without a
+  box, since the ECO took it to 0.647 mV, under the worst VDD target.
+
+Boxes ``band_m_beam``, ``band_m_east`` and ``south_spine`` were added to
+``flow/rake_finger/power_eco.tcl`` with their targets set before the first
+ECO (VDD 8%, 5% and 8%; worst VDD and VSS 8% and every earlier target
+unchanged). The power ECO ran on the working build's closed partition
+(run 143's), and each attempt was judged by ``make hot-spots-rake_finger``
+or, where the power table of the ECO'd database did not exist yet, by
+``scripts/ir/ir_drop.sh`` with the virus run's table of the database before
+(three filler names matched by hand; fillers draw nothing) and
+``scripts/ir/hot_spots.py``:
+
+=====  ==========================================  ===========  ===========  ===========  ==========
+run    change                                      band_m_beam  band_m_east  south_spine  worst VDD
+=====  ==========================================  ===========  ===========  ===========  ==========
+144    half-pitch TopMetal1 straps and stacks      -5.1%        +1.6% [1]    -9.3%        -5.1%
+145    and clock buffers spread in band M          -5.1%        +1.6%        -9.3%        -5.1%
+146    and Metal5 bridges along band M's rails     -5.3%        -60.6%       -9.3%        -5.3%
+147    bridges that stop short of a clock net;     -42.9%       -60.6%       -9.3%        -10.3%
+       no spreading in band M
+=====  ==========================================  ===========  ===========  ===========  ==========
+
+[1] Run 144's ``band_m_east`` box lay west of the bunch (x = 760 to 790
+um); from run 145 on it covers the bunch (785 to 825 um), with the same
+target.
+
+The half-pitch strap gives a stack 10 um from the west spot's buffer, but
+the current still climbs through one stack and a few um of rail. Spreading
+found no free site within 30 um for the west spot's ``buf_8``\ s and moved
+the east spot's by under 10 um. A Metal5 bar of the grid's width (1.6 um)
+along each rail, from one grid strap's Metal5 pad to the next, with a stack
+from the rail every 4.8 um, parallels the rail and shares the current
+among the stacks (``add_rail_bridges`` in ``flow/lib/power_eco.tcl``). In
+run 146 the west spot's hottest rail (y = 691.74 um) was left without one,
+since ``clknet_0_beam_clk_regs`` crosses its span on Metal5; from run 147
+on a rail takes the longest bar from either strap that stays clear, here
+x = 425.6 to 461.6 um. Run 147: 3 and 4 rails bridged with 12 and 45
+stacks, 537 signal nets given up for stacks and routed again, no router
+markers after; every target met (``south_edge`` VSS -65.1%, worst VSS
+-52.7%), the worst VDD now band N's west spot at 0.647 mV.
+
+Runs 144 to 147 ran the ECO at 8 threads on the working build; the
+partition's stages from global placement to its last ECO round had run at
+6 (run 140). From 413d265 each level's stages run at the count at which
+its database closed (``THREADS_rake_finger`` 6, ``THREADS_rake_top`` 8), so
+that a release run builds those databases again, and the working build's
+power ECOs were run again at those counts before their sign-off.
+
+Run 148: the working build's power-virus ECOs at 413d265
+========================================================
+
+Both levels' power-virus ECOs ran again on run 143's closed databases in
+the working build, the partition's at 6 threads and the top's at 8, as
+413d265 pins them, and both power-virus configurations were signed off
+again (``signoff run --record``):
+
+- ``rake_finger_pv``: SIGNOFF PASS, 30 checks passed; setup +0.074 ns,
+  hold +0.049 ns, 47.19 mW; DRC, antenna and the router's checker pass
+  with the Metal5 bridges.
+- ``rake_top_pv``: SIGNOFF PASS, 31 checks passed; setup +0.372 ns, hold
+  +0.075 ns, 222.06 mW.
+- ``make hot-spots-rake_finger hot-spots-rake_top``: pass. The partition's
+  ten targets are met (worst VDD 0.721 to 0.647 mV, -10.3%; ``band_m_beam``
+  -42.9%, ``band_m_east`` -60.3%, ``south_spine`` -9.3%, ``south_edge`` VSS
+  -65.1%), and so are the top's eight (whole-block drop at 1.25 times the
+  virus power 15.35 to 13.49 mV on VDD and 14.31 to 12.30 mV on VSS).
+
+The release run started from a clean clone of 413d265 at 23:12 UTC built
+the partition's databases up to its detailed route byte for byte as the
+working build's (``route.odb`` compared with ``cmp``; the global-route
+databases differ in their bytes, with the same log and reports).

@@ -24,13 +24,13 @@ rake_finger_pv,core_area_um2,1.27235e+06
 rake_finger_pv,die_area_um2,1.27386e+06
 rake_finger_pv,excepted_endpoints,0
 rake_finger_pv,exceptions,4
-rake_finger_pv,hold_slack_ns,0.050529
+rake_finger_pv,hold_slack_ns,0.049013
 rake_finger_pv,period_ns,8.4771
-rake_finger_pv,power_mw,47.1817
-rake_finger_pv,setup_slack_ns,0.065149
+rake_finger_pv,power_mw,47.1919
+rake_finger_pv,setup_slack_ns,0.073513
 rake_finger_pv,synth_cells,17987
 rake_finger_pv,timed_endpoints,13265
-rake_finger_pv,wire_length_um,1.83686e+06
+rake_finger_pv,wire_length_um,1.83739e+06
 rake_top,bench_cycles,49138
 rake_top,bench_symbol_cycles,24576
 rake_top,cell_area_um2,562903
@@ -56,7 +56,7 @@ rake_top_pv,exceptions,18
 rake_top_pv,hold_slack_ns,0.075213
 rake_top_pv,max_delays_ns,8
 rake_top_pv,period_ns,8.4771
-rake_top_pv,power_mw,222.022
+rake_top_pv,power_mw,222.062
 rake_top_pv,setup_slack_ns,0.372372
 rake_top_pv,synth_cells,16436
 rake_top_pv,timed_endpoints,22625

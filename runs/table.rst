@@ -163,6 +163,12 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 142  2026-12-25  --      [90]  rake_top     grt    0.201   0.00     0.106   0         --      --          --           :doc:`release_1_1_levels`
 143  2026-12-25  f552329 [91]  rake_finger  sign   0.042   0.00     0.050   --        0       426,163     55.0%        :doc:`release_1_1_levels`
 143  2026-12-25  abf7f55 [91]  rake_top     sign   0.378   0.00     0.075   0         0       562,903     --           :doc:`release_1_1_levels`
+144  2026-12-25  --      [92]  rake_finger  pvir   --      --       --      --        0       --          --           :doc:`release_1_1_levels`
+145  2026-12-25  --      [92]  rake_finger  pvir   --      --       --      --        0       --          --           :doc:`release_1_1_levels`
+146  2026-12-25  --      [92]  rake_finger  pvir   --      --       --      --        0       --          --           :doc:`release_1_1_levels`
+147  2026-12-25  --      [92]  rake_finger  pvir   --      --       --      --        0       --          --           :doc:`release_1_1_levels`
+148  2026-12-25  413d265 [93]  rake_finger  sign   0.074   0.00     0.049   --        0       --          --           :doc:`release_1_1_levels`
+148  2026-12-25  413d265 [93]  rake_top     sign   0.372   0.00     0.075   0         0       --          --           :doc:`release_1_1_levels`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -552,6 +558,15 @@ round and built on by ``make`` at f552329, the top built at abf7f55 (its
 clock step changed); setup and hold as sign-off read them, utilization by
 ``make utilization``. Both partition configurations and ``rake_top`` are
 SIGNOFF PASS.
+
+[92] The partition's power-virus ECO on run 143's closed database in the
+working build, from the working tree at 8 threads, judged on the hot spots
+alone; DRC the router's markers after the ECO, slack not read.
+
+[93] The working build at 413d265: both levels' power-virus ECOs run again
+(the partition's at 6 threads, the top's at 8) on run 143's closed
+databases, then ``signoff run --record`` on ``rake_finger_pv`` and
+``rake_top_pv``; setup and hold as sign-off read them after the ECO.
 
 The top's runs use the partition's views written from the partition's run
 just before them (run 3 for run 4, run 6 for run 7). Runs 2, 3, 4, 6 and 7

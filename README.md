@@ -46,9 +46,12 @@ with them (run 143: the working checkout's build, by `make` and by hand the
 commands that `make signoff` runs, the partition seeded from run 140, the top built again after abf7f55 mended a
 clock leaf) signs off all four configurations (SIGNOFF PASS on
 `rake_finger`, `rake_finger_pv`, `rake_top` and `rake_top_pv`; figures in
-the table below). `make signoff`'s own checks fail on one partition hot-spot
-target (the worst VDD drop, now in band M outside every box). A release run
-of these commits has not been made. Figures in this section come from the
+the table below). `make signoff`'s own checks failed on one partition
+hot-spot target (the worst VDD drop, in band M outside every box); the
+boxes were drawn again on run 143's map, and with Metal5 bridges along band
+M's rails every target is met (run 148, at 413d265, whose power-virus
+sign-offs also pass). A release run of 413d265 started at 23:12 UTC on
+2026-12-25 (run 149). Figures in this section come from the
 runs named, each at the commit that the run table gives:
 
 | item | state in the working checkout's build |
@@ -56,20 +59,22 @@ runs named, each at the commit that the run table gives:
 | the partition judged by its own bench | done. `finger_tb` is the partition's design bench, with a `workload` run that is the partition's share of the power virus (47.7 mW, against 40.0 mW for the busiest copy of the top's virus on the same database); mutants 27 of 30 and 15 of 20 with mutant 90 counted as a survivor, 16 of 20 in three runs of the release draw; coverage 100% and 99.7% |
 | partition utilization | done. Tie cells shared (3,654 become 786): 54.6% with the spares counted (`make utilization`, run 115), against 57.6% in run 98; 55.0% with the `buf_8` receiving gateways (run 143). The fanout trees keep their `buf_4` leaves |
 | the levels' budgets | `make budgets` holds every partition pin to its budget on the flat timing. On run 98 it fails (`u_finger1/bf_re[1]` 6.98 ns against 5.09). Fixed at the causes: the partition's outputs loaded as the top loads them, `bf_` at 70% outside, the top's flow timing the partitions' pins against their budgets, the top's boundary registers balanced to the partitions' mean clock arrival with the partitions' own delay cell. The top built before the last of these (run 117) still missed the hold budget of the partition inputs at fast (flat hold -0.086 ns, sign-off hold -0.095 ns, run 119). Built again with it (run 120), its band registers take the clock within 0.06 ns of the partitions' at fast, and its ECO stage ends at +0.008 ns setup and +0.042 ns hold; sign-off's slack check on it passes (+0.008 and +0.043 ns, run 123); `make budgets` has not run on it |
-| partition hot spots | boxes drawn again on run 116's map at the partition's virus power, targets set before the ECO, every target met at the first attempt (worst VDD -9.1%, south edge VSS -51.6%, `make hot-spots-rake_finger`). On run 143's partition (`buf_8` gateways) the worst VDD drop (0.721 mV, 0.06%) stands in band M at (463, 691) um, outside every box, and `make hot-spots-rake_finger` fails its 8% target there; the other six targets are met |
+| partition hot spots | boxes drawn again on run 143's map at the partition's virus power, targets set before the ECO (runs 144 to 147: half-pitch straps, then Metal5 bridges along band M's rails, since band M's spots sit at strong clock buffers with the drop in the stack and the rail); every target met in run 148 (worst VDD 0.721 to 0.647 mV, -10.3%; band M's spots -42.9% and -60.3%; south edge VSS -65.1%; `make hot-spots-rake_finger`) |
 | global-route report names | done, as the ECO stage names them |
 | top clock-pin slew | run 120 missed 150 ps at 3 pins (a lockup latch left on a trunk net, 221.4 ps; two registers on a leaf 940 um wide; run 123). With the clock step's leaf chains, release run 127's top passes at 100.2 ps; its move of trunk registers onto leaves broke the fanout limit there, so each now gets a `buf_8` of its own (run 132). Run 143's first top missed at 199.47 ps on five registers 1,200 um from their leaf's buffer, which the split did not count; it now counts the driver (abf7f55) |
 | top power-virus goal | set again before the ECO from run 120's closed database with every partition at its own virus power: sign-off's drop 8.25 mV, goal at most 7.83 mV; the top's hot spots still lie in its end boxes |
-| sign-off | Release run 127 (4b5874d) failed `rake_finger` and `rake_finger_pv` on setup (-0.590 ns) and `rake_top` on clock fanout; release run 139 (d718ef5) failed `rake_finger` on antenna (two spine nets) and setup (-0.380 ns) and was stopped (`runs/release_1_1_levels.rst`). The working build of run 143 (f552329 with abf7f55's clock step for the top): `rake_finger` SIGNOFF PASS (setup +0.042 ns, hold +0.050 ns, 47.16 mW) and `rake_finger_pv` SIGNOFF PASS (setup +0.065 ns, hold +0.051 ns); its first top failed clock slew alone among the checks that ended, and the top built again with the mended clock step is `rake_top` SIGNOFF PASS (setup +0.378 ns, hold +0.075 ns, 221.9 mW with each partition at its own 47.16 mW); and `rake_top_pv` SIGNOFF PASS (setup +0.372 ns, hold +0.075 ns; whole-block drop at 1.25 times the virus power 13.56 mV VDD and 12.30 mV VSS after the ECO, 15.35 and 14.31 before, against 24). Flat timing passes (setup +0.059 ns, hold +0.075 ns), and so do scan shift at both levels, the four-state run, the multiplier-count benches, utilization (55.0%) and the top's hot spots; the partition's hot spots fail one target (above). No `--release` run |
+| sign-off | Release run 127 (4b5874d) failed `rake_finger` and `rake_finger_pv` on setup (-0.590 ns) and `rake_top` on clock fanout; release run 139 (d718ef5) failed `rake_finger` on antenna (two spine nets) and setup (-0.380 ns) and was stopped (`runs/release_1_1_levels.rst`). The working build of run 143 (f552329 with abf7f55's clock step for the top): `rake_finger` SIGNOFF PASS (setup +0.042 ns, hold +0.050 ns, 47.16 mW) and `rake_finger_pv` SIGNOFF PASS (setup +0.065 ns, hold +0.051 ns); its first top failed clock slew alone among the checks that ended, and the top built again with the mended clock step is `rake_top` SIGNOFF PASS (setup +0.378 ns, hold +0.075 ns, 221.9 mW with each partition at its own 47.16 mW); and `rake_top_pv` SIGNOFF PASS (setup +0.372 ns, hold +0.075 ns; whole-block drop at 1.25 times the virus power 13.56 mV VDD and 12.30 mV VSS after the ECO, 15.35 and 14.31 before, against 24). Flat timing passes (setup +0.059 ns, hold +0.075 ns), and so do scan shift at both levels, the four-state run, the multiplier-count benches, utilization (55.0%) and the top's hot spots; `make budgets`, `make clocks-rake_finger` and `make clocks-rake_top` pass on it (setup margin +0.077 ns, hold +0.092 ns). The power-virus ECOs run again at 413d265 with the partition's Metal5 bridges (run 148): `rake_finger_pv` SIGNOFF PASS (setup +0.074 ns, hold +0.049 ns), `rake_top_pv` SIGNOFF PASS (setup +0.372 ns, hold +0.075 ns; whole-block drop 13.49 and 12.30 mV after the ECO), both levels' hot spots pass. No `--release` run |
 | levels' hold budget | `make budgets` on run 120 found 57 partition outputs up to 0.184 ns short of hold at fast against a budget of 0. Every partition output now changes no earlier than 0.3 ns after its registers' mean arrival, which the partition's repair keeps; on release run 127's databases `make budgets` passes in both modes (setup margin +0.117 ns, hold +0.068 ns) and `make clocks-rake_top` passes |
 
-Run 143's working build, all four configurations SIGNOFF PASS: partition
-setup +0.042 ns and hold +0.050 ns (+0.065 and +0.051 after its
-power-virus ECO), 47.16 mW, 426,163 um2, 55.0% utilization; top setup
-+0.378 ns and hold +0.075 ns (+0.372 and +0.075 after its ECO), 221.9 mW
-with each partition at 47.16 mW, 562,903 um2; flat setup +0.059 ns and
-hold +0.075 ns; whole-block drop 13.56 mV VDD and 12.30 mV VSS after the
-top's power-virus ECO. `runs/signoff.csv` holds these four runs' figures.
+Run 143's working build with run 148's power-virus ECOs, all four
+configurations SIGNOFF PASS: partition setup +0.042 ns and hold +0.050 ns
+(+0.074 and +0.049 after its power-virus ECO), 47.16 mW, 426,163 um2,
+55.0% utilization; top setup +0.378 ns and hold +0.075 ns (+0.372 and
++0.075 after its ECO), 221.9 mW with each partition at 47.16 mW, 562,903
+um2; flat setup +0.059 ns and hold +0.075 ns; whole-block drop 13.49 mV VDD
+and 12.30 mV VSS after the top's power-virus ECO. `runs/signoff.csv` holds
+run 143's `rake_finger` and `rake_top` figures and run 148's
+`rake_finger_pv` and `rake_top_pv`.
 
 The figures below are release 1.1's first release run's (run 98) unless
 the partition's column names runs 116 and 118; they are not yet brought
@@ -143,8 +148,11 @@ Closed:
   and abf7f55 for the top): SIGNOFF PASS on `rake_finger`,
   `rake_finger_pv`, `rake_top` and `rake_top_pv`, with flat timing, scan
   shift at both levels, the four-state run, the multiplier-count benches,
-  utilization (55.0%) and the top's hot spots passing; not a release run,
-  and the views checks and `--release` runs were not run on it.
+  utilization (55.0%), the budgets, the clock checks and the top's hot
+  spots passing, and with run 148's power-virus ECOs (413d265) both
+  power-virus configurations and the partition's hot spots passing; not a
+  release run, and the views checks and `--release` runs were not run on
+  it.
 
 Open:
 - Release 1.1: the second attempt's release run (run 127, 4b5874d) failed
@@ -157,10 +165,6 @@ Open:
   `sb_data[13]`, whose budget leaves 55% of the period to the FIFO's read
   logic). Partition setup +0.042 ns against +0.051 ns; flat hold +0.075 ns
   against +0.050 ns.
-- The partition's hot spots on run 143's map: the worst VDD drop (0.721
-  mV) stands in band M, outside every box drawn on run 116's map, so
-  `make hot-spots-rake_finger` fails its 8% target there; the boxes are to
-  be drawn again on the new map before the power-virus ECO.
 - The partition's antenna misses on spine nets (run 133, release run 139)
   and its setup miss in release run 139 (-0.380 ns at `update_gate`'s
   enable) are mended in the working build (run 143 passes both), not yet
