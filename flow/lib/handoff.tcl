@@ -14,6 +14,13 @@ if {[info exists ::env(PARTITION_VIEWS)]} {
   set block_views [list $partition_master $::env(PARTITION_VIEWS)]
 }
 
+# The hand-off's constraints are sign-off's. The partition budgets that the
+# top's flow times its repairs against (flow/rake_top/setup.tcl) stay out:
+# they read the flow views' mean clock arrival, which the hand-off's
+# partition views do not hold, and the top's model then failed to read its
+# constraints (run 148's make views).
+unset -nocomplain ::env(PARTITION_BUDGETS)
+
 # As read_constraints, for any file
 proc read_checked_sdc {file} {
   sta::redirect_string_begin
