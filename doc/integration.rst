@@ -11,23 +11,22 @@ bits leave on the east edge, and APB, clocks, resets and scan are on the
 south edge. Every port and register is specified in the interface
 description, and the reasons behind the sizes here are in the design plan.
 
-These notes describe the build of commit 9af7b10, the candidate for
+These notes describe the build of commit b92bfab, the candidate for
 release 1.1, which adds spare cells at both levels for a metal-only change
-and hand-off timing models that agree with the netlists. Its release run,
-``make release`` from a clean clone with an empty build folder (run 98 of
-the run table), gives SIGNOFF PASS on the partition (run 99) and on the
-top built against it (run 100), on both after the power-virus ECO (runs
-101 and 102), and with ``signoff run --release`` on both levels (runs 103
-and 104). With ``--release`` the two power-virus configurations fail
-(runs 105 and 106), on the partition's control mutants alone, so release
-1.1 is not closed, and release 1.0 (commit 22aab2a) stays the signed-off
-hand-off. A second attempt is in the working checkout and not yet through
-a release run: the partition is signed off on its own bench, shares its
-tie cells, and is loaded and budgeted as the top uses it (runs 115 to 118),
-and the top is being rebuilt against it (Known misses). What changed since
-release 1.0 is under Changes from release 1.0. The measured figures are
-collected under Figures, and every open point is listed under Known
-misses, each with the run that gave it.
+and hand-off timing models that agree with the netlists, signs the
+partition off on its own bench, and matches the levels' port budgets. Its
+first release run (run 98, 9af7b10) failed on the partition's control
+mutants at a release, its utilization and two hot spots. The second
+attempt's release run 149 (``make release`` from a clean clone of 413d265
+with an empty build folder) gives SIGNOFF PASS on the partition and the
+top, before and after the power-virus ECO, both with ``--record`` and
+with ``signoff run --release``, and every own check passes; it failed the
+top's hand-off timing views on a flow error that b92bfab mends, and the
+views of the same databases pass both views checks by hand. Until a
+release run of b92bfab passes, release 1.0 (commit 22aab2a) stays the
+signed-off hand-off. What changed since release 1.0 is under Changes from
+release 1.0. The measured figures are collected under Figures, and every
+open point is listed under Known misses, each with the run that gave it.
 
 Outline and layers
 ==================
@@ -376,36 +375,38 @@ which the change's record must then name.
 Figures
 =======
 
-The figures come from the release run of release 1.1 (run 98 of the run
-table, ``make release`` from a clean clone of 9af7b10 with an empty build
-folder) and from its sign-off runs: runs 99 and 100 sign off the
-partition and the top, runs 101 and 102 both after the power-virus ECO.
-The own checks (flat timing, static drop, hot spots) ran within the same
-``make release``.
+The figures come from release run 149 (``make release`` from a clean clone
+of 413d265 with an empty build folder, ``runs/release_1_1_levels.rst``):
+its four sign-off runs, the partition and the top before and after the
+power-virus ECO, and the own checks that ran within it. Release 1.1 is
+not yet named (Known misses).
 
 ==============================  ====================================================  ==================
 figure                          value                                                 run
 ==============================  ====================================================  ==================
-setup slack, slow, both modes   partition +0.031 ns, top +0.131 ns                    99, 100
-hold slack, fast, both modes    partition +0.112 ns, top +0.021 ns                    99, 100
-setup and hold after the        partition +0.030 and +0.112 ns, top +0.124 and        101, 102
-power-virus ECO                 +0.018 ns
-flat timing between registers,  setup +0.024 ns, hold +0.021 ns at fast; across the   98
-both levels                     partition boundary, hold +0.073 ns
-static drop, sign-off,          partition 0.67 mV, top 6.41 mV (0.53%) on VDD;        99, 100, 101, 102
-workload power                  after the power-virus ECO 0.62 and 5.44 mV
-static drop, whole block, 1.25  VDD 12.34 mV, VSS 10.91 mV; after the power-virus     98
-times the virus power           ECO 10.87 and 9.80 mV
-power of one copy, sign-off,    177.8 mW (partition 36.7 mW)                          100 (99)
-workload
-clock-pin slew at typical,      partition 121 ps, top 104 ps                          99, 100
+setup slack, slow, both modes   partition +0.042 ns, top +0.378 ns                    149
+hold slack, fast, both modes    partition +0.050 ns, top +0.075 ns                    149
+setup and hold after the        partition +0.074 and +0.049 ns, top +0.372 and        149
+power-virus ECO                 +0.075 ns
+flat timing between registers,  setup +0.059 ns, hold +0.075 ns at fast; across the   149
+both levels                     partition boundary, setup +0.825 ns and hold +0.159
+                                ns
+port budgets of the partition   every pin within its budget: setup margin +0.077 ns,  149
+on the flat timing              hold +0.092 ns
+static drop, sign-off,          partition 1.39 mV (VSS), top 8.16 mV (0.68%, VDD);    149
+workload power                  after the power-virus ECO 0.56 and 6.92 mV
+static drop, whole block, 1.25  VDD 15.35 mV, VSS 14.31 mV; after the power-virus     149
+times the virus power           ECO 13.49 and 12.30 mV
+power of one copy, sign-off,    221.9 mW (each partition 47.16 mW, by its own         149
+workload                        bench)
+clock-pin slew at typical,      partition 72 ps, top 86 ps                            149
 worst
-router markers, DRC, antenna,   none at either level                                  99 to 102
+router markers, DRC, antenna,   none at either level                                  149
 LVS
-cells, whole block (four        80,737 logic cells by sign-off's count (4 x 16,381 +  100
-partitions and the top)         15,213); 4 x 26,050 + 27,282 = 131,482 placed,
-                                spares and their ties included (1,376 of them)
-spare cells                     partition 224 and 32 ties, top 308 and 44 ties        98
+cells, whole block (four        80,737 logic cells by sign-off's count (4 x 16,381 +  149
+partitions and the top)         15,213); 4 x 23,106 + 24,322 = 116,746 placed,
+                                spares and their ties included
+spare cells                     partition 224 and 32 ties, top 308 and 44 ties        149
 scan chain length and load      about 1,020 flops a chain and 41 us a load            synthesis estimate
 time
 ==============================  ====================================================  ==================
@@ -420,102 +421,67 @@ outside sign-off.
 ==========================  ==================================  ========  ========================================
 miss                        figure                              run       state
 ==========================  ==================================  ========  ========================================
-partition hot spots         worst VDD drop 7.9% lower after     98, 143,  Drawn again on run 116's map and every
-                            the ECO, band S's VSS 7.8%, each    148       target met (runs 116 and 118). With the
-                            against a target of 8% (run 98);              buf_8 gateways the worst VDD drop stood
-                            worst VDD 0.721 mV before and                 in band M outside every box (run 143).
-                            after the ECO against -8% (run                Drawn again on run 143's map, with
-                            143)                                          Metal5 bridges along band M's rails:
-                                                                          every target met in run 148 (worst VDD
-                                                                          -10.3%), not yet in a release run.
-partition control mutants   13 of 20 (65%) by the top's bench   103,      The partition is now signed off on its
-at a release                with mutant 90 undecided, 14 with   105, 108  own bench: 15 of 20 with mutant 90
-                            it proved equivalent, against 70%             counted as a survivor, 16 in three
-                                                                          runs of the release draw
-                                                                          (``runs/partition_bench.rst``), not
-                                                                          yet in a release run.
-partition utilization       56.9% of the core less the SRAMs,   98        Ties shared (3,654 become 786): 54.6%
-                            spares left out (57.6% with                   with the spares in the rebuilt
-                            them), against 53% +- 3 at the                partition (run 115), not yet in a
-                            frozen outline                                release run.
-levels' port budgets        ``u_finger1/bf_re[1]`` takes 6.98   98, 119   ``make budgets`` judges them. Loads,
-                            ns of the top's side against 5.09;            ``bf_`` and ``scan_in`` shares and the
-                            after the first fixes, 371                    top's flow changed
-                            partition inputs under their hold             (``runs/release_1_1_levels.rst``); the
-                            budget at fast (-0.273 ns) and                top's build with the last fix passes
-                            sign-off hold -0.095 ns at the top            sign-off's slack check (+0.008 ns
-                                                                          setup, +0.043 ns hold, run 123), and
-                                                                          ``make budgets`` on it failed hold at
-                                                                          fast on 57 partition outputs (-0.184
-                                                                          ns); the partition now keeps its
-                                                                          outputs 0.3 ns after its mean clock
-                                                                          arrival; on release run 127's
-                                                                          databases ``make budgets`` passes
-                                                                          (hold +0.068 ns, setup +0.117 ns).
-top clock-pin slew          221.4 ps at ``scan_lockup_30``,     123,      A latch left on a trunk net and a leaf
-                            217.9 and 202.8 ps at two           127, 143  940 um wide: wide leaves now go onto
-                            ``dec_err`` registers, against 150            balanced buf_8 chains, and each register
-                            ps at typical; then clock fanout 9            on a trunk net gets a buf_8 of its own
-                            at two leaves (run 127); 199.47 ps            (run 132). In run 143 a compact cluster
-                            at five ``decision_soft``                     stood 1,200 um from its leaf's buffer,
-                            registers (run 143)                           which the split did not count; the split
-                                                                          now counts the driver (abf7f55).
-partition antenna           ``spine_341`` on Metal2, ratio      133, 139  Repair diodes stood 16 to 125 um from
-                            244.67 against 200; then                      the gate and none counted at Metal2; a
-                            ``spine_48`` and ``spine_115``,               diode put beside each gateway (d718ef5)
-                            227.42 and 245.08 (release run                was left 15 um behind when the gateway
-                            139)                                          moved. Receiving gateways are now buf_8,
-                                                                          whose gate area (0.7254 against 0.3146
-                                                                          um2) brings the same wires to about 106:
-                                                                          the working build's partition passes
-                                                                          sign-off's antenna check (run 143); not
-                                                                          yet in a release run.
-top global route            10 gcells one track over on Metal3  133       Where about 840 nets cross the band at
-                            and Metal5, x = 921 to 936 um                 the trunk east of partition 0, whose via
-                                                                          stacks leave no vertical track. Cells
-                                                                          are now kept out from under the trunks
-                                                                          and Metal3 keeps 80% of its tracks
-                                                                          (d718ef5): no overflow in run 136 nor in
-                                                                          release run 139.
-partition setup in release  -0.590 ns at                        127, 139  Both from the ECO's route undoing what
-runs                        ``beamformer.product_im_re[17]``              its repair read on estimates: in 127 two
-                            (run 127); -0.380 ns at                       nets of a moved nand2_1 went from 6 and
-                            ``update_gate.gate_cell/GATE``                8 fF to 38 and 27 fF, so cells within
-                            (run 139)                                     0.5 ns of failing now stay in place; in
-                                                                          139 the last round read +0.214 ns after
-                                                                          resizing two gates, and the routed
-                                                                          database's extraction gave -0.380 ns,
-                                                                          through a buf_1 driving 0.11 pF. The
-                                                                          working build's partition (run 143)
-                                                                          signs off at +0.042 ns, that enable at
-                                                                          +0.207 ns in its flow; the ECO's
-                                                                          estimates for the nets that it changes
-                                                                          stay as they were.
+release 1.1 not named       release run 149 wrote no top        149       The top's setup turns the partition
+                            timing view: its constraints                  budgets on in every top session since
+                            could not be read                             a9f3fb0, and in the hand-off session
+                                                                          they read a file that the hand-off's
+                                                                          partition views do not hold. The
+                                                                          hand-off leaves them out (b92bfab); on
+                                                                          the same databases both views checks
+                                                                          pass. Every other verdict and check of
+                                                                          run 149 passes. Release run 150
+                                                                          (b92bfab) has not been recorded.
+partition ECO estimates     -0.590 ns at                        127, 139  Both from the ECO's route undoing what
+                            ``beamformer.product_im_re[17]``              its repair read on estimates for the
+                            (run 127); -0.380 ns at                       nets that it changes: in 127 two nets of
+                            ``update_gate.gate_cell/GATE``                a moved nand2_1 went from 6 and 8 fF to
+                            (run 139)                                     38 and 27 fF, so cells within 0.5 ns of
+                                                                          failing now stay in place; in 139 the
+                                                                          last round read +0.214 ns and the
+                                                                          routed database's extraction gave
+                                                                          -0.380 ns, through a buf_1 driving 0.11
+                                                                          pF. Run 149 closes at +0.042 ns, but
+                                                                          nothing in the flow guards it.
 ``read_hold`` run of the    ``cfg_ready`` rises three cycles    --        The finger holds the next access back
 partition bench             before a read's data returns                  until the data returns, so order is
                                                                           kept; the interface says that a read
                                                                           holds ``cfg_ready`` low. Listed in
                                                                           ``signoff/pending``; not among the
                                                                           design bench's runs.
-timing margins              partition setup +0.031 ns, top      99, 100,  Against release 1.0's +0.051, +0.573,
-                            setup +0.131 ns, top hold +0.021    143       +0.063 and +0.050 ns. Run 143's top
-                            ns, flat hold +0.021 ns (runs 99,             setup is bound by the soft-bit
-                            100); run 143: +0.042, +0.378,                handshake's input port (sb_ready to
-                            +0.075, +0.075 ns                             sb_data[13], the FIFO's read logic in
-                                                                          the 55% of the period that the port's
-                                                                          budget leaves); the partition's repairs
-                                                                          stop at 0.05 ns of estimated margin.
-off-grid Metal1 pin shapes  3,072 pin shapes of the kit's SRAM  98        In the kit's own layout. Sign-off judges
+timing margins              partition setup +0.042 ns, top      149       Against release 1.0's +0.051, +0.573
+                            setup +0.378 ns, top hold +0.075              and +0.063 ns. The top's setup is bound
+                            ns                                            by the soft-bit handshake's input port
+                                                                          (``sb_ready`` to ``sb_data[13]``, the
+                                                                          FIFO's read logic in the 55% of the
+                                                                          period that the port's budget leaves);
+                                                                          the partition's by the despreader's
+                                                                          sums (``codes.long_mask[31]`` to
+                                                                          ``despreader.sum_re[1][5]``), and its
+                                                                          repairs stop at 0.05 ns of estimated
+                                                                          margin.
+whole-block drop            13.49 mV VDD after the ECO,         149       Each partition is taken at its own
+                            against 10.80 mV in release 1.0               bench's virus power (47.16 mW, against
+                                                                          36.7 mW for a copy under the top
+                                                                          bench's workload in run 100); within
+                                                                          the 24 mV limit.
+off-grid Metal1 pin shapes  3,072 pin shapes of the kit's SRAM  149       In the kit's own layout. Sign-off judges
                             cell ``RM_IHPSG13_1P_BLDRV`` 1 nm             the top with the partitions as black
                             off the 5 nm grid                             boxes, so a flat chip-level DRC with the
                                                                           kit's deck will report them.
 flat timing of output       ``sb_data`` output hold -0.031 ns   85        Sign-off times the ports against the
-ports                       at fast in the flow's own timing              top's own registers and passes (+0.021
-                            at the ECO stage, against a                   ns). Release 1.0's flat timing read
-                            budget that counts from one                   -0.034 ns on the same ports. The flat
-                            register clock pin                            check judges only paths between
-                                                                          registers.
+ports                       at fast in the flow's own timing              top's own registers and passes. Release
+                            at the ECO stage, against a                   1.0's flat timing read -0.034 ns on the
+                            budget that counts from one                   same ports. The flat check judges only
+                            register clock pin                            paths between registers.
 ==========================  ==================================  ========  ========================================
+
+Mended since run 98, and passing in release run 149: the partition's
+control mutants at a release (27 of 30 and 16 of 20 by ``finger_tb``),
+its utilization (55.0% with the spares), the levels' port budgets, the
+partition's hot spots (drawn again on run 143's map, every target met),
+the top's clock-pin slew, the partition's antenna on the spine's wires
+(``buf_8`` receiving gateways) and the top's global-route overflow under
+the channel trunks (``runs/release_1_1_levels.rst``).
 
 Changes from release 1.0
 ========================

@@ -798,3 +798,18 @@ of its free area without the spares, outside the 53% +- 3 of the freeze;
 ``runs/release_1_1.rst`` gives the count by kind of cell and two trials
 with smaller leaves: ``buf_2`` (56.0%) and ``buf_1`` (55.8%, inside the
 window, and -0.080 ns at global route), judged at global route only.
+
+Release 1.1's second attempt keeps the outline and the RTL. Tie cells
+serve up to eight constant pins in each 30 um square (3,654 ties become
+786), which brings the partition to 55.0% of its free area with the
+spares (release run 149). The partition's outputs are loaded as the top
+loads them and each changes no earlier than 0.3 ns after its registers'
+mean clock arrival, ``bf_`` outputs leave the top 70% of the period, and
+the top's flow times the partitions' pins against those budgets, which
+``make budgets`` judges on the flat timing. The spine's receiving gateways
+are ``sg13g2_buf_8``, whose gate area keeps the spine's long wires within
+the antenna ratio. At the top, no cells stand under the channels' supply
+trunks in the band. The power-virus ECO adds Metal5 bars along band M's
+rails at two clusters of strong clock buffers. Each level's stages run at
+a pinned thread count (6 for the partition, 8 for the top), at which its
+databases are built again byte for byte.
