@@ -11,22 +11,20 @@ bits leave on the east edge, and APB, clocks, resets and scan are on the
 south edge. Every port and register is specified in the interface
 description, and the reasons behind the sizes here are in the design plan.
 
-These notes describe the build of commit b92bfab, the candidate for
-release 1.1, which adds spare cells at both levels for a metal-only change
-and hand-off timing models that agree with the netlists, signs the
-partition off on its own bench, and matches the levels' port budgets. Its
-first release run (run 98, 9af7b10) failed on the partition's control
-mutants at a release, its utilization and two hot spots. The second
-attempt's release run 149 (``make release`` from a clean clone of 413d265
-with an empty build folder) gives SIGNOFF PASS on the partition and the
-top, before and after the power-virus ECO, both with ``--record`` and
-with ``signoff run --release``, and every own check passes; it failed the
-top's hand-off timing views on a flow error that b92bfab mends, and the
-views of the same databases pass both views checks by hand. Until a
-release run of b92bfab passes, release 1.0 (commit 22aab2a) stays the
-signed-off hand-off. What changed since release 1.0 is under Changes from
-release 1.0. The measured figures are collected under Figures, and every
-open point is listed under Known misses, each with the run that gave it.
+These notes describe release 1.1, commit b92bfab, which adds spare cells
+at both levels for a metal-only change and hand-off timing models that
+agree with the netlists, signs the partition off on its own bench, and
+matches the levels' port budgets. Its release run (run 150, ``make
+release`` from a clean clone of b92bfab with an empty build folder, from
+00:58 to 03:59 UTC on 2026-12-26) gives SIGNOFF PASS on the partition and
+the top, before and after the power-virus ECO, both with ``--record`` and
+with ``signoff run --release``; every own check passes, and the hand-off
+views are written, checked and correlated. Release run 149 (413d265)
+built the same databases and failed only the top's hand-off views, on the
+flow error that b92bfab mends. Release 1.0 (commit 22aab2a) stays
+buildable. What changed since release 1.0 is under Changes from release
+1.0. The measured figures are collected under Figures, and every open
+point is listed under Known misses, each with the run that gave it.
 
 Outline and layers
 ==================
@@ -375,11 +373,12 @@ which the change's record must then name.
 Figures
 =======
 
-The figures come from release run 149 (``make release`` from a clean clone
-of 413d265 with an empty build folder, ``runs/release_1_1_levels.rst``):
-its four sign-off runs, the partition and the top before and after the
-power-virus ECO, and the own checks that ran within it. Release 1.1 is
-not yet named (Known misses).
+The figures come from release 1.1's release run 150 (``make release``
+from a clean clone of b92bfab with an empty build folder,
+``runs/release_1_1_levels.rst``), which built the databases of release run
+149 byte for byte: its four sign-off runs, the partition and the top
+before and after the power-virus ECO, and the own checks that ran within
+it. The run column names run 149, whose figures are the same.
 
 ==============================  ====================================================  ==================
 figure                          value                                                 run
@@ -421,16 +420,6 @@ outside sign-off.
 ==========================  ==================================  ========  ========================================
 miss                        figure                              run       state
 ==========================  ==================================  ========  ========================================
-release 1.1 not named       release run 149 wrote no top        149       The top's setup turns the partition
-                            timing view: its constraints                  budgets on in every top session since
-                            could not be read                             a9f3fb0, and in the hand-off session
-                                                                          they read a file that the hand-off's
-                                                                          partition views do not hold. The
-                                                                          hand-off leaves them out (b92bfab); on
-                                                                          the same databases both views checks
-                                                                          pass. Every other verdict and check of
-                                                                          run 149 passes. Release run 150
-                                                                          (b92bfab) has not been recorded.
 partition ECO estimates     -0.590 ns at                        127, 139  Both from the ECO's route undoing what
                             ``beamformer.product_im_re[17]``              its repair read on estimates for the
                             (run 127); -0.380 ns at                       nets that it changes: in 127 two nets of
@@ -475,7 +464,7 @@ ports                       at fast in the flow's own timing              top's 
                             register clock pin                            paths between registers.
 ==========================  ==================================  ========  ========================================
 
-Mended since run 98, and passing in release run 149: the partition's
+Mended since run 98, and passing in release runs 149 and 150: the partition's
 control mutants at a release (27 of 30 and 16 of 20 by ``finger_tb``),
 its utilization (55.0% with the spares), the levels' port budgets, the
 partition's hot spots (drawn again on run 143's map, every target met),

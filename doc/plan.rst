@@ -813,3 +813,4 @@ trunks in the band. The power-virus ECO adds Metal5 bars along band M's
 rails at two clusters of strong clock buffers. Each level's stages run at
 a pinned thread count (6 for the partition, 8 for the top), at which its
 databases are built again byte for byte.
+Release 1.1 is commit b92bfab, signed off by its release run (run 150).

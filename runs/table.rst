@@ -171,6 +171,8 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 148  2026-12-25  413d265 [93]  rake_top     sign   0.372   0.00     0.075   0         0       --          --           :doc:`release_1_1_levels`
 149  2026-12-26  413d265 [94]  rake_finger  sign   0.042   0.00     0.050   --        0       426,163     55.0%        :doc:`release_1_1_levels`
 149  2026-12-26  413d265 [94]  rake_top     sign   0.378   0.00     0.075   0         0       562,903     --           :doc:`release_1_1_levels`
+150  2026-12-26  b92bfab [95]  rake_finger  sign   0.042   0.00     0.050   --        0       426,163     55.0%        :doc:`release_1_1_levels`
+150  2026-12-26  b92bfab [95]  rake_top     sign   0.378   0.00     0.075   0         0       562,903     --           :doc:`release_1_1_levels`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -574,6 +576,10 @@ databases, then ``signoff run --record`` on ``rake_finger_pv`` and
 eight sign-off verdicts SIGNOFF PASS, every own check passing, the top's
 hand-off timing views failed (mended in b92bfab); setup and hold of the
 ``--record`` runs, utilization by ``make utilization``.
+
+[95] Release run 150 (``make release`` from a clean clone of b92bfab),
+release 1.1: all eight sign-off verdicts SIGNOFF PASS, every own check
+and the hand-off views passing; setup and hold of the ``--record`` runs.
 
 The top's runs use the partition's views written from the partition's run
 just before them (run 3 for run 4, run 6 for run 7). Runs 2, 3, 4, 6 and 7

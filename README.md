@@ -20,25 +20,27 @@ register, and the outcome wherever requests meet), `integration.rst` and
 
 ## Status
 
-**Release 1.0 (22aab2a) stays the signed-off release. Release 1.1 is not
-closed.** Its first release run (run 98, `runs/release_1_1.rst`) failed on
-the partition's control mutants at a release, on its utilization and on two
-partition hot spots, and showed that the levels' port budgets did not
+**Release 1.1 is commit b92bfab**, signed off at both levels. Its release
+run (run 150: `make release` from a clean clone of b92bfab beside the lock
+folder, with an empty build folder and an empty HOME, from 00:58 to 03:59
+UTC on 2026-12-26) gives SIGNOFF PASS on `rake_finger`, `rake_top`,
+`rake_finger_pv` and `rake_top_pv`, both with `--record` and with
+`--release`; every own check passes, and the hand-off views are written,
+checked and correlated with the netlists. Release 1.0 (22aab2a) stays
+buildable from its commit, and its known misses are listed below.
+
+Release 1.1's first release run (run 98, `runs/release_1_1.rst`) failed on
+the partition's control mutants at a release, on its utilization and on
+two partition hot spots, and showed that the levels' port budgets did not
 agree. The second attempt (`runs/release_1_1_levels.rst`,
 `runs/partition_bench.rst`) mended those and what its release runs 127
-(4b5874d) and 139 (d718ef5) then failed on. Release run 149 (`make
-release` from a clean clone of 413d265 beside the lock folder, empty build
-folder, 23:12 to 02:09 UTC on 2026-12-25/26) built the working build's
-databases again byte for byte and gave SIGNOFF PASS on all four
-configurations, both with `--record` and with `--release`, and every own
-check passed; it failed only the hand-off views: the top's timing views
-stopped on the partition budgets, which the top's setup has turned on in
-every top session since a9f3fb0. The hand-off session now leaves them out
-(b92bfab), and on the same databases `views-check` and `views-correlate`
-pass. Release run 150, the same from a clean clone of b92bfab, started at
-00:58 UTC on 2026-12-26; its outcome is not recorded here. Figures in this
-section come from the runs named, each at the commit that the run table
-gives:
+(4b5874d) and 139 (d718ef5) then failed on. Release run 149 (413d265)
+passed every verdict and check but the hand-off views, where the top's
+timing views read the partition budgets, which the top's setup has turned
+on in every top session since a9f3fb0; the hand-off session now leaves
+them out (b92bfab). Run 150 built the same databases as run 149 byte for
+byte. Figures in this section come from the runs named, each at the commit
+that the run table gives:
 
 | item | state |
 |---|---|
@@ -50,10 +52,10 @@ gives:
 | top clock-pin slew | done. Wide leaves go onto balanced `buf_8` chains, each register on a trunk net gets a `buf_8` of its own, and the leaf split counts the leaf's driver (abf7f55); run 149: 85.7 ps at typical, partition 72.0 ps, against 150 |
 | top power-virus goal | set again before the ECO from run 120's closed database with every partition at its own virus power: sign-off's drop 8.25 mV, goal at most 7.83 mV; run 149: 6.92 mV after the ECO |
 | sign-off | run 149: SIGNOFF PASS on `rake_finger`, `rake_top`, `rake_finger_pv` and `rake_top_pv`, with `--record` and with `--release` |
-| hand-off views | run 149 failed the top's timing views (above); mended in b92bfab; on run 148's databases, byte for byte run 149's, `check_handoff` passes at both levels (11 views each) and `views-correlate` passes (294 groups within 20 ps, worst +18.0 ps). Release run 150 runs them from a clean clone |
+| hand-off views | done. Run 149 failed the top's timing views (above); mended in b92bfab. Release run 150: `check_handoff` passes at both levels (11 views each) and `views-correlate` passes (294 groups within 20 ps, worst +18.0 ps) |
 
-Release run 149 (the same figures as run 143's for the closed databases
-and run 148's after the power-virus ECOs): partition setup +0.042 ns and
+Release run 150 (the same figures as runs 149 and 143 for the closed
+databases and run 148's after the power-virus ECOs): partition setup +0.042 ns and
 hold +0.050 ns (+0.074 and +0.049 after its power-virus ECO), 47.16 mW,
 426,163 um2, 55.0% utilization; top setup +0.378 ns and hold +0.075 ns
 (+0.372 and +0.075 after its ECO), 221.9 mW with each partition at 47.16
@@ -73,7 +75,7 @@ its own bench's power (47.16 mW, against 36.7 mW for a copy under the top
 bench's workload in run 100), and the top's sign-off power is 221.9 mW
 against 177.8 mW there.
 
-The figures below are release run 149's (413d265).
+The figures below are release runs 149's and 150's (the same databases).
 
 Cells. Sign-off's `synth_cells` counts every cell of the synthesized
 netlist (17,987 in the partition, 16,436 at the top), and its
@@ -139,6 +141,8 @@ Closed:
   the routed database's own extraction (the partition's with a last round),
   fill, GDS, the power-virus ECO and the hand-off views.
 - Release 1.0, signed off at both levels.
+- Release 1.1 (b92bfab), signed off at both levels by release run 150,
+  with the hand-off views checked and correlated.
 - Release run 149 (413d265): SIGNOFF PASS on `rake_finger`, `rake_top`,
   `rake_finger_pv` and `rake_top_pv`, with `--record` and with
   `--release`, and every own check passing (flat timing, budgets, clock
@@ -147,11 +151,6 @@ Closed:
   both levels' hot spots).
 
 Open:
-- Release 1.1: release run 149 failed the hand-off views alone (the top's
-  timing views read the partition budgets; mended in b92bfab and checked by
-  hand on the same databases). Release run 150 from a clean clone of
-  b92bfab started at 00:58 UTC on 2026-12-26; until a release run passes,
-  release 1.0 stays the signed-off release.
 - Margins against release 1.0: top setup +0.378 ns against +0.573 ns (the
   soft-bit handshake's input port, `sb_ready` to `sb_data[13]`, whose
   budget leaves 55% of the period to the FIFO's read logic); partition
