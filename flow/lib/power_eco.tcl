@@ -211,6 +211,22 @@ proc via_boxes {vias x y} {
   return $boxes
 }
 
+# Metal1 rails of a net's own grid (not the shapes added here) centred
+# from y1 to y2 and running at least from x1 to x2, as their centre lines
+proc grid_rails {net_name y1 y2 x1 x2} {
+  set rails {}
+  foreach swire [[$::block findNet $net_name] getSWires] {
+    if {$swire in [dict values $::eco_swires]} continue
+    foreach rail [$swire getWires] {
+      if {[$rail isVia] || [$rail getWireShapeType] ne "FOLLOWPIN"} continue
+      set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
+      if {$y < $y1 || $y > $y2 || [$rail xMin] > $x1 || [$rail xMax] < $x2} continue
+      lappend rails $y
+    }
+  }
+  return $rails
+}
+
 # A stack under a TopMetal1 strap on each rail of its net that crosses it
 # inside the box, where no stack stands yet. A rail up to reach um beyond an
 # end of the strap gets one too, and the strap is lengthened to it. The
@@ -230,53 +246,47 @@ proc add_rail_stacks {net_name strap box rip_limit {reach 0}} {
   if {$sx1 < $bx1 || $sx2 > $bx2} { return [list 0 0] }
   set step [to_dbu 0.48]
   set top_pad [[lindex [stack_vias 8] end] getBBox]
-  foreach swire [[$::block findNet $net_name] getSWires] {
-    if {$swire in [dict values $::eco_swires]} continue
-    foreach rail [$swire getWires] {
-      if {[$rail isVia] || [$rail getWireShapeType] ne "FOLLOWPIN"} continue
-      set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
-      if {$y < $by1 || $y > $by2 || $y < $sy1 - $reach || $y > $sy2 + $reach} continue
-      if {[$rail xMin] > $sx1 || [$rail xMax] < $sx2} continue
-      if {"fixed" in [conflicts Via1 [list $sx1 [expr {$y - 1}] $sx2 [expr {$y + 1}]] 0]} continue
+  foreach y [grid_rails $net_name $by1 $by2 $sx1 $sx2] {
+    if {$y < $sy1 - $reach || $y > $sy2 + $reach} continue
+    if {"fixed" in [conflicts Via1 [list $sx1 [expr {$y - 1}] $sx2 [expr {$y + 1}]] 0]} continue
 
-      # The strap's top pad sits inside the strap, or on its new length
-      set ty1 [expr {$y + [$top_pad yMin]}]
-      set ty2 [expr {$y + [$top_pad yMax]}]
-      set lengths {}
-      if {$ty1 < $sy1} { lappend lengths [list $sx1 $ty1 $sx2 $sy1] }
-      if {$ty2 > $sy2} { lappend lengths [list $sx1 $sy2 $sx2 $ty2] }
-      set length_nets {}
-      foreach length $lengths {
-        lappend length_nets {*}[conflicts TopMetal1 $length [margin TopMetal1] $net_name]
-      }
+    # The strap's top pad sits inside the strap, or on its new length
+    set ty1 [expr {$y + [$top_pad yMin]}]
+    set ty2 [expr {$y + [$top_pad yMax]}]
+    set lengths {}
+    if {$ty1 < $sy1} { lappend lengths [list $sx1 $ty1 $sx2 $sy1] }
+    if {$ty2 > $sy2} { lappend lengths [list $sx1 $sy2 $sx2 $ty2] }
+    set length_nets {}
+    foreach length $lengths {
+      lappend length_nets {*}[conflicts TopMetal1 $length [margin TopMetal1] $net_name]
+    }
 
-      set best ""
-      foreach columns {8 4 2} {
-        set vias [stack_vias $columns]
-        set top_box [[lindex $vias end] getBBox]
-        set room [expr {($sx2 - $sx1) - ([$top_box xMax] - [$top_box xMin])}]
-        set centre [expr {($sx1 + $sx2) / 2}]
-        for {set shift 0} {$shift <= $room / 2} {incr shift $step} {
-          foreach x [lsort -unique [list [expr {$centre - $shift}] [expr {$centre + $shift}]]] {
-            set nets $length_nets
-            foreach {layer pad} [via_boxes $vias $x $y] {
-              if {$layer ni {Metal2 Metal3 Metal4 Metal5}} continue
-              lappend nets {*}[conflicts $layer $pad [margin $layer]]
-            }
-            set nets [lsort -unique $nets]
-            if {"fixed" in $nets || [llength $nets] > $rip_limit} continue
-            if {[llength [lmap name $nets { if {[dict exists $::clock_nets $name]} { set name } else continue }]]} continue
-            if {$best eq "" || [llength $nets] < [llength [lindex $best 2]]} { set best [list $vias $x $nets] }
+    set best ""
+    foreach columns {8 4 2} {
+      set vias [stack_vias $columns]
+      set top_box [[lindex $vias end] getBBox]
+      set room [expr {($sx2 - $sx1) - ([$top_box xMax] - [$top_box xMin])}]
+      set centre [expr {($sx1 + $sx2) / 2}]
+      for {set shift 0} {$shift <= $room / 2} {incr shift $step} {
+        foreach x [lsort -unique [list [expr {$centre - $shift}] [expr {$centre + $shift}]]] {
+          set nets $length_nets
+          foreach {layer pad} [via_boxes $vias $x $y] {
+            if {$layer ni {Metal2 Metal3 Metal4 Metal5}} continue
+            lappend nets {*}[conflicts $layer $pad [margin $layer]]
           }
+          set nets [lsort -unique $nets]
+          if {"fixed" in $nets || [llength $nets] > $rip_limit} continue
+          if {[llength [lmap name $nets { if {[dict exists $::clock_nets $name]} { set name } else continue }]]} continue
+          if {$best eq "" || [llength $nets] < [llength [lindex $best 2]]} { set best [list $vias $x $nets] }
         }
       }
-      if {$best eq ""} { incr blocked; continue }
-      lassign $best vias x nets
-      foreach name $nets { dict set ::ripped $name 1 }
-      foreach via $vias { add_via $net_name $via $x $y }
-      foreach length $lengths { add_shape $net_name TopMetal1 $length }
-      incr placed
     }
+    if {$best eq ""} { incr blocked; continue }
+    lassign $best vias x nets
+    foreach name $nets { dict set ::ripped $name 1 }
+    foreach via $vias { add_via $net_name $via $x $y }
+    foreach length $lengths { add_shape $net_name TopMetal1 $length }
+    incr placed
   }
   dict incr ::added stacks $placed
   return [list $placed $blocked]
@@ -301,58 +311,52 @@ proc add_rail_bridges {net_name span rip_limit {step 4.8}} {
   set bridged 0
   set left 0
   set stacks 0
-  foreach swire [[$::block findNet $net_name] getSWires] {
-    if {$swire in [dict values $::eco_swires]} continue
-    foreach rail [$swire getWires] {
-      if {[$rail isVia] || [$rail getWireShapeType] ne "FOLLOWPIN"} continue
-      set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
-      if {$y < $by1 || $y > $by2 || [$rail xMin] > $bx1 || [$rail xMax] < $bx2} continue
-      # The whole span, or else the longest bar from either strap that
-      # leaves the way clear, at least two steps long
-      set best ""
-      foreach {from towards} [list $bx1 1 $bx2 -1] {
-        for {set length [expr {$bx2 - $bx1}]} {$length >= 2 * $step} {set length [expr {$length - $step}]} {
-          set other [expr {$from + $towards * $length}]
-          set bar [list [expr {min($from, $other)}] [expr {$y - $half}] [expr {max($from, $other)}] [expr {$y + $half}]]
-          set nets [conflicts Metal5 $bar [margin Metal5] $net_name]
-          set clocks [lmap name $nets { if {[dict exists $::clock_nets $name]} { set name } else continue }]
-          if {"fixed" in $nets || [llength $clocks] || [llength $nets] > $rip_limit} continue
-          if {$best eq "" || $length > [lindex $best 0]} { set best [list $length $bar $nets] }
-          break
+  foreach y [grid_rails $net_name $by1 $by2 $bx1 $bx2] {
+    # The whole span, or else the longest bar from either strap that
+    # leaves the way clear, at least two steps long
+    set best ""
+    foreach {from towards} [list $bx1 1 $bx2 -1] {
+      for {set length [expr {$bx2 - $bx1}]} {$length >= 2 * $step} {set length [expr {$length - $step}]} {
+        set other [expr {$from + $towards * $length}]
+        set bar [list [expr {min($from, $other)}] [expr {$y - $half}] [expr {max($from, $other)}] [expr {$y + $half}]]
+        set nets [conflicts Metal5 $bar [margin Metal5] $net_name]
+        set clocks [lmap name $nets { if {[dict exists $::clock_nets $name]} { set name } else continue }]
+        if {"fixed" in $nets || [llength $clocks] || [llength $nets] > $rip_limit} continue
+        if {$best eq "" || $length > [lindex $best 0]} { set best [list $length $bar $nets] }
+        break
+      }
+    }
+    if {$best eq ""} {
+      utl::warn FLW 112 "$net_name rail at y = [microns $y] um: no Metal5 bridge"
+      incr left
+      continue
+    }
+    lassign $best length bar nets
+    if {$length < $bx2 - $bx1} {
+      utl::info FLW 114 "$net_name rail at y = [microns $y] um: Metal5 bar from [microns [lindex $bar 0]] to [microns [lindex $bar 2]] um only"
+    }
+    foreach name $nets { dict set ::ripped $name 1 }
+    add_shape $net_name Metal5 $bar
+    incr bridged
+    # Stacks along the bar, a step apart, clear of the straps' own
+    lassign $bar barx1 - barx2
+    for {set x [expr {$bx1 + $step}]} {$x <= $bx2 - $step} {incr x $step} {
+      if {$x < $barx1 || $x > $barx2} continue
+      if {"fixed" in [conflicts Via1 [list [expr {$x - $step / 2}] [expr {$y - 1}] [expr {$x + $step / 2}] [expr {$y + 1}]] 0]} continue
+      set nets {}
+      foreach {layer pad} [via_boxes $vias $x $y] {
+        if {$layer eq "Metal5"} {
+          lappend nets {*}[conflicts $layer $pad [margin $layer] $net_name]
+        } elseif {$layer in {Metal2 Metal3 Metal4}} {
+          lappend nets {*}[conflicts $layer $pad [margin $layer]]
         }
       }
-      if {$best eq ""} {
-        utl::warn FLW 112 "$net_name rail at y = [microns $y] um: no Metal5 bridge"
-        incr left
-        continue
-      }
-      lassign $best length bar nets
-      if {$length < $bx2 - $bx1} {
-        utl::info FLW 114 "$net_name rail at y = [microns $y] um: Metal5 bar from [microns [lindex $bar 0]] to [microns [lindex $bar 2]] um only"
-      }
+      set nets [lsort -unique $nets]
+      if {"fixed" in $nets || [llength $nets] > $rip_limit} continue
+      if {[llength [lmap name $nets { if {[dict exists $::clock_nets $name]} { set name } else continue }]]} continue
       foreach name $nets { dict set ::ripped $name 1 }
-      add_shape $net_name Metal5 $bar
-      incr bridged
-      # Stacks along the bar, a step apart, clear of the straps' own
-      lassign $bar barx1 - barx2
-      for {set x [expr {$bx1 + $step}]} {$x <= $bx2 - $step} {incr x $step} {
-        if {$x < $barx1 || $x > $barx2} continue
-        if {"fixed" in [conflicts Via1 [list [expr {$x - $step / 2}] [expr {$y - 1}] [expr {$x + $step / 2}] [expr {$y + 1}]] 0]} continue
-        set nets {}
-        foreach {layer pad} [via_boxes $vias $x $y] {
-          if {$layer eq "Metal5"} {
-            lappend nets {*}[conflicts $layer $pad [margin $layer] $net_name]
-          } elseif {$layer in {Metal2 Metal3 Metal4}} {
-            lappend nets {*}[conflicts $layer $pad [margin $layer]]
-          }
-        }
-        set nets [lsort -unique $nets]
-        if {"fixed" in $nets || [llength $nets] > $rip_limit} continue
-        if {[llength [lmap name $nets { if {[dict exists $::clock_nets $name]} { set name } else continue }]]} continue
-        foreach name $nets { dict set ::ripped $name 1 }
-        foreach via $vias { add_via $net_name $via $x $y }
-        incr stacks
-      }
+      foreach via $vias { add_via $net_name $via $x $y }
+      incr stacks
     }
   }
   dict incr ::added stacks $stacks
@@ -406,47 +410,41 @@ proc add_edge_stacks {net_name strap box rip_limit} {
   set reach [to_dbu 2.0]
   set placed 0
   set blocked 0
-  foreach swire [[$::block findNet $net_name] getSWires] {
-    if {$swire in [dict values $::eco_swires]} continue
-    foreach rail [$swire getWires] {
-      if {[$rail isVia] || [$rail getWireShapeType] ne "FOLLOWPIN"} continue
-      set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
-      if {$y != $edge || $y < $by1 || $y > $by2 || $sx1 < $bx1 || $sx2 > $bx2} continue
-      if {[$rail xMin] > $sx1 || [$rail xMax] < $sx2} continue
-      if {"fixed" in [conflicts Via1 [list $sx1 [expr {$y - 1}] $sx2 [expr {$y + 1}]] 0]} continue
+  foreach y [grid_rails $net_name $edge $edge $sx1 $sx2] {
+    if {$y < $by1 || $y > $by2 || $sx1 < $bx1 || $sx2 > $bx2} continue
+    if {"fixed" in [conflicts Via1 [list $sx1 [expr {$y - 1}] $sx2 [expr {$y + 1}]] 0]} continue
 
-      set lower_y [expr {$edge + $inside - [[[lindex $lower 1] getBBox] yMin]}]
-      set best ""
-      for {set shift 0} {$shift <= $reach} {incr shift $step} {
-        foreach x [lsort -unique [list [expr {$upper_x - $shift}] [expr {$upper_x + $shift}]]] {
-          set nets {}
-          set patch [list [expr {min($x, $upper_x)}] $lower_y [expr {max($x, $upper_x)}] $upper_y]
-          foreach {layer pad} [concat [via_boxes $lower $x $lower_y] [via_boxes [list $upper] $upper_x $upper_y]] {
-            if {$layer ni {Metal2 Metal3 Metal4 Metal5}} continue
-            lappend nets {*}[conflicts $layer $pad [margin $layer]]
-            if {$layer ne "Metal5"} continue
-            lassign $pad px1 py1 px2 py2
-            lset patch 0 [expr {min([lindex $patch 0], $px1)}]
-            lset patch 1 [expr {min([lindex $patch 1], $py1)}]
-            lset patch 2 [expr {max([lindex $patch 2], $px2)}]
-            lset patch 3 [expr {max([lindex $patch 3], $py2)}]
-          }
-          lappend nets {*}[conflicts Metal5 $patch [margin Metal5]]
-          set nets [lsort -unique $nets]
-          if {"fixed" in $nets || [llength $nets] > $rip_limit} continue
-          if {[llength [lmap name $nets { if {[dict exists $::clock_nets $name]} { set name } else continue }]]} continue
-          if {$best eq "" || [llength $nets] < [llength [lindex $best 2]]} { set best [list $x $patch $nets] }
+    set lower_y [expr {$edge + $inside - [[[lindex $lower 1] getBBox] yMin]}]
+    set best ""
+    for {set shift 0} {$shift <= $reach} {incr shift $step} {
+      foreach x [lsort -unique [list [expr {$upper_x - $shift}] [expr {$upper_x + $shift}]]] {
+        set nets {}
+        set patch [list [expr {min($x, $upper_x)}] $lower_y [expr {max($x, $upper_x)}] $upper_y]
+        foreach {layer pad} [concat [via_boxes $lower $x $lower_y] [via_boxes [list $upper] $upper_x $upper_y]] {
+          if {$layer ni {Metal2 Metal3 Metal4 Metal5}} continue
+          lappend nets {*}[conflicts $layer $pad [margin $layer]]
+          if {$layer ne "Metal5"} continue
+          lassign $pad px1 py1 px2 py2
+          lset patch 0 [expr {min([lindex $patch 0], $px1)}]
+          lset patch 1 [expr {min([lindex $patch 1], $py1)}]
+          lset patch 2 [expr {max([lindex $patch 2], $px2)}]
+          lset patch 3 [expr {max([lindex $patch 3], $py2)}]
         }
-        if {$best ne "" && ![llength [lindex $best 2]]} break
+        lappend nets {*}[conflicts Metal5 $patch [margin Metal5]]
+        set nets [lsort -unique $nets]
+        if {"fixed" in $nets || [llength $nets] > $rip_limit} continue
+        if {[llength [lmap name $nets { if {[dict exists $::clock_nets $name]} { set name } else continue }]]} continue
+        if {$best eq "" || [llength $nets] < [llength [lindex $best 2]]} { set best [list $x $patch $nets] }
       }
-      if {$best eq ""} { incr blocked; continue }
-      lassign $best x patch nets
-      foreach name $nets { dict set ::ripped $name 1 }
-      foreach via $lower { add_via $net_name $via $x $lower_y }
-      add_via $net_name $upper $upper_x $upper_y
-      add_shape $net_name Metal5 $patch
-      incr placed
+      if {$best ne "" && ![llength [lindex $best 2]]} break
     }
+    if {$best eq ""} { incr blocked; continue }
+    lassign $best x patch nets
+    foreach name $nets { dict set ::ripped $name 1 }
+    foreach via $lower { add_via $net_name $via $x $lower_y }
+    add_via $net_name $upper $upper_x $upper_y
+    add_shape $net_name Metal5 $patch
+    incr placed
   }
   dict incr ::added stacks $placed
   return [list $placed $blocked]
