@@ -19,10 +19,14 @@
 #                      from the stage VIEW_STAGE names (final, or cts or place)
 #   check-LEVEL        floorplan and scan targets on the placed database
 #   check-fault        the same check on a copy with one SRAM flipped, which must fail
+#   check-eco-guard    the ECO timing guard on the report of every ECO stage in build/
+#   check-eco-guard-fault  the guard on a closed report made negative, short of a
+#                      scene and missing, where it must fail
 #   early-LEVEL        signoff run --early (partition: placed database, top: netlist)
 #   picture-LEVEL      build/LEVEL/place.png of the placed design
 #   test               everything CI runs: the model's tests, the bench and its
-#                      coverage and mutants at both levels by sign-off, ci, and the four-state run
+#                      coverage and mutants at both levels by sign-off, the same on the
+#                      ECO's patched RTL (eco/eco.mk), ci, and the four-state run
 #   signoff            both levels to GDS, signoff run on each with --record, and the
 #                      own checks (hours; SIGNOFF_JOBS cores)
 #   ci                 the flow's part of CI: the partition through global placement, its
@@ -33,11 +37,18 @@
 # the level's stages, and THREADS (8) in the checks. A stage repeats byte for
 # byte only at the same thread count, so each level keeps the count at which
 # its database closed: 6 for the partition (run 140, global placement to its
-# last ECO round), 8 for the top (run 143). The stamps do not hold the count.
+# last ECO round), 8 for the top (run 143).
 #
 # Each stage depends on a hash of its own inputs, rewritten only when their
 # content changes, so a fresh checkout doesn't redo stages whose inputs are
-# unchanged, and a stage restarts from the last unchanged database.
+# unchanged, and a stage restarts from the last unchanged database. The hash
+# of an OpenROAD stage also holds its level's thread count, so a database
+# built at another count is built again.
+#
+# Every ECO stage (eco, eco_last, power_eco) ends with scripts/eco_timing_guard.py
+# on its own timing report, taken after its route and extraction. A negative
+# setup or hold slack in any scene, or a report that lacks or garbles its
+# lines, fails the stage, and its database is moved to STAGE.rejected.odb.
 
 SHELL := /bin/bash
 THREADS ?= 8
@@ -89,12 +100,29 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
+# Input hash of an OpenROAD stage: LEVEL, input files, other values
+define openroad_stamp
+$(call stamp,$(2),$(strip $(3) threads $(THREADS_$(1))))
+endef
+
+# A failed stage's output is moved to NAME.rejected.EXT, so that make does
+# not take it as built. The power ECO writes its database ahead of its own
+# last checks.
+reject = if [ -f $(1) ]; then mv -f $(1) $(basename $(1)).rejected$(suffix $(1)); \
+  echo "moved to $(basename $(1)).rejected$(suffix $(1))"; fi;
+
 # OpenROAD stage: LEVEL, STAGE, extra environment
 define openroad_stage
 @echo "== $(1) $(2)"
 @env LEVEL=$(1) BUILD=$(BUILD)/$(1) THREADS=$(THREADS_$(1)) $(3) \
   openroad -no_init -exit flow/lib/$(2).tcl > $(BUILD)/$(1)/$(2)$(4).log 2>&1 \
-  || { tail -30 $(BUILD)/$(1)/$(2)$(4).log; exit 1; }
+  || { tail -30 $(BUILD)/$(1)/$(2)$(4).log; $(call reject,$@) exit 1; }
+endef
+
+# Timing guard of an ECO stage, right after it in the recipe: the stage's
+# folder, STAGE
+define eco_timing_guard
+@python3 scripts/eco_timing_guard.py $(2) $(1)/$(2).timing.rpt || { $(call reject,$(1)/$(2).odb) exit 1; }
 endef
 
 define level_rules
@@ -126,61 +154,63 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
 	  python3 scripts/bands.py $(BUILD)/$(1)/synth_source.v flow/$(1)/bands.txt $(BUILD)/$(1)/bands.cells; fi
 
 $(BUILD)/$(1)/floorplan.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
+	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.hash $(BUILD)/$(1)/synth.v $(VIEWS_$(1))
 	$$(call openroad_stage,$(1),floorplan)
 
 $(BUILD)/$(1)/pdn.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/pdn.tcl flow/$(1)/setup.tcl flow/$(1)/pdn.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
+	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/pdn.tcl flow/$(1)/setup.tcl flow/$(1)/pdn.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
 
 $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.hash $(BUILD)/$(1)/floorplan.odb
 	$$(call openroad_stage,$(1),pdn)
 
 $(BUILD)/$(1)/global_place.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/global_place.tcl flow/lib/spares.tcl flow/lib/ties.tcl flow/lib/fanout.tcl flow/lib/read_registers.tcl flow/lib/bands.tcl flow/lib/gateways.tcl flow/lib/scan.tcl $(wildcard flow/$(1)/global_place.tcl) flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
+	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/global_place.tcl flow/lib/spares.tcl flow/lib/ties.tcl flow/lib/fanout.tcl flow/lib/read_registers.tcl flow/lib/bands.tcl flow/lib/gateways.tcl flow/lib/scan.tcl $(wildcard flow/$(1)/global_place.tcl) flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
 
 $(BUILD)/$(1)/global_place.odb: $(BUILD)/$(1)/global_place.hash $(BUILD)/$(1)/pdn.odb
 	$$(call openroad_stage,$(1),global_place)
 
 $(BUILD)/$(1)/place.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/place.tcl flow/lib/fanout.tcl flow/lib/scan.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
+	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/place.tcl flow/lib/fanout.tcl flow/lib/scan.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.hash $(BUILD)/$(1)/global_place.odb
 	$$(call openroad_stage,$(1),place)
 
 $(BUILD)/$(1)/cts.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/cts.tcl flow/lib/gateways.tcl flow/lib/clock_balance.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
+	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/cts.tcl flow/lib/gateways.tcl flow/lib/clock_balance.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash $(BUILD)/$(1)/place.odb
 	$$(call openroad_stage,$(1),cts)
 
 $(BUILD)/$(1)/global_route.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/global_route.tcl flow/lib/congestion_report.tcl $(wildcard flow/$(1)/route.tcl) flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
+	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/global_route.tcl flow/lib/congestion_report.tcl $(wildcard flow/$(1)/route.tcl) flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
 
 $(BUILD)/$(1)/global_route.odb: $(BUILD)/$(1)/global_route.hash $(BUILD)/$(1)/cts.odb
 	$$(call openroad_stage,$(1),global_route)
 
 $(BUILD)/$(1)/route.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/route.tcl flow/$(1)/setup.tcl)
+	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/route.tcl flow/$(1)/setup.tcl)
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash $(BUILD)/$(1)/global_route.odb
 	$$(call openroad_stage,$(1),route)
 
 $(BUILD)/$(1)/eco.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/congestion_report.tcl flow/lib/antenna_rounds.tcl scripts/flat_extract.tcl flow/lib/clock_balance.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
+	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/congestion_report.tcl flow/lib/antenna_rounds.tcl scripts/flat_extract.tcl flow/lib/clock_balance.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash $(BUILD)/$(1)/route.odb
 	$$(call openroad_stage,$(1),eco)
+	$$(call eco_timing_guard,$(BUILD)/$(1),eco)
 
 $(BUILD)/$(1)/eco_last.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/congestion_report.tcl flow/lib/antenna_rounds.tcl scripts/flat_extract.tcl flow/lib/clock_balance.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
+	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/congestion_report.tcl flow/lib/antenna_rounds.tcl scripts/flat_extract.tcl flow/lib/clock_balance.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
 
 $(BUILD)/$(1)/eco_last.odb: $(BUILD)/$(1)/eco_last.hash $(BUILD)/$(1)/eco.odb
 	$$(call openroad_stage,$(1),eco,ECO_FROM=eco ECO_STAGE=eco_last,_last)
+	$$(call eco_timing_guard,$(BUILD)/$(1),eco_last)
 
 $(BUILD)/$(1)/final.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/final.tcl flow/$(1)/setup.tcl,$(LAST_ECO_$(1)))
+	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/final.tcl flow/$(1)/setup.tcl,$(LAST_ECO_$(1)))
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.hash $(BUILD)/$(1)/$(LAST_ECO_$(1)).odb
 	$$(call openroad_stage,$(1),final,ECO_STAGE=$(LAST_ECO_$(1)))
@@ -221,7 +251,7 @@ VIEW_STAGE ?= final
 flow-views: $(VIEWS_rake_top) $(BUILD)/rake_finger/final.gds
 
 $(BUILD)/rake_finger/views.hash: FORCE
-	$(call stamp,$(FLOW_COMMON) flow/lib/views.tcl flow/lib/abstract.tcl scripts/handoff/timing_model.tcl flow/rake_finger/setup.tcl constraints/rake_finger.sdc,$(VIEW_STAGE))
+	$(call openroad_stamp,rake_finger,$(FLOW_COMMON) flow/lib/views.tcl flow/lib/abstract.tcl scripts/handoff/timing_model.tcl flow/rake_finger/setup.tcl constraints/rake_finger.sdc,$(VIEW_STAGE))
 
 $(BUILD)/rake_finger/views/rake_finger_%.lib: $(BUILD)/rake_finger/views.hash $(BUILD)/rake_finger/$(VIEW_STAGE).odb
 	$(call openroad_stage,rake_finger,views,CORNER=$* VIEW_STAGE=$(VIEW_STAGE),_$*)
@@ -243,6 +273,35 @@ check-fault: $(BUILD)/rake_finger/global_place.odb
 	  || { echo "check-fault: failed for another reason"; tail -5 $(BUILD)/rake_finger/check_fault.log; exit 1; }
 	@echo "check-fault: flipped SRAM caught"
 
+# ECO timing guard
+# The reports are read as the stages left them, so a stage that was never
+# run fails here.
+ECO_TIMING_REPORTS := rake_finger/eco rake_finger/eco_last rake_finger/power_eco rake_top/eco rake_top/power_eco
+.PHONY: check-eco-guard check-eco-guard-fault
+check-eco-guard:
+	@status=0; \
+	for report in $(ECO_TIMING_REPORTS); do \
+	  python3 scripts/eco_timing_guard.py $${report#*/} $(BUILD)/$$report.timing.rpt || status=1; \
+	done; \
+	exit $$status
+
+# Run 140's closed last round (tests/cases/eco_last.timing.rpt) with the slow
+# setup slack of a failed route, without its fast line, and not there at all
+check-eco-guard-fault:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/eco_timing_guard.py eco_last tests/cases/eco_last.timing.rpt > $(CHECKS)/eco_guard_closed.log \
+	  || { cat $(CHECKS)/eco_guard_closed.log; echo "$@: the closed report does not pass"; exit 1; }
+	@sed 's/^\(eco_last slow: setup worst slack\) 0\.042 ns, tns 0\.00 ns/\1 -0.380 ns, tns -1.21 ns/' \
+	  tests/cases/eco_last.timing.rpt > $(CHECKS)/eco_guard_negative.timing.rpt
+	@scripts/sim/expect_fail.sh $@ $(CHECKS)/eco_guard_negative.log "^FAIL eco_last slow: setup worst slack -0\.380 ns" \
+	  python3 scripts/eco_timing_guard.py eco_last $(CHECKS)/eco_guard_negative.timing.rpt
+	@grep -v '^eco_last fast: ' tests/cases/eco_last.timing.rpt > $(CHECKS)/eco_guard_short.timing.rpt
+	@scripts/sim/expect_fail.sh $@ $(CHECKS)/eco_guard_short.log "^FAIL no line for scene fast" \
+	  python3 scripts/eco_timing_guard.py eco_last $(CHECKS)/eco_guard_short.timing.rpt
+	@rm -f $(CHECKS)/eco_guard_absent.timing.rpt
+	@scripts/sim/expect_fail.sh $@ $(CHECKS)/eco_guard_absent.log "^FAIL cannot read" \
+	  python3 scripts/eco_timing_guard.py eco_last $(CHECKS)/eco_guard_absent.timing.rpt
+
 # Early sign-off
 .PHONY: early-rake_finger early-rake_top
 early-rake_finger: $(BUILD)/rake_finger/global_place.odb
@@ -256,6 +315,9 @@ test:
 	python3 -m pytest -q -p no:cacheprovider model/tests tests/own
 	signoff run signoff/rake_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/rake_top
 	signoff run signoff/rake_finger.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/rake_finger
+	@$(MAKE) --no-print-directory eco-sources
+	signoff run signoff/rake_finger_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/rake_finger_eco
+	signoff run signoff/rake_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff_ci/rake_top_eco
 	@$(MAKE) --no-print-directory ci
 	@$(MAKE) --no-print-directory fourstate fourstate-fault
 
@@ -265,15 +327,16 @@ ci: $(BUILD)/rake_finger/global_place.odb $(BUILD)/rake_top/synth.v
 	@$(MAKE) --no-print-directory check-fault
 	@$(MAKE) --no-print-directory early-rake_finger early-rake_top VIEW_STAGE=place
 
-# Sign-off: both levels to GDS and through the power-virus ECO, the command
-# on each level and each ECO configuration (figures into runs/signoff.csv),
-# then the project's own checks. Hours, outside CI; make -j4 signoff runs
+# Sign-off: both levels to GDS and through the power-virus ECO and the
+# metal-only ECO (eco/eco.mk), the command on each level and each ECO
+# configuration (figures into runs/signoff.csv), then the project's own
+# checks, the metal-only ECO's among them. Hours, outside CI; make -j4 signoff runs
 # what can go side by side. Each run leaves its verdict in
 # build/signoff/NAME.verdict and the target fails unless all are SIGNOFF PASS.
 # The top's levels check needs the partition's pass on the same GDS, so the
 # partition's run comes first at each of the two stages.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_RUNS := rake_finger rake_top rake_finger_pv rake_top_pv
+SIGNOFF_RUNS := rake_finger rake_top rake_finger_pv rake_top_pv rake_finger_eco rake_top_eco
 .PHONY: signoff $(foreach run,$(SIGNOFF_RUNS),signoff-$(run))
 
 define signoff_run
@@ -298,18 +361,18 @@ signoff-rake_top_pv: $(BUILD)/rake_top/power_eco.gds signoff-rake_finger_pv
 
 signoff: $(foreach run,$(SIGNOFF_RUNS),signoff-$(run))
 	@status=0; \
-	$(MAKE) --no-print-directory -k own-checks hot-spots-rake_finger hot-spots-rake_top || status=1; \
+	$(MAKE) --no-print-directory -k own-checks hot-spots-rake_finger hot-spots-rake_top eco-checks || status=1; \
 	for run in $(SIGNOFF_RUNS); do \
 	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff/$$run.verdict || { echo "not signed off: $$run"; status=1; }; \
 	done; \
 	exit $$status
 
-# Release: the four sign-off runs of make signoff, then signoff run
+# Release: the six sign-off runs of make signoff, then signoff run
 # --release on each configuration in the same order (a verdict each in
 # build/release/NAME.verdict), then the own checks of make signoff and the
-# hand-off views of the power-ECO'd databases with their check and their
-# correlation against the netlists. Fails
-# unless all eight verdicts are SIGNOFF PASS and every check passes.
+# hand-off views of the power-ECO'd databases and of the metal-only ECO's,
+# each with its check and its correlation against the netlists. Fails
+# unless all twelve verdicts are SIGNOFF PASS and every check passes.
 RELEASE := $(BUILD)/release
 .PHONY: release $(foreach run,$(SIGNOFF_RUNS),release-$(run))
 
@@ -335,7 +398,8 @@ release-rake_top_pv: release-rake_finger_pv
 
 release: $(foreach run,$(SIGNOFF_RUNS),release-$(run))
 	@status=0; \
-	$(MAKE) --no-print-directory -k own-checks hot-spots-rake_finger hot-spots-rake_top views views-check views-correlate || status=1; \
+	$(MAKE) --no-print-directory -k own-checks hot-spots-rake_finger hot-spots-rake_top views views-check views-correlate \
+	  eco-checks eco-handoff || status=1; \
 	for run in $(SIGNOFF_RUNS); do \
 	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff/$$run.verdict || { echo "not signed off: $$run"; status=1; }; \
 	  grep -q "^SIGNOFF PASS" $(RELEASE)/$$run.verdict || { echo "not released: $$run"; status=1; }; \
@@ -558,10 +622,11 @@ define power_eco_rules
 power-eco-$(1): $(BUILD)/$(1)/power_eco.gds
 
 $(BUILD)/$(1)/power_eco.hash: FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/lib/power_eco.tcl flow/lib/extract.tcl flow/lib/congestion_report.tcl flow/lib/antenna_rounds.tcl scripts/flat_extract.tcl flow/$(1)/power_eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
+	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/power_eco.tcl flow/lib/extract.tcl flow/lib/congestion_report.tcl flow/lib/antenna_rounds.tcl scripts/flat_extract.tcl flow/$(1)/power_eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
 
 $(BUILD)/$(1)/power_eco.odb: $(BUILD)/$(1)/power_eco.hash $(BUILD)/$(1)/final.odb
 	$$(call openroad_stage,$(1),power_eco)
+	$$(call eco_timing_guard,$(BUILD)/$(1),power_eco)
 
 $(BUILD)/$(1)/power_eco_gds.hash: FORCE | $(BUILD)/$(1)/power_eco.odb $(GDS_POWER_ECO_$(1))
 	$$(call stamp,scripts/stream_gds.py $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map $(LEFS_$(1)) $(GDS_POWER_ECO_$(1)) $(BUILD)/$(1)/power_eco.def)
@@ -594,6 +659,7 @@ ir-power-eco-rake_top: $(BUILD)/rake_top/power_eco.odb ir-power-eco-rake_finger
 	  $(CHECKS)/ir_power_eco_rake_top $(IR_POWER_ECO_rake_finger) $(CHECKS)/ir_power_eco_rake_finger/summary.txt
 
 include flow/handoff.mk
+include eco/eco.mk
 
 # Drop at each hot spot before and after the power ECO, against the targets
 # in flow/LEVEL/power_eco.tcl; the fault compares the closed database with

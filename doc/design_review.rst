@@ -375,3 +375,45 @@ one cycle stricter than the hazard: the eight sums come in consecutive
 cycles, so any early move to the writes overlaps them. Synthesis, timing,
 gate simulation and equivalence of the new stage were not part of this
 review.
+
+Change after release 1.1
+========================
+
+Release 1.1 listed one functional miss: the partition bench's ``read_hold``
+run failed on the RTL. The specification stands, so the RTL is brought to
+it by a patch in ``eco/`` that goes into the released layout as a
+metal-only ECO (the plan, section Release 1.2). Every case in which a read
+meets another request was worked through the specification's tables, and
+each case that no run covered got a run of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - A single read of user-state word 8 with the FIFO otherwise empty:
+       the read leaves the FIFO when the port grants it, ``count`` falls to
+       0 and ``cfg_ready`` rises three cycles before ``cfg_rvalid``, where
+       the specification (Partition ports) holds it low until the data has
+       returned. Order still held, since the finger keeps the next access
+       back until the data returns.
+     - medium
+     - ``ready_next`` is also low while a read is on its way (``read_wait``),
+       so ``cfg_ready`` rises in the cycle after ``cfg_rvalid``. One spare
+       ``sg13g2_and2_1`` of the released partition adds the term, and four
+       nets are routed again.
+     - ``read_hold``, and four new runs that fail on the release 1.1 RTL
+       and pass on the patch: ``read_write`` (a write to the same word
+       queued behind a read), ``read_update`` (reads against the weight
+       update's port cycles), ``read_burst`` (back-to-back reads) and
+       ``read_reset`` (``rst_n`` at 11 points around a read). At the top,
+       ``finger_reads`` reads every ordered pair of fingers through the APB
+       bridge and bounds the wait states (9 to 10, at most 12 near the
+       prefetch). The ECO's sign-off configurations run the benches on the
+       patched RTL and netlists and prove the ECO'd netlist equal to the
+       resynthesized patch.

@@ -210,6 +210,12 @@ order and holds back the next one until a read's data has returned, so a read
 returns every earlier write to the same finger, whether it addresses user
 state or a finger register.
 
+A ``US_CMD`` read has 9 to 10 wait states while the finger's user-state port
+is free, whether the read before it went to the same finger or to another.
+When the slot's own port cycles hold it back, a read takes up to 12. The
+finger's hold of ``cfg_ready`` until a read's data has returned adds no wait
+state, because the bridge already waits for that data.
+
 ``US_CMD`` reads as 0.
 
 Finger map

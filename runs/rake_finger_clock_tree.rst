@@ -1,6 +1,6 @@
-================================
+=================================
 rake_finger: clock tree and SRAMs
-================================
+=================================
 
 Runs 8, 9 and 12 of :doc:`table`.
 

@@ -1,6 +1,6 @@
-==============================
+===============================
 rake_finger: first sign-off run
-==============================
+===============================
 
 Run 11 of :doc:`table`: ``signoff run signoff/rake_finger.toml -j 5`` on
 the checkout of run 9, with the partition stopped at global route (see

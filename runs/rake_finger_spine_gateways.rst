@@ -1,6 +1,6 @@
-=========================================
+============================================
 rake_finger: bands and gateways on the spine
-=========================================
+============================================
 
 Runs 19 to 26 of :doc:`table`.
 

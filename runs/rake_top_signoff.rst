@@ -1,6 +1,6 @@
-===========================
+============================
 rake_top: first sign-off run
-===========================
+============================
 
 Run 17 of :doc:`table`: ``signoff run signoff/rake_top.toml -j 4`` with
 ``--only`` naming every check but ``drc``, on the RTL of af27276, while the
@@ -20,15 +20,15 @@ passed too) and ``mutants``, whose survivors include
 ``finger_walsh_write.sv`` line 71, ``finger_bank_read.sv`` line 62 and
 ``apb_bridge.sv`` line 235.
 
-=====================  ============================================================
-check                  cause
-=====================  ============================================================
-layout, timing,        no routed database: each stops at ``files.odb: there is no
-logic, ``levels``      file build/rake_top/final.odb``, because this pass ended the
-                       top at global route
-gatesim                nine of ten items pass, all nine runs on the synthesized
-                       netlist; the final netlist does not exist
-record                 ``runs/signoff.csv`` has no row for the top yet
-=====================  ============================================================
+==================================  ============================================================
+check                               cause
+==================================  ============================================================
+layout, timing, logic, ``levels``   no routed database: each stops at ``files.odb: there is no
+                                    file build/rake_top/final.odb``, because this pass ended the
+                                    top at global route
+gatesim                             nine of ten items pass, all nine runs on the synthesized
+                                    netlist; the final netlist does not exist
+record                              ``runs/signoff.csv`` has no row for the top yet
+==================================  ============================================================
 
 Every failing check stands in ``signoff/pending`` with this cause.

@@ -15,6 +15,22 @@ rake_finger,setup_slack_ns,0.04194
 rake_finger,synth_cells,17987
 rake_finger,timed_endpoints,13265
 rake_finger,wire_length_um,1.83603e+06
+rake_finger_eco,bench_cycles,29360
+rake_finger_eco,bench_symbol_cycles,24576
+rake_finger_eco,bench_virus_end_ns,243284
+rake_finger_eco,bench_virus_start_ns,34950.6
+rake_finger_eco,cell_area_um2,426163
+rake_finger_eco,core_area_um2,1.27235e+06
+rake_finger_eco,die_area_um2,1.27386e+06
+rake_finger_eco,excepted_endpoints,0
+rake_finger_eco,exceptions,4
+rake_finger_eco,hold_slack_ns,0.049024
+rake_finger_eco,period_ns,8.4771
+rake_finger_eco,power_mw,47.1964
+rake_finger_eco,setup_slack_ns,0.073394
+rake_finger_eco,synth_cells,18153
+rake_finger_eco,timed_endpoints,13265
+rake_finger_eco,wire_length_um,1.83831e+06
 rake_finger_pv,bench_cycles,29234
 rake_finger_pv,bench_symbol_cycles,24576
 rake_finger_pv,bench_virus_end_ns,243284

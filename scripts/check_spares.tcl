@@ -1,11 +1,13 @@
 # Spare cells of a database against the clusters that the flow adds
 # openroad -no_init -exit scripts/check_spares.tcl with LEVEL and DATABASE;
-# REPORT names a file to which the report is appended.
+# REPORT names a file to which the report is appended, and USED the spares
+# that a metal-only ECO has taken, which must be wired and are not counted.
 
 set level $::env(LEVEL)
 set database $::env(DATABASE)
 set build [file dirname $database]
 set distance_limit 110.0
+set used [expr {[info exists ::env(USED)] ? $::env(USED) : {}}]
 set failures 0
 set lines {}
 
@@ -81,6 +83,19 @@ foreach {cluster kind x y} $clusters {
       fail "$name is a [[$inst getMaster] getName], not a $master"
       continue
     }
+    if {$name in $used} {
+      set wired 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && ($net eq "NULL" || $net eq $low)} {
+          fail "$name is listed as used, but [[$iterm getMTerm] getName] is [expr {$net eq "NULL" ? "open" : "on $net_name"}]"
+        }
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} { set wired 1 }
+      }
+      if {!$wired} { fail "$name is listed as used, but its output drives nothing" }
+      note "$name used by the ECO, left out of the count"
+      continue
+    }
     dict incr cell_counts $master
     if {![$inst isPlaced]} {
       fail "$name is not placed ([$inst getPlacementStatus])"
@@ -146,7 +161,7 @@ foreach {cluster kind x y} $clusters {
 set spares 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match spare_* $name]} continue
+  if {![string match spare_* $name] || $name in $used} continue
   incr spares
   if {![dict exists $expected $name]} { fail "$name is not a spare of the settings' clusters" }
 }

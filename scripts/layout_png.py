@@ -14,8 +14,10 @@ COLOURS = {
     "TopMetal1": (225, 170, 60),
     "TopMetal2": (170, 110, 200),
     "pin": (220, 30, 30),
+    "eco_cell": (240, 120, 0),
+    "eco_wire": (220, 20, 60),
 }
-ORDER = ["die", "blockage", "macro", "cell", "flop", "Metal5", "TopMetal1", "TopMetal2", "pin"]
+ORDER = ["die", "blockage", "macro", "cell", "flop", "Metal5", "TopMetal1", "TopMetal2", "pin", "eco_cell", "eco_wire"]
 # Grid straps are drawn faint, so the cells and macros below them still show.
 BLEND = {"Metal5": 0.25, "TopMetal1": 0.35, "TopMetal2": 0.35}
 
@@ -38,6 +40,8 @@ def main(shapes_file, png_file):
             if shape_kind != kind:
                 continue
             if kind == "die":
+                continue
+            if x2 < die[0] or x1 > die[2] or y2 < die[1] or y1 > die[3]:
                 continue
             left = max(0, int((x1 - die[0]) * scale))
             right = min(WIDTH - 1, max(left, int((x2 - die[0]) * scale)))

@@ -1,5 +1,7 @@
 # Small picture of a placed database for the run records:
-# openroad -exit scripts/layout_png.tcl with DATABASE and PICTURE.
+# openroad -exit scripts/layout_png.tcl with DATABASE and PICTURE; WINDOW
+# (x1 y1 x2 y2 in um) draws a part of it, and ECO_NETS and ECO_CELLS are
+# drawn on top of the rest.
 # The shapes go to a list that scripts/layout_png.py paints.
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
@@ -13,7 +15,12 @@ proc emit {kind box} {
     [expr {double([$box xMax]) / $::dbu}] [expr {double([$box yMax]) / $::dbu}]]
 }
 
-emit die [$block getDieArea]
+if {[info exists ::env(WINDOW)]} {
+  lassign $::env(WINDOW) x1 y1 x2 y2
+  puts $handle [format "die %.2f %.2f %.2f %.2f" $x1 $y1 $x2 $y2]
+} else {
+  emit die [$block getDieArea]
+}
 foreach blockage [$block getBlockages] { emit blockage [$blockage getBBox] }
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} continue
@@ -39,6 +46,27 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] { emit pin $box }
+  }
+}
+
+# ECO cells and wires
+if {[info exists ::env(ECO_CELLS)]} {
+  foreach name $::env(ECO_CELLS) { emit eco_cell [[$block findInst $name] getBBox] }
+}
+if {[info exists ::env(ECO_NETS)]} {
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  foreach name $::env(ECO_NETS) {
+    set walk [odb::new_dbWirePathItr]
+    $walk begin [[$block findNet $name] getWire]
+    while {[$walk getNextPath $path]} {
+      while {[$walk getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        puts $handle [format "eco_wire %.2f %.2f %.2f %.2f" \
+          [expr {double([$shape xMin]) / $dbu}] [expr {double([$shape yMin]) / $dbu}] \
+          [expr {double([$shape xMax]) / $dbu}] [expr {double([$shape yMax]) / $dbu}]]
+      }
+    }
   }
 }
 close $handle

@@ -16,7 +16,7 @@ load_stage $stage $corner
 # read back before the model is written.
 set views $build/views
 file mkdir $views
-if {$stage eq "final"} {
+if {$stage ni {place cts}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   set scale [dict get $wire_cap_scale $corner]

@@ -1,0 +1,80 @@
+{
+  "top": "rake_finger",
+  "files": [
+    "build/eco/src/rtl/common/clock_gate.sv",
+    "build/eco/src/rtl/common/sram_bank.sv",
+    "build/eco/src/rtl/common/sram_walsh.sv",
+    "build/eco/src/rtl/common/sram_user_state.sv",
+    "build/eco/src/rtl/finger/finger_bank_read.sv",
+    "build/eco/src/rtl/finger/finger_beamformer.sv",
+    "build/eco/src/rtl/finger/finger_code_generator.sv",
+    "build/eco/src/rtl/finger/finger_config_port.sv",
+    "build/eco/src/rtl/finger/finger_despreader.sv",
+    "build/eco/src/rtl/finger/finger_lms_correlator.sv",
+    "build/eco/src/rtl/finger/finger_multiplier_pool.sv",
+    "build/eco/src/rtl/finger/finger_port_registers.sv",
+    "build/eco/src/rtl/finger/finger_region_tags.sv",
+    "build/eco/src/rtl/finger/finger_sample_write.sv",
+    "build/eco/src/rtl/finger/finger_slot_control.sv",
+    "build/eco/src/rtl/finger/finger_user_state.sv",
+    "build/eco/src/rtl/finger/finger_walsh_write.sv",
+    "build/eco/src/rtl/finger/finger_weight_load.sv",
+    "build/eco/src/rtl/finger/finger_weight_update.sv",
+    "build/eco/src/rtl/finger/rake_finger.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.4771,
+      "target_ns": 8.4771
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "finger_tb",
+    "files": [
+      "build/eco/src/tb/finger_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=access",
+      "+test=slots",
+      "+test=update",
+      "+test=reset",
+      "+test=read_hold",
+      "+test=read_write",
+      "+test=read_burst",
+      "+test=read_reset",
+      "+test=read_update"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rake_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rake_finger.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
