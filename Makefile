@@ -285,17 +285,17 @@ check-eco-guard:
 	done; \
 	exit $$status
 
-# Run 140's closed last round (tests/cases/eco_last.timing.rpt) with the slow
+# Run 140's closed last round (tests/own/eco_last.timing.rpt) with the slow
 # setup slack of a failed route, without its fast line, and not there at all
 check-eco-guard-fault:
 	@mkdir -p $(CHECKS)
-	@python3 scripts/eco_timing_guard.py eco_last tests/cases/eco_last.timing.rpt > $(CHECKS)/eco_guard_closed.log \
+	@python3 scripts/eco_timing_guard.py eco_last tests/own/eco_last.timing.rpt > $(CHECKS)/eco_guard_closed.log \
 	  || { cat $(CHECKS)/eco_guard_closed.log; echo "$@: the closed report does not pass"; exit 1; }
 	@sed 's/^\(eco_last slow: setup worst slack\) 0\.042 ns, tns 0\.00 ns/\1 -0.380 ns, tns -1.21 ns/' \
-	  tests/cases/eco_last.timing.rpt > $(CHECKS)/eco_guard_negative.timing.rpt
+	  tests/own/eco_last.timing.rpt > $(CHECKS)/eco_guard_negative.timing.rpt
 	@scripts/sim/expect_fail.sh $@ $(CHECKS)/eco_guard_negative.log "^FAIL eco_last slow: setup worst slack -0\.380 ns" \
 	  python3 scripts/eco_timing_guard.py eco_last $(CHECKS)/eco_guard_negative.timing.rpt
-	@grep -v '^eco_last fast: ' tests/cases/eco_last.timing.rpt > $(CHECKS)/eco_guard_short.timing.rpt
+	@grep -v '^eco_last fast: ' tests/own/eco_last.timing.rpt > $(CHECKS)/eco_guard_short.timing.rpt
 	@scripts/sim/expect_fail.sh $@ $(CHECKS)/eco_guard_short.log "^FAIL no line for scene fast" \
 	  python3 scripts/eco_timing_guard.py eco_last $(CHECKS)/eco_guard_short.timing.rpt
 	@rm -f $(CHECKS)/eco_guard_absent.timing.rpt

@@ -814,3 +814,56 @@ rails at two clusters of strong clock buffers. Each level's stages run at
 a pinned thread count (6 for the partition, 8 for the top), at which its
 databases are built again byte for byte.
 Release 1.1 is commit b92bfab, signed off by its release run (run 150).
+
+Release 1.2
+===========
+
+Release 1.1 carried one functional miss: ``cfg_ready`` rose three cycles
+before a read's data returned, where the interface specification holds it
+low until then. Release 1.2 brings the partition to the specification as
+a real block's late fix goes in, by a metal-only ECO on release 1.1's
+layout built from the spare cells that release 1.1 placed for it. The RTL
+and the scripts that build release 1.1 stay as they are, so make still
+rebuilds its databases. The change is a patch in ``eco/``: ``ready_next``
+is also low while a read is on its way (``read_wait``). ``make
+eco-sources`` applies the patches of ``eco/`` (the RTL's and the
+benches' runs for every case in which a read meets another request) to a
+copy of ``rtl/`` and ``tb/`` in ``build/eco/src/``.
+
+The ECO runs in four steps, each a make target of ``eco/eco.mk``:
+
+#. ``synth-eco`` synthesizes the patched copy with the partition's own
+   synthesis script.
+#. ``eco-patch`` compares every register, macro and port input of the
+   patched netlist with release 1.1's under the same 512 random register
+   and input states (``scripts/eco/find_patch.py``). Registers that
+   synthesis named differently in the two netlists (14 bits of the
+   correlator's sums) are paired by their next state first. Each input
+   that differs is then rebuilt exactly, over every state of its support
+   (at most 16 registers and ports), from one spare gate, or else two,
+   fed by nets that release 1.1's netlist already has. Here one input
+   differs, ``cfg_ready``'s next state, with six registers in its support,
+   and ``sg13g2_and2_1`` of the old ``ready_next`` and the existing
+   ``NOR3`` of ``read_stage`` rebuilds it.
+#. ``metal-eco`` takes the released partition database after its
+   power-virus ECO and tries the patch on the nearest free spare first. The
+   touched nets are routed in a session of their own from the DEF, with
+   every other routed net held as special wires so that no other wire
+   moves, and a route that leaves a violation passes the spare over. The
+   wires of the first clean route are written into the database. No cell is
+   added, removed, moved or resized, and the stage ends with its timing on
+   extraction (``metal_eco.timing.rpt``) and the ECO timing guard.
+#. ``metal-eco-top`` checks that the patched partition's abstract equals
+   the released one and then takes release 1.1's top database unchanged,
+   with its layout streamed again around the patched partition's GDS.
+
+``rake_finger_eco`` and ``rake_top_eco`` sign the two levels off with the
+same limits as release 1.1, a ``[frozen]`` table each and the ECO's own
+targets, set before its run: no cell added, removed, moved or resized, at
+most 16 nets routed again in the partition (one or two gates of a patch to
+one register, the nets that they read and drive, and the clusters' tie
+nets) and none at the top.
+
+Every ECO stage now ends with ``scripts/eco_timing_guard.py`` on its own
+timing report, taken on extraction after its route, and a negative slack
+fails its make target. The stage hashes hold each level's thread count.

@@ -6,7 +6,7 @@ import pytest
 
 ROOT = os.path.join(os.path.dirname(__file__), '..', '..')
 SCRIPT = os.path.join(ROOT, 'scripts', 'eco_timing_guard.py')
-CASE = os.path.join(ROOT, 'tests', 'cases', 'eco_last.timing.rpt')
+CASE = os.path.join(ROOT, 'tests', 'own', 'eco_last.timing.rpt')
 
 
 def guard(report, stage='eco_last'):
