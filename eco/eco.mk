@@ -109,20 +109,30 @@ $(ECO)/rake_finger/views/rake_finger_%.lib: $(ECO)/rake_finger/views.hash $(ECO)
 $(ECO)/rake_finger/views/rake_finger.lef: $(ECO)/rake_finger/views/rake_finger_slow.lib
 	@test -f $@
 
-# The top against the patched partition. Its database is release 1.1's,
-# taken only where the patched partition's abstract equals the released
-# one; its layout is streamed again with the patched partition's.
+# The top against the patched partition: release 1.1's top database built
+# again from its DEF around the patched partition's abstract. Whether the
+# abstract changed is printed; the top's sign-off holds the result to
+# release 1.1's top ([frozen] in signoff/rake_top_eco.toml).
 #   metal-eco-top      build/eco/rake_top/metal_eco.odb, .def, .v and .gds
 .PHONY: metal-eco-top
 metal-eco-top: $(ECO)/rake_top/metal_eco.gds
 
-$(ECO)/rake_top/metal_eco.odb: $(BUILD)/rake_top/power_eco.odb $(ECO)/rake_finger/views/rake_finger.lef \
-  $(BUILD)/rake_finger/views/rake_finger.lef
+$(ECO)/rake_top/metal_eco.hash: FORCE
+	$(call openroad_stamp,rake_top,$(FLOW_COMMON) flow/lib/metal_eco_top.tcl flow/rake_top/setup.tcl)
+
+$(ECO)/rake_top/metal_eco.odb: $(ECO)/rake_top/metal_eco.hash $(BUILD)/rake_top/power_eco.odb \
+  $(ECO)/rake_finger/views/rake_finger.lef $(BUILD)/rake_finger/views/rake_finger.lef
 	@mkdir -p $(@D)
-	@cmp $(ECO)/rake_finger/views/rake_finger.lef $(BUILD)/rake_finger/views/rake_finger.lef \
-	  || { echo "the patched partition's abstract differs from the released one"; exit 1; }
-	@for suffix in def v odb; do cp $(BUILD)/rake_top/power_eco.$$suffix $(ECO)/rake_top/metal_eco.$$suffix; done
-	@echo "== rake_top metal_eco: release 1.1's database, the partition's abstract unchanged"
+	@if cmp -s $(ECO)/rake_finger/views/rake_finger.lef $(BUILD)/rake_finger/views/rake_finger.lef; then \
+	  echo "the patched partition's abstract is release 1.1's byte for byte"; \
+	else \
+	  echo "the patched partition's abstract differs from release 1.1's:"; \
+	  diff $(BUILD)/rake_finger/views/rake_finger.lef $(ECO)/rake_finger/views/rake_finger.lef | head -20; \
+	fi
+	@echo "== rake_top metal_eco"
+	@env LEVEL=rake_top BUILD=$(ECO)/rake_top THREADS=$(THREADS_rake_top) ECO_TOP_DEF=$(BUILD)/rake_top/power_eco.def \
+	  openroad -no_init -exit flow/lib/metal_eco_top.tcl > $(ECO)/rake_top/metal_eco.log 2>&1 \
+	  || { tail -30 $(ECO)/rake_top/metal_eco.log; $(call reject,$@) exit 1; }
 
 GDS_ECO_rake_top := $(PLATFORM)/gds/sg13g2_stdcell.gds $(ECO)/rake_finger/metal_eco.gds
 LEFS_ECO_rake_top := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -208,18 +218,3 @@ eco-spares-fault: $(ECO)/rake_finger/metal_eco.odb
 	  openroad -no_init -exit -threads 1 scripts/check_spares.tcl
 
 own-checks-fault: eco-spares-fault check-eco-guard-fault
-
-# The top's database against release 1.1's, byte for byte, where sign-off's
-# frozen check cannot hold it (signoff/pending); the fault compares the
-# closed top with the released one, which must differ
-.PHONY: eco-top-unchanged eco-top-unchanged-fault
-eco-checks: eco-top-unchanged
-own-checks-fault: eco-top-unchanged-fault
-
-eco-top-unchanged: $(ECO)/rake_top/metal_eco.odb
-	@scripts/eco/top_unchanged.sh $< $(BUILD)/rake_top/power_eco.odb
-
-eco-top-unchanged-fault: $(BUILD)/rake_top/final.odb
-	@mkdir -p $(ECO_CHECKS)
-	@scripts/sim/expect_fail.sh $@ $(ECO_CHECKS)/top_unchanged_fault.log "eco-top-unchanged: FAIL, .* differs" \
-	  scripts/eco/top_unchanged.sh $< $(BUILD)/rake_top/power_eco.odb

@@ -1,6 +1,6 @@
 # Sign-off of the top with the partition after its metal-only ECO (make
-# metal-eco-top). The top's own database is release 1.1's, unchanged, and
-# its layout takes the patched partition's GDS.
+# metal-eco-top): release 1.1's top built again around the patched
+# partition's abstract, with the patched partition's GDS.
 include = "signoff/rake_top.limits.toml"
 design = "designs/rake_top_eco.json"
 
@@ -13,12 +13,10 @@ synth = "$build/rake_top/synth.v"
 odb = "$build/eco/rake_top/metal_eco.odb"
 gds = "$build/eco/rake_top/metal_eco.gds"
 
-# Start from the released top's DEF: with its database, which the ECO's
-# top is byte for byte, the check stops as having no start of its own.
 [frozen]
-start = "$build/rake_top/power_eco.def"
+start = "$build/rake_top/power_eco.odb"
 keep = ["logic", "netlist", "placement", "base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the top is not changed by the partition's metal-only ECO, whose abstract is the released one"
+reason = "the top is built again from release 1.1's layout around the patched partition's abstract, and nothing of its own may change"
 
 # Targets of the ECO, set before its run: nothing at the top changes, and
 # release 1.1's drop at the workload's power holds (run 150).
