@@ -26,6 +26,11 @@ buildable. What changed since release 1.0 is under Changes from release
 1.0. The measured figures are collected under Figures, and every open
 point is listed under Known misses, each with the run that gave it.
 
+Release 1.2 is being cut as a metal-only ECO on release 1.1 that brings the
+partition's read handshake to the interface description (below, under
+Release 1.2). In the working build (run 151) its partition and its top
+give SIGNOFF PASS. Its release run has not been run yet.
+
 Outline and layers
 ==================
 
@@ -410,12 +415,37 @@ scan chain length and load      about 1,020 flops a chain and 41 us a load      
 time
 ==============================  ====================================================  ==================
 
+Release 1.2
+===========
+
+In release 1.1 a partition raised ``cfg_ready`` three cycles before a
+read's data returned. The interface description holds it low until then,
+and release 1.2 follows it: after a read, ``cfg_ready`` now stays low
+until the cycle after the read's ``cfg_rvalid``.
+Accesses were already performed in order, and the register file already
+waited for the read's data, so nothing changes at the chip's ports. A
+``US_CMD`` read still costs 9 to 10 APB wait states with the finger's
+user-state port free, and up to 12 when the slot's own port cycles hold
+it back. A block-level testbench that drives ``cfg_`` itself must wait
+for ``cfg_ready`` after a read.
+
+The change is a metal-only ECO. In each partition one spare
+``sg13g2_and2_1`` (``spare_s2_2_and2_1``, at 460.08, 266.49 um in the
+partition) is wired in and four nets are routed again. No cell is added,
+removed, moved or resized, the base layers are release 1.1's, and the
+partition's abstract is release 1.1's byte for byte. The top is built again
+from release 1.1's layout around it and keeps every cell, wire, pin and the
+clock tree. The partition's GDS, netlist and timing views change, and so
+does the top's GDS, which holds the partition's. The
+hand-off views of both levels are written from the ECO's databases
+(``make eco-handoff``, ``build/eco/handoff/``).
+
 Known misses
 ============
 
-``signoff/pending`` lists one row of the project's own (the partition
-bench's ``read_hold`` run) and nothing that sign-off checks. These stand
-outside sign-off.
+In release 1.1 ``signoff/pending`` listed one row of the project's own (the
+partition bench's ``read_hold`` run), which release 1.2's ECO mends, and it
+is now empty. The rows below stand outside sign-off.
 
 ==========================  ==================================  ========  ========================================
 miss                        figure                              run       state
@@ -429,14 +459,17 @@ partition ECO estimates     -0.590 ns at                        127, 139  Both f
                                                                           last round read +0.214 ns and the
                                                                           routed database's extraction gave
                                                                           -0.380 ns, through a buf_1 driving 0.11
-                                                                          pF. Run 149 closes at +0.042 ns, but
-                                                                          nothing in the flow guards it.
-``read_hold`` run of the    ``cfg_ready`` rises three cycles    --        The finger holds the next access back
-partition bench             before a read's data returns                  until the data returns, so order is
-                                                                          kept; the interface says that a read
-                                                                          holds ``cfg_ready`` low. Listed in
-                                                                          ``signoff/pending``; not among the
-                                                                          design bench's runs.
+                                                                          pF. Run 149 closes at +0.042 ns. Every
+                                                                          ECO stage now fails when its own
+                                                                          extraction after its route reads a
+                                                                          negative slack.
+``read_hold`` run of the    ``cfg_ready`` rises three cycles    --        Release 1.1 only. The finger holds the
+partition bench             before a read's data returns                  next access back until the data
+                                                                          returns, so order is kept; the
+                                                                          interface says that a read holds
+                                                                          ``cfg_ready`` low. Mended by release
+                                                                          1.2's ECO, whose bench runs
+                                                                          ``read_hold`` (run 151).
 timing margins              partition setup +0.042 ns, top      149       Against release 1.0's +0.051, +0.573
                             setup +0.378 ns, top hold +0.075              and +0.063 ns. The top's setup is bound
                             ns                                            by the soft-bit handshake's input port

@@ -853,9 +853,10 @@ The ECO runs in four steps, each a make target of ``eco/eco.mk``:
    wires of the first clean route are written into the database. No cell is
    added, removed, moved or resized, and the stage ends with its timing on
    extraction (``metal_eco.timing.rpt``) and the ECO timing guard.
-#. ``metal-eco-top`` checks that the patched partition's abstract equals
-   the released one and then takes release 1.1's top database unchanged,
-   with its layout streamed again around the patched partition's GDS.
+#. ``metal-eco-top`` builds release 1.1's top database again from its DEF
+   around the patched partition's abstract, which it reports as equal to
+   the released one byte for byte here, with the core area of the top's
+   floorplan, and streams its layout around the patched partition's GDS.
 
 ``rake_finger_eco`` and ``rake_top_eco`` sign the two levels off with the
 same limits as release 1.1, a ``[frozen]`` table each and the ECO's own

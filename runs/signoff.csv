@@ -62,6 +62,21 @@ rake_top,setup_slack_ns,0.377996
 rake_top,synth_cells,16436
 rake_top,timed_endpoints,22625
 rake_top,wire_length_um,2.55538e+06
+rake_top_eco,bench_cycles,49138
+rake_top_eco,bench_symbol_cycles,24576
+rake_top_eco,cell_area_um2,562903
+rake_top_eco,core_area_um2,6.296e+06
+rake_top_eco,die_area_um2,6.30803e+06
+rake_top_eco,excepted_endpoints,796
+rake_top_eco,exceptions,18
+rake_top_eco,hold_slack_ns,0.075213
+rake_top_eco,max_delays_ns,8
+rake_top_eco,period_ns,8.4771
+rake_top_eco,power_mw,222.081
+rake_top_eco,setup_slack_ns,0.372374
+rake_top_eco,synth_cells,16436
+rake_top_eco,timed_endpoints,22625
+rake_top_eco,wire_length_um,2.55536e+06
 rake_top_pv,bench_cycles,49138
 rake_top_pv,bench_symbol_cycles,24576
 rake_top_pv,cell_area_um2,562903

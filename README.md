@@ -20,6 +20,27 @@ register, and the outcome wherever requests meet), `integration.rst` and
 
 ## Status
 
+**Release 1.2 is in progress**: a metal-only ECO on release 1.1 that holds
+`cfg_ready` low until a read's data has returned, as the interface
+specification asks (release 1.1's one functional miss). The RTL and bench
+changes are patches in `eco/` (`eco/eco.mk`); one spare `sg13g2_and2_1` of
+each partition is wired in and four nets are routed again, with no cell
+added, removed, moved or resized, and the top is release 1.1's layout built
+again around the unchanged partition abstract. In the working build at 021c1f6 and 8e88062 (run 151,
+`runs/release_1_2_eco.rst`): `rake_finger_eco` SIGNOFF PASS (setup +0.073
+ns, hold +0.049 ns, against +0.074 and +0.049 in release 1.1 after its
+power-virus ECO; 4 nets rerouted); `rake_top_eco` SIGNOFF PASS (setup +0.372 ns, hold +0.075 ns, as release
+1.1's top; no cell or net changed at the top). The release run of release 1.2 has not been run, so release 1.1 below is the
+current release.
+
+| item | state |
+|---|---|
+| RTL patch and its tests | done. `eco/cfg_ready_read_hold.patch`; `finger_tb` gains `read_write`, `read_update`, `read_burst` and `read_reset`, which fail on release 1.1's RTL and pass on the patch, and `rake_tb` gains `finger_reads` (9 to 10 APB wait states, as before); three mutant draws on the patched partition give 27 of 30, and 16, 15 and 16 of 20 in control; coverage 100% and 99.7% |
+| metal-only ECO of the partition | done in run 151: `scripts/eco/find_patch.py` finds the one differing register input and a one-gate patch; `flow/lib/metal_eco.tcl` builds it from the nearest spare that routes clean with every other net held (the fifth trial, `spare_s2_2_and2_1`); `signoff/rake_finger_eco.toml` SIGNOFF PASS with its `[frozen]` table and goals |
+| the top against the patched partition | done in run 151. The patched partition's abstract is release 1.1's byte for byte; the top is built again from release 1.1's DEF around it (a copy of the database could not be held to release 1.1 by `frozen`, `runs/release_1_2_eco.rst`), and `signoff/rake_top_eco.toml` SIGNOFF PASS with its `[frozen]` table (nine kinds) and goals. Flat timing (setup +0.073 ns, hold +0.075 ns), `make eco-budgets` (setup margin +0.089 ns, hold +0.086 ns), the whole-block drop and the hand-off views of both levels (correlated within 20 ps, worst +18.0 ps) pass |
+| flow guards | done. Every ECO stage fails on a negative slack in its own extraction after its route (`scripts/eco_timing_guard.py`); stage hashes hold the thread count; the power-virus ECO's rail walk is shared |
+| release 1.2 run | started at 06:56 UTC from a clean clone of 8e88062 (run 152); not finished when this README was written |
+
 **Release 1.1 is commit b92bfab**, signed off at both levels. Its release
 run (run 150: `make release` from a clean clone of b92bfab beside the lock
 folder, with an empty build folder and an empty HOME, from 00:58 to 03:59
