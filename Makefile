@@ -278,6 +278,7 @@ check-fault: $(BUILD)/rake_finger/global_place.odb
 # run fails here.
 ECO_TIMING_REPORTS := rake_finger/eco rake_finger/eco_last rake_finger/power_eco rake_top/eco rake_top/power_eco
 .PHONY: check-eco-guard check-eco-guard-fault
+own-checks: check-eco-guard
 check-eco-guard:
 	@status=0; \
 	for report in $(ECO_TIMING_REPORTS); do \

@@ -89,7 +89,9 @@ nets_rerouted        16      4
 ir_drop_mv           1.34    0.563
 ===================  ======  ========
 
-Against release 1.1 after its power-virus ECO (``rake_finger_pv``, run 148):
+Against release 1.1, whose closed partition read +0.042 ns setup and
++0.050 ns hold before its power-virus ECO (``rake_finger``) and the figures
+below after it (``rake_finger_pv``, run 148), the ECO's start:
 
 =================================  ===========  =========
 figure                             release 1.1  run 151
