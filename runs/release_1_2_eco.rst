@@ -76,7 +76,11 @@ checks passed, among them ``frozen`` (7 of 7: base layers, placement,
 ports, pins, pin order, outline and clock tree), ``equiv`` against the
 patched synthesis, ``rtl``, ``bench`` (13 of 13, the ten runs of the
 patched ``finger_tb`` among them), ``gatesim``, ``drc``, ``lvs`` and
-``antenna``. The ECO's goals, set before its run, all hold:
+``antenna``. The kinds that ``frozen`` keeps do not see the used spare,
+which stays in its place at its size on the same base layers, so the table
+needs no ``except`` entry. ``netlist`` and ``logic`` are not kept, since
+the patch rewires cells by design; ``equiv`` judges the new connections
+against the patched synthesis instead. The ECO's goals, set before its run, all hold:
 
 ===================  ======  ========
 figure               goal    run 151
