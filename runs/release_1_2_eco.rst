@@ -222,8 +222,12 @@ What was not run
 ================
 
 The release run of release 1.2 (``make release`` from a clean clone of
-8e88062, run 152) was started at 06:56 UTC and had not finished when this
-record was written. Signoff refuses ``--release`` together with ``--only``, so
+8e88062, run 152) was started at 06:56 UTC. At 10:05 UTC eleven of its
+twelve verdicts were SIGNOFF PASS (the six configurations with
+``--record``, and all but ``rake_top_eco`` with ``--release``), and its
+partition and top databases, the ECO's among them, were byte for byte
+those of runs 150 and 151. Its last verdict, own checks and hand-off
+views were still running when this record was written. Signoff refuses ``--release`` together with ``--only``, so
 the patched partition's three mutant draws, each ``signoff run
 signoff/rake_finger_eco.toml --only bench,coverage,mutants -j 6`` with an
 out folder of its own, are the default draw: 27 of 30 in all three, 16, 15

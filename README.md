@@ -39,7 +39,7 @@ current release.
 | metal-only ECO of the partition | done in run 151: `scripts/eco/find_patch.py` finds the one differing register input and a one-gate patch; `flow/lib/metal_eco.tcl` builds it from the nearest spare that routes clean with every other net held (the fifth trial, `spare_s2_2_and2_1`); `signoff/rake_finger_eco.toml` SIGNOFF PASS with its `[frozen]` table and goals |
 | the top against the patched partition | done in run 151. The patched partition's abstract is release 1.1's byte for byte; the top is built again from release 1.1's DEF around it (a copy of the database could not be held to release 1.1 by `frozen`, `runs/release_1_2_eco.rst`), and `signoff/rake_top_eco.toml` SIGNOFF PASS with its `[frozen]` table (nine kinds) and goals. Flat timing (setup +0.073 ns, hold +0.075 ns), `make eco-budgets` (setup margin +0.089 ns, hold +0.086 ns), the whole-block drop and the hand-off views of both levels (correlated within 20 ps, worst +18.0 ps) pass |
 | flow guards | done. Every ECO stage fails on a negative slack in its own extraction after its route (`scripts/eco_timing_guard.py`); stage hashes hold the thread count; the power-virus ECO's rail walk is shared |
-| release 1.2 run | started at 06:56 UTC from a clean clone of 8e88062 (run 152); not finished when this README was written |
+| release 1.2 run | run 152, `make release` from a clean clone of 8e88062 beside the lock folder with an empty build folder and HOME, started at 06:56 UTC; at 10:05 UTC eleven of its twelve verdicts were SIGNOFF PASS (all six configurations with `--record`, and `rake_finger`, `rake_top`, `rake_finger_pv`, `rake_top_pv` and `rake_finger_eco` with `--release`), its databases byte for byte those of runs 150 and 151; `rake_top_eco --release`, the own checks and the hand-off views were still running, so release 1.2 is not yet cut |
 
 **Release 1.1 is commit b92bfab**, signed off at both levels. Its release
 run (run 150: `make release` from a clean clone of b92bfab beside the lock
