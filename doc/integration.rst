@@ -28,8 +28,11 @@ point is listed under Known misses, each with the run that gave it.
 
 Release 1.2 is being cut as a metal-only ECO on release 1.1 that brings the
 partition's read handshake to the interface description (below, under
-Release 1.2). In the working build (run 151) its partition and its top
-give SIGNOFF PASS. Its release run has not been run yet.
+Release 1.2). Release 1.2 is commit 8e88062: its release run (run 152,
+``make release`` from a clean clone, 06:56 to 10:20 UTC on 2026-12-26)
+gives SIGNOFF PASS on all six configurations, release 1.1's four and the
+ECO's two, with ``--record`` and with ``--release``, and every own check
+and both sets of hand-off views pass.
 
 Outline and layers
 ==================

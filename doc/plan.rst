@@ -868,3 +868,4 @@ nets) and none at the top.
 Every ECO stage now ends with ``scripts/eco_timing_guard.py`` on its own
 timing report, taken on extraction after its route, and a negative slack
 fails its make target. The stage hashes hold each level's thread count.
+Release 1.2 is commit 8e88062, signed off by its release run (run 152).

@@ -221,13 +221,7 @@ run 150.
 What was not run
 ================
 
-The release run of release 1.2 (``make release`` from a clean clone of
-8e88062, run 152) was started at 06:56 UTC. At 10:05 UTC eleven of its
-twelve verdicts were SIGNOFF PASS (the six configurations with
-``--record``, and all but ``rake_top_eco`` with ``--release``), and its
-partition and top databases, the ECO's among them, were byte for byte
-those of runs 150 and 151. Its last verdict, own checks and hand-off
-views were still running when this record was written. Signoff refuses ``--release`` together with ``--only``, so
+Signoff refuses ``--release`` together with ``--only``, so
 the patched partition's three mutant draws, each ``signoff run
 signoff/rake_finger_eco.toml --only bench,coverage,mutants -j 6`` with an
 out folder of its own, are the default draw: 27 of 30 in all three, 16, 15
@@ -236,3 +230,36 @@ a survivor), against bars of 27 and 15. The survivors are release 1.1's
 (``runs/partition_bench.rst``). Coverage is 100% of lines and 99.66% of
 branches in all three. The two-gate search of
 ``scripts/eco/find_patch.py`` has not met a patch that needs it.
+
+Release run 152
+===============
+
+``make release`` from a clean clone of 8e88062 beside the lock folder,
+with an empty build folder and an empty HOME, ran from 06:56 to 10:20 UTC
+(3 h 24 min) and exited 0. Release 1.2 is commit 8e88062.
+
+===================  =======================================  =========================================
+configuration        ``--record``                             ``--release``
+===================  =======================================  =========================================
+``rake_finger``      SIGNOFF PASS, 29 passed                  SIGNOFF PASS, 30 passed
+``rake_top``         SIGNOFF PASS, 30 passed                  SIGNOFF PASS, 31 passed
+``rake_finger_pv``   SIGNOFF PASS, 30 passed                  SIGNOFF PASS, 31 passed
+``rake_top_pv``      SIGNOFF PASS, 31 passed                  SIGNOFF PASS, 32 passed
+``rake_finger_eco``  SIGNOFF PASS, 30 passed                  SIGNOFF PASS, 31 passed
+``rake_top_eco``     SIGNOFF PASS, 31 passed                  SIGNOFF PASS, 32 passed
+===================  =======================================  =========================================
+
+At the release draw, the patched partition's bench catches 27 of 30
+mutants and 16 of 20 in control (90% and 80%), and the top's with four
+patched partitions 93% and 90%. Every own check passes: the four-state run, both scan-shift runs, the
+bench at ``NUM_MULT`` 5 and 12, utilization, flat timing and budgets of
+release 1.1 and of the ECO, the clocks, the pin grid, the spare checks
+(the ECO's with its used spare left out), IR drop and every hot-spot
+target of both levels for release 1.1 and for the ECO, and the hand-off
+views of release 1.1's databases and of the ECO's, each checked
+(``check_handoff`` PASS, 11 views a level) and correlated (294 groups
+within 20 ps, worst +18.0 ps). The partition's databases from the
+floorplan to the power-virus ECO and the top's from the floorplan to the
+power-virus ECO are byte for byte those of release run 150, and the ECO's
+partition and top databases those of run 151; its ``--record`` runs wrote
+``runs/signoff.csv`` as run 151 had.

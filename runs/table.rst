@@ -175,6 +175,8 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 150  2026-12-26  b92bfab [95]  rake_top     sign   0.378   0.00     0.075   0         0       562,903     --           :doc:`release_1_1_levels`
 151  2026-12-26  021c1f6 [96]  rake_finger  eco    0.073   0.00     0.049   --        0       426,163     55.0%        :doc:`release_1_2_eco`
 151  2026-12-26  8e88062 [96]  rake_top     eco    0.372   0.00     0.075   0         0       562,903     --           :doc:`release_1_2_eco`
+152  2026-12-26  8e88062 [97]  rake_finger  eco    0.073   0.00     0.049   --        0       426,163     55.0%        :doc:`release_1_2_eco`
+152  2026-12-26  8e88062 [97]  rake_top     eco    0.372   0.00     0.075   0         0       562,903     --           :doc:`release_1_2_eco`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -589,6 +591,11 @@ at 8e88062 (release 1.1's top built again from its DEF around the patched
 partition's abstract), then ``signoff run --record`` on
 ``rake_finger_eco`` and ``rake_top_eco``; setup and hold as sign-off read
 them.
+
+[97] Release run 152 (``make release`` from a clean clone of 8e88062),
+release 1.2: all twelve sign-off verdicts SIGNOFF PASS, every own check
+and both sets of hand-off views passing; setup and hold of the ECO's
+``--record`` runs.
 
 The top's runs use the partition's views written from the partition's run
 just before them (run 3 for run 4, run 6 for run 7). Runs 2, 3, 4, 6 and 7

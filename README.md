@@ -20,7 +20,16 @@ register, and the outcome wherever requests meet), `integration.rst` and
 
 ## Status
 
-**Release 1.2 is in progress**: a metal-only ECO on release 1.1 that holds
+**Release 1.2 is commit 8e88062**, signed off at both levels by its release
+run (run 152: `make release` from a clean clone of 8e88062 beside the lock
+folder, with an empty build folder and an empty HOME, from 06:56 to 10:20
+UTC on 2026-12-26, exit 0). All twelve verdicts are SIGNOFF PASS: the six
+configurations (`rake_finger`, `rake_top`, `rake_finger_pv`, `rake_top_pv`,
+`rake_finger_eco`, `rake_top_eco`) with `--record` and with `--release`;
+every own check passes, the ECO's among them, and the hand-off views of
+release 1.1's databases and of the ECO's are written, checked and
+correlated (worst +18.0 ps). Its databases are byte for byte those of
+runs 150 and 151. Release 1.2 is a metal-only ECO on release 1.1 that holds
 `cfg_ready` low until a read's data has returned, as the interface
 specification asks (release 1.1's one functional miss). The RTL and bench
 changes are patches in `eco/` (`eco/eco.mk`); one spare `sg13g2_and2_1` of
@@ -30,8 +39,7 @@ again around the unchanged partition abstract. In the working build at 021c1f6 a
 `runs/release_1_2_eco.rst`): `rake_finger_eco` SIGNOFF PASS (setup +0.073
 ns, hold +0.049 ns, against +0.074 and +0.049 in release 1.1 after its
 power-virus ECO; 4 nets rerouted); `rake_top_eco` SIGNOFF PASS (setup +0.372 ns, hold +0.075 ns, as release
-1.1's top; no cell or net changed at the top). The release run of release 1.2 has not been run, so release 1.1 below is the
-current release.
+1.1's top; no cell or net changed at the top). Release 1.1 below stays buildable from its commit and from this one.
 
 | item | state |
 |---|---|
@@ -39,7 +47,7 @@ current release.
 | metal-only ECO of the partition | done in run 151: `scripts/eco/find_patch.py` finds the one differing register input and a one-gate patch; `flow/lib/metal_eco.tcl` builds it from the nearest spare that routes clean with every other net held (the fifth trial, `spare_s2_2_and2_1`); `signoff/rake_finger_eco.toml` SIGNOFF PASS with its `[frozen]` table and goals |
 | the top against the patched partition | done in run 151. The patched partition's abstract is release 1.1's byte for byte; the top is built again from release 1.1's DEF around it (a copy of the database could not be held to release 1.1 by `frozen`, `runs/release_1_2_eco.rst`), and `signoff/rake_top_eco.toml` SIGNOFF PASS with its `[frozen]` table (nine kinds) and goals. Flat timing (setup +0.073 ns, hold +0.075 ns), `make eco-budgets` (setup margin +0.089 ns, hold +0.086 ns), the whole-block drop and the hand-off views of both levels (correlated within 20 ps, worst +18.0 ps) pass |
 | flow guards | done. Every ECO stage fails on a negative slack in its own extraction after its route (`scripts/eco_timing_guard.py`); stage hashes hold the thread count; the power-virus ECO's rail walk is shared |
-| release 1.2 run | run 152, `make release` from a clean clone of 8e88062 beside the lock folder with an empty build folder and HOME, started at 06:56 UTC; at 10:05 UTC eleven of its twelve verdicts were SIGNOFF PASS (all six configurations with `--record`, and `rake_finger`, `rake_top`, `rake_finger_pv`, `rake_top_pv` and `rake_finger_eco` with `--release`), its databases byte for byte those of runs 150 and 151; `rake_top_eco --release`, the own checks and the hand-off views were still running, so release 1.2 is not yet cut |
+| release 1.2 run | done. Run 152 (above): twelve verdicts SIGNOFF PASS, every own check and both sets of hand-off views pass |
 
 **Release 1.1 is commit b92bfab**, signed off at both levels. Its release
 run (run 150: `make release` from a clean clone of b92bfab beside the lock
