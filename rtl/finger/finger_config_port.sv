@@ -89,8 +89,9 @@ module finger_config_port (
   end
 
   // The top's register, the input register and ready's own register are all
-  // in the loop, so ready asks for three free entries.
-  assign ready_next = count == 2'd0 && !access_valid;
+  // in the loop, so ready asks for three free entries. A read also keeps it
+  // low until its data has returned.
+  assign ready_next = count == 2'd0 && !access_valid && !read_wait;
 
   assign head_write = entry_write[read_pointer];
   assign head_addr = entry_addr[read_pointer];
@@ -114,7 +115,9 @@ module finger_config_port (
     endcase
   end
 
-  assign request_code = head_field[2] & (word == 2'd1 || word == 2'd2);
+  // FIELDS bit 2 of user word 1 or 2; ENABLE, ADAPT, MU and the unused
+  // finger addresses ignore FIELDS and hold no code state.
+  assign request_code = head_field[2] & ~head_addr[8] & (word == 2'd1 || word == 2'd2);
 
   // side effects of a granted write
   assign state_clear = grant & head_write & ~head_addr[8] & ((word == 2'd0 && (head_field[0] || head_field[1])) || (word == 2'd1 && head_field[0]));

@@ -27,7 +27,7 @@ module finger_slot_control (
   output logic        writeback_second,
   output logic        prefetch_read,
   output logic [1:0]  prefetch_word,
-  output logic        prefetch_done,
+  output logic        prefetch_valid,
   output logic        port_reserved
 );
 
@@ -41,6 +41,7 @@ module finger_slot_control (
   logic [9:0] chip_delay;
   logic       window_ok;
   logic       user_enabled;
+  logic       prefetch_done;
 
   // slot timer, idle until the first start
   always_ff @(posedge clk or negedge rst_n) begin
@@ -81,7 +82,7 @@ module finger_slot_control (
     endcase
   end
 
-  assign user_enabled = enable_bits[slot_user];
+  assign user_enabled = enable_bits[slot_user] & prefetch_valid;
   assign tag_valid = user_enabled & adapt_bits[slot_user] & window_ok;
 
   // A disabled user reports no window, so an unprogrammed delay never
@@ -104,6 +105,17 @@ module finger_slot_control (
   assign prefetch_read = slot_time >= TIME_PREFETCH && slot_time < TIME_PREFETCH + 9'd4;
   assign prefetch_word = 2'(slot_time - TIME_PREFETCH);
   assign prefetch_done = slot_time == TIME_PREFETCH_END;
+
+  // Set once the next user's words are in the load registers, cleared when
+  // a slot takes them and by rst_n.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      prefetch_valid <= 1'b0;
+    else if (slot_load)
+      prefetch_valid <= 1'b0;
+    else if (prefetch_done)
+      prefetch_valid <= 1'b1;
+  end
 
   // The two guard cycles after the prefetch reads let their data reach the
   // load registers before a forwarded write can land on them.

@@ -16,7 +16,7 @@ module finger_user_state (
   input  logic        writeback_second,
   input  logic        prefetch_read,
   input  logic [1:0]  prefetch_word,
-  input  logic        prefetch_done,
+  input  logic        prefetch_valid,
   input  logic        port_reserved,
   input  logic [41:0] long_state,
   input  logic [14:0] pn_i_state,
@@ -73,7 +73,6 @@ module finger_user_state (
 
   logic        code_written;
   logic        writeback_go;
-  logic        prefetch_valid;
   logic [5:0]  next_user;
   logic [3:0]  mask_segments;
   logic [7:0]  memory_addr_next;
@@ -208,17 +207,8 @@ module finger_user_state (
   assign access_return = return_read & (return_owner == OWNER_ACCESS);
   assign return_word = return_word_index;
 
-  // forwarding to the prefetched user
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      prefetch_valid <= 1'b0;
-    else if (slot_load)
-      prefetch_valid <= 1'b0;
-    else if (prefetch_done)
-      prefetch_valid <= 1'b1;
-  end
-
-  // Decided with the grant and registered beside the memory inputs, so the
+  // Forwarding to the prefetched user, from the prefetch until the slot
+  // load. Decided with the grant and registered beside the memory inputs, so the
   // merge below starts from flops.
   assign forward_next = prefetch_valid & ((update_grant & update_write & (update_user == next_user))
                                         | (access_grant & access_memory & access_write & (access_addr[7:2] == next_user)));

@@ -103,7 +103,7 @@ module rake_finger #(
   logic        writeback_second;
   logic        prefetch_read;
   logic [1:0]  prefetch_word;
-  logic        prefetch_done;
+  logic        prefetch_valid;
   logic        port_reserved;
 
   // configuration
@@ -297,7 +297,7 @@ module rake_finger #(
     .writeback_second (writeback_second),
     .prefetch_read    (prefetch_read),
     .prefetch_word    (prefetch_word),
-    .prefetch_done    (prefetch_done),
+    .prefetch_valid   (prefetch_valid),
     .port_reserved    (port_reserved)
   );
 
@@ -341,7 +341,7 @@ module rake_finger #(
     .writeback_second (writeback_second),
     .prefetch_read    (prefetch_read),
     .prefetch_word    (prefetch_word),
-    .prefetch_done    (prefetch_done),
+    .prefetch_valid   (prefetch_valid),
     .port_reserved    (port_reserved),
     .long_state       (long_state),
     .pn_i_state       (pn_i_state),
