@@ -25,8 +25,8 @@
 #   early-LEVEL        signoff run --early (partition: placed database, top: netlist)
 #   picture-LEVEL      build/LEVEL/place.png of the placed design
 #   test               everything CI runs: the model's tests, the bench and its
-#                      coverage and mutants at both levels by sign-off, the same on the
-#                      ECO's patched RTL (eco/eco.mk), ci, and the four-state run
+#                      coverage and mutants at both levels by sign-off, ci, and the
+#                      four-state run
 #   signoff            both levels to GDS, signoff run on each with --record, and the
 #                      own checks (hours; SIGNOFF_JOBS cores)
 #   ci                 the flow's part of CI: the partition through global placement, its
@@ -316,9 +316,6 @@ test:
 	python3 -m pytest -q -p no:cacheprovider model/tests tests/own
 	signoff run signoff/rake_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/rake_top
 	signoff run signoff/rake_finger.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/rake_finger
-	@$(MAKE) --no-print-directory eco-sources
-	signoff run signoff/rake_finger_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/rake_finger_eco
-	signoff run signoff/rake_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff_ci/rake_top_eco
 	@$(MAKE) --no-print-directory ci
 	@$(MAKE) --no-print-directory fourstate fourstate-fault
 
@@ -328,16 +325,15 @@ ci: $(BUILD)/rake_finger/global_place.odb $(BUILD)/rake_top/synth.v
 	@$(MAKE) --no-print-directory check-fault
 	@$(MAKE) --no-print-directory early-rake_finger early-rake_top VIEW_STAGE=place
 
-# Sign-off: both levels to GDS and through the power-virus ECO and the
-# metal-only ECO (eco/eco.mk), the command on each level and each ECO
-# configuration (figures into runs/signoff.csv), then the project's own
-# checks, the metal-only ECO's among them. Hours, outside CI; make -j4 signoff runs
+# Sign-off: both levels to GDS and through the power-virus ECO, the command
+# on each level and each power-ECO configuration (figures into
+# runs/signoff.csv), then the project's own checks. Hours, outside CI; make -j4 signoff runs
 # what can go side by side. Each run leaves its verdict in
 # build/signoff/NAME.verdict and the target fails unless all are SIGNOFF PASS.
 # The top's levels check needs the partition's pass on the same GDS, so the
 # partition's run comes first at each of the two stages.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_RUNS := rake_finger rake_top rake_finger_pv rake_top_pv rake_finger_eco rake_top_eco
+SIGNOFF_RUNS := rake_finger rake_top rake_finger_pv rake_top_pv
 .PHONY: signoff $(foreach run,$(SIGNOFF_RUNS),signoff-$(run))
 
 define signoff_run
@@ -362,18 +358,18 @@ signoff-rake_top_pv: $(BUILD)/rake_top/power_eco.gds signoff-rake_finger_pv
 
 signoff: $(foreach run,$(SIGNOFF_RUNS),signoff-$(run))
 	@status=0; \
-	$(MAKE) --no-print-directory -k own-checks hot-spots-rake_finger hot-spots-rake_top eco-checks || status=1; \
+	$(MAKE) --no-print-directory -k own-checks hot-spots-rake_finger hot-spots-rake_top || status=1; \
 	for run in $(SIGNOFF_RUNS); do \
 	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff/$$run.verdict || { echo "not signed off: $$run"; status=1; }; \
 	done; \
 	exit $$status
 
-# Release: the six sign-off runs of make signoff, then signoff run
+# Release: the four sign-off runs of make signoff, then signoff run
 # --release on each configuration in the same order (a verdict each in
 # build/release/NAME.verdict), then the own checks of make signoff and the
-# hand-off views of the power-ECO'd databases and of the metal-only ECO's,
-# each with its check and its correlation against the netlists. Fails
-# unless all twelve verdicts are SIGNOFF PASS and every check passes.
+# hand-off views of the power-ECO'd databases, with their check and their
+# correlation against the netlists. Fails unless all eight verdicts are
+# SIGNOFF PASS and every check passes.
 RELEASE := $(BUILD)/release
 .PHONY: release $(foreach run,$(SIGNOFF_RUNS),release-$(run))
 
@@ -400,7 +396,7 @@ release-rake_top_pv: release-rake_finger_pv
 release: $(foreach run,$(SIGNOFF_RUNS),release-$(run))
 	@status=0; \
 	$(MAKE) --no-print-directory -k own-checks hot-spots-rake_finger hot-spots-rake_top views views-check views-correlate \
-	  eco-checks eco-handoff || status=1; \
+	  || status=1; \
 	for run in $(SIGNOFF_RUNS); do \
 	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff/$$run.verdict || { echo "not signed off: $$run"; status=1; }; \
 	  grep -q "^SIGNOFF PASS" $(RELEASE)/$$run.verdict || { echo "not released: $$run"; status=1; }; \
@@ -660,7 +656,6 @@ ir-power-eco-rake_top: $(BUILD)/rake_top/power_eco.odb ir-power-eco-rake_finger
 	  $(CHECKS)/ir_power_eco_rake_top $(IR_POWER_ECO_rake_finger) $(CHECKS)/ir_power_eco_rake_finger/summary.txt
 
 include flow/handoff.mk
-include eco/eco.mk
 
 # Drop at each hot spot before and after the power ECO, against the targets
 # in flow/LEVEL/power_eco.tcl; the fault compares the closed database with

@@ -169,13 +169,13 @@ A start-up from power-on runs as follows:
 #. Read ``TIME`` until its slot field reads 63 in period E - 1, then write
    ``ENABLE`` in each finger. Every user then starts in period E.
 
-A finger write takes three APB transfers, about 280 ns, so a full broadcast
-load of 256 words takes about 72 us, a third of a symbol period (208.3 us).
-Slot 63 is chosen because no user's slot begins between the enable and
-the start of period E. It lasts 3.26 us, which leaves room for the four ``ENABLE``
-writes (about 1.1 us) and the ``TIME`` read. No slot is valid until the
-sample window has filled, up to three symbol periods (625 us) after the core
-leaves reset, and ``TIME`` bit 8 shows when they have passed.
+A broadcast load of all 256 words takes about 61 us, under a third of a
+symbol period (the design plan, Programming time). Slot 63 is chosen because
+no user's slot begins between the enable and the start of period E. It lasts
+3.26 us, which leaves room for the four ``ENABLE`` writes (about 1 us) and the
+``TIME`` read. No slot is valid until the sample window has filled, up to
+three symbol periods (625 us) after the core leaves reset, and ``TIME`` bit 8
+shows when they have passed.
 
 A core reset keeps the user state in the SRAMs but clears ``ENABLE``,
 ``ADAPT`` and ``MU``, so software programs every finger again after it. To
@@ -427,10 +427,8 @@ and release 1.2 follows it: after a read, ``cfg_ready`` now stays low
 until the cycle after the read's ``cfg_rvalid``.
 Accesses were already performed in order, and the register file already
 waited for the read's data, so nothing changes at the chip's ports. A
-``US_CMD`` read still costs 9 to 10 APB wait states with the finger's
-user-state port free, and up to 12 when the slot's own port cycles hold
-it back. A block-level testbench that drives ``cfg_`` itself must wait
-for ``cfg_ready`` after a read.
+block-level testbench that drives ``cfg_`` itself must wait for
+``cfg_ready`` after a read.
 
 The change is a metal-only ECO. In each partition one spare
 ``sg13g2_and2_1`` (``spare_s2_2_and2_1``, at 460.08, 266.49 um in the

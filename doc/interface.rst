@@ -15,8 +15,9 @@ period of ``clk`` (8.4771 ns). Bit 0 is the least significant bit.
 Time base
 =========
 
-The top counts ``clk`` cycles from the first cycle after the synchronized
-``rst_n`` is released. Everything in the block hangs off that one count.
+The top counts ``clk`` cycles from cycle 0, which begins at the second ``clk``
+edge after ``rst_n`` rises, the first cycle after the synchronized ``rst_n`` is
+released. Everything in the block hangs off that one count.
 
 =================  =======================  ======================================
 unit               length                   index
@@ -55,21 +56,19 @@ into one 64-bit chip word, with the on-time sample in bits 31:0 and the
 half-chip sample in bits 63:32, and hands it to every finger. Errors are
 handled as follows, so the chip count never slips:
 
-================================  ============================  =====================
-case                              outcome                       ``fe_ovf[0]``
-================================  ============================  =====================
-sample whose phase is not the     dropped                       pulses
-current half window (early or
-late)
-second sample in one half window  dropped                       pulses
-half window ends with no sample   that half is padded with 0    pulses
-================================  ============================  =====================
+=================================================================  ==========================  =============
+case                                                               outcome                     ``fe_ovf[0]``
+=================================================================  ==========================  =============
+sample whose phase is not the current half window (early or late)  dropped                     pulses
+second sample in one half window                                   dropped                     pulses
+half window ends with no sample                                    that half is padded with 0  pulses
+=================================================================  ==========================  =============
 
-Each pulse comes two cycles after its cause (the sample, or the last cycle of
-an empty half window). A wrong-phase sample in the last cycle of an empty half
-window is a drop and a padding in the same cycle, and gives one pulse.
-``fe_ovf[1]`` pulses for an accepted sample with any 4-bit component equal to
--8. Both pulses also set sticky bits in ``STATUS``. While the core is in reset,
+A wrong-phase sample in the last cycle of an empty half window is a drop and
+a padding in the same cycle, and gives one pulse. ``fe_ovf[1]`` pulses for an
+accepted sample with any 4-bit component equal to -8. Both pulses come two
+cycles after their cause (the sample, or the last cycle of an empty half
+window), and both set sticky bits in ``STATUS``. While the core is in reset,
 ``fe_valid`` is ignored and ``fe_ovf`` is low.
 
 Soft-bit link (``clk``, east edge)
@@ -112,7 +111,8 @@ port                dir  width  meaning
 ``apb_write``       in   1
 ``apb_wdata``       in   32
 ``apb_strb``        in   4      byte enables for writes to ``STAGE_LO``,
-                                ``STAGE_HI``, ``CTRL`` and ``REF``
+                                ``STAGE_HI``, ``CTRL`` and ``REF``, other
+                                writes ignore them
 ``apb_prot``        in   3      not used by the block
 ``apb_rdata``       out  32
 ``apb_ready``       out  1
@@ -123,9 +123,9 @@ port                dir  width  meaning
 wait states. Addresses that are not listed below are answered the same way,
 and none of these accesses ever ends with ``apb_slverr``, even while the core
 is in reset. Every other register is in the ``clk`` domain and is reached
-through the bridge's request and acknowledge handshake. Such an access holds
-``apb_ready`` low for seven to eight ``pclk`` cycles, so broadcast programming
-of all 256 user-state words takes about 72 us, well inside one symbol period.
+through the bridge's request and acknowledge handshake. An access to one of
+them, or a ``US_CMD`` write, has five or six wait states. A ``US_CMD`` read
+waits for the finger's data (Finger access through ``US_CMD``).
 
 Clocks, resets and test
 -----------------------
@@ -154,8 +154,8 @@ Top registers
 =============
 
 Registers are 32 bits wide at word-aligned byte addresses. Reads of an address
-not listed return 0 and writes to it are ignored. ``RW1C`` bits clear when 1 is
-written.
+not listed return 0 and writes to it are ignored. Bits outside the listed
+fields read as 0. ``RW1C`` bits clear when 1 is written.
 
 ==========  ============  ======  =========  =================================================
 address     name          access  domain     fields
@@ -182,6 +182,22 @@ An event in the cycle of a write-1-to-clear keeps its ``STATUS`` bit set.
 ``clk``-domain registers return to their reset values on ``rst_n``.
 ``STAGE_LO`` and ``STAGE_HI`` are cleared by ``presetn``.
 
+After the transform, the decision forms a result in eight steps, one a cycle,
+and each step uses the value that its register holds in that step's cycle.
+Counted from the cycle A in which the result reaches the soft-bit FIFO (one
+cycle before it shows on ``sb_`` at an empty FIFO), the steps are:
+
+=====================  ==========================  ============================
+cycle                  step                        reads
+=====================  ==========================  ============================
+A - 10 + j             soft bit j (j = 0 to 5)     ``SB_SHIFT``
+A - 4                  error, real part            ``REF`` and ``ERR_SHIFT``
+A - 3                  error, imaginary part       ``ERR_SHIFT``
+=====================  ==========================  ============================
+
+A ``CTRL`` or ``REF`` write whose new value first holds in one of cycles A - 9
+to A - 3 therefore applies to part of that result only.
+
 Finger access through ``US_CMD``
 --------------------------------
 
@@ -198,9 +214,9 @@ bits       field        meaning
 [31]       ``READ``     read instead of write
 =========  ===========  ==============================================================
 
-``BCAST`` is ignored for a read, and ``FINGER`` for a broadcast write. The
-top sends one ``cfg_`` access per ``US_CMD`` write, as soon as every finger it
-targets shows ``cfg_ready``.
+Other bits, and ``FIELDS`` and ``BCAST`` of a read, are ignored, as is
+``FINGER`` of a broadcast write. The top sends one ``cfg_`` access per
+``US_CMD`` write, as soon as every finger it targets shows ``cfg_ready``.
 
 A write sends ``{STAGE_HI, STAGE_LO}`` and completes once the finger (or all
 four) has accepted it into its posted-write FIFO. It is performed later, in
@@ -212,9 +228,7 @@ state or a finger register.
 
 A ``US_CMD`` read has 9 to 10 wait states while the finger's user-state port
 is free, whether the read before it went to the same finger or to another.
-When the slot's own port cycles hold it back, a read takes up to 12. The
-finger's hold of ``cfg_ready`` until a read's data has returned adds no wait
-state, because the bridge already waits for that data.
+When the slot's own port cycles hold it back, a read takes up to 13.
 
 ``US_CMD`` reads as 0.
 
@@ -224,23 +238,22 @@ Finger map
 The finger holds four 64-bit words of user state for each user, at
 ``ADDR`` = 4u + w, and three registers.
 
-===========  ==========  ================================================================
-``ADDR``     name        content
-===========  ==========  ================================================================
-4u + 0       word 0      [11:0] w0 re, [23:12] w0 im, [35:24] w1 re, [47:36] w1 im,
-                         [58:48] delay d in half-chips (0 to 1,024), [63:59] reserved
-4u + 1       word 1      [11:0] w2 re, [23:12] w2 im, [35:24] w3 re, [47:36] w3 im,
-                         [62:48] short PN I state, [63] reserved
-4u + 2       word 2      [41:0] long-code state, [56:42] short PN Q state,
-                         [63:57] reserved
-4u + 3       word 3      [41:0] long-code mask, [63:42] reserved
-0x100        ``ENABLE``  bit u enables user u (reset 0)
-0x101        ``ADAPT``   bit u lets the weight update write user u (reset 0)
-0x102        ``MU``      [4:0] the step size exponent m (reset 16), read back with 0
-                         above bit 4
-0x103 to     unused      read as 0, writes ignored
-0x1FF
-===========  ==========  ================================================================
+==============  ==========  ================================================================
+``ADDR``        name        content
+==============  ==========  ================================================================
+4u + 0          word 0      [11:0] w0 re, [23:12] w0 im, [35:24] w1 re, [47:36] w1 im,
+                            [58:48] delay d in half-chips (0 to 1,024), [63:59] reserved
+4u + 1          word 1      [11:0] w2 re, [23:12] w2 im, [35:24] w3 re, [47:36] w3 im,
+                            [62:48] short PN I state, [63] reserved
+4u + 2          word 2      [41:0] long-code state, [56:42] short PN Q state,
+                            [63:57] reserved
+4u + 3          word 3      [41:0] long-code mask, [63:42] reserved
+0x100           ``ENABLE``  bit u enables user u (reset 0)
+0x101           ``ADAPT``   bit u lets the weight update write user u (reset 0)
+0x102           ``MU``      [4:0] the step size exponent m (reset 16), read back with 0
+                            above bit 4
+0x103 to 0x1FF  unused      read as 0, writes ignored
+==============  ==========  ================================================================
 
 A user-state write changes only the bits of the fields named in ``FIELDS``:
 
@@ -268,41 +281,61 @@ user's four words before it enables the user.
 Where requests meet
 -------------------
 
-==================================================  ==========================================================
-case                                                outcome
-==================================================  ==========================================================
-a write to user u's weights or delay, or a          every Walsh-buffer region tagged with u loses its tag, so
-write that changes u's ``ENABLE`` or                a weight update computed from older state is never written;
-``ADAPT`` bit, after u's slot began                 a bitmap write that leaves u's bits as they were keeps
-                                                    u's tags
-a weight write and the weight update for the        the update writes only if the region's tag is still set
-same user                                           in the cycle in which its first word's write is granted;
-                                                    otherwise software wins
-the two word writes of one weight update            no ``cfg_`` access is performed between them, so the
-                                                    update writes both words or neither (a core reset
-                                                    between them aside), and ``sts_update`` pulses once
-a code-state write to u during u's slot             the slot's code-state write-back is cancelled, so the
-                                                    written states stand
-u disabled during its slot                          the code-state write-back is cancelled
-u enabled during its own slot                       the finger samples ``ENABLE`` when the slot takes its
-                                                    state, so the slot runs as for a disabled user (no tag,
-                                                    zero data) and gets no code-state write-back
-a write to u between the prefetch of u's state and  the write also lands in the prefetched copy, so the slot
-the start of u's slot                               uses it
-a read of a word that the slot's write-back or the  the read returns the whole word as it stands in the cycle
-weight update is writing                            of the read, old or new; both orders can occur
-two writes to one finger                            performed in the order accepted
-the weight update and a posted access want the      the update goes first
-user-state port in one cycle
-a sample write and a despread read on one bank      the read goes first; the write waits at most one cycle,
-                                                    which the read schedule leaves free
-a decision for a region already being rewritten     the new slot retags the region at its start, so the
-                                                    decision finds no matching tag and is skipped
-a decision while the finger's update of the         ignored; the top never sends one, since decisions come
-previous one is still running                       one a slot and an update takes about 100 cycles
-a result with the soft-bit FIFO full                dropped and counted; no decision is lost for the weight
-                                                    update, which follows ``dec_`` only
-==================================================  ==========================================================
+S is the cycle in which ``seq_start`` of u's slot is high at the finger's pin,
+and a ``cfg_`` access is performed in the cycle given under Partition ports.
+
++------------------------------------------------+--------------------------------------------------------------+
+| case                                           | outcome                                                      |
++================================================+==============================================================+
+| a write to user u's weights or delay, or a     | every Walsh-buffer region tagged with u loses its tag, so a  |
+| write that changes u's ``ENABLE`` or ``ADAPT`` | weight update computed from older state is never written. A  |
+| bit, after u's slot took its state (S + 2)     | bitmap write that leaves u's bits as they were keeps u's     |
+|                                                | tags, and a weight or delay write merged at S or S + 1       |
+|                                                | clears no tag of that slot.                                  |
++------------------------------------------------+--------------------------------------------------------------+
+| a weight write and the weight update for the   | the update writes only if the region's tag is still set in   |
+| same user                                      | the cycle in which its first word's write is granted;        |
+|                                                | otherwise software wins                                      |
++------------------------------------------------+--------------------------------------------------------------+
+| the two word writes of one weight update       | no ``cfg_`` access is performed between them, so the update  |
+|                                                | writes both words or neither (a core reset between them      |
+|                                                | aside), and ``sts_update`` pulses once                       |
++------------------------------------------------+--------------------------------------------------------------+
+| a code-state write (``FIELDS`` bit 2 to word 1 | the slot's code-state write-back is cancelled, so the        |
+| or 2) to u performed after u's slot took its   | written states stand. ``FIELDS`` bit 2 cancels nothing in a  |
+| state (S + 2)                                  | write to word 0 or 3, to ``ENABLE``, ``ADAPT`` or ``MU``, or |
+|                                                | to an unused finger address.                                 |
++------------------------------------------------+--------------------------------------------------------------+
+| u disabled at the write-back (S + 264)         | the code-state write-back is cancelled                       |
++------------------------------------------------+--------------------------------------------------------------+
+| u enabled after its slot took its state        | the slot runs as for a disabled user (no tag, zero data) and |
+| (S + 2)                                        | gets no code-state write-back                                |
++------------------------------------------------+--------------------------------------------------------------+
+| a write to u between the prefetch of u's state | the write also lands in the prefetched copy, so the slot     |
+| and S + 1 of u's slot                          | uses it. Code states written this way are stepped in the     |
+|                                                | slot and written back.                                       |
++------------------------------------------------+--------------------------------------------------------------+
+| a read of a word that the slot's write-back or | the read returns the whole word as it stands in the cycle of |
+| the weight update is writing                   | the read, old or new; both orders can occur                  |
++------------------------------------------------+--------------------------------------------------------------+
+| two writes to one finger                       | performed in the order accepted                              |
++------------------------------------------------+--------------------------------------------------------------+
+| the weight update and a posted access want the | the update goes first                                        |
+| user-state port in one cycle                   |                                                              |
++------------------------------------------------+--------------------------------------------------------------+
+| a sample write and a despread read on one bank | the read goes first; the write waits at most one cycle,      |
+|                                                | which the read schedule leaves free                          |
++------------------------------------------------+--------------------------------------------------------------+
+| a decision for a region already being          | the new slot retags the region when it takes its state, so   |
+| rewritten                                      | the decision finds no matching tag. A decision with no valid |
+|                                                | tag is skipped and takes no port cycle.                      |
++------------------------------------------------+--------------------------------------------------------------+
+| a decision while the finger's update of the    | not allowed (the top sends one decision a slot). A finger    |
+| previous one is still running                  | ignores it, and its assertion ``decision_while_busy`` fails. |
++------------------------------------------------+--------------------------------------------------------------+
+| a result with the soft-bit FIFO full           | dropped and counted; no decision is lost for the weight      |
+|                                                | update, which follows ``dec_`` only                          |
++------------------------------------------------+--------------------------------------------------------------+
 
 A user-state write clears u's tags when it carries the weights field to word 0
 or 1, or the delay field to word 0, whatever value it writes.
@@ -322,23 +355,25 @@ reset                       outcome
                             the counters, the soft-bit FIFO and the region tags are cleared.
                             User state in SRAM survives. Accesses waiting in a finger's
                             posted-write FIFO are dropped, as is a finger read whose data
-                            has not returned. A reset in the one cycle between the two word
-                            writes of a code-state write-back or a weight update leaves the
-                            first word written and the second not, which is accepted
-                            because software reprograms its users after a core reset.
+                            has not returned. A reset between the two word writes of a
+                            code-state write-back or a weight update leaves the first word
+                            written and the second not, which is accepted because software
+                            reprograms its users after a core reset.
 
                             While the synchronized core reset is asserted, every APB access
                             to a ``clk``-domain register or ``US_CMD`` completes with
-                            ``apb_slverr`` = 1 and changes nothing; ``STAGE_LO`` and
+                            ``apb_slverr`` = 1 and changes nothing, while ``STAGE_LO`` and
                             ``STAGE_HI`` still work. The APB side sees the core reset
                             through a synchronizer of its own, which asserts with the core
                             and releases two ``pclk`` edges after it, so APB sees the core
-                            leave reset last. The core does not perform a request that was
-                            issued before or during its reset. An access already in flight when the
-                            core reset asserts completes with ``apb_slverr``, and may or may
-                            not have been performed; a finger write it carried can remain
-                            in the user-state SRAM. For three cycles after the
-                            reset it follows the request toggle without acting on it.
+                            leave reset last. A ``clk``-domain transfer whose ``apb_ready``
+                            is already high when the core reset asserts completes as
+                            presented. One not yet answered completes with ``apb_slverr``,
+                            and may or may not have been performed, so a finger write that
+                            it carried can remain in the user-state SRAM. The core does not
+                            perform a request that was issued before or during its reset.
+                            For three cycles after its reset it follows the request toggle
+                            without acting on it.
 ``presetn`` alone           The bridge returns to idle and ``STAGE_LO`` and ``STAGE_HI``
                             clear. The core keeps demodulating, since ``presetn`` has no
                             effect in the ``clk`` domain. ``presetn`` touches neither the
@@ -354,8 +389,8 @@ reset                       outcome
 
                             A transfer whose setup phase falls while the bridge is still
                             held by the synchronized ``presetn`` is taken up in its access
-                            phase, so a master that starts in the first cycle after
-                            ``presetn`` is served.
+                            phase, with one or two more wait states, so a master that
+                            starts in the first cycle after ``presetn`` is served.
 ==========================  ===============================================================
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -411,7 +446,7 @@ port               dir  width  meaning
 ``dec_index``      in   6      the decided Walsh index k
 ``dec_err_re``     in   12     the scaled error e
 ``dec_err_im``     in   12
-``sts_update``     out  1      one-cycle pulse with the first word write of a weight update
+``sts_update``     out  1      one-cycle pulse for each weight update written
 =================  ===  =====  ===============================================================
 
 The top sends a half-0 beat before each half-1 beat of the same chip, at the end
@@ -424,26 +459,31 @@ constant through the slot. A disabled user sends zero data.
 The table gives the timing at the partition's pins. S is the cycle in which
 ``seq_start`` is high at the pin.
 
-=====================================  =====================================================
-event                                  cycle
-=====================================  =====================================================
-``seq_start`` at finger i              1 + i cycles after the first cycle of the slot on the
-                                       time base
-``smp_`` beat at finger i              2 + i cycles after the last cycle of its half window
-``bf_window`` and ``bf_enable``        from S + 4, constant through the slot
-``bf_`` beat m (0 to 63)               S + 21 + 4m, the last at S + 273
-user-state write of a ``cfg_`` access  3 cycles after ``cfg_valid``, with the port free
-``cfg_rvalid`` of a read               6 cycles after ``cfg_valid``, with the port free
-``sts_update``                         102 cycles after ``dec_valid`` at ``NUM_MULT`` = 5
-                                       (90 at 8, 88 at 12), with the port free
-``cfg_ready`` around ``rst_n``         low during the reset, high again in the second cycle
-                                       after it
-=====================================  =====================================================
+===================================================  ========================================================
+event                                                cycle
+===================================================  ========================================================
+``seq_start`` at finger i                            1 + i cycles after the first cycle of the slot on the
+                                                     time base
+``smp_`` beat at finger i                            2 + i cycles after the last cycle of its half window
+``bf_window`` and ``bf_enable``                      from S + 4, constant through the slot
+``bf_`` beat m (0 to 63)                             S + 21 + 4m, the last at S + 273
+write of a ``cfg_`` access (user state or register)  3 cycles after ``cfg_valid``, with the port free
+``cfg_rvalid`` of a read                             6 cycles after ``cfg_valid``, with the port free
+``sts_update``                                       with the write of word 0, 102 cycles after ``dec_valid``
+                                                     at ``NUM_MULT`` = 5 (90 at 8, 88 at 12), with the port
+                                                     free. Word 1 is written in the next cycle that the slot
+                                                     does not hold.
+``cfg_ready`` around ``rst_n``                       low during the reset, high again in the second cycle
+                                                     after it
+===================================================  ========================================================
 
 The slot's own user-state cycles can delay a ``cfg_`` access or a weight
 update by up to six cycles. After ``rst_n`` the finger starts no slot until
-the next ``seq_start``. Note that the half-1 beat of the last chip of a
-period reaches every finger in the same cycle as ``seq_start`` of slot 0.
+the next ``seq_start``. The first slot after ``rst_n`` runs as for a disabled
+user (``bf_enable`` and ``bf_window`` low, zero data, no tag and no
+write-back), because its load registers hold no prefetched state. Note that
+the half-1 beat of the last chip of a period reaches every finger in the same
+cycle as ``seq_start`` of slot 0.
 
 The top groups a slot's beats from its own copy of ``seq_start``, so every
 ``bf_`` beat of a slot must arrive after that slot's ``seq_start`` and before
@@ -452,7 +492,7 @@ slot whose 64 beats do not all arrive gives no result and no decision, and the
 next slot starts clean.
 
 ``cfg_ready`` is high only when the finger's three-entry FIFO is empty and its
-input register is free, which covers the three accesses that can be in flight
-between the register file and the FIFO. The top may send while it is high and
-never overfills the FIFO. A read holds ``cfg_ready`` low until its data has
-returned.
+input register is free, and a read holds it low until its data has returned.
+``cfg_ready`` in cycle t shows the accesses sent up to cycle t - 2. After the
+last cycle t in which it was high, at most three accesses may be sent from
+cycle t - 1 on.

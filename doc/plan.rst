@@ -52,8 +52,8 @@ Each generator steps once per chip, 256 times per slot, starting from the
 user's stored state. The states after 256 steps are written back at the end
 of the slot, valid window or not, when the user was enabled as the slot took
 its state, is still enabled at the write-back and had no code-state write
-during the slot. The stored states therefore belong to the first chip of the
-user's next slot, unless software has written its own.
+after the slot took its state. The stored states therefore belong to the
+first chip of the user's next slot, unless software has written its own.
 
 Window and delay
 ----------------
@@ -275,12 +275,12 @@ Programming time
 Broadcast programming writes the 256 user-state words (64 users, four words
 each) once for all four fingers. A word takes three APB transfers, two
 staging writes of two ``pclk`` cycles each and the ``US_CMD`` write, which
-waits seven to eight cycles for the crossing. That is about 14 ``pclk``
-cycles (280 ns) a word, so the whole load takes about 72 us. A symbol period
-is 24,576 x 8.4771 ns = 208.3 us, so programming fits in about a third of
-one period, and the register and flag writes add only a few transfers. A
-finger sees one ``cfg_`` access about every 33 cycles and performs it within
-a few cycles, so its posted FIFO never backs up.
+takes two cycles and five or six wait states for the crossing. That is about
+12 ``pclk`` cycles (240 ns) a word, so the whole load takes about 61 us. A
+symbol period is 24,576 x 8.4771 ns = 208.3 us, so programming takes under a
+third of one period, and the register and flag writes add only a few
+transfers. A finger sees one ``cfg_`` access about every 28 cycles and
+performs it within a few cycles, so its posted FIFO never backs up.
 
 Port budgets
 ------------
