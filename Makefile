@@ -432,6 +432,8 @@ FORCE:
 #   spares-LEVEL         spare cells of build/LEVEL/final.odb and power_eco.odb against the
 #                        clusters of the flow's settings, and every register's distance to
 #                        the nearest one, build/checks/spares_LEVEL.txt
+#   reset-domains        no pclk register outside the core reset's own domain takes that
+#                        reset through its logic, in build/rake_top/synth.v
 #   own-checks           all of the above
 #   own-checks-fault     each of them on a bad input, where each must fail
 CHECKS := $(BUILD)/checks
@@ -491,6 +493,31 @@ flat-timing-fault: $(BUILD)/rake_top/place.odb $(BUILD)/rake_finger/place.odb \
 	  env BUILD=$(BUILD) THREADS=$(THREADS) scripts/flat_timing.sh $(CHECKS)/flat_timing_withheld final u_finger3
 
 own-checks-fault: fourstate-fault scan-shift-fault bench-mult-fault utilization-fault flat-timing-fault
+
+# Reset domains of the top's pclk registers. The fault is the bridge whose
+# pclk state machine took the core reset through asynchronous clears,
+# synthesized from a patched copy of rtl/.
+CELL_LIB_SLOW := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+RESET_FIRST_STAGE := u_core_reset_pclk.capture
+RESET_DOMAINS_FAULT := $(CHECKS)/reset_domains_fault
+.PHONY: reset-domains reset-domains-fault
+own-checks: reset-domains
+own-checks-fault: reset-domains-fault
+
+reset-domains: $(BUILD)/rake_top/synth.v
+	@python3 scripts/check_reset_domains.py $< $(CELL_LIB_SLOW) $(RESET_FIRST_STAGE)
+
+reset-domains-fault:
+	@rm -rf $(RESET_DOMAINS_FAULT)
+	@mkdir -p $(RESET_DOMAINS_FAULT)
+	@cp -r rtl $(RESET_DOMAINS_FAULT)/
+	@patch -s -p1 -d $(RESET_DOMAINS_FAULT) < tests/own/reset_domains_fault.patch
+	@cd $(RESET_DOMAINS_FAULT) && env DESIGN=rake_top BUILD=$(abspath $(RESET_DOMAINS_FAULT)) RTL="$(RTL_rake_top)" \
+	  MACROS="$(MACROS_rake_top)" BLACKBOXES="$(BLACKBOXES_rake_top)" PERIOD_NS=$(PERIOD_NS) \
+	  yosys -q -c $(CURDIR)/flow/lib/synth.tcl -l synth.log > /dev/null || { tail -5 synth.log; exit 1; }
+	@scripts/sim/expect_fail.sh $@ $(CHECKS)/reset_domains_fault.log \
+	  "^FAIL u_bridge\.state\[[0-9]\] \(asynchronous reset u_apb_reset\.second\) takes .*u_core_reset_pclk\.second" \
+	  python3 scripts/check_reset_domains.py $(RESET_DOMAINS_FAULT)/synth.v $(CELL_LIB_SLOW) $(RESET_FIRST_STAGE)
 
 # Port budgets of the partition against the flat timing. The fault cuts
 # every latest budget to a tenth, which the top's paths must miss.

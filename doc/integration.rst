@@ -136,8 +136,11 @@ port            ``func``                   ``shift``         notes
 The two clocks are never related, in either mode. Each reset takes effect at
 once when asserted and is released through a two-flop synchronizer in its own
 domain, so its clock must run for the release. The core reset also reaches
-the APB side through a second synchronizer, which releases two ``pclk``
-edges after the core.
+the APB side as data, through a two-flop synchronizer in ``pclk`` that
+follows the core two ``pclk`` edges later as the reset asserts and as it
+releases. ``rst_n`` must therefore be held low for at least 60 ns (three
+``pclk`` periods), so that the APB side sees every core reset while the core
+is still in it.
 
 Either reset can be asserted or released alone at any time and in any order.
 No port accepts a transfer while the logic behind it is in reset. While the

@@ -363,14 +363,19 @@ reset                       outcome
                             While the synchronized core reset is asserted, every APB access
                             to a ``clk``-domain register or ``US_CMD`` completes with
                             ``apb_slverr`` = 1 and changes nothing, while ``STAGE_LO`` and
-                            ``STAGE_HI`` still work. The APB side sees the core reset
-                            through a synchronizer of its own, which asserts with the core
-                            and releases two ``pclk`` edges after it, so APB sees the core
-                            leave reset last. A ``clk``-domain transfer whose ``apb_ready``
-                            is already high when the core reset asserts completes as
-                            presented. One not yet answered completes with ``apb_slverr``,
-                            and may or may not have been performed, so a finger write that
-                            it carried can remain in the user-state SRAM. The core does not
+                            ``STAGE_HI`` still work. The APB side takes the core reset
+                            as data through a two-flop synchronizer in ``pclk``, so it sees
+                            the reset assert and release two ``pclk`` edges after the core,
+                            and sees the core leave reset last. ``rst_n`` must be held low
+                            for at least 60 ns (three ``pclk`` periods). A ``clk``-domain
+                            transfer whose ``apb_ready`` is already high when the core reset
+                            asserts completes as presented, and so does one that the core
+                            acknowledged before its reset asserted, up to two ``pclk`` edges
+                            after ``rst_n`` falls. Every other ``clk``-domain transfer in
+                            progress, or started in those two edges, completes with
+                            ``apb_slverr`` = 1 and may or may not have been performed, so a
+                            finger write that it carried can remain in the user-state SRAM.
+                            The core does not
                             perform a request that was issued before or during its reset.
                             For three cycles after its reset it follows the request toggle
                             without acting on it.

@@ -606,7 +606,7 @@ from                                           to
 ``u_bridge.read_data`` (``clk``)               ``u_bridge.apb_rdata``, ``u_bridge.stage``
                                                (``pclk``)
 ``u_bridge.acknowledge`` (``clk``)             ``u_bridge.u_acknowledge_sync`` (``pclk``)
-``u_core_reset.second`` (``clk``)              ``u_core_reset_pclk`` reset pins (``pclk``)
+``u_core_reset.second`` (``clk``)              ``u_core_reset_pclk.capture`` (``pclk``)
 =============================================  ===========================================
 
 Resets
@@ -620,10 +620,17 @@ the logic takes it through one retiming flop (see RTL freeze), which is
 bypassed in ``shift``; the budget is split 40% to 60% in the partition's
 favour for the ``shift`` case.
 
-The core reset also feeds a second synchronizer in ``pclk``, which asserts
-with the core and releases two ``pclk`` edges after it. That copy resets the
-request toggle and the acknowledge synchronizer and tells the bridge to
-answer with ``apb_slverr``. ``presetn`` goes through a synchronizer of its own
+The core reset also feeds a plain two-flop synchronizer in ``pclk``, which
+takes it as data, so the bridge sees it assert and release on ``pclk``
+edges, two after the core. That copy clears the request toggle and the
+acknowledge synchronizer on ``pclk`` and tells the bridge to answer with
+``apb_slverr``. We give the core's acknowledge no reset and enable it only
+from flops that the core reset clears, because a toggle at the reset could
+reach ``pclk`` ahead of the reset and end a pending access as if it were
+done. It is realigned to the request in the settle cycles after the reset.
+A core reset shorter than three ``pclk`` periods could be missed by the
+synchronizer or end before the request is cleared, so the integration notes
+ask for 60 ns. ``presetn`` goes through a synchronizer of its own
 to the bridge's state, the staging register and the APB outputs, and never
 reaches the ``clk`` domain. This split keeps a reset of one domain from
 replaying or inventing a transfer (Design review, finding 2). In

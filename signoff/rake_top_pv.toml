@@ -122,7 +122,8 @@ reason = "access taken in the setup phase on apb_sel; word-aligned registers (ad
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge.acknowledge", "u_bridge.request"]
-reason = "request and acknowledge toggles, each through a two-flop synchronizer"
+gated_by = ["u_core_reset_pclk.q"]
+reason = "request and acknowledge toggles, each through a two-flop synchronizer, the acknowledge synchronizer cleared on pclk by the pclk copy of the core reset"
 
 [[crossing]]
 scheme = "reset"
@@ -137,9 +138,10 @@ to = ["u_apb_reset.first", "u_apb_reset.second"]
 reason = "asynchronous assertion, synchronous release of the APB reset"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_core_reset.second"]
-reason = "the core reset, seen in pclk, asserts with the core and releases after it"
+to = ["u_core_reset_pclk.capture"]
+reason = "the core reset taken into pclk as data by a plain two-flop synchronizer, so the bridge sees it assert and release on pclk edges"
 
 [[crossing]]
 scheme = "qualified"

@@ -2,6 +2,7 @@
 module sync_2ff (
   input  logic clk,
   input  logic rst_n,
+  input  logic clear,
   input  logic d,
   output logic q
 );
@@ -10,6 +11,9 @@ module sync_2ff (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      capture <= 1'b0;
+      q <= 1'b0;
+    end else if (clear) begin
       capture <= 1'b0;
       q <= 1'b0;
     end else begin

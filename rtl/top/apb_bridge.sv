@@ -171,9 +171,10 @@ module apb_bridge (
     end
   end
 
-  // Reset the request with the core, not with presetn, so that an APB reset
-  // never turns a pending toggle into a new request.
-  always_ff @(posedge pclk or negedge core_rst_pclk_n) begin
+  // Clear the request with the core, not with presetn, so that an APB reset
+  // never turns a pending toggle into a new request. The clear is synchronous
+  // because the state machine reads the request through idle_match.
+  always_ff @(posedge pclk) begin
     if (!core_rst_pclk_n) begin
       request <= 1'b0;
     end else if (state == ISSUE) begin
@@ -183,7 +184,8 @@ module apb_bridge (
 
   sync_2ff u_acknowledge_sync (
     .clk   (pclk),
-    .rst_n (core_rst_pclk_n),
+    .rst_n (1'b1),
+    .clear (!core_rst_pclk_n),
     .d     (acknowledge),
     .q     (acknowledge_pclk)
   );
@@ -192,12 +194,14 @@ module apb_bridge (
   logic       request_clk;
   logic       seen;
   logic [1:0] settle;
+  logic       settling;
   logic       finishing;
   logic       take;
 
   sync_2ff u_request_sync (
     .clk   (clk),
     .rst_n (core_rst_n),
+    .clear (1'b0),
     .d     (request),
     .q     (request_clk)
   );
@@ -209,25 +213,30 @@ module apb_bridge (
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       settle <= 2'd3;
+      settling <= 1'b0;
       seen <= 1'b0;
-      acknowledge <= 1'b0;
       command_valid <= 1'b0;
       finishing <= 1'b0;
     end else begin
       command_valid <= take;
       finishing <= command_done;
+      settling <= settle != 2'd0;
       if (settle != 2'd0) begin
         settle <= settle - 2'd1;
         seen <= request_clk;
-        acknowledge <= request_clk;
-      end else begin
-        if (take) begin
-          seen <= request_clk;
-        end
-        if (finishing) begin
-          acknowledge <= seen;
-        end
+      end else if (take) begin
+        seen <= request_clk;
       end
+    end
+  end
+
+  // The acknowledge has no reset, and its enable comes only from flops that
+  // the core reset clears, so a core reset never toggles it. A toggle at the
+  // reset could reach pclk before the reset does and end a pending access
+  // as if it were done.
+  always_ff @(posedge clk) begin
+    if (settling || finishing) begin
+      acknowledge <= seen;
     end
   end
 

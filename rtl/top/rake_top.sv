@@ -51,13 +51,22 @@ module rake_top (
     .rst_n_out (core_rst_n)
   );
 
-  // the core reset seen in pclk asserts with the core and releases after it
-  reset_sync u_core_reset_pclk (
-    .clk       (pclk),
-    .rst_n     (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_pclk_n)
+  // The bridge takes the core reset as data through a plain synchronizer, so
+  // its pclk logic sees the reset assert and release on pclk edges, two after
+  // the core. An asynchronous clear here would reach the bridge's state
+  // machine at no fixed phase.
+  logic core_reset_pclk;
+
+  sync_2ff u_core_reset_pclk (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .clear (1'b0),
+    .d     (core_rst_n),
+    .q     (core_reset_pclk)
   );
+
+  // scan drives the reset straight from the pin
+  assign core_rst_pclk_n = test_mode ? core_rst_n : core_reset_pclk;
 
   reset_sync u_apb_reset (
     .clk       (pclk),
