@@ -47,7 +47,14 @@
       "+test=access",
       "+test=slots",
       "+test=update",
-      "+test=reset"
+      "+test=reset",
+      "+test=read_hold",
+      "+test=read_write",
+      "+test=read_burst",
+      "+test=read_reset",
+      "+test=read_update",
+      "+test=register_writeback",
+      "+test=first_slot"
     ]
   },
   "spec": "doc/interface.rst",

@@ -79,7 +79,8 @@
       "+test=apb_reset",
       "+test=races",
       "+test=apb_protocol",
-      "+test=adapt"
+      "+test=adapt",
+      "+test=reset_phase"
     ]
   },
   "spec": "doc/interface.rst",

@@ -573,7 +573,10 @@ module finger_tb;
     int delay;
 
     slots_seen++;
-    slot_enabled = enable_ref[slot_user];
+
+    // A slot whose load registers no prefetch has filled since rst_n runs
+    // as for a disabled user, whatever ENABLE says.
+    slot_enabled = enable_ref[slot_user] && prefetch_user >= 0;
     slot_adapt = adapt_ref[slot_user];
     slot_code_written = 1'b0;
     slot_writeback = 1'b0;
@@ -2126,6 +2129,119 @@ module finger_tb;
     settle();
   endtask
 
+  // ---------------------------------------------------------------------
+
+  // ADAPT, MU and the unused finger addresses ignore FIELDS, so a write to
+  // one of them with FIELDS bit 2 set is no code-state write, even where its
+  // address bits 7:2 name the user whose slot is running (user 0 for ADAPT
+  // and MU). The slot's code states are written back as usual.
+  task automatic register_write_in_slot(int start, int offset, int addr, logic [3:0] field,
+                                        logic [63:0] data);
+    write(addr, field, data, start + offset - PERFORM_LATENCY);
+    wait_to(start + WRITEBACK_AT + 2);
+    if (last_perform != start + offset)
+      fail($sformatf("bench's write to %03h was performed in cycle %0d of the slot, not %0d",
+                     addr, last_perform - start, offset));
+    if (!slot_writeback)
+      fail($sformatf("bench gives user %0d's slot no write-back", slot_user));
+  endtask
+
+  task automatic run_register_writeback();
+    int start;
+
+    sample_half_gap = FAST_HALF_GAP;
+    sample_chip_gap = FAST_CHIP_GAP;
+    begin_run();
+    for (int user = 0; user < 64; user++)
+      program_user(user, 0);
+    write(ADAPT_ADDR, FIELD_ALL, {$urandom, $urandom});
+    fill_window(0, 258);
+    settle();
+
+    start = slot_at(now + 4, 62);
+    write(ENABLE_ADDR, FIELD_ALL, '1, start);
+    start = slot_at(start + SLOT_CYCLES, 63);
+
+    // ADAPT, its value unchanged, early in user 0's slot
+    start = slot_at(start + SLOT_CYCLES, 0);
+    register_write_in_slot(start, 40, ADAPT_ADDR, FIELD_CODE, adapt_ref);
+
+    // unused addresses at words 1 and 2 of the running user, the second in
+    // the last cycle before the write-back
+    start = slot_at(start + SLOT_CYCLES, 1);
+    register_write_in_slot(start, 150, 'h100 + 4 * 1 + 1, FIELD_CODE, {$urandom, $urandom});
+    start = slot_at(start + SLOT_CYCLES, 2);
+    register_write_in_slot(start, WRITEBACK_AT - 1, 'h100 + 4 * 2 + 2, FIELD_ALL, {$urandom, $urandom});
+    for (int user = 0; user < 3; user++) begin
+      read(4 * user + 1);
+      read(4 * user + 2);
+    end
+
+    // MU in user 0's slot once more, reached through a disabled user 63
+    write(ENABLE_ADDR, FIELD_ALL, ~(64'd1 << 63));
+    start = slot_at(start + SLOT_CYCLES, 63);
+    start = slot_at(start + SLOT_CYCLES, 0);
+    register_write_in_slot(start, 200, MU_ADDR, FIELD_CODE, 64'd7);
+    wait_to(start + SLOT_CYCLES - 10);
+    settle();
+
+    read(4 * 0 + 1);
+    read(4 * 0 + 2);
+    read(4 * 63 + 1);
+    read(4 * 63 + 2);
+    read(ADAPT_ADDR);
+    read(MU_ADDR);
+    settle();
+  endtask
+
+  // ---------------------------------------------------------------------
+
+  // rst_n after a slot's prefetch leaves the next user's words in the load
+  // registers. ENABLE is written in the first cycle that cfg_ready allows
+  // and performed before the first slot after the reset takes its state,
+  // which must still run as for a disabled user and write nothing back.
+  task automatic run_first_slot();
+    int start;
+    int user;
+
+    sample_half_gap = FAST_HALF_GAP;
+    sample_chip_gap = FAST_CHIP_GAP;
+    begin_run();
+    for (user = 0; user < 12; user++)
+      program_user(user, 0);
+    fill_window(0, 514);
+    settle();
+
+    start = slot_at(now + 4, 8);
+    write(ENABLE_ADDR, FIELD_ALL, '1, start);
+    start = slot_at(start + SLOT_CYCLES, 9);
+
+    // Slot 0 starts in cycle 3 after the release, then in cycle 4, and the
+    // user after it runs as usual from its prefetched state.
+    for (int slot_delay = 3; slot_delay <= 4; slot_delay++) begin
+      reset_for(start + 300, 2);
+      wait_to(release_at);
+      write(ENABLE_ADDR, FIELD_ALL, '1, release_at + 1);
+      start = slot_at(release_at + slot_delay, 0, 0, 0);
+      wait_to(start + 2);
+      if (last_perform != release_at + 1 + PERFORM_LATENCY)
+        fail($sformatf("bench's ENABLE write was performed in cycle %0d after the release, not %0d",
+                       last_perform - release_at, 1 + PERFORM_LATENCY));
+      start = slot_at(start + SLOT_CYCLES, 1, 0, 0);
+      wait_to(start + 2);
+      if (!slot_enabled)
+        fail("bench's slot after the first one runs disabled");
+    end
+    wait_to(start + SLOT_CYCLES - 10);
+    settle();
+
+    read_user(0);
+    read_user(1);
+    read_user(2);
+    read_user(10);
+    settle();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "access";
@@ -2142,6 +2258,8 @@ module finger_tb;
       "read_update":    run_read_update();
       "busy":           run_busy();
       "forward_update": run_forward_update();
+      "register_writeback": run_register_writeback();
+      "first_slot":     run_first_slot();
       default:          fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

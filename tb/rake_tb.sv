@@ -116,6 +116,7 @@ module rake_tb;
   // running, counted from the second clk edge after rst_n rises.
   int released = 0;
   int tcyc = -2;
+  realtime period_one_ns = -1.0;
   int total_cycles = 0;
   int reset_low_cycles = 0;
   bit reset_acted = 0;
@@ -252,6 +253,8 @@ module rake_tb;
       reset_low_cycles = 0;
     end
     tcyc = released - 2;
+    if (tcyc == PERIOD_CYCLES)
+      period_one_ns = $realtime;
 
     // samples
     fe_valid <= 1'b0;
@@ -1182,6 +1185,7 @@ module rake_tb;
     int count;
     real interval;
     int figure;
+    realtime virus_end_ns;
 
     start_case("workload");
     check_still_slot63();
@@ -1213,6 +1217,17 @@ module rake_tb;
     if (total_cycles > VIRUS_CYCLES)
       error($sformatf("the virus ran %0d clk cycles, more than %0d", total_cycles, VIRUS_CYCLES));
     $display("FIGURE cycles %0d", total_cycles);
+
+    // Period 1 is the virus. The 49,152 cycles include the reset and the
+    // closing register read, so the run ends shortly before period 1 does
+    // and the window ends with the run.
+    if (period_one_ns < 0.0)
+      error("the run never reached period 1");
+    virus_end_ns = period_one_ns + PERIOD_CYCLES * period_ns;
+    if (virus_end_ns > $realtime)
+      virus_end_ns = $realtime;
+    $display("FIGURE virus_start_ns %.1f", period_one_ns);
+    $display("FIGURE virus_end_ns %.1f", virus_end_ns);
   endtask
 
   // -------------------------------------------------------------------
@@ -2518,7 +2533,7 @@ module rake_tb;
     int          sweep;
     int          held;
 
-    watchdog_cycles = 20000;
+    watchdog_cycles = total_cycles + 20000;
     initial_reset();
 
     // different words in every finger, at user state and at MU
@@ -2575,6 +2590,277 @@ module rake_tb;
   endtask
 
   // -------------------------------------------------------------------
+  // reset_phase: rst_n at offsets across the pclk period while a
+  // clk-domain register access, a US_CMD read or a US_CMD write waits for
+  // its acknowledge
+
+  localparam int PHASE_READ_WORD  = 4 * 7 + 3;
+  localparam int PHASE_OTHER_WORD = 4 * 8 + 3;
+  localparam int PHASE_WRITE_WORD = 4 * 9 + 3;
+  localparam int PHASE_KINDS      = 4;
+
+  // rst_n is held low for at least 60 ns
+  localparam int PHASE_RESET_CYCLES = 8;
+
+  // A transfer that the core acknowledged before its reset may still
+  // complete as presented up to this many pclk edges after rst_n falls.
+  localparam int PHASE_ANSWER_EDGES = 2;
+
+  // wait states of a clk-domain register access and of a US_CMD read
+  localparam int REGISTER_WAITS_LEAST = 5;
+  localparam int REGISTER_WAITS_MOST  = 6;
+  localparam int COMMAND_READ_WAITS_MOST = 13;
+
+  // rst_n falls this many ns after a pclk edge, densely just before the
+  // next edge, where the bridge's decision and the reset meet
+  real   phase_offsets [10] = '{0.1, 3.0, 6.0, 9.0, 12.0, 15.0, 18.0, 19.5, 19.8, 19.95};
+  string phase_names [PHASE_KINDS] = '{"CTRL read", "REF write", "US_CMD read", "US_CMD write"};
+
+  logic [63:0] phase_marker;
+  logic [63:0] phase_value;
+
+  task automatic phase_transfer(input int kind, output bit write, output logic [11:0] address,
+                                output logic [31:0] wdata);
+    write = kind != 0;
+    address = kind == 0 ? CTRL_ADDR : kind == 1 ? REF_ADDR : US_CMD_ADDR;
+    case (kind)
+      0:       wdata = 32'($urandom);
+      // never 0, so that a write performed after the reset shows in REF
+      1:       wdata = 32'($urandom) | 32'h1;
+      2:       wdata = command(1, PHASE_READ_WORD, 1'b0, 4'h0, 1'b1);
+      default: wdata = command(2, PHASE_WRITE_WORD, 1'b0, 4'hF, 1'b0);
+    endcase
+  endtask
+
+  // The bridge's last read data is another word, and the staging register
+  // holds a marker, so that a read completed on stale data shows.
+  task automatic phase_prepare(input int kind);
+    logic [31:0] data;
+    if (kind == 0)
+      read_reg(ID_ADDR, data);
+    if (kind == 2) begin
+      write_reg(US_CMD_ADDR, command(1, PHASE_OTHER_WORD, 1'b0, 4'h0, 1'b1));
+      do
+        phase_marker = random64();
+      while (phase_marker === shadow[1][PHASE_READ_WORD] || phase_marker === shadow[1][PHASE_OTHER_WORD]);
+      write_reg(STAGE_LO_ADDR, phase_marker[31:0]);
+      write_reg(STAGE_HI_ADDR, phase_marker[63:32]);
+    end
+    if (kind == 3) begin
+      phase_value = random64();
+      write_reg(STAGE_LO_ADDR, phase_value[31:0]);
+      write_reg(STAGE_HI_ADDR, phase_value[63:32]);
+    end
+  endtask
+
+  // Drives one transfer by hand and asserts rst_n `offset` ns after pclk
+  // edge `edges` of its access phase, for `low_cycles` clk cycles. Returns
+  // with apb_sel low once apb_ready has fallen again. `outcome` is 0 when
+  // the transfer ended before the reset, 1 when its apb_ready was already
+  // high as rst_n fell, and 2 when it was still waiting. `rise_edge` counts
+  // the pclk edges from rst_n's fall to the one at which apb_ready rose.
+  task automatic cut_by_core_reset(input int kind, input int edges, input real offset, input int low_cycles,
+                                   output int outcome, output int rise_edge, output bit refused,
+                                   output logic [31:0] rdata);
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    bit          ended;
+    int          waits;
+
+    phase_transfer(kind, write, address, wdata);
+    if ($realtime != apb_edge_time)
+      @(posedge pclk);
+    apb_sel    <= 1'b1;
+    apb_enable <= 1'b0;
+    apb_write  <= write;
+    apb_addr   <= address;
+    apb_wdata  <= wdata;
+    apb_strb   <= write ? 4'hF : 4'h0;
+    apb_prot   <= 3'($urandom);
+    @(posedge pclk);
+    apb_enable <= 1'b1;
+
+    ended = 0;
+    for (int edge_index = 0; edge_index < edges && !ended; edge_index++) begin
+      @(posedge pclk);
+      ended = apb_ready === 1'b1;
+    end
+    if (ended) begin
+      refused = apb_slverr === 1'b1;
+      rdata = apb_rdata;
+      apb_sel <= 1'b0;
+      apb_enable <= 1'b0;
+    end
+
+    #(offset);
+    outcome = ended ? 0 : apb_ready === 1'b1 ? 1 : 2;
+    rise_edge = 0;
+    rst_n = 1'b0;
+    reset_shadow();
+    fork
+      release_core_reset(low_cycles);
+    join_none
+
+    if (!ended) begin
+      waits = 0;
+      forever begin
+        @(posedge pclk);
+        if (apb_ready === 1'b1)
+          break;
+        if (apb_ready !== 1'b0)
+          error($sformatf("%s: apb_ready unknown after rst_n fell", phase_names[kind]));
+        waits++;
+        if (waits > 20) begin
+          error($sformatf("%s cut by rst_n never completed", phase_names[kind]));
+          break;
+        end
+      end
+      rise_edge = waits;
+      if (apb_slverr !== 1'b0 && apb_slverr !== 1'b1)
+        error($sformatf("%s: apb_slverr unknown as the transfer ends", phase_names[kind]));
+      refused = apb_slverr === 1'b1;
+      rdata = apb_rdata;
+      apb_sel <= 1'b0;
+      apb_enable <= 1'b0;
+    end
+    @(posedge pclk);
+    if (apb_ready !== 1'b0)
+      error($sformatf("%s: apb_ready still high in the cycle after the transfer ended", phase_names[kind]));
+
+    // the APB side leaves reset two pclk edges after the core
+    wait (rst_n === 1'b1);
+    repeat (2) @(posedge clk);
+    repeat (3) @(posedge pclk);
+    apb_edge_time = $realtime;
+  endtask
+
+  task automatic run_reset_phase();
+    int          measured [PHASE_KINDS];
+    int          counts [PHASE_KINDS][4];
+    int          served_early [PHASE_KINDS];
+    int          stage_kept;
+    int          stage_loaded;
+    int          outcome;
+    int          rise_edge;
+    int          step;
+    bit          refused;
+    logic [31:0] rdata;
+    logic [31:0] data;
+    logic [63:0] word;
+    logic [63:0] old_word;
+    string       what;
+
+    watchdog_cycles = 120000;
+    initial_reset();
+    protocol_on = 1;
+    finger_write(1, 1'b0, PHASE_READ_WORD, 4'hF, random64());
+    finger_write(1, 1'b0, PHASE_OTHER_WORD, 4'hF, random64());
+    finger_write(2, 1'b0, PHASE_WRITE_WORD, 4'hF, random64());
+
+    // wait states of each kind with the core running
+    for (int kind = 0; kind < PHASE_KINDS; kind++) begin
+      bit          write;
+      logic [11:0] address;
+      logic [31:0] wdata;
+      phase_prepare(kind);
+      phase_transfer(kind, write, address, wdata);
+      apb_access(write, address, wdata, write ? 4'hF : 4'h0, data, refused);
+      if (refused)
+        error($sformatf("%s with the core running ended with apb_slverr", phase_names[kind]));
+      measured[kind] = apb_waits;
+      if (kind == 1)
+        ref_shadow = {8'h0, wdata[23:0]};
+      if (kind == 3)
+        shadow_write(wdata, phase_value);
+      for (int index = 0; index < 4; index++)
+        counts[kind][index] = 0;
+      served_early[kind] = 0;
+    end
+
+    // Every pclk edge of the access phase up to the one that presents the
+    // completion, and the offsets across each period after it
+    stage_kept = 0;
+    stage_loaded = 0;
+    step = 0;
+    for (int kind = 0; kind < PHASE_KINDS; kind++)
+      for (int edges = 0; edges <= measured[kind]; edges++)
+        foreach (phase_offsets[index]) begin
+          what = $sformatf("%s with rst_n %0.2f ns after access edge %0d", phase_names[kind],
+                           phase_offsets[index], edges);
+          old_word = shadow[2][PHASE_WRITE_WORD];
+          phase_prepare(kind);
+          cut_by_core_reset(kind, edges, phase_offsets[index], PHASE_RESET_CYCLES + step % 4, outcome,
+                            rise_edge, refused, rdata);
+          if (outcome == 2 && rise_edge > PHASE_ANSWER_EDGES)
+            outcome = 3;
+          counts[kind][outcome]++;
+          if (outcome == 2 && !refused)
+            served_early[kind]++;
+          step++;
+
+          // A transfer already presented completes as it stood. The APB side
+          // sees the core reset two pclk edges late, so a completion in
+          // those edges may rest on an acknowledge from before the reset and
+          // may be served, with the right read data. Any later one is
+          // refused.
+          if (outcome == 3 && !refused)
+            error($sformatf("%s completed without apb_slverr %0d pclk edges after rst_n fell", what, rise_edge));
+          if (outcome < 2 && refused)
+            error($sformatf("%s, %s, ended with apb_slverr", what,
+                            outcome == 0 ? "completed before the reset" : "already presented"));
+          if (kind == 0 && !refused && rdata[7:0] !== CTRL_RESET[7:0])
+            error($sformatf("%s completed with %08h", what, rdata));
+
+          // the first accesses after the reset complete normally
+          case (kind)
+            0: expect_reg(CTRL_ADDR, CTRL_RESET, 32'hFF, {what, ": CTRL after the reset"});
+            1: expect_reg(REF_ADDR, 32'h0, 32'hFF_FFFF, {what, ": REF after the reset"});
+            2: begin
+              read_reg(STAGE_LO_ADDR, word[31:0]);
+              read_reg(STAGE_HI_ADDR, word[63:32]);
+              if (!refused && word !== shadow[1][PHASE_READ_WORD])
+                error($sformatf("%s: staging data %016h after a read that completed, expected %016h",
+                                what, word, shadow[1][PHASE_READ_WORD]));
+              else if (refused && word !== phase_marker && word !== shadow[1][PHASE_READ_WORD])
+                error($sformatf("%s: staging data %016h after a refused read, neither the marker %016h nor the word %016h",
+                                what, word, phase_marker, shadow[1][PHASE_READ_WORD]));
+              if (refused && word === phase_marker)
+                stage_kept++;
+              else if (refused)
+                stage_loaded++;
+              write_reg(US_CMD_ADDR, command(1, PHASE_READ_WORD, 1'b0, 4'h0, 1'b1));
+              if (apb_waits < READ_WAITS_LEAST || apb_waits > COMMAND_READ_WAITS_MOST)
+                error($sformatf("%s: the US_CMD read after the reset took %0d wait states", what, apb_waits));
+              expect_stage(1, PHASE_READ_WORD, {what, ": US_CMD read after the reset"});
+            end
+            default: begin
+              finger_read(2, PHASE_WRITE_WORD, word);
+              if (word !== old_word && word !== phase_value)
+                error($sformatf("%s left %016h, neither the old %016h nor the new %016h",
+                                what, word, old_word, phase_value));
+              shadow[2][PHASE_WRITE_WORD] = word;
+            end
+          endcase
+          if (kind < 2 && (apb_waits < REGISTER_WAITS_LEAST || apb_waits > REGISTER_WAITS_MOST))
+            error($sformatf("%s: the access after the reset took %0d wait states", what, apb_waits));
+        end
+
+    for (int kind = 0; kind < PHASE_KINDS; kind++) begin
+      note($sformatf("%s, %0d wait states with the core running: %0d cut while waiting (%0d answered within %0d pclk edges of rst_n's fall, %0d of them served), %0d already presented, %0d ended before the reset",
+                     phase_names[kind], measured[kind], counts[kind][2] + counts[kind][3], counts[kind][2],
+                     PHASE_ANSWER_EDGES, served_early[kind], counts[kind][1], counts[kind][0]));
+      if (counts[kind][2] + counts[kind][3] < 5 * $size(phase_offsets) || counts[kind][1] == 0)
+        error($sformatf("%s: too few transfers cut while waiting or already presented", phase_names[kind]));
+    end
+    note($sformatf("refused US_CMD reads left the staging register as it was %0d times and loaded the word %0d times",
+                   stage_kept, stage_loaded));
+    if (protocol_setups != protocol_completions)
+      error($sformatf("%0d setup phases and %0d completions", protocol_setups, protocol_completions));
+    note($sformatf("%0d transfers cut, %0d setup phases, %0d clk cycles", step, protocol_setups, total_cycles));
+  endtask
+
+  // -------------------------------------------------------------------
   // Run selection
 
   initial begin
@@ -2586,8 +2872,11 @@ module rake_tb;
       run_decode();
     else if (test_name == "converge")
       run_converge();
-    else if (test_name == "apb")
+    else if (test_name == "apb") begin
+      // the finger reads share the run, since a level takes at most 12 runs
       run_apb();
+      run_finger_reads();
+    end
     else if (test_name == "backpressure")
       run_backpressure();
     else if (test_name == "sequence")
@@ -2604,6 +2893,8 @@ module rake_tb;
       run_adapt();
     else if (test_name == "finger_reads")
       run_finger_reads();
+    else if (test_name == "reset_phase")
+      run_reset_phase();
     else
       error($sformatf("unknown run '%s'", test_name));
     finish_run();
