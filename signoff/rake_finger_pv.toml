@@ -170,12 +170,12 @@ workload = "test=workload"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
 
-# Synthesis names 14 bits of the correlator's sum registers after the
-# flattened array or after the combinational alias that reads them
-# (sum[6][13:2] as scaled[72] to scaled[83], sum[1][1:0] as sum[0][15:14]),
-# so the register comparison cannot pair them with the RTL's (run 29:
-# 12 unmatched, 2 differing, 2 only in the netlist). The outputs and the
-# other registers that they feed are proved equal to the RTL.
+# Synthesis packs the correlator's eight sums into two 56-bit words. The
+# netlist's sum[1][1:0] then holds the RTL's sum[4][1:0], and the RTL's
+# sum[1][1:0] is named sum[0][15:14], so pairing by name compares the wrong
+# bits. With these two listed, every other correlator register is paired
+# and proved equal to the RTL, sum[1][13:2] (named scaled[72] to
+# scaled[83]) among them.
 [[retimed]]
-registers = ["correlator.sum*"]
-reason = "synthesis renames 14 bits of the correlator's sum registers after the flattened array and after the alias scaled"
+registers = ["correlator.sum[1][0]", "correlator.sum[1][1]"]
+reason = "synthesis packs the sums into two words, which gives the RTL's sum[4][1:0] the netlist names sum[1][1:0] and the RTL's sum[1][1:0] the names sum[0][15:14]"
