@@ -376,13 +376,12 @@ cycles, so any early move to the writes overlaps them. Synthesis, timing,
 gate simulation and equivalence of the new stage were not part of this
 review.
 
-Change after release 1.1
-========================
+Changes after release 1.1
+=========================
 
 Release 1.1 listed one functional miss: the partition bench's ``read_hold``
 run failed on the RTL. The specification stands, so the RTL is brought to
-it by a patch in ``eco/`` that goes into the released layout as a
-metal-only ECO (the plan, section Release 1.2). Every case in which a read
+it. Every case in which a read
 meets another request was worked through the specification's tables, and
 each case that no run covered got a run of its own.
 
@@ -404,16 +403,58 @@ each case that no run covered got a run of its own.
        back until the data returns.
      - medium
      - ``ready_next`` is also low while a read is on its way (``read_wait``),
-       so ``cfg_ready`` rises in the cycle after ``cfg_rvalid``. One spare
-       ``sg13g2_and2_1`` of the released partition adds the term, and four
-       nets are routed again.
+       so ``cfg_ready`` rises in the cycle after ``cfg_rvalid``.
      - ``read_hold``, and four new runs that fail on the release 1.1 RTL
        and pass on the patch: ``read_write`` (a write to the same word
        queued behind a read), ``read_update`` (reads against the weight
        update's port cycles), ``read_burst`` (back-to-back reads) and
        ``read_reset`` (``rst_n`` at 11 points around a read). At the top,
        ``finger_reads`` reads every ordered pair of fingers through the APB
-       bridge and bounds the wait states (9 to 10, at most 12 near the
-       prefetch). The ECO's sign-off configurations run the benches on the
-       patched RTL and netlists and prove the ECO'd netlist equal to the
-       resynthesized patch.
+       bridge and bounds the wait states (9 to 10, at most 13 near the
+       prefetch), within the ``apb`` run.
+   * - 31.1
+     - A write to ``ADAPT``, ``MU`` or an unused finger address with
+       ``FIELDS`` bit 2 set, performed in user u's slot: the finger took it
+       for a code-state write and cancelled u's write-back, so every later
+       slot of u despread with codes 256 chips stale.
+     - high
+     - ``request_code`` excludes the finger registers and unused addresses
+       (``head_addr[8]``), as ``state_clear`` beside it does.
+     - ``register_writeback`` (``finger_tb``): ``ADAPT`` unchanged and
+       ``MU`` with ``FIELDS`` 0100, and unused addresses 0x105 and 0x10A,
+       each in a user's slot before its write-back; the user's words 1 and
+       2 are read back against the model. Fails on the earlier RTL with 72
+       errors.
+   * - 31.2
+     - The first slot after ``rst_n`` took its enable, codes, weights and
+       delay from load registers that no prefetch had filled since the
+       reset, so with ``ENABLE`` written at once it ran user 0 on the last
+       prefetched user's state and wrote that state back into user 0.
+     - medium (legal at the partition's ports, not produced by the top)
+     - ``prefetch_valid`` moves into ``finger_slot_control``, set at the
+       prefetch's end and cleared by the slot load and ``rst_n``, and gates
+       the slot's enable, so such a slot runs as for a disabled user.
+     - ``first_slot`` (``finger_tb``): ``rst_n`` after the prefetch of
+       user 10 and of user 2, ``ENABLE`` written in cycle 1, slot 0 in
+       cycle 3 and in cycle 4. Fails on the earlier RTL with 898 errors.
+   * - 31.3
+     - The bridge's ``pclk`` state machine read the core reset's ``pclk``
+       copy, which asserted asynchronously, and the request and the
+       acknowledge synchronizer were cleared by it too, so at a ``pclk``
+       edge the wait branch could see ``idle_match`` before the reset and
+       complete a pending access OKAY with stale data. A core reset also
+       toggled the acknowledge.
+     - medium
+     - The ``pclk`` copy is a two-flop synchronizer of ``core_rst_n`` taken
+       as data; it clears the request and the acknowledge synchronizer
+       synchronously, and the acknowledge has no reset and is enabled only
+       from flops that the core reset clears. ``rst_n`` must be held low
+       for 60 ns.
+     - ``make reset-domains``, a structural check of the synthesized top
+       that no ``pclk`` register outside the core reset's domain takes it
+       through its logic (fails on the earlier bridge at 199 registers,
+       ``make reset-domains-fault``), and ``reset_phase`` (``rake_tb``):
+       ``rst_n`` at ten offsets across a ``pclk`` period at every
+       access-phase edge of pending register and ``US_CMD`` reads and
+       writes. The run is at zero delay, so it passes on the earlier bridge
+       too; no gate-level run with layout delays was made.

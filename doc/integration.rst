@@ -11,28 +11,26 @@ bits leave on the east edge, and APB, clocks, resets and scan are on the
 south edge. Every port and register is specified in the interface
 description, and the reasons behind the sizes here are in the design plan.
 
-These notes describe release 1.1, commit b92bfab, which adds spare cells
-at both levels for a metal-only change and hand-off timing models that
-agree with the netlists, signs the partition off on its own bench, and
-matches the levels' port budgets. Its release run (run 150, ``make
-release`` from a clean clone of b92bfab with an empty build folder, from
-00:58 to 03:59 UTC on 2026-12-26) gives SIGNOFF PASS on the partition and
-the top, before and after the power-virus ECO, both with ``--record`` and
-with ``signoff run --release``; every own check passes, and the hand-off
-views are written, checked and correlated. Release run 149 (413d265)
-built the same databases and failed only the top's hand-off views, on the
-flow error that b92bfab mends. Release 1.0 (commit 22aab2a) stays
-buildable. What changed since release 1.0 is under Changes from release
-1.0. The measured figures are collected under Figures, and every open
-point is listed under Known misses, each with the run that gave it.
+These notes describe release 1.2, commit 8e88062, the latest release that
+is signed off. It is release 1.1's layout (commit b92bfab, which adds spare
+cells at both levels, hand-off timing models that agree with the netlists,
+the partition's sign-off on its own bench and matching port budgets) with
+a metal-only ECO that brings the partition's read handshake to the
+interface description (below, under Release 1.2). Its release run (run
+152, ``make release`` from a clean clone of 8e88062 with an empty build
+folder, from 06:56 to 10:20 UTC on 2026-12-26) gives SIGNOFF PASS on the
+partition and the top, before and after the power-virus ECO and after the
+metal-only ECO, with ``--record`` and with ``signoff run --release``; every
+own check passes, and the hand-off views are written, checked and
+correlated. The figures under Figures are release 1.1's (runs 149 and 150),
+which the ECO keeps except where Release 1.2 says otherwise. Release 1.0
+(commit 22aab2a) stays buildable. What changed since release 1.0 is under
+Changes from release 1.0, and every open point is listed under Known
+misses, each with the run that gave it.
 
-Release 1.2 is being cut as a metal-only ECO on release 1.1 that brings the
-partition's read handshake to the interface description (below, under
-Release 1.2). Release 1.2 is commit 8e88062: its release run (run 152,
-``make release`` from a clean clone, 06:56 to 10:20 UTC on 2026-12-26)
-gives SIGNOFF PASS on all six configurations, release 1.1's four and the
-ECO's two, with ``--record`` and with ``--release``, and every own check
-and both sets of hand-off views pass.
+Release 1.3 is in progress. It mends three RTL faults and lays both levels
+out again from the RTL (below, under Release 1.3), and it is not signed off
+yet.
 
 Outline and layers
 ==================
@@ -442,7 +440,29 @@ from release 1.1's layout around it and keeps every cell, wire, pin and the
 clock tree. The partition's GDS, netlist and timing views change, and so
 does the top's GDS, which holds the partition's. The
 hand-off views of both levels are written from the ECO's databases
-(``make eco-handoff``, ``build/eco/handoff/``).
+(``make eco-handoff`` at commit 1fc0be6, ``build/eco/handoff/``).
+
+Release 1.3
+===========
+
+Release 1.3 changes the RTL at three points and is laid out again at both
+levels, with the outline, pins, floorplan and budgets of release 1.1:
+
+* A write to ``ENABLE``, ``ADAPT``, ``MU`` or an unused finger address
+  with ``FIELDS`` bit 2 set no longer cancels the code-state write-back of
+  the user whose slot is running. In release 1.2 a broadcast write of
+  ``ADAPT`` with ``FIELDS`` = 0xF that landed in user u's slot left u
+  despreading with stale codes until software wrote u's states again.
+* At a partition's ports, the first slot after ``rst_n`` runs as for a
+  disabled user. The top never enables a user that early, so nothing
+  changes at the chip's ports.
+* The APB side sees the core reset two ``pclk`` edges after the core, as
+  it asserts and as it releases, and ``rst_n`` must be held low for at
+  least 60 ns (Clocks and resets). A ``clk``-domain transfer that the core
+  acknowledged just before its reset can still complete normally.
+
+The top's sign-off power, its drop and the whole-block drop are taken over
+the virus period of the top's workload run, as the partition's are.
 
 Known misses
 ============

@@ -825,54 +825,38 @@ Release 1.1 is commit b92bfab, signed off by its release run (run 150).
 Release 1.2
 ===========
 
-Release 1.1 carried one functional miss: ``cfg_ready`` rose three cycles
-before a read's data returned, where the interface specification holds it
-low until then. Release 1.2 brings the partition to the specification as
-a real block's late fix goes in, by a metal-only ECO on release 1.1's
-layout built from the spare cells that release 1.1 placed for it. The RTL
-and the scripts that build release 1.1 stay as they are, so make still
-rebuilds its databases. The change is a patch in ``eco/``: ``ready_next``
-is also low while a read is on its way (``read_wait``). ``make
-eco-sources`` applies the patches of ``eco/`` (the RTL's and the
-benches' runs for every case in which a read meets another request) to a
-copy of ``rtl/`` and ``tb/`` in ``build/eco/src/``.
+Release 1.2 (commit 8e88062) brought the partition's read handshake to the
+interface description: ``ready_next`` is also low while a read is on its
+way (``read_wait``), so ``cfg_ready`` stays low until the cycle after the
+read's ``cfg_rvalid``. It went into release 1.1's layout as a metal-only
+ECO, one spare ``sg13g2_and2_1`` in each partition and four nets routed
+again (``runs/release_1_2_eco.rst``). The change is in ``rtl/`` since
+release 1.3, so the patches of ``eco/``, ``eco/eco.mk``, the patch search
+(``scripts/eco/find_patch.py``), the metal-only stages
+(``flow/lib/metal_eco.tcl``, ``metal_eco_route.tcl`` and
+``metal_eco_top.tcl``) and the configurations ``rake_finger_eco`` and
+``rake_top_eco`` stand outside make and CI. They run at commit 1fc0be6,
+on release 1.1's RTL.
 
-The ECO runs in four steps, each a make target of ``eco/eco.mk``:
+Every ECO stage of the flow (``eco``, ``eco_last`` and ``power_eco``) ends
+with ``scripts/eco_timing_guard.py`` on its own timing report, taken on
+extraction after its route, and a negative slack fails its make target.
+The stage hashes hold each level's thread count.
 
-#. ``synth-eco`` synthesizes the patched copy with the partition's own
-   synthesis script.
-#. ``eco-patch`` compares every register, macro and port input of the
-   patched netlist with release 1.1's under the same 512 random register
-   and input states (``scripts/eco/find_patch.py``). Registers that
-   synthesis named differently in the two netlists (14 bits of the
-   correlator's sums) are paired by their next state first. Each input
-   that differs is then rebuilt exactly, over every state of its support
-   (at most 16 registers and ports), from one spare gate, or else two,
-   fed by nets that release 1.1's netlist already has. Here one input
-   differs, ``cfg_ready``'s next state, with six registers in its support,
-   and ``sg13g2_and2_1`` of the old ``ready_next`` and the existing
-   ``NOR3`` of ``read_stage`` rebuilds it.
-#. ``metal-eco`` takes the released partition database after its
-   power-virus ECO and tries the patch on the nearest free spare first. The
-   touched nets are routed in a session of their own from the DEF, with
-   every other routed net held as special wires so that no other wire
-   moves, and a route that leaves a violation passes the spare over. The
-   wires of the first clean route are written into the database. No cell is
-   added, removed, moved or resized, and the stage ends with its timing on
-   extraction (``metal_eco.timing.rpt``) and the ECO timing guard.
-#. ``metal-eco-top`` builds release 1.1's top database again from its DEF
-   around the patched partition's abstract, which it reports as equal to
-   the released one byte for byte here, with the core area of the top's
-   floorplan, and streams its layout around the patched partition's GDS.
+Release 1.3
+===========
 
-``rake_finger_eco`` and ``rake_top_eco`` sign the two levels off with the
-same limits as release 1.1, a ``[frozen]`` table each and the ECO's own
-targets, set before its run: no cell added, removed, moved or resized, at
-most 16 nets routed again in the partition (one or two gates of a patch to
-one register, the nets that they read and drive, and the clusters' tie
-nets) and none at the top.
+Release 1.3 mends three RTL faults found after release 1.2 (the design
+review, rows 31.1 to 31.3) and lays both levels out again from the RTL,
+which now holds release 1.2's read handshake. A write to ``ENABLE``,
+``ADAPT``, ``MU`` or an unused finger address no longer counts as a
+code-state write, since ``request_code`` leaves out the finger registers.
+The slot's enable is gated by ``prefetch_valid``, which the prefetch sets
+and the slot load and ``rst_n`` clear, so the first slot after ``rst_n``
+runs as for a disabled user. The APB bridge sees the core reset only
+through its ``pclk`` synchronizer (Resets above).
 
-Every ECO stage now ends with ``scripts/eco_timing_guard.py`` on its own
-timing report, taken on extraction after its route, and a negative slack
-fails its make target. The stage hashes hold each level's thread count.
-Release 1.2 is commit 8e88062, signed off by its release run (run 152).
+The top's sign-off power is now taken over the virus period of
+``rake_tb``'s workload run, its second symbol period, as the partition's
+is over ``finger_tb``'s. The top's drop, its power-virus goal and hot
+spots and the whole-block drop rest on that load.
