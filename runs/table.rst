@@ -177,6 +177,8 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 151  2026-12-26  8e88062 [96]  rake_top     eco    0.372   0.00     0.075   0         0       562,903     --           :doc:`release_1_2_eco`
 152  2026-12-26  8e88062 [97]  rake_finger  eco    0.073   0.00     0.049   --        0       426,163     55.0%        :doc:`release_1_2_eco`
 152  2026-12-26  8e88062 [97]  rake_top     eco    0.372   0.00     0.075   0         0       562,903     --           :doc:`release_1_2_eco`
+153  2026-12-26  4cf9fa2 [98]  rake_finger  route  -2.037  -15.26   0.015   0         0       --          --           :doc:`release_1_3_layout`
+154  2026-12-26  1357931 [99]  rake_top     eco    0.147   0.00     0.070   --        0       --          --           :doc:`release_1_3_layout`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -596,6 +598,15 @@ them.
 release 1.2: all twelve sign-off verdicts SIGNOFF PASS, every own check
 and both sets of hand-off views passing; setup and hold of the ECO's
 ``--record`` runs.
+
+[98] Release 1.3's partition, built by make from an empty working build
+(the layout's inputs are those of 4cf9fa2 at every later commit of that
+day); setup and hold on the flow's own extraction of the detailed route,
+before the ECO rounds. The global route read -2.199 ns after its repair.
+
+[99] A trial of release 1.3's top in a build folder of its own, on
+partition views written from run 153's detailed route; setup and hold on
+the top's extraction after its ECO round. Not a sign-off database.
 
 The top's runs use the partition's views written from the partition's run
 just before them (run 3 for run 4, run 6 for run 7). Runs 2, 3, 4, 6 and 7

@@ -1,0 +1,89 @@
+=======================================
+Release 1.3: both levels laid out again
+=======================================
+
+Release 1.3 mends three RTL faults (the design review, rows 31.1 to 31.3)
+and carries release 1.2's read handshake in ``rtl/``, so both levels are
+built again from the RTL by make, in an empty working build on a new
+machine. Run 153 is the partition, from the RTL of 4cf9fa2 (the layout's
+inputs are the same at every later commit of this record). Run 154 is a
+trial of the top, started before the partition was closed, with partition
+views taken from run 153's detailed route (``VIEW_STAGE=route``) in a
+build folder of its own. It judges the top's own logic and the new bridge,
+and its database cannot be signed off, since the views are not the closed
+partition's.
+
+Partition, run 153
+==================
+
+Synthesis gives 17,958 cells, 16,430 of them logic (16,381 in release
+1.1). Placement and the clock tree took under ten minutes. The stages then
+read, at slow in ``func`` with propagated clocks:
+
+==============================  ========  =======  ======
+stage                           WNS (ns)  TNS      hold
+==============================  ========  =======  ======
+cts                             -0.415    -2.04    0.084
+global route, before repair     -1.027    -25.73   -0.076
+global route, after repair      -2.199    -20.31   0.036
+route, extracted (eco_before)   -2.037    -15.26   0.015
+eco round, repaired estimate    -0.224    -0.64    0.083
+==============================  ========  =======  ======
+
+The global route's second repair round made the worst path worse (-1.192
+to -2.199 ns). All 33 failing endpoints after it are the despreader's sums
+(``despreader.sum_re[0][5]`` worst), on paths from the bank read's
+``data_odd`` select through its fanout tree, six wire buffers, the spine
+gateway ``spine_out_48`` to band M, and two weak gates that drive long
+wires::
+
+     2    0.09    1.34    1.09    9.66 ^ _16129_/Y (sg13g2_o21ai_1)
+     1    0.07    0.90    1.22   10.88 v _16130_/Y (sg13g2_nand2_1)
+
+Release 1.1's worst path ran from ``codes.long_mask[31]`` to
+``despreader.sum_re[1][5]`` at +0.042 ns, so the despreader's sums are
+again the partition's limit, here placed further from their inputs.
+
+The global route had no overflow, but the detailed route was slow to
+converge: 16,234 violations after its first pass, 8,530 and 8,734 after
+the first two optimization passes, then 49 for three passes of about ten
+minutes each (Metal2 spacing and shorts, one window), and 0 after the 18th
+pass, 1 h 55 min in all at six threads. The antenna round found five nets
+and cleared them. The ECO round's own route started from 6,996 violations.
+
+After its repair, the ECO round's route started from 6,996 violations and
+was at 6 after about an hour and twenty minutes, when this record was
+written. The last ECO round, the fill, the views, the GDS and the
+power-virus ECO had not run.
+
+Top trial, run 154
+==================
+
+With the partition views of run 153's route, the top's stages from the
+floorplan to its ECO round took about 35 minutes at eight threads. Setup
+and hold at slow and fast on the top's own extraction:
+
+==============================  ========  ======
+stage                           WNS (ns)  hold
+==============================  ========  ======
+global route                    +0.199    0.103
+route, extracted                +0.121    0.068
+eco                             +0.147    0.070
+==============================  ========  ======
+
+The worst setup endpoint is ``u_finger3/rst_n`` (+0.121 ns after the
+route), the core reset's fanout to the partitions, followed by the band's
+sums (``band[3].u_band.sum_re[16]``, +0.146 ns). Release 1.1's top read
++0.378 ns at ``sb_ready`` on the closed partition's views. The top's
+detailed route went from 23,274 violations to 0 in about 20 minutes.
+
+What was not run
+================
+
+Neither level has been signed off. Sign-off's ``crossings``, ``sdc``,
+``constrained``, ``exceptions``, ``equiv`` and ``rtl`` checks ran on run
+154's top database (a scratch configuration pointing at it) and pass. The
+partition's ``rtl`` check passed on the synthesized partition's floorplan
+database with the narrowed ``[[retimed]]`` entry. The drops at the top's
+windowed power, the hot spots, flat timing, budgets and the hand-off views
+of release 1.3 have not been run.

@@ -20,34 +20,49 @@ register, and the outcome wherever requests meet), `integration.rst` and
 
 ## Status
 
-**Release 1.2 is commit 8e88062**, signed off at both levels by its release
-run (run 152: `make release` from a clean clone of 8e88062 beside the lock
-folder, with an empty build folder and an empty HOME, from 06:56 to 10:20
-UTC on 2026-12-26, exit 0). All twelve verdicts are SIGNOFF PASS: the six
-configurations (`rake_finger`, `rake_top`, `rake_finger_pv`, `rake_top_pv`,
-`rake_finger_eco`, `rake_top_eco`) with `--record` and with `--release`;
-every own check passes, the ECO's among them, and the hand-off views of
-release 1.1's databases and of the ECO's are written, checked and
-correlated (worst +18.0 ps). Its databases are byte for byte those of
-runs 150 and 151. Release 1.2 is a metal-only ECO on release 1.1 that holds
-`cfg_ready` low until a read's data has returned, as the interface
-specification asks (release 1.1's one functional miss). The RTL and bench
-changes are patches in `eco/` (`eco/eco.mk`); one spare `sg13g2_and2_1` of
-each partition is wired in and four nets are routed again, with no cell
-added, removed, moved or resized, and the top is release 1.1's layout built
-again around the unchanged partition abstract. In the working build at 021c1f6 and 8e88062 (run 151,
-`runs/release_1_2_eco.rst`): `rake_finger_eco` SIGNOFF PASS (setup +0.073
-ns, hold +0.049 ns, against +0.074 and +0.049 in release 1.1 after its
-power-virus ECO; 4 nets rerouted); `rake_top_eco` SIGNOFF PASS (setup +0.372 ns, hold +0.075 ns, as release
-1.1's top; no cell or net changed at the top). Release 1.1 below stays buildable from its commit and from this one.
+**Release 1.3 is in progress and not signed off.** It mends three RTL
+faults found after release 1.2 (`doc/design_review.rst`, rows 31.1 to
+31.3): a register write with `FIELDS` bit 2 set cancelled a user's
+code-state write-back, the first slot after `rst_n` ran on the state that
+the last prefetch before the reset had loaded, and the core reset reached
+the APB bridge's `pclk` state machine asynchronously. The read handshake
+of release 1.2 is in `rtl/`, and both levels are laid out again from the
+RTL. The top's sign-off power is taken over its workload run's virus
+period, and the correlator's `[[retimed]]` entry names two bits. Release
+1.3's layout run is described under "Release 1.3 layout" below.
 
 | item | state |
 |---|---|
-| RTL patch and its tests | done. `eco/cfg_ready_read_hold.patch`; `finger_tb` gains `read_write`, `read_update`, `read_burst` and `read_reset`, which fail on release 1.1's RTL and pass on the patch, and `rake_tb` gains `finger_reads` (9 to 10 APB wait states, as before); three mutant draws on the patched partition give 27 of 30, and 16, 15 and 16 of 20 in control; coverage 100% and 99.7% |
-| metal-only ECO of the partition | done in run 151: `scripts/eco/find_patch.py` finds the one differing register input and a one-gate patch; `flow/lib/metal_eco.tcl` builds it from the nearest spare that routes clean with every other net held (the fifth trial, `spare_s2_2_and2_1`); `signoff/rake_finger_eco.toml` SIGNOFF PASS with its `[frozen]` table and goals |
-| the top against the patched partition | done in run 151. The patched partition's abstract is release 1.1's byte for byte; the top is built again from release 1.1's DEF around it (a copy of the database could not be held to release 1.1 by `frozen`, `runs/release_1_2_eco.rst`), and `signoff/rake_top_eco.toml` SIGNOFF PASS with its `[frozen]` table (nine kinds) and goals. Flat timing (setup +0.073 ns, hold +0.075 ns), `make eco-budgets` (setup margin +0.089 ns, hold +0.086 ns), the whole-block drop and the hand-off views of both levels (correlated within 20 ps, worst +18.0 ps) pass |
-| flow guards | done. Every ECO stage fails on a negative slack in its own extraction after its route (`scripts/eco_timing_guard.py`); stage hashes hold the thread count; the power-virus ECO's rail walk is shared |
-| release 1.2 run | done. Run 152 (above): twelve verdicts SIGNOFF PASS, every own check and both sets of hand-off views pass |
+| RTL mends and their runs | done. `finger_tb`'s `register_writeback` and `first_slot` fail on the earlier RTL (72 and 898 errors) and pass; `rake_tb`'s `reset_phase` runs at zero delay and passes on both bridges; `make reset-domains` fails on the earlier bridge (199 `pclk` registers) and passes. Both benches pass (partition 15 runs, top 12) |
+| read handshake in `rtl/` | done. Its runs (`read_hold`, `read_write`, `read_burst`, `read_reset`, `read_update`, and the top's finger reads within `apb`) are in the design benches |
+| the top's power window | configured in `rake_top` and `rake_top_pv` (`virus_start_ns` to `virus_end_ns`, 208.4 to 416.6 us of `rake_tb`'s workload run); the drops at that load are not yet taken |
+| correlator equivalence entry | done. Two bits listed; the rtl check passes on the synthesized partition |
+| layout and sign-off of both levels | open (below) |
+
+Release 1.3's layout (`runs/release_1_3_layout.rst`): run 153 builds the
+partition from an empty working build at the RTL of 4cf9fa2. At the time
+of this commit its first ECO round is routing; after the detailed route,
+setup on the partition's extraction was -2.037 ns (the despreader's sums,
+from the bank read's `data_odd` select across the spine), and the round's
+repair reached -0.224 ns on its estimate. Run 154, a trial of the top on
+views of run 153's route, reached setup +0.147 ns and hold +0.070 ns after
+its ECO round, and sign-off's `crossings`, `equiv` and `rtl` checks pass on
+it; it cannot be signed off, since its partition views are not the closed
+partition's. No configuration of release 1.3 has been signed off, and the
+top's drops at the windowed power have not been taken.
+
+**Release 1.2 is commit 8e88062**, the latest release that is signed off.
+It is release 1.1's layout with a metal-only ECO that holds `cfg_ready` low
+until a read's data has returned: one spare `sg13g2_and2_1` of each
+partition wired in and four nets routed again. Its release run (run 152:
+`make release` from a clean clone of 8e88062 with an empty build folder
+and an empty HOME, 06:56 to 10:20 UTC on 2026-12-26, exit 0) gives SIGNOFF
+PASS on `rake_finger`, `rake_top`, `rake_finger_pv`, `rake_top_pv`,
+`rake_finger_eco` and `rake_top_eco`, with `--record` and with
+`--release`; every own check and both sets of hand-off views pass
+(`runs/release_1_2_eco.rst`). Its ECO scripts and patches (`eco/`,
+`scripts/eco/`, `flow/lib/metal_eco*.tcl`, the two `_eco` configurations)
+stay in the tree outside make and CI, and run at commit 1fc0be6.
 
 **Release 1.1 is commit b92bfab**, signed off at both levels. Its release
 run (run 150: `make release` from a clean clone of b92bfab beside the lock
@@ -158,11 +173,12 @@ Closed:
 - Specification, bit-exact reference model (`model/`) and the test inputs it
   generates (`tests/cases/`).
 - RTL of both levels, frozen at 58d1d57, with full scan ports, clock gates
-  and SRAM wrappers.
-- The self-checking top bench (`tb/rake_tb.sv`, eleven runs against the
+  and SRAM wrappers, and the changes after it that `doc/design_review.rst`
+  lists with their runs (the read handshake and release 1.3's three mends).
+- The self-checking top bench (`tb/rake_tb.sv`, twelve runs against the
   model), which signs off the top, and the partition bench
-  (`tb/finger_tb.sv`, five runs at the partition's own ports, the first its
-  share of the power virus), which signs off the partition. The unit bench
+  (`tb/finger_tb.sv`, twelve runs at the partition's own ports, the first
+  its share of the power virus), which signs off the partition. The unit bench
   judges the weight update's latency at `NUM_MULT` 5, 8 and 12
   (`tests/unit/finger/run.sh`).
 - The flow from RTL to GDS at both levels, by `make`, with spare cells,
@@ -172,6 +188,7 @@ Closed:
 - Release 1.0, signed off at both levels.
 - Release 1.1 (b92bfab), signed off at both levels by release run 150,
   with the hand-off views checked and correlated.
+- Release 1.2 (8e88062), signed off by release run 152.
 - Release run 149 (413d265): SIGNOFF PASS on `rake_finger`, `rake_top`,
   `rake_finger_pv` and `rake_top_pv`, with `--record` and with
   `--release`, and every own check passing (flat timing, budgets, clock
@@ -180,7 +197,11 @@ Closed:
   both levels' hot spots).
 
 Open:
-- Margins against release 1.0: top setup +0.378 ns against +0.573 ns (the
+- Release 1.3's layout and sign-off of both levels (Status).
+- `rake_tb`'s `reset_phase` runs at zero delay; no gate-level run with the
+  layout's delays asserts `rst_n` across a `pclk` period. The structural
+  check `make reset-domains` stands in for it.
+- Margins of release 1.1 against release 1.0: top setup +0.378 ns against +0.573 ns (the
   soft-bit handshake's input port, `sb_ready` to `sb_data[13]`, whose
   budget leaves 55% of the period to the FIFO's read logic); partition
   setup +0.042 ns against +0.051 ns (`codes.long_mask[31]` to
@@ -196,11 +217,6 @@ Open:
 - The partition's `scan_in` leaves the top 70%; global placement still
   sees the old 60%, which reproduces run 115's placement byte for byte
   (run 121 placed with 70% and stopped at -1.293 ns at global route).
-- The partition bench's `read_hold` run fails on the RTL: `cfg_ready` rises
-  three cycles before a read's data returns, against the interface
-  specification (Partition ports). The finger holds the next access back
-  until the data returns, so order is kept. It is listed in
-  `signoff/pending` and is not among the design bench's runs.
 - Flat timing had read only the top's half of each boundary net's
   parasitics; run 98's flat setup across the partitions was +0.065 ns, not
   +0.483 ns as recorded then (`runs/release_1_1_levels.rst`).
@@ -221,7 +237,7 @@ and the OpenROAD flow platform under `$FLOW_HOME`.
 | `make gds-rake_finger`, `make flow-views`, `make gds-rake_top` | each level to GDS, and the partition's abstract and timing views that the top is built with |
 | `make power-eco-rake_finger`, `make power-eco-rake_top` | the power-virus ECO on each closed database (`runs/power_virus_eco.rst`) |
 | `make views`, `make views-check` | the hand-off views of both levels, below, and their check |
-| `make signoff` | both levels to GDS and through the power-virus ECO, `signoff run --record` on each level and each ECO configuration, then the own checks (about 70 minutes with `-j3` from routed databases) |
+| `make signoff` | both levels to GDS and through the power-virus ECO, `signoff run --record` on each level and each power-ECO configuration, then the own checks (about 70 minutes with `-j3` from routed databases) |
 | `make release` | `make signoff`'s four runs, then `signoff run --release` on each configuration, the own checks and the hand-off views with their check and correlation; fails unless all pass (release 1.1's run: see Status) |
 | `make views-correlate`, `make spares-LEVEL` | the hand-off timing models against their netlists, and the spare cells on both final databases of a level (the latter among the own checks) |
 | `make budgets` | the partition's port budgets held against the top's side of every boundary path, on the flat timing of both routed levels (among the own checks) |
