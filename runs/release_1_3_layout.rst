@@ -51,10 +51,43 @@ minutes each (Metal2 spacing and shorts, one window), and 0 after the 18th
 pass, 1 h 55 min in all at six threads. The antenna round found five nets
 and cleared them. The ECO round's own route started from 6,996 violations.
 
-After its repair, the ECO round's route started from 6,996 violations and
-was at 6 after about an hour and twenty minutes, when this record was
-written. The last ECO round, the fill, the views, the GDS and the
-power-virus ECO had not run.
+After its repair (222 cells new, resized or reconnected, 518 moved by the
+legaliser, 1,383 nets routed again), the ECO round's global route had
+small overflows in two spots, band M's east end beside the spine (x = 799
+to 828 um, y = 612 to 655 um) and band S's west edge. Its detailed route
+started from 6,996 violations and took about 1 h 40 min, with three
+antenna rounds, and left 12 Metal2 violations, all at x = 789 to 797 um,
+y = 614 to 637 um. On its own extraction the round then read::
+
+  eco slow: setup worst slack -4.229 ns, tns -37.00 ns, hold worst slack 0.292 ns (propagated clocks)
+  eco fast: setup worst slack 1.488 ns, tns 0.00 ns, hold worst slack 0.055 ns (propagated clocks)
+  eco_timing_guard eco: FAIL on build/rake_finger/eco.timing.rpt
+
+so the guard moved the database to ``eco.rejected.odb`` and make stopped
+before the last round. The rerouted nets went round: on the worst path
+(``despreader.half_delay`` to ``despreader.sum_im[0][5]``) an ``inv_1``
+drives 0.15 pF, a ``nor2_1`` 0.12 pF and a repair ``buf_1`` 0.18 pF.
+
+The cause is in the placement. The despreader's sum registers carry no
+``src`` attribute in the netlist, so ``scripts/bands.py`` bands them by
+vote, with their loads in band M, and their adders follow them there. The
+placer put the adders at band M's east end beside the spine gateways
+(``_16129_`` at 877, 696 um) that bring the bank data across from band N,
+and the sum registers 700 um to the west (``despreader.sum_re[0][5]`` at
+166, 688 um), near the beamformer that reads them. Every accumulate then
+crosses band M twice, on the tracks that the spine's gateways already
+crowd. Release 1.1's placement closed with the same banding (+0.042 ns),
+and the flow's comments record run 121, whose placement spread the sums
+across the spine the same way (-1.29 ns at global route). The mend, for
+the next run, is to keep each sum register with its adder, for example by
+banding the despreader's registers from their names where the netlist has
+no ``src`` attribute, and to judge it at global route.
+
+.. figure:: run153_rake_finger_route.png
+
+   Run 153's partition after its detailed route (``scripts/layout_png.tcl``
+   on ``route.odb``): five SRAMs, bands S, M and N, the spine on the east.
+   The cells of the worst path are drawn in orange.
 
 Top trial, run 154
 ==================
@@ -80,10 +113,15 @@ detailed route went from 23,274 violations to 0 in about 20 minutes.
 What was not run
 ================
 
-Neither level has been signed off. Sign-off's ``crossings``, ``sdc``,
+Neither level has been signed off. The partition's last ECO round, fill,
+views, GDS and power-virus ECO have not run on this layout, nor has the
+top on closed partition views. Sign-off's ``crossings``, ``sdc``,
 ``constrained``, ``exceptions``, ``equiv`` and ``rtl`` checks ran on run
 154's top database (a scratch configuration pointing at it) and pass. The
 partition's ``rtl`` check passed on the synthesized partition's floorplan
 database with the narrowed ``[[retimed]]`` entry. The drops at the top's
 windowed power, the hot spots, flat timing, budgets and the hand-off views
-of release 1.3 have not been run.
+of release 1.3 have not been run. The power-virus goals
+(``rake_finger_pv``'s 1.34 mV, ``rake_top_pv``'s 7.83 mV) and the hot-spot
+boxes of ``flow/LEVEL/power_eco.tcl`` were set on release 1.1's closed
+databases, and must be set again on release 1.3's before its ECO.

@@ -178,6 +178,7 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 152  2026-12-26  8e88062 [97]  rake_finger  eco    0.073   0.00     0.049   --        0       426,163     55.0%        :doc:`release_1_2_eco`
 152  2026-12-26  8e88062 [97]  rake_top     eco    0.372   0.00     0.075   0         0       562,903     --           :doc:`release_1_2_eco`
 153  2026-12-26  4cf9fa2 [98]  rake_finger  route  -2.037  -15.26   0.015   0         0       --          --           :doc:`release_1_3_layout`
+153  2026-12-26  4cf9fa2 [98]  rake_finger  eco    -4.229  -37.00   0.055   --        12      --          --           :doc:`release_1_3_layout`
 154  2026-12-26  1357931 [99]  rake_top     eco    0.147   0.00     0.070   --        0       --          --           :doc:`release_1_3_layout`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
@@ -602,7 +603,8 @@ and both sets of hand-off views passing; setup and hold of the ECO's
 [98] Release 1.3's partition, built by make from an empty working build
 (the layout's inputs are those of 4cf9fa2 at every later commit of that
 day); setup and hold on the flow's own extraction of the detailed route,
-before the ECO rounds. The global route read -2.199 ns after its repair.
+before the ECO rounds, and after the first ECO round, whose timing guard
+failed. The global route read -2.199 ns after its repair.
 
 [99] A trial of release 1.3's top in a build folder of its own, on
 partition views written from run 153's detailed route; setup and hold on

@@ -39,17 +39,20 @@ period, and the correlator's `[[retimed]]` entry names two bits. Release
 | correlator equivalence entry | done. Two bits listed; the rtl check passes on the synthesized partition |
 | layout and sign-off of both levels | open (below) |
 
-Release 1.3's layout (`runs/release_1_3_layout.rst`): run 153 builds the
-partition from an empty working build at the RTL of 4cf9fa2. At the time
-of this commit its first ECO round is routing; after the detailed route,
-setup on the partition's extraction was -2.037 ns (the despreader's sums,
-from the bank read's `data_odd` select across the spine), and the round's
-repair reached -0.224 ns on its estimate. Run 154, a trial of the top on
-views of run 153's route, reached setup +0.147 ns and hold +0.070 ns after
-its ECO round, and sign-off's `crossings`, `equiv` and `rtl` checks pass on
-it; it cannot be signed off, since its partition views are not the closed
-partition's. No configuration of release 1.3 has been signed off, and the
-top's drops at the windowed power have not been taken.
+Release 1.3's layout (`runs/release_1_3_layout.rst`) is not closed. Run
+153 built the partition from an empty working build at the RTL of 4cf9fa2:
+setup on its extraction read -2.037 ns after the detailed route (which
+took 1 h 55 min to converge) and -4.229 ns after its first ECO round, whose
+route left 12 Metal2 violations, so the ECO timing guard stopped make
+there. The despreader's sum registers were placed 700 um west of their
+adders, which sit beside the spine gateways at band M's east end, so each
+accumulate crosses the crowded band twice; the record gives the cause and
+the mend to try next. Run 154, a trial of the top on views of run 153's
+route, reached setup +0.147 ns and hold +0.070 ns after its ECO round, and
+sign-off's `crossings`, `equiv` and `rtl` checks pass on it; it cannot be
+signed off, since its partition views are not a closed partition's. No
+configuration of release 1.3 has been signed off, and the top's drops at
+the windowed power have not been taken.
 
 **Release 1.2 is commit 8e88062**, the latest release that is signed off.
 It is release 1.1's layout with a metal-only ECO that holds `cfg_ready` low
