@@ -180,6 +180,8 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 153  2026-12-26  4cf9fa2 [98]  rake_finger  route  -2.037  -15.26   0.015   0         0       --          --           :doc:`release_1_3_layout`
 153  2026-12-26  4cf9fa2 [98]  rake_finger  eco    -4.229  -37.00   0.055   --        12      --          --           :doc:`release_1_3_layout`
 154  2026-12-26  1357931 [99]  rake_top     eco    0.147   0.00     0.070   --        0       --          --           :doc:`release_1_3_layout`
+155  2026-12-26  --     [100]  rake_finger  grt    -2.732  -28.27   0.050   0         --      --          --           :doc:`release_1_3_layout`
+156  2026-12-26  --     [100]  rake_finger  grt    --      --       --      1         --      --          --           :doc:`release_1_3_layout`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -609,6 +611,11 @@ failed. The global route read -2.199 ns after its repair.
 [99] A trial of release 1.3's top in a build folder of its own, on
 partition views written from run 153's detailed route; setup and hold on
 the top's extraction after its ECO round. Not a sign-off database.
+
+[100] Placement trials of release 1.3's partition on run 153's inputs,
+each with one flow change that was taken out again (the record gives
+them); judged at global route. Run 156's global route stopped on its
+overflow before any repair.
 
 The top's runs use the partition's views written from the partition's run
 just before them (run 3 for run 4, run 6 for run 7). Runs 2, 3, 4, 6 and 7
