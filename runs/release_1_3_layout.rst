@@ -6,8 +6,8 @@ Release 1.3 mends three RTL faults (the design review, rows 31.1 to 31.3)
 and carries release 1.2's read handshake in ``rtl/``, so both levels are
 built again from the RTL by make, in an empty working build on a new
 machine. Run 153 is the partition, from the RTL of 4cf9fa2 (the layout's
-inputs are the same at every later commit of this record). Runs 155 and
-156 are placement trials of the partition. Run 154 is a trial of the top,
+inputs are the same at every later commit of this record). Runs 155 to
+157 are placement trials of the partition. Run 154 is a trial of the top,
 started before the partition was closed, with partition
 views taken from run 153's detailed route (``VIEW_STAGE=route``) in a
 build folder of its own. It judges the top's own logic and the new bridge,
@@ -112,22 +112,24 @@ sums (``band[3].u_band.sum_re[16]``, +0.146 ns). Release 1.1's top read
 +0.378 ns at ``sb_ready`` on the closed partition's views. The top's
 detailed route went from 23,274 violations to 0 in about 20 minutes.
 
-Placement trials, runs 155 and 156
-===================================
+Placement trials, runs 155 to 157
+=================================
 
-Both started from run 153's floorplan (run 156 from its synthesis, since
-the bands are read there), each in a build folder of its own, and were
-judged at global route against run 153:
+Each started from run 153's floorplan (run 156 from its synthesis, since
+the bands are read there, and run 157 from its floorplan script) in a
+build folder of its own, and was judged at global route against run 153:
 
-=====  ==========================================  ========  ========  ================
-run    change                                      cts WNS   GRT WNS   global route
-=====  ==========================================  ========  ========  ================
-153    none                                        -0.415    -2.199    no overflow
-155    each despreader sum register moved onto     -1.366    -2.732    no overflow
-       its D pin's driver after global placement
-156    the despreader banded in band N             -0.475    --        overflow 1 on
-       (``instance despreader. N``)                                    Metal3, stopped
-=====  ==========================================  ========  ========  ================
+=====  ============================================  ========  ========  ================
+run    change                                        cts WNS   GRT WNS   outcome
+=====  ============================================  ========  ========  ================
+153    none                                          -0.415    -2.199    no overflow
+155    each despreader sum register moved onto its   -1.366    -2.732    no overflow
+       D pin's driver after global placement
+156    the despreader banded in band N               -0.475    --        overflow 1 on
+       (``instance despreader. N``)                                      Metal3, stopped
+157    a placement blockage at 50% density over the  --        --        legaliser failed
+       east 200 um of band M, at the floorplan                           (DPL-0036)
+=====  ============================================  ========  ========  ================
 
 In run 155 the 57 sum registers sat beside their drivers, and the
 despreader's sums stayed the worst endpoints, so the path into the sums
@@ -135,11 +137,15 @@ despreader's sums stayed the worst endpoints, so the path into the sums
 long part, not the distance from the logic to the register. Run 156 put
 3,019 cells in band N (79% of its rows, against 53%), and the first global
 route overflowed at band N beside ``bank_odd``'s read pins (x = 691 um,
-y = 1,217 um), which stops the stage (GRT-0116). Both changes were taken
-out again. The next trials should look at where the despread logic sits
-against the gateways that carry the bank data, at the global route's
+y = 1,217 um), which stops the stage (GRT-0116). In run 157 the global
+placer kept band M's east end at half density, but the legaliser took the
+partial blockage for a full one and could not place 389 cells of the band
+(DPL-0035 and DPL-0036 after global placement). All three changes were
+taken out again. The next trials should look at where the despread logic
+sits against the gateways that carry the bank data, at the global route's
 second repair round, which made run 153's worst path worse (-1.192 to
--2.199 ns), and at the density of band M's east end.
+-2.199 ns), and at a density limit for band M's east end that the
+legaliser honours (cell padding there, for example).
 
 What was not run
 ================

@@ -46,10 +46,11 @@ took 1 h 55 min to converge) and -4.229 ns after its first ECO round, whose
 route left 12 Metal2 violations, so the ECO timing guard stopped make
 there. The despreader's sum registers were placed 700 um west of their
 adders, which sit beside the spine gateways at band M's east end, so each
-accumulate crosses the crowded band twice. Two placement trials judged at
-global route did not help (runs 155 and 156: the sum registers moved onto
-their drivers read -2.732 ns, and the despreader banded in band N
-overflowed there), and the record lists what to look at next. Run 154, a trial of the top on views of run 153's
+accumulate crosses the crowded band twice. Three placement trials did not
+help (runs 155 to 157: the sum registers moved onto their drivers read
+-2.732 ns at global route, the despreader banded in band N overflowed
+there, and a half-density blockage over band M's east end could not be
+legalised), and the record lists what to look at next. Run 154, a trial of the top on views of run 153's
 route, reached setup +0.147 ns and hold +0.070 ns after its ECO round, and
 sign-off's `crossings`, `equiv` and `rtl` checks pass on it; it cannot be
 signed off, since its partition views are not a closed partition's. No
