@@ -7,7 +7,7 @@ and carries release 1.2's read handshake in ``rtl/``, so both levels are
 built again from the RTL by make, in an empty working build on a new
 machine. Run 153 is the partition, from the RTL of 4cf9fa2 (the layout's
 inputs are the same at every later commit of this record). Runs 155 to
-157 are placement trials of the partition. Run 154 is a trial of the top,
+158 are placement trials of the partition. Run 154 is a trial of the top,
 started before the partition was closed, with partition
 views taken from run 153's detailed route (``VIEW_STAGE=route``) in a
 build folder of its own. It judges the top's own logic and the new bridge,
@@ -112,7 +112,7 @@ sums (``band[3].u_band.sum_re[16]``, +0.146 ns). Release 1.1's top read
 +0.378 ns at ``sb_ready`` on the closed partition's views. The top's
 detailed route went from 23,274 violations to 0 in about 20 minutes.
 
-Placement trials, runs 155 to 157
+Placement trials, runs 155 to 158
 =================================
 
 Each started from run 153's floorplan (run 156 from its synthesis, since
@@ -129,6 +129,9 @@ run    change                                        cts WNS   GRT WNS   outcome
        (``instance despreader. N``)                                      Metal3, stopped
 157    a placement blockage at 50% density over the  --        --        legaliser failed
        east 200 um of band M, at the floorplan                           (DPL-0036)
+158    band M's east 200 um legalised again with a   -0.316    -1.737    no overflow
+       site of padding each side, after global
+       placement
 =====  ============================================  ========  ========  ================
 
 In run 155 the 57 sum registers sat beside their drivers, and the
@@ -140,12 +143,27 @@ route overflowed at band N beside ``bank_odd``'s read pins (x = 691 um,
 y = 1,217 um), which stops the stage (GRT-0116). In run 157 the global
 placer kept band M's east end at half density, but the legaliser took the
 partial blockage for a full one and could not place 389 cells of the band
-(DPL-0035 and DPL-0036 after global placement). All three changes were
-taken out again. The next trials should look at where the despread logic
-sits against the gateways that carry the bank data, at the global route's
-second repair round, which made run 153's worst path worse (-1.192 to
--2.199 ns), and at a density limit for band M's east end that the
-legaliser honours (cell padding there, for example).
+(DPL-0035 and DPL-0036 after global placement). Those three changes were
+taken out again.
+
+Run 158 pads the 1,762 cells of band M's east end by a site on each side
+and legalises them again, which spreads them west
+(``flow/rake_finger/global_place.tcl``, kept in the flow). It gains at
+every stage to global route:
+
+==========================  ========  ========
+stage                       run 153   run 158
+==========================  ========  ========
+cts                         -0.415    -0.316
+global route, unrepaired    -1.027    -0.735
+first repair round          -1.192    -0.933
+second repair round         -2.199    -1.737
+==========================  ========  ========
+
+Both runs lose most in the global route's second repair round, which makes
+the worst path worse by 0.8 to 1.0 ns. That round, and where the despread
+logic sits against the gateways that carry the bank data, are the next
+things to look at. Run 158 has not been routed.
 
 What was not run
 ================

@@ -183,6 +183,7 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 155  2026-12-26  --     [100]  rake_finger  grt    -2.732  -28.27   0.050   0         --      --          --           :doc:`release_1_3_layout`
 156  2026-12-26  --     [100]  rake_finger  grt    --      --       --      1         --      --          --           :doc:`release_1_3_layout`
 157  2026-12-26  --     [100]  rake_finger  place  --      --       --      --        --      --          --           :doc:`release_1_3_layout`
+158  2026-12-26  --     [101]  rake_finger  grt    -1.737  -21.58   0.080   0         --      --          --           :doc:`release_1_3_layout`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -618,6 +619,10 @@ each with one flow change that was taken out again (the record gives
 them); judged at global route. Run 156's global route stopped on its
 overflow before any repair, and run 157's legaliser failed after global
 placement.
+
+[101] A placement trial of release 1.3's partition on run 153's inputs,
+with band M's east end padded after global placement, the change that the
+flow keeps (committed with this row); judged at global route.
 
 The top's runs use the partition's views written from the partition's run
 just before them (run 3 for run 4, run 6 for run 7). Runs 2, 3, 4, 6 and 7

@@ -47,10 +47,11 @@ route left 12 Metal2 violations, so the ECO timing guard stopped make
 there. The despreader's sum registers were placed 700 um west of their
 adders, which sit beside the spine gateways at band M's east end, so each
 accumulate crosses the crowded band twice. Three placement trials did not
-help (runs 155 to 157: the sum registers moved onto their drivers read
--2.732 ns at global route, the despreader banded in band N overflowed
-there, and a half-density blockage over band M's east end could not be
-legalised), and the record lists what to look at next. Run 154, a trial of the top on views of run 153's
+help (runs 155 to 157), and a fourth, which the flow keeps, pads band M's
+east end after global placement and reads -1.737 ns at global route
+against -2.199 ns (run 158, not routed). In both runs the global route's
+second repair round costs 0.8 to 1.0 ns, which is the next thing to look
+at. Run 154, a trial of the top on views of run 153's
 route, reached setup +0.147 ns and hold +0.070 ns after its ECO round, and
 sign-off's `crossings`, `equiv` and `rtl` checks pass on it; it cannot be
 signed off, since its partition views are not a closed partition's. No
