@@ -351,12 +351,12 @@ y range (um)        content                           orient  pins face
                     weight-update arithmetic
 325.00 to 443.78    ``user_state``                    R0      band S
 448.78 to 585.75    ``walsh_a``                       MX      band M
-585.75 to 800.75    band M: multiplier pool,
+585.75 to 780.75    band M: multiplier pool,
                     beamformer, LMS correlator,
                     weight load, Walsh-buffer ports
-800.75 to 937.72    ``walsh_b``                       R0      band M
-942.72 to 1,134.06  ``bank_even``                     MX      band N
-1,134.06 to         band N: bank writes, read
+780.75 to 917.72    ``walsh_b``                       R0      band M
+922.72 to 1,114.06  ``bank_even``                     MX      band N
+1,114.06 to         band N: bank writes, read
 1,224.06            addressing, despreader
 1,224.06 to         ``bank_odd``, flush with the      R0      band N
 1,415.40            north edge
@@ -393,9 +393,15 @@ scan chains are cut the same way. About 390 signal nets cross, against
 some 300 vertical tracks in the spine beside each SRAM pair.
 
 Band heights follow the placed area of their logic, so that the three bands
-are about equally full: S holds 196,000 um2 of cells, M 124,000 um2 and N
-33,000 um2. N is taller than its area asks, since its gateway nets run the
-length of the band.
+are about equally full: after global placement S holds 198,400 um2 of cells
+(71% of its rows), M 104,900 um2 (68%) and N 50,500 um2 (65%). N is taller
+than its area asks, since its gateway nets run the length of the band.
+Synthesis leaves the despreader's sum and Walsh-chip registers without a
+source attribute, so ``bands.txt`` names the despreader by instance. It
+sits in band N beside the bank data that it reads, and only its registered
+Walsh chips cross to band M. In band M, with band N at 90 um, its logic
+filled the band's east end, where the bank data came in from the spine,
+and each repair round there moved cells by up to 180 um.
 
 The width is the widest SRAM, 784.48 um, plus the spine, 900.00 um on the
 0.48 um track grid. The height follows from the utilization of 53%, which we
@@ -403,7 +409,7 @@ measure as placed standard-cell area (taps, clock and repair cells included,
 filler excluded) over the core area less the SRAM area. The sign-off
 command's ``utilisation_pct`` counts the macros too and is not this figure.
 The SRAMs cover 585,918 um2, and the stack holds 775.40 um of SRAM and two
-5 um gaps, which leaves 630.00 um for the three bands (S 325, M 215 and N 90
+5 um gaps, which leaves 630.00 um for the three bands (S 325, M 195 and N 110
 um). The netlist frozen at RTL freeze placed 369,300 um2 of cells in this
 outline, 53.7% of its free area (run 26).
 
@@ -492,6 +498,21 @@ budget of their inputs. Inside the partition the tree is rooted
 at its clock pin in the middle of the south edge. The kit's fanout limit of 8
 binds the tree too, so leaves take at most eight sinks, and root buffers stand
 at most 100 um apart in the partition and 150 um at the top.
+
+Inside the partition the flow brings each group of registers (those below
+one delay chain or clock gate) to the SRAMs' latest clock pin plus the lead
+described below, with one exception. The group that holds the bank data
+registers, the despreader's sums and its Walsh chips (304 registers, below
+the despreader's gate) is brought 0.80 ns later (``clock_group_delay`` in
+``flow/rake_finger/setup.tcl``). The sums take the long code from band S's
+code generator and the bank select from band N's read addressing, both late
+in the period, through logic on both sides of the spine. The group's own
+outputs keep their margin: on placement estimates of run 161's global route
+the worst path out of it has 1.46 ns of slack (a Walsh chip into a scan
+lock-up latch), and every other one at least 2.97 ns. Its inputs lose the
+same 0.80 ns on hold, which the hold repair covers. At global route the
+worst setup slack was -1.193 ns with no delay (run 159), -0.955 ns with
+0.40 ns (run 160) and -0.418 ns with 0.80 ns (run 161).
 
 Port budgets count from the mean arrival of a clock at the level's own
 registers (macros and clock gates left out), so every register that takes or

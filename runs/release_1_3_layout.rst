@@ -161,9 +161,73 @@ second repair round         -2.199    -1.737
 ==========================  ========  ========
 
 Both runs lose most in the global route's second repair round, which makes
-the worst path worse by 0.8 to 1.0 ns. That round, and where the despread
-logic sits against the gateways that carry the bank data, are the next
-things to look at. Run 158 has not been routed.
+the worst path worse by 0.8 to 1.0 ns. Run 158 has not been routed.
+
+Why the repair rounds lose
+==========================
+
+Run 158's global-route stage was run again from its clock-tree database
+with the cells' places written down before and after each repair round's
+legalisation (a diagnostic copy of ``flow/lib/global_route.tcl`` in a
+scratch folder; same figures as run 158). The legaliser moved 276 cells by
+more than 10 um after the first round and 228 after the second, up to
+178 um, nearly all of them in band M's east 120 um (x = 780 to 900 um,
+y = 600 to 790 um): the despreader's adders and the repair's buffers among
+them, ``_16130_`` on the worst path from (897, 782) to (898, 605) um.
+Band M's rows there held about 85% of cell area at the clock tree, 30 um
+squares measured on ``cts.odb``, and every cell that repair sized up or
+inserted pushed its neighbours far away. Band N's rows held about 60%.
+
+Placement trials, runs 159 to 161
+=================================
+
+Each ran from the synthesis in a build folder of its own (the band table
+is read there), with the other flow files of a17918f, and was judged at
+global route:
+
+=====  ==============================================  ========  ========  =======
+run    change                                          cts WNS   GRT WNS   GRT TNS
+=====  ==============================================  ========  ========  =======
+158    none (the flow of a17918f)                      -0.316    -1.737    -21.58
+159    band M 195 um and band N 110 um (from 215 and   -0.841    -1.193    -34.46
+       90), the despreader banded in band N
+       (``instance despreader. N``)
+160    as 159, and the despreader's clock group        -0.471    -0.955    -20.46
+       0.40 ns after the registers' target
+161    as 159, and that group 0.80 ns late             -0.080    -0.418    -5.41
+=====  ==============================================  ========  ========  =======
+
+With 20 um moved from band M to band N, the despreader in band N leaves
+band M at 68% of its rows and band N at 65% after global placement (73%
+and 53% in run 158; run 156 had put the despreader in a 90 um band N at
+79%). The repair rounds no longer lose: run 159 read -1.328 ns before
+repair, -1.181 ns after the first round and -1.193 ns after the second,
+with the legaliser's largest move 58 um. Its worst path is the long code:
+``codes.long_mask[0]`` in band S, the long-code parity's ``xnor2_1`` gates
+spread between x = 41 and 473 um with a wire buffer after each, the spine
+gateway ``spine_out_31`` to band N, and the negation of the bank data into
+``despreader.sum_re[0][4]`` at band N's west end, 4.2 ns from the register
+to the spine and 3.8 ns from the spine to the sum.
+
+The sums, the bank data registers and the Walsh chips form one clock group
+(304 registers behind the despreader's gate), which the clock stage had
+brought to the same target as every other group. Its sums take the long
+code and the bank select late in the period, while its outputs have
+margin: on placement estimates of run 161's global route the worst path
+out of the group has 1.46 ns of slack (a Walsh chip into a scan lock-up
+latch) and every other one at least 2.97 ns, and the paths into the bank
+data registers from the banks 2.19 ns. ``clock_group_delay`` in
+``flow/rake_finger/setup.tcl`` brings that group later by the given time
+(``flow/lib/clock_balance.tcl``). At 0.80 ns the clock stage's first
+balance round put ten buffers above the group (mean arrival 3.25 ns
+before, 4.21 ns after, against a target of 3.69 ns plus 0.80 ns), and its
+second round two more.
+Hold at global route is +0.100 ns at slow and +0.022 ns at fast, where the
+flow's repair margin is 0.08 ns, so the ECO rounds have a few hold
+endpoints to finish.
+
+The flow keeps run 161's changes. The working build's partition continues
+from run 161's global route.
 
 What was not run
 ================

@@ -184,6 +184,9 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 156  2026-12-26  --     [100]  rake_finger  grt    --      --       --      1         --      --          --           :doc:`release_1_3_layout`
 157  2026-12-26  --     [100]  rake_finger  place  --      --       --      --        --      --          --           :doc:`release_1_3_layout`
 158  2026-12-26  --     [101]  rake_finger  grt    -1.737  -21.58   0.080   0         --      --          --           :doc:`release_1_3_layout`
+159  2026-12-27  --     [102]  rake_finger  grt    -1.193  -34.46   0.048   0         --      --          --           :doc:`release_1_3_layout`
+160  2026-12-27  --     [102]  rake_finger  grt    -0.955  -20.46   0.047   0         --      --          --           :doc:`release_1_3_layout`
+161  2026-12-27  --     [103]  rake_finger  grt    -0.418  -5.41    0.022   0         --      --          --           :doc:`release_1_3_layout`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -623,6 +626,17 @@ placement.
 [101] A placement trial of release 1.3's partition on run 153's inputs,
 with band M's east end padded after global placement, the change that the
 flow keeps (committed with this row); judged at global route.
+
+[102] Placement trials of release 1.3's partition from its synthesis, on
+the flow of a17918f with band M 20 um lower and band N 20 um taller, the
+despreader banded in band N, and (run 160) the despreader's clock group
+0.40 ns late; judged at global route. Their changes are in the flow of
+run 161, run 160's delay at 0.80 ns.
+
+[103] The partition of release 1.3 on the flow committed with this row
+(band heights S 325, M 195, N 110 um, the despreader in band N, its clock
+group 0.80 ns late), from its synthesis; at global route. The working
+build's partition continues from this database.
 
 The top's runs use the partition's views written from the partition's run
 just before them (run 3 for run 4, run 6 for run 7). Runs 2, 3, 4, 6 and 7

@@ -63,7 +63,8 @@ proc slow_arrival {pin_name} {
 
 # Groups of registers: by the end of the delay chain above them, or, with no
 # chain, by the clock gate above them. Each group keeps its registers'
-# arrivals and the paths from each register up to the chain's end or the gate.
+# arrivals, the paths from each register up to the chain's end or the gate,
+# and the registers' names.
 proc register_groups {} {
   lassign [::clock_arrival::measure clk] name pins means
   set groups [dict create]
@@ -81,7 +82,8 @@ proc register_groups {} {
       set inst $up
     }
     if {$key eq ""} continue
-    dict lappend groups $key [list [sta::time_sta_ui [dict get $corners slow]] $path]
+    dict lappend groups $key [list [sta::time_sta_ui [dict get $corners slow]] $path \
+      [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]]
   }
   return $groups
 }
@@ -127,6 +129,18 @@ proc delay_inputs {iterms count label} {
   }
 }
 
+# A group that holds a register named in the level's clock_group_delay
+# (pattern, ns) is brought that much later than the target.
+proc group_delay {members} {
+  if {![info exists ::clock_group_delay]} { return 0.0 }
+  foreach {pattern delay} $::clock_group_delay {
+    foreach member $members {
+      if {[string match $pattern [lindex $member 2]]} { return $delay }
+    }
+  }
+  return 0.0
+}
+
 proc balance_registers {target} {
   set changed 0
   set label 0
@@ -134,7 +148,8 @@ proc balance_registers {target} {
     lassign $key kind anchor
     set arrivals [lmap member $members { lindex $member 0 }]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set offset [expr {$mean - $target}]
+    set delay [group_delay $members]
+    set offset [expr {$mean - $target - $delay}]
     if {$kind eq "chain"} {
       set chain [delay_chain [$::block findInst $anchor]]
       set head [lindex $chain 0]
@@ -186,8 +201,8 @@ proc balance_registers {target} {
       set action "unchanged"
     }
     if {$action ne "unchanged"} { incr changed }
-    utl::info FLW 65 [format "%s %s: %d registers, mean arrival %.3f ns at slow, %s" \
-      $kind $anchor [llength $arrivals] $mean $action]
+    utl::info FLW 65 [format "%s %s: %d registers, mean arrival %.3f ns at slow, %.3f ns after the target, %s" \
+      $kind $anchor [llength $arrivals] $mean $delay $action]
   }
   return $changed
 }

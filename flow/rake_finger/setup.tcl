@@ -14,7 +14,7 @@ set block_views {}
 # three logic bands. Each band is sized by the placed area of the logic that
 # it holds (band S holds over half of it), and the sum by 53% utilization.
 set die_width 900.00
-set band_heights {S 325.00 M 215.00 N 90.00}
+set band_heights {S 325.00 M 195.00 N 110.00}
 set sram_gap 5.00
 
 # SRAM stack, south to north: instance, master, height, orientation, and the
@@ -110,3 +110,6 @@ set spare_rows {
 set tie_bin 30
 set place_density 0.60
 set place_padding 0
+
+# Clock groups brought later than the registers' target (flow/lib/clock_balance.tcl)
+set clock_group_delay {despreader.sum_re* 0.80}

@@ -41,17 +41,20 @@ period, and the correlator's `[[retimed]]` entry names two bits. Release
 
 Release 1.3's layout (`runs/release_1_3_layout.rst`) is not closed. Run
 153 built the partition from an empty working build at the RTL of 4cf9fa2:
-setup on its extraction read -2.037 ns after the detailed route (which
-took 1 h 55 min to converge) and -4.229 ns after its first ECO round, whose
-route left 12 Metal2 violations, so the ECO timing guard stopped make
-there. The despreader's sum registers were placed 700 um west of their
-adders, which sit beside the spine gateways at band M's east end, so each
-accumulate crosses the crowded band twice. Three placement trials did not
-help (runs 155 to 157), and a fourth, which the flow keeps, pads band M's
-east end after global placement and reads -1.737 ns at global route
-against -2.199 ns (run 158, not routed). In both runs the global route's
-second repair round costs 0.8 to 1.0 ns, which is the next thing to look
-at. Run 154, a trial of the top on views of run 153's
+setup on its extraction read -2.037 ns after the detailed route and
+-4.229 ns after its first ECO round, whose route left 12 Metal2 violations
+in band M's crowded east end, so the ECO timing guard stopped make there.
+Placement trials (runs 155 to 161, judged at global route) found the
+cause: with the despreader in band M, band M's east end held about 85% of
+cell area, and each repair round's legaliser moved cells there by up to
+178 um. The flow now makes band M 20 um lower and band N 20 um taller,
+puts the despreader in band N beside the bank data, and clocks the
+despreader's group of 304 registers 0.80 ns later than the other groups,
+since its sums take the long code and the bank select late in the period
+(`doc/plan.rst`, Floorplan and Clocking). Run 161, with these changes,
+reads -0.418 ns (TNS -5.41 ns) at global route against -1.737 ns for the
+flow before them (run 158), without overflow; its detailed route and ECO
+rounds are to follow. Run 154, a trial of the top on views of run 153's
 route, reached setup +0.147 ns and hold +0.070 ns after its ECO round, and
 sign-off's `crossings`, `equiv` and `rtl` checks pass on it; it cannot be
 signed off, since its partition views are not a closed partition's. No
