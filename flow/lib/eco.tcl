@@ -133,6 +133,48 @@ if {$eco_stage ne "eco"} {
   utl::info FLW 154 "[upsize_path_buffers 0.1] buffers sized up on paths within 0.1 ns"
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 3 -verbose
+
+# Output ports that the hold repair leaves short of its margin (RSZ-0064)
+# get a buf_1 in front of their port buffer, a pass at a time, while their
+# setup slack stays above the margin. On run 161's route the partition's
+# first round left bf_re[0] at -0.004 ns at fast: its register takes the
+# clock 0.03 ns before the registers' mean, from which the output's hold
+# budget counts, and repair_timing added three buffers elsewhere and none
+# on that path.
+proc repair_output_hold {margin} {
+  set added 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set ports {}
+    foreach path_end [find_timing_paths -path_delay min -to [all_outputs] -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $margin] {
+      lappend ports [get_full_name [$path_end pin]]
+    }
+    set placed 0
+    foreach port [lsort -unique $ports] {
+      if {[get_property [get_ports $port] slack_max] < $margin} continue
+      set driver ""
+      foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+        utl::warn FLW 160 "$port: no port buffer to put a hold buffer in front of"
+        continue
+      }
+      lassign [$driver getLocation] x y
+      set name ${::eco_stage}_hold_output_[incr ::output_hold_buffers]
+      insert_buffer -buffer_cell sg13g2_buf_1 -net [[[$driver findITerm A] getNet] getName] \
+        -load_pins [list "[$driver getName]/A"] \
+        -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+        -buffer_name $name -net_name $name
+      incr placed
+    }
+    if {!$placed} break
+    incr added $placed
+  }
+  return $added
+}
+set output_hold_buffers 0
+utl::info FLW 161 "[repair_output_hold $hold_margin] hold buffers in front of output port buffers"
 report_stage_timing ${eco_stage}_repaired
 
 # Legal placement of the new and resized cells. Unchanged cells are locked

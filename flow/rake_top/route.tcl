@@ -42,15 +42,14 @@ detailed_placement
 # keeps 60% because the channel trunks' via stacks to the band's rails leave
 # no Metal2 track under them, and nets must step around. Metal5 keeps 95%:
 # at 90% a few cells where the band's traffic crosses a trunk's via stacks
-# at x = 1,060 um stayed one track over (2 to 9 overflows). Metal3 keeps 75%:
-# at 70% one Metal5 cell in the band under the west pins of u_finger1 stayed
-# one track over after 30 iterations (run 53), and 75% routed without any.
-# Metal3 keeps 80% since run 133, whose global route stopped with 10 routing
-# cells one track over where about 840 nets cross the band at the trunk
-# east of partition 0; at 80% (run 134) three were left, two of them
-# vertical wires from cells under the trunk, which the floorplan now keeps
-# out of it.
-foreach {layer adjustment} {Metal2 0.4 Metal3 0.2 Metal4 0.15 Metal5 0.05 TopMetal1 0.15} {
+# at x = 1,060 um stayed one track over (2 to 9 overflows). Metal3 keeps 85%.
+# Where about 840 nets cross the band at the trunk east of partition 0, the
+# first global route left routing cells one track over at 75% (ten, run 133)
+# and at 80% (three in run 134, two of them vertical wires from cells under
+# the trunk, which the floorplan now keeps out of it; six in run 163, with
+# release 1.3's partition views, at x = 965 to 979 um, y = 28 to 201 um, two
+# on Metal3 and four on Metal5). At 85% run 163 routed without any.
+foreach {layer adjustment} {Metal2 0.4 Metal3 0.15 Metal4 0.15 Metal5 0.05 TopMetal1 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
