@@ -229,6 +229,56 @@ endpoints to finish.
 The flow keeps run 161's changes. The working build's partition continues
 from run 161's global route.
 
+Partition, run 162
+==================
+
+Run 162 continues run 161's database in the working build with make, at
+six threads. The detailed route took 2 h 57 min: 15,119 violations after
+its first pass, 7,698 after the second optimization pass, 491, 125 and 96
+after the next three, then a slow tail to 6 after the 24th and last
+iteration. The antenna check found five nets, which took a diode each,
+and the 8-iteration route after them left 11 Metal2 violations (8 shorts,
+3 spacing) in two spots of band M, at (376.5, 651.7) um among the
+beamformer's gates and at (798.1, 625.8) um beside the correlator's
+``error_re[6]`` register, 15 um from where run 153's ECO route had left
+its twelve. The ECO rounds route again over them.
+
+At slow in ``func`` with propagated clocks, on the flow's extraction:
+
+==============================  ========  =======  ===========  ===========
+stage                           WNS (ns)  TNS      hold (slow)  hold (fast)
+==============================  ========  =======  ===========  ===========
+route (``eco_before``)          -0.487    -5.66    0.173        0.040
+eco, clock balance              -0.248    -1.51    0.179        -0.004
+eco, repaired (estimate)        +0.045    0.00     0.203        0.082
+==============================  ========  =======  ===========  ===========
+
+The worst path after the route is still the long code into the sums
+(``codes.long_mask[0]`` to ``despreader.sum_re[3][5]``). The ECO round's
+clock balance brings the register groups to their targets on the
+extraction, the sums' group 0.80 ns late among them. Its first attempt
+left ``bf_re[0]`` at -0.004 ns of hold at fast after repair: the output's
+hold budget counts from the registers' mean clock arrival, which the sums'
+group moves later, and ``repair_timing -hold`` added three buffers
+elsewhere and none on that path. That attempt was stopped before its
+route, ``flow/lib/eco.tcl`` now puts a ``buf_1`` in front of the port
+buffer of each output still under the margin (40 outputs here), and the
+round was started again; its figures are those of the table.
+
+Top trial, run 163
+==================
+
+Views written from run 162's route (``VIEW_STAGE=route``) in a build
+folder of its own gave the top a first global route that stopped on its
+overflow (GRT-0116): six routing cells one track over, two on Metal3 and
+four on Metal5, at x = 965 to 979 um and y = 28 to 201 um, where the
+band's nets cross the trunk east of partition 0, the spot where runs 133
+and 134 had overflowed. With the top's Metal3 adjustment at 0.15 in place
+of 0.2 (85% of its tracks, ``flow/rake_top/route.tcl``) it routed without
+overflow, at +0.205 ns setup and +0.117 ns hold at fast. Its detailed
+route and ECO round were still running when this record was written. It
+is not a sign-off database.
+
 What was not run
 ================
 

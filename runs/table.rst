@@ -187,6 +187,8 @@ run  date        commit        level        stage  WNS     TNS      hold    over
 159  2026-12-27  --     [102]  rake_finger  grt    -1.193  -34.46   0.048   0         --      --          --           :doc:`release_1_3_layout`
 160  2026-12-27  --     [102]  rake_finger  grt    -0.955  -20.46   0.047   0         --      --          --           :doc:`release_1_3_layout`
 161  2026-12-27  --     [103]  rake_finger  grt    -0.418  -5.41    0.022   0         --      --          --           :doc:`release_1_3_layout`
+162  2026-12-27  --     [104]  rake_finger  route  -0.487  -5.66    0.040   0         11      --          --           :doc:`release_1_3_layout`
+163  2026-12-27  --     [105]  rake_top     grt    0.205   0.00     0.117   0         --      --          --           :doc:`release_1_3_layout`
 ===  ==========  ============  ===========  =====  ======  =======  ======  ========  ======  ==========  ===========  ======================================
 
 [1] The RTL of 699ff36 with the flow as it stood before c06d9c0. Hold,
@@ -637,6 +639,15 @@ run 161, run 160's delay at 0.80 ns.
 (band heights S 325, M 195, N 110 um, the despreader in band N, its clock
 group 0.80 ns late), from its synthesis; at global route. The working
 build's partition continues from this database.
+
+[104] Release 1.3's partition in the working build, continuing run 161:
+detailed route (flow of 7ff30b1), setup and hold on the flow's own
+extraction of it (``eco_before``, the ECO stage of 7d44d23); DRC is the
+router's count after its antenna round.
+
+[105] A trial of release 1.3's top in a build folder of its own, on
+partition views written from run 162's detailed route
+(``VIEW_STAGE=route``); global route. Not a sign-off database.
 
 The top's runs use the partition's views written from the partition's run
 just before them (run 3 for run 4, run 6 for run 7). Runs 2, 3, 4, 6 and 7

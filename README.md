@@ -53,13 +53,21 @@ despreader's group of 304 registers 0.80 ns later than the other groups,
 since its sums take the long code and the bank select late in the period
 (`doc/plan.rst`, Floorplan and Clocking). Run 161, with these changes,
 reads -0.418 ns (TNS -5.41 ns) at global route against -1.737 ns for the
-flow before them (run 158), without overflow; its detailed route and ECO
-rounds are to follow. Run 154, a trial of the top on views of run 153's
-route, reached setup +0.147 ns and hold +0.070 ns after its ECO round, and
-sign-off's `crossings`, `equiv` and `rtl` checks pass on it; it cannot be
-signed off, since its partition views are not a closed partition's. No
-configuration of release 1.3 has been signed off, and the top's drops at
-the windowed power have not been taken.
+flow before them (run 158), without overflow. Its detailed route (run 162,
+2 h 57 min, 11 Metal2 violations left for the ECO route) reads -0.487 ns
+on extraction; the first ECO round's clock balance and repair reach
++0.045 ns setup and +0.082 ns hold on their estimate, after a new pass of
+the ECO stage buffered 40 outputs whose hold budget the sums' late clock
+group had eaten. That round's route, the last ECO round, fill, views and
+GDS were still running when these figures were written. A trial of the
+top on views of run 162's route (run 163) needed the top's global route to
+keep 85% of Metal3 rather than 80% (six routing cells one track over at
+the trunk east of partition 0); at 85% it has no overflow and reads
++0.205 ns at global route. Run 154, the earlier top trial, reached setup
++0.147 ns and hold +0.070 ns after its ECO round, and sign-off's
+`crossings`, `equiv` and `rtl` checks pass on it. No configuration of
+release 1.3 has been signed off, and the top's drops at the windowed power
+have not been taken.
 
 **Release 1.2 is commit 8e88062**, the latest release that is signed off.
 It is release 1.1's layout with a metal-only ECO that holds `cfg_ready` low
