@@ -49,6 +49,9 @@
 # on its own timing report, taken after its route and extraction. A negative
 # setup or hold slack in any scene, or a report that lacks or garbles its
 # lines, fails the stage, and its database is moved to STAGE.rejected.odb.
+# The partition's first round, which eco_last follows, may leave a negative
+# setup slack, but none worse than before its edits (eco_before), and no
+# negative hold slack.
 
 SHELL := /bin/bash
 THREADS ?= 8
@@ -122,8 +125,12 @@ endef
 # Timing guard of an ECO stage, right after it in the recipe: the stage's
 # folder, STAGE
 define eco_timing_guard
-@python3 scripts/eco_timing_guard.py $(2) $(1)/$(2).timing.rpt || { $(call reject,$(1)/$(2).odb) exit 1; }
+@python3 scripts/eco_timing_guard.py $(2) $(1)/$(2).timing.rpt $(3) || { $(call reject,$(1)/$(2).odb) exit 1; }
 endef
+
+# Guard options of a level's first ECO round: --before where another round
+# follows it
+eco_round_guard = $(if $(filter eco,$(LAST_ECO_$(1))),,--before $(BUILD)/$(1)/eco_before.timing.rpt)
 
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global-place-$(1) place-$(1) cts-$(1)
@@ -200,7 +207,7 @@ $(BUILD)/$(1)/eco.hash: FORCE
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash $(BUILD)/$(1)/route.odb
 	$$(call openroad_stage,$(1),eco)
-	$$(call eco_timing_guard,$(BUILD)/$(1),eco)
+	$$(call eco_timing_guard,$(BUILD)/$(1),eco,$$(call eco_round_guard,$(1)))
 
 $(BUILD)/$(1)/eco_last.hash: FORCE
 	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/congestion_report.tcl flow/lib/antenna_rounds.tcl scripts/flat_extract.tcl flow/lib/clock_balance.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
@@ -282,12 +289,15 @@ own-checks: check-eco-guard
 check-eco-guard:
 	@status=0; \
 	for report in $(ECO_TIMING_REPORTS); do \
-	  python3 scripts/eco_timing_guard.py $${report#*/} $(BUILD)/$$report.timing.rpt || status=1; \
+	  options=; [ $$report = rake_finger/eco ] && options="$(call eco_round_guard,rake_finger)"; \
+	  python3 scripts/eco_timing_guard.py $${report#*/} $(BUILD)/$$report.timing.rpt $$options || status=1; \
 	done; \
 	exit $$status
 
 # Run 140's closed last round (tests/own/eco_last.timing.rpt) with the slow
-# setup slack of a failed route, without its fast line, and not there at all
+# setup slack of a failed route, without its fast line, and not there at all;
+# run 162's first round (tests/own/eco.timing.rpt), which passes with
+# --before, and with a total slack worse than before its edits
 check-eco-guard-fault:
 	@mkdir -p $(CHECKS)
 	@python3 scripts/eco_timing_guard.py eco_last tests/own/eco_last.timing.rpt > $(CHECKS)/eco_guard_closed.log \
@@ -302,6 +312,13 @@ check-eco-guard-fault:
 	@rm -f $(CHECKS)/eco_guard_absent.timing.rpt
 	@scripts/sim/expect_fail.sh $@ $(CHECKS)/eco_guard_absent.log "^FAIL cannot read" \
 	  python3 scripts/eco_timing_guard.py eco_last $(CHECKS)/eco_guard_absent.timing.rpt
+	@python3 scripts/eco_timing_guard.py eco tests/own/eco.timing.rpt --before tests/own/eco_before.timing.rpt \
+	  > $(CHECKS)/eco_guard_round.log \
+	  || { cat $(CHECKS)/eco_guard_round.log; echo "$@: run 162's first round does not pass"; exit 1; }
+	@sed 's/^\(eco slow: setup worst slack -0\.448 ns, tns\) -3\.87/\1 -5.70/' \
+	  tests/own/eco.timing.rpt > $(CHECKS)/eco_guard_worse.timing.rpt
+	@scripts/sim/expect_fail.sh $@ $(CHECKS)/eco_guard_worse.log "^FAIL eco slow: .* worse than -0\.487 ns, -5\.66 ns" \
+	  python3 scripts/eco_timing_guard.py eco $(CHECKS)/eco_guard_worse.timing.rpt --before tests/own/eco_before.timing.rpt
 
 # Early sign-off
 .PHONY: early-rake_finger early-rake_top

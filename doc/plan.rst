@@ -503,16 +503,17 @@ Inside the partition the flow brings each group of registers (those below
 one delay chain or clock gate) to the SRAMs' latest clock pin plus the lead
 described below, with one exception. The group that holds the bank data
 registers, the despreader's sums and its Walsh chips (304 registers, below
-the despreader's gate) is brought 0.80 ns later (``clock_group_delay`` in
+the despreader's gate) is brought 1.20 ns later (``clock_group_delay`` in
 ``flow/rake_finger/setup.tcl``). The sums take the long code from band S's
 code generator and the bank select from band N's read addressing, both late
 in the period, through logic on both sides of the spine. The group's own
-outputs keep their margin: on placement estimates of run 161's global route
-the worst path out of it has 1.46 ns of slack (a Walsh chip into a scan
-lock-up latch), and every other one at least 2.97 ns. Its inputs lose the
-same 0.80 ns on hold, which the hold repair covers. At global route the
-worst setup slack was -1.193 ns with no delay (run 159), -0.955 ns with
-0.40 ns (run 160) and -0.418 ns with 0.80 ns (run 161).
+outputs keep their margin: on the global-route estimates of run 164 the
+worst path out of it has 0.95 ns of slack (a Walsh chip into the scan
+lock-up latch ``scan_lockup_15``), and every other one at least 4.35 ns.
+Its inputs lose the same 1.20 ns on hold, which the hold repair covers. At
+global route the worst setup slack was -1.193 ns with no delay (run 159),
+-0.955 ns with 0.40 ns (run 160), -0.418 ns with 0.80 ns (run 161) and
+-0.039 ns with 1.20 ns (run 164).
 
 Port budgets count from the mean arrival of a clock at the level's own
 registers (macros and clock gates left out), so every register that takes or
@@ -862,6 +863,9 @@ on release 1.1's RTL.
 Every ECO stage of the flow (``eco``, ``eco_last`` and ``power_eco``) ends
 with ``scripts/eco_timing_guard.py`` on its own timing report, taken on
 extraction after its route, and a negative slack fails its make target.
+The partition's first round, which ``eco_last`` follows, may leave a
+negative setup slack, but none worse in worst or total slack than before
+its edits, and no negative hold slack (``--before``).
 The stage hashes hold each level's thread count.
 
 Release 1.3

@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Fails an ECO stage whose own routed timing report shows a negative slack."""
+"""Fails an ECO stage whose own routed timing report shows a negative slack.
+
+A round that another round follows (--before) may end with a negative setup
+slack in a scene, but no worse in worst slack or total than that scene's
+line before its edits (STAGE_before in the report given); its hold slack may
+not be negative."""
 import argparse
 import re
 import sys
@@ -15,15 +20,16 @@ def negative(text):
     return text.startswith('-')
 
 
-def check(stage, report, scenes):
+def read_scenes(stage, report):
+    """Scene lines of STAGE in REPORT: ({scene: (setup, tns, hold, clocks)}, failures)"""
     try:
         with open(report) as handle:
             lines = handle.read().splitlines()
     except OSError as error:
-        return [f'cannot read {report}: {error.strerror}']
+        return {}, [f'cannot read {report}: {error.strerror}']
 
+    scenes = {}
     failures = []
-    seen = []
     for number, line in enumerate(lines, 1):
         if not re.match(rf'{re.escape(stage)} \S+:', line):
             continue
@@ -31,11 +37,32 @@ def check(stage, report, scenes):
         if not match or match[1] != stage:
             failures.append(f'{report}:{number}: cannot parse "{line}"')
             continue
-        _, scene, setup, tns, hold, clocks = match.groups()
+        scenes[match[2]] = match.groups()[2:]
+    return scenes, failures
+
+
+def check(stage, report, scenes, before=None):
+    found, failures = read_scenes(stage, report)
+    if before is not None:
+        start, before_failures = read_scenes(f'{stage}_before', before)
+        failures += before_failures
+        for scene in scenes:
+            if not before_failures and scene not in start:
+                failures.append(f'no line for scene {scene} of {stage}_before in {before}')
+
+    seen = []
+    for scene, (setup, tns, hold, clocks) in found.items():
         seen.append(scene)
         print(f'{stage} {scene}: setup {setup} ns, tns {tns} ns, hold {hold} ns')
-        if negative(setup) or negative(tns):
-            failures.append(f'{stage} {scene}: setup worst slack {setup} ns, tns {tns} ns')
+        if before is None:
+            if negative(setup) or negative(tns):
+                failures.append(f'{stage} {scene}: setup worst slack {setup} ns, tns {tns} ns')
+        elif scene in start:
+            start_setup, start_tns = start[scene][0], start[scene][1]
+            worse = float(setup) < float(start_setup) or float(tns) < float(start_tns)
+            if (negative(setup) or negative(tns)) and worse:
+                failures.append(f'{stage} {scene}: setup worst slack {setup} ns, tns {tns} ns, '
+                                f'worse than {start_setup} ns, {start_tns} ns before the round')
         if negative(hold):
             failures.append(f'{stage} {scene}: hold worst slack {hold} ns')
         # Every ECO stage runs on a built clock tree.
@@ -56,15 +83,21 @@ def main():
     parser.add_argument('report', help='the stage\'s timing report, build/LEVEL/STAGE.timing.rpt')
     parser.add_argument('--scenes', nargs='+', default=['slow', 'fast'],
                         help='scenes that must each have a line (default: slow fast)')
+    parser.add_argument('--before', help='a round that another follows: its report before the edits, '
+                        'build/LEVEL/STAGE_before.timing.rpt')
     args = parser.parse_args()
 
-    failures = check(args.stage, args.report, args.scenes)
+    failures = check(args.stage, args.report, args.scenes, args.before)
     for failure in failures:
         print(f'FAIL {failure}')
     if failures:
         print(f'eco_timing_guard {args.stage}: FAIL on {args.report}')
         return 1
-    print(f'eco_timing_guard {args.stage}: PASS, no negative slack in {args.report}')
+    if args.before:
+        print(f'eco_timing_guard {args.stage}: PASS, no negative hold and setup no worse than before the round '
+              f'in {args.report}')
+    else:
+        print(f'eco_timing_guard {args.stage}: PASS, no negative slack in {args.report}')
     return 0
 
 

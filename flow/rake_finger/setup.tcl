@@ -112,4 +112,4 @@ set place_density 0.60
 set place_padding 0
 
 # Clock groups brought later than the registers' target (flow/lib/clock_balance.tcl)
-set clock_group_delay {despreader.sum_re* 0.80}
+set clock_group_delay {despreader.sum_re* 1.20}
