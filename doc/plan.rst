@@ -545,6 +545,21 @@ both corners in the top's flow, whose tree inside the partition takes 3.5 ns
 at slow and 1.5 ns at fast, so the output side of hold is kept in the
 partition rather than repaired at the top.
 
+Clock wires
+-----------
+
+The tree builder's non-default rule doubles the spacing of clock wires on
+every layer. The detailed route keeps it on Metal3 to Metal5, where the
+clock's long wires run, and gives clock wires the layer's own width and
+spacing on Metal1 and Metal2 (``flow/lib/route.tcl``), among the cells'
+pins. Where large clock buffers stand together, as at band M's clock
+gateway beside the spine, the doubled spacing on Metal2 left the router no
+way to their pins: runs 153 and 162 spent the last 1.5 h of a 24-iteration
+route there and still left Metal2 shorts between a clock net and its
+neighbours. From the same global route, run 165 with the rule on Metal3 and
+above only routed without a violation in 41 minutes, where run 164 with
+the rule on every layer still had 54 after 51 minutes.
+
 Early SRAM clock
 ----------------
 
