@@ -68,6 +68,48 @@ if {![info exists eco_incremental_route]} { set eco_incremental_route 0 }
 # getPinGridPositions and in addDirtyNet).
 if {$eco_stage ne "eco"} { set eco_incremental_route 1 }
 if {$eco_incremental_route} { global_route -start_incremental }
+
+# Clock nets over the kit's fanout limit
+# The tree builder can leave a buffer driving more branches than the kit's
+# fanout limit of 8 allows: in run 165 clkbuf_0_clock_spine_1_M, the root of
+# spine 1's tree in band M, drove its 16 branch buffers itself, and
+# sign-off's electrical check failed on it. Each such clock net's loads are
+# split, west to east, into groups of at most the limit, each behind a
+# buffer of its own at the group's centre. The first round splits them ahead
+# of the level's edits, so that the partition's clock balance measures the
+# new branches with the rest.
+proc split_clock_fanout {limit master tag} {
+  set added 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [list $iterm {*}[[$iterm getInst] getLocation]] }
+    }
+    if {[llength $loads] <= $limit} continue
+    set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set loads [lsort -integer -index 1 $loads]
+    set name [$net getName]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set x 0.0
+      set y 0.0
+      foreach load $group {
+        set x [expr {$x + [lindex $load 1]}]
+        set y [expr {$y + [lindex $load 2]}]
+      }
+      set count [llength $group]
+      buffer_inputs $master clock_fanout_${tag}_$added [expr {$x / $count / $::dbu}] \
+        [expr {$y / $count / $::dbu}] [lmap load $group { lindex $load 0 }]
+      incr added
+    }
+    utl::info FLW 68 "$name: [llength $loads] loads split into $groups groups of at most $limit"
+  }
+  return $added
+}
+
+if {$eco_stage eq "eco"} { split_clock_fanout 8 sg13g2_buf_16 $eco_stage }
 if {$eco_stage eq "eco" && [info procs level_eco_edits] ne ""} { level_eco_edits }
 
 # The repairs below estimate the nets that they change from placement, with
