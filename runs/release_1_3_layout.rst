@@ -265,6 +265,19 @@ route, ``flow/lib/eco.tcl`` now puts a ``buf_1`` in front of the port
 buffer of each output still under the margin (40 outputs here), and the
 round was started again; its figures are those of the table.
 
+The round took 1 h 50 min, 1 h 12 min of it in its detailed route, whose
+tail sat in the same spot beside ``error_re[6]``, and left four Metal2
+violations at (795, 626.6) um. On its extraction the round read -0.448 ns
+(TNS -3.87 ns) at slow and +0.059 ns of hold at fast, so the ECO timing
+guard of that flow, which then asked every round for a non-negative slack,
+moved its database aside and make stopped before the last round. The last
+round was then run by hand on that database in a scratch folder: its repair
+reached -0.062 ns on the estimate, and after its route -0.206 ns (TNS -0.74
+ns), +0.083 ns of hold at fast, with the same four violations. Neither
+database is kept for the release. The flow since keeps the guard's zero
+limit for the last round, and asks the first round only to end no worse
+than it began.
+
 Top trial, run 163
 ==================
 
@@ -276,8 +289,53 @@ band's nets cross the trunk east of partition 0, the spot where runs 133
 and 134 had overflowed. With the top's Metal3 adjustment at 0.15 in place
 of 0.2 (85% of its tracks, ``flow/rake_top/route.tcl``) it routed without
 overflow, at +0.205 ns setup and +0.117 ns hold at fast. Its detailed
-route and ECO round were still running when this record was written. It
-is not a sign-off database.
+route was stopped at the end of that session, unfinished, since its views
+were not to be the closed partition's. It is not a sign-off database.
+
+Partition, runs 164 and 165
+===========================
+
+Run 164 ran the partition from its synthesis in a build folder of its own,
+with the despreader's clock group 1.20 ns late (cefbb06), at six threads.
+At slow in ``func`` with propagated clocks on the flow's estimates, the
+clock tree reads -0.022 ns (TNS -0.04 ns) and the global route -0.039 ns
+(TNS -0.10 ns) after its repair, from -0.676 ns before it, with +0.048 ns
+of hold at fast and no overflow. Its database was copied into the working
+build, whose stage hashes matched, and routed there by make. After 51
+minutes its detailed route was in its first stubborn-tiles iteration
+with 54 violations, at the same clock gateway of band M as runs 153 and
+162, and it was stopped.
+
+Run 165 routed the same global route with the clock tree's non-default
+rule relaxed on Metal1 and Metal2 (d5f594f, plan, Clock wires): no
+violation after eight iterations, one antenna net left after the three
+antenna rounds, 41 minutes in all. make then ran the ECO rounds, final,
+the three timing views (one corner a session) and the GDS in the working
+build. Sign-off of that database (``--record``) failed only its
+electrical check: ``clkbuf_0_clock_spine_1_M``, the root of spine 1's tree
+in band M, drove its 16 branch buffers itself, twice the kit's fanout
+limit, as the tree builder had left it from the clock stage on. The first
+ECO round now splits such nets (9e4063b), and make ran both rounds again
+from the same route:
+
+==============================  ========  =======  ===========  ===========  ===
+stage                           WNS (ns)  TNS      hold (slow)  hold (fast)  DRC
+==============================  ========  =======  ===========  ===========  ===
+route (``eco_before``)          +0.038    0.00     0.146        0.046        0
+eco, repaired (estimate)        +0.110    0.00     0.322        0.080        --
+eco, after its route            +0.096    0.00     0.336        0.055        0
+eco_last, repaired (estimate)   +0.191    0.00     0.336        0.081        --
+eco_last, after its route       +0.186    0.00     0.336        0.070        0
+==============================  ========  =======  ===========  ===========  ===
+
+The first round split that one net into two groups of eight behind a
+``buf_16`` each, rebalanced ten register groups, put hold buffers in front
+of 17 output port buffers and changed 138 cells (297 more moved by the
+legaliser), in 26 minutes, 7.5 of them in its detailed route. The last
+round changed 21 cells in 15 minutes. Without the split the rounds had
+ended at +0.077 and +0.161 ns, with +0.052 and +0.067 ns of hold at fast.
+``make utilization`` reads 54.8% of 687,747 um2 with the spare cells
+(54.2% without), 21,362 placed standard cells.
 
 What was not run
 ================

@@ -1,20 +1,20 @@
 name,figure,value
-rake_finger,bench_cycles,29234
+rake_finger,bench_cycles,29360
 rake_finger,bench_symbol_cycles,24576
 rake_finger,bench_virus_end_ns,243284
 rake_finger,bench_virus_start_ns,34950.6
-rake_finger,cell_area_um2,426163
+rake_finger,cell_area_um2,423497
 rake_finger,core_area_um2,1.27235e+06
 rake_finger,die_area_um2,1.27386e+06
 rake_finger,excepted_endpoints,0
 rake_finger,exceptions,4
-rake_finger,hold_slack_ns,0.050311
+rake_finger,hold_slack_ns,0.069987
 rake_finger,period_ns,8.4771
-rake_finger,power_mw,47.156
-rake_finger,setup_slack_ns,0.04194
-rake_finger,synth_cells,17987
+rake_finger,power_mw,46.6673
+rake_finger,setup_slack_ns,0.186194
+rake_finger,synth_cells,17958
 rake_finger,timed_endpoints,13265
-rake_finger,wire_length_um,1.83603e+06
+rake_finger,wire_length_um,1.82868e+06
 rake_finger_eco,bench_cycles,29360
 rake_finger_eco,bench_symbol_cycles,24576
 rake_finger_eco,bench_virus_end_ns,243284

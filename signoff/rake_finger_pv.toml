@@ -17,18 +17,19 @@ reason = "a supply ECO on the closed database: the logic, every connection, the 
 
 # Targets of the ECO, set before its run from the virus run (finger_tb's
 # workload) on the closed database at 1.25 times its power (make
-# ir-rake_finger on run 116). Each hot spot's drop must fall by the
+# ir-rake_finger on run 165). Each hot spot's drop must fall by the
 # percentage that flow/rake_finger/power_eco.tcl gives with its box
 # (hot_spot_targets), which make hot-spots-rake_finger judges: the worst drop
-# 8% on each rail, band N's centre 8% and its east end 5% on both rails, and
-# the south edge's VSS rail 20%.
+# 8% on each rail, band N's centre 8% on both rails, its west end 5% on VDD
+# and its east end 5% on both, band S 5% on VDD, and the south edge's VSS
+# rail 20%.
 #
 # Sign-off's own figure (ir_drop_mv, the worse of the two rails at the
-# workload's power) must fall by 8% too: 1.466 mV on the closed database
-# (run 116, the south edge's VSS rail), so at most 1.34 mV after the ECO.
+# workload's power) must fall by 8% too: 1.304 mV on the closed database
+# (run 165, the south edge's VSS rail), so at most 1.19 mV after the ECO.
 [[goal]]
 figure = "ir_drop_mv"
-max = 1.34
+max = 1.19
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

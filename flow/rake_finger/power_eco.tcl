@@ -3,50 +3,31 @@
 # Boxes in um, around the worst drops of the partition's virus run
 # (finger_tb's workload) at 1.25 times its power on the closed database,
 # with the drop of each rail at each spot to be reduced by at least the
-# percentage given (scripts/ir/hot_spots.py judges them).
-# band_n_centre, band_n_east and south_edge were drawn on run 116's map
-# (make ir-rake_finger): VDD worst along band N's north rows from x = 400 um
-# to the east edge (0.84 mV at x = 787 um), VSS along the south edge's rail
-# from x = 150 to 650 um (1.63 mV at x = 349 um). Band S and the SRAM clock
-# root, hot spots of run 61's map, stand at 0.50 and 0.53 mV there: their
-# straps stay, and their targets go.
-# band_m_beam, south_spine and band_m_east were drawn on run 143's map
-# (0.72 mV VDD worst, 1.49 mV VSS worst). Its VDD worst stands outside every
-# earlier box, each spot at strong clock buffers: 0.721 mV in band M at
-# clkbuf_1_0_0_beam_clk_regs (459, 694), with two buf_8 balance buffers and
-# spine 4's root buf_16 within 17 um on the same rails; 0.708 mV at
-# clkbuf_3_7_0_clock_spine_1_S (523, 251) south of user_state's SRAM; and
-# 0.673 mV east of walsh_b's SRAM, where spine 3's root, five buf_16s of
-# its tree and its receiving gateway stand within 30 by 12 um (792 to 821,
-# 780 to 792). The grid's own stacks stand on every rail at each strap,
-# 45.6 um apart, and most of the drop is in the stack and the Metal1 rail
-# between it and the buffers (0.06 mV at Metal5 and 0.42 mV at Metal2 on
-# the stack at x = 471 um, 0.72 mV at the buffer). A half-pitch strap with
-# stacks on the rails (as band N's) took band M's west spot 5.1% and the
-# south spot 9.3% (run 144); band M's east spot has no SRAM strap east of
-# x = 780 um to feed one, and its drop rose 1.6%. Spreading band M's clock
-# buffers (run 145) found no free site within 30 um for the west spot's,
-# and moved the east spot's by under 10 um, with its drop 1.6% up again.
-# Band M's rails at both spots therefore get Metal5 bridges between the
-# grid's straps, with stacks between (add_rail_bridges), and the west spot
-# keeps its half-pitch strap.
+# percentage given (scripts/ir/hot_spots.py judges them). They are drawn on
+# run 165's map (make ir-rake_finger, 58.33 mW): VDD worst along band N's
+# north rows, y = 1,160 to 1,168 um, from x = 168 to 768 um (0.809 mV at
+# x = 679 um, beside clkbuf_1_1_1_clock_spine_3_N_regs; 0.774 mV at
+# x = 168 um, 0.772 mV at x = 503 um), then band S at x = 457 to 498 um,
+# y = 125 um (0.746 mV); VSS worst along the south edge's rail from x = 82
+# to 578 um (1.384 mV at x = 262 um). The south spine and the SRAM clock
+# root read 0.50 and 0.66 mV. Band M, 20 um lower since run 161, reads at
+# most 0.42 mV at run 143's spots, where its half-pitch strap and Metal5
+# bridges went, so neither is drawn again.
 set hot_spots {
+  band_n_west   {100.00 1140.00 420.00 1200.00}
   band_n_centre {420.00 1157.00 700.00 1200.00}
   band_n_east   {680.00 1138.00 900.00 1200.00}
-  band_m_beam   {440.00 675.00 475.00 712.00}
-  band_m_east   {785.00 775.00 825.00 796.00}
   south_spine   {490.00 240.00 545.00 262.00}
-  band_s        {480.00 100.00 570.00 140.00}
+  band_s        {420.00 100.00 570.00 140.00}
   south_clock   {400.00 10.00 540.00 40.00}
   south_edge    {0.00 -1.00 650.00 2.00}
 }
 set hot_spot_targets {
   worst         {VDD 8 VSS 8}
+  band_n_west   {VDD 5}
   band_n_centre {VDD 8 VSS 8}
   band_n_east   {VDD 5 VSS 5}
-  band_m_beam   {VDD 8}
-  band_m_east   {VDD 5}
-  south_spine   {VDD 8}
+  band_s        {VDD 5}
   south_edge    {VSS 20}
 }
 
@@ -62,9 +43,9 @@ set rip_limit 4
 # own, fed from the SRAMs' Metal5 straps on either side of the band, with a
 # stack down to each of its rows in the box. Band S and the SRAM clock root
 # at the south edge have SRAMs on one side only, further away.
-set reach {band_n_centre 150.0 band_n_east 150.0 band_s 260.0 south_clock 330.0
-  band_m_beam 120.0 south_spine 100.0}
-foreach spot {band_n_centre band_n_east band_s south_clock band_m_beam south_spine} {
+set reach {band_n_west 150.0 band_n_centre 150.0 band_n_east 150.0 band_s 260.0 south_clock 330.0
+  south_spine 100.0}
+foreach spot {band_n_west band_n_centre band_n_east band_s south_clock south_spine} {
   set box [dict get $hot_spots $spot]
   set stacks {0 0}
   foreach strap [add_half_pitch_straps TopMetal1 Metal5 $box [dict get $reach $spot]] {
@@ -72,20 +53,6 @@ foreach spot {band_n_centre band_n_east band_s south_clock band_m_beam south_spi
     set stacks [lmap total $stacks count [add_rail_stacks $net $shape $box $rip_limit] { expr {$total + $count} }]
   }
   utl::info FLW 110 "$spot: [lindex $stacks 0] stacks added, [lindex $stacks 1] rows without room"
-}
-
-# Band M's Metal5 bridges: the rails of each span, from the centre of one
-# of the grid's straps to another's (x) and over the rails in y
-set rail_bridges {
-  band_m_beam {VDD {425.60 683.00 471.20 700.00}}
-  band_m_east {VDD {744.80 774.00 836.00 799.00}}
-}
-set bridge_rip_limit 8
-foreach {spot bridges} $rail_bridges {
-  foreach {net span} $bridges {
-    lassign [add_rail_bridges $net $span $bridge_rip_limit] bridged left stacks
-    utl::info FLW 113 "$spot: $bridged $net rails bridged, $left left out, $stacks stacks added"
-  }
 }
 
 # South edge
@@ -104,7 +71,7 @@ foreach strap [grid_straps TopMetal1] {
 
 # Clock buffers within 10 um of a stronger one, in the same or the next
 # row (which shares a rail), move to a free site up to 30 um away.
-set clock_spots {band_n_centre band_n_east band_s south_clock}
+set clock_spots {band_n_west band_n_centre band_n_east band_s south_clock}
 set clock_spacing {10.0 7.56}
 set clock_move_limit 30.0
 
