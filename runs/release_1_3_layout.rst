@@ -337,18 +337,86 @@ ended at +0.077 and +0.161 ns, with +0.052 and +0.067 ns of hold at fast.
 ``make utilization`` reads 54.8% of 687,747 um2 with the spare cells
 (54.2% without), 21,362 placed standard cells.
 
+Top trial, run 166
+==================
+
+Views written from run 165's detailed route (``VIEW_STAGE=route``) in a
+build folder of its own gave the top +0.269 ns setup and +0.087 ns hold at
+fast at global route, without overflow. Its detailed route took 22
+minutes and left no violation. On its extraction it read -0.185 ns (TNS
+-3.26 ns), with 36 endpoints short, all in the bridge's ``read_data``
+register, and its ECO round ended at +0.211 ns setup and +0.074 ns hold
+at fast. It is not a sign-off database, and it was stopped there.
+
+Top, run 167
+============
+
+make built the top in the working build on run 165's final views (the
+views of the database with the clock fanout split), at eight threads,
+from 09:28 to 10:13 UTC: 44 minutes from floorplan to GDS. At slow in
+``func`` with propagated clocks:
+
+==============================  ========  =======  ===========  ===========  ===
+stage                           WNS (ns)  TNS      hold (slow)  hold (fast)  DRC
+==============================  ========  =======  ===========  ===========  ===
+global route, before repair     +0.007    0.00     0.233        -0.017       --
+global route, after repair      +0.217    0.00     0.350        0.091        --
+route (``eco_before``)          +0.014    0.00     0.262        0.036        --
+eco, after its route            +0.177    0.00     0.302        0.050        0
+==============================  ========  =======  ===========  ===========  ===
+
+The global route had no overflow. The ECO round changed 16 cells (22 more
+moved). The worst setup endpoint is ``band[3].u_band.sum_im[17]``, the
+band's sum of the partitions' beamformed chips; the soft-bit FIFO's
+``sb_data`` follows at +0.183 ns.
+
+Sign-off and checks on runs 165 and 167
+=======================================
+
+``signoff run signoff/NAME.toml --record`` (make's ``signoff_run``) on the
+working build's databases, and the project's checks:
+
+- ``rake_finger`` (run 165's final database): SIGNOFF PASS, 29 passed.
+  Setup +0.186 ns, hold +0.070 ns, 46.67 mW, 423,497 um2. The same
+  database before the fanout split failed only ``electrical`` (fanout 16
+  at ``clkbuf_0_clock_spine_1_M``).
+- ``make ir-rake_finger`` at 1.25 times the partition's workload power
+  (58.33 mW): 0.81 mV VDD, 1.38 mV VSS. Sign-off's own drop at the
+  workload's power: 1.304 mV (VSS, south edge).
+- Power-virus ECO of the partition on the boxes of 32c6d72: setup
+  +0.226 ns, hold +0.069 ns after it. ``rake_finger_pv``: SIGNOFF PASS,
+  30 passed, ``ir_drop_mv`` 0.602 against the goal of 1.19.
+  ``make hot-spots-rake_finger``: all nine targets met (worst VDD 0.809 to
+  0.640 mV, -20.9%; worst VSS 1.384 to 0.726 mV, -47.5%; band N's west end
+  -32.4%, centre -21.4% and -20.1%, east end -27.8% and -16.7%, band S
+  -22.3%, south edge VSS -68.6%).
+- ``rake_top`` (run 167's final database): SIGNOFF PASS, 30 passed. Setup
+  +0.176 ns, hold +0.050 ns, 221.98 mW over the virus period (208.4 to
+  416.6 us) with each partition at its own 46.67 mW, 563,720 um2.
+  Sign-off's own drop: 8.1 mV (VDD, at ``u_finger3``).
+- ``make ir-rake_top`` at 1.25 times (277.48 mW): the top's own drop
+  14.51 mV VDD at partition 3's feeds (3721.3, 500.0) um and 12.72 mV VSS
+  at partition 0's (28.2, 344.0) um, the points of run 120's map, so the
+  top's boxes stand; whole block 15.32 mV VDD and 14.10 mV VSS, against
+  24 mV.
+- ``make budgets`` (with ``flat-timing``): pass. Flat ``func`` setup
+  +0.203 ns and hold +0.050 ns; every partition pin within its budget,
+  setup margin +0.031 ns at ``u_finger3/rst_n``, hold +0.124 ns at
+  ``u_finger2/cfg_rdata[10]``.
+- ``make views-rake_finger`` (hand-off views from the partition's
+  power-virus ECO database): written.
+
+The mutant draws of these ``--record`` runs met their bars (partition 27
+of 30 and 15 of 20 in control, by ``finger_tb``). Their survivors were not
+yet examined against the tests; the release draw, by the design benches,
+is the one that counts, and it has not been made.
+
 What was not run
 ================
 
-Neither level has been signed off. The partition's last ECO round, fill,
-views, GDS and power-virus ECO have not run on this layout, nor has the
-top on closed partition views. Sign-off's ``crossings``, ``sdc``,
-``constrained``, ``exceptions``, ``equiv`` and ``rtl`` checks ran on run
-154's top database (a scratch configuration pointing at it) and pass. The
-partition's ``rtl`` check passed on the synthesized partition's floorplan
-database with the narrowed ``[[retimed]]`` entry. The drops at the top's
-windowed power, the hot spots, flat timing, budgets and the hand-off views
-of release 1.3 have not been run. The power-virus goals
-(``rake_finger_pv``'s 1.34 mV, ``rake_top_pv``'s 7.83 mV) and the hot-spot
-boxes of ``flow/LEVEL/power_eco.tcl`` were set on release 1.1's closed
-databases, and must be set again on release 1.3's before its ECO.
+No configuration of release 1.3 has a ``--release`` run. The top's
+power-virus ECO and ``rake_top_pv`` were running when this record was
+written. The top's hand-off views, ``views-check`` and
+``views-correlate`` have not been run on this layout, nor the rest of
+``make own-checks``. Sign-off's ``crossings``, ``equiv``, ``rtl`` and the
+other checks ran inside the runs above.

@@ -31,37 +31,39 @@ rake_finger_eco,setup_slack_ns,0.073394
 rake_finger_eco,synth_cells,18153
 rake_finger_eco,timed_endpoints,13265
 rake_finger_eco,wire_length_um,1.83831e+06
-rake_finger_pv,bench_cycles,29234
+rake_finger_pv,bench_cycles,29360
 rake_finger_pv,bench_symbol_cycles,24576
 rake_finger_pv,bench_virus_end_ns,243284
 rake_finger_pv,bench_virus_start_ns,34950.6
-rake_finger_pv,cell_area_um2,426163
+rake_finger_pv,cell_area_um2,423497
 rake_finger_pv,core_area_um2,1.27235e+06
 rake_finger_pv,die_area_um2,1.27386e+06
 rake_finger_pv,excepted_endpoints,0
 rake_finger_pv,exceptions,4
-rake_finger_pv,hold_slack_ns,0.049013
+rake_finger_pv,hold_slack_ns,0.068697
 rake_finger_pv,period_ns,8.4771
-rake_finger_pv,power_mw,47.1919
-rake_finger_pv,setup_slack_ns,0.073513
-rake_finger_pv,synth_cells,17987
+rake_finger_pv,power_mw,46.7027
+rake_finger_pv,setup_slack_ns,0.226323
+rake_finger_pv,synth_cells,17958
 rake_finger_pv,timed_endpoints,13265
-rake_finger_pv,wire_length_um,1.83739e+06
+rake_finger_pv,wire_length_um,1.82987e+06
 rake_top,bench_cycles,49138
 rake_top,bench_symbol_cycles,24576
-rake_top,cell_area_um2,562903
+rake_top,bench_virus_end_ns,416594
+rake_top,bench_virus_start_ns,208402
+rake_top,cell_area_um2,563718
 rake_top,core_area_um2,6.296e+06
 rake_top,die_area_um2,6.30803e+06
 rake_top,excepted_endpoints,796
 rake_top,exceptions,18
-rake_top,hold_slack_ns,0.075273
+rake_top,hold_slack_ns,0.050077
 rake_top,max_delays_ns,8
 rake_top,period_ns,8.4771
-rake_top,power_mw,221.913
-rake_top,setup_slack_ns,0.377996
-rake_top,synth_cells,16436
-rake_top,timed_endpoints,22625
-rake_top,wire_length_um,2.55538e+06
+rake_top,power_mw,221.98
+rake_top,setup_slack_ns,0.175739
+rake_top,synth_cells,16510
+rake_top,timed_endpoints,22630
+rake_top,wire_length_um,2.56592e+06
 rake_top_eco,bench_cycles,49138
 rake_top_eco,bench_symbol_cycles,24576
 rake_top_eco,cell_area_um2,562903

@@ -19,20 +19,19 @@ keep = ["logic", "netlist", "ports", "pins", "pin_order", "outline", "clock_tree
 reason = "a supply ECO on the closed database: the logic, every connection, the clock tree, the ports and the pins stay as they were"
 
 # Targets of the ECO, set before its run from the virus run on the closed
-# databases at 1.25 times its power (make ir-rake_top on run 63, each
-# partition at the higher of its two powers from run 116 on). Each drop
-# must fall by the percentage that flow/rake_top/power_eco.tcl gives
-# (hot_spot_targets), which make hot-spots-rake_top judges: 5% on each rail
-# for the top's worst, the whole block's worst and each end of the die.
+# databases at 1.25 times its power, the top's power taken over its virus
+# period (make ir-rake_top on run 167, each partition at its own
+# workload's power from finger_tb). Each drop must fall by the percentage
+# that flow/rake_top/power_eco.tcl gives (hot_spot_targets), which make
+# hot-spots-rake_top judges: 5% on each rail for the top's worst, the whole
+# block's worst and each end of the die.
 #
-# Sign-off's own figure (ir_drop_mv, at the workload's power) must fall by
-# 5% too. With each partition counted at finger_tb's 47.67 mW it reads
-# 8.25 mV on the closed database of run 120 (sign-off's ir check of that
-# database, VDD at u_finger3), so at most 7.83 mV. (It was 6.38 mV at the
-# old partition power, run 66, which gave 6.06 mV.)
+# Sign-off's own figure (ir_drop_mv, at the workload's power over the same
+# period) must fall by 5% too: 8.1 mV on the closed databases of runs 165
+# and 167 (sign-off's ir check, VDD at u_finger3), so at most 7.69 mV.
 [[goal]]
 figure = "ir_drop_mv"
-max = 7.83
+max = 7.69
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -13,7 +13,10 @@
 # virus power (run 120's closed database, 277.4 mW at 1.25 times) the worst
 # drops lie at the same ends: 14.80 mV on VDD at partition 3's feeds
 # (3721.3, 500.0) um and 12.95 mV on VSS at partition 0's (28.2, 344.0) um,
-# both inside these boxes, so the boxes and targets stand.
+# both inside these boxes. With the top's power taken over its virus period
+# (run 167's closed database, 277.48 mW at 1.25 times) they lie at the same
+# two points, 14.51 mV on VDD and 12.72 mV on VSS, so the boxes and targets
+# stand.
 set hot_spots {
   west_end      {0.00 241.92 932.08 1677.74}
   east_end      {2827.76 241.92 3759.84 1677.74}

@@ -20,54 +20,44 @@ register, and the outcome wherever requests meet), `integration.rst` and
 
 ## Status
 
-**Release 1.3 is in progress and not signed off.** It mends three RTL
-faults found after release 1.2 (`doc/design_review.rst`, rows 31.1 to
-31.3): a register write with `FIELDS` bit 2 set cancelled a user's
+**Release 1.3 is laid out and passes sign-off with `--record` at both
+levels, but has no release run yet, so it is not signed off.** It mends
+three RTL faults found after release 1.2 (`doc/design_review.rst`, rows
+31.1 to 31.3): a register write with `FIELDS` bit 2 set cancelled a user's
 code-state write-back, the first slot after `rst_n` ran on the state that
 the last prefetch before the reset had loaded, and the core reset reached
 the APB bridge's `pclk` state machine asynchronously. The read handshake
 of release 1.2 is in `rtl/`, and both levels are laid out again from the
 RTL. The top's sign-off power is taken over its workload run's virus
-period, and the correlator's `[[retimed]]` entry names two bits. Release
-1.3's layout run is described under "Release 1.3 layout" below.
+period, and the correlator's `[[retimed]]` entry names two bits. The
+layout runs are in `runs/release_1_3_layout.rst`; the figures below come
+from runs 165 (partition) and 167 (top) in the working build at the flow
+of 9e4063b, with the power-virus goals and boxes of 32c6d72 and the commit
+that records them.
 
 | item | state |
 |---|---|
 | RTL mends and their runs | done. `finger_tb`'s `register_writeback` and `first_slot` fail on the earlier RTL (72 and 898 errors) and pass; `rake_tb`'s `reset_phase` runs at zero delay and passes on both bridges; `make reset-domains` fails on the earlier bridge (199 `pclk` registers) and passes. Both benches pass (partition 15 runs, top 12) |
 | read handshake in `rtl/` | done. Its runs (`read_hold`, `read_write`, `read_burst`, `read_reset`, `read_update`, and the top's finger reads within `apb`) are in the design benches |
-| the top's power window | configured in `rake_top` and `rake_top_pv` (`virus_start_ns` to `virus_end_ns`, 208.4 to 416.6 us of `rake_tb`'s workload run); the drops at that load are not yet taken |
-| correlator equivalence entry | done. Two bits listed; the rtl check passes on the synthesized partition |
-| layout and sign-off of both levels | open (below) |
+| the top's power window | done. `rake_top` and `rake_top_pv` take power from `virus_start_ns` to `virus_end_ns` (208.4 to 416.6 us of `rake_tb`'s workload run): 221.98 mW with each partition at its own 46.67 mW (run 167). The top's drop, its goal (7.69 mV, 5% under the closed 8.1 mV) and the whole-block drop are taken at that load; the hot spots stay at the die's two ends (below) |
+| correlator equivalence entry | done. Two bits listed; the rtl check passes |
+| partition layout | closed (run 165): setup +0.186 ns, hold +0.070 ns at fast, no router violation; `signoff run signoff/rake_finger.toml --record`: SIGNOFF PASS |
+| partition power-virus ECO | done. Boxes drawn again on run 165's map (band M's spots are gone since band M moved; band N's west end and band S are new), all nine targets met (worst VDD 0.809 to 0.640 mV, VSS 1.384 to 0.726 mV); goal 1.19 mV, sign-off reads 0.602 mV; `rake_finger_pv --record`: SIGNOFF PASS |
+| top layout | closed (run 167, on run 165's views): setup +0.177 ns, hold +0.050 ns at fast, no router violation; `signoff run signoff/rake_top.toml --record`: SIGNOFF PASS |
+| flat timing and `make budgets` | pass: flat setup +0.203 ns and hold +0.050 ns in `func`; every partition pin within its budget (setup margin +0.031 ns at `u_finger3/rst_n`, hold +0.124 ns) |
+| whole-block IR at 1.25 times the virus power | 15.32 mV VDD and 14.10 mV VSS before the top's power-virus ECO (limit 24 mV, `make ir-rake_top`) |
+| top power-virus ECO, `rake_top_pv` | running when this was written; see the record |
+| `--release` runs of the four configurations, hand-off views of the top, `views-check`, `views-correlate` | not run |
 
-Release 1.3's layout (`runs/release_1_3_layout.rst`) is not closed. Run
-153 built the partition from an empty working build at the RTL of 4cf9fa2:
-setup on its extraction read -2.037 ns after the detailed route and
--4.229 ns after its first ECO round, whose route left 12 Metal2 violations
-in band M's crowded east end, so the ECO timing guard stopped make there.
-Placement trials (runs 155 to 161, judged at global route) found the
-cause: with the despreader in band M, band M's east end held about 85% of
-cell area, and each repair round's legaliser moved cells there by up to
-178 um. The flow now makes band M 20 um lower and band N 20 um taller,
-puts the despreader in band N beside the bank data, and clocks the
-despreader's group of 304 registers 0.80 ns later than the other groups,
-since its sums take the long code and the bank select late in the period
-(`doc/plan.rst`, Floorplan and Clocking). Run 161, with these changes,
-reads -0.418 ns (TNS -5.41 ns) at global route against -1.737 ns for the
-flow before them (run 158), without overflow. Its detailed route (run 162,
-2 h 57 min, 11 Metal2 violations left for the ECO route) reads -0.487 ns
-on extraction; the first ECO round's clock balance and repair reach
-+0.045 ns setup and +0.082 ns hold on their estimate, after a new pass of
-the ECO stage buffered 40 outputs whose hold budget the sums' late clock
-group had eaten. That round's route, the last ECO round, fill, views and
-GDS were still running when these figures were written. A trial of the
-top on views of run 162's route (run 163) needed the top's global route to
-keep 85% of Metal3 rather than 80% (six routing cells one track over at
-the trunk east of partition 0); at 85% it has no overflow and reads
-+0.205 ns at global route. Run 154, the earlier top trial, reached setup
-+0.147 ns and hold +0.070 ns after its ECO round, and sign-off's
-`crossings`, `equiv` and `rtl` checks pass on it. No configuration of
-release 1.3 has been signed off, and the top's drops at the windowed power
-have not been taken.
+Release 1.3's layout differs from release 1.1's in three flow changes,
+each with its reason in `doc/plan.rst`: the partition's bands (band M 20
+um lower, band N 20 um taller, the despreader in band N) and the
+despreader's clock group 1.20 ns late; clock wires with the layer's own
+spacing on Metal1 and Metal2 in the detailed route (the partition's route
+took 41 minutes without a violation, against 2 h 57 min with 11 left in
+run 162); and the first ECO round splitting clock nets over the fanout
+limit of 8 (the tree builder had left a root of 16). The first ECO round's
+timing guard now asks a round that another follows only to gain.
 
 **Release 1.2 is commit 8e88062**, the latest release that is signed off.
 It is release 1.1's layout with a metal-only ECO that holds `cfg_ready` low
