@@ -406,17 +406,67 @@ working build's databases, and the project's checks:
 - ``make views-rake_finger`` (hand-off views from the partition's
   power-virus ECO database): written.
 
-The mutant draws of these ``--record`` runs met their bars (partition 27
-of 30 and 15 of 20 in control, by ``finger_tb``). Their survivors were not
-yet examined against the tests; the release draw, by the design benches,
-is the one that counts, and it has not been made.
+- ``rake_top_pv`` (the top's power-virus ECO on run 167): SIGNOFF PASS, 31
+  passed. Setup +0.174 ns, hold +0.050 ns, ``ir_drop_mv`` 6.869 against
+  the goal of 7.69. ``make hot-spots-rake_top``: all eight targets met
+  (top worst VDD 14.51 to 12.75 mV, -12.2%; VSS 12.72 to 11.50 mV, -9.6%;
+  whole block 15.32 to 13.39 mV VDD and 14.10 to 12.23 mV VSS; west end
+  -10.3% and -9.6%, east end -12.2% and -8.7%).
+- Hand-off views of both power-virus ECO databases: ``check_handoff``
+  passes at both levels (11 views each), and ``views-correlate`` passes
+  (294 groups within 20 ps, worst +15.5 ps at the partition's
+  ``cfg_rdata[51]`` output at slow).
+
+IR maps
+=======
+
+The drop maps of the virus run at 1.25 times its power, before and after
+each level's power-virus ECO, as ``make hot-spots-rake_finger`` and
+``make hot-spots-rake_top`` drew them (``scripts/ir/ir_drop.tcl``, copied
+from ``build/checks/ir_*``). Partition, VDD and VSS before:
+
+.. image:: release_1_3_ir_finger_vdd_before.png
+.. image:: release_1_3_ir_finger_vss_before.png
+
+and after:
+
+.. image:: release_1_3_ir_finger_vdd_after.png
+.. image:: release_1_3_ir_finger_vss_after.png
+
+Top, the partitions counted at their own drop, VDD and VSS before:
+
+.. image:: release_1_3_ir_top_vdd_before.png
+.. image:: release_1_3_ir_top_vss_before.png
+
+and after:
+
+.. image:: release_1_3_ir_top_vdd_after.png
+.. image:: release_1_3_ir_top_vss_after.png
+
+Release runs
+============
+
+``signoff run signoff/NAME.toml --release --out build/release/NAME`` on the
+same databases, the working tree at 1d824b6:
+
+==================  ============  ========================================
+configuration       verdict       mutants (all, control), coverage
+==================  ============  ========================================
+``rake_finger``     SIGNOFF PASS  27 of 30, 15 of 20; 100% and 99.66%
+``rake_top``        SIGNOFF PASS  28 of 30, 18 of 20; 98.68% and 97.55%
+``rake_finger_pv``  SIGNOFF PASS  27 of 30, 15 of 20; 100% and 99.66%
+``rake_top_pv``     SIGNOFF PASS  28 of 30, 18 of 20; 98.68% and 97.55%
+==================  ============  ========================================
+
+Each release draw is the same as its ``--record`` draw. The partition's
+survivors are mutants 19, 20, 27, 91, 93, 106, 108 and 109, and the
+top's 12, 14, 96 and 99. None changes an output at its level's ports
+under any input that the level can receive, so no test was added
+(``release_1_3_mutants``).
 
 What was not run
 ================
 
-No configuration of release 1.3 has a ``--release`` run. The top's
-power-virus ECO and ``rake_top_pv`` were running when this record was
-written. The top's hand-off views, ``views-check`` and
-``views-correlate`` have not been run on this layout, nor the rest of
-``make own-checks``. Sign-off's ``crossings``, ``equiv``, ``rtl`` and the
-other checks ran inside the runs above.
+The release runs above are on the working build's databases, not a
+``make release`` from a clean clone, which would build every stage again
+from the committed files.

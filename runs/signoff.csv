@@ -81,16 +81,18 @@ rake_top_eco,timed_endpoints,22625
 rake_top_eco,wire_length_um,2.55536e+06
 rake_top_pv,bench_cycles,49138
 rake_top_pv,bench_symbol_cycles,24576
-rake_top_pv,cell_area_um2,562903
+rake_top_pv,bench_virus_end_ns,416594
+rake_top_pv,bench_virus_start_ns,208402
+rake_top_pv,cell_area_um2,563718
 rake_top_pv,core_area_um2,6.296e+06
 rake_top_pv,die_area_um2,6.30803e+06
 rake_top_pv,excepted_endpoints,796
 rake_top_pv,exceptions,18
-rake_top_pv,hold_slack_ns,0.075213
+rake_top_pv,hold_slack_ns,0.050033
 rake_top_pv,max_delays_ns,8
 rake_top_pv,period_ns,8.4771
-rake_top_pv,power_mw,222.062
-rake_top_pv,setup_slack_ns,0.372372
-rake_top_pv,synth_cells,16436
-rake_top_pv,timed_endpoints,22625
-rake_top_pv,wire_length_um,2.55536e+06
+rake_top_pv,power_mw,222.128
+rake_top_pv,setup_slack_ns,0.174219
+rake_top_pv,synth_cells,16510
+rake_top_pv,timed_endpoints,22630
+rake_top_pv,wire_length_um,2.56592e+06

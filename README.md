@@ -9,9 +9,9 @@ Hadamard transform and sends six soft bits per symbol to the deinterleaver.
 It is built as a partition, `rake_finger` (one finger for each of 64 users,
 five SRAMs), placed four times under the top `rake_top`.
 
-![Release run 149's top after its power-virus ECO: four partitions over the band, no cells under the channel trunks, drawn by scripts/layout_png.tcl from its database](runs/run149_rake_top.png)
+![Release 1.3's top (run 167) after its power-virus ECO: four partitions over the band, no cells under the channel trunks, drawn by scripts/layout_png.tcl from its database](runs/run167_rake_top.png)
 
-![Release run 149's partition after its power-virus ECO: five SRAMs flush west, three logic bands, the spine on the east, drawn by scripts/layout_png.tcl from its database](runs/run149_rake_finger.png)
+![Release 1.3's partition (run 165) after its power-virus ECO: five SRAMs flush west, three logic bands, the spine on the east, drawn by scripts/layout_png.tcl from its database](runs/run165_rake_finger.png)
 
 The specification is in `doc/`: `plan.rst` (the design, its arithmetic,
 floorplan, clocking and the sizes derived), `interface.rst` (every port and
@@ -20,20 +20,24 @@ register, and the outcome wherever requests meet), `integration.rst` and
 
 ## Status
 
-**Release 1.3 is laid out and passes sign-off with `--record` at both
-levels, but has no release run yet, so it is not signed off.** It mends
-three RTL faults found after release 1.2 (`doc/design_review.rst`, rows
-31.1 to 31.3): a register write with `FIELDS` bit 2 set cancelled a user's
-code-state write-back, the first slot after `rst_n` ran on the state that
-the last prefetch before the reset had loaded, and the core reset reached
-the APB bridge's `pclk` state machine asynchronously. The read handshake
-of release 1.2 is in `rtl/`, and both levels are laid out again from the
-RTL. The top's sign-off power is taken over its workload run's virus
-period, and the correlator's `[[retimed]]` entry names two bits. The
-layout runs are in `runs/release_1_3_layout.rst`; the figures below come
-from runs 165 (partition) and 167 (top) in the working build at the flow
-of 9e4063b, with the power-virus goals and boxes of 32c6d72 and the commit
-that records them.
+**Release 1.3 passes sign-off at both levels**: SIGNOFF PASS on
+`rake_finger`, `rake_top`, `rake_finger_pv` and `rake_top_pv`, with
+`--record` and with `--release`, on the working build's databases of runs
+165 and 167 at the files of 1d824b6 (`runs/release_1_3_layout.rst`). A
+`make release` from a clean clone, which builds every stage again, has not
+been run for it. It mends three RTL faults found after release 1.2
+(`doc/design_review.rst`, rows 31.1 to 31.3): a register write with
+`FIELDS` bit 2 set cancelled a user's code-state write-back, the first
+slot after `rst_n` ran on the state that the last prefetch before the
+reset had loaded, and the core reset reached the APB bridge's `pclk` state
+machine asynchronously. The read handshake of release 1.2 is in `rtl/`,
+and both levels are laid out again from the RTL. The top's sign-off power
+is taken over its workload run's virus period, and the correlator's
+`[[retimed]]` entry names two bits. The layout runs are in
+`runs/release_1_3_layout.rst`; the figures below come from runs 165
+(partition) and 167 (top) in the working build at the flow of 9e4063b,
+with the power-virus goals and boxes of 32c6d72 and 1d824b6, and the commit that
+records them.
 
 | item | state |
 |---|---|
@@ -46,8 +50,10 @@ that records them.
 | top layout | closed (run 167, on run 165's views): setup +0.177 ns, hold +0.050 ns at fast, no router violation; `signoff run signoff/rake_top.toml --record`: SIGNOFF PASS |
 | flat timing and `make budgets` | pass: flat setup +0.203 ns and hold +0.050 ns in `func`; every partition pin within its budget (setup margin +0.031 ns at `u_finger3/rst_n`, hold +0.124 ns) |
 | whole-block IR at 1.25 times the virus power | 15.32 mV VDD and 14.10 mV VSS before the top's power-virus ECO (limit 24 mV, `make ir-rake_top`) |
-| top power-virus ECO, `rake_top_pv` | running when this was written; see the record |
-| `--release` runs of the four configurations, hand-off views of the top, `views-check`, `views-correlate` | not run |
+| top power-virus ECO | done. All eight top targets met (top worst VDD 14.51 to 12.75 mV, VSS 12.72 to 11.50 mV; whole block 13.39 and 12.23 mV after it); sign-off's drop 6.869 mV against the goal of 7.69; `rake_top_pv --record`: SIGNOFF PASS |
+| `--release` runs | SIGNOFF PASS on all four configurations; mutants 27 of 30 and 15 of 20 at the partition, 28 of 30 and 18 of 20 at the top. Every survivor was traced and none changes an output at its level's ports (`runs/release_1_3_mutants.rst`) |
+| hand-off views | written from both power-virus ECO databases; `views-check` passes (11 views each), `views-correlate` passes (294 groups within 20 ps, worst +15.5 ps) |
+| `make release` from a clean clone | not run |
 
 Release 1.3's layout differs from release 1.1's in three flow changes,
 each with its reason in `doc/plan.rst`: the partition's bands (band M 20
@@ -59,7 +65,8 @@ run 162); and the first ECO round splitting clock nets over the fanout
 limit of 8 (the tree builder had left a root of 16). The first ECO round's
 timing guard now asks a round that another follows only to gain.
 
-**Release 1.2 is commit 8e88062**, the latest release that is signed off.
+**Release 1.2 is commit 8e88062**, the latest release whose release run
+started from a clean clone.
 It is release 1.1's layout with a metal-only ECO that holds `cfg_ready` low
 until a read's data has returned: one spare `sg13g2_and2_1` of each
 partition wired in and four nets routed again. Its release run (run 152:
@@ -113,7 +120,8 @@ hold +0.050 ns (+0.074 and +0.049 after its power-virus ECO), 47.16 mW,
 (+0.372 and +0.075 after its ECO), 221.9 mW with each partition at 47.16
 mW, 562,903 um2; flat setup +0.059 ns and hold +0.075 ns; whole-block drop
 at 1.25 times the virus power 13.49 mV VDD and 12.30 mV VSS after the top's
-power-virus ECO. `runs/signoff.csv` holds these four runs' figures.
+power-virus ECO. `runs/signoff.csv` held these four runs' figures at
+b92bfab and holds release 1.3's now.
 
 Against release 1.0: partition setup +0.042 against +0.051 ns, and top
 setup +0.378 against +0.573 ns. The partition's worst path runs from the
@@ -127,33 +135,36 @@ its own bench's power (47.16 mW, against 36.7 mW for a copy under the top
 bench's workload in run 100), and the top's sign-off power is 221.9 mW
 against 177.8 mW there.
 
-The figures below are release runs 149's and 150's (the same databases).
+The table gives release 1.3's figures (runs 165 and 167 and their
+sign-off and release runs, at the commit that records them) beside
+release 1.1's and 1.2's (release runs 149 and 150, the same databases).
 
 Cells. Sign-off's `synth_cells` counts every cell of the synthesized
-netlist (17,987 in the partition, 16,436 at the top), and its
-`logic_cells` leaves out synthesis's buffers and ties (16,381 and 15,213).
-The whole block holds 4 x 16,381 + 15,213 = 80,737 logic cells (sign-off's
-`all_levels_cells`). Counted on the final databases (standard cells other
-than fillers, spares and their ties among them), the partition places
-23,106 cells and the top 24,322, against 26,050 and 27,282 in run 98,
-because the ties are shared; the whole block then places 4 x 23,106 +
-24,322 = 116,746 cells against about 82,000 in the plan.
+netlist (17,958 in the partition, 16,510 at the top in release 1.3), and
+its `logic_cells` leaves out synthesis's buffers and ties (16,430 and
+15,289). The whole block holds 4 x 16,430 + 15,289 = 81,009 logic cells
+(sign-off's `all_levels_cells`). Sign-off's `placed_cells` counts 22,974
+in the partition and 24,424 at the top, so the whole block places
+4 x 22,974 + 24,424 = 116,320 cells against about 82,000 in the plan,
+because repair buffers, ties, spares and the clock tree come on top of the
+logic.
 
-| target | specification | release run 149 | release 1.0 | source |
+| target | specification | release 1.3 | releases 1.1 and 1.2 (run 149) | source |
 |---|---|---|---|---|
-| core clock, setup | 8.4771 ns at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | partition +0.042 ns, after its power-virus ECO +0.074 ns; top +0.378 ns, after its ECO +0.372 ns | +0.051, +0.573 | run 149 |
-| hold | 0 at every corner, 0.05 ns uncertainty | partition +0.050 ns, after its ECO +0.049 ns; top +0.075 ns, after its ECO +0.075 ns | +0.051, +0.063 | run 149 |
-| throughput | `symbol_cycles` at most 24,576 | 24,576 at both levels' benches | 24,576 | run 149 |
-| cells per partition | 17,000 planned (34,000 limit) | 16,381 logic cells, 23,106 placed (256 spares and ties among them) | 16,381, 25,701 | run 149 |
-| cells at the top | 14,000 planned, restated as 15,400 | 15,213 logic cells, 24,322 placed (352 spares and ties among them) | 15,213, 26,968 | run 149 |
-| partition utilization | 53% at RTL freeze (53% +- 3) | 55.0% of the standard-cell area with the spares, 54.4% without | 55.5% | run 149, `make utilization` |
-| die | about 2:1, long east-west | 3,759.84 x 1,677.74 um, 2.24 : 1 | same | run 149 |
-| channels | at most 40 um | 39.84 um | same | run 149 |
-| static IR drop | 24 mV (2%) a rail at 1.25 times the virus power, whole block | whole block: VDD 15.35, VSS 14.31 mV, after the ECO 13.49 and 12.30 mV; partition alone at its own virus power: 0.72 and 1.49 mV, after its ECO 0.65 and 0.70 mV; sign-off at the workload's power: partition 1.39 mV, after its ECO 0.56 mV; top 8.16 mV, after its ECO 6.92 mV | 12.29 and 11.15 mV; after 10.80 and 9.95 mV | run 149 |
-| routing, DRC, LVS | no overflow, DRC and LVS clean | no overflow, router marker, DRC, antenna or LVS fault at either level | same | run 149 |
-| clock-pin slew | 150 ps at typical | partition 72 ps, top 86 ps | 94, 88 ps | run 149 |
-| coverage | 90% of lines and branches | partition 100% and 99.7% (`finger_tb`), top 98.3% and 97.5% | same | run 149 |
-| mutants | 85% of 30, 70% of 20 in control | release draw: partition 90% and 80% by `finger_tb`; top 93% and 90% | same | run 149 |
+| core clock, setup | 8.4771 ns at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | partition +0.186 ns, after its power-virus ECO +0.226 ns; top +0.176 ns, after its ECO +0.174 ns; flat +0.203 ns | partition +0.042, top +0.378, flat +0.059 | runs 165, 167 |
+| hold | 0 at every corner, 0.05 ns uncertainty | partition +0.070 ns, after its ECO +0.069 ns; top +0.050 ns, after its ECO +0.050 ns; flat +0.050 ns | +0.050, +0.075, flat +0.075 | runs 165, 167 |
+| throughput | `symbol_cycles` at most 24,576 | 24,576 at both levels' benches | 24,576 | runs 165, 167 |
+| cells per partition | 17,000 planned (34,000 limit) | 16,430 logic cells, 22,974 placed | 16,381, 23,106 | run 165 |
+| cells at the top | 14,000 planned, restated as 15,400 | 15,289 logic cells, 24,424 placed | 15,213, 24,322 | run 167 |
+| partition utilization | 53% at RTL freeze (53% +- 3) | 54.8% of the standard-cell area with the spares, 54.2% without | 55.0%, 54.4% | `make utilization` on run 165 |
+| die | about 2:1, long east-west | 3,759.84 x 1,677.74 um, 2.24 : 1 | same | run 167 |
+| channels | at most 40 um | 39.84 um | same | run 167 |
+| static IR drop | 24 mV (2%) a rail at 1.25 times the virus power, whole block | whole block: VDD 15.32, VSS 14.10 mV, after the top's ECO 13.39 and 12.23 mV; partition alone at its own virus power: 0.81 and 1.38 mV, after its ECO 0.64 and 0.73 mV; sign-off at the workload's power: partition 1.304 mV, after its ECO 0.602 mV; top 8.10 mV, after its ECO 6.87 mV | whole block 15.35 and 14.31 mV, after the ECO 13.49 and 12.30 mV | `make ir-rake_top`, `hot-spots-*` |
+| power | (the virus sets the IR figure) | partition 46.67 mW; top 221.98 mW over its virus period with each partition at 46.67 mW | 47.16 mW, 221.9 mW over the whole run | runs 165, 167 |
+| routing, DRC, LVS | no overflow, DRC and LVS clean | no overflow, router marker, DRC, antenna or LVS fault at either level | same | release runs |
+| clock-pin slew | 150 ps | partition 82.8 ps, top 96.3 ps (sign-off's `clock_slew_ps`) | 72, 86 ps | release runs |
+| coverage | 90% of lines and branches | partition 100% and 99.66% (`finger_tb`), top 98.68% and 97.55% | 100% and 99.7%, 98.3% and 97.5% | release runs |
+| mutants | 85% of 30, 70% of 20 in control | release draw: partition 90% and 75% by `finger_tb`; top 93% and 90% | 90% and 80%, 93% and 90% | release runs |
 
 RTL freeze was declared at commit 58d1d57, with the partition outline of
 900.00 x 1,415.40 um sized to 53.7% utilization on the frozen netlist's
