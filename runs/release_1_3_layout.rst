@@ -464,6 +464,8 @@ top's 12, 14, 96 and 99. None changes an output at its level's ports
 under any input that the level can receive, so no test was added
 (``release_1_3_mutants``).
 
+``make -k own-checks`` on the same databases: every check passes (exit 0).
+
 What was not run
 ================
 

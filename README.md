@@ -53,6 +53,7 @@ records them.
 | top power-virus ECO | done. All eight top targets met (top worst VDD 14.51 to 12.75 mV, VSS 12.72 to 11.50 mV; whole block 13.39 and 12.23 mV after it); sign-off's drop 6.869 mV against the goal of 7.69; `rake_top_pv --record`: SIGNOFF PASS |
 | `--release` runs | SIGNOFF PASS on all four configurations; mutants 27 of 30 and 15 of 20 at the partition, 28 of 30 and 18 of 20 at the top. Every survivor was traced and none changes an output at its level's ports (`runs/release_1_3_mutants.rst`) |
 | hand-off views | written from both power-virus ECO databases; `views-check` passes (11 views each), `views-correlate` passes (294 groups within 20 ps, worst +15.5 ps) |
+| own checks | `make -k own-checks` passes on these databases (four-state, scan shift at both levels, the multiplier benches, utilization, flat timing, reset domains, budgets, IR at both levels, clocks, pin grid, spares, the ECO timing guard) |
 | `make release` from a clean clone | not run |
 
 Release 1.3's layout differs from release 1.1's in three flow changes,
