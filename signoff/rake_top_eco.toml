@@ -72,6 +72,12 @@ name = "shift"
 sdc = ["constraints/rake_top.sdc"]
 vars = { MODE = "shift" }
 
+# Power over the virus period of the bench's workload run, as in rake_top
+[power]
+workload = "test=workload"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
+
 # Drivers and loads for every port, and the budgets of the ports that the
 # specification leaves to the implementation: each scan chain starts and ends
 # on a band flop, so the tester and the band share the period.

@@ -78,7 +78,10 @@ PASS on `rake_finger`, `rake_top`, `rake_finger_pv`, `rake_top_pv`,
 `--release`; every own check and both sets of hand-off views pass
 (`runs/release_1_2_eco.rst`). Its ECO scripts and patches (`eco/`,
 `scripts/eco/`, `flow/lib/metal_eco*.tcl`, the two `_eco` configurations)
-stay in the tree outside make and CI, and run at commit 1fc0be6.
+stay in the tree outside make and CI, and run at commit 1fc0be6. At the
+head `rake_top_eco` takes its power over the bench's virus period like
+every top configuration; it has not been run so, since its databases are
+release 1.1's and the bench of 1fc0be6 does not print that period.
 
 **Release 1.1 is commit b92bfab**, signed off at both levels. Its release
 run (run 150: `make release` from a clean clone of b92bfab beside the lock
