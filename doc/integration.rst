@@ -11,26 +11,21 @@ bits leave on the east edge, and APB, clocks, resets and scan are on the
 south edge. Every port and register is specified in the interface
 description, and the reasons behind the sizes here are in the design plan.
 
-These notes describe release 1.2, commit 8e88062, the latest release that
-is signed off. It is release 1.1's layout (commit b92bfab, which adds spare
-cells at both levels, hand-off timing models that agree with the netlists,
-the partition's sign-off on its own bench and matching port budgets) with
-a metal-only ECO that brings the partition's read handshake to the
-interface description (below, under Release 1.2). Its release run (run
-152, ``make release`` from a clean clone of 8e88062 with an empty build
-folder, from 06:56 to 10:20 UTC on 2026-12-26) gives SIGNOFF PASS on the
-partition and the top, before and after the power-virus ECO and after the
-metal-only ECO, with ``--record`` and with ``signoff run --release``; every
-own check passes, and the hand-off views are written, checked and
-correlated. The figures under Figures are release 1.1's (runs 149 and 150),
-which the ECO keeps except where Release 1.2 says otherwise. Release 1.0
-(commit 22aab2a) stays buildable. What changed since release 1.0 is under
-Changes from release 1.0, and every open point is listed under Known
-misses, each with the run that gave it.
+These notes describe release 1.3, commit b9aa411. Its release run (run
+168, ``make release`` from a clean clone of b9aa411 with an empty build
+folder, from 12:37 to 16:34 UTC on 2026-12-27) built both levels from the
+RTL to GDS and gives SIGNOFF PASS on the partition and the top, before and
+after the power-virus ECO, with ``--record`` and with ``signoff run
+--release``. Every own check passes, and the hand-off views are written,
+checked and correlated. The figures under Figures are that run's, what
+changed since earlier releases is under Changes from earlier releases,
+and every open point is under Known misses, each with the run that gave
+it.
 
-Release 1.3 is in progress. It mends three RTL faults and lays both levels
-out again from the RTL (below, under Release 1.3), and it is not signed off
-yet.
+Releases 1.0 (commit 22aab2a), 1.1 (b92bfab) and 1.2 (8e88062) stay
+buildable from their commits. Release 1.2 holds the three faults that
+release 1.3 mends (Changes from earlier releases), so its views should not
+be used for a new design.
 
 Outline and layers
 ==================
@@ -270,10 +265,11 @@ The timing model leaves out the following:
   the block, so the chip can drive either reset from any domain.
 * Nothing at the inputs. Each model was timed against its own netlist and
   SPEF at its corner, port group by port group (input setup and hold,
-  output delay, minimum and maximum): in the release run the worst of the
-  294 groups differs by 2.9 ps (``make views-correlate``, the record of the
-  timing models). No extra hold uncertainty is needed on chip paths into
-  the block. The top's own ECO repairs the paths that a partition captures
+  output delay, minimum and maximum). In release run 168 the worst of the
+  294 groups differs by 15.5 ps (the partition's ``cfg_rdata`` outputs at
+  slow), the worst of ``rake_top``'s by 5.2 ps, and no input group by as
+  much as 0.1 ps (``make views-correlate``). No extra hold uncertainty is
+  needed on chip paths into the block. The top's own ECO repairs the paths that a partition captures
   with 0.03 ns more hold uncertainty, for the clock slew at the
   partition's pin, which the partition's views take as ideal.
 
@@ -333,7 +329,8 @@ Spare cells
 
 Both levels carry spare cells for a metal-only change after tapeout. They
 are added after global placement in clusters of seven, and every register of
-the level lies within 102.5 um (partition) or 106.5 um (top) of a cluster.
+the level lies within 106.9 um (partition) or 109.2 um (top) of a cluster
+(release run 168, limit 110 um).
 Each cluster has one tie cell (``sg13g2_tielo``) whose net ties every input
 of the cluster's spares low, and every output is left open. The gates, the
 tie cell and its net are ``dont_touch``, so no repair, legalisation or ECO
@@ -365,8 +362,9 @@ partition's spine holds no register between the SRAMs, and the east cluster
 of each row serves the spine's cells in the bands. A spare is named
 ``spare_CLUSTER_CELL`` (for example ``spare_s1_2_nand2_1``), its cluster's
 tie cell ``spare_CLUSTER_tie`` and the tie net ``spare_CLUSTER_low``. The
-place of every cluster on the final databases is in
-``runs/spare_cells.rst``.
+place of every cluster in release 1.3 is in
+``runs/release_1_3_spares_rake_finger.txt`` and
+``runs/release_1_3_spares_rake_top.txt``.
 
 A metal-only change takes the spares that it needs from the clusters
 nearest its logic: it disconnects their inputs from the tie net, connects
@@ -382,71 +380,49 @@ which the change's record must then name.
 Figures
 =======
 
-The figures come from release 1.1's release run 150 (``make release``
-from a clean clone of b92bfab with an empty build folder,
-``runs/release_1_1_levels.rst``), which built the databases of release run
-149 byte for byte: its four sign-off runs, the partition and the top
-before and after the power-virus ECO, and the own checks that ran within
-it. The run column names run 149, whose figures are the same.
+The figures come from release run 168 (``make release`` from a clean clone
+of b9aa411 with an empty build folder, ``runs/release_1_3_layout.rst``):
+its sign-off runs of the partition and the top before and after the
+power-virus ECO, and the own checks that ran within it.
 
-==============================  ====================================================  ==================
-figure                          value                                                 run
-==============================  ====================================================  ==================
-setup slack, slow, both modes   partition +0.042 ns, top +0.378 ns                    149
-hold slack, fast, both modes    partition +0.050 ns, top +0.075 ns                    149
-setup and hold after the        partition +0.074 and +0.049 ns, top +0.372 and        149
-power-virus ECO                 +0.075 ns
-flat timing between registers,  setup +0.059 ns, hold +0.075 ns at fast; across the   149
-both levels                     partition boundary, setup +0.825 ns and hold +0.159
+==============================  ====================================================
+figure                          value
+==============================  ====================================================
+setup slack, slow, both modes   partition +0.186 ns, top +0.176 ns
+hold slack, fast, both modes    partition +0.070 ns, top +0.050 ns
+setup and hold after the        partition +0.226 and +0.069 ns, top +0.174 and
+power-virus ECO                 +0.050 ns
+flat timing between registers,  setup +0.203 ns, hold +0.050 ns at fast; across the
+both levels                     partition boundary, setup +0.893 ns and hold +0.171
                                 ns
-port budgets of the partition   every pin within its budget: setup margin +0.077 ns,  149
-on the flat timing              hold +0.092 ns
-static drop, sign-off,          partition 1.39 mV (VSS), top 8.16 mV (0.68%, VDD);    149
-workload power                  after the power-virus ECO 0.56 and 6.92 mV
-static drop, whole block, 1.25  VDD 15.35 mV, VSS 14.31 mV; after the power-virus     149
-times the virus power           ECO 13.49 and 12.30 mV
-power of one copy, sign-off,    221.9 mW (each partition 47.16 mW, by its own         149
-workload                        bench)
-clock-pin slew at typical,      partition 72 ps, top 86 ps                            149
+port budgets of the partition   every pin within its budget: setup margin +0.031 ns,
+on the flat timing              hold +0.124 ns
+static drop, sign-off,          partition 1.304 mV (VSS), top 8.1 mV (0.67%, VDD);
+workload power                  after the power-virus ECO 0.602 and 6.869 mV
+static drop, whole block, 1.25  VDD 15.32 mV, VSS 14.10 mV; after the power-virus
+times the virus power           ECO 13.39 and 12.23 mV
+power of one copy, sign-off,    221.98 mW over the virus period of the top's
+workload                        workload run (each partition 46.67 mW, by its own
+                                bench)
+clock-pin slew at typical,      partition 82.8 ps, top 96.3 ps
 worst
-router markers, DRC, antenna,   none at either level                                  149
+router markers, DRC, antenna,   none at either level
 LVS
-cells, whole block (four        80,737 logic cells by sign-off's count (4 x 16,381 +  149
-partitions and the top)         15,213); 4 x 23,106 + 24,322 = 116,746 placed,
+cells, whole block (four        81,009 logic cells by sign-off's count (4 x 16,430 +
+partitions and the top)         15,289); 4 x 22,974 + 24,424 = 116,320 placed,
                                 spares and their ties included
-spare cells                     partition 224 and 32 ties, top 308 and 44 ties        149
-scan chain length and load      about 1,020 flops a chain and 41 us a load            synthesis estimate
-time
-==============================  ====================================================  ==================
+spare cells                     partition 224 and 32 ties, top 308 and 44 ties
+scan load time                  at most 1,070 shift clocks (chain 12), 42.8 us at
+                                25 MHz, by the shift clocks of ``make
+                                scan-shift-rake_top``
+==============================  ====================================================
 
-Release 1.2
-===========
-
-In release 1.1 a partition raised ``cfg_ready`` three cycles before a
-read's data returned. The interface description holds it low until then,
-and release 1.2 follows it: after a read, ``cfg_ready`` now stays low
-until the cycle after the read's ``cfg_rvalid``.
-Accesses were already performed in order, and the register file already
-waited for the read's data, so nothing changes at the chip's ports. A
-block-level testbench that drives ``cfg_`` itself must wait for
-``cfg_ready`` after a read.
-
-The change is a metal-only ECO. In each partition one spare
-``sg13g2_and2_1`` (``spare_s2_2_and2_1``, at 460.08, 266.49 um in the
-partition) is wired in and four nets are routed again. No cell is added,
-removed, moved or resized, the base layers are release 1.1's, and the
-partition's abstract is release 1.1's byte for byte. The top is built again
-from release 1.1's layout around it and keeps every cell, wire, pin and the
-clock tree. The partition's GDS, netlist and timing views change, and so
-does the top's GDS, which holds the partition's. The
-hand-off views of both levels are written from the ECO's databases
-(``make eco-handoff`` at commit 1fc0be6, ``build/eco/handoff/``).
-
-Release 1.3
-===========
+Changes from earlier releases
+=============================
 
 Release 1.3 changes the RTL at three points and is laid out again at both
-levels, with the outline, pins, floorplan and budgets of release 1.1:
+levels from the RTL, with the outline, pins, floorplan and budgets of
+release 1.1:
 
 * A write to ``ENABLE``, ``ADAPT``, ``MU`` or an unused finger address
   with ``FIELDS`` bit 2 set no longer cancels the code-state write-back of
@@ -454,100 +430,78 @@ levels, with the outline, pins, floorplan and budgets of release 1.1:
   ``ADAPT`` with ``FIELDS`` = 0xF that landed in user u's slot left u
   despreading with stale codes until software wrote u's states again.
 * At a partition's ports, the first slot after ``rst_n`` runs as for a
-  disabled user. The top never enables a user that early, so nothing
-  changes at the chip's ports.
+  disabled user. In release 1.2 it ran on the state that the last prefetch
+  before the reset had loaded. The top never enables a user that early,
+  so nothing changes at the chip's ports.
 * The APB side sees the core reset two ``pclk`` edges after the core, as
   it asserts and as it releases, and ``rst_n`` must be held low for at
-  least 60 ns (Clocks and resets). A ``clk``-domain transfer that the core
-  acknowledged just before its reset can still complete normally.
+  least 60 ns (Clocks and resets). In release 1.2 the core reset reached
+  the APB bridge's ``pclk`` state machine asynchronously. A ``clk``-domain
+  transfer that the core acknowledged just before its reset can still
+  complete normally.
 
 The top's sign-off power, its drop and the whole-block drop are taken over
-the virus period of the top's workload run, as the partition's are.
+the virus period of the top's workload run, as the partition's are. The
+new layout moves every cell and wire, so the views of release 1.3 replace
+those of release 1.2 as a whole. The spare cells stand in clusters as
+before, and none is in use.
 
-Known misses
-============
+Release 1.2 was release 1.1's layout with a metal-only ECO, and release 1.3
+keeps its change in the RTL. In release 1.1 a partition raised
+``cfg_ready`` three cycles before a read's data returned. The interface
+description holds it low until then: after a read, ``cfg_ready`` stays low
+until the cycle after the read's ``cfg_rvalid``. Accesses were already
+performed in order, and the register file already waited for the read's
+data, so nothing changes at the chip's ports. A block-level testbench that
+drives ``cfg_`` itself must wait for ``cfg_ready`` after a read.
 
-In release 1.1 ``signoff/pending`` listed one row of the project's own (the
-partition bench's ``read_hold`` run), which release 1.2's ECO mends, and it
-is now empty. The rows below stand outside sign-off.
-
-==========================  ==================================  ========  ========================================
-miss                        figure                              run       state
-==========================  ==================================  ========  ========================================
-partition ECO estimates     -0.590 ns at                        127, 139  Both from the ECO's route undoing what
-                            ``beamformer.product_im_re[17]``              its repair read on estimates for the
-                            (run 127); -0.380 ns at                       nets that it changes: in 127 two nets of
-                            ``update_gate.gate_cell/GATE``                a moved nand2_1 went from 6 and 8 fF to
-                            (run 139)                                     38 and 27 fF, so cells within 0.5 ns of
-                                                                          failing now stay in place; in 139 the
-                                                                          last round read +0.214 ns and the
-                                                                          routed database's extraction gave
-                                                                          -0.380 ns, through a buf_1 driving 0.11
-                                                                          pF. Run 149 closes at +0.042 ns. Every
-                                                                          ECO stage now fails when its own
-                                                                          extraction after its route reads a
-                                                                          negative slack.
-``read_hold`` run of the    ``cfg_ready`` rises three cycles    --        Release 1.1 only. The finger holds the
-partition bench             before a read's data returns                  next access back until the data
-                                                                          returns, so order is kept; the
-                                                                          interface says that a read holds
-                                                                          ``cfg_ready`` low. Mended by release
-                                                                          1.2's ECO, whose bench runs
-                                                                          ``read_hold`` (run 151).
-timing margins              partition setup +0.042 ns, top      149       Against release 1.0's +0.051, +0.573
-                            setup +0.378 ns, top hold +0.075              and +0.063 ns. The top's setup is bound
-                            ns                                            by the soft-bit handshake's input port
-                                                                          (``sb_ready`` to ``sb_data[13]``, the
-                                                                          FIFO's read logic in the 55% of the
-                                                                          period that the port's budget leaves);
-                                                                          the partition's by the despreader's
-                                                                          sums (``codes.long_mask[31]`` to
-                                                                          ``despreader.sum_re[1][5]``), and its
-                                                                          repairs stop at 0.05 ns of estimated
-                                                                          margin.
-whole-block drop            13.49 mV VDD after the ECO,         149       Each partition is taken at its own
-                            against 10.80 mV in release 1.0               bench's virus power (47.16 mW, against
-                                                                          36.7 mW for a copy under the top
-                                                                          bench's workload in run 100); within
-                                                                          the 24 mV limit.
-off-grid Metal1 pin shapes  3,072 pin shapes of the kit's SRAM  149       In the kit's own layout. Sign-off judges
-                            cell ``RM_IHPSG13_1P_BLDRV`` 1 nm             the top with the partitions as black
-                            off the 5 nm grid                             boxes, so a flat chip-level DRC with the
-                                                                          kit's deck will report them.
-flat timing of output       ``sb_data`` output hold -0.031 ns   85        Sign-off times the ports against the
-ports                       at fast in the flow's own timing              top's own registers and passes. Release
-                            at the ECO stage, against a                   1.0's flat timing read -0.034 ns on the
-                            budget that counts from one                   same ports. The flat check judges only
-                            register clock pin                            paths between registers.
-==========================  ==================================  ========  ========================================
-
-Mended since run 98, and passing in release runs 149 and 150: the partition's
-control mutants at a release (27 of 30 and 16 of 20 by ``finger_tb``),
-its utilization (55.0% with the spares), the levels' port budgets, the
-partition's hot spots (drawn again on run 143's map, every target met),
-the top's clock-pin slew, the partition's antenna on the spine's wires
-(``buf_8`` receiving gateways) and the top's global-route overflow under
-the channel trunks (``runs/release_1_1_levels.rst``).
-
-Changes from release 1.0
-========================
+Release 1.1 changed the following against release 1.0:
 
 * Spare cells at both levels (Spare cells, above). They add 256 cells to
   each partition and 352 to the top, and 4,273 um2 to the partition.
 * Timing models. Release 1.0's partition fast view asked about 0.20 ns
   less input hold than its netlist and SPEF (1.14 against 1.34 ns into
   ``dec_user[3]`` of ``u_finger3``): its writer timed the model without the
-  extraction and dropped the derates from the check arcs. Release 1.1's
-  views are written from the extraction with the derates, and agree with
-  the netlists (Hand-off views). A chip that used release 1.0's views with
-  0.25 ns more hold uncertainty into the block needs it no longer.
-* Power-virus ECO. Release 1.0 left the partition's SRAM clock root 3.8%
-  lower against 5% and its south-edge VSS rail unchanged against 20%.
-  Release 1.1 meets both: each new strap at the clock root joins an earlier
-  one in its column, and the south edge's stacks keep every pad inside the
-  partition, so the top's wires into the pins keep their spacing (the
-  top's DRC passes, run 102).
-* Margins. Setup and hold are smaller at both levels (Known misses), and
-  both levels still close at every corner in both modes.
+  extraction and dropped the derates from the check arcs. The views since
+  release 1.1 are written from the extraction with the derates, and agree
+  with the netlists (Hand-off views). A chip that used release 1.0's views
+  with 0.25 ns more hold uncertainty into the block needs it no longer.
 * Pins. The west and east pins stand on the 0.42 um grid, 2.10 um apart,
-  as measured on the database; release 1.0's notes gave 1.92 um.
+  as measured on the database. Release 1.0's notes gave 1.92 um.
+
+Known misses
+============
+
+``signoff/pending`` is empty, so sign-off waives nothing. The rows below
+stand outside sign-off.
+
+==========================  ==================================  ========  ========================================
+miss                        figure                              run       state
+==========================  ==================================  ========  ========================================
+reset budget margin         ``u_finger3/rst_n`` setup margin    168       Within its budget, with the least
+                            +0.031 ns against its budget                  margin of the partition pins. The
+                                                                          top's power-virus ECO stage reads
+                                                                          +0.016 ns on its own estimate.
+partition setup margin      +0.186 ns from                      168       The long-code parity chain of ``xnor2_1``
+                            ``codes.long_mask[0]`` to the                 gates zig-zags across band S on its way
+                            despreader's sums                             to the sums. It closes at every corner
+                                                                          in both modes.
+core reset at gate level    no run                              --        ``rake_tb``'s ``reset_phase`` asserts
+                                                                          ``rst_n`` across a ``pclk`` period at
+                                                                          zero delay only. No gate-level run with
+                                                                          the layout's delays does. The
+                                                                          structural check ``make reset-domains``
+                                                                          stands in: on the top's netlist it
+                                                                          fails where the core reset reaches a
+                                                                          ``pclk`` register other than its
+                                                                          synchronizer's first stage.
+mutant survivors            partition 3 of 30 and 4 of 20,      168       Each survivor was traced at its level's
+                            top 2 of 30 and 2 of 20, at the               ports and none changes an output
+                            release draw                                  (``runs/release_1_3_mutants.rst``).
+                                                                          The claims rest on traces and
+                                                                          reasoning, not a proof.
+off-grid Metal1 pin shapes  3,072 pin shapes of the kit's SRAM  149       In the kit's own layout. Sign-off judges
+                            cell ``RM_IHPSG13_1P_BLDRV`` 1 nm             the top with the partitions as black
+                            off the 5 nm grid                             boxes, so a flat chip-level DRC with the
+                                                                          kit's deck will report them.
+==========================  ==================================  ========  ========================================

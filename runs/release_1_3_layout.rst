@@ -466,9 +466,72 @@ under any input that the level can receive, so no test was added
 
 ``make -k own-checks`` on the same databases: every check passes (exit 0).
 
-What was not run
-================
+Release run 168
+===============
 
-The release runs above are on the working build's databases, not a
-``make release`` from a clean clone, which would build every stage again
-from the committed files.
+``make -j2 THREADS=8 SIGNOFF_JOBS=6 release`` from a clean clone of
+b9aa411 beside the lock folder, with an empty build folder and an empty
+HOME, ran from 12:37:31 to 16:34:03 UTC on 2026-12-27 (3 h 57 min) and
+exited 0. Release 1.3 is commit b9aa411.
+
+make built both levels from the RTL: the partition's synthesis to its
+power-virus ECO and views, then the top's floorplan to its power-virus
+ECO. Every database from the synthesis on is byte for byte the working
+build's of runs 165 and 167 (``route``, ``eco``, ``eco_last``, ``final``
+and ``power_eco`` at both levels, checksums compared). The global route
+database differs in 112 bytes, with the same reports, and the GDS files in
+their time stamps. The layouts drawn from its power-virus ECO databases
+(``run168_rake_finger.png``, ``run168_rake_top.png``) are those of runs
+165 and 167, pixel for pixel.
+
+===================  ===============================  ===============================
+configuration        ``signoff run --record``         ``signoff run --release``
+===================  ===============================  ===============================
+``rake_finger``      SIGNOFF PASS, 29 passed          SIGNOFF PASS, 30 passed
+``rake_top``         SIGNOFF PASS, 30 passed          SIGNOFF PASS, 31 passed
+``rake_finger_pv``   SIGNOFF PASS, 30 passed          SIGNOFF PASS, 31 passed
+``rake_top_pv``      SIGNOFF PASS, 31 passed          SIGNOFF PASS, 32 passed
+===================  ===============================  ===============================
+
+The ``--record`` runs wrote ``runs/signoff.csv`` with the figures that it
+held, so the clone was left clean, and every figure is that of runs 165
+and 167: partition setup +0.186 ns and hold +0.070 ns, top +0.176 and
++0.050 ns, 46.67 mW and 221.98 mW.
+
+Mutants at the partition differ in one place. In the ``--release`` runs
+of ``rake_finger`` and ``rake_finger_pv`` sign-off's prover showed
+control mutant 91 equivalent ("Networks are equivalent", 12.3 s), so
+16 of 20 control mutants are caught there (80%). In the ``--record``
+runs, which ran beside the top's build, the same proof stopped after its
+frame limit without a verdict under the prover's 20 s CPU limit, and 91
+counts as a survivor (15 of 20, 75%). Everything else in the draws is as
+before: 27 of 30 at the partition, and 28 of 30 and 18 of 20 at the top.
+
+The own checks within it all pass:
+
+==========================  =================================================================
+check                       result
+==========================  =================================================================
+``fourstate``               17,194 passed, 0 failed
+scan shift                  partition 4 chains, top 17 chains, every bit out intact
+``NUM_MULT`` 5 and 12       pass
+utilization                 54.8% with the spares, 54.2% without
+reset domains               only ``u_core_reset_pclk.capture`` takes the core reset into
+                            ``pclk`` logic
+clocks                      pass at both levels, slow and fast
+spares                      pass on both databases of each level; farthest register 106.9 um
+                            (partition) and 109.2 um (top) from a cluster, limit 110 um
+flat timing                 ``func`` setup +0.203 ns, hold +0.050 ns; across the partitions
+                            +0.893 and +0.171 ns
+budgets                     setup margin +0.031 ns (``u_finger3/rst_n``), hold +0.124 ns
+                            (``u_finger2/cfg_rdata[10]``), 0 of 1,125 pins missing
+IR, whole block             15.32 mV VDD and 14.10 mV VSS, after the top's ECO 13.39 and
+                            12.23 mV
+hot spots                   all nine partition targets and all eight top targets met
+hand-off views              ``check_handoff`` PASS at both levels (11 views each);
+                            ``views-correlate`` PASS, 294 groups within 20 ps, worst +15.5 ps
+pin grid                    3,072 shapes off the 5 nm grid, all in the kit's SRAM cells
+==========================  =================================================================
+
+Not run within it: the configurations ``rake_finger_eco`` and
+``rake_top_eco`` of release 1.2, which stay outside make.
