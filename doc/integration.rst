@@ -472,8 +472,8 @@ Release 1.1 changed the following against release 1.0:
 Known misses
 ============
 
-``signoff/pending`` is empty, so sign-off waives nothing. The rows below
-stand outside sign-off.
+``signoff/pending`` lists no item, and the rows below stand outside
+sign-off.
 
 ==========================  ==================================  ========  ========================================
 miss                        figure                              run       state
