@@ -191,7 +191,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash $(BUILD)/$(1)/place.odb
 	$$(call openroad_stage,$(1),cts)
 
 $(BUILD)/$(1)/global_route.hash: FORCE
-	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/global_route.tcl flow/lib/congestion_report.tcl $(wildcard flow/$(1)/route.tcl) flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
+	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/global_route.tcl flow/lib/congestion_report.tcl flow/lib/diodes.tcl $(wildcard flow/$(1)/route.tcl) flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
 
 $(BUILD)/$(1)/global_route.odb: $(BUILD)/$(1)/global_route.hash $(BUILD)/$(1)/cts.odb
 	$$(call openroad_stage,$(1),global_route)
@@ -203,14 +203,14 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash $(BUILD)/$(1)/global_route.odb
 	$$(call openroad_stage,$(1),route)
 
 $(BUILD)/$(1)/eco.hash: FORCE
-	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/congestion_report.tcl flow/lib/antenna_rounds.tcl scripts/flat_extract.tcl flow/lib/clock_balance.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
+	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/congestion_report.tcl flow/lib/antenna_rounds.tcl flow/lib/diodes.tcl scripts/flat_extract.tcl flow/lib/clock_balance.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash $(BUILD)/$(1)/route.odb
 	$$(call openroad_stage,$(1),eco)
 	$$(call eco_timing_guard,$(BUILD)/$(1),eco,$$(call eco_round_guard,$(1)))
 
 $(BUILD)/$(1)/eco_last.hash: FORCE
-	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/congestion_report.tcl flow/lib/antenna_rounds.tcl scripts/flat_extract.tcl flow/lib/clock_balance.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
+	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/congestion_report.tcl flow/lib/antenna_rounds.tcl flow/lib/diodes.tcl scripts/flat_extract.tcl flow/lib/clock_balance.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
 
 $(BUILD)/$(1)/eco_last.odb: $(BUILD)/$(1)/eco_last.hash $(BUILD)/$(1)/eco.odb
 	$$(call openroad_stage,$(1),eco,ECO_FROM=eco ECO_STAGE=eco_last,_last)
@@ -451,6 +451,10 @@ FORCE:
 #                        the nearest one, build/checks/spares_LEVEL.txt
 #   reset-domains        no pclk register outside the core reset's own domain takes that
 #                        reset through its logic, in build/rake_top/synth.v
+#   antenna-rake_top     antenna ratios of build/rake_top/final.gds and power_eco.gds, the
+#                        partitions' and SRAMs' own metal and gates included, by the kit's
+#                        antenna deck made strict (a diode counts only from the metal
+#                        that joins it), build/checks/antenna_rake_top_*/antenna.txt
 #   own-checks           all of the above
 #   own-checks-fault     each of them on a bad input, where each must fail
 CHECKS := $(BUILD)/checks
@@ -611,6 +615,28 @@ pin-grid-fault: $(BUILD)/rake_top/final.gds
 	@mkdir -p $(CHECKS)
 	@scripts/sim/expect_fail.sh $@ $(CHECKS)/pin_grid_fault.log "1 off-grid pin shapes in rake_top" \
 	  klayout -b -r scripts/pin_grid.py -rd gds=$< -rd top=rake_top -rd fault=1
+
+# Antenna ratios of the top's GDS, partitions and SRAMs included, by the
+# kit's deck made strict (scripts/antenna_strict.sh). Each takes over half
+# an hour.
+.PHONY: antenna-rake_top antenna-rake_top-final antenna-rake_top-power_eco antenna-fault
+own-checks: antenna-rake_top
+own-checks-fault: antenna-fault
+antenna-rake_top: antenna-rake_top-final antenna-rake_top-power_eco
+antenna-rake_top-final antenna-rake_top-power_eco: antenna-rake_top-%: $(BUILD)/rake_top/%.gds
+	@scripts/antenna_strict.sh $< rake_top $(CHECKS)/antenna_rake_top_$* $(THREADS)
+
+# Two inverters, one whose input joins 100 um2 of Metal2 (scripts/antenna_fault_gds.py):
+# the check must name that net alone
+antenna-fault:
+	@mkdir -p $(CHECKS)/antenna_fault
+	@klayout -b -r scripts/antenna_fault_gds.py -rd cells=$(PLATFORM)/gds/sg13g2_stdcell.gds \
+	  -rd out=$(CHECKS)/antenna_fault/fault.gds
+	@scripts/sim/expect_fail.sh $@ $(CHECKS)/antenna_fault.log \
+	  "1 nets over 200, 0 markers of other rules" \
+	  scripts/antenna_strict.sh $(CHECKS)/antenna_fault/fault.gds antenna_fault $(CHECKS)/antenna_fault 2
+	@grep -q -E '^  FAIL: 41[0-9] from Metal2 .* first at \(0\.' $(CHECKS)/antenna_fault.log \
+	  || { echo "antenna-fault: MISS, the check did not name the bad inverter's net"; exit 1; }
 
 # Spare cells in the final databases of both ECO configurations
 .PHONY: spares-rake_finger spares-rake_top spares-fault
