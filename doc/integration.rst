@@ -22,6 +22,14 @@ changed since earlier releases is under Changes from earlier releases,
 and every open point is under Known misses, each with the run that gave
 it.
 
+Release 1.3's top GDS breaks the kit's antenna ratio on two nets, inside
+partitions, where sign-off's antenna check does not look (Known misses).
+The head of the repository puts antenna diodes back wherever a repair
+splits a net at a partition's edge or the top's ports from its diode, and
+checks the ratio in the top's GDS, partitions and SRAMs included (``make
+antenna-rake_top``), but no layout of it has yet been shown free of such
+nets. The head is not a release: no release run has been made of it.
+
 Releases 1.0 (commit 22aab2a), 1.1 (b92bfab) and 1.2 (8e88062) stay
 buildable from their commits. Release 1.2 holds the three faults that
 release 1.3 mends (Changes from earlier releases), so its views should not
@@ -406,8 +414,10 @@ workload                        workload run (each partition 46.67 mW, by its ow
                                 bench)
 clock-pin slew at typical,      partition 82.8 ps, top 96.3 ps
 worst
-router markers, DRC, antenna,   none at either level
-LVS
+router markers, DRC, antenna,   none at either level by sign-off, which reads the
+LVS                             partitions at the top as abstracts; the kit's
+                                antenna deck made strict reads two nets of the top
+                                over the ratio (Known misses)
 cells, whole block (four        81,009 logic cells by sign-off's count (4 x 16,430 +
 partitions and the top)         15,289); 4 x 22,974 + 24,424 = 116,320 placed,
                                 spares and their ties included
@@ -478,6 +488,17 @@ sign-off.
 ==========================  ==================================  ========  ========================================
 miss                        figure                              run       state
 ==========================  ==================================  ========  ========================================
+antenna ratio in the top's   two nets over the ratio of 200:     168,      Sign-off reads the partitions at the top
+GDS                         ``u_finger2/smp_data[31]`` 613      170       as abstracts without antenna values, and
+                            and ``u_finger0/dec_user[2]``                 passed. The repairs after the top's
+                            258, on Metal4, in release 1.3                diodes had been placed split some
+                                                                          partition input nets from their diode.
+                                                                          The head's flow puts a diode back where
+                                                                          a repair leaves a net without one, and
+                                                                          ``make antenna-rake_top`` reads the
+                                                                          top's GDS (``runs/edge_diodes.rst``).
+                                                                          Open: no layout of the head has been
+                                                                          shown free of such nets.
 reset budget margin         ``u_finger3/rst_n`` setup margin    168       Within its budget, with the least
                             +0.031 ns against its budget                  margin of the partition pins. The
                                                                           top's power-virus ECO stage reads

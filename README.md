@@ -20,6 +20,27 @@ register, and the outcome wherever requests meet), `integration.rst` and
 
 ## Status
 
+**Release 1.3's top GDS breaks the kit's antenna ratio on two nets that
+sign-off does not see, and the head does not yet mend it.** The kit's
+antenna deck, made strict so that a diode or a driver counts only from the
+metal that joins it, reads `u_finger2/smp_data[31]` at 613 and
+`u_finger0/dec_user[2]` at 258 on Metal4, against 200, in release 1.3's
+`final.gds` and `power_eco.gds` of the top. Sign-off reads the partitions
+at the top as abstracts, which carry no antenna values, and passed. The
+top put a diode beside each partition input pin before its repairs, and
+its repairs then split some of those nets from their diodes: in run 170
+the global route stage's repairs left 107 partition inputs without a
+diode of their own net, and the ECO round's 45 more. `make
+antenna-rake_top` now runs that strict deck on the top's GDS, partitions
+and SRAMs included, among the own checks, and fails on such a net
+(`runs/edge_diodes.rst`). The head's flow puts a diode back after each
+repair (`flow/lib/diodes.tcl`), and keeps the partition's layout of
+release 1.3 (run 169 shows why). The top of that flow (run 172) had not
+finished its sign-off and strict antenna runs at commit time, so the head
+is not shown to mend the faults; the top of run 170, whose later diodes
+stood where the legaliser set them, failed sign-off's slew and antenna
+checks and still read two nets over 220 by the strict deck.
+
 **Release 1.3 is commit b9aa411, signed off at both levels.** Its release
 run (run 168) is `make release` from a clean clone of b9aa411 beside the
 lock folder, with an empty build folder and an empty HOME, from 12:37 to
@@ -54,7 +75,7 @@ partition's is.
 | channels | at most 40 um | 39.84 um | floorplan |
 | static IR drop | 24 mV (2%) a rail at 1.25 times the virus power, whole block | VDD 15.32 mV and VSS 14.10 mV, after the top's power-virus ECO 13.39 and 12.23 mV | `make ir-rake_top`, `make hot-spots-rake_top` |
 | power | (the virus sets the IR figure) | partition 46.67 mW; top 221.98 mW over its virus period with each partition at 46.67 mW | sign-off |
-| routing, DRC, LVS | no overflow, DRC and LVS clean | no overflow, router marker, DRC, antenna or LVS fault at either level | sign-off |
+| routing, DRC, LVS | no overflow, DRC and LVS clean | no overflow, router marker, DRC, antenna or LVS fault at either level by sign-off; the kit's antenna deck made strict reads two nets of the top over the ratio (above) | sign-off; the strict deck as reported against 379e690 |
 | clock-pin slew | 150 ps | partition 82.8 ps, top 96.3 ps | sign-off |
 | coverage | 90% of lines and branches | partition 100% and 99.66% (`finger_tb`), top 98.68% and 97.55% (`rake_tb`) | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | release draw: partition 27 of 30 and 16 of 20, top 28 of 30 and 18 of 20 | sign-off |
@@ -117,9 +138,17 @@ Closed:
   shared tie cells, wire estimates fitted to the extraction, ECO rounds on
   the routed database's own extraction, fill, GDS, the power-virus ECO and
   the hand-off views.
-- Release 1.3 (b9aa411), signed off at both levels by release run 168.
+- Release 1.3 (b9aa411), signed off at both levels by release run 168;
+  its top's GDS has the two antenna faults that Status names.
 
 Open:
+- Antenna ratio in the top's GDS, partitions and SRAMs included (the
+  first paragraph of Status). Sign-off's antenna check does not see it,
+  and `make antenna-rake_top` stands in. The diodes beside the partition
+  pins stand where the band's full rows let the legaliser put them, often
+  tens of um off, so a repair-free way of holding them by the pins (room
+  kept south of the pins, or diodes inside the partition with an ECO that
+  passes its guard) is still to be found.
 - `rake_tb`'s `reset_phase` run is at zero delay. No gate-level run with
   the layout's delays asserts `rst_n` across a `pclk` period, and the
   structural check `make reset-domains` stands in for it.
@@ -167,6 +196,7 @@ and the OpenROAD flow platform under `$FLOW_HOME`.
 | `make views-correlate`, `make spares-LEVEL` | the hand-off timing models against their netlists, and the spare cells on both final databases of a level (the latter among the own checks) |
 | `make budgets` | the partition's port budgets held against the top's side of every boundary path, on the flat timing of both routed levels (among the own checks) |
 | `make own-checks`, `make own-checks-fault` | the project's own checks, and each on a bad input |
+| `make antenna-rake_top` | the antenna ratios of the top's `final.gds` and `power_eco.gds`, partitions and SRAMs included, by the kit's antenna deck made strict, where a diode counts only from the metal that joins it (among the own checks; over half an hour each, `runs/edge_diodes.rst`) |
 | `make eco-rake_finger`, `make eco-rake_top` | the ECO stage alone, from the routed database |
 | `python3 model/make_cases.py --out tests/cases` | regenerates the test inputs |
 
