@@ -191,7 +191,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash $(BUILD)/$(1)/place.odb
 	$$(call openroad_stage,$(1),cts)
 
 $(BUILD)/$(1)/global_route.hash: FORCE
-	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/global_route.tcl flow/lib/congestion_report.tcl flow/lib/diodes.tcl $(wildcard flow/$(1)/route.tcl) flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
+	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/global_route.tcl flow/lib/congestion_report.tcl $(wildcard flow/$(1)/route.tcl) flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
 
 $(BUILD)/$(1)/global_route.odb: $(BUILD)/$(1)/global_route.hash $(BUILD)/$(1)/cts.odb
 	$$(call openroad_stage,$(1),global_route)
@@ -203,14 +203,14 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash $(BUILD)/$(1)/global_route.odb
 	$$(call openroad_stage,$(1),route)
 
 $(BUILD)/$(1)/eco.hash: FORCE
-	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/congestion_report.tcl flow/lib/antenna_rounds.tcl flow/lib/diodes.tcl scripts/flat_extract.tcl flow/lib/clock_balance.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
+	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/congestion_report.tcl flow/lib/antenna_rounds.tcl scripts/flat_extract.tcl flow/lib/clock_balance.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash $(BUILD)/$(1)/route.odb
 	$$(call openroad_stage,$(1),eco)
 	$$(call eco_timing_guard,$(BUILD)/$(1),eco,$$(call eco_round_guard,$(1)))
 
 $(BUILD)/$(1)/eco_last.hash: FORCE
-	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/congestion_report.tcl flow/lib/antenna_rounds.tcl flow/lib/diodes.tcl scripts/flat_extract.tcl flow/lib/clock_balance.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
+	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/congestion_report.tcl flow/lib/antenna_rounds.tcl scripts/flat_extract.tcl flow/lib/clock_balance.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
 
 $(BUILD)/$(1)/eco_last.odb: $(BUILD)/$(1)/eco_last.hash $(BUILD)/$(1)/eco.odb
 	$$(call openroad_stage,$(1),eco,ECO_FROM=eco ECO_STAGE=eco_last,_last)
@@ -617,8 +617,8 @@ pin-grid-fault: $(BUILD)/rake_top/final.gds
 	  klayout -b -r scripts/pin_grid.py -rd gds=$< -rd top=rake_top -rd fault=1
 
 # Antenna ratios of the top's GDS, partitions and SRAMs included, by the
-# kit's deck made strict (scripts/antenna_strict.sh). Each takes over half
-# an hour.
+# kit's deck made strict (scripts/antenna_strict.sh). Each took 12 to 15
+# minutes on the top's GDS at 3 threads (runs 170 and 172).
 .PHONY: antenna-rake_top antenna-rake_top-final antenna-rake_top-power_eco antenna-fault
 own-checks: antenna-rake_top
 own-checks-fault: antenna-fault

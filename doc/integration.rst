@@ -24,11 +24,10 @@ it.
 
 Release 1.3's top GDS breaks the kit's antenna ratio on two nets, inside
 partitions, where sign-off's antenna check does not look (Known misses).
-The head of the repository puts antenna diodes back wherever a repair
-splits a net at a partition's edge or the top's ports from its diode, and
+The head of the repository builds both levels as release 1.3 does and
 checks the ratio in the top's GDS, partitions and SRAMs included (``make
-antenna-rake_top``), but no layout of it has yet been shown free of such
-nets. The head is not a release: no release run has been made of it.
+antenna-rake_top``), which fails on those nets. No flow that mends them
+has been kept yet.
 
 Releases 1.0 (commit 22aab2a), 1.1 (b92bfab) and 1.2 (8e88062) stay
 buildable from their commits. Release 1.2 holds the three faults that
@@ -488,17 +487,16 @@ sign-off.
 ==========================  ==================================  ========  ========================================
 miss                        figure                              run       state
 ==========================  ==================================  ========  ========================================
-antenna ratio in the top's   two nets over the ratio of 200:     168,      Sign-off reads the partitions at the top
-GDS                         ``u_finger2/smp_data[31]`` 613      170       as abstracts without antenna values, and
+antenna ratio in the top's   two nets over the ratio of 200:     168 to    Sign-off reads the partitions at the top
+GDS                         ``u_finger2/smp_data[31]`` 613      172       as abstracts without antenna values, and
                             and ``u_finger0/dec_user[2]``                 passed. The repairs after the top's
                             258, on Metal4, in release 1.3                diodes had been placed split some
                                                                           partition input nets from their diode.
-                                                                          The head's flow puts a diode back where
-                                                                          a repair leaves a net without one, and
                                                                           ``make antenna-rake_top`` reads the
-                                                                          top's GDS (``runs/edge_diodes.rst``).
-                                                                          Open: no layout of the head has been
-                                                                          shown free of such nets.
+                                                                          top's GDS and fails. Three flows that
+                                                                          put diodes back were tried, and none
+                                                                          is kept (``runs/edge_diodes.rst``).
+                                                                          Open.
 reset budget margin         ``u_finger3/rst_n`` setup margin    168       Within its budget, with the least
                             +0.031 ns against its budget                  margin of the partition pins. The
                                                                           top's power-virus ECO stage reads

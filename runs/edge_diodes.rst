@@ -37,30 +37,30 @@ the small gate of the partition's port buffer. This reading rests on the
 counts of run 170 below, which show repairs leaving such places without a
 diode; release 1.3's own database was not read.
 
-Change
-======
+Diodes put back after the repairs
+=================================
 
-``flow/lib/diodes.tcl`` puts a ``sg13g2_antennanp`` at each place where a
-net crosses the edge of a hard block or of the level, unless a diode of
-the same net stands within 60 um:
+The flow of commit c7d0e24 (``flow/lib/diodes.tcl``, since taken out of
+the tree) put a ``sg13g2_antennanp`` at each place where a net crosses the
+edge of a hard block or of the level, unless a diode of the same net stood
+near:
 
 * beside each input pin of a partition or an SRAM, 8 um outside the edge
   that the pin lies on;
 * beside each gate that a partition's output drives;
 * beside each gate that an input port of the level drives.
 
-Clock, supply and tie nets are left out. The global route stage calls it
-before its repairs and again after them, and each ECO round calls it after
-its repairs, so that a net which a repair split from its diode gets one.
-Each call writes how far each place stands from its net's nearest diode
-(``build/LEVEL/STAGE.edge_diodes.txt``). The top takes them
-(``edge_diodes`` in ``flow/rake_top/setup.tcl``); the partition does not,
-for the reason below.
+Clock, supply and tie nets were left out. The global route stage called it
+before its repairs and again after them, and each ECO round after its
+repairs, so that a net which a repair split from its diode got one. Each
+call wrote how far each place stood from its net's nearest diode
+(``build/LEVEL/STAGE.edge_diodes.txt``). The runs below tried it in the
+partition (run 169) and at the top (runs 170 to 172).
 
 Partition trial, run 169
 ========================
 
-With the same rules in the partition, run 169 put 569 diodes into it at
+With these rules in the partition, run 169 put 569 diodes into it at
 global route: 391 beside SRAM inputs and 178 beside the gates that its
 input ports drive (its port buffers), and 26 more after the stage's
 repairs. The rows beside the port buffers at the south edge are full, and
@@ -87,11 +87,10 @@ the repair sized ``_20145_`` up to a ``nor2_2`` on the path from
 ``region_tags.region_user[10]`` to ``update_gate``'s enable: +0.41 ns on
 its estimate, -0.012 ns after the route, where that gate's input and
 output nets came out at 0.03 and 0.06 pF against the estimate's 0.02 and
-0.04 pF. The partition therefore keeps release 1.3's layout, which run
-170 builds again: its global route reads -0.039 ns, TNS -0.10 ns and
-+0.048 ns of hold at fast, as run 164's did. The partition's SRAM inputs
-and port buffers get no diode of their own, and the strict check of the
-top's GDS below judges their nets with the rest.
+0.04 pF. The partition therefore kept release 1.3's layout, which run
+170 built again: its global route reads -0.039 ns, TNS -0.10 ns and
++0.048 ns of hold at fast, as run 164's did, and its sign-off gave the
+figures of run 168.
 
 Top, run 170
 ============
@@ -146,18 +145,34 @@ stopped there.
 Top, run 172
 ============
 
-The flow of commit c7d0e24: the global route stage's first diodes stay
-where the legaliser sets them, and the repairs that follow see their load;
-a diode put in after a repair is taken out again where the legaliser sets
-it more than 15 um from its place. The global route stage put in 1,248
-diodes before its repairs and 647 after them, of which it took 599 out
-again. After the stage, 74 partition inputs had no diode of their own
-net, 255 had their nearest one over 50 um off and 188 between 20 and 50
-um (``build/rake_top/global_route.edge_diodes.txt``). Its global route
-read +0.221 ns setup and +0.106 ns hold at fast, without overflow. The
-ECO round put in 740 more and took 667 of them out. Its sign-off and the
-strict antenna deck on its GDS had not been read when this record was
-written.
+The flow of commit c7d0e24: the global route stage's first diodes stayed
+where the legaliser set them, and the repairs that followed saw their
+load; a diode put in after a repair was taken out again where the
+legaliser set it more than 15 um from its place. The global route stage
+put in 1,248 diodes before its repairs and 647 after them, of which it
+took 599 out again. After the stage, 74 partition inputs had no diode of
+their own net, 255 had their nearest one over 50 um off and 188 between
+20 and 50 um. Its global route read +0.221 ns setup and +0.106 ns hold at
+fast, without overflow. The ECO round put in 740 more and took 667 of
+them out, and ended at +0.243 ns setup and +0.053 ns hold at fast on its
+extraction. Sign-off (``--record``) of its top passed, 30 checks, with
+setup +0.204 ns and hold +0.053 ns; its power-virus configurations were
+not run. The strict deck on its ``final.gds`` (12 minutes at 3 threads,
+``runs/run172_antenna_rake_top.txt``) read ten nets over 220, from 237 to
+358, all at gates inside the partitions by their pins (y = 242 to 258
+um), and six from 200 to 220: worse than release 1.3's two.
+
+Where the head stands
+=====================
+
+None of these flows is kept: the head builds both levels as release 1.3
+does, and ``make antenna-rake_top`` fails on its top. In every trial the
+diodes for the partition pins stood where the band's full rows let the
+legaliser put them, tens of um from the pins, and the repairs split nets
+from them. What is left to try is room kept for them south of the pin
+rows, in the top's floorplan, or a diode inside the partition beside each
+gate that an input port drives, with a first ECO round that passes its
+guard.
 
 Check
 =====

@@ -219,13 +219,6 @@ set output_hold_buffers 0
 utl::info FLW 161 "[repair_output_hold $hold_margin] hold buffers in front of output port buffers"
 report_stage_timing ${eco_stage}_repaired
 
-# Edge diodes for the gates that the repairs put on nets at the edges of
-# hardened blocks and of the level, where the level takes them
-# (flow/lib/diodes.tcl); they are new cells, so they are legalised and
-# their nets routed with the rest.
-source flow/lib/diodes.tcl
-if {$edge_diodes} { add_edge_diodes $eco_stage }
-
 # Legal placement of the new and resized cells. Unchanged cells are locked
 # where no changed cell stands within the radius, so only the changed cells
 # and their neighbours move, and every other net keeps its wires. A first
@@ -322,16 +315,6 @@ if {!$legal} {
 # routing aid, not a rule (26 pairs at the top stood closer, run 57).
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
-# Edge diodes that the legaliser set far from their places come out again
-# (flow/lib/diodes.tcl)
-if {$edge_diodes} {
-  set far [far_edge_diodes]
-  set changed [lmap inst $changed {
-    if {[$inst getName] in $far} continue
-    set inst
-  }]
-  remove_edge_diodes $far $eco_stage
-}
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -397,5 +380,4 @@ require_clean_setup
 report_hold_buffers $eco_stage
 report_stage_timing $eco_stage
 report_design_area
-if {$edge_diodes} { report_edge_diodes $build/$eco_stage.edge_diodes.txt }
 save_stage $eco_stage

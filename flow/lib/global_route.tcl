@@ -12,18 +12,6 @@ set_placement_padding -global -left $place_padding -right $place_padding
 
 if {[file exists flow/$level/route.tcl]} { source flow/$level/route.tcl }
 
-# Diodes at the edges of hardened blocks and of the level, where the level
-# takes them (flow/lib/diodes.tcl), ahead of the repairs, which then see
-# their load.
-source flow/lib/diodes.tcl
-if {$edge_diodes} {
-  add_edge_diodes global_route
-  global_connect
-  # These stand where the legaliser puts them, far off or not: the repairs
-  # below see their load and mend the slew of their branches.
-  set edge_diode_wanted [dict create]
-}
-
 remove_rebuffer_chains
 detailed_placement
 
@@ -56,15 +44,6 @@ foreach {round margin} {1 0.05 2 0.20} {
   global_route -end_incremental -congestion_report_file [congestion_report $build/global_route.repair_timing_$round.congestion.rpt]
   estimate_parasitics -global_routing
   report_stage_timing global_route_repair_$round
-}
-
-# Edge diodes for the gates that the repairs put on those nets
-if {$edge_diodes} {
-  global_route -start_incremental
-  if {[add_edge_diodes global_route_repair]} { global_connect }
-  place_edge_diodes global_route_repair
-  global_route -end_incremental -congestion_report_file [congestion_report $build/global_route.edge_diodes.congestion.rpt]
-  report_edge_diodes $build/global_route.edge_diodes.txt
 }
 
 # Diodes where a long net would otherwise break the ratio, with a margin,

@@ -1,3 +1,40 @@
+# Antenna diodes at the partitions' edges
+# The partition's abstract carries no antenna values, so a net that crosses
+# its edge can break the ratio in the GDS while check_antennas passes. A diode
+# goes beside every partition input pin and beside every gate that a
+# partition output drives.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+  set inst [odb::dbInst_create $::block $::diode partition_diode_$::diodes]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  incr ::diodes
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      set box [$iterm getBBox]
+      add_diode $net [$box xMin] [expr {[$box yMin] - round(8 * $dbu)}]
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[[$load getMTerm] getIoType] ne "INPUT" || [$load getInst] eq $inst} continue
+      lassign [[$load getInst] getLocation] x y
+      add_diode $net $x $y
+    }
+  }
+}
+utl::info FLW 46 "$diodes diodes at the partitions' pins"
+
+global_connect
+detailed_placement
+
 # Routing capacity
 # With Metal3 at 0.5 the band under the two western partitions overflowed by
 # about 4,100 (mostly Metal3 and Metal5), while Metal4 stayed at 15% use. These

@@ -7,9 +7,6 @@ set block_views [list $partition_master [file dirname $build]/$partition_master/
 # The flow's repairs time the partitions' pins against their port budgets
 # (constraints, partition budgets).
 set ::env(PARTITION_BUDGETS) 1
-# Antenna diodes at the partitions' pins and at the top's input ports
-# (flow/lib/diodes.tcl)
-set edge_diodes 1
 
 # Outline
 # Four partitions (900 x 1415.40 um) stand in a row along the north with three

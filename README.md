@@ -21,25 +21,31 @@ register, and the outcome wherever requests meet), `integration.rst` and
 ## Status
 
 **Release 1.3's top GDS breaks the kit's antenna ratio on two nets that
-sign-off does not see, and the head does not yet mend it.** The kit's
-antenna deck, made strict so that a diode or a driver counts only from the
-metal that joins it, reads `u_finger2/smp_data[31]` at 613 and
+sign-off does not see, and the head does not mend it.** The kit's antenna
+deck, made strict so that a diode or a driver counts only from the metal
+that joins it, reads `u_finger2/smp_data[31]` at 613 and
 `u_finger0/dec_user[2]` at 258 on Metal4, against 200, in release 1.3's
 `final.gds` and `power_eco.gds` of the top. Sign-off reads the partitions
 at the top as abstracts, which carry no antenna values, and passed. The
-top put a diode beside each partition input pin before its repairs, and
-its repairs then split some of those nets from their diodes: in run 170
-the global route stage's repairs left 107 partition inputs without a
-diode of their own net, and the ECO round's 45 more. `make
-antenna-rake_top` now runs that strict deck on the top's GDS, partitions
-and SRAMs included, among the own checks, and fails on such a net
-(`runs/edge_diodes.rst`). The head's flow puts a diode back after each
-repair (`flow/lib/diodes.tcl`), and keeps the partition's layout of
-release 1.3 (run 169 shows why). The top of that flow (run 172) had not
-finished its sign-off and strict antenna runs at commit time, so the head
-is not shown to mend the faults; the top of run 170, whose later diodes
-stood where the legaliser set them, failed sign-off's slew and antenna
-checks and still read two nets over 220 by the strict deck.
+top puts a diode beside each partition input pin before its repairs, and
+the repairs then split some of those nets from their diodes (in run 170,
+107 partition inputs after the global route stage's repairs and 45 after
+the ECO round's). `make antenna-rake_top` now runs that strict deck on
+the top's GDS, partitions and SRAMs included, among the own checks, and
+fails on such a net (`runs/edge_diodes.rst`).
+
+Three flows that put diodes back after the repairs were tried and none
+is kept, so the head builds both levels as release 1.3 does, and its own
+checks fail at `make antenna-rake_top`. With diodes at the partition's
+SRAM inputs and port buffers, the partition's first ECO round ended worse
+than its route and its guard refused it (run 169). At the top, diodes put
+back wherever the legaliser set them broke sign-off's slew and antenna
+checks, with two nets over 220 by the strict deck (run 170); taken out
+where set more than 15 um from their places, sign-off passed and the
+strict deck read ten (run 172). The rows of the band under the partition
+pins are full, so the diodes stand tens of um from the pins. Holding them
+by the pins (room kept south of the pin rows, or diodes inside the
+partition with an ECO round that passes its guard) is the open work.
 
 **Release 1.3 is commit b9aa411, signed off at both levels.** Its release
 run (run 168) is `make release` from a clean clone of b9aa411 beside the
@@ -49,7 +55,8 @@ to GDS with their ECO rounds and power-virus ECOs, gave SIGNOFF PASS on
 `rake_finger`, `rake_top`, `rake_finger_pv` and `rake_top_pv` with
 `--record` and with `--release`, passed every own check, and wrote,
 checked and correlated the hand-off views (`runs/release_1_3_layout.rst`,
-Release run 168). The figures in this section are that run's.
+Release run 168). The figures in this section are that run's, but for
+the antenna figures and runs 169 to 172 above.
 
 Release 1.3 mends three RTL faults of release 1.2 (`doc/design_review.rst`,
 rows 31.1 to 31.3). A register write with `FIELDS` bit 2 set no longer
@@ -142,13 +149,12 @@ Closed:
   its top's GDS has the two antenna faults that Status names.
 
 Open:
-- Antenna ratio in the top's GDS, partitions and SRAMs included (the
-  first paragraph of Status). Sign-off's antenna check does not see it,
-  and `make antenna-rake_top` stands in. The diodes beside the partition
-  pins stand where the band's full rows let the legaliser put them, often
-  tens of um off, so a repair-free way of holding them by the pins (room
-  kept south of the pins, or diodes inside the partition with an ECO that
-  passes its guard) is still to be found.
+- Antenna ratio in the top's GDS, partitions and SRAMs included: two
+  nets over the ratio in release 1.3's top, which the head builds again
+  (the first paragraphs of Status). Sign-off's antenna check does not see
+  them, and `make antenna-rake_top` stands in and fails. Two SRAM input
+  nets in every partition read 201 and 202 by the strict deck, which
+  lets a ratio up to 220 stand.
 - `rake_tb`'s `reset_phase` run is at zero delay. No gate-level run with
   the layout's delays asserts `rst_n` across a `pclk` period, and the
   structural check `make reset-domains` stands in for it.
@@ -196,7 +202,7 @@ and the OpenROAD flow platform under `$FLOW_HOME`.
 | `make views-correlate`, `make spares-LEVEL` | the hand-off timing models against their netlists, and the spare cells on both final databases of a level (the latter among the own checks) |
 | `make budgets` | the partition's port budgets held against the top's side of every boundary path, on the flat timing of both routed levels (among the own checks) |
 | `make own-checks`, `make own-checks-fault` | the project's own checks, and each on a bad input |
-| `make antenna-rake_top` | the antenna ratios of the top's `final.gds` and `power_eco.gds`, partitions and SRAMs included, by the kit's antenna deck made strict, where a diode counts only from the metal that joins it (among the own checks; over half an hour each, `runs/edge_diodes.rst`) |
+| `make antenna-rake_top` | the antenna ratios of the top's `final.gds` and `power_eco.gds`, partitions and SRAMs included, by the kit's antenna deck made strict, where a diode counts only from the metal that joins it (among the own checks; 12 to 15 minutes each, `runs/edge_diodes.rst`) |
 | `make eco-rake_finger`, `make eco-rake_top` | the ECO stage alone, from the routed database |
 | `python3 model/make_cases.py --out tests/cases` | regenerates the test inputs |
 
