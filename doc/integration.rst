@@ -488,7 +488,7 @@ sign-off.
 miss                        figure                              run       state
 ==========================  ==================================  ========  ========================================
 antenna ratio in the top's   two nets over the ratio of 200:     168 to    Sign-off reads the partitions at the top
-GDS                         ``u_finger2/smp_data[31]`` 613      172       as abstracts without antenna values, and
+GDS                         ``u_finger2/smp_data[31]`` 613      173       as abstracts without antenna values, and
                             and ``u_finger0/dec_user[2]``                 passed. The repairs after the top's
                             258, on Metal4, in release 1.3                diodes had been placed split some
                                                                           partition input nets from their diode.

@@ -162,6 +162,26 @@ not run. The strict deck on its ``final.gds`` (12 minutes at 3 threads,
 358, all at gates inside the partitions by their pins (y = 242 to 258
 um), and six from 200 to 220: worse than release 1.3's two.
 
+Release 1.3's top rebuilt, run 173
+==================================
+
+With the flow back to release 1.3's (commit 186832d), make built the top
+again in the working build on run 170's partition: its ECO round ended at
++0.177 ns setup and +0.050 ns hold at fast, as run 167's did. ``make
+antenna-rake_top`` failed on both of its GDS files with the same two nets
+(``runs/run173_antenna_rake_top.txt``), which are the reported ones:
+
+===================================================  ================  =============
+gate                                                 this check        as reported
+===================================================  ================  =============
+``u_finger2``'s hold buffer behind ``smp_data[31]``  608, from Metal3  613 on Metal4
+``u_finger0``'s hold buffer behind ``dec_user[2]``   253, from Metal4  258 on Metal4
+===================================================  ================  =============
+
+This check's figure is the net's highest cumulative ratio. The 5 between
+its figures and the reported ones was not traced. Six more nets read from
+200 to 220 and stand, among them the two SRAM inputs of every partition.
+
 Where the head stands
 =====================
 

@@ -31,8 +31,9 @@ top puts a diode beside each partition input pin before its repairs, and
 the repairs then split some of those nets from their diodes (in run 170,
 107 partition inputs after the global route stage's repairs and 45 after
 the ECO round's). `make antenna-rake_top` now runs that strict deck on
-the top's GDS, partitions and SRAMs included, among the own checks, and
-fails on such a net (`runs/edge_diodes.rst`).
+the top's GDS, partitions and SRAMs included, among the own checks. On
+release 1.3's top built again by the head (run 173) it fails on the same
+two nets, at 608 and 253 by its count (`runs/edge_diodes.rst`).
 
 Three flows that put diodes back after the repairs were tried and none
 is kept, so the head builds both levels as release 1.3 does, and its own
