@@ -173,7 +173,7 @@ $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.hash $(BUILD)/$(1)/floorplan.odb
 	$$(call openroad_stage,$(1),pdn)
 
 $(BUILD)/$(1)/global_place.hash: FORCE
-	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/global_place.tcl flow/lib/spares.tcl flow/lib/ties.tcl flow/lib/fanout.tcl flow/lib/read_registers.tcl flow/lib/bands.tcl flow/lib/gateways.tcl flow/lib/scan.tcl $(wildcard flow/$(1)/global_place.tcl) flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
+	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/global_place.tcl flow/lib/pin_diodes.tcl flow/lib/spares.tcl flow/lib/ties.tcl flow/lib/fanout.tcl flow/lib/read_registers.tcl flow/lib/bands.tcl flow/lib/gateways.tcl flow/lib/scan.tcl $(wildcard flow/$(1)/global_place.tcl) flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
 
 $(BUILD)/$(1)/global_place.odb: $(BUILD)/$(1)/global_place.hash $(BUILD)/$(1)/pdn.odb
 	$$(call openroad_stage,$(1),global_place)
@@ -191,7 +191,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash $(BUILD)/$(1)/place.odb
 	$$(call openroad_stage,$(1),cts)
 
 $(BUILD)/$(1)/global_route.hash: FORCE
-	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/global_route.tcl flow/lib/congestion_report.tcl $(wildcard flow/$(1)/route.tcl) flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
+	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/global_route.tcl flow/lib/pin_diodes.tcl flow/lib/congestion_report.tcl $(wildcard flow/$(1)/route.tcl) flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
 
 $(BUILD)/$(1)/global_route.odb: $(BUILD)/$(1)/global_route.hash $(BUILD)/$(1)/cts.odb
 	$$(call openroad_stage,$(1),global_route)
@@ -203,14 +203,14 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash $(BUILD)/$(1)/global_route.odb
 	$$(call openroad_stage,$(1),route)
 
 $(BUILD)/$(1)/eco.hash: FORCE
-	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/congestion_report.tcl flow/lib/antenna_rounds.tcl scripts/flat_extract.tcl flow/lib/clock_balance.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
+	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/eco.tcl flow/lib/pin_diodes.tcl flow/lib/extract.tcl flow/lib/congestion_report.tcl flow/lib/antenna_rounds.tcl scripts/flat_extract.tcl flow/lib/clock_balance.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash $(BUILD)/$(1)/route.odb
 	$$(call openroad_stage,$(1),eco)
 	$$(call eco_timing_guard,$(BUILD)/$(1),eco,$$(call eco_round_guard,$(1)))
 
 $(BUILD)/$(1)/eco_last.hash: FORCE
-	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/congestion_report.tcl flow/lib/antenna_rounds.tcl scripts/flat_extract.tcl flow/lib/clock_balance.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
+	$$(call openroad_stamp,$(1),$(FLOW_COMMON) flow/lib/eco.tcl flow/lib/pin_diodes.tcl flow/lib/extract.tcl flow/lib/congestion_report.tcl flow/lib/antenna_rounds.tcl scripts/flat_extract.tcl flow/lib/clock_balance.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(wildcard flow/$(1)/budgets.tcl))
 
 $(BUILD)/$(1)/eco_last.odb: $(BUILD)/$(1)/eco_last.hash $(BUILD)/$(1)/eco.odb
 	$$(call openroad_stage,$(1),eco,ECO_FROM=eco ECO_STAGE=eco_last,_last)

@@ -24,10 +24,11 @@ it.
 
 Release 1.3's top GDS breaks the kit's antenna ratio on two nets, inside
 partitions, where sign-off's antenna check does not look (Known misses).
-The head of the repository builds both levels as release 1.3 does and
-checks the ratio in the top's GDS, partitions and SRAMs included (``make
-antenna-rake_top``), which fails on those nets. No flow that mends them
-has been kept yet.
+The head of the repository builds the partition as release 1.3 does and
+holds a diode beside each partition input pin at the top. Its top (run
+177) passes the strict antenna check of its ``final.gds`` (``make
+antenna-rake_top``) and fails sign-off on the clock's port skew, so the
+head has no signed-off top (Known misses).
 
 Releases 1.0 (commit 22aab2a), 1.1 (b92bfab) and 1.2 (8e88062) stay
 buildable from their commits. Release 1.2 holds the three faults that
@@ -488,15 +489,17 @@ sign-off.
 miss                        figure                              run       state
 ==========================  ==================================  ========  ========================================
 antenna ratio in the top's   two nets over the ratio of 200:     168 to    Sign-off reads the partitions at the top
-GDS                         ``u_finger2/smp_data[31]`` 613      173       as abstracts without antenna values, and
-                            and ``u_finger0/dec_user[2]``                 passed. The repairs after the top's
-                            258, on Metal4, in release 1.3                diodes had been placed split some
-                                                                          partition input nets from their diode.
-                                                                          ``make antenna-rake_top`` reads the
-                                                                          top's GDS and fails. Three flows that
-                                                                          put diodes back were tried, and none
-                                                                          is kept (``runs/edge_diodes.rst``).
-                                                                          Open.
+GDS                         ``u_finger2/smp_data[31]`` 613      177       as abstracts without antenna values, and
+                            and ``u_finger0/dec_user[2]``                 passed. The head's top holds a diode by
+                            258, on Metal4, in release 1.3                each partition input pin; run 177's
+                                                                          ``final.gds`` reads no net over 220 by
+                                                                          ``make antenna-rake_top``
+                                                                          (``runs/edge_diodes.rst``). Release 1.3
+                                                                          keeps the faults.
+port skew at the head's     ``clk`` at slow: 0.545 ns           177       Sign-off fails ``clocks`` on run 177's
+top                         against 0.5, 13 of 127 port                   top; the latest is
+                            registers over                                ``u_fifo.ring_count[0]``. Not traced;
+                                                                          open.
 reset budget margin         ``u_finger3/rst_n`` setup margin    168       Within its budget, with the least
                             +0.031 ns against its budget                  margin of the partition pins. The
                                                                           top's power-virus ECO stage reads

@@ -182,17 +182,104 @@ This check's figure is the net's highest cumulative ratio. The 5 between
 its figures and the reported ones was not traced. Six more nets read from
 200 to 220 and stand, among them the two SRAM inputs of every partition.
 
+Diodes held beside the pins, runs 174 to 177
+============================================
+
+The head's flow (``flow/lib/pin_diodes.tcl``) gives the top a diode of its
+own for each partition input pin other than the clock's, and keeps it on
+that pin's net:
+
+* The global placement stage sets a ``sg13g2_antennanp`` FIRM in the
+  nearest row under each pin, outside the partition's halo, before the
+  placer runs, so the band's cells cannot take those rows first. With the
+  placement padding of one site kept between diodes, run 174 set 580 of
+  the 712 in the row at y = 234.36 um and 132 in the row below, at most
+  10.19 um from their pins' centres.
+* The global route stage joins each diode to its pin's net, and joins it
+  again to the net that then reaches the pin after each of its repairs.
+  A repair that buffers such a net leaves the diode where it stands; only
+  its net changes. In run 174, 103 diodes changed net after the first
+  timing repair and one after the second; in run 177's ECO round, four.
+  Every routed net that loses or gains a diode loses its wires and is
+  routed again.
+* Each stage writes where every diode stands and whether it is on its
+  pin's net (``build/rake_top/STAGE.pin_diodes.txt``). After run 177's
+  ECO round all 712 were on their pins' nets.
+
+The diodes beside the gates that a partition output drives stay as in
+release 1.3, put in at the start of the global route stage.
+
+Run 174 built the top from the floorplan on, in the working build, on
+run 170's partition (release 1.3's layout). Its global route read
++0.234 ns setup, +0.116 ns hold at fast and no overflow. Its detailed
+route stood over 40 minutes in one of its iterations and ended without
+markers. Its ECO round ended at -0.309 ns after its route
+(``u_bridge.read_data[8]``), and its guard refused it. The round's
+``repair_design`` had split ``place_tree_39_0``'s net, whose nine loads
+against the kit's fanout limit of 8 included one diode of the route
+stage's antenna repair: a ``sg13g2_buf_2`` took its eight gates, 352 to
+1,030 um apart in x, and drove 0.30 pF once routed. The repair's estimate
+had read +0.221 ns there. Sign-off counts a diode as capacitance and not
+as fanout.
+
+Run 176 ran the ECO round again with ``sg13g2_buf_1`` and ``sg13g2_buf_2``
+kept out of the top's repairs, and ended at +0.055 ns. That setting was
+not kept: in run 175's top (below) ``repair_design`` then split a net with
+six route-stage diodes with a ``sg13g2_dlygate4sd3_1``, and the round
+ended at -3.688 ns.
+
+Run 177 ran the ECO round again with the head's rule: a net that is over
+the fanout limit only by its diodes is held from the round's
+``repair_design`` (``flow/lib/eco.tcl``; nine nets). It ended at
++0.054 ns setup and +0.055 ns hold at fast on its extraction, and its
+guard passed it. Its power-virus ECO passed its guard too.
+
+On run 177's top:
+
+* ``make antenna-rake_top`` passes on ``final.gds``: no net over 220, and
+  three nets stand from 200 to 220, the two SRAM inputs of every
+  partition (202 and 201) and one top net at 200 from Metal3
+  (``runs/run177_antenna_rake_top.txt``). The two reported nets are not
+  among them.
+* Sign-off (``--record``) passes 29 checks and fails ``clocks``: the port
+  registers of ``clk`` at slow spread 0.545 ns, against 0.5, from
+  ``u_fifo.ring_count[0]`` at 4.765 ns against a mean of 4.22 ns; 13 of
+  127 are over (``runs/run177_rake_top_signoff.txt``). Setup reads
+  +0.265 ns and hold +0.066 ns. The FIFO's registers stand at the east
+  edge by the ``sb_`` pins; why its clock branch came out later than in
+  release 1.3 was not traced. runs/signoff.csv keeps release 1.3's
+  figures.
+
+Partition with SRAM input diodes, run 175
+=========================================
+
+In a second build folder, the partition took a held diode beside each
+SRAM input pin as well (391, at most 14.47 um from their pins), and the
+top was built on its views. The partition closed with room: +0.075 ns at
+global route against run 164's -0.039 ns, its first ECO round +0.019 ns,
+its last round +0.278 ns setup and +0.078 ns hold at fast. The strict
+deck on its ``final.gds`` read no SRAM input over 200 and one net at 202,
+a gate by the south edge (``runs/run175_antenna_rake_finger.txt``).
+Its sign-off failed ``routing`` and ``lvs`` on one Metal2 short, between
+the output pin ``cfg_rdata[41]`` and ``net3884`` at (265.44, 0.42) um,
+which detailed route had left from the route stage on. The ``a21o_1``
+that ``net3884`` reaches stands in the south row at x = 262.56 um, under
+that pin
+(``runs/run175_rake_finger_signoff.txt``). Its top's global route read
++0.160 ns and +0.060 ns, and its ECO round ran with run 176's setting
+(above). The partition's flow therefore keeps release 1.3's layout, and
+the SRAM inputs keep no diode of their own.
+
 Where the head stands
 =====================
 
-None of these flows is kept: the head builds both levels as release 1.3
-does, and ``make antenna-rake_top`` fails on its top. In every trial the
-diodes for the partition pins stood where the band's full rows let the
-legaliser put them, tens of um from the pins, and the repairs split nets
-from them. What is left to try is room kept for them south of the pin
-rows, in the top's floorplan, or a diode inside the partition beside each
-gate that an input port drives, with a first ECO round that passes its
-guard.
+The head builds the partition as release 1.3 does and the top with the
+held pin diodes, as run 177 did. ``make antenna-rake_top`` passes on that
+top, and sign-off fails it on the clock's port skew (above), so the head
+has no signed-off top. Left open: the port skew of the FIFO's registers,
+the diodes at the SRAM inputs (with a route that leaves no short at the
+partition's south pins), and the 5 between this check's figures and the
+reported ones.
 
 Check
 =====

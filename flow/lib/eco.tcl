@@ -25,6 +25,7 @@ rename_nets_named_after_cells
 source flow/lib/extract.tcl
 source flow/lib/congestion_report.tcl
 source flow/lib/antenna_rounds.tcl
+source flow/lib/pin_diodes.tcl
 
 # Timing before the ECO, on the extraction alone
 extract_corners ${eco_stage}_before
@@ -130,7 +131,34 @@ report_stage_timing ${eco_stage}_edited
 # may set eco_max_slew empty to keep the kit's limits.
 if {![info exists eco_max_slew]} { set eco_max_slew 0.75 }
 if {$eco_max_slew ne ""} { set_max_transition $eco_max_slew [current_design] }
+# Nets over the kit's fanout limit of 8 only by their antenna diodes are
+# held from repair_design, which counts a diode as a load, as sign-off
+# does not (it counts diodes as capacitance only). The route stage's
+# antenna repair gives some long nets several diodes. In run 174 a diode
+# took place_tree_39_0's net to 9 loads, and repair_design split it with
+# a buf_2 across 680 um of the band (-0.309 ns once routed, where its
+# estimate read +0.221 ns); in run 175 six diodes took a band register's
+# net to 9.
+proc diode_fanout_nets {limit} {
+  set held {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} { incr diodes }
+    }
+    if {$loads > $limit && $loads - $diodes <= $limit} { lappend held $net }
+  }
+  return $held
+}
+set diode_fanout [diode_fanout_nets 8]
+utl::info FLW 176 "[llength $diode_fanout] nets over the fanout limit only by their diodes held from repair_design"
+foreach net $diode_fanout { $net setDoNotTouch 1 }
 with_test_inputs_free { repair_design -slew_margin 10 -cap_margin 10 -verbose }
+foreach net $diode_fanout { $net setDoNotTouch 0 }
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_buffer_percent 3 \
   -skip_buffer_removal -verbose
 # The last round then sizes up the buffers on every path that repair left
@@ -218,6 +246,10 @@ proc repair_output_hold {margin} {
 set output_hold_buffers 0
 utl::info FLW 161 "[repair_output_hold $hold_margin] hold buffers in front of output port buffers"
 report_stage_timing ${eco_stage}_repaired
+
+# Diodes beside the blocks' input pins join the nets that the repairs left
+# on their pins (flow/lib/pin_diodes.tcl); those count as changed below.
+connect_pin_diodes $eco_stage
 
 # Legal placement of the new and resized cells. Unchanged cells are locked
 # where no changed cell stands within the radius, so only the changed cells
@@ -380,4 +412,5 @@ require_clean_setup
 report_hold_buffers $eco_stage
 report_stage_timing $eco_stage
 report_design_area
+report_pin_diodes $build/$eco_stage.pin_diodes.txt
 save_stage $eco_stage

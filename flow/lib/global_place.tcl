@@ -15,6 +15,12 @@ if {[info exists read_register_srams]} {
   set read_registers [place_read_buffers]
 }
 
+# Diodes beside the hardened blocks' input pins, where the level asks for
+# them, held there before the placer runs and clear of the read buffers
+# (flow/lib/pin_diodes.tcl)
+source flow/lib/pin_diodes.tcl
+place_pin_diodes
+
 # The timing-driven placer sees the boundary as release 1.1's first run
 # had it: outputs at 10 fF and scan_in at 60% of the period. Its net
 # weights follow every port's slack, and with the top's loads (up to 150 fF)

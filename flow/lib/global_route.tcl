@@ -1,6 +1,7 @@
 # Global route stage: routing, repair on routed parasitics, antennas
 source flow/lib/common.tcl
 source flow/lib/congestion_report.tcl
+source flow/lib/pin_diodes.tcl
 
 set ::clock_tree_built 1
 load_stage cts {slow fast}
@@ -14,6 +15,7 @@ if {[file exists flow/$level/route.tcl]} { source flow/$level/route.tcl }
 
 remove_rebuffer_chains
 detailed_placement
+connect_pin_diodes global_route
 
 pin_access
 global_route -congestion_iterations 30 -verbose \
@@ -27,6 +29,7 @@ report_stage_timing global_route_unrepaired
 repair_design_bounded 0
 global_route -start_incremental
 detailed_placement
+connect_pin_diodes global_route_repair_design
 global_route -end_incremental -congestion_report_file [congestion_report $build/global_route.repair_design.congestion.rpt]
 
 # The legaliser and the new routes take back part of what a repair gains
@@ -41,6 +44,7 @@ foreach {round margin} {1 0.05 2 0.20} {
     -repair_tns 100 -max_buffer_percent 5 -skip_buffer_removal -verbose
   global_route -start_incremental
   detailed_placement
+  connect_pin_diodes global_route_repair_timing_$round
   global_route -end_incremental -congestion_report_file [congestion_report $build/global_route.repair_timing_$round.congestion.rpt]
   estimate_parasitics -global_routing
   report_stage_timing global_route_repair_$round
@@ -62,5 +66,6 @@ report_path_skew global_route
 report_hold_buffers global_route
 report_stage_timing global_route
 report_design_area
+report_pin_diodes $build/global_route.pin_diodes.txt
 write_guides $build/route.guide
 save_stage global_route

@@ -1,8 +1,8 @@
-# Antenna diodes at the partitions' edges
-# The partition's abstract carries no antenna values, so a net that crosses
-# its edge can break the ratio in the GDS while check_antennas passes. A diode
-# goes beside every partition input pin and beside every gate that a
-# partition output drives.
+# Antenna diodes beside the gates that the partitions drive
+# The partition's abstract carries no antenna values. A diode stands beside
+# each partition input pin from the floorplan on and joins the pin's net
+# from this stage on (flow/lib/pin_diodes.tcl); one goes beside every gate
+# that a partition output drives here.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 proc add_diode {net x y} {
@@ -18,19 +18,17 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
-      set box [$iterm getBBox]
-      add_diode $net [$box xMin] [expr {[$box yMin] - round(8 * $dbu)}]
-      continue
-    }
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} continue
     foreach load [$net getITerms] {
       if {[[$load getMTerm] getIoType] ne "INPUT" || [$load getInst] eq $inst} continue
+      if {[[[$load getInst] getMaster] isBlock]
+          || [[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
       lassign [[$load getInst] getLocation] x y
       add_diode $net $x $y
     }
   }
 }
-utl::info FLW 46 "$diodes diodes at the partitions' pins"
+utl::info FLW 46 "$diodes diodes beside the gates that partition outputs drive"
 
 global_connect
 detailed_placement

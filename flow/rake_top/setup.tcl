@@ -22,6 +22,12 @@ set band_height 241.92
 set die_width [expr {2 * $edge_margin + 4 * $partition_width + 3 * $channel}]
 set die_height 1677.74
 set partition_halo 2.0
+# A diode beside each partition input pin, in the row under it
+# (flow/lib/pin_diodes.tcl)
+set pin_diode_blocks [list $partition_master]
+# The partitions' scan inputs are tied until the chains are stitched at
+# global placement, so tied pins get diodes too.
+set pin_diode_tied 1
 
 # Pins
 set pin_pitch 1.92

@@ -21,32 +21,31 @@ register, and the outcome wherever requests meet), `integration.rst` and
 ## Status
 
 **Release 1.3's top GDS breaks the kit's antenna ratio on two nets that
-sign-off does not see, and the head does not mend it.** The kit's antenna
-deck, made strict so that a diode or a driver counts only from the metal
-that joins it, reads `u_finger2/smp_data[31]` at 613 and
-`u_finger0/dec_user[2]` at 258 on Metal4, against 200, in release 1.3's
-`final.gds` and `power_eco.gds` of the top. Sign-off reads the partitions
-at the top as abstracts, which carry no antenna values, and passed. The
-top puts a diode beside each partition input pin before its repairs, and
-the repairs then split some of those nets from their diodes (in run 170,
-107 partition inputs after the global route stage's repairs and 45 after
-the ECO round's). `make antenna-rake_top` now runs that strict deck on
-the top's GDS, partitions and SRAMs included, among the own checks. On
-release 1.3's top built again by the head (run 173) it fails on the same
-two nets, at 608 and 253 by its count (`runs/edge_diodes.rst`).
+sign-off does not see. The head mends them in the top's layout, and that
+layout fails sign-off's clock port-skew check, so the head has no
+signed-off top.** The kit's antenna deck, made strict so that a diode or a
+driver counts only from the metal that joins it, reads
+`u_finger2/smp_data[31]` at 613 and `u_finger0/dec_user[2]` at 258 on
+Metal4, against 200, in release 1.3's top. Sign-off reads the partitions
+at the top as abstracts, which carry no antenna values. `make
+antenna-rake_top` runs that strict deck on the top's GDS, partitions and
+SRAMs included, among the own checks.
 
-Three flows that put diodes back after the repairs were tried and none
-is kept, so the head builds both levels as release 1.3 does, and its own
-checks fail at `make antenna-rake_top`. With diodes at the partition's
-SRAM inputs and port buffers, the partition's first ECO round ended worse
-than its route and its guard refused it (run 169). At the top, diodes put
-back wherever the legaliser set them broke sign-off's slew and antenna
-checks, with two nets over 220 by the strict deck (run 170); taken out
-where set more than 15 um from their places, sign-off passed and the
-strict deck read ten (run 172). The rows of the band under the partition
-pins are full, so the diodes stand tens of um from the pins. Holding them
-by the pins (room kept south of the pin rows, or diodes inside the
-partition with an ECO round that passes its guard) is the open work.
+The head's top holds a diode beside each partition input pin from global
+placement on, and joins it again to the pin's net after every repair
+(`flow/lib/pin_diodes.tcl`); its ECO round holds nets that are over the
+fanout limit only by their diodes from `repair_design`. Built so in the
+working build on release 1.3's partition (run 177, uncommitted flow at
+the time, the same as this commit's), `make antenna-rake_top` passes on
+its `final.gds`: no net over 220, three from 200 to 202. Its `power_eco.gds`
+had not been read by the strict deck when this was committed. Sign-off
+of that top passed 29 checks and failed `clocks`: at slow, 13 of the 127
+port registers of `clk` spread 0.545 ns against 0.5 ns, the latest
+`u_fifo.ring_count[0]` (`runs/run177_rake_top_signoff.txt`); its
+power-virus configuration fails the same item. Setup reads +0.265 ns and
+hold +0.066 ns. The partition keeps release 1.3's layout; a trial with
+diodes at its SRAM inputs (run 175) closed timing with room but left a
+Metal2 short at its `cfg_rdata[41]` pin (`runs/edge_diodes.rst`).
 
 **Release 1.3 is commit b9aa411, signed off at both levels.** Its release
 run (run 168) is `make release` from a clean clone of b9aa411 beside the
@@ -150,12 +149,14 @@ Closed:
   its top's GDS has the two antenna faults that Status names.
 
 Open:
-- Antenna ratio in the top's GDS, partitions and SRAMs included: two
-  nets over the ratio in release 1.3's top, which the head builds again
-  (the first paragraphs of Status). Sign-off's antenna check does not see
-  them, and `make antenna-rake_top` stands in and fails. Two SRAM input
-  nets in every partition read 201 and 202 by the strict deck, which
-  lets a ratio up to 220 stand.
+- The head's top (run 177) fails sign-off's `clocks` check on the port
+  skew of `clk` at slow (0.545 ns against 0.5), so no top of the head is
+  signed off; release 1.3's top has the two antenna faults that Status
+  names. `make antenna-rake_top` passes on run 177's `final.gds`; its
+  `power_eco.gds` was not read by it before this commit.
+- The SRAM inputs have no diode of their own; two SRAM input nets in
+  every partition read 201 and 202 by the strict deck, which lets a ratio
+  up to 220 stand. Run 175's trial left a router short at a south pin.
 - `rake_tb`'s `reset_phase` run is at zero delay. No gate-level run with
   the layout's delays asserts `rst_n` across a `pclk` period, and the
   structural check `make reset-domains` stands in for it.
