@@ -26,8 +26,8 @@ Release 1.3's top GDS breaks the kit's antenna ratio on two nets, inside
 partitions, where sign-off's antenna check does not look (Known misses).
 The head of the repository builds the partition as release 1.3 does and
 holds a diode beside each partition input pin at the top. Its top (run
-177) passes the strict antenna check of its ``final.gds`` (``make
-antenna-rake_top``) and fails sign-off on the clock's port skew, so the
+177) passes the strict antenna check of its ``final.gds`` and
+``power_eco.gds`` (``make antenna-rake_top``) and fails sign-off on the clock's port skew, so the
 head has no signed-off top (Known misses).
 
 Releases 1.0 (commit 22aab2a), 1.1 (b92bfab) and 1.2 (8e88062) stay

@@ -236,7 +236,8 @@ guard passed it. Its power-virus ECO passed its guard too.
 
 On run 177's top:
 
-* ``make antenna-rake_top`` passes on ``final.gds``: no net over 220, and
+* ``make antenna-rake_top`` passes on ``final.gds`` and ``power_eco.gds``:
+  no net over 220 in either, and
   three nets stand from 200 to 220, the two SRAM inputs of every
   partition (202 and 201) and one top net at 200 from Metal3
   (``runs/run177_antenna_rake_top.txt``). The two reported nets are not
@@ -245,7 +246,9 @@ On run 177's top:
   registers of ``clk`` at slow spread 0.545 ns, against 0.5, from
   ``u_fifo.ring_count[0]`` at 4.765 ns against a mean of 4.22 ns; 13 of
   127 are over (``runs/run177_rake_top_signoff.txt``). Setup reads
-  +0.265 ns and hold +0.066 ns. The FIFO's registers stand at the east
+  +0.265 ns and hold +0.066 ns. The power-virus configuration
+  (``rake_top_pv``) passes 30 checks and fails the same item (0.546 ns).
+  The FIFO's registers stand at the east
   edge by the ``sb_`` pins; why its clock branch came out later than in
   release 1.3 was not traced. runs/signoff.csv keeps release 1.3's
   figures.

@@ -37,8 +37,8 @@ placement on, and joins it again to the pin's net after every repair
 fanout limit only by their diodes from `repair_design`. Built so in the
 working build on release 1.3's partition (run 177, uncommitted flow at
 the time, the same as this commit's), `make antenna-rake_top` passes on
-its `final.gds`: no net over 220, three from 200 to 202. Its `power_eco.gds`
-had not been read by the strict deck when this was committed. Sign-off
+its `final.gds` and `power_eco.gds`: no net over 220, three from 200 to
+202 (`runs/run177_antenna_rake_top.txt`). Sign-off
 of that top passed 29 checks and failed `clocks`: at slow, 13 of the 127
 port registers of `clk` spread 0.545 ns against 0.5 ns, the latest
 `u_fifo.ring_count[0]` (`runs/run177_rake_top_signoff.txt`); its
@@ -152,8 +152,8 @@ Open:
 - The head's top (run 177) fails sign-off's `clocks` check on the port
   skew of `clk` at slow (0.545 ns against 0.5), so no top of the head is
   signed off; release 1.3's top has the two antenna faults that Status
-  names. `make antenna-rake_top` passes on run 177's `final.gds`; its
-  `power_eco.gds` was not read by it before this commit.
+  names. `make antenna-rake_top` passes on run 177's `final.gds` and
+  `power_eco.gds`.
 - The SRAM inputs have no diode of their own; two SRAM input nets in
   every partition read 201 and 202 by the strict deck, which lets a ratio
   up to 220 stand. Run 175's trial left a router short at a south pin.
